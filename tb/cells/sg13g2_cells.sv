@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------------
+// sg13g2_cells.sv
+// Behavioural models of instantiated kit cells
+// ----------------------------------------------------------------------------
+
+// Integrated clock gate: the enable is latched while CLK is low
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+// Two-input multiplexer
+module sg13g2_mux2_2 (
+  output logic X,
+  input  logic A0,
+  input  logic A1,
+  input  logic S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
