@@ -68,7 +68,7 @@ cfg_data           in     16      Configuration write data
 cfg_commit         in     1       Tap commit request (one-cycle pulse)
 cfg_run            in     1       Run the datapath (feedback or adaptation on)
 sts_init_done      out    1       Slot matrix initialisation has ended
-sts_hist_valid     out    1       History of the kick at kick_ is valid (edge 9)
+sts_hist_valid     out    1       History of the kick at ``kick_h`` and ``kick_v`` is valid (edge 9)
 sts_marker_err     out    1       Turn marker misplaced or missing (pulse)
 sts_commit_busy    out    1       Tap commit pending
 scan_en            in     1       Scan shift enable
@@ -110,3 +110,149 @@ Reset values are 0 except ``FORGET.K`` = 7, ``LIMIT_H`` = ``LIMIT_V`` = 2047
 and every gain 0x4000 (1.0). Reserved bits read 0. An access to any other
 offset completes at once with ``pslverr``. A tap or gain register reads back
 the value last written, not the lane's active set.
+
+The ``TAP`` offsets whose ``j`` is not below ``FIR_TAPS`` count as other
+offsets. A write to ``ID`` or ``UPDATES`` completes without error and changes
+nothing, and a read of ``COMMIT`` returns 0. A write to ``STATUS`` acts only
+on the ``MARKER_ERR`` bits written as 1.
+
+4 APB transfers
+===============
+
+4.1 Timing
+----------
+
+The slave decides a transfer in its setup cycle, or in any later access cycle
+until ``pready``. ``pready`` is registered and high for one pclk cycle, the
+last access cycle of the transfer, and ``pslverr`` and ``prdata`` are valid
+only in that cycle. ``prdata`` is 0 for writes and for errors. The number of
+wait states for each kind of access is given below.
+
+===========================================  ==================================
+Access                                       Wait states
+===========================================  ==================================
+``ID``                                       0
+Other offset (``pslverr``)                   0
+Core register, core in reset                 0, with ``pslverr``
+Core register                                4 to 6 at the nominal clocks
+===========================================  ==================================
+
+A core-register access raises a level request, which reaches the core through
+a two-stage synchronizer. The register file carries the access out in its
+next cycle, or in two cycles for a gain write, and raises an acknowledge,
+which returns through a two-stage synchronizer on pclk and sets ``pready``.
+The acknowledge rises 4 to 6 core_clk cycles after the request, up to 47 ns,
+and ``pready`` follows 2 to 3 pclk edges later, which gives the 4 to 6 wait
+states. The request then falls, and the next core access starts only after the
+acknowledge has fallen too. Back-to-back core accesses are therefore carried
+out one at a time and in order, each within the same 4 to 6 wait states.
+
+4.2 During resets
+-----------------
+
+While ``presetn`` is asserted, ``pready``, ``pslverr`` and ``prdata`` are 0
+and no transfer is answered. The slave leaves reset 2 pclk edges after
+``presetn`` rises. From then on ``ID`` and other offsets are answered, and
+core-register accesses are held in wait states for 2 more edges while the
+slave's copy of the core reset state refills. A transfer that the master
+holds through an APB reset is decided afresh after it.
+
+While the slave's copy shows the core reset, every core-register access ends
+at once with ``pslverr``, and a request in flight is withdrawn with
+``pslverr``. The copy follows ``core_rst_n`` within 3 pclk edges of its fall,
+and 2 to 3 pclk edges after the top's synchronized core reset rises, which
+is 2 core_clk edges after ``core_rst_n``. ``ID`` is answered throughout. The
+minimum length of each reset is given in the specification, section 8.3.
+
+5 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one register, address or
+resource is listed below. Cases that the design rules out are listed with the
+rule that excludes them.
+
++------------------------------------+----------------------------------------------------+
+| Requests                           | Outcome                                            |
++====================================+====================================================+
+| ``STATUS`` W1C of a ``MARKER_ERR`` | The set wins and the bit stays set.                |
+| bit and a marker error of that     |                                                    |
+| lane in one core cycle             |                                                    |
++------------------------------------+----------------------------------------------------+
+| ``COMMIT`` while a commit is       | One commit is pending. The copy takes the shadow   |
+| pending                            | taps as they are at the copy.                      |
++------------------------------------+----------------------------------------------------+
+| Shadow tap write in the cycle of   | The copy takes the old value. The new value stays  |
+| the copy                           | in the shadow set for the next commit.             |
++------------------------------------+----------------------------------------------------+
+| ``TAP`` write, then ``COMMIT``     | The commit includes the write, since core accesses |
+|                                    | are carried out in order.                          |
++------------------------------------+----------------------------------------------------+
+| ``CTRL`` write clearing            | The update completes and is written unless         |
+| ``ADAPT_EN`` while an RLS update   | skipped. No update or kick capture starts after    |
+| is in flight                       | the write. The lanes keep running until its matrix |
+|                                    | write has landed.                                  |
++------------------------------------+----------------------------------------------------+
+| ``CTRL`` write setting             | The 496-cycle restart guard starts again from the  |
+| ``ADAPT_EN`` while the RLS still   | write.                                             |
+| drains                             |                                                    |
++------------------------------------+----------------------------------------------------+
+| ``FORGET`` write while an update   | Each update uses ``K`` as it was when the update   |
+| is in flight                       | started.                                           |
++------------------------------------+----------------------------------------------------+
+| ``KICK_LIMIT`` write               | Both limits change at one edge.                    |
++------------------------------------+----------------------------------------------------+
+| ``GAIN_i`` write                   | ``GAIN_H`` reaches lane ``i`` one core cycle       |
+|                                    | before ``GAIN_V``, so one sample can be scaled     |
+|                                    | with the new horizontal and the old vertical gain. |
++------------------------------------+----------------------------------------------------+
+| Two core accesses back to back     | The second starts after the handshake of the first |
+|                                    | has returned to idle. Both are carried out, in     |
+|                                    | order.                                             |
++------------------------------------+----------------------------------------------------+
+| Core access while the core is in   | ``pslverr`` with no wait state. Nothing is carried |
+| reset                              | out.                                               |
++------------------------------------+----------------------------------------------------+
+| Core reset during a core access    | ``pslverr``, unless the acknowledge has already    |
+|                                    | reached the slave, in which case the transfer ends |
+|                                    | without error within 4 pclk cycles of the          |
+|                                    | assertion. The access is never carried out after   |
+|                                    | the reset.                                         |
++------------------------------------+----------------------------------------------------+
+| APB reset during a core access     | The transfer is not answered. If the request had   |
+|                                    | already reached the core, the core carries the     |
+|                                    | access out once, so a cut-off write may or may not |
+|                                    | take effect.                                       |
++------------------------------------+----------------------------------------------------+
+| Core access in the first cycle     | Held in wait states until the slave's copy of the  |
+| after ``presetn`` ends             | core reset state has refilled, then carried out.   |
++------------------------------------+----------------------------------------------------+
+| Core access in the first cycle     | ``pslverr`` until the slave's copy shows the core  |
+| after ``core_rst_n`` ends          | running, then carried out. Either outcome can      |
+|                                    | occur in the pclk edge at which the copy changes.  |
++------------------------------------+----------------------------------------------------+
+| ``mtx_`` write to the address read | The write is dropped and not retried. The RLS      |
+| at the matrix port B in that cycle | schedule never issues one.                         |
++------------------------------------+----------------------------------------------------+
+| ``mtx_`` write after a realignment | The write is dropped until the lane reports        |
+|                                    | history valid again.                               |
++------------------------------------+----------------------------------------------------+
+| RLS write-back after its lane lost | Neither ``P`` nor ``D`` is written, and            |
+| history valid                      | ``UPDATES`` does not count it.                     |
++------------------------------------+----------------------------------------------------+
+| Read, kick write and write-back on | Excluded by the RLS schedule. No bank sees two     |
+| one covariance bank                | accesses in one cycle.                             |
++------------------------------------+----------------------------------------------------+
+| Update of a slot whose previous    | Excluded. A slot is updated once in eight turns.   |
+| update is in flight                |                                                    |
++------------------------------------+----------------------------------------------------+
+| History read and write on one      | Excluded. Read and write are two slots apart.      |
+| address                            |                                                    |
++------------------------------------+----------------------------------------------------+
+| ``STATUS`` or ``UPDATES`` read     | The value in the core cycle in which the access is |
+| while the flags or the count       | carried out. An update counts at its write-back.   |
+| change                             |                                                    |
++------------------------------------+----------------------------------------------------+
+| ``COMMIT``, then a ``STATUS`` read | ``COMMIT_BUSY`` is already set, because the lanes  |
+|                                    | set it within 3 core cycles, sooner than the next  |
+|                                    | access can arrive.                                 |
++------------------------------------+----------------------------------------------------+

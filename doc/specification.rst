@@ -170,8 +170,9 @@ The valid bit travels with the sample, so ``obs_valid`` and
 Tap writes go to shadow registers. A commit copies all shadow taps to the
 active set at the edge at which slot 0 enters the edge-4 register (x(n)), so
 every slot of one turn uses one tap set. While the lane is unaligned a commit
-takes effect at once. ``sts_commit_busy`` is set from the commit until the
-copy. A commit while one is pending leaves one commit pending. A shadow write
+takes effect at once, and so does a commit while the datapath region is
+stopped. ``sts_commit_busy`` is set from the commit until the copy. A
+commit while one is pending leaves one commit pending. A shadow write
 in the same cycle as the copy lands in the shadow register after the copy.
 
 5 Top datapath
@@ -214,8 +215,8 @@ runs with forgetting factor ``lambda = 1 - 2^-k``, where ``k`` is
 
 All lanes present the same slot in every cycle. The top keeps a turn count
 ``n``, which starts at 0 after reset and counts each ``obs_slot`` step from
-495 to 0. The phase of the observation at the ``obs_`` port is
-``p = (obs_slot + n) mod 8``.
+495 to 0 while the RLS region is clocked. The phase of the observation at the
+``obs_`` port is ``p = (obs_slot + n) mod 8``.
 
 * ``p = 2b``: the engine starts an update of slot ``obs_slot`` of lane ``b``.
 * ``p = 2b-1 (mod 8)``: slot ``obs_slot`` of lane ``b`` is marked for a kick
@@ -229,7 +230,40 @@ update pairs a kick with the motion of the following turn. At the turn wrap
 ``p`` steps by two, which puts two updates on consecutive cycles in every
 second turn. The engine accepts one update in every cycle. The
 covariance bank schedule, with the read, the kick write and the write-back of
-each update and their offsets, is given in the RLS schedule table.
+each update and their offsets, is given in the RLS schedule table
+(Cedaredge-TFB RLS schedule, section 3), and the update pipeline in its
+section 2.
+
+The following table shows the 16 observations around the wrap from turn 1 to
+turn 2. Updates fall on consecutive cycles at slots 495 and 0. At the wraps
+from an even to an odd turn, ``p`` steps from 6 to 0 instead, leaving three
+cycles between two updates.
+
+====  ========  ===  ============================  ===============================
+n     obs_slot  p    Update started                Kick marked for capture
+====  ========  ===  ============================  ===============================
+1     488       1    --                            lane 1, slot 488
+1     489       2    lane 1, slot 489              --
+1     490       3    --                            lane 2, slot 490
+1     491       4    lane 2, slot 491              --
+1     492       5    --                            lane 3, slot 492
+1     493       6    lane 3, slot 493              --
+1     494       7    --                            lane 0, slot 494
+1     495       0    lane 0, slot 495              --
+2     0         2    lane 1, slot 0                --
+2     1         3    --                            lane 2, slot 1
+2     2         4    lane 2, slot 2                --
+2     3         5    --                            lane 3, slot 3
+2     4         6    lane 3, slot 4                --
+2     5         7    --                            lane 0, slot 5
+2     6         0    lane 0, slot 6                --
+2     7         1    --                            lane 1, slot 7
+====  ========  ===  ============================  ===============================
+
+The kick of lane 1, slot 488, marked in turn 1, is used by the update of the
+same slot in turn 2, where ``p = (488 + 2) mod 8 = 2``. Slot ``s`` of lane
+``b`` is updated in the turns with ``(s + n) mod 8 = 2b``, which is exactly
+once in every eight turns.
 
 6.3 Covariance word
 -------------------
@@ -322,6 +356,8 @@ have drained after ``ADAPT_EN`` is cleared. It starts no update while
 Each new ``D`` is written through lane ``b``'s ``mtx_`` port. The write
 reaches the matrix macro's port A at a fixed latency after the observation,
 below one turn, so its address never equals the address being read at port B.
+The top raises ``mtx_we`` 32 cycles after the lane's ``obs_`` register, and
+the lane's port register passes the write to the macro one cycle later.
 The lane also drops any ``mtx_`` write whose address equals the read address
 of that cycle.
 
@@ -333,3 +369,470 @@ words of its slot matrix, and the RLS writes the initial covariance word to all
 512 words of each bank, one word per cycle. ``sts_init_done`` and
 ``STATUS.INIT_DONE`` rise when both have ended. Lanes ignore ``smp_turn``
 until then, and the switch stays open.
+
+8 Resets
+========
+
+8.1 Reset domains
+-----------------
+
+The block has two resets, one for each clock domain. Each is asserted
+asynchronously and released through a two-stage ``sync_reset`` in its own
+domain, as listed below. In ``scan_shift`` the synchronizers are bypassed and
+each reset comes straight from its pin.
+
+==============  ===========  ==============================================
+Reset           Domain       Released through
+==============  ===========  ==============================================
+``core_rst_n``  core_clk     ``u_clock/u_core_reset`` in the top (2 edges),
+                             then ``u_reset`` in each lane (2 more edges)
+``presetn``     pclk         ``u_clock/u_apb_reset`` (2 pclk edges)
+==============  ===========  ==============================================
+
+The APB slave keeps a copy of the core reset state, taken from the top's
+synchronized core reset through a two-stage ``sync_bit`` on pclk. Only this
+copy decides whether a core-register access is answered with ``pslverr``, so
+the asynchronous core reset never reaches ``pready`` or ``pslverr`` as data.
+The copy shows an asserted core reset at most 3 pclk edges after
+``core_rst_n`` falls, and a released one 2 to 3 pclk edges after the top's
+synchronized reset rises.
+
+8.2 Effect of each reset
+------------------------
+
+A reset of one domain leaves the other domain running. The state that each
+reset sets is listed below.
+
+==========================================  ============================  ==========
+State                                       ``core_rst_n``                ``presetn``
+==========================================  ============================  ==========
+APB registers of the core domain            reset values, given in the    kept
+                                            interface description
+Active taps, commit pending                 0, none                       kept
+Lane alignment, history valid count         unaligned, 0                  kept
+Slot matrices, covariance banks             rewritten by the              kept
+                                            initialisation (section 7)
+History macros                              not cleared                   kept
+ADC bank, kick registers, DAC bank          0                             kept
+Regional clock gates                        held open                     kept
+APB slave and its request                   core accesses answered with   idle,
+                                            ``pslverr`` (section 8.5)     request 0
+==========================================  ============================  ==========
+
+The history macros need no clearing, because a sample is valid only after
+its slot's word has been rewritten three times by the running datapath
+(section 4.3). A core reset alone therefore stops the kicks until
+initialisation has ended and history is valid again. An APB reset alone
+never changes a register or a kick.
+
+8.3 Minimum lengths
+-------------------
+
+The core reset must reach the APB slave's copy and clear a request in flight
+before the core side leaves reset. The copy shows the reset at most 3 pclk
+edges after ``core_rst_n`` falls, and the request is withdrawn at the 4th
+edge, 80 ns after the assertion. The core's request synchronizer leaves
+reset 2 core_clk edges after the release and samples at the next, so the
+request is first seen 15.7 ns after the release. ``core_rst_n`` therefore
+needs 80 - 15.7 = 64.3 ns, which is 8.2 core_clk or 3.2 pclk cycles. No
+pipeline needs clearing by the reset, because the valid bits are reset and the
+gates stay open through the initialisation that follows.
+
+The APB reset clears registers of the slave asynchronously. A core access cut
+off by it may already have reached the core, which then finishes it and drops
+its acknowledge within 5 core_clk cycles (39.3 ns) of the request falling.
+The slave first samples the acknowledge 3 pclk edges after the release, so
+any length is safe while core_clk runs. The specified minimum also ends that
+handshake inside the reset.
+
+The minimum lengths below are about twice these needs or more. Both
+resets can be asserted and released in any order, each at its own minimum.
+
+==============  =============  =============  ====================================
+Reset           core_clk       pclk           Binding need
+==============  =============  =============  ====================================
+``core_rst_n``  16 cycles      6.3 cycles     withdraw an APB request, 64.3 ns
+``presetn``     12.7 cycles    5 cycles       close a cut-off handshake, 39.3 ns
+==============  =============  =============  ====================================
+
+The core reset is specified in core_clk cycles (125.8 ns) and the APB reset in
+pclk cycles (100 ns). The other column gives the same time in the other clock.
+
+core_clk must run during both resets and for the release. A core-register
+access while core_clk is stopped and the core is not in reset is never
+answered.
+
+8.4 Release and initialisation
+------------------------------
+
+The table below counts core_clk edges from the rise of ``core_rst_n``. Each
+synchronizer can add one edge when the release meets a clock edge.
+
+===============================================  ================
+Event                                            core_clk edge
+===============================================  ================
+Top leaves reset                                 2
+Lanes leave reset                                4
+RLS initialisation ends (512 words)              515
+Lane initialisation ends, ``sts_init_done``      517
+``STATUS.INIT_DONE``                             518
+===============================================  ================
+
+The APB slave's copy of the core reset state follows the top 2 to 3 pclk
+edges later, and core-register accesses end with ``pslverr`` until then.
+After an APB reset, ID and unmapped offsets are answered from the 3rd pclk
+edge after ``presetn`` rises. Core-register accesses are held in wait states
+for 2 more edges, while the slave's copy of the core reset state refills,
+and are then carried out. The first marker after ``INIT_DONE`` aligns the
+lanes, and kicks are applied three full turns later (section 4.3).
+
+8.5 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+behaviour of each port is as follows.
+
+========================  ============================================  ==============
+Port                      During and just after ``core_rst_n``          During
+                                                                        ``presetn``
+========================  ============================================  ==============
+APB, ID                   answered                                      not answered
+APB, core registers       ``pslverr`` with no wait state while the      not answered
+                          slave's copy shows the reset
+``adc_data``              bank held at 0                                unaffected
+``adc_turn``              register held at 0, markers ignored until     unaffected
+                          initialisation has ended
+``dac_data``              0 until the switch closes                     unaffected
+``dac_clk``               runs with core_clk                            unaffected
+Lane ``cfg_``             top port registers at reset, no write until   unaffected
+                          an APB access reaches a running core
+Lane ``mtx_``             no write, and writes are dropped while the    unaffected
+                          lane is unaligned
+========================  ============================================  ==============
+
+A lane leaves reset 2 edges after the top, which is sooner than any
+configuration write can follow, because that write must first pass the APB
+slave's copy of the core reset state.
+
+9 Mode changes
+==============
+
+9.1 Normal operation
+--------------------
+
+Feedback and adaptation are switched by ``CTRL.FB_EN`` and
+``CTRL.ADAPT_EN``. A CTRL write takes effect in the core register at the
+access cycle of the handshake. ``cfg_run`` follows one edge later, and the
+lane datapaths start or stop 2 edges after that, through the lane port
+register and the gate's enable register. The ADC data bank follows
+``cfg_run`` one edge later. The effect of each change is listed below.
+
+========================  ===========================================================
+Change                    Effect
+========================  ===========================================================
+Feedback on, running      The switch closes for the next sample at edge 11, provided
+                          all four lanes report history valid. This applies while
+                          ``ADAPT_EN`` keeps the datapaths running.
+Feedback on, from idle    The datapaths start, and the valid count restarts at 0.
+                          Kicks are applied from the first slot 0 that finds the
+                          count at 4, three full turns after the first slot 0.
+Feedback off              The switch opens at once, and the applied kick is 0 from
+                          the next edge 11. Kick captures from then carry a clear
+                          flag, so those slots are skipped at their next update.
+                          With ``ADAPT_EN`` clear, the datapaths stop once the RLS
+                          has drained, and history valid is cleared.
+Adaptation frozen         No update or kick capture starts from the next cycle.
+                          Updates in flight complete and are written unless skipped.
+                          The RLS region stops once drained, and ``D`` and ``P``
+                          are held.
+Adaptation resumed        The RLS region starts one edge later with its turn count
+                          where it stopped. Kicks are captured at once, and updates
+                          are suppressed for the 496-cycle restart guard.
+Tap commit                Copied at the next slot 0 entering the edge-4 register,
+                          or at once while unaligned or stopped (section 4.4).
+FORGET write              Used by every update that starts after it.
+KICK_LIMIT write          Both limits change together at the next edge 11.
+GAIN write                Not shadowed. ``GAIN_H`` reaches the lane one edge before
+                          ``GAIN_V``.
+========================  ===========================================================
+
+9.2 Datapath stop and restart
+-----------------------------
+
+The datapath region of a lane stops when ``cfg_run`` falls after
+initialisation. Every sample in flight then loses its SRAM accesses and its
+valid bit, and the valid count is held at 0. The slot counter and marker
+check run on, so the lane keeps its alignment. When the region restarts, the
+count starts again from the next slot 0, and history is valid again after
+three full turns. The RLS keeps ``cfg_run`` set until its matrix writes have
+reached the lanes, so no write is lost by a stop.
+
+9.3 Turn marker faults
+----------------------
+
+A marker that is early, late or missing is handled by the rules of section
+4.2, and each case pulses ``sts_marker_err``, which sets the lane's sticky
+``STATUS.MARKER_ERR`` bit. The effects are listed below.
+
+=================  ===========================================================
+Case               Effect
+=================  ===========================================================
+Missing            One pulse. The counter keeps its place and history stays
+                   valid.
+Early              One pulse. The lane realigns, history valid is cleared at
+                   once, history writes in flight are cancelled and ``mtx_``
+                   writes are dropped until history is valid again.
+Late               Two pulses, one at slot 0 and one at the marker, where the
+                   lane realigns as for an early marker.
+=================  ===========================================================
+
+After a realignment the switch stays open until all four lanes report
+history valid, three full turns later. An RLS update whose lane realigned
+after its observation is not written (section 6.5).
+
+10 Clocks
+=========
+
+10.1 Clocks and modes
+---------------------
+
+The clocks are named as below in every constraint file and limit.
+
+==========  ==========================================  ========  ==========
+Clock       Source                                      Period    Mode
+==========  ==========================================  ========  ==========
+core_clk    port ``core_clk``, southwest corner         7.864 ns  func
+dac_clk     generated on port ``dac_clk``, core_clk     7.864 ns  func
+            divided by 1
+pclk        port ``pclk``, asynchronous to core_clk     20.0 ns   func
+scan_clk    port ``core_clk`` at 25 MHz                 40.0 ns   scan_shift
+==========  ==========================================  ========  ==========
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0.
+In ``scan_shift`` both are 1, and the clock mux ``u_clock/u_apb_clock_mux``
+moves the pclk domain onto core_clk, so every scan flop shifts on scan_clk.
+The test enable of every clock gate is ``scan_en``.
+
+10.2 Clock regions
+------------------
+
+Each gated region has a final driver with a ``clock_gate`` (sg13g2_slgcp_1)
+at its entry. Every enable register is clocked from the ordinary balanced
+leaves, placed beside its gate, and reset to 1, so every gate is open during
+a core reset and through the initialisation. The regions are listed below.
+
+===================================  ======================  ================  ===================================
+Region                               Gate                    Enable register   Clocked while
+===================================  ======================  ================  ===================================
+Lane datapath (each lane)            ``u_laneN/u_gate``      ``run``           ``cfg_run`` is set at the lane port
+                                                                               or the lane initialises
+ADC data bank (96 registers)         ``u_clock/u_adc_gate``  ``adc_clock_on``  ``cfg_run`` is set or any lane
+                                                                               initialises
+RLS engine and covariance banks      ``u_clock/u_rls_gate``  ``rls_clock_on``  ``ADAPT_EN`` is set, the RLS
+                                                                               initialises or has work in flight
+Lane control region (each lane)      none                    --                always
+Kick merge, DAC bank, ``dac_clk``    none                    --                always
+Register file and CDC, ``adc_turn``  none                    --                always
+APB slave                            none (clock mux)        --                always
+===================================  ======================  ================  ===================================
+
+The lane datapath contains the input arithmetic, the history, FIR and
+decoupling pipelines. Its enable register ``run`` lies in the lane's control
+region beside the gate. ``adc_clock_on`` and ``rls_clock_on`` lie in
+``u_clock``.
+
+The lane control region holds the slot counter, the marker check, the gain
+and tap registers, the registers of every lane port and the SRAM clock pins.
+Configuration writes and tap commits therefore reach a lane whatever its
+datapath is doing. ``STATUS.RLS_ACTIVE`` shows ``rls_clock_on``.
+
+10.3 Clock trunk
+----------------
+
+The core clock enters at the southwest corner. A root driver sends it along
+the west margin to the band and along the band to the die centre, which is
+the centre of the load. From there a balanced tree of matched arms feeds the
+four lane clock pins, which lie close around the centre, and the final
+drivers of the top regions. The trunk and tree use double-width,
+double-spacing wires on Metal5 and TopMetal1 in the top's area. Inside a
+lane the clock runs from its pin to the centre of the lane's load and then
+through a balanced tree. The top regions are balanced to the lane's internal
+latency.
+
+The insertion delay is planned as follows, against the targets at the slow
+corner.
+
+==========================================  ==========  ==========
+Quantity                                    Plan        Target
+==========================================  ==========  ==========
+Root driver and trunk to the centre         1.3 ns      --
+Centre tree to lane pins and top drivers    0.4 ns      --
+Lane trunk and tree                         2.0 ns      --
+Final driver with gate                      0.2 ns      --
+Insertion delay to any register             3.9 ns      5.1 ns
+Skew across lanes and top                   0.3 ns      0.8 ns
+Spread of the four lane clock pins          0.1 ns      0.25 ns
+==========================================  ==========  ==========
+
+The 1.2 ns between plan and target is the margin for the trunk's length
+across the die. The tap latencies of the ADC bank, the DAC bank and the
+``dac_clk`` pin are part of the hand-off.
+
+10.4 Gate enable paths
+----------------------
+
+A gate sits near its region's entry, at about 2 ns, while its enable register
+is clocked from a balanced leaf at about 3.7 ns. The enable path therefore
+loses 1.7 ns of the period, and its budget at the slow corner is derived
+below.
+
+===============================================  =========
+Term                                             ns
+===============================================  =========
+Period                                           7.864
+Gate clock arrival, next edge                    + 2.0
+Enable register clock arrival                    - 3.7
+Setup uncertainty                                - 0.24
+Derate, 5% of 3.7 late and 2.0 early             - 0.29
+Gate setup (sg13g2_slgcp_1, slow Liberty)        - 0.3
+Left for clock-to-output, logic and wire         5.3
+===============================================  =========
+
+In the RTL every enable register drives its gate directly, so the path is
+a clock-to-output and one wire. Hold is met by the 1.7 ns by which the launch
+trails the gate.
+
+10.5 SRAM clock taps
+--------------------
+
+The SRAM read is the tightest path of the design. Its clock-to-output is
+6.56 ns for the 512x32 two-port macro in the slow Liberty (6.36 ns for the
+512x16 and 6.42 ns for the 512x64), and 6.89 ns after the 5% derate. The
+SRAM clock pins are therefore taken from a tap up to 0.4 ns ahead of their
+capture registers, which gives the budget below.
+
+===============================================  =========
+Term                                             ns
+===============================================  =========
+Period                                           7.864
+SRAM clock tap ahead of the capture register     + 0.4
+Setup uncertainty                                - 0.24
+Clock-to-output, derated                         - 6.89
+Left for the wire and the capture setup          1.13
+===============================================  =========
+
+Without the tap only 0.73 ns would remain. The input side can afford the
+early clock, because address setup is negative and WEN and MEN need at most
+0.54 ns, which leaves 6.68 ns for their paths. DIN and BM need up to 0.42 ns
+of hold at the fast corner and about 0.9 ns at the slow corner, where hold is
+also checked, so their paths get hold buffers.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The die is a rectangle of width to height 1.25:1 within 7 mm2. Utilization is
+taken as standard-cell area over the core area less the macros and their
+halos, and the outline is set for 62%. With ``N`` cells of about 14 um2 each,
+including scan flops, the die area is
+
+``A = N * 14 um2 / 0.62 + 3.12 mm2 (macros) + 0.81 mm2 (halos) + 0.26 mm2
+(margins and lane channel)``
+
+which is 22.6 um2 per cell over a fixed 4.19 mm2. The outline therefore stays
+within 7 mm2 up to about 124,000 cells. ``FIR_TAPS`` is set after the first
+synthesis to the value in 2 to 4 that comes nearest 136,000 placed cells
+within that limit. The plan's estimates and the first synthesis are compared
+below.
+
+===========================  ======================  ================================
+Figure                       Estimate                First synthesis
+===========================  ======================  ================================
+``FIR_TAPS``                 4 (3)                   set after the first synthesis
+Cells per lane               30,000 (24,000)         set after the first synthesis
+Top cells                    16,000                  set after the first synthesis
+Total cells                  136,000 (112,000)       set after the first synthesis
+Die area                     7.26 mm2 (6.72 mm2)     set after the first synthesis
+Die width x height           3,012 x 2,410 um        set after the first synthesis
+                             (2,898 x 2,319 um)
+===========================  ======================  ================================
+
+The figures in parentheses are for ``FIR_TAPS`` = 3. The counts, the chosen
+value and the outline are recorded with the run that gave them.
+
+11.2 Macros
+-----------
+
+The design holds 24 kit SRAMs, whose sizes are the kit's LEF figures. Every
+macro has its signal pins on one long edge.
+
+==================================  ===============  =====  ==========
+Macro                               Size (um)        Count  Area (mm2)
+==================================  ===============  =====  ==========
+RM_IHPSG13_2P_512x32_c2_bm_bist     685.5 x 219.8    12     1.808
+RM_IHPSG13_2P_512x16_c2_bm_bist     402.6 x 219.8    8      0.708
+RM_IHPSG13_1P_512x64_c2_bm_bist     784.5 x 191.3    4      0.600
+Total                                                24     3.12
+==================================  ===============  =====  ==========
+
+Each lane holds three 512x32 and two 512x16 macros (0.63 mm2), and the top
+holds the four 512x64 covariance banks (0.60 mm2). A 20 um halo lies on every
+macro side that is not on a region edge.
+
+11.3 Placement
+--------------
+
+The four lanes sit in the quadrants and the top band runs across the middle
+of the die. Each lane has its port edge, in its own frame the north edge,
+facing the band, with its port and clock pins at the east end of that edge.
+The orientations below put all four pin fields at the centre of the band.
+
+====  =========  ===========  =========================
+Lane  Quadrant   Orientation  Pin field
+====  =========  ===========  =========================
+0     southwest  R0           north edge, east end
+1     southeast  MY           north edge, west end
+2     northwest  MX           south edge, east end
+3     northeast  R180         south edge, west end
+====  =========  ===========  =========================
+
+The band holds the RLS, kick merge, control and APB logic in its centre,
+opposite the four lane pin fields, the ADC port bank at its west end, and the
+covariance banks in its west and east arms, two in each arm. The two banks of
+an arm are stacked with their pin edges facing across a channel of at least
+40 um, so the band is at least 2 x 191.3 + 40 = 423 um high. The channel
+between the west and east lanes is at most 50 um wide and carries only wires,
+the DAC bus going south and the APB bus coming north.
+
+At 7 mm2 the die is 2,958 x 2,366 um. Each lane then has (2,958 - 50) / 2 =
+1,454 um by (2,366 - 423) / 2 = 971 um, or 1.41 mm2. This holds a lane of
+``FIR_TAPS`` = 3 (1.34 mm2 with its halos) but not one of 4 (1.47 mm2). At
+1,454 um a lane cannot hold its three 512x32 and two 512x16 macros in two rows
+with halos, so the lane floorplan places a third row or a stacked pair. Every
+SRAM pin edge faces logic or a channel of at least 40 um, because narrower
+channels between IHP SRAMs have failed global routing. Inside a lane the
+history store lies nearest the input stage.
+
+11.4 Layers and power grid
+--------------------------
+
+The routing layers and the power grid of each level are listed below.
+
+==========  ===================  =============================================
+Level       Signal layers        Power grid
+==========  ===================  =============================================
+Lane        Metal1 to Metal5     Metal1 rails, Metal5 stripes across the SRAMs
+                                 joining their Metal4 supply pins, TopMetal1
+                                 straps carrying the lane's supply pins
+Top         Metal1 to TopMetal2  own grid in the band, TopMetal2 joining the
+                                 lanes' TopMetal1 straps
+Trunk       Metal5, TopMetal1    --
+==========  ===================  =============================================
+
+Static IR drop is limited to 3% per rail. Because the drops of the two levels
+add along the path from the top's grid to a lane cell, 1.5% is given to the
+lane and 1.5% to the top. Idle standard-cell power, with feedback off and
+adaptation frozen, must stay within 15% of the sustained workload's, which the
+regional gates provide.

@@ -1,0 +1,154 @@
+=====================================
+Cedaredge-TFB integration notes
+=====================================
+
+1 Design
+========
+
+Cedaredge-TFB is the digital core of the transverse feedback chip. It sits
+between the on-die four-way ADC and the kicker DAC, runs on the 127.15 MHz
+core clock taken from the ADC's divider, and is configured over APB3 at
+50 MHz. It is handed over as one hard block, ``tfb_top``, which contains four
+placements of the hardened lane ``tfb_lane``. The function, the floorplan
+and the clock trunk are given in the specification, and the ports and
+registers in the interface description.
+
+2 Ports and timing budgets
+==========================
+
+The block's timing budgets at its pins are listed below for the ``func``
+mode. Each delay is the share of the period that lies outside the block, and
+each is met at the slow corner (1.08 V, 125 C) and the fast corner with 5%
+derate.
+
++--------------------------------+-------------+----------------+----------------+----------------+
+| Ports                          | Edge        | Clock          | Input delay    | Output delay   |
++================================+=============+================+================+================+
+| ``adc_data``, ``adc_turn``     | west        | ADC bank clock | 0.4 to 2.75 ns | --             |
++--------------------------------+-------------+----------------+----------------+----------------+
+| ``dac_data``                   | south       | ``dac_clk`` at | --             | 0.0 to 3.1 ns  |
+|                                |             | its pin        |                |                |
++--------------------------------+-------------+----------------+----------------+----------------+
+| ``psel``, ``penable``,         | north       | pclk           | 0 to 10.0 ns   | --             |
+| ``pwrite``, ``paddr``,         |             |                |                |                |
+| ``pwdata``                     |             |                |                |                |
++--------------------------------+-------------+----------------+----------------+----------------+
+| ``prdata``, ``pready``,        | north       | pclk           | --             | 0 to 10.0 ns   |
+| ``pslverr``                    |             |                |                |                |
++--------------------------------+-------------+----------------+----------------+----------------+
+| ``core_rst_n``, ``scan_en``,   | west, north | core_clk       | 0 to 1.97 ns   | --             |
+| ``test_mode``, ``scan_in``     |             |                |                |                |
++--------------------------------+-------------+----------------+----------------+----------------+
+| ``scan_out``                   | north       | core_clk       | --             | 0 to 1.97 ns   |
++--------------------------------+-------------+----------------+----------------+----------------+
+| ``presetn``                    | north       | pclk           | 0 to 5.0 ns    | --             |
++--------------------------------+-------------+----------------+----------------+----------------+
+
+The resets and test ports are given 25% of their clock's period. Inputs are
+characterised with an sg13g2_buf_4 driver (sg13g2_buf_8 on ``core_clk`` and
+``pclk``), and every output with a 20 fF load. In ``scan_shift`` every port
+has 25% of the 40 ns scan period on each side. Every path between pclk and
+core_clk is a synchronized handshake bounded to 7.8 ns inside the block, so
+the two clocks need no phase relation.
+
+3 ADC launch alignment
+======================
+
+The ADC input delays count from the mean clock arrival at the ADC port bank,
+not from the ``core_clk`` pin. The bank's registers lie within 0.3 ns of each
+other, and the plan puts their mean arrival at about 3.9 ns after the pin.
+The ADC's launch clock must therefore be delayed from ``core_clk`` at the
+block pin by that arrival, so that a sample changes at the ``adc_data`` pins
+no earlier than 0.4 ns and settles no later than 2.75 ns after the bank's
+clock edge. Without the alignment the 0.4 ns minimum delay is lost to the
+trunk's insertion delay and the bank sees hold violations.
+
+The tap latencies of the trunk are part of the hand-off and are listed below,
+measured from the ``core_clk`` pin. The planned figures come from the trunk
+plan of the specification, section 10.3. The measured figures are set after
+clock tree synthesis.
+
+=================================  ==========  ============================  ============================
+Tap                                Plan        Slow corner                   Fast corner
+=================================  ==========  ============================  ============================
+ADC port bank, mean arrival        3.9 ns      set after clock tree          set after clock tree
+                                               synthesis                     synthesis
+ADC port bank, spread              0.3 ns      set after clock tree          set after clock tree
+                                               synthesis                     synthesis
+DAC port bank, mean arrival        3.9 ns      set after clock tree          set after clock tree
+                                               synthesis                     synthesis
+``dac_clk`` output pin             --          set after clock tree          set after clock tree
+                                               synthesis                     synthesis
+Lane clock pins, four lanes        1.7 ns      set after clock tree          set after clock tree
+                                               synthesis                     synthesis
+=================================  ==========  ============================  ============================
+
+4 Forwarded DAC clock
+=====================
+
+``dac_clk`` is ``core_clk`` forwarded from the DAC bank's own regional driver
+and routed beside the ``dac_data`` bus to the south edge. It is never gated.
+It runs during both resets, and in ``scan_shift`` it carries the scan clock.
+The DAC must capture ``dac_data`` on the rising edge of ``dac_clk``. At the
+block pins the data are valid at least 3.1 ns before that edge and stay
+valid until it, so the chip must route ``dac_clk`` and ``dac_data`` to the
+DAC with matched delays. ``dac_data`` is 0 from a core reset until the
+feedback switch closes.
+
+5 Resets
+========
+
+``core_rst_n`` and ``presetn`` can be asserted and released in any order.
+Each is asserted asynchronously and released through a synchronizer in its
+own clock domain, and the minimum lengths below must be met with ``core_clk``
+running.
+
+==============  ================================  ===================================
+Reset           Minimum length                    Ready after release
+==============  ================================  ===================================
+``core_rst_n``  16 core_clk cycles (125.8 ns)     ``STATUS.INIT_DONE`` after 518 to
+                                                  520 core_clk cycles
+``presetn``     5 pclk cycles (100 ns)            core-register accesses from the 5th
+                                                  pclk edge
+==============  ================================  ===================================
+
+Until ``INIT_DONE`` the slot matrices and covariance banks are being
+initialised and the feedback switch stays open, but the registers can be
+written. Kicks reach the DAC three full turns after the first turn marker
+that follows ``INIT_DONE``, provided ``CTRL.FB_EN`` is set. In ``scan_shift``
+(``test_mode`` = 1) both resets bypass their synchronizers and act directly.
+
+6 Hand-off views
+================
+
+Every view is built by make from the repository's own checkout. The views
+are listed below.
+
+==========================  =====================================  ==============================
+View                        Content                                Corners and modes
+==========================  =====================================  ==============================
+GDS                         ``tfb_top`` with the four lanes        --
+                            merged
+LEF                         ``tfb_top`` abstract with pins and     --
+                            obstructions
+Liberty                     ``tfb_top`` timing model               slow and fast, ``func``
+Netlist                     routed Verilog of ``tfb_top`` and      --
+                            ``tfb_lane``
+SPEF                        ``tfb_top`` and ``tfb_lane``           slow and fast
+SDC                         ``tfb_top`` constraints                ``func`` and ``scan_shift``
+Tap latencies               the table of section 3                 slow and fast
+==========================  =====================================  ==============================
+
+The lane's own GDS, LEF, Liberty and SDC are part of the build, for flat
+timing of the block across its hierarchy.
+
+7 Power pins
+============
+
+The block has one supply, ``VDD`` at the core voltage (1.2 V nominal), and
+one ground, ``VSS``. The SRAMs' array supply is joined to ``VDD`` inside the
+block. The lanes bring their supply pins out on TopMetal1 straps, which the
+top's grid joins from TopMetal2, and the block's supply pins lie on
+TopMetal2. The static IR drop inside the block is limited to 3% per rail,
+1.5% in the lane and 1.5% in the top, measured from the block's supply pins.
+The chip grid's own drop comes on top of that.
