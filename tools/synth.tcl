@@ -83,6 +83,11 @@ set_keep_registers
 if {[llength [dict get $option reset]]} {
     set_reset_inputs [dict get $option reset]
 }
+
+# The history store keeps all three turns whatever FIR_TAPS reads, so its
+# macros stay even where no read data is used
+set_design_rules -keep_macros
+
 foreach module [dict get $option blackbox] {
     read_rtl -blackbox $module
 }

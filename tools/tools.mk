@@ -106,3 +106,13 @@ define equiv_run
 	    status=$$?; tail -n 5 run.log; exit $$status
 endef
 
+
+# ============================================================================
+# Presence of the tools
+# ============================================================================
+
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "FAIL prerequisites: $$tool is not installed"; exit 1; }; \
+	done
+.PHONY: tools-check
