@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, check and sign-off targets of Cedaredge-TFB
+# ----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.DEFAULT_GOAL  := help
+
+BUILD          := build
+SYNTH_DIR      := $(BUILD)/synth
+EQUIV_DIR      := $(BUILD)/equiv
+STAMP_DIR      := $(BUILD)/stamps
+CI_DIR         := $(BUILD)/ci
+
+PYTHON         ?= python3
+SIGNOFF        ?= signoff
+SIGNOFF_JOBS   ?= 4
+
+# Timing view of the placed lane, read by the top's synthesis once it exists
+LANE_LIB_SLOW  ?= $(BUILD)/views/tfb_lane/tfb_lane.slow.lib
+
+include tools/tools.mk
+include flow/phys.mk
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# The design files list every RTL file once, in compile order
+design_files    = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+LANE_RTL       := $(call design_files,designs/tfb_lane.json)
+TOP_RTL        := $(call design_files,designs/tfb_top.json)
+
+# The top builds the lane as a box, so it leaves out the lane's own units
+TOP_SYNTH_RTL  := $(filter-out rtl/lane_%,$(TOP_RTL))
+
+LANE_MACROS    := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+TOP_MACROS     := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+LANE_SDC       := constraints/tfb_lane.func.sdc
+TOP_SDC        := constraints/tfb_top.func.sdc
+
+LANE_TIMING    := $(wildcard $(LANE_LIB_SLOW))
+TOP_BOXES      := $(if $(LANE_TIMING),,tfb_lane)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hash of its inputs' content and of a text (tool
+# versions), and is rewritten only when that hash changes. Stages depend on
+# stamps, so a new date alone redoes nothing.
+
+# stamp_rule: stamp file, input files, text
+define stamp_rule
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+LANE_NETLIST   := $(SYNTH_DIR)/tfb_lane/tfb_lane.synth.v
+TOP_NETLIST    := $(SYNTH_DIR)/tfb_top/tfb_top.synth.v
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/synth.tfb_lane,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(eval $(call stamp_rule,$(STAMP_DIR)/synth.tfb_top,$(TOP_SYNTH_RTL) $(TOP_SDC) $(LANE_TIMING) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(TOP_BOXES)))
+
+$(LANE_NETLIST): $(STAMP_DIR)/synth.tfb_lane
+	$(call synth_run,tfb_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_MACROS),rst_n,,)
+
+$(TOP_NETLIST): $(STAMP_DIR)/synth.tfb_top
+	$(call synth_run,tfb_top,$(TOP_SYNTH_RTL),$(TOP_SDC),$(TOP_MACROS),core_rst_n presetn,$(TOP_BOXES),$(LANE_TIMING))
+
+.PHONY: synth-lane synth-top synth count
+
+synth-lane: $(LANE_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+synth: synth-lane synth-top
+
+count: $(LANE_NETLIST) $(TOP_NETLIST)
+	@paste $(SYNTH_DIR)/tfb_lane/tfb_lane.counts.txt $(SYNTH_DIR)/tfb_top/tfb_top.counts.txt \
+	    | awk '{ printf "%-24s %14s %14s\n", $$1, $$2, $$4 }'
+
+# ============================================================================
+# Equivalence with the RTL
+# ============================================================================
+
+# The physical flow may point these at its last netlist
+EQUIV_LANE_NETLIST ?= $(LANE_NETLIST)
+EQUIV_TOP_NETLIST  ?= $(TOP_NETLIST)
+EQUIV_HOLD         ?=
+
+.PHONY: equiv-lane equiv-top
+
+equiv-lane: $(EQUIV_LANE_NETLIST)
+	$(call equiv_run,tfb_lane,$(LANE_RTL),$(EQUIV_LANE_NETLIST),$(SYNTH_DIR)/tfb_lane/stages,$(LANE_MACROS),,clk,$(EQUIV_HOLD))
+
+equiv-top: $(EQUIV_TOP_NETLIST)
+	$(call equiv_run,tfb_top,$(TOP_SYNTH_RTL),$(EQUIV_TOP_NETLIST),$(SYNTH_DIR)/tfb_top/stages,$(TOP_MACROS),tfb_lane,core_clk pclk,$(EQUIV_HOLD))
+
+# ============================================================================
+# Model, cases and bench
+# ============================================================================
+
+.PHONY: cases cases-check model-test bench
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+bench:
+	tb/run_bench.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Placed layouts from the physical flow, else the synthesized netlists
+EARLY_LANE_INPUT ?= $(or $(LANE_PLACED_DEF),$(LANE_NETLIST))
+EARLY_TOP_INPUT  ?= $(or $(TOP_PLACED_DEF),$(TOP_NETLIST))
+
+.PHONY: signoff-fb-lane signoff-fb-top early-lane early-top signoff-lane signoff-top
+
+signoff-fb-lane:
+	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff_fb/tfb_lane
+
+signoff-fb-top:
+	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff_fb/tfb_top
+
+early-lane: $(EARLY_LANE_INPUT)
+	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS) --early $(EARLY_LANE_INPUT) --out $(BUILD)/signoff_early/tfb_lane
+
+early-top: $(EARLY_TOP_INPUT)
+	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP_INPUT) --out $(BUILD)/signoff_early/tfb_top
+
+signoff-lane:
+	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Targets of the physical flow that CI runs, and its floorplan check
+PHYS_CI_TARGETS    ?=
+FLOORPLAN_CHECK    ?= $(PYTHON) checks/floorplan_check.py
+
+.PHONY: ci phys-ci floorplan-check
+
+phys-ci:
+	@if [ -z "$(strip $(PHYS_CI_TARGETS))" ]; then echo "no physical flow targets are defined"; exit 1; fi
+	$(MAKE) --no-print-directory $(PHYS_CI_TARGETS)
+
+floorplan-check:
+	@test -f checks/floorplan_check.py || { echo "checks/floorplan_check.py is missing"; exit 1; }
+	$(FLOORPLAN_CHECK)
+
+CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check synth-lane synth-top \
+            phys-ci early-lane early-top floorplan-check equiv-lane equiv-top
+
+# Each step runs on, whatever the one before gave, so one run shows every
+# failure. Logs stay in build/ci.
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%s %-18s %5d s  %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(CI_DIR)/$$step.log; \
+	    if [ $$verdict = FAIL ]; then tail -n 5 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Help
+# ============================================================================
+
+.PHONY: help
+
+help:
+	@echo "synth-lane synth-top count      synthesis and cell counts"
+	@echo "equiv-lane equiv-top            equivalence of the netlists with the RTL"
+	@echo "cases cases-check model-test    reference model"
+	@echo "bench                           top-level testbench"
+	@echo "signoff-fb-lane signoff-fb-top  sign-off of the sources and bench"
+	@echo "early-lane early-top            sign-off of constraints before routing"
+	@echo "ci                              every CI step"

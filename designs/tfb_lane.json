@@ -1,0 +1,87 @@
+{
+  "top": "tfb_lane",
+  "files": [
+    "rtl/sync_reset.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sram_2p_512x16.sv",
+    "rtl/lane_input.sv",
+    "rtl/lane_history.sv",
+    "rtl/lane_fir.sv",
+    "rtl/lane_decouple.sv",
+    "rtl/tfb_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.864,
+      "target_ns": 7.864
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tfb_tb",
+    "files": [
+      "rtl/sync_bit.sv",
+      "rtl/clock_mux.sv",
+      "rtl/sram_1p_512x64.sv",
+      "rtl/top_clock.sv",
+      "rtl/top_adc_capture.sv",
+      "rtl/top_kick_merge.sv",
+      "rtl/top_rls_recip.sv",
+      "rtl/top_rls_covariance.sv",
+      "rtl/top_rls.sv",
+      "rtl/top_apb.sv",
+      "rtl/top_cdc.sv",
+      "rtl/tfb_top.sv",
+      "tb/tfb_tb_pkg.sv",
+      "tb/tfb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=saturation",
+      "+test=adapt_no_feedback",
+      "+test=idle_restart",
+      "+test=adapt_switch",
+      "+test=tap_commit",
+      "+test=turn_marker",
+      "+test=apb_access",
+      "+test=reset_traffic",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_handshake"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tfb_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/phys.mk",
+    "sdc": [
+      "constraints/tfb_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

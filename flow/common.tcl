@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# common.tcl
+# Kit files and stage helpers shared by both levels
+# ----------------------------------------------------------------------------
+
+# Run settings from make
+
+set level     $::env(PHYS_LEVEL)
+set phys_dir  $::env(PHYS_DIR)
+set netlist   $::env(PHYS_NETLIST)
+set sdc_file  $::env(PHYS_SDC)
+set flow_dir  [file dirname [info script]]
+file mkdir $phys_dir/reports
+
+# Kit files
+
+set kit_dir       $::env(PDK_ROOT)/ihp-sg13g2
+set platform_dir  $::env(PHYS_PLATFORM_DIR)
+set cell_lib_dir  $kit_dir/libs.ref/sg13g2_stdcell/lib
+set sram_dir      $kit_dir/libs.ref/sg13g2_sram
+set tracks_file   $kit_dir/libs.tech/librelane/sg13g2_stdcell/tracks.info
+
+# Technology and cell views as sign-off reads them, whose via rules differ
+# from the copies in libs.ref
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set rc_script     $platform_dir/setRC.tcl
+
+# Liberty corners: cells, then memories
+set corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+set site          CoreSite
+set row_height    3.78
+set site_width    0.48
+
+# Level settings
+
+source $flow_dir/$level/setup.tcl
+
+# Stage helpers
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::sram_masters {
+    read_lef $::sram_dir/lef/$master.lef
+  }
+  foreach block $::block_views {
+    read_lef $block.lef
+  }
+}
+
+proc read_timing_views {{corner slow}} {
+  lassign [dict get $::corners $corner] cell_lib sram_suffix
+  read_liberty $::cell_lib_dir/$cell_lib.lib
+  foreach master $::sram_masters {
+    read_liberty $::sram_dir/lib/${master}_$sram_suffix.lib
+  }
+  foreach block $::block_views {
+    read_liberty $block.$corner.lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  source $::rc_script
+}
+
+proc open_stage {stage} {
+  read_physical_views
+  read_timing_views
+  read_db $::phys_dir/$stage.odb
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+  write_db  $::phys_dir/$stage.odb
+  write_def $::phys_dir/$stage.def
+}
+
+proc make_kit_tracks {} {
+  set handle [open $::tracks_file]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer axis offset pitch
+    if {$axis eq "X"} {
+      make_tracks $layer -x_offset $offset -x_pitch $pitch
+    } else {
+      make_tracks $layer -y_offset $offset -y_pitch $pitch
+    }
+  }
+  close $handle
+}
+
+# Instances of one master, by name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc ports_with_prefix {prefix} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[string match $prefix* [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] \
+               [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# pdngen also makes pins of rail and stripe ends at the die edge, so the
+# supply pins are rebuilt from the shapes on the pin layer alone
+proc keep_supply_pins_on {pin_layer} {
+  foreach net_name {VDD VSS} {
+    set bterm [[ord::get_db_block] findBTerm $net_name]
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq $pin_layer} {
+          lappend straps [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    foreach strap $straps {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin {*}$strap
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+# Timing and size figures of a stage
+proc report_stage {stage} {
+  set report $::phys_dir/reports/$stage
+  report_design_area
+  report_wns
+  report_tns
+  report_worst_slack -max
+  report_tns > $report.tns.rpt
+  report_wns > $report.wns.rpt
+  report_checks -path_delay max -group_path_count 10 -format end > $report.ends.rpt
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew capacitance fanout} \
+    -digits 3 > $report.paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.rpt
+}

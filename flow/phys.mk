@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# phys.mk
+# Floorplan, grid, scan and placement of both levels
+# ----------------------------------------------------------------------------
+
+include tools/pnr.mk
+
+# ============================================================================
+# Inputs and folders
+# ============================================================================
+
+PHYS_DIR        := build/phys
+VIEW_DIR        := build/views
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_VIEWER   ?= openroad -no_init -exit
+IMAGE_DIR       := doc/images
+
+phys_netlist_tfb_lane := build/synth/tfb_lane/tfb_lane.synth.v
+phys_netlist_tfb_top  := build/synth/tfb_top/tfb_top.synth.v
+phys_sdc_tfb_lane     := constraints/tfb_lane.func.sdc
+phys_sdc_tfb_top      := constraints/tfb_top.func.sdc
+
+LANE_VIEWS      := $(VIEW_DIR)/tfb_lane/tfb_lane.lef \
+                   $(foreach corner,slow typ fast,$(VIEW_DIR)/tfb_lane/tfb_lane.$(corner).lib)
+LANE_PLACED_DEF := $(PHYS_DIR)/tfb_lane/place.def
+TOP_PLACED_DEF  := $(PHYS_DIR)/tfb_top/place.def
+
+phys_env = PHYS_LEVEL=$(1) PHYS_DIR=$(PHYS_DIR)/$(1) PHYS_VIEW_DIR=$(VIEW_DIR) \
+           PHYS_NETLIST=$(phys_netlist_$(1)) PHYS_SDC=$(phys_sdc_$(1)) \
+           PHYS_PLATFORM_DIR=$(PLATFORM_DIR)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# phys_stage: level, stage, inputs. Each stage starts from the database of
+# the one before, so only the stages after a change run again.
+define phys_stage
+$(PHYS_DIR)/$(1)/$(2).odb: $(3) flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl
+	@mkdir -p $$(@D)
+	$$(call phys_env,$(1)) $$(PNR_RUN) $$(@D)/$(2).log flow/$(1)/$(2).tcl > /dev/null \
+	    || { tail -n 20 $$(@D)/$(2).log; exit 1; }
+
+$(PHYS_DIR)/$(1)/$(2).def: $(PHYS_DIR)/$(1)/$(2).odb
+	@test -f $$@
+endef
+
+$(eval $(call phys_stage,tfb_lane,floorplan,$(phys_netlist_tfb_lane) $(phys_sdc_tfb_lane)))
+$(eval $(call phys_stage,tfb_lane,pdn,$(PHYS_DIR)/tfb_lane/floorplan.odb))
+$(eval $(call phys_stage,tfb_lane,scan,$(PHYS_DIR)/tfb_lane/pdn.odb flow/scan_swap.tcl))
+$(eval $(call phys_stage,tfb_lane,place,$(PHYS_DIR)/tfb_lane/scan.odb flow/capture_banks.tcl))
+
+$(eval $(call phys_stage,tfb_top,floorplan,$(phys_netlist_tfb_top) $(phys_sdc_tfb_top) $(LANE_VIEWS)))
+$(eval $(call phys_stage,tfb_top,pdn,$(PHYS_DIR)/tfb_top/floorplan.odb))
+$(eval $(call phys_stage,tfb_top,scan,$(PHYS_DIR)/tfb_top/pdn.odb flow/scan_swap.tcl))
+$(eval $(call phys_stage,tfb_top,place,$(PHYS_DIR)/tfb_top/scan.odb flow/capture_banks.tcl))
+
+# Lane abstract and timing views, read by the top's floorplan and synthesis
+$(LANE_VIEWS) &: $(PHYS_DIR)/tfb_lane/place.odb flow/common.tcl flow/tfb_lane/abstract.tcl
+	@for corner in slow typ fast; do \
+	    $(call phys_env,tfb_lane) PHYS_CORNER=$$corner \
+	        $(PNR_RUN) $(PHYS_DIR)/tfb_lane/abstract.$$corner.log flow/tfb_lane/abstract.tcl > /dev/null \
+	        || { tail -n 20 $(PHYS_DIR)/tfb_lane/abstract.$$corner.log; exit 1; }; \
+	done
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# phys_image: level, stage, picture
+define phys_image
+	$(call phys_env,$(1)) PHYS_STAGE=$(2) PHYS_IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) flow/image.tcl > $(PHYS_DIR)/$(1)/image.log 2>&1 \
+	    || { tail -n 20 $(PHYS_DIR)/$(1)/image.log; exit 1; }
+endef
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: phys-lane phys-top phys phys-images
+
+phys-lane: $(LANE_PLACED_DEF) $(LANE_VIEWS)
+
+phys-top: $(TOP_PLACED_DEF)
+
+phys: phys-lane phys-top
+
+phys-images: $(LANE_PLACED_DEF) $(TOP_PLACED_DEF) $(LANE_VIEWS)
+	$(call phys_image,tfb_lane,place,$(IMAGE_DIR)/tfb_lane_placed.png)
+	$(call phys_image,tfb_top,place,$(IMAGE_DIR)/tfb_top_placed.png)
+
+PHYS_CI_TARGETS ?= phys-lane phys-top
