@@ -13,10 +13,10 @@ from pathlib import Path
 
 import tfb_model as tfb
 
-FIR_TAPS = 4
+FIR_TAPS = 3
 
 LEAD_LINES = 600
-TURNS = 12
+TURNS = 14
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
 

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tfb_lane #(
-  parameter int FIR_TAPS = 4
+  parameter int FIR_TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -728,7 +728,7 @@ module top_rls (
     assign access = {init_run, writeback_request[bank], kick_request[bank], read_request[bank]};
 
     bank_single_access : assert property (
-      @(posedge clk) (access & (access - 4'd1)) == 4'd0
+      @(posedge clk) disable iff (!rst_n) (access & (access - 4'd1)) == 4'd0
     );
   end
 
@@ -744,7 +744,7 @@ module top_rls (
     end
 
     matrix_data_held : assert property (
-      @(posedge clk) !(matrix_load[lane] && waiting)
+      @(posedge clk) disable iff (!rst_n) !(matrix_load[lane] && waiting)
     );
   end
 
@@ -765,7 +765,7 @@ module top_rls (
   end
 
   fresh_word_read : assert property (
-    @(posedge clk) !(start_update && word_pending)
+    @(posedge clk) disable iff (!rst_n) !(start_update && word_pending)
   );
 
 endmodule
