@@ -1,6 +1,7 @@
 {
   "top": "tfb_lane",
   "files": [
+    "rtl/tfb_pkg.sv",
     "rtl/sync_reset.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_512x32.sv",

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tfb_lane #(
-  parameter int FIR_TAPS = 3
+  parameter int FIR_TAPS = tfb_pkg::FIR_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,
