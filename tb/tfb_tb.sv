@@ -1,0 +1,2172 @@
+// ----------------------------------------------------------------------------
+// tfb_tb.sv
+// Self-checking top-level testbench of tfb_top
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tfb_tb;
+
+  import tfb_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic        core_clk   = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic [95:0] adc_data   = '0;
+  logic        adc_turn   = 1'b0;
+  wire  [95:0] dac_data;
+  wire         dac_clk;
+  logic        pclk       = 1'b0;
+  logic        presetn    = 1'b1;
+  logic        psel       = 1'b0;
+  logic        penable    = 1'b0;
+  logic        pwrite     = 1'b0;
+  logic [11:0] paddr      = '0;
+  logic [31:0] pwdata     = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [19:0] scan_in    = '0;
+  wire  [19:0] scan_out;
+
+  tfb_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .adc_data   (adc_data),
+    .adc_turn   (adc_turn),
+    .dac_data   (dac_data),
+    .dac_clk    (dac_clk),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .paddr      (paddr),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_period_ns = 7.864;
+
+  localparam real PCLK_PERIOD_NS = 20.0;
+
+  // The APB clock starts off the core grid, so no edges of the two clocks
+  // ever meet at 7.864 ns and the crossing order is never a simulator race
+  localparam real PCLK_PHASE_NS = 3.217;
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // Power-on reset falls before the first clock edge, so that every
+  // asynchronous reset sees an edge and acts from a random start state
+  initial begin : power_on_reset
+    #0.5;
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+  end
+
+  initial begin : apb_clock
+    #(PCLK_PHASE_NS);
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  string  test_name       = "";
+  longint cycle           = 0;
+  real    last_negedge    = 0.0;
+  int     errors          = 0;
+  int     kick_errors     = 0;
+  longint watchdog_cycles = 400000;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60) begin
+      $display("CHECK FAILED at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+    end else if (errors == 61) begin
+      $display("CHECK FAILED: later failures are only counted");
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s", message);
+  endfunction
+
+  function automatic void phase(string message);
+    $display("PHASE cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Sample source
+  // ==========================================================================
+
+  typedef enum int {
+    SOURCE_IDLE,
+    SOURCE_RANDOM,
+    SOURCE_VECTOR,
+    SOURCE_PATTERN
+  } source_t;
+
+  source_t source            = SOURCE_IDLE;
+  bit      markers_on        = 1'b0;
+  bit      marker_skip_next  = 1'b0;
+  int      marker_restart_at = -1;
+  longint  marker_at_cycle   = -1;
+  int      amplitude         = 1500;
+  int      drive_slot        = 0;
+  int      drive_turn        = 0;
+
+  localparam int VECTOR_MAX = 16384;
+
+  // The top bit of every entry marks a line that the file did not fill
+  logic [97:0] stim_mem   [VECTOR_MAX];
+  logic [96:0] expect_mem [VECTOR_MAX];
+  logic [32:0] config_mem [1024];
+  logic [95:0] seen_log   [VECTOR_MAX + 64];
+  int          vector_count  = 0;
+  int          expect_count  = 0;
+  int          config_count  = 0;
+  int          vector_index  = 0;
+  longint      vector_base   = -1;
+  bit          vector_log_on = 1'b0;
+
+  int pattern_value [LANES][SLOTS][2][2];
+
+  function automatic logic [11:0] random_sample();
+    int value;
+    value = int'($urandom_range(2 * amplitude)) - amplitude;
+    return 12'(saturate(value, 12));
+  endfunction
+
+  function automatic void make_pattern();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          for (int plane = 0; plane < 2; plane++) begin
+            pattern_value[lane][slot][parity][plane] = signed12(random_sample());
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reference state of the design
+  // ==========================================================================
+
+  localparam int OFF      = 0;
+  localparam int ON       = 1;
+  localparam int CHANGING = 2;
+
+  bit     init_done_seen  = 1'b0;
+  bit     core_in_reset   = 1'b1;
+  longint core_release    = 0;
+  bit     mdl_aligned     = 1'b0;
+  int     mdl_slot        = 0;
+  int     mdl_count       = 0;
+  int     mdl_turn        = 0;
+  int     marker_events   = 0;
+  int     run_state       = OFF;
+  int     fb_state        = OFF;
+  bit     golden_ok       = 1'b0;
+  bit     track_on        = 1'b0;
+  bit     period_on       = 1'b0;
+
+  localparam int TURN_LOG = 256;
+  longint turn_start [TURN_LOG];
+
+  // Switch closure seen by the reference, for the update count
+  bit     closed_seen     = 1'b0;
+  int     closed_turn     = 0;
+  longint closed_cycle    = 0;
+  bit     closed_broken   = 1'b0;
+
+  // Golden arithmetic state, D = identity
+  int fir_taps     = 4;
+  int gain         [LANES][2];
+  int tap_shadow   [16];
+  int tap_active   [16];
+  bit commit_pending = 1'b0;
+  int kick_limit   [2];
+  int hist         [LANES][SLOTS][3][2];
+
+  // Expectation of every sample in flight
+  localparam int RING        = 64;
+  localparam int KIND_ANY    = 0;
+  localparam int KIND_ZERO   = 1;
+  localparam int KIND_GOLD   = 2;
+  localparam int KIND_EITHER = 3;
+  localparam int KIND_VECTOR = 4;
+  localparam int KIND_TRACK  = 5;
+  localparam int KIND_PERIOD = 6;
+
+  longint      rec_cycle  [RING];
+  int          rec_kind   [RING];
+  logic [95:0] rec_gold   [RING];
+  bit          rec_valid  [RING];
+  int          rec_slot   [RING];
+  int          rec_turn   [RING];
+  int          rec_vector [RING];
+
+  // Checking statistics
+  int     gold_checked    = 0;
+  int     gold_nonzero    = 0;
+  int     zero_checked    = 0;
+  int     vector_checked  = 0;
+  int     vector_mismatch = 0;
+  longint x_check_from    = 1 << 30;
+
+  // Per-slot first deviation from the identity golden
+  int     dev_turn    [LANES][SLOTS];
+  longint track_first_closed = -1;
+
+  // Kicks of the period-two pattern
+  logic [23:0] period_kick [LANES][SLOTS][2];
+  int          period_first_turn = 0;
+  int          period_checked    = 0;
+
+  initial begin
+    for (int index = 0; index < RING; index++) begin
+      rec_cycle[index]  = -1;
+      rec_kind[index]   = KIND_ANY;
+      rec_gold[index]   = '0;
+      rec_valid[index]  = 1'b0;
+      rec_slot[index]   = -1;
+      rec_turn[index]   = 0;
+      rec_vector[index] = -1;
+    end
+    for (int index = 0; index < TURN_LOG; index++) turn_start[index] = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        dev_turn[lane][slot] = -1;
+        for (int tap = 0; tap < 3; tap++) begin
+          hist[lane][slot][tap][0] = 0;
+          hist[lane][slot][tap][1] = 0;
+        end
+        for (int parity = 0; parity < 2; parity++) begin
+          period_kick[lane][slot][parity] = '0;
+          pattern_value[lane][slot][parity][0] = 0;
+          pattern_value[lane][slot][parity][1] = 0;
+        end
+      end
+    end
+    for (int index = 0; index < VECTOR_MAX + 64; index++) seen_log[index] = '0;
+    reset_golden();
+  end
+
+  function automatic void reset_golden();
+    for (int lane = 0; lane < LANES; lane++) begin
+      gain[lane][0] = 16384;
+      gain[lane][1] = 16384;
+    end
+    for (int tap = 0; tap < 16; tap++) begin
+      tap_shadow[tap] = 0;
+      tap_active[tap] = 0;
+    end
+    commit_pending = 1'b0;
+    kick_limit[0]  = 2047;
+    kick_limit[1]  = 2047;
+  endfunction
+
+  // FIR and decoupling of one sample in every lane, D = identity
+  function automatic logic [95:0] golden_kicks(logic [95:0] data, int slot);
+    logic [95:0] kicks;
+    int          x [2];
+    int          f [2];
+    int          kick;
+    longint      sum;
+    kicks = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        x[plane] = gained_sample(bus_value(data, lane, plane), gain[lane][plane]);
+      end
+      for (int row = 0; row < 2; row++) begin
+        sum = 0;
+        for (int tap = 0; tap < fir_taps; tap++) begin
+          for (int col = 0; col < 2; col++) begin
+            sum += longint'(tap_active[4 * tap + 2 * row + col])
+                 * longint'(tap == 0 ? x[col] : hist[lane][slot][tap - 1][col]);
+          end
+        end
+        f[row] = int'(saturate(round_shift(sum, 14), 12));
+      end
+      for (int row = 0; row < 2; row++) begin
+        sum  = longint'(1024) * longint'(f[row]);
+        kick = limit_kick(int'(saturate(round_shift(sum, 10), 12)), kick_limit[row]);
+        kicks[24 * lane + 12 * row +: 12] = 12'(kick);
+      end
+      for (int plane = 0; plane < 2; plane++) begin
+        hist[lane][slot][2][plane] = hist[lane][slot][1][plane];
+        hist[lane][slot][1][plane] = hist[lane][slot][0][plane];
+        hist[lane][slot][0][plane] = x[plane];
+      end
+    end
+    return kicks;
+  endfunction
+
+  function automatic int classify(bit valid);
+    if (core_in_reset) return KIND_ANY;
+    if (!valid || fb_state == OFF) return KIND_ZERO;
+    if (period_on && fb_state == ON) return KIND_PERIOD;
+    if (!golden_ok) return KIND_ANY;
+    if (fb_state != ON) return KIND_EITHER;
+    return track_on ? KIND_TRACK : KIND_GOLD;
+  endfunction
+
+  // A realignment clears the valid bit of every sample still inside the
+  // lanes. The oldest of them may already sit in the top's kick register.
+  function automatic void invalidate_pipeline();
+    longint past;
+    int     index;
+    for (int age = 1; age <= 7; age++) begin
+      past  = cycle - age;
+      index = int'(past % RING);
+      if (past < 1 || rec_cycle[index] != past) continue;
+      rec_valid[index] = 1'b0;
+      if (rec_kind[index] == KIND_VECTOR || rec_kind[index] == KIND_ZERO) continue;
+      if (age <= 6) begin
+        rec_kind[index] = KIND_ZERO;
+      end else if (rec_kind[index] == KIND_GOLD || rec_kind[index] == KIND_TRACK) begin
+        rec_kind[index] = KIND_EITHER;
+      end else begin
+        rec_kind[index] = KIND_ANY;
+      end
+    end
+  endfunction
+
+  // Samples still in the pipeline when the feedback switch may change
+  function automatic void pending_switch_unknown();
+    longint past;
+    int     index;
+    for (int age = 0; age < LATENCY; age++) begin
+      past  = cycle - age;
+      index = int'(past % RING);
+      if (past < 1 || rec_cycle[index] != past) continue;
+      if (!rec_valid[index] || rec_kind[index] == KIND_VECTOR) continue;
+      rec_kind[index] = golden_ok && !period_on ? KIND_EITHER : KIND_ANY;
+    end
+  endfunction
+
+  function automatic void pending_any();
+    longint past;
+    int     index;
+    for (int age = 0; age < LATENCY; age++) begin
+      past  = cycle - age;
+      index = int'(past % RING);
+      if (past < 1 || rec_cycle[index] != past) continue;
+      rec_kind[index] = KIND_ANY;
+    end
+  endfunction
+
+  // Alignment, marker check and history valid count of the lanes
+  function automatic void model_sample(logic [95:0] data, bit marker, bit from_vector);
+    int          slot;
+    int          index;
+    bit          valid;
+    bit          realign;
+    logic [95:0] gold;
+    slot    = -1;
+    valid   = 1'b0;
+    realign = 1'b0;
+    gold    = '0;
+
+    if (init_done_seen && !core_in_reset) begin
+      if (!mdl_aligned) begin
+        if (marker) begin
+          mdl_aligned = 1'b1;
+          mdl_slot    = 0;
+          mdl_count   = 0;
+        end
+      end else if (marker && mdl_slot != 0) begin
+        realign   = 1'b1;
+        mdl_slot  = 0;
+        mdl_count = 0;
+        marker_events++;
+      end else if (!marker && mdl_slot == 0) begin
+        marker_events++;
+      end
+    end
+
+    if (mdl_aligned && !core_in_reset) begin
+      slot = mdl_slot;
+      if (slot == 0) begin
+        mdl_turn++;
+        turn_start[mdl_turn % TURN_LOG] = cycle;
+        if (run_state == CHANGING) begin
+          fail("testbench schedule: slot 0 entered while the datapath was starting or stopping");
+        end
+        if (run_state == ON && mdl_count < 4) mdl_count++;
+        if (commit_pending) begin
+          tap_active     = tap_shadow;
+          commit_pending = 1'b0;
+        end
+      end
+      if (run_state == OFF) mdl_count = 0;
+      valid    = run_state == ON && mdl_count >= 4;
+      gold     = golden_kicks(data, slot);
+      mdl_slot = (mdl_slot + 1) % SLOTS;
+    end
+
+    index             = int'(cycle % RING);
+    rec_cycle[index]  = cycle;
+    rec_slot[index]   = slot;
+    rec_turn[index]   = mdl_turn;
+    rec_valid[index]  = valid;
+    rec_gold[index]   = gold;
+    rec_vector[index] = from_vector ? vector_index - 1 : -1;
+    rec_kind[index]   = from_vector ? KIND_VECTOR : classify(valid);
+
+    if (valid && fb_state == ON) begin
+      if (!closed_seen) begin
+        closed_seen  = 1'b1;
+        closed_turn  = mdl_turn;
+        closed_cycle = cycle;
+      end
+    end else if (closed_seen) begin
+      closed_broken = 1'b1;
+    end
+
+    if (realign) invalidate_pipeline();
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle drive and check
+  // ==========================================================================
+
+  function automatic void report_kick(string what, int index, logic [95:0] expected, logic [95:0] seen);
+    kick_errors++;
+    if (kick_errors <= 12) begin
+      fail($sformatf("%s: sample of cycle %0d, slot %0d, turn %0d, expected %h, seen %h",
+                     what, rec_cycle[index], rec_slot[index], rec_turn[index], expected, seen));
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  function automatic void check_vector(int index, logic [95:0] seen);
+    int          line;
+    logic [95:0] expected;
+    line     = rec_vector[index];
+    expected = expect_mem[line][95:0];
+    vector_checked++;
+    if (seen !== expected) begin
+      vector_mismatch++;
+      if (vector_mismatch <= 5) begin
+        $display("MISMATCH line %0d: expected %h, seen %h", line, expected, seen);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (seen[24 * lane +: 24] !== expected[24 * lane +: 24]) begin
+            $display("  lane %0d: expected h %0d v %0d, seen h %0d v %0d", lane,
+                     bus_value(expected, lane, 0), bus_value(expected, lane, 1),
+                     bus_value(seen, lane, 0), bus_value(seen, lane, 1));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_track(int index, logic [95:0] seen);
+    int slot;
+    slot = rec_slot[index];
+    if (seen !== '0 && track_first_closed < 0) track_first_closed = rec_cycle[index];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (seen[24 * lane +: 24] !== rec_gold[index][24 * lane +: 24] && dev_turn[lane][slot] < 0) begin
+        dev_turn[lane][slot] = rec_turn[index];
+      end
+    end
+  endfunction
+
+  function automatic void check_period(int index, logic [95:0] seen);
+    int age;
+    int slot;
+    slot = rec_slot[index];
+    age  = rec_turn[index] - period_first_turn;
+    if (age < 0 || age >= 4) return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (age < 2) begin
+        period_kick[lane][slot][age] = seen[24 * lane +: 24];
+      end else begin
+        period_checked++;
+        if (seen[24 * lane +: 24] !== period_kick[lane][slot][age - 2]) begin
+          report_kick($sformatf("lane %0d kick changed with a frozen matrix", lane), index,
+                      {72'h0, period_kick[lane][slot][age - 2]}, {72'h0, seen[24 * lane +: 24]});
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_output();
+    longint      sampled;
+    int          index;
+    logic [95:0] seen;
+    seen = dac_data;
+
+    if (vector_log_on && cycle >= vector_base && cycle - vector_base < VECTOR_MAX + 64) begin
+      seen_log[cycle - vector_base] = seen;
+    end
+
+    if (cycle >= x_check_from && !core_in_reset && $isunknown(seen)) begin
+      fail($sformatf("dac_data is unknown: %h", seen));
+    end
+
+    sampled = cycle - LATENCY;
+    if (sampled < 1) return;
+    index = int'(sampled % RING);
+    if (rec_cycle[index] != sampled) return;
+
+    case (rec_kind[index])
+      KIND_ZERO: begin
+        zero_checked++;
+        if (seen !== '0) report_kick("kick not zero while the switch is open", index, '0, seen);
+      end
+      KIND_GOLD: begin
+        gold_checked++;
+        if (rec_gold[index] != '0) gold_nonzero++;
+        if (seen !== rec_gold[index]) report_kick("kick differs from the golden", index, rec_gold[index], seen);
+      end
+      KIND_EITHER: begin
+        if (seen !== '0 && seen !== rec_gold[index]) begin
+          report_kick("kick neither zero nor golden while the switch changes", index, rec_gold[index], seen);
+        end
+        if (track_on && seen !== '0 && track_first_closed < 0) track_first_closed = sampled;
+      end
+      KIND_VECTOR: check_vector(index, seen);
+      KIND_TRACK:  check_track(index, seen);
+      KIND_PERIOD: check_period(index, seen);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drive_next();
+    logic [95:0] data;
+    bit          marker;
+    bit          from_vector;
+    int          slot;
+    data        = '0;
+    marker      = 1'b0;
+    from_vector = 1'b0;
+    slot        = drive_slot;
+
+    if (source == SOURCE_VECTOR && vector_index < vector_count) begin
+      marker = stim_mem[vector_index][96];
+      data   = stim_mem[vector_index][95:0];
+      if (marker) slot = 0;
+      vector_index++;
+      from_vector = 1'b1;
+      if (vector_index == vector_count) begin
+        source     = SOURCE_RANDOM;
+        markers_on = 1'b1;
+      end
+    end else begin
+      if (marker_at_cycle == cycle) begin
+        marker          = 1'b1;
+        slot            = 0;
+        marker_at_cycle = -1;
+      end else if (marker_restart_at >= 0 && slot == marker_restart_at) begin
+        marker            = 1'b1;
+        slot              = 0;
+        marker_restart_at = -1;
+      end else if (slot == 0 && markers_on) begin
+        if (marker_skip_next) marker_skip_next = 1'b0;
+        else marker = 1'b1;
+      end
+      if (slot == 0) drive_turn++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int plane = 0; plane < 2; plane++) begin
+          case (source)
+            SOURCE_RANDOM:  data[24 * lane + 12 * plane +: 12] = random_sample();
+            SOURCE_PATTERN: data[24 * lane + 12 * plane +: 12] =
+                              12'(pattern_value[lane][slot][drive_turn % 2][plane]);
+            default: ;
+          endcase
+        end
+      end
+    end
+
+    adc_data = data;
+    adc_turn = marker;
+    model_sample(data, marker, from_vector);
+    drive_slot = (slot + 1) % SLOTS;
+  endfunction
+
+  always @(negedge core_clk) begin
+    cycle        = cycle + 1;
+    last_negedge = $realtime;
+    check_output();
+    drive_next();
+  end
+
+  // ==========================================================================
+  // Watchdog and continuous port checks
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL (%0d failed checks)", errors);
+      $finish;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 && pready === 1'b1) fail("pready is high while presetn is low");
+    if (presetn === 1'b1 && psel === 1'b1 && $isunknown({pready, pslverr})) begin
+      fail("pready or pslverr is unknown during a transfer");
+    end
+  end
+
+  always @(posedge pready) begin
+    if (presetn === 1'b0) fail("pready rose while presetn is low");
+  end
+
+  int dac_clk_edges = 0;
+
+  always @(posedge dac_clk) dac_clk_edges++;
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  localparam int APB_TIMEOUT = 200;
+
+  real    apb_end_time   = -1.0;
+  longint apb_start      = 0;
+  longint apb_done       = 0;
+  real    apb_start_time = 0.0;
+  bit     apb_in_setup   = 1'b0;
+
+  // Signals change at the pclk falling edge and responses are sampled 1 ns
+  // before the rising edge. A call made at the falling edge where the last
+  // transfer ended follows it without an idle cycle.
+  task automatic apb_transfer(input  bit          write,
+                              input  logic [11:0] address,
+                              input  logic [31:0] write_data,
+                              output logic [31:0] read_data,
+                              output bit          error,
+                              output int          waits,
+                              output bit          done);
+    read_data = '0;
+    error     = 1'b0;
+    waits     = 0;
+    done      = 1'b0;
+    if ($realtime != apb_end_time) @(negedge pclk);
+    if (presetn !== 1'b1) begin
+      apb_end_time = $realtime;
+      return;
+    end
+
+    psel           = 1'b1;
+    penable        = 1'b0;
+    pwrite         = write;
+    paddr          = address;
+    pwdata         = write ? write_data : 32'h0;
+    apb_start      = cycle;
+    apb_start_time = $realtime;
+    apb_in_setup   = 1'b1;
+    @(negedge pclk);
+    apb_in_setup = 1'b0;
+    penable      = 1'b1;
+
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0 - 1.0);
+      if (presetn !== 1'b1) break;
+      if (pready === 1'b1) begin
+        done      = 1'b1;
+        read_data = prdata;
+        error     = pslverr;
+        apb_done  = cycle;
+        if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata))) begin
+          fail($sformatf("unknown response to the transfer at 0x%03h", address));
+        end
+        break;
+      end
+      @(negedge pclk);
+      waits++;
+      if (waits > APB_TIMEOUT) break;
+    end
+
+    @(negedge pclk);
+    psel         = 1'b0;
+    penable      = 1'b0;
+    pwrite       = 1'b0;
+    apb_end_time = $realtime;
+    if (!done && presetn === 1'b1) begin
+      fail($sformatf("APB %s at 0x%03h did not complete in %0d pclk cycles",
+                     write ? "write" : "read", address, APB_TIMEOUT));
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    bit          done;
+    apb_transfer(1'b1, address, data, unused, error, waits, done);
+    if (done && error) fail($sformatf("write of %h to 0x%03h ended with pslverr", data, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    bit done;
+    apb_transfer(1'b0, address, 32'h0, data, error, waits, done);
+    if (done && error) fail($sformatf("read of 0x%03h ended with pslverr", address));
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: 0x%03h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Scheduling helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_slot_between(int low, int high);
+    @(posedge core_clk);
+    while (drive_slot < low || drive_slot > high) @(posedge core_clk);
+  endtask
+
+  task automatic wait_turn(int turn);
+    while (mdl_turn < turn) @(posedge core_clk);
+  endtask
+
+  task automatic wait_turn_slot(int turn, int slot);
+    while (mdl_turn < turn || (mdl_turn == turn && drive_slot < slot)) @(posedge core_clk);
+  endtask
+
+  // First turn after the lanes report history valid, plus one turn
+  task automatic wait_valid_and_turn();
+    int limit;
+    limit = mdl_turn + 8;
+    while (!(mdl_aligned && mdl_count >= 4) && mdl_turn < limit) @(posedge core_clk);
+    if (!(mdl_aligned && mdl_count >= 4)) fail("history never became valid in the reference");
+    wait_turn(mdl_turn + 1);
+    wait_cycles(LATENCY + 4);
+  endtask
+
+  task automatic wait_aligned();
+    int limit;
+    limit = 3 * SLOTS;
+    while (!mdl_aligned && limit > 0) begin
+      @(posedge core_clk);
+      limit--;
+    end
+    if (!mdl_aligned) fail("lanes never aligned in the reference");
+  endtask
+
+  // ==========================================================================
+  // Resets and initialisation
+  // ==========================================================================
+
+  function automatic void model_core_reset();
+    core_in_reset  = 1'b1;
+    init_done_seen = 1'b0;
+    mdl_aligned    = 1'b0;
+    mdl_count      = 0;
+    fb_state       = OFF;
+    run_state      = OFF;
+    x_check_from   = 1 << 30;
+    reset_golden();
+    pending_any();
+  endfunction
+
+  function automatic void model_core_release();
+    core_in_reset = 1'b0;
+    core_release  = cycle;
+    x_check_from  = cycle + 16;
+  endfunction
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    model_core_reset();
+  endtask
+
+  task automatic core_reset_release();
+    #1;
+    core_rst_n = 1'b1;
+    model_core_release();
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_assert();
+    repeat (cycles) @(posedge core_clk);
+    core_reset_release();
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    psel    = 1'b0;
+    penable = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    @(negedge pclk);
+    presetn      = 1'b1;
+    apb_end_time = $realtime;
+  endtask
+
+  // Both resets asserted together and each released at its own minimum
+  task automatic both_resets();
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    psel       = 1'b0;
+    penable    = 1'b0;
+    model_core_reset();
+    fork
+      begin
+        repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+        core_reset_release();
+      end
+      begin
+        repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+        @(negedge pclk);
+        presetn      = 1'b1;
+        apb_end_time = $realtime;
+      end
+    join
+  endtask
+
+  // Polls STATUS until INIT_DONE. Reads may end in pslverr while the core
+  // reset is still seen in the APB domain.
+  task automatic wait_init_done();
+    logic [31:0] status;
+    bit          error;
+    int          waits;
+    bit          done;
+    forever begin
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, status, error, waits, done);
+      if (done && !error) begin
+        if (status[STATUS_INIT_DONE]) begin
+          if (apb_done - core_release < INIT_CYCLES) begin
+            fail($sformatf("INIT_DONE read as set %0d cycles after the core reset ended",
+                           apb_done - core_release));
+          end
+          break;
+        end
+      end
+      if (cycle - core_release > 3 * INIT_CYCLES) begin
+        fail("INIT_DONE did not rise after the core reset");
+        break;
+      end
+      repeat (6) @(negedge pclk);
+    end
+    init_done_seen = 1'b1;
+  endtask
+
+  task automatic power_up();
+    fork
+      begin
+        repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+        core_reset_release();
+      end
+      begin
+        repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+        @(negedge pclk);
+        presetn      = 1'b1;
+        apb_end_time = $realtime;
+      end
+    join
+    wait_init_done();
+  endtask
+
+  // ==========================================================================
+  // Configuration through the reference
+  // ==========================================================================
+
+  // CTRL changes are issued mid-turn, so no slot 0 meets a datapath that
+  // is starting or stopping. A stop waits for the RLS to drain.
+  task automatic ctrl_write(bit feedback, bit adapt);
+    bit old_run;
+    bit new_run;
+    old_run = run_state == ON;
+    new_run = feedback | adapt;
+    if (mdl_aligned) wait_slot_between(40, 380);
+    if ((fb_state == ON) != feedback) begin
+      fb_state = CHANGING;
+      pending_switch_unknown();
+    end
+    if (old_run != new_run) run_state = CHANGING;
+    reg_write(ADDR_CTRL, {30'h0, adapt, feedback});
+    fb_state = feedback ? ON : OFF;
+    if (old_run && !new_run) wait_cycles(64);
+    run_state = new_run ? ON : OFF;
+  endtask
+
+  task automatic write_gain(int lane, int gain_h, int gain_v);
+    reg_write(ADDR_GAIN + 12'(4 * lane), {16'(gain_v), 16'(gain_h)});
+    gain[lane][0] = gain_h;
+    gain[lane][1] = gain_v;
+  endtask
+
+  task automatic write_taps(int taps [16]);
+    for (int tap = 0; tap < 4 * fir_taps; tap++) begin
+      reg_write(ADDR_TAP + 12'(4 * tap), {16'h0, 16'(taps[tap])});
+      tap_shadow[tap] = taps[tap];
+    end
+  endtask
+
+  task automatic commit_taps();
+    if (mdl_aligned) wait_slot_between(40, 280);
+    if (!mdl_aligned) begin
+      tap_active = tap_shadow;
+    end else begin
+      commit_pending = 1'b1;
+    end
+    reg_write(ADDR_COMMIT, 32'h1);
+  endtask
+
+  function automatic int random_between(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  // Main taps near the identity with small cross terms, later taps smaller
+  function automatic void random_taps(output int taps [16]);
+    for (int tap = 0; tap < 4; tap++) begin
+      for (int row = 0; row < 2; row++) begin
+        for (int col = 0; col < 2; col++) begin
+          if (tap == 0 && row == col) taps[4 * tap + 2 * row + col] = random_between(9000, 20000);
+          else if (tap == 0) taps[4 * tap + 2 * row + col] = random_between(-3000, 3000);
+          else if (row == col) taps[4 * tap + 2 * row + col] = random_between(-9000, 6000);
+          else taps[4 * tap + 2 * row + col] = random_between(-2000, 2000);
+        end
+      end
+    end
+  endfunction
+
+  function automatic int random_gain();
+    int value;
+    value = random_between(9800, 26000);
+    return $urandom_range(3) == 0 ? -value : value;
+  endfunction
+
+  // TAP registers beyond FIR_TAPS tap matrices answer with pslverr
+  task automatic probe_fir_taps();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          done;
+    int          mapped;
+    bit          gap;
+    mapped = 0;
+    gap    = 1'b0;
+    for (int tap = 0; tap < 16; tap++) begin
+      apb_transfer(1'b0, ADDR_TAP + 12'(4 * tap), 32'h0, data, error, waits, done);
+      if (done && !error) begin
+        if (gap) fail($sformatf("TAP_%0d is mapped after an unmapped tap register", tap));
+        mapped++;
+      end else begin
+        gap = 1'b1;
+      end
+    end
+    if (mapped != 8 && mapped != 12 && mapped != 16) begin
+      fail($sformatf("%0d tap registers answer, which is no FIR_TAPS of 2 to 4", mapped));
+      fir_taps = 2;
+    end else begin
+      fir_taps = mapped / 4;
+    end
+    note($sformatf("FIR_TAPS seen at the register port: %0d", fir_taps));
+  endtask
+
+  // Random gains and taps, committed at once while the lanes are unaligned
+  task automatic golden_setup();
+    int taps [16];
+    for (int lane = 0; lane < LANES; lane++) write_gain(lane, random_gain(), random_gain());
+    random_taps(taps);
+    write_taps(taps);
+    commit_taps();
+    golden_ok = 1'b1;
+  endtask
+
+  task automatic start_traffic();
+    source     = SOURCE_RANDOM;
+    markers_on = 1'b1;
+    wait_aligned();
+  endtask
+
+  task automatic expect_status(logic [3:0] hist_valid, logic [3:0] marker_err, string what, bit check_hist = 1'b1);
+    logic [31:0] status;
+    if (mdl_aligned) wait_slot_between(60, 360);
+    reg_read(ADDR_STATUS, status);
+    if ((check_hist && status_hist_valid(status) !== hist_valid) || status_marker_err(status) !== marker_err) begin
+      fail($sformatf("%s: STATUS %h has HIST_VALID %h and MARKER_ERR %h, expected %h and %h", what,
+                     status, status_hist_valid(status), status_marker_err(status), hist_valid, marker_err));
+    end
+  endtask
+
+  task automatic clear_marker_errors();
+    reg_write(ADDR_STATUS, 32'h0000_0F00);
+  endtask
+
+  task automatic expect_golden_activity(int checked_before, string what);
+    if (gold_checked - checked_before < SLOTS) begin
+      fail($sformatf("%s: only %0d kicks were compared with the golden", what, gold_checked - checked_before));
+    end
+  endtask
+
+  task automatic expect_reset_values(string what);
+    logic [31:0] status;
+    expect_read(ADDR_ID, ID_VALUE, what);
+    expect_read(ADDR_CTRL, 32'h0, what);
+    expect_read(ADDR_FORGET, FORGET_RESET, what);
+    expect_read(ADDR_KICK_LIMIT, KICK_LIMIT_RESET, what);
+    expect_read(ADDR_UPDATES, 32'h0, what);
+    for (int lane = 0; lane < LANES; lane++) expect_read(ADDR_GAIN + 12'(4 * lane), GAIN_RESET, what);
+    for (int tap = 0; tap < 4 * fir_taps; tap++) expect_read(ADDR_TAP + 12'(4 * tap), 32'h0, what);
+    reg_read(ADDR_STATUS, status);
+    if (status[11:0] !== 12'h001) begin
+      fail($sformatf("%s: STATUS reads %h after reset", what, status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Vector runs
+  // ==========================================================================
+
+  localparam int UPDATE_CUT_SLOT = 200;
+
+  task automatic load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int line = 0; line < VECTOR_MAX; line++) begin
+      stim_mem[line]   = {1'b1, 97'h0};
+      expect_mem[line] = {1'b1, 96'h0};
+    end
+    for (int word = 0; word < 1024; word++) config_mem[word] = {1'b1, 32'h0};
+    $readmemh({folder, "config.hex"}, config_mem);
+    $readmemh({folder, "stim.hex"}, stim_mem);
+    $readmemh({folder, "expect.hex"}, expect_mem);
+    vector_count = 0;
+    while (vector_count < VECTOR_MAX && !stim_mem[vector_count][96 + 1]) vector_count++;
+    expect_count = 0;
+    while (expect_count < VECTOR_MAX && !expect_mem[expect_count][96]) expect_count++;
+    config_count = 0;
+    while (2 * config_count + 1 < 1024 && !config_mem[2 * config_count + 1][32]) config_count++;
+    note($sformatf("case %s: %0d configuration writes, %0d stimulus lines, %0d expected lines",
+                   name, config_count, vector_count, expect_count));
+  endtask
+
+  // Realigns the lanes at UPDATE_CUT_SLOT of the given turn. Every update
+  // stops there, so UPDATES holds still while history is invalid.
+  task automatic cut_updates_at(int turn, output logic [31:0] updates, output bit closed_before);
+    wait_turn(turn);
+    if (mdl_turn != turn || drive_slot >= UPDATE_CUT_SLOT) begin
+      fail("testbench schedule: the update cut came too late");
+    end
+    closed_before     = !closed_broken;
+    marker_restart_at = UPDATE_CUT_SLOT;
+    wait_turn(turn + 1);
+    wait_cycles(300);
+    reg_read(ADDR_UPDATES, updates);
+  endtask
+
+  // Two episodes of closed switch, the second 8 turns shorter, both cut at
+  // the same slot with the same turn-count parity. Their update counts must
+  // differ by the 8 * 248 updates of 8 full turns.
+  task automatic check_update_count(logic [31:0] updates_start);
+    logic [31:0] updates_first;
+    logic [31:0] updates_second;
+    longint      count_first;
+    longint      count_second;
+    int          cut_turn;
+    int          full_first;
+    int          full_second;
+    int          valid_turn;
+    bit          closed_first;
+    bit          closed_second;
+
+    if (!closed_seen) begin
+      fail("update count: the feedback switch never closed during the stream");
+      return;
+    end
+    phase("update count episodes");
+    cut_turn = mdl_turn + 1;
+    while (cut_turn - closed_turn - 1 < 8 || (cut_turn - closed_turn - 1) % 2 != 0) cut_turn++;
+    full_first = cut_turn - closed_turn - 1;
+    cut_updates_at(cut_turn, updates_first, closed_first);
+    if (!closed_first) begin
+      fail("update count: the switch opened before the first cut, so the count cannot be derived");
+      return;
+    end
+
+    valid_turn  = mdl_turn + 3;
+    full_second = full_first - 8;
+    closed_seen   = 1'b0;
+    closed_broken = 1'b0;
+    cut_updates_at(valid_turn + full_second + 1, updates_second, closed_second);
+    if (!closed_seen || closed_turn != valid_turn || !closed_second) begin
+      fail("update count: the switch did not stay closed from the expected turn in the second episode");
+    end
+
+    count_first  = longint'(updates_first) - longint'(updates_start);
+    count_second = longint'(updates_second) - longint'(updates_first);
+    note($sformatf("UPDATES %0d at the stream start, %0d after %0d full turns and %0d slots, %0d after %0d more",
+                   updates_start, updates_first, full_first, UPDATE_CUT_SLOT, updates_second, full_second));
+    if (count_first - count_second != 8 * UPDATES_A_TURN) begin
+      fail($sformatf("UPDATES grew by %0d and %0d in episodes 8 turns apart, a difference of %0d instead of %0d",
+                     count_first, count_second, count_first - count_second, 8 * UPDATES_A_TURN));
+    end
+    if (count_first < full_first * UPDATES_A_TURN ||
+        count_first > full_first * UPDATES_A_TURN + UPDATE_CUT_SLOT / 2 + 1) begin
+      fail($sformatf("UPDATES grew by %0d over %0d full turns and %0d slots, outside %0d to %0d", count_first,
+                     full_first, UPDATE_CUT_SLOT, full_first * UPDATES_A_TURN,
+                     full_first * UPDATES_A_TURN + UPDATE_CUT_SLOT / 2 + 1));
+    end
+  endtask
+
+  task automatic analyse_vectors(bit figures);
+    int     mismatches [32];
+    int     latency;
+    int     matching;
+    longint pairs;
+    int     first;
+    int     window;
+    real    per_cycle;
+
+    latency  = -1;
+    matching = 0;
+    for (int delay = 4; delay <= 20; delay++) begin
+      mismatches[delay] = 0;
+      for (int line = 0; line < vector_count; line++) begin
+        if (seen_log[line + delay] !== expect_mem[line][95:0]) mismatches[delay]++;
+      end
+      if (mismatches[delay] == 0) begin
+        matching++;
+        latency = delay;
+      end
+    end
+    if (matching == 1) begin
+      note($sformatf("the vectors match at a latency of %0d cycles and at no other", latency));
+      if (latency != LATENCY) fail($sformatf("latency is %0d cycles, not %0d", latency, LATENCY));
+    end else if (matching == 0) begin
+      latency = 4;
+      for (int delay = 4; delay <= 20; delay++) if (mismatches[delay] < mismatches[latency]) latency = delay;
+      fail($sformatf("no alignment matches the vectors, fewest mismatches (%0d) at %0d cycles",
+                     mismatches[latency], latency));
+    end else begin
+      if (figures) fail($sformatf("%0d alignments match the vectors, so latency cannot be measured", matching));
+      latency = -1;
+    end
+
+    if (figures) begin
+      if (matching == 1) $display("FIGURE latency_cycles %0d", latency);
+      if (!closed_seen) begin
+        fail("the switch never closed, so throughput cannot be measured");
+      end else begin
+        first  = int'(closed_cycle - vector_base);
+        window = vector_count - first;
+        if (window <= 0) begin
+          fail("the switch closed only after the stream");
+          window = 1;
+        end
+        pairs  = 0;
+        for (int line = first; line < vector_count; line++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (seen_log[line + LATENCY][24 * lane +: 24] === expect_mem[line][24 * lane +: 24]) pairs++;
+          end
+        end
+        per_cycle = real'(pairs) / real'(window);
+        note($sformatf("%0d kick pairs in a window of %0d cycles from the first applied kick", pairs, window));
+        $display("FIGURE kick_pairs_per_cycle %0.3f", per_cycle);
+      end
+    end
+  endtask
+
+  task automatic run_vector_case(string name, bit figures);
+    logic [31:0] data;
+    logic [31:0] ctrl;
+    logic [31:0] updates_reset;
+    logic [31:0] updates_start;
+    logic [31:0] updates_end;
+    bit          error;
+    int          waits;
+    bit          done;
+    int          refused;
+    int          edges_start;
+    longint      cycles_start;
+
+    load_case(name);
+    if (vector_count == 0 || expect_count == 0 || config_count == 0) begin
+      fail($sformatf("case %s has no vectors to run", name));
+      return;
+    end
+    if (expect_count < vector_count) fail("expect.hex is shorter than stim.hex");
+    watchdog_cycles = 2 * INIT_CYCLES + 600 + vector_count + 12 * SLOTS + 20 * config_count + 4000;
+
+    power_up();
+    reg_read(ADDR_UPDATES, updates_reset);
+    if (updates_reset !== 32'h0) fail($sformatf("UPDATES reads %0d after reset", updates_reset));
+
+    refused = 0;
+    for (int write = 0; write < config_count; write++) begin
+      apb_transfer(1'b1, config_mem[2 * write][11:0], config_mem[2 * write + 1][31:0], data, error, waits, done);
+      if (!done || error) refused++;
+    end
+    if (refused > 0) note($sformatf("%0d configuration writes ended with pslverr", refused));
+    reg_read(ADDR_CTRL, ctrl);
+    run_state = ctrl[1:0] != 2'b00 ? ON : OFF;
+    fb_state  = ctrl[0] ? ON : OFF;
+    golden_ok = 1'b0;
+
+    wait_cycles(600);
+    reg_read(ADDR_UPDATES, updates_start);
+    phase("stream starts");
+
+    @(posedge core_clk);
+    vector_index  = 0;
+    vector_base   = cycle + 1;
+    vector_log_on = 1'b1;
+    edges_start   = dac_clk_edges;
+    cycles_start  = cycle;
+    source        = SOURCE_VECTOR;
+    wait (vector_index == vector_count);
+    wait_cycles(LATENCY + 24);
+    if (dac_clk_edges - edges_start < cycle - cycles_start - 1 || dac_clk_edges - edges_start > cycle - cycles_start + 1) begin
+      fail($sformatf("dac_clk had %0d rising edges in %0d core cycles", dac_clk_edges - edges_start,
+                     cycle - cycles_start));
+    end
+
+    if (vector_checked != vector_count) begin
+      fail($sformatf("%0d of %0d lines were compared", vector_checked, vector_count));
+    end
+    if (vector_mismatch > 0) begin
+      fail($sformatf("%0d of %0d lines differ from expect.hex", vector_mismatch, vector_checked));
+    end else begin
+      note($sformatf("all %0d lines match expect.hex", vector_checked));
+    end
+    analyse_vectors(figures);
+
+    if (ctrl[1:0] == 2'b11) begin
+      check_update_count(updates_start);
+    end else begin
+      wait_cycles(SLOTS);
+      reg_read(ADDR_UPDATES, updates_end);
+      if (updates_end !== updates_start) begin
+        fail($sformatf("UPDATES moved from %0d to %0d with CTRL %0d", updates_start, updates_end, ctrl[1:0]));
+      end else begin
+        note($sformatf("UPDATES stayed at %0d with CTRL %0d", updates_end, ctrl[1:0]));
+      end
+    end
+    vector_log_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Feedback restart after a long idle
+  // ==========================================================================
+
+  task automatic test_idle_restart();
+    int checked;
+    watchdog_cycles = 30000;
+    power_up();
+    probe_fir_taps();
+    golden_setup();
+    start_traffic();
+
+    phase("first start of feedback");
+    ctrl_write(1'b1, 1'b0);
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "first start");
+    expect_status(4'hF, 4'h0, "first start");
+
+    phase("long idle");
+    ctrl_write(1'b0, 1'b0);
+    wait_cycles(4200);
+    expect_status(4'h0, 4'h0, "long idle", 1'b0);
+
+    phase("restart after the idle");
+    ctrl_write(1'b1, 1'b0);
+    wait_turn(mdl_turn + 1);
+    expect_status(4'h0, 4'h0, "restart before history is valid");
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "restart");
+    expect_status(4'hF, 4'h0, "restart");
+
+    phase("short stop across a turn boundary");
+    wait_slot_between(300, 400);
+    ctrl_write(1'b0, 1'b0);
+    wait_turn(mdl_turn + 1);
+    wait_slot_between(120, 200);
+    ctrl_write(1'b1, 1'b0);
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "short stop across a turn boundary");
+    expect_status(4'hF, 4'h0, "short stop");
+  endtask
+
+  // ==========================================================================
+  // Adaptation without feedback, update phase and freeze
+  // ==========================================================================
+
+  // Slot s of lane b is captured in turn t when (s + t + offset) mod 8 is
+  // 2b - 1, updated in the next turn, and its new matrix shows in the kick
+  // one turn after that. The offset is the RLS turn count, unseen at the pins.
+  task automatic analyse_update_phase(int first_turn, int last_turn);
+    int best_offset;
+    int best_match;
+    int best_early;
+    int best_expected;
+    int match;
+    int early;
+    int expected_count;
+    int capture;
+    int expected;
+
+    best_offset   = -1;
+    best_match    = -1;
+    best_early    = 0;
+    best_expected = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      match          = 0;
+      early          = 0;
+      expected_count = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          capture = first_turn;
+          while ((slot + capture + offset) % 8 != (2 * lane + 7) % 8 ||
+                 turn_start[capture % TURN_LOG] + slot < track_first_closed) begin
+            capture++;
+          end
+          expected = capture + 2;
+          if (expected <= last_turn) expected_count++;
+          if (dev_turn[lane][slot] >= 0 && dev_turn[lane][slot] < expected) early++;
+          else if (expected <= last_turn && dev_turn[lane][slot] == expected) match++;
+        end
+      end
+      if (match > best_match) begin
+        best_offset   = offset;
+        best_match    = match;
+        best_early    = early;
+        best_expected = expected_count;
+      end
+    end
+
+    note($sformatf("update phase: turn offset %0d, %0d of %0d slots first adapted in their own turn, %0d early",
+                   best_offset, best_match, best_expected, best_early));
+    if (best_early != 0) fail($sformatf("%0d slot matrices changed before their update turn", best_early));
+    if (best_match * 10 < best_expected * 9) begin
+      fail($sformatf("only %0d of %0d slots adapted in the turn the update schedule gives", best_match,
+                     best_expected));
+    end
+  endtask
+
+  task automatic test_adapt_switch();
+    logic [31:0] updates_a;
+    logic [31:0] updates_b;
+    logic [31:0] updates_c;
+    logic [31:0] updates_d;
+    logic [31:0] status;
+    int          first_turn;
+    int          freeze_turn;
+
+    watchdog_cycles = 40000;
+    power_up();
+    probe_fir_taps();
+    golden_setup();
+    start_traffic();
+
+    phase("adaptation on, feedback off for 16 turns");
+    ctrl_write(1'b0, 1'b1);
+    reg_read(ADDR_UPDATES, updates_a);
+    wait_turn(mdl_turn + 16);
+    reg_read(ADDR_UPDATES, updates_b);
+    if (updates_b !== updates_a) begin
+      fail($sformatf("UPDATES moved from %0d to %0d with feedback off", updates_a, updates_b));
+    end
+    expect_status(4'hF, 4'h0, "adaptation alone");
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_RLS_ACTIVE]) fail("STATUS.RLS_ACTIVE is clear with adaptation on");
+
+    phase("feedback on with adaptation");
+    // Matrices are still the identity when feedback closes
+    track_on           = 1'b1;
+    track_first_closed = -1;
+    ctrl_write(1'b1, 1'b1);
+    first_turn = mdl_turn;
+    wait_turn(first_turn + 12);
+    wait_cycles(LATENCY + 4);
+    track_on  = 1'b0;
+    golden_ok = 1'b0;
+    if (track_first_closed < 0) begin
+      fail("no kick was seen after feedback closed");
+    end else begin
+      analyse_update_phase(first_turn, first_turn + 11);
+    end
+
+    phase("adaptation frozen mid-turn");
+    // Freeze adaptation mid-turn, then a period-two stream must give
+    // period-two kicks
+    make_pattern();
+    source = SOURCE_PATTERN;
+    ctrl_write(1'b1, 1'b0);
+    freeze_turn = mdl_turn;
+    wait_cycles(SLOTS / 2);
+    reg_read(ADDR_UPDATES, updates_c);
+    if (updates_c - updates_b < 8 * UPDATES_A_TURN) begin
+      fail($sformatf("only %0d updates in the 12 turns of feedback and adaptation", updates_c - updates_b));
+    end
+    period_first_turn = freeze_turn + 4;
+    period_on         = 1'b1;
+    wait_turn(freeze_turn + 8);
+    wait_cycles(LATENCY + 4);
+    period_on = 1'b0;
+    if (period_checked < 2 * LANES * SLOTS) fail($sformatf("only %0d kicks checked for period two", period_checked));
+    reg_read(ADDR_UPDATES, updates_d);
+    if (updates_d !== updates_c) begin
+      fail($sformatf("UPDATES moved from %0d to %0d after adaptation was frozen", updates_c, updates_d));
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_RLS_ACTIVE]) fail("STATUS.RLS_ACTIVE is set long after adaptation was frozen");
+  endtask
+
+  // ==========================================================================
+  // Tap commit
+  // ==========================================================================
+
+  task automatic test_tap_commit();
+    int          taps [16];
+    logic [31:0] status;
+    int          checked;
+    int          turn;
+
+    watchdog_cycles = 30000;
+    power_up();
+    probe_fir_taps();
+    golden_setup();
+    start_traffic();
+    ctrl_write(1'b1, 1'b0);
+    wait_valid_and_turn();
+
+    phase("shadow tap writes without commit");
+    // Shadow writes alone change nothing
+    checked = gold_checked;
+    random_taps(taps);
+    wait_slot_between(40, 200);
+    write_taps(taps);
+    wait_turn(mdl_turn + 2);
+    expect_golden_activity(checked, "shadow taps without commit");
+    for (int tap = 0; tap < 4 * fir_taps; tap++) expect_read(ADDR_TAP + 12'(4 * tap), {16'h0, 16'(taps[tap])}, "shadow tap");
+
+    phase("commit while running");
+    // Commit while running takes effect at the next turn
+    checked = gold_checked;
+    commit_taps();
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_COMMIT_BUSY]) fail("STATUS.COMMIT_BUSY is clear before the turn boundary");
+    turn = mdl_turn;
+    wait_turn(turn + 1);
+    wait_slot_between(100, 300);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_COMMIT_BUSY]) fail("STATUS.COMMIT_BUSY is still set after the turn boundary");
+    wait_turn(turn + 2);
+    expect_golden_activity(checked, "commit while running");
+
+    phase("two commits before one boundary");
+    // Two commits before one boundary leave one commit pending
+    random_taps(taps);
+    wait_slot_between(20, 120);
+    write_taps(taps);
+    commit_taps();
+    reg_write(ADDR_COMMIT, 32'h1);
+    if (drive_slot > 440) fail("testbench schedule: the second commit came too close to the boundary");
+    turn = mdl_turn;
+    wait_turn(turn + 1);
+    random_taps(taps);
+    wait_slot_between(40, 200);
+    write_taps(taps);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_COMMIT_BUSY]) fail("STATUS.COMMIT_BUSY is set after two commits met one boundary");
+    checked = gold_checked;
+    wait_turn(turn + 3);
+    expect_golden_activity(checked, "two commits before one boundary");
+
+    phase("commit while idle");
+    // Commit while idle, in use from the first valid turn
+    ctrl_write(1'b0, 1'b0);
+    random_taps(taps);
+    write_taps(taps);
+    commit_taps();
+    wait_cycles(1500);
+    ctrl_write(1'b1, 1'b0);
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "commit while idle");
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_COMMIT_BUSY]) fail("STATUS.COMMIT_BUSY is set in the first valid turn after an idle commit");
+  endtask
+
+  // ==========================================================================
+  // Turn marker early, late and missing
+  // ==========================================================================
+
+  task automatic test_turn_marker();
+    logic [31:0] status;
+    int          checked;
+    int          events;
+
+    watchdog_cycles = 30000;
+    power_up();
+    probe_fir_taps();
+    golden_setup();
+    start_traffic();
+    ctrl_write(1'b1, 1'b0);
+    wait_valid_and_turn();
+    expect_status(4'hF, 4'h0, "aligned");
+
+    phase("missing marker");
+    // Missing marker: the counter keeps its place and history stays valid
+    checked = gold_checked;
+    events  = marker_events;
+    wait_slot_between(300, 400);
+    marker_skip_next = 1'b1;
+    wait_turn(mdl_turn + 1);
+    expect_status(4'hF, 4'hF, "missing marker");
+    if (marker_events != events + 1) fail("testbench: the missing marker was not seen by the reference");
+    reg_write(ADDR_STATUS, 32'h0000_0100);
+    expect_status(4'hF, 4'hE, "W1C of lane 0");
+    reg_write(ADDR_STATUS, 32'h0000_00FF);
+    expect_status(4'hF, 4'hE, "write of ones to read-only STATUS bits");
+    reg_write(ADDR_STATUS, 32'h0000_0E00);
+    expect_status(4'hF, 4'h0, "W1C of lanes 1 to 3");
+    wait_turn(mdl_turn + 1);
+    expect_golden_activity(checked, "missing marker");
+
+    phase("early marker");
+    // Early marker: realignment, kicks held at zero for three turns
+    wait_slot_between(20, 120);
+    marker_restart_at = 200;
+    wait_turn(mdl_turn + 1);
+    wait_cycles(40);
+    expect_status(4'h0, 4'hF, "early marker");
+    clear_marker_errors();
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "after the early marker");
+    expect_status(4'hF, 4'h0, "three turns after the early marker");
+
+    phase("late marker");
+    // Late marker: a pulse at slot 0 and another when it arrives
+    wait_slot_between(300, 400);
+    marker_skip_next  = 1'b1;
+    marker_restart_at = 120;
+    wait_turn(mdl_turn + 1);
+    wait_cycles(2);
+    clear_marker_errors();
+    reg_read(ADDR_STATUS, status);
+    if (drive_slot >= 120) fail("testbench schedule: the late marker came before the first pulse was cleared");
+    if (status_marker_err(status) !== 4'h0 || status_hist_valid(status) !== 4'hF) begin
+      fail($sformatf("STATUS %h between the missing slot 0 and the late marker", status));
+    end
+    wait_turn(mdl_turn + 1);
+    wait_cycles(40);
+    expect_status(4'h0, 4'hF, "late marker");
+    clear_marker_errors();
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "after the late marker");
+    expect_status(4'hF, 4'h0, "three turns after the late marker");
+  endtask
+
+  // ==========================================================================
+  // APB accesses
+  // ==========================================================================
+
+  // Unmapped offsets, each answered at once with pslverr
+  localparam int UNMAPPED_COUNT = 10;
+  localparam logic [11:0] UNMAPPED [UNMAPPED_COUNT] = '{
+    12'h01C, 12'h020, 12'h0FC, 12'h110, 12'h1FC, 12'h2FC, 12'h300, 12'h400, 12'h800, 12'hFFC
+  };
+
+  task automatic check_unmapped(logic [11:0] address);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          done;
+    apb_transfer(1'b0, address, 32'h0, data, error, waits, done);
+    if (!done || !error || waits != 0) begin
+      fail($sformatf("read of unmapped 0x%03h: pslverr %0d after %0d wait cycles", address, error, waits));
+    end
+    apb_transfer(1'b1, address, 32'hFFFF_FFFF, data, error, waits, done);
+    if (!done || !error || waits != 0) begin
+      fail($sformatf("write of unmapped 0x%03h: pslverr %0d after %0d wait cycles", address, error, waits));
+    end
+  endtask
+
+  task automatic check_read_write(logic [11:0] address, logic [31:0] mask);
+    logic [31:0] patterns [4];
+    logic [31:0] data;
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    foreach (patterns[index]) begin
+      reg_write(address, patterns[index]);
+      reg_read(address, data);
+      if (data !== (patterns[index] & mask)) begin
+        fail($sformatf("0x%03h holds %h after writing %h, expected %h", address, data, patterns[index],
+                       patterns[index] & mask));
+      end
+    end
+  endtask
+
+  // The same marker error is made at a swept offset from a W1C of
+  // MARKER_ERR. In offset order the bit must go from cleared to set once.
+  task automatic sweep_w1c_against_error();
+    logic [31:0] status;
+    int          outcome [25];
+    real         start_time;
+    longint      error_cycle;
+    int          delta;
+    int          changes;
+    int          sets;
+
+    for (int attempt = 0; attempt < 25; attempt++) begin
+      delta = attempt - 8;
+      clear_marker_errors();
+      reg_read(ADDR_STATUS, status);
+      if (status_marker_err(status) !== 4'h0) fail($sformatf("MARKER_ERR %h before sweep step %0d", status, delta));
+
+      // The W1C starts six pclk edges ahead. The early marker goes with the
+      // sample driven nearest to that edge, moved by delta core cycles.
+      @(negedge pclk);
+      start_time      = $realtime + 6.0 * PCLK_PERIOD_NS;
+      error_cycle     = cycle + longint'((start_time - last_negedge) / core_period_ns + 0.5) + longint'(delta);
+      marker_at_cycle = error_cycle;
+      if ((drive_slot + error_cycle - cycle - 1) % SLOTS == 0) fail("testbench schedule: swept marker on slot 0");
+      repeat (6) @(negedge pclk);
+      apb_end_time = $realtime;
+      reg_write(ADDR_STATUS, 32'h0000_0F00);
+      wait_cycles(40);
+      if (marker_at_cycle >= 0) fail("testbench schedule: the swept marker was not driven");
+      reg_read(ADDR_STATUS, status);
+      if (status_marker_err(status) == 4'hF) begin
+        outcome[attempt] = 1;
+      end else if (status_marker_err(status) == 4'h0) begin
+        outcome[attempt] = 0;
+      end else begin
+        outcome[attempt] = 2;
+        fail($sformatf("MARKER_ERR %h differs between lanes", status_marker_err(status)));
+      end
+      wait_cycles(60);
+    end
+
+    changes = 0;
+    sets    = 0;
+    for (int attempt = 0; attempt < 25; attempt++) begin
+      if (outcome[attempt] == 1) sets++;
+      if (attempt > 0 && outcome[attempt] != outcome[attempt - 1]) changes++;
+    end
+    $write("NOTE W1C sweep outcomes (1 = error kept):");
+    for (int attempt = 0; attempt < 25; attempt++) $write(" %0d", outcome[attempt]);
+    $write("\n");
+    if (outcome[0] != 0 || outcome[24] != 1 || changes != 1) begin
+      fail($sformatf("MARKER_ERR after W1C is not cleared-then-set in offset order (%0d changes)", changes));
+    end
+  endtask
+
+  task automatic test_apb_access();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit          error;
+    int          waits;
+    bit          done;
+
+    watchdog_cycles = 30000;
+    power_up();
+    probe_fir_taps();
+    expect_reset_values("reset values");
+
+    // Every register written and read back
+    check_read_write(ADDR_CTRL, CTRL_MASK);
+    check_read_write(ADDR_FORGET, FORGET_MASK);
+    check_read_write(ADDR_KICK_LIMIT, KICK_LIMIT_MASK);
+    for (int lane = 0; lane < LANES; lane++) check_read_write(ADDR_GAIN + 12'(4 * lane), 32'hFFFF_FFFF);
+    for (int tap = 0; tap < 4 * fir_taps; tap++) check_read_write(ADDR_TAP + 12'(4 * tap), TAP_MASK);
+    reg_write(ADDR_ID, 32'h0);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_UPDATES, 32'hFFFF_FFFF);
+    expect_read(ADDR_UPDATES, 32'h0, "UPDATES after a write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_read(ADDR_STATUS, status);
+    if (status[11:0] !== 12'h001) fail($sformatf("STATUS reads %h after a write of ones", status));
+    apb_transfer(1'b0, ADDR_COMMIT, 32'h0, data, error, waits, done);
+    if (done && !error && data !== 32'h0) fail($sformatf("COMMIT reads %h", data));
+    reg_write(ADDR_COMMIT, 32'h1);
+
+    // Low address bits are ignored
+    reg_write(ADDR_FORGET | 12'h002, 32'h0000_0009);
+    expect_read(ADDR_FORGET | 12'h001, 32'h0000_0009, "FORGET through an unaligned address");
+    reg_write(ADDR_FORGET, FORGET_RESET);
+
+    // Unmapped offsets, including the tap registers past FIR_TAPS
+    foreach (UNMAPPED[index]) check_unmapped(UNMAPPED[index]);
+    for (int tap = 4 * fir_taps; tap < 16; tap++) check_unmapped(ADDR_TAP + 12'(4 * tap));
+    expect_read(ADDR_CTRL, 32'h0, "CTRL after unmapped writes");
+    expect_read(ADDR_KICK_LIMIT, 32'h0, "KICK_LIMIT after unmapped writes");
+
+    // Back-to-back transfers without an idle cycle
+    @(negedge pclk);
+    apb_end_time = $realtime;
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_transfer(1'b1, ADDR_GAIN + 12'(4 * lane), 32'h1234_0000 + 32'(lane * 4369), data, error, waits, done);
+    end
+    apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, waits, done);
+    if (data !== ID_VALUE) fail($sformatf("back-to-back ID read gives %h", data));
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_transfer(1'b0, ADDR_GAIN + 12'(4 * lane), 32'h0, data, error, waits, done);
+      if (error || data !== 32'h1234_0000 + 32'(lane * 4369)) begin
+        fail($sformatf("back-to-back read of GAIN_%0d gives %h", lane, data));
+      end
+      apb_transfer(1'b1, ADDR_TAP + 12'(4 * lane), 32'h0000_0100 + 32'(lane), data, error, waits, done);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_transfer(1'b0, ADDR_TAP + 12'(4 * lane), 32'h0, data, error, waits, done);
+      if (error || data !== 32'h0000_0100 + 32'(lane)) fail($sformatf("back-to-back read of TAP_%0d gives %h", lane, data));
+    end
+
+    phase("W1C sweep against marker errors");
+    // W1C against a marker error in the same period
+    markers_on = 1'b1;
+    wait_aligned();
+    wait_turn(mdl_turn + 1);
+    sweep_w1c_against_error();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Outcome of a core-domain transfer cut by a core reset: it must end,
+  // with pslverr unless it ended within the crossing time of the reset
+  task automatic transfer_under_core_reset(bit write, int delay, logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          done;
+    real         reset_time;
+    real         end_time;
+    bit          was_reset;
+    was_reset  = 1'b0;
+    reset_time = 0.0;
+    fork
+      apb_transfer(write, address, value, data, error, waits, done);
+      begin
+        wait (apb_in_setup);
+        repeat (delay) @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+        model_core_reset();
+        reset_time = $realtime;
+        was_reset  = 1'b1;
+      end
+    join
+    end_time = $realtime;
+    if (!done) begin
+      fail($sformatf("transfer with a core reset after %0d cycles never ended", delay));
+    end else if (was_reset && !error && end_time - reset_time > 5.0 * PCLK_PERIOD_NS) begin
+      fail($sformatf("transfer with a core reset after %0d cycles ended OKAY %0.1f ns into the reset", delay,
+                     end_time - reset_time));
+    end
+    if (core_rst_n === 1'b1) begin
+      fail("testbench schedule: the transfer ended before the swept core reset");
+      core_rst_n = 1'b0;
+      model_core_reset();
+    end
+    repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+    core_reset_release();
+  endtask
+
+  // A transfer started in the first APB cycle after a reset must end
+  task automatic first_transfer(bit write, logic [11:0] address, logic [31:0] value,
+                                output bit accepted, output logic [31:0] data);
+    bit error;
+    int waits;
+    bit done;
+    @(negedge pclk);
+    apb_end_time = $realtime;
+    apb_transfer(write, address, value, data, error, waits, done);
+    if (!done) fail($sformatf("transfer in the first cycle after a reset at 0x%03h never ended", address));
+    accepted = done && !error;
+  endtask
+
+  task automatic read_until_accepted(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    bit done;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_transfer(1'b0, address, 32'h0, data, error, waits, done);
+      if (done && !error) return;
+      repeat (4) @(negedge pclk);
+    end
+    fail($sformatf("0x%03h kept answering pslverr after the core reset", address));
+  endtask
+
+  task automatic test_reset_handshake();
+    logic [31:0] data;
+    bit          accepted;
+    bit          error;
+    int          waits;
+    bit          done;
+    longint      length;
+    int          pclk_length;
+
+    watchdog_cycles = 60000;
+    power_up();
+
+    // Length of an undisturbed core-domain transfer
+    reg_write(ADDR_FORGET, 32'h5);
+    length = apb_done - apb_start;
+    pclk_length = int'(real'(length) * core_period_ns / PCLK_PERIOD_NS) + 2;
+    note($sformatf("a core-domain transfer takes %0d core cycles", length));
+
+    phase("core reset sweep over a transfer");
+    // Core reset in each core cycle of a write and of a read
+    for (int delay = 0; delay <= length + 2; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        transfer_under_core_reset(kind == 0, delay, kind == 0 ? ADDR_KICK_LIMIT : ADDR_FORGET,
+                                  32'h0123_0456 + 32'(delay));
+        first_transfer(1'b0, ADDR_KICK_LIMIT, 32'h0, accepted, data);
+        if (accepted && data !== KICK_LIMIT_RESET) begin
+          fail($sformatf("KICK_LIMIT reads %h in the first cycle after a core reset at %0d", data, delay));
+        end
+        read_until_accepted(ADDR_KICK_LIMIT, data);
+        if (data !== KICK_LIMIT_RESET) begin
+          fail($sformatf("KICK_LIMIT reads %h after a core reset %0d cycles into a %s", data, delay,
+                         kind == 0 ? "write" : "read"));
+        end
+        read_until_accepted(ADDR_FORGET, data);
+        if (data !== FORGET_RESET) fail($sformatf("FORGET reads %h after a core reset at %0d", data, delay));
+      end
+    end
+
+    phase("accesses during a core reset");
+    // Every core-domain access during a core reset ends at once with pslverr
+    core_reset_assert();
+    repeat (8) @(negedge pclk);
+    for (int kind = 0; kind < 4; kind++) begin
+      case (kind)
+        0: apb_transfer(1'b0, ADDR_CTRL, 32'h0, data, error, waits, done);
+        1: apb_transfer(1'b1, ADDR_CTRL, 32'h3, data, error, waits, done);
+        2: apb_transfer(1'b1, ADDR_GAIN, 32'h1111_2222, data, error, waits, done);
+        default: apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, done);
+      endcase
+      if (!done || !error || waits > 2) begin
+        fail($sformatf("access %0d during the core reset: pslverr %0d after %0d wait cycles", kind, error, waits));
+      end
+    end
+    apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, waits, done);
+    if (!done || error || data !== ID_VALUE) fail($sformatf("ID during the core reset reads %h, pslverr %0d", data, error));
+    repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+    core_reset_release();
+    wait_init_done();
+    expect_read(ADDR_CTRL, 32'h0, "CTRL written during the core reset");
+    expect_read(ADDR_GAIN, GAIN_RESET, "GAIN_0 written during the core reset");
+
+    phase("APB reset sweep over a transfer");
+    // APB reset in each pclk cycle of a transfer
+    for (int delay = 0; delay <= pclk_length; delay++) begin
+      reg_write(ADDR_FORGET, 32'(delay % 16));
+      fork
+        apb_transfer(1'b0, ADDR_UPDATES, 32'h0, data, error, waits, done);
+        begin
+          wait (apb_in_setup);
+          repeat (delay) @(negedge pclk);
+          presetn = 1'b0;
+        end
+      join
+      repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+      @(negedge pclk);
+      presetn      = 1'b1;
+      apb_end_time = $realtime;
+      apb_transfer(1'b0, ADDR_FORGET, 32'h0, data, error, waits, done);
+      if (!done) fail($sformatf("transfer right after an APB reset at %0d never ended", delay));
+      if (done && !error && data !== 32'(delay % 16)) begin
+        fail($sformatf("FORGET reads %h right after an APB reset at %0d, expected %0d", data, delay, delay % 16));
+      end
+      expect_read(ADDR_FORGET, 32'(delay % 16), "FORGET after an APB reset in a transfer");
+      expect_read(ADDR_ID, ID_VALUE, "ID after an APB reset in a transfer");
+    end
+
+    phase("both resets in one transfer");
+    // Both resets in the middle of one transfer
+    fork
+      apb_transfer(1'b1, ADDR_CTRL, 32'h1, data, error, waits, done);
+      begin
+        wait (apb_in_setup);
+        repeat (int'(length / 2)) @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+        presetn    = 1'b0;
+        model_core_reset();
+      end
+    join
+    fork
+      begin
+        repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+        core_reset_release();
+      end
+      begin
+        repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+        @(negedge pclk);
+        presetn      = 1'b1;
+        apb_end_time = $realtime;
+      end
+    join
+    wait_init_done();
+    expect_read(ADDR_CTRL, 32'h0, "CTRL written as both resets asserted");
+  endtask
+
+  task automatic test_reset_traffic();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit          accepted;
+    bit          error;
+    int          waits;
+    bit          done;
+    int          checked;
+
+    watchdog_cycles = 30000;
+    power_up();
+    probe_fir_taps();
+    golden_setup();
+    start_traffic();
+    ctrl_write(1'b1, 1'b0);
+    wait_valid_and_turn();
+
+    phase("APB reset alone in mid-traffic");
+    // APB reset alone: kicks go on, a transfer in flight ends either way,
+    // and nothing driven while presetn is low is accepted
+    checked = gold_checked;
+    wait_slot_between(100, 200);
+    fork
+      apb_transfer(1'b1, ADDR_FORGET, 32'h3, data, error, waits, done);
+      begin
+        wait (apb_in_setup);
+        @(negedge pclk);
+        presetn = 1'b0;
+      end
+    join
+    @(negedge pclk);
+    psel   = 1'b1;
+    pwrite = 1'b1;
+    paddr  = ADDR_KICK_LIMIT;
+    pwdata = 32'h0001_0001;
+    @(negedge pclk);
+    penable = 1'b1;
+    repeat (RESET_PCLK_CYCLES) @(negedge pclk);
+    psel         = 1'b0;
+    penable      = 1'b0;
+    pwrite       = 1'b0;
+    presetn      = 1'b1;
+    apb_end_time = $realtime;
+    apb_transfer(1'b0, ADDR_CTRL, 32'h0, data, error, waits, done);
+    if (!done) fail("read in the first cycle after the APB reset never ended");
+    if (done && !error && data !== 32'h1) fail($sformatf("CTRL reads %h in the first cycle after the APB reset", data));
+    expect_read(ADDR_CTRL, 32'h1, "CTRL after the APB reset");
+    reg_read(ADDR_FORGET, data);
+    if (data !== FORGET_RESET && data !== 32'h3) fail($sformatf("FORGET reads %h after a write cut by the APB reset", data));
+    expect_read(ADDR_KICK_LIMIT, KICK_LIMIT_RESET, "KICK_LIMIT driven while presetn was low");
+    wait_turn(mdl_turn + 2);
+    expect_golden_activity(checked, "APB reset alone");
+
+    phase("core reset alone in mid-traffic");
+    // Core reset alone in mid-traffic, with a transfer in flight and one in
+    // the first cycle after it ends
+    wait_slot_between(200, 300);
+    fork
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, done);
+      begin
+        wait (apb_in_setup);
+        repeat (2) @(posedge core_clk);
+        core_reset(RESET_CORE_CYCLES);
+      end
+    join
+    if (!done) fail("transfer in flight at the core reset never ended");
+    wait (core_rst_n === 1'b1);
+    first_transfer(1'b1, ADDR_KICK_LIMIT, 32'h0123_0456, accepted, data);
+    wait_init_done();
+    reg_read(ADDR_KICK_LIMIT, data);
+    if (data !== (accepted ? 32'h0123_0456 : KICK_LIMIT_RESET)) begin
+      fail($sformatf("KICK_LIMIT reads %h after a first write %s", data, accepted ? "accepted" : "refused"));
+    end
+    reg_write(ADDR_KICK_LIMIT, KICK_LIMIT_RESET);
+    expect_reset_values("after the core reset");
+    reg_read(ADDR_STATUS, status);
+    if (status_marker_err(status) !== 4'h0) fail("MARKER_ERR set after the core reset");
+    golden_setup();
+    ctrl_write(1'b1, 1'b0);
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "restart after the core reset");
+    expect_status(4'hF, 4'h0, "restart after the core reset");
+  endtask
+
+  task automatic test_reset_min();
+    int          taps [16];
+    logic [31:0] data;
+    int          checked;
+
+    watchdog_cycles = 40000;
+
+    // Both resets from time 0 at their minimum, on whatever state the
+    // registers and memories start in
+    phase("both resets from the start state");
+    power_up();
+    probe_fir_taps();
+    expect_reset_values("both resets from a random start");
+    start_traffic();
+    wait_turn(mdl_turn + 2);
+    golden_setup();
+    ctrl_write(1'b1, 1'b0);
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "after both resets");
+
+    phase("core reset alone from idle");
+    // Core reset alone from idle. Only part of the configuration is
+    // written again, so the rest must have been reset in every lane.
+    ctrl_write(1'b0, 1'b0);
+    wait_cycles(800);
+    core_reset(RESET_CORE_CYCLES);
+    wait_init_done();
+    expect_reset_values("core reset from idle");
+    write_gain(0, random_gain(), random_gain());
+    write_gain(1, random_gain(), random_gain());
+    random_taps(taps);
+    for (int tap = 0; tap < 4; tap++) begin
+      reg_write(ADDR_TAP + 12'(4 * tap), {16'h0, 16'(taps[tap])});
+      tap_shadow[tap] = taps[tap];
+    end
+    commit_taps();
+    golden_ok = 1'b1;
+    ctrl_write(1'b1, 1'b0);
+    checked = gold_checked;
+    wait_valid_and_turn();
+    expect_golden_activity(checked, "core reset alone");
+
+    phase("APB reset alone at its minimum");
+    // APB reset alone at its minimum: kicks go on
+    checked = gold_checked;
+    apb_reset(RESET_PCLK_CYCLES);
+    expect_read(ADDR_CTRL, 32'h1, "CTRL after an APB reset alone");
+    expect_read(ADDR_GAIN, {16'(gain[0][1]), 16'(gain[0][0])}, "GAIN_0 after an APB reset alone");
+    wait_turn(mdl_turn + 2);
+    expect_golden_activity(checked, "APB reset alone");
+
+    phase("both resets at their minimum in mid-traffic");
+    // Both at their minimum in mid-traffic
+    wait_slot_between(100, 300);
+    both_resets();
+    wait_init_done();
+    expect_reset_values("both resets in mid-traffic");
+    reg_read(ADDR_STATUS, data);
+    wait_turn(mdl_turn + 2);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  task automatic covers(string findings);
+    $display("COVERS run %s: review %s", test_name, findings);
+  endtask
+
+  initial begin : main
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("RUN %s, core clock %0.3f ns, seed %0d", test_name, core_period_ns, seed);
+
+    case (test_name)
+      "workload": begin
+        covers("finding 1 and 6 (model-exact kicks, UPDATES over 8 turns), throughput and latency");
+        run_vector_case("workload", 1'b1);
+      end
+      "saturation": begin
+        covers("none directly (saturation and kick limits, model-exact)");
+        run_vector_case("saturation", 1'b0);
+      end
+      "adapt_no_feedback": begin
+        covers("finding 4 (model-exact, UPDATES unchanged)");
+        run_vector_case("adapt_no_feedback", 1'b0);
+      end
+      "idle_restart": begin
+        covers("finding 2 (long idle and restart)");
+        test_idle_restart();
+      end
+      "adapt_switch": begin
+        covers("finding 4 (adaptation without feedback), finding 1 (update phase), finding 3 (freeze)");
+        test_adapt_switch();
+      end
+      "tap_commit": begin
+        covers("finding 3 (taps committed while idle)");
+        test_tap_commit();
+      end
+      "turn_marker": begin
+        covers("finding 2 (history valid after realignment)");
+        test_turn_marker();
+      end
+      "apb_access": begin
+        covers("none directly (register map, pslverr, back-to-back, W1C against a set)");
+        test_apb_access();
+      end
+      "reset_traffic": begin
+        covers("finding 5 (access in the first cycle after each reset), finding 3 (core reset)");
+        test_reset_traffic();
+      end
+      "reset_min": begin
+        covers("finding 3 (core reset from idle and from a random start)");
+        test_reset_min();
+      end
+      "reset_handshake": begin
+        covers("finding 5 (core reset in each cycle of a handshake)");
+        test_reset_handshake();
+      end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    wait_cycles(LATENCY + 8);
+    if (errors == 0 && kick_errors == 0 && zero_checked + gold_checked + vector_checked + period_checked == 0
+        && test_name != "apb_access" && test_name != "reset_handshake") begin
+      fail("no kick was checked");
+    end
+    $display("SUMMARY %s: %0d kicks zero-checked, %0d against the golden (%0d non-zero), %0d against vectors",
+             test_name, zero_checked, gold_checked, gold_nonzero, vector_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failed checks)", errors);
+    end
+    $finish;
+  end
+
+endmodule
