@@ -3,9 +3,7 @@
 // Feedback lane partition for one bunch in four
 // ----------------------------------------------------------------------------
 
-module tfb_lane #(
-  parameter int FIR_TAPS = tfb_pkg::FIR_TAPS
-) (
+module tfb_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [11:0] smp_h,
@@ -35,6 +33,8 @@ module tfb_lane #(
   input  logic [3:0]  scan_in,
   output logic [3:0]  scan_out
 );
+
+  localparam int FIR_TAPS = tfb_pkg::FIR_TAPS;
 
   if (FIR_TAPS < 2 || FIR_TAPS > 4) begin : g_taps_range
     $error("FIR_TAPS must lie in 2 to 4");

@@ -3,9 +3,7 @@
 // Feedback processor top level
 // ----------------------------------------------------------------------------
 
-module tfb_top #(
-  parameter int FIR_TAPS = tfb_pkg::FIR_TAPS
-) (
+module tfb_top (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [95:0] adc_data,
@@ -30,6 +28,8 @@ module tfb_top #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0] scan_out
 );
+
+  localparam int FIR_TAPS = tfb_pkg::FIR_TAPS;
 
   // ==========================================================================
   // Nets

@@ -324,8 +324,7 @@ module tfb_tb;
   endfunction
 
   function automatic int classify(bit valid);
-    if (core_in_reset) return KIND_ANY;
-    if (!valid || fb_state == OFF) return KIND_ZERO;
+    if (!valid || core_in_reset || fb_state == OFF) return KIND_ZERO;
     if (period_on && fb_state == ON) return KIND_PERIOD;
     if (!golden_ok) return KIND_ANY;
     if (fb_state != ON) return KIND_EITHER;
@@ -366,14 +365,16 @@ module tfb_tb;
     end
   endfunction
 
-  function automatic void pending_any();
+  // A core reset clears the kick registers and the DAC bank at once
+  function automatic void pending_zero();
     longint past;
     int     index;
     for (int age = 0; age < LATENCY; age++) begin
       past  = cycle - age;
       index = int'(past % RING);
       if (past < 1 || rec_cycle[index] != past) continue;
-      rec_kind[index] = KIND_ANY;
+      rec_kind[index]  = KIND_ZERO;
+      rec_valid[index] = 1'b0;
     end
   endfunction
 
@@ -793,7 +794,7 @@ module tfb_tb;
     run_state      = OFF;
     x_check_from   = 1 << 30;
     reset_golden();
-    pending_any();
+    pending_zero();
   endfunction
 
   function automatic void model_core_release();
@@ -1012,11 +1013,11 @@ module tfb_tb;
     wait_aligned();
   endtask
 
-  task automatic expect_status(logic [3:0] hist_valid, logic [3:0] marker_err, string what, bit check_hist = 1'b1);
+  task automatic expect_status(logic [3:0] hist_valid, logic [3:0] marker_err, string what);
     logic [31:0] status;
     if (mdl_aligned) wait_slot_between(60, 360);
     reg_read(ADDR_STATUS, status);
-    if ((check_hist && status_hist_valid(status) !== hist_valid) || status_marker_err(status) !== marker_err) begin
+    if (status_hist_valid(status) !== hist_valid || status_marker_err(status) !== marker_err) begin
       fail($sformatf("%s: STATUS %h has HIST_VALID %h and MARKER_ERR %h, expected %h and %h", what,
                      status, status_hist_valid(status), status_marker_err(status), hist_valid, marker_err));
     end
@@ -1300,7 +1301,7 @@ module tfb_tb;
     phase("long idle");
     ctrl_write(1'b0, 1'b0);
     wait_cycles(4200);
-    expect_status(4'h0, 4'h0, "long idle", 1'b0);
+    expect_status(4'h0, 4'h0, "long idle");
 
     phase("restart after the idle");
     ctrl_write(1'b1, 1'b0);
@@ -1789,6 +1790,9 @@ module tfb_tb;
     end_time = $realtime;
     if (!done) begin
       fail($sformatf("transfer with a core reset after %0d cycles never ended", delay));
+    end else if (was_reset && end_time - reset_time > 6.0 * PCLK_PERIOD_NS) begin
+      fail($sformatf("transfer with a core reset after %0d cycles ended %0.1f ns into the reset", delay,
+                     end_time - reset_time));
     end else if (was_reset && !error && end_time - reset_time > 5.0 * PCLK_PERIOD_NS) begin
       fail($sformatf("transfer with a core reset after %0d cycles ended OKAY %0.1f ns into the reset", delay,
                      end_time - reset_time));
@@ -1876,7 +1880,7 @@ module tfb_tb;
         2: apb_transfer(1'b1, ADDR_GAIN, 32'h1111_2222, data, error, waits, done);
         default: apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, done);
       endcase
-      if (!done || !error || waits > 2) begin
+      if (!done || !error || waits != 0) begin
         fail($sformatf("access %0d during the core reset: pslverr %0d after %0d wait cycles", kind, error, waits));
       end
     end
@@ -1905,7 +1909,7 @@ module tfb_tb;
       presetn      = 1'b1;
       apb_end_time = $realtime;
       apb_transfer(1'b0, ADDR_FORGET, 32'h0, data, error, waits, done);
-      if (!done) fail($sformatf("transfer right after an APB reset at %0d never ended", delay));
+      if (!done || error) fail($sformatf("transfer right after an APB reset at %0d: done %0d, pslverr %0d", delay, done, error));
       if (done && !error && data !== 32'(delay % 16)) begin
         fail($sformatf("FORGET reads %h right after an APB reset at %0d, expected %0d", data, delay, delay % 16));
       end
@@ -1986,7 +1990,7 @@ module tfb_tb;
     presetn      = 1'b1;
     apb_end_time = $realtime;
     apb_transfer(1'b0, ADDR_CTRL, 32'h0, data, error, waits, done);
-    if (!done) fail("read in the first cycle after the APB reset never ended");
+    if (!done || error) fail($sformatf("read in the first cycle after the APB reset: done %0d, pslverr %0d", done, error));
     if (done && !error && data !== 32'h1) fail($sformatf("CTRL reads %h in the first cycle after the APB reset", data));
     expect_read(ADDR_CTRL, 32'h1, "CTRL after the APB reset");
     reg_read(ADDR_FORGET, data);
