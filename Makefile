@@ -137,10 +137,10 @@ EARLY_TOP_INPUT  ?= $(or $(TOP_PLACED_DEF),$(TOP_NETLIST))
 .PHONY: signoff-fb-lane signoff-fb-top early-lane early-top signoff-lane signoff-top
 
 signoff-fb-lane:
-	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff_fb/tfb_lane
+	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_fb/tfb_lane
 
 signoff-fb-top:
-	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff_fb/tfb_top
+	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_fb/tfb_top
 
 early-lane: $(EARLY_LANE_INPUT)
 	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS) --early $(EARLY_LANE_INPUT) --out $(BUILD)/signoff_early/tfb_lane

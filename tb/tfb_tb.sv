@@ -697,6 +697,11 @@ module tfb_tb;
         if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata))) begin
           fail($sformatf("unknown response to the transfer at 0x%03h", address));
         end
+        // prdata is 0 in the last cycle of every write and of every error
+        if ((write || pslverr === 1'b1) && prdata !== 32'h0) begin
+          fail($sformatf("prdata %h at the end of a %s at 0x%03h, pslverr %0d",
+                         prdata, write ? "write" : "read", address, pslverr));
+        end
         break;
       end
       @(negedge pclk);
