@@ -5,9 +5,9 @@ Cedaredge-TFB RLS schedule
 1 Design
 ========
 
-The RLS engine (``top_rls``) takes the four lanes' observations in its own
-register at edge 9, one slot per cycle, and runs a fully pipelined update of
-31 stages. It accepts a new update in every cycle, so the two updates that
+The RLS engine (``top_rls``) takes one observation per cycle in its own
+register at edge 9, that of the lane which the phase of the slot selects,
+and runs a fully pipelined update of 31 stages. It accepts a new update in every cycle, so the two updates that
 meet at a turn wrap need no stall. Each lane has one covariance bank, a
 single-port 512x64 macro that serves three kinds of access: the read of an
 update, the kick capture write and the write-back of an update. The
@@ -18,38 +18,41 @@ cycle. Edges are numbered as in the specification, section 3.3, and stage
 2 Pipeline
 ==========
 
-The stages are listed in the following table. Every stage holds at most one
-multiplier, one wide sum or one wide shift, and the 42-bit
-leading-one search, the normalising shift and the divider each have stages
-of their own.
+The stages are listed in the following table. Every path through a stage
+passes at most one multiplier, one wide shift or a short chain of sums,
+followed at most by a limit, and the 42-bit leading-one search, the
+normalising shift and the divider each have stages of their own.
 
 =====  =====  ==============================================================
 Edge   Stage  Register content
 =====  =====  ==============================================================
-9      0      Observations of all lanes, slot, valid bits, turn count, the
-               registered ``adapt_en`` and ``forget_k``. Phase and start
-               decisions are taken from this register
-10     1      Selected lane's phi, D and k. Bank input registers of the read
-11     2      D phi products. The bank is read at this edge
-12     3      Predicted kick round10(D phi). Read data in the bank's capture
+9      0      phi and D of the lane that the phase selects, slot, valid
+               bits, turn count, the registered ``adapt_en`` and
+               ``forget_k``. Phase and start decisions are taken from this
                register
-13     4      Covariance word of the lane
-14     5      M phi products, error e, FLAG test
+10     1      The lane's phi, D and k. Bank input registers of the read
+11     2      phi, D and k carried. The bank is read at this edge
+12     3      Read data in the bank's capture register
+13     4      Covariance word of the lane, D phi products
+14     5      M phi products, error e = kick - round10(D phi), FLAG test
 15     6      h1, h2
-16     7      phi_h h1, phi_v h2, and the term 2^(E+10) - 2^(E+10-k)
-17     8      den, with q taken as 0 where negative
+16     7      phi_h h1, phi_v h2
+17     8      den, with q taken as 0 where negative, and the term
+               2^(E+10) - 2^(E+10-k) decoded from the carried E and k
 18     9      Leading one of den
 19     10     dm, den normalised to [2^15, 2^16)
 20-27  11-18  Restoring division of 2^31 by dm, two quotient bits per stage
 28     19     h rm, partial products
 29     20     h rm
-30     21     h rm shifted right by msb - 9
+30     21     h rm shifted right by msb - 9, held to 27 bits
 31     22     kk, rounded and limited to 26 bits
 32     23     e kk and h kk, partial products split at gain bit 13
-33     24     Rounded products round14(e kk) and round24(h kk)
-34     25     t11, t12, t22. The new D is loaded into the lane's
-               ``mtx_data`` register
-35     26     w, after forgetting
+33     24     Rounded products, round14(e kk) and round24(h1 kk_v) limited
+               to 14 bits, round24(h1 kk_h) and round24(h2 kk_v) as their
+               low 11 bits with range flags
+34     25     t11, t22 and t12, the last in 15 bits. The new D is loaded
+               into the lane's ``mtx_data`` register
+35     26     w, after forgetting, with w12 in 16 bits
 36     27     Normalisation decision
 37     28     Normalised M and E, diagonal at least 1
 38     29     M12 squared, M11 M22, min(M11, M22) - 1
@@ -58,6 +61,33 @@ Edge   Stage  Register content
                ``mtx_addr`` and ``update_done``. The bank is written at
                edge 41
 =====  =====  ==============================================================
+
+The lane is selected ahead of the edge-9 register from ``obs_slot`` and
+the turn count that the register takes at that edge, so only one lane's
+phi and D are stored. An odd phase marks a kick capture, which uses no
+observation, so the lane that an odd phase would select does not matter.
+
+Several registers are narrower than the values they come from. Each
+narrowing leaves every result bit unchanged, for the reasons listed in the
+following table.
+
+==========  =============  ====================================================
+Stage       Register       Reason
+==========  =============  ====================================================
+10-17       Divisor        Bit 15 of the normalised value is always set and is
+                           not stored
+21          Shifted h rm   Every value beyond 27 bits rounds to a gain beyond
+                           26 bits of the same sign, and so takes the same
+                           limit
+24          round14(e kk)  Only the value limited to 14 bits is used
+24          round24(h kk)  The clamp of t11 and t22 at zero needs only the low
+            diagonal       11 bits, whether the value exceeds 2047 and whether
+                           it is negative
+24          round24(h1     A value beyond 14 bits makes the magnitude of w12
+            kk_v)          exceed 4095 in either case, so the 13-bit limit
+                           after forgetting gives the same M12
+25, 26      t12, w12       Follow from the 14-bit product, with k at least 2
+==========  =============  ====================================================
 
 3 Covariance bank schedule
 ==========================

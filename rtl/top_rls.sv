@@ -45,13 +45,13 @@ module top_rls (
       return value[15:0];
   endfunction
 
-  function automatic logic signed [25:0] limit26(input logic signed [41:0] value);
-    if (value > 42'sd33554431)
-      return 26'sd33554431;
-    else if (value < -42'sd33554432)
-      return -26'sd33554432;
+  function automatic logic signed [26:0] limit27(input logic signed [40:0] value);
+    if (value > 41'sd67108863)
+      return 27'sd67108863;
+    else if (value < -41'sd67108864)
+      return -27'sd67108864;
     else
-      return value[25:0];
+      return value[26:0];
   endfunction
 
   function automatic logic signed [13:0] limit14(input logic signed [27:0] value);
@@ -83,21 +83,27 @@ module top_rls (
   // Observation register
   // --------------------------------------------------------------------------
 
-  logic signed [12:0] phi_h_in  [4];
-  logic signed [12:0] phi_v_in  [4];
-  logic [47:0]        matrix_in [4];
+  logic signed [12:0] phi_h_in;
+  logic signed [12:0] phi_v_in;
+  logic [47:0]        matrix_in;
   logic [3:0]         forget_in;
   logic [8:0]         slot_in;
   logic [3:0]         valid_in;
   logic [2:0]         turn;
   logic               adapt;
 
+  // Only the lane that an even phase updates is registered. Odd phases
+  // mark a kick capture, which takes no observation.
+  logic       turn_step;
+  logic [1:0] lane_next;
+
+  assign turn_step = (obs_slot == 9'd0) && (slot_in == LAST_SLOT);
+  assign lane_next = 2'((obs_slot[2:0] + turn + 3'(turn_step)) >> 1);
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      phi_h_in[lane]  <= obs_phi_h[13*lane +: 13];
-      phi_v_in[lane]  <= obs_phi_v[13*lane +: 13];
-      matrix_in[lane] <= obs_mtx[48*lane +: 48];
-    end
+    phi_h_in  <= obs_phi_h[13*lane_next +: 13];
+    phi_v_in  <= obs_phi_v[13*lane_next +: 13];
+    matrix_in <= obs_mtx[48*lane_next +: 48];
     forget_in <= forget_k;
   end
 
@@ -112,7 +118,7 @@ module top_rls (
       slot_in  <= obs_slot;
       valid_in <= obs_valid;
       adapt    <= adapt_en;
-      if (obs_slot == 9'd0 && slot_in == LAST_SLOT)
+      if (turn_step)
         turn <= turn + 3'd1;
     end
   end
@@ -210,7 +216,7 @@ module top_rls (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1, selected lane
+  // Stage 1, observation of the lane
   // --------------------------------------------------------------------------
 
   logic signed [12:0] phi_h_pipe  [1:6];
@@ -219,9 +225,9 @@ module top_rls (
   logic [3:0]         forget_pipe [1:25];
 
   always_ff @(posedge clk) begin
-    phi_h_pipe[1]  <= phi_h_in[lane_selected];
-    phi_v_pipe[1]  <= phi_v_in[lane_selected];
-    matrix_pipe[1] <= matrix_in[lane_selected];
+    phi_h_pipe[1]  <= phi_h_in;
+    phi_v_pipe[1]  <= phi_v_in;
+    matrix_pipe[1] <= matrix_in;
     forget_pipe[1] <= forget_limited;
     for (int stage = 2; stage <= 6; stage++) begin
       phi_h_pipe[stage] <= phi_h_pipe[stage-1];
@@ -234,46 +240,21 @@ module top_rls (
   end
 
   // --------------------------------------------------------------------------
-  // Stages 2 and 3, predicted kick D phi
-  // --------------------------------------------------------------------------
-
-  logic signed [24:0] predict_hh2;
-  logic signed [24:0] predict_hv2;
-  logic signed [24:0] predict_vh2;
-  logic signed [24:0] predict_vv2;
-
-  always_ff @(posedge clk) begin
-    predict_hh2 <= entry(matrix_pipe[1], 0) * phi_h_pipe[1];
-    predict_hv2 <= entry(matrix_pipe[1], 1) * phi_v_pipe[1];
-    predict_vh2 <= entry(matrix_pipe[1], 2) * phi_h_pipe[1];
-    predict_vv2 <= entry(matrix_pipe[1], 3) * phi_v_pipe[1];
-  end
-
-  logic signed [25:0] predict_sum_h;
-  logic signed [25:0] predict_sum_v;
-  logic signed [15:0] predict_h3;
-  logic signed [15:0] predict_v3;
-
-  assign predict_sum_h = 26'(predict_hh2) + 26'(predict_hv2) + 26'sd512;
-  assign predict_sum_v = 26'(predict_vh2) + 26'(predict_vv2) + 26'sd512;
-
-  always_ff @(posedge clk) begin
-    predict_h3 <= 16'(predict_sum_h >>> 10);
-    predict_v3 <= 16'(predict_sum_v >>> 10);
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 4, covariance word of the lane
+  // Stage 4, covariance word of the lane and D phi products
   // --------------------------------------------------------------------------
 
   logic [63:0]        bank_capture [4];
-  logic signed [15:0] predict_h4;
-  logic signed [15:0] predict_v4;
+  logic signed [24:0] predict_hh4;
+  logic signed [24:0] predict_hv4;
+  logic signed [24:0] predict_vh4;
+  logic signed [24:0] predict_vv4;
 
   always_ff @(posedge clk) begin
-    word4      <= bank_capture[lane_pipe[3]];
-    predict_h4 <= predict_h3;
-    predict_v4 <= predict_v3;
+    word4       <= bank_capture[lane_pipe[3]];
+    predict_hh4 <= entry(matrix_pipe[3], 0) * phi_h_pipe[3];
+    predict_hv4 <= entry(matrix_pipe[3], 1) * phi_v_pipe[3];
+    predict_vh4 <= entry(matrix_pipe[3], 2) * phi_h_pipe[3];
+    predict_vv4 <= entry(matrix_pipe[3], 3) * phi_v_pipe[3];
   end
 
   logic [10:0]        m11_word;
@@ -294,6 +275,16 @@ module top_rls (
   // Stages 5 and 6, h = M phi and the kick error
   // --------------------------------------------------------------------------
 
+  logic signed [25:0] predict_sum_h;
+  logic signed [25:0] predict_sum_v;
+  logic signed [15:0] predict_h;
+  logic signed [15:0] predict_v;
+
+  assign predict_sum_h = 26'(predict_hh4) + 26'(predict_hv4) + 26'sd512;
+  assign predict_sum_v = 26'(predict_vh4) + 26'(predict_vv4) + 26'sd512;
+  assign predict_h     = 16'(predict_sum_h >>> 10);
+  assign predict_v     = 16'(predict_sum_v >>> 10);
+
   logic signed [24:0] product_11h5;
   logic signed [24:0] product_12v5;
   logic signed [24:0] product_12h5;
@@ -310,8 +301,8 @@ module top_rls (
     product_12v5       <= m12_word * phi_v_pipe[4];
     product_12h5       <= m12_word * phi_h_pipe[4];
     product_22v5       <= signed'({1'b0, m22_word}) * phi_v_pipe[4];
-    residual_h_pipe[5] <= limit16(17'(kick_h_word) - 17'(predict_h4));
-    residual_v_pipe[5] <= limit16(17'(kick_v_word) - 17'(predict_v4));
+    residual_h_pipe[5] <= limit16(17'(kick_h_word) - 17'(predict_h));
+    residual_v_pipe[5] <= limit16(17'(kick_v_word) - 17'(predict_v));
     m11_pipe[5]        <= m11_word;
     m12_pipe[5]        <= m12_word;
     m22_pipe[5]        <= m22_word;
@@ -345,21 +336,24 @@ module top_rls (
   // Stages 7 and 8, q = phi' h and the denominator
   // --------------------------------------------------------------------------
 
-  // 2^(E+10) - 2^(E+10-k) is a run of k ones ending at bit E+9
-  logic [5:0]         scale_high;
-  logic [5:0]         scale_low;
   logic signed [37:0] quad_h7;
   logic signed [37:0] quad_v7;
-  logic [41:0]        lambda7;
-
-  assign scale_high = 6'(exponent_pipe[6]) + 6'd10;
-  assign scale_low  = scale_high - 6'(forget_pipe[6]);
 
   always_ff @(posedge clk) begin
     quad_h7 <= phi_h_pipe[6] * h1_pipe[6];
     quad_v7 <= phi_v_pipe[6] * h2_pipe[6];
-    lambda7 <= thermometer(scale_high) & ~thermometer(scale_low);
   end
+
+  // 2^(E+10) - 2^(E+10-k) is a run of k ones ending at bit E+9. It is
+  // decoded from the carried E and k beside the products, which saves
+  // a 42-bit register.
+  logic [5:0]  scale_high;
+  logic [5:0]  scale_low;
+  logic [41:0] lambda_run;
+
+  assign scale_high = 6'(exponent_pipe[7]) + 6'd10;
+  assign scale_low  = scale_high - 6'(forget_pipe[7]);
+  assign lambda_run = thermometer(scale_high) & ~thermometer(scale_low);
 
   // The sign of q is found beside the three-input sum, so that the clamp
   // at zero costs no adder of its own
@@ -368,10 +362,10 @@ module top_rls (
   logic [41:0] den8;
 
   assign quad_negative = (39'(quad_h7) + 39'(quad_v7)) < 39'sd0;
-  assign den_sum       = lambda7 + 42'(quad_h7) + 42'(quad_v7);
+  assign den_sum       = lambda_run + 42'(quad_h7) + 42'(quad_v7);
 
   always_ff @(posedge clk) begin
-    den8 <= quad_negative ? lambda7 : den_sum;
+    den8 <= quad_negative ? lambda_run : den_sum;
   end
 
   // --------------------------------------------------------------------------
@@ -417,21 +411,29 @@ module top_rls (
   end
 
   // Rounding off s bits is done as a shift by s-1, an increment and a
-  // final shift by one, which keeps the variable shift ahead of the adder
-  logic signed [40:0] gain_shifted_h21;
-  logic signed [40:0] gain_shifted_v21;
+  // final shift by one, which keeps the variable shift ahead of the adder.
+  // The shifted value is held to 27 bits, since every value beyond gives
+  // the same limited gain as the bound, and then only its maximum rounds
+  // out of the 26-bit range.
+  logic signed [40:0] gain_shifted_h;
+  logic signed [40:0] gain_shifted_v;
+  logic signed [26:0] gain_shifted_h21;
+  logic signed [26:0] gain_shifted_v21;
+
+  assign gain_shifted_h = gain_full_h20 >>> shift20;
+  assign gain_shifted_v = gain_full_v20 >>> shift20;
 
   always_ff @(posedge clk) begin
-    gain_shifted_h21 <= gain_full_h20 >>> shift20;
-    gain_shifted_v21 <= gain_full_v20 >>> shift20;
+    gain_shifted_h21 <= limit27(gain_shifted_h);
+    gain_shifted_v21 <= limit27(gain_shifted_v);
   end
 
   logic signed [25:0] gain_h22;
   logic signed [25:0] gain_v22;
 
   always_ff @(posedge clk) begin
-    gain_h22 <= limit26((42'(gain_shifted_h21) + 42'sd1) >>> 1);
-    gain_v22 <= limit26((42'(gain_shifted_v21) + 42'sd1) >>> 1);
+    gain_h22 <= (gain_shifted_h21 == 27'sd67108863) ? 26'sd33554431 : 26'((28'(gain_shifted_h21) + 28'sd1) >>> 1);
+    gain_v22 <= (gain_shifted_v21 == 27'sd67108863) ? 26'sd33554431 : 26'((28'(gain_shifted_v21) + 28'sd1) >>> 1);
   end
 
   // --------------------------------------------------------------------------
@@ -486,22 +488,43 @@ module top_rls (
 
   // round14 of the product is (low + high + 1) >>> 1 in units of 2^13, and
   // round24 is (low + high + 2^10) >>> 11
-  logic signed [27:0] step_hh24;
-  logic signed [27:0] step_hv24;
-  logic signed [27:0] step_vh24;
-  logic signed [27:0] step_vv24;
-  logic signed [26:0] shrink_11_24;
-  logic signed [26:0] shrink_12_24;
-  logic signed [26:0] shrink_22_24;
+  logic signed [26:0] shrink_sum_11;
+  logic signed [26:0] shrink_sum_12;
+  logic signed [26:0] shrink_sum_22;
+
+  assign shrink_sum_11 = 27'((39'(shrink_low_11_23) + 39'(shrink_high_11_23) + 39'sd1024) >>> 11);
+  assign shrink_sum_12 = 27'((39'(shrink_low_12_23) + 39'(shrink_high_12_23) + 39'sd1024) >>> 11);
+  assign shrink_sum_22 = 27'((39'(shrink_low_22_23) + 39'(shrink_high_22_23) + 39'sd1024) >>> 11);
+
+  // The steps are limited to 14 bits here rather than at the sum. The
+  // diagonal products keep their low 11 bits and two range flags, which is
+  // all the clamp at zero needs. The off-diagonal product is held to 14
+  // bits, which changes t12 only where the 13-bit limit after forgetting
+  // acts in any case.
+  logic signed [13:0] step_hh24;
+  logic signed [13:0] step_hv24;
+  logic signed [13:0] step_vh24;
+  logic signed [13:0] step_vv24;
+  logic [10:0]        shrink_11_24;
+  logic               shrink_11_large;
+  logic               shrink_11_negative;
+  logic signed [13:0] shrink_12_24;
+  logic [10:0]        shrink_22_24;
+  logic               shrink_22_large;
+  logic               shrink_22_negative;
 
   always_ff @(posedge clk) begin
-    step_hh24    <= 28'((30'(step_low_hh23) + 30'(step_high_hh23) + 30'sd1) >>> 1);
-    step_hv24    <= 28'((30'(step_low_hv23) + 30'(step_high_hv23) + 30'sd1) >>> 1);
-    step_vh24    <= 28'((30'(step_low_vh23) + 30'(step_high_vh23) + 30'sd1) >>> 1);
-    step_vv24    <= 28'((30'(step_low_vv23) + 30'(step_high_vv23) + 30'sd1) >>> 1);
-    shrink_11_24 <= 27'((39'(shrink_low_11_23) + 39'(shrink_high_11_23) + 39'sd1024) >>> 11);
-    shrink_12_24 <= 27'((39'(shrink_low_12_23) + 39'(shrink_high_12_23) + 39'sd1024) >>> 11);
-    shrink_22_24 <= 27'((39'(shrink_low_22_23) + 39'(shrink_high_22_23) + 39'sd1024) >>> 11);
+    step_hh24          <= limit14(28'((30'(step_low_hh23) + 30'(step_high_hh23) + 30'sd1) >>> 1));
+    step_hv24          <= limit14(28'((30'(step_low_hv23) + 30'(step_high_hv23) + 30'sd1) >>> 1));
+    step_vh24          <= limit14(28'((30'(step_low_vh23) + 30'(step_high_vh23) + 30'sd1) >>> 1));
+    step_vv24          <= limit14(28'((30'(step_low_vv23) + 30'(step_high_vv23) + 30'sd1) >>> 1));
+    shrink_11_24       <= shrink_sum_11[10:0];
+    shrink_11_large    <= (shrink_sum_11 > 27'sd2047);
+    shrink_11_negative <= shrink_sum_11[26];
+    shrink_12_24       <= limit14(28'(shrink_sum_12));
+    shrink_22_24       <= shrink_sum_22[10:0];
+    shrink_22_large    <= (shrink_sum_22 > 27'sd2047);
+    shrink_22_negative <= shrink_sum_22[26];
   end
 
   logic [10:0]        m11_old;
@@ -518,27 +541,27 @@ module top_rls (
 
   logic [47:0] new_matrix;
 
-  assign new_matrix[11:0]  = limit12(15'(entry(matrix_pipe[24], 0)) + 15'(limit14(step_hh24)));
-  assign new_matrix[23:12] = limit12(15'(entry(matrix_pipe[24], 1)) + 15'(limit14(step_hv24)));
-  assign new_matrix[35:24] = limit12(15'(entry(matrix_pipe[24], 2)) + 15'(limit14(step_vh24)));
-  assign new_matrix[47:36] = limit12(15'(entry(matrix_pipe[24], 3)) + 15'(limit14(step_vv24)));
+  assign new_matrix[11:0]  = limit12(15'(entry(matrix_pipe[24], 0)) + 15'(step_hh24));
+  assign new_matrix[23:12] = limit12(15'(entry(matrix_pipe[24], 1)) + 15'(step_hv24));
+  assign new_matrix[35:24] = limit12(15'(entry(matrix_pipe[24], 2)) + 15'(step_vh24));
+  assign new_matrix[47:36] = limit12(15'(entry(matrix_pipe[24], 3)) + 15'(step_vv24));
 
   // h1 kk_h and h2 kk_v are never negative, since the gain keeps the sign
   // of h, so t11 and t22 never exceed the old mantissas
   logic               clamp_11;
   logic               clamp_22;
   logic [10:0]        t11_25;
-  logic signed [27:0] t12_25;
+  logic signed [14:0] t12_25;
   logic [10:0]        t22_25;
   logic [4:0]         exponent_25;
 
-  assign clamp_11 = (28'(shrink_11_24) > 28'(signed'({1'b0, m11_old})));
-  assign clamp_22 = (28'(shrink_22_24) > 28'(signed'({1'b0, m22_old})));
+  assign clamp_11 = shrink_11_large | (~shrink_11_negative & (shrink_11_24 > m11_old));
+  assign clamp_22 = shrink_22_large | (~shrink_22_negative & (shrink_22_24 > m22_old));
 
   always_ff @(posedge clk) begin
-    t11_25      <= clamp_11 ? 11'd0 : m11_old - shrink_11_24[10:0];
-    t12_25      <= 28'(m12_old) - 28'(shrink_12_24);
-    t22_25      <= clamp_22 ? 11'd0 : m22_old - shrink_22_24[10:0];
+    t11_25      <= clamp_11 ? 11'd0 : m11_old - shrink_11_24;
+    t12_25      <= 15'(m12_old) - 15'(shrink_12_24);
+    t22_25      <= clamp_22 ? 11'd0 : m22_old - shrink_22_24;
     exponent_25 <= exponent_pipe[24];
   end
 

@@ -6,7 +6,7 @@
 module top_rls_covariance (
   input  logic               clk,
   input  logic [10:0]        t11,
-  input  logic signed [27:0] t12,
+  input  logic signed [14:0] t12,
   input  logic [10:0]        t22,
   input  logic [4:0]         exponent,
   input  logic [3:0]         forget,
@@ -20,10 +20,10 @@ module top_rls_covariance (
   // Saturation helpers
   // --------------------------------------------------------------------------
 
-  function automatic logic signed [12:0] limit13(input logic signed [28:0] value);
-    if (value > 29'sd4095)
+  function automatic logic signed [12:0] limit13(input logic signed [15:0] value);
+    if (value > 16'sd4095)
       return 13'sd4095;
-    else if (value < -29'sd4096)
+    else if (value < -16'sd4096)
       return -13'sd4096;
     else
       return value[12:0];
@@ -42,19 +42,20 @@ module top_rls_covariance (
   // Forgetting, w = t + (t >>> k) + (t >>> 2k)
   // --------------------------------------------------------------------------
 
+  // With k at least 2, |w12| stays below 1.32 |t12|, which 16 bits hold
   logic [4:0]         forget_twice;
   logic [11:0]        w11_c;
   logic [11:0]        w22_c;
-  logic signed [28:0] w12_c;
+  logic signed [15:0] w12_c;
 
   assign forget_twice = {forget, 1'b0};
   assign w11_c = 12'(t11) + 12'(t11 >> forget) + 12'(t11 >> forget_twice);
   assign w22_c = 12'(t22) + 12'(t22 >> forget) + 12'(t22 >> forget_twice);
-  assign w12_c = 29'(t12) + 29'(t12 >>> forget) + 29'(t12 >>> forget_twice);
+  assign w12_c = 16'(t12) + 16'(t12 >>> forget) + 16'(t12 >>> forget_twice);
 
   logic [11:0]        w11_a;
   logic [11:0]        w22_a;
-  logic signed [28:0] w12_a;
+  logic signed [15:0] w12_a;
   logic [4:0]         exponent_a;
 
   always_ff @(posedge clk) begin

@@ -65,12 +65,13 @@ module top_rls_recip (
   // Normalise to [2^15, 2^16)
   // --------------------------------------------------------------------------
 
-  logic [15:0] divisor_b;
+  // The leading one of the normalised value is not stored
+  logic [14:0] divisor_b;
   logic [5:0]  shift_b;
 
   // The denominator is at least 2^(E+9), so the lead is 9 or more
   always_ff @(posedge clk) begin
-    divisor_b <= 16'((den_a << (6'd41 - lead_a)) >> 26);
+    divisor_b <= 15'((den_a << (6'd41 - lead_a)) >> 26);
     shift_b   <= lead_a - 6'd9;
   end
 
@@ -79,7 +80,7 @@ module top_rls_recip (
   // --------------------------------------------------------------------------
 
   logic [15:0] remainder [DIVIDE_STAGES];
-  logic [15:0] divisor   [DIVIDE_STAGES];
+  logic [14:0] divisor   [DIVIDE_STAGES];
   logic [15:0] quotient  [DIVIDE_STAGES+1];
   logic [5:0]  shift_d   [DIVIDE_STAGES+1];
 
@@ -91,7 +92,7 @@ module top_rls_recip (
   for (genvar stage = 1; stage <= DIVIDE_STAGES; stage++) begin : g_divide
     logic [17:0] result;
 
-    assign result = divide_steps(remainder[stage-1], divisor[stage-1]);
+    assign result = divide_steps(remainder[stage-1], {1'b1, divisor[stage-1]});
 
     always_ff @(posedge clk) begin
       quotient[stage] <= {quotient[stage-1][13:0], result[1:0]};
