@@ -3,5 +3,7 @@
 # Place-and-route command line of the physical stages
 # ----------------------------------------------------------------------------
 
-# Followed by the log file and the stage script
-PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log
+# Pinned to the first cores of the shared machine; followed by the log file
+# and the stage script
+PNR_CORES ?= 0-7
+PNR_RUN = taskset -c $(PNR_CORES) $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log
