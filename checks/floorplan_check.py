@@ -46,6 +46,12 @@ UPRIGHT_ORIENTATIONS = {"N", "S", "FN", "FS"}
 PASS_THROUGH_CELLS = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTING_CELLS = re.compile(r"^sg13g2_inv")
 EXCLUDED_CELLS = re.compile(r"^sg13g2_(fill|decap)")
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+SYNCHRONIZER_INPUT = re.compile(r"\.stage1(\$|$)")
+LEVEL_SCAN_CHAINS = {
+    "tfb_lane": [0, 1, 2, 3],
+    "tfb_top": [16, 17, 18, 19],
+}
 
 
 # ============================================================================
@@ -596,7 +602,105 @@ def check_layers(report, level, layout, settings):
                 f"{LAYER_ORDER[grid_top] if grid_top >= 0 else 'nothing'}")
 
 
-def check_scan(report, layout, masters):
+def clock_root(layout, masters, pin_net, drivers, net):
+    # Driver of a clock net past its buffers and inverters
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None or driver[0] == "PIN":
+            return net
+        master = masters[layout.components[driver[0]]["master"]]
+        if not (PASS_THROUGH_CELLS.match(master.name) or INVERTING_CELLS.match(master.name)):
+            return net
+        inputs = [pin for pin, data in master.pins.items() if data["direction"] == "INPUT"]
+        net = pin_net.get((driver[0], inputs[0])) if inputs else None
+    return net
+
+
+def check_chains(report, level, layout, masters, flops, pin_net):
+    drivers = {}
+    for net, connections in layout.nets.items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                if layout.pins.get(pin, {}).get("net") == net and not pin.startswith("scan_out"):
+                    drivers.setdefault(net, (owner, pin))
+            elif masters[layout.components[owner]["master"]].pins.get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (owner, pin)
+
+    def terminals(net, index):
+        # Shift inputs, lockup latches and the chain's port behind a net's
+        # buffers and inverters, each with the count of inversions on the way
+        found = set()
+        queue = deque([(net, 0)])
+        seen = set()
+        while queue:
+            current, parity = queue.popleft()
+            if current is None or (current, parity) in seen:
+                continue
+            seen.add((current, parity))
+            for owner, pin in layout.nets[current]:
+                if owner == "PIN":
+                    if pin == f"scan_out[{index}]":
+                        found.add(("PIN", pin, parity))
+                    continue
+                master = masters[layout.components[owner]["master"]]
+                if pin == "SCD" or (master.name == LOCKUP_LATCH and pin == "D"):
+                    found.add((owner, pin, parity))
+                elif (PASS_THROUGH_CELLS.match(master.name) or INVERTING_CELLS.match(master.name)) and \
+                        master.pins[pin]["direction"] == "INPUT":
+                    flip = 1 if INVERTING_CELLS.match(master.name) else 0
+                    queue.extend((pin_net.get((owner, name)), parity ^ flip) for name, data in master.pins.items()
+                                 if data["direction"] == "OUTPUT")
+        return found
+
+    faults = []
+    stitched = set()
+    lengths = []
+    for index in LEVEL_SCAN_CHAINS[level]:
+        net = pin_net.get(("PIN", f"scan_in[{index}]"))
+        chain = []
+        latched = False
+        ended = False
+        for _ in range(len(flops) + 1000):
+            if net is None:
+                break
+            step = terminals(net, index)
+            if len(step) != 1:
+                faults.append(f"chain {index} forks or stops at net {net}")
+                break
+            owner, pin, parity = step.pop()
+            if parity:
+                faults.append(f"chain {index} inverts on its way to {owner}")
+            if owner == "PIN":
+                ended = True
+                break
+            if pin == "SCD":
+                if chain and not latched:
+                    previous = clock_root(layout, masters, pin_net, drivers, pin_net.get((chain[-1], "CLK")))
+                    current = clock_root(layout, masters, pin_net, drivers, pin_net.get((owner, "CLK")))
+                    if previous != current:
+                        faults.append(f"chain {index} changes clock at {owner} without a lockup latch")
+                chain.append(owner)
+                latched = False
+            else:
+                latched = True
+            net = pin_net.get((owner, "Q"))
+        if not ended:
+            faults.append(f"chain {index} does not reach scan_out[{index}]")
+        elif not chain:
+            faults.append(f"chain {index} holds no flop")
+        elif SYNCHRONIZER_INPUT.search(chain[-1]):
+            faults.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
+        stitched.update(chain)
+        lengths.append(len(chain))
+    unstitched = set(flops) - stitched
+    if unstitched:
+        faults.append(f"{len(unstitched)} scan flops on no chain, first {sorted(unstitched)[0]}")
+    report.item("scan.chains", not faults,
+                f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, every flop stitched"
+                if not faults else "; ".join(faults[:3]))
+
+
+def check_scan(report, level, layout, masters):
     flops = {}
     plain = []
     for name, component in layout.components.items():
@@ -645,6 +749,7 @@ def check_scan(report, layout, masters):
     floating = [name for name in flops if (name, "SCD") not in pin_net]
     report.item("scan.shift_inputs", not floating,
                 "every SCD connected" if not floating else f"{len(floating)} open, first {floating[0]}")
+    check_chains(report, level, layout, masters, flops, pin_net)
 
 
 # ============================================================================
@@ -668,7 +773,7 @@ def check_level(report, level, arguments, masters):
         check_lanes(report, layout, masters, macros)
     check_pins(report, level, layout, arguments.interface)
     check_layers(report, level, layout, settings)
-    check_scan(report, layout, masters)
+    check_scan(report, level, layout, masters)
 
 
 def main():

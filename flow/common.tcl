@@ -37,6 +37,14 @@ set site          CoreSite
 set row_height    3.78
 set site_width    0.48
 
+# Die plan, shared by the lane's width and the top's outline
+
+set die_aspect         1.25
+set die_area_target    6.95e6
+set trunk_margin       20.0
+set lane_channel       40.0
+set target_utilization 0.62
+
 # Level settings
 
 source $flow_dir/$level/setup.tcl
@@ -54,14 +62,20 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {{corner slow}} {
-  lassign [dict get $::corners $corner] cell_lib sram_suffix
-  read_liberty $::cell_lib_dir/$cell_lib.lib
-  foreach master $::sram_masters {
-    read_liberty $::sram_dir/lib/${master}_$sram_suffix.lib
+proc read_timing_views {{corner_names slow}} {
+  if {[llength $corner_names] > 1} {
+    define_corners {*}$corner_names
   }
-  foreach block $::block_views {
-    read_liberty $block.$corner.lib
+  foreach corner $corner_names {
+    set scene [expr {[llength $corner_names] > 1 ? [list -corner $corner] : {}}]
+    lassign [dict get $::corners $corner] cell_lib sram_suffix
+    read_liberty {*}$scene $::cell_lib_dir/$cell_lib.lib
+    foreach master $::sram_masters {
+      read_liberty {*}$scene $::sram_dir/lib/${master}_$sram_suffix.lib
+    }
+    foreach block $::block_views {
+      read_liberty {*}$scene $block.$corner.lib
+    }
   }
 }
 
@@ -70,10 +84,13 @@ proc read_constraints {} {
   source $::rc_script
 }
 
-proc open_stage {stage} {
+# Port delays count from the registers' mean clock arrival once a tree
+# stands, which the SDC helper measures only with this flag set
+proc open_stage {stage {corner_names slow}} {
   read_physical_views
-  read_timing_views
+  read_timing_views $corner_names
   read_db $::phys_dir/$stage.odb
+  set ::clock_tree_built [expr {$stage in {cts route final}}]
   read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -118,6 +135,23 @@ proc ports_with_prefix {prefix} {
     }
   }
   return [lsort -dictionary $names]
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Synthesized standard-cell area, macros and blocks left out
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [master_area $master]}]
+    }
+  }
+  return $area
 }
 
 proc master_size {master_name} {

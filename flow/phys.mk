@@ -48,15 +48,50 @@ endef
 $(eval $(call phys_stage,tfb_lane,floorplan,$(phys_netlist_tfb_lane) $(phys_sdc_tfb_lane)))
 $(eval $(call phys_stage,tfb_lane,pdn,$(PHYS_DIR)/tfb_lane/floorplan.odb))
 $(eval $(call phys_stage,tfb_lane,scan,$(PHYS_DIR)/tfb_lane/pdn.odb flow/scan_swap.tcl))
-$(eval $(call phys_stage,tfb_lane,place,$(PHYS_DIR)/tfb_lane/scan.odb flow/capture_banks.tcl))
+$(eval $(call phys_stage,tfb_lane,place,$(PHYS_DIR)/tfb_lane/scan.odb flow/capture_banks.tcl flow/scan_stitch.tcl))
+$(eval $(call phys_stage,tfb_lane,cts,$(PHYS_DIR)/tfb_lane/place.odb constraints/tfb_lane.scan_shift.sdc))
+$(eval $(call phys_stage,tfb_lane,route,$(PHYS_DIR)/tfb_lane/cts.odb))
+$(eval $(call phys_stage,tfb_lane,final,$(PHYS_DIR)/tfb_lane/route.odb))
 
 $(eval $(call phys_stage,tfb_top,floorplan,$(phys_netlist_tfb_top) $(phys_sdc_tfb_top) $(LANE_VIEWS)))
 $(eval $(call phys_stage,tfb_top,pdn,$(PHYS_DIR)/tfb_top/floorplan.odb))
 $(eval $(call phys_stage,tfb_top,scan,$(PHYS_DIR)/tfb_top/pdn.odb flow/scan_swap.tcl))
-$(eval $(call phys_stage,tfb_top,place,$(PHYS_DIR)/tfb_top/scan.odb flow/capture_banks.tcl))
+$(eval $(call phys_stage,tfb_top,place,$(PHYS_DIR)/tfb_top/scan.odb flow/capture_banks.tcl flow/scan_stitch.tcl))
+$(eval $(call phys_stage,tfb_top,cts,$(PHYS_DIR)/tfb_top/place.odb constraints/tfb_top.scan_shift.sdc))
+$(eval $(call phys_stage,tfb_top,route,$(PHYS_DIR)/tfb_top/cts.odb))
+$(eval $(call phys_stage,tfb_top,final,$(PHYS_DIR)/tfb_top/route.odb))
+
+# Layout of the lane, with the kit's cell and memory layouts merged in
+LAYOUT_STREAMER ?= klayout -zz
+LANE_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+LANE_GDS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+$(PHYS_DIR)/tfb_lane/final.gds: $(PHYS_DIR)/tfb_lane/final.def flow/stream.py
+	$(LAYOUT_STREAMER) -rd in_def=$< -rd top=tfb_lane -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd lefs="$(LANE_LEFS)" -rd gds="$(LANE_GDS)" -rd out=$@ \
+	    -rd allow_empty='RM_IHPSG13_2P_BITKIT_16x2_.*' -r flow/stream.py \
+	    > $(PHYS_DIR)/tfb_lane/stream.log 2>&1 || { tail -n 20 $(PHYS_DIR)/tfb_lane/stream.log; exit 1; }
+
+$(VIEW_DIR)/tfb_lane/tfb_lane.gds: $(PHYS_DIR)/tfb_lane/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Layout of the top, the lanes' own layout merged in with the kit's
+TOP_LEFS = $(LANE_LEFS) $(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+           $(VIEW_DIR)/tfb_lane/tfb_lane.lef
+TOP_GDS  = $(LANE_GDS) $(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
+           $(VIEW_DIR)/tfb_lane/tfb_lane.gds
+
+$(PHYS_DIR)/tfb_top/final.gds: $(PHYS_DIR)/tfb_top/final.def $(VIEW_DIR)/tfb_lane/tfb_lane.gds flow/stream.py
+	$(LAYOUT_STREAMER) -rd in_def=$< -rd top=tfb_top -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" -rd out=$@ \
+	    -rd allow_empty='RM_IHPSG13_[12]P_BITKIT_16x2_.*' -r flow/stream.py \
+	    > $(PHYS_DIR)/tfb_top/stream.log 2>&1 || { tail -n 20 $(PHYS_DIR)/tfb_top/stream.log; exit 1; }
 
 # Lane abstract and timing views, read by the top's floorplan and synthesis
-$(LANE_VIEWS) &: $(PHYS_DIR)/tfb_lane/place.odb flow/common.tcl flow/tfb_lane/abstract.tcl
+$(LANE_VIEWS) &: $(PHYS_DIR)/tfb_lane/final.odb flow/common.tcl flow/tfb_lane/abstract.tcl
 	@for corner in slow typ fast; do \
 	    $(call phys_env,tfb_lane) PHYS_CORNER=$$corner \
 	        $(PNR_RUN) $(PHYS_DIR)/tfb_lane/abstract.$$corner.log flow/tfb_lane/abstract.tcl > /dev/null \
@@ -80,14 +115,17 @@ endef
 
 .PHONY: phys-lane phys-top phys phys-images
 
-phys-lane: $(LANE_PLACED_DEF) $(LANE_VIEWS)
+phys-lane: $(LANE_PLACED_DEF) $(PHYS_DIR)/tfb_lane/final.gds $(LANE_VIEWS) $(VIEW_DIR)/tfb_lane/tfb_lane.gds
 
-phys-top: $(TOP_PLACED_DEF)
+phys-top: $(TOP_PLACED_DEF) $(PHYS_DIR)/tfb_top/final.gds
 
 phys: phys-lane phys-top
 
-phys-images: $(LANE_PLACED_DEF) $(TOP_PLACED_DEF) $(LANE_VIEWS)
+phys-images: $(LANE_PLACED_DEF) $(TOP_PLACED_DEF) $(LANE_VIEWS) $(PHYS_DIR)/tfb_lane/final.def \
+             $(PHYS_DIR)/tfb_top/final.def
 	$(call phys_image,tfb_lane,place,$(IMAGE_DIR)/tfb_lane_placed.png)
+	$(call phys_image,tfb_lane,final,$(IMAGE_DIR)/tfb_lane_routed.png)
 	$(call phys_image,tfb_top,place,$(IMAGE_DIR)/tfb_top_placed.png)
+	$(call phys_image,tfb_top,final,$(IMAGE_DIR)/tfb_top_routed.png)
 
 PHYS_CI_TARGETS ?= phys-lane phys-top

@@ -109,6 +109,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, open on the low phase of the launching clock"
+
 # ============================================================================
 # Power
 # ============================================================================

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 set corner $::env(PHYS_CORNER)
 read_physical_views
 read_timing_views $corner
-read_db $phys_dir/place.odb
+read_db $phys_dir/final.odb
 
 # Driving cells are left out, which would otherwise be counted into every
 # arc of the model
@@ -24,13 +24,18 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 source $rc_script
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 set view_dir $::env(PHYS_VIEW_DIR)/$level
 file mkdir $view_dir
+# The lane's own wiring is kept near its edge only, so that the top reaches
+# the pins between it; the inside is closed
+set abstract_edge_detail 5.0
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  write_abstract_lef -edge_detail $abstract_edge_detail $view_dir/$level.lef
 }
 write_timing_model -library_name ${level}_$corner $view_dir/$level.$corner.lib

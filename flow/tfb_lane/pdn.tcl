@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # pdn.tcl
-# Lane rails, memory stripes and top straps
+# Lane rails, memory stripes, top straps and pins
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common.tcl]
@@ -34,5 +34,28 @@ add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 pdngen
 
 keep_supply_pins_on $supply_pin_layer
+
+# Pins
+
+# Placed after the grid, so that no pin lands on a strap's via stack at the
+# edge row
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_width  [expr {[$die xMax] / double($dbu)}]
+set lane_height [expr {[$die yMax] / double($dbu)}]
+
+set field_end   [expr {$lane_width - $pin_field_margin}]
+set field_start [expr {$field_end - $pin_field_length}]
+set_io_pin_constraint -pin_names [ports_with_prefix ""] \
+  -region top:$field_start-$field_end
+foreach prefix $pin_groups {
+  set_io_pin_constraint -group -pin_names [ports_with_prefix $prefix]
+}
+place_pin -pin_name clk -layer Metal4 -location [list $field_end $lane_height] \
+  -force_to_die_boundary
+# Pins one track apart, so that the widest bus group fits between two via
+# stacks of the edge row
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance 1 -min_distance_in_tracks
 
 save_stage pdn

@@ -12,6 +12,19 @@ source $flow_dir/capture_banks.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Scan chains
+
+source $flow_dir/scan_stitch.tcl
+
+# Port buffers
+
+# buffer_ports passes over inputs held by case analysis, so the test
+# controls get theirs by hand
+buffer_ports
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port -net_name ${port}_port
+}
+
 # Repair and legalize
 
 estimate_parasitics -placement

@@ -13,10 +13,9 @@ set block_views {}
 
 # Outline
 
-# Sized for the placed FIR_TAPS = 4 netlist at 62% utilization, with the
-# width taken from the die's 1.25:1 shape
-set lane_width          1485.60
-set lane_height          854.28
+# Placed over synthesized standard-cell area, measured on the lane at
+# FIR_TAPS = 4 (330,482 over 285,142 um2): scan twins, ties and repair buffers
+set placed_growth         1.159
 
 # Macros
 
@@ -40,3 +39,39 @@ set supply_pin_layer      TopMetal1
 # Placement
 
 set place_density         0.70
+
+# Scan
+
+set scan_chains           {0 1 2 3}
+set scan_strip            20.0
+
+# Clock tree
+
+set datapath_gate         u_gate.u_cell
+set clock_root_cell       sg13g2_buf_16
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size      8
+set cts_max_skew          0.15
+
+# Memories are clocked this far ahead of their read registers, within the
+# limit; the buffer delay only picks the taps that are tried
+set memory_clock_cell     sg13g2_buf_4
+set memory_clock_lead     0.30
+set memory_clock_lead_limit 0.40
+set memory_buffer_delay   0.15
+set memory_tap_trials     12
+
+# Repair
+
+set setup_margin          0.05
+set hold_margin           0.10
+set shift_sdc_file        constraints/tfb_lane.scan_shift.sdc
+
+# Routing
+
+set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_margin        30
+
+# Finish
+
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

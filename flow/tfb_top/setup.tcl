@@ -12,10 +12,7 @@ set block_views [list $::env(PHYS_VIEW_DIR)/tfb_lane/tfb_lane]
 
 # Outline around the lanes
 
-set trunk_margin          20.0
-set lane_channel          40.0
 set adc_column            80.0
-set die_aspect             1.25
 
 # Macros
 
@@ -36,3 +33,33 @@ set supply_pin_layer      TopMetal2
 # Placement
 
 set place_density         0.70
+
+# Scan
+
+set scan_chains           {16 17 18 19}
+set scan_strip            20.0
+
+# Clock trunk and trees
+
+set trunk_cell            sg13g2_buf_16
+set trunk_step            400.0
+set arm_cell              sg13g2_buf_16
+set region_gates          {u_clock.u_adc_gate.u_cell u_clock.u_rls_gate.u_cell}
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size      8
+set cts_max_skew          0.15
+
+# Repair
+
+set setup_margin          0.05
+set hold_margin           0.10
+set shift_sdc_file        constraints/tfb_top.scan_shift.sdc
+
+# Routing
+
+set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set antenna_margin        30
+
+# Finish
+
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,44 @@
+.. ---------------------------------------------------------------------------
+.. README.rst
+.. Physical design runs and their results
+.. ---------------------------------------------------------------------------
+
+====================
+Physical design runs
+====================
+
+1 Runs
+======
+
+Each run that decided something has a record of its own in this folder:
+fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst and top-trunk.rst.
+The table below lists the runs with the figures of the last stage each
+reached. WNS and TNS are setup figures at the slow corner and hold the
+worst hold slack at the fast corner, all in functional mode, from the flow
+unless the stage is sign-off. Overflow counts tracks over the real capacity
+of the global route; DRC counts the router's markers. A dash marks a figure
+that the stage does not give.
+
+==================  ========  =========  ========  ========  ========  ========  =====  ================
+Run                 Level     Stage      WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
+==================  ========  =========  ========  ========  ========  ========  =====  ================
+fir-taps-4          tfb_lane  place      0.00      0.00      --        --        --     1485.60 x 854.28
+fir-taps-4          tfb_top   place      0.00      0.00      --        --        --     7.356 mm2
+fir-taps-3-6.90     tfb_lane  place      0.00      0.00      --        --        --     1438.08 x 812.70
+fir-taps-3-6.90     tfb_top   place      0.00      0.00      --        --        --     6.892 mm2
+fir-taps-3-sizing   tfb_lane  place      0.00      0.00      --        --        --     1443.36 x 812.70
+fir-taps-3-sizing   tfb_top   place      0.00      0.00      --        --        --     6.950 mm2
+lane-route-pins     tfb_lane  route      0.00      0.00      -0.10     0         7      1443.36 x 812.70
+lane-route          tfb_lane  final      0.00      0.00      +0.26     0         0      1443.36 x 812.70
+lane-route          tfb_lane  sign-off   +0.376    0.00      +0.093    --        --     1443.36 x 812.70
+top-trunk-access    tfb_top   route      0.00      0.00      +0.10     0         stop   6.950 mm2
+top-trunk-antenna   tfb_top   sign-off   +0.311    0.00      +0.073    0         0      6.950 mm2
+top-trunk           tfb_top   final      0.00      0.00      +0.16     0         0      6.950 mm2
+top-trunk           tfb_top   sign-off   +0.307    0.00      +0.074    --        --     6.950 mm2
+==================  ========  =========  ========  ========  ========  ========  =====  ================
+
+The run lane-route-pins had its pins under the strap via stacks,
+top-trunk-access stopped in detailed routing on lane pins without access,
+and top-trunk-antenna stands for two runs that failed sign-off, first on
+antennas at three lane inputs, then on slew at 15 reset pins; the records
+tell the fixes.
