@@ -742,25 +742,27 @@ including scan flops, the die area is
 (margins and lane channel)``
 
 which is 22.6 um2 per cell over a fixed 4.19 mm2. The outline therefore stays
-within 7 mm2 up to about 124,000 cells. ``FIR_TAPS`` is set after the first
-synthesis to the value in 2 to 4 that comes nearest 136,000 placed cells
-within that limit. The plan's estimates and the first synthesis are compared
-below.
+within 7 mm2 up to about 124,000 cells. ``FIR_TAPS`` is set to the value in
+2 to 4 that comes nearest 136,000 placed cells within that limit. The plan's
+estimates and the layouts are compared below. The placed figures come from
+the FIR_TAPS sizing run and the routed ones from the lane and top routing
+runs, each recorded in ``runs/``.
 
-===========================  ======================  ================================
-Figure                       Estimate                First synthesis
-===========================  ======================  ================================
-``FIR_TAPS``                 4 (3)                   set after the first synthesis
-Cells per lane               30,000 (24,000)         set after the first synthesis
-Top cells                    16,000                  set after the first synthesis
-Total cells                  136,000 (112,000)       set after the first synthesis
-Die area                     7.26 mm2 (6.72 mm2)     set after the first synthesis
-Die width x height           3,012 x 2,410 um        set after the first synthesis
-                             (2,898 x 2,319 um)
-===========================  ======================  ================================
+===========================  ======================  =====================  ======================
+Figure                       Estimate                FIR_TAPS = 4, placed   FIR_TAPS = 3, routed
+===========================  ======================  =====================  ======================
+Cells per lane               30,000                  25,154                 21,346
+Top cells                    16,000                  52,535                 53,976
+Total cells                  136,000                 153,151                139,360
+Die width x height (um)      3,012 x 2,410           3,031 x 2,427          2,946.72 x 2,358.72
+Die area                     7.26 mm2                7.356 mm2              6.950 mm2
+===========================  ======================  =====================  ======================
 
-The figures in parentheses are for ``FIR_TAPS`` = 3. The counts, the chosen
-value and the outline are recorded with the run that gave them.
+Four taps put the die 5% over 7 mm2, so ``FIR_TAPS`` is 3. At three taps the
+placed total is 135,715 cells (lane 20,835, top 52,375). The top is over three
+times its estimate, mostly the RLS pipeline, so the die cannot hold 62% in
+every region within 7 mm2. The lane is sized for 62%, and the band takes
+the rest at 63.3% of its own area (62.8% over the die when placed).
 
 11.2 Macros
 -----------

@@ -81,7 +81,7 @@ foreach index $scan_chains {
       set y [expr {($y0 + $y1) / 2}]
       set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$lockups]
       set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$lockups]
-      set held [odb::dbNet_create $block scan_lockup_$lockups]
+      set held [odb::dbNet_create $block scan_lockup_out_$lockups]
       set high [odb::dbNet_create $block scan_lockup_high_$lockups]
       [$latch findITerm D] connect $shift
       [$latch findITerm GATE_N] connect [clock_of $previous]

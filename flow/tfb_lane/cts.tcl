@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
   foreach pin {A_CLK B_CLK} {
     [$inst findITerm $pin] connect $memory_net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_cell] memory_clock_$memory_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_cell] memory_clock_buffer_$memory_count]
   [$buffer findITerm X] connect $memory_net
   $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
   $buffer setPlacementStatus PLACED
@@ -213,7 +213,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_dont_touch [get_cells {clock_root* memory_clock_* scan_lockup_*}]
+set_dont_touch [get_cells {clock_root* memory_clock_buffer_* scan_lockup_*}]
 report_clock_latency
 
 # Setup repair, slow corner

@@ -31,7 +31,7 @@ proc centre_of {iterms} {
 
 proc clock_buffer {name cell input_net x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output

@@ -1,0 +1,16 @@
+name,figure,value
+tfb_lane,bench_cycles,14839
+tfb_lane,bench_kick_pairs_per_cycle,4
+tfb_lane,bench_latency_cycles,12
+tfb_lane,cell_area_um2,281393
+tfb_lane,core_area_um2,1.17302e+06
+tfb_lane,die_area_um2,1.17302e+06
+tfb_lane,excepted_endpoints,0
+tfb_lane,exceptions,4
+tfb_lane,hold_slack_ns,0.088874
+tfb_lane,period_ns,7.864
+tfb_lane,power_mw,44.8124
+tfb_lane,setup_slack_ns,0.358707
+tfb_lane,synth_cells,18137
+tfb_lane,timed_endpoints,8142
+tfb_lane,wire_length_um,991257
