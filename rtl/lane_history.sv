@@ -57,7 +57,10 @@ module lane_history #(
     .rd_data (read_mid)
   );
 
-  // Upper byte of this macro is never written
+  // Upper byte of this macro is never written. With three taps its read
+  // data is unused; it stays in the netlist and the layout so that a fourth
+  // tap needs no new floorplan, and keep tells every reading of the RTL so
+  (* keep *)
   sram_2p_512x16 u_history_top (
     .wr_clk  (clk),
     .wr_en   (wr_en),
