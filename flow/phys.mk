@@ -129,3 +129,28 @@ phys-images: $(LANE_PLACED_DEF) $(TOP_PLACED_DEF) $(LANE_VIEWS) $(PHYS_DIR)/tfb_
 	$(call phys_image,tfb_top,final,$(IMAGE_DIR)/tfb_top_routed.png)
 
 PHYS_CI_TARGETS ?= phys-lane phys-top
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Both levels' final netlists, each lane's parasitics by its instance path.
+# The sign-off extraction is used where a whole run has written it.
+FLAT_DIR       := build/flat
+FLAT_LANE_SPEF ?= $(PHYS_DIR)/tfb_lane/final.spef
+FLAT_TOP_SPEF  ?= $(PHYS_DIR)/tfb_top/final.spef
+FLAT_RUNS      := func.slow func.fast scan_shift.slow scan_shift.fast
+
+.PHONY: flat-timing
+
+flat-timing: $(PHYS_DIR)/tfb_lane/final.odb $(PHYS_DIR)/tfb_top/final.odb flow/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	    FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_REPORT_DIR=$(FLAT_DIR)/$$run \
+	    FLAT_LANE_LAYOUT=$(PHYS_DIR)/tfb_lane/final FLAT_TOP_LAYOUT=$(PHYS_DIR)/tfb_top/final \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	        $(PNR_RUN) $(FLAT_DIR)/$$run.log flow/flat_timing.tcl > /dev/null \
+	        || { tail -n 20 $(FLAT_DIR)/$$run.log; failed=1; continue; }; \
+	    tail -n 1 $(FLAT_DIR)/$$run/summary.txt; \
+	    grep -q "PASS$$" $(FLAT_DIR)/$$run/summary.txt || failed=1; \
+	done; exit $$failed
