@@ -22,6 +22,7 @@ LANE_LIB_SLOW  ?= $(BUILD)/views/tfb_lane/tfb_lane.slow.lib
 
 include tools/tools.mk
 include flow/phys.mk
+include checks/own_checks.mk
 
 # ============================================================================
 # Sources
@@ -183,8 +184,9 @@ floorplan-check:
 	@test -f checks/floorplan_check.py || { echo "checks/floorplan_check.py is missing"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
-CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check synth-lane synth-top \
-            phys-ci early-lane early-top floorplan-check equiv-lane equiv-top
+CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
+            latency-bad synth-lane synth-top phys-ci early-lane early-top floorplan-check \
+            utilization-bad flat-timing equiv-lane equiv-top
 
 # Each step runs on, whatever the one before gave, so one run shows every
 # failure. Logs stay in build/ci.
