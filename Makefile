@@ -17,12 +17,15 @@ PYTHON         ?= python3
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 4
 
-# Timing view of the placed lane, read by the top's synthesis once it exists
+# Timing view of the routed lane, read by the top's synthesis. The
+# equivalence proof synthesizes the top with the lane as a box instead.
 LANE_LIB_SLOW  ?= $(BUILD)/views/tfb_lane/tfb_lane.slow.lib
+SYNTH_LANE_BOX ?= 0
 
 include tools/tools.mk
 include flow/phys.mk
 include checks/own_checks.mk
+include checks/scan_shift.mk
 
 # ============================================================================
 # Sources
@@ -43,7 +46,7 @@ TOP_MACROS     := RM_IHPSG13_1P_512x64_c2_bm_bist
 LANE_SDC       := constraints/tfb_lane.func.sdc
 TOP_SDC        := constraints/tfb_top.func.sdc
 
-LANE_TIMING    := $(wildcard $(LANE_LIB_SLOW))
+LANE_TIMING    := $(if $(filter 1,$(SYNTH_LANE_BOX)),,$(LANE_LIB_SLOW))
 TOP_BOXES      := $(if $(LANE_TIMING),,tfb_lane)
 
 # ============================================================================
@@ -77,6 +80,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/synth.tfb_top,$(TOP_SYNTH_RTL) $(TOP_SDC) 
 $(LANE_NETLIST): $(STAMP_DIR)/synth.tfb_lane
 	$(call synth_run,tfb_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_MACROS),rst_n,,)
 
+$(STAMP_DIR)/synth.tfb_top: $(LANE_TIMING)
 $(TOP_NETLIST): $(STAMP_DIR)/synth.tfb_top
 	$(call synth_run,tfb_top,$(TOP_SYNTH_RTL),$(TOP_SDC),$(TOP_MACROS),core_rst_n presetn,$(TOP_BOXES),$(LANE_TIMING))
 
@@ -108,7 +112,7 @@ EQUIV_TOP_NETLIST  ?= $(BOX_SYNTH_DIR)/tfb_top/tfb_top.synth.v
 ifneq ($(SYNTH_DIR),$(BOX_SYNTH_DIR))
 $(BOX_SYNTH_DIR)/tfb_top/tfb_top.synth.v: FORCE
 	$(MAKE) --no-print-directory SYNTH_DIR=$(BOX_SYNTH_DIR) STAMP_DIR=$(BOX_SYNTH_DIR)/stamps \
-	    LANE_LIB_SLOW=$(BOX_SYNTH_DIR)/no-lane-view.lib synth-top
+	    SYNTH_LANE_BOX=1 synth-top
 endif
 EQUIV_HOLD         ?=
 
@@ -186,7 +190,8 @@ floorplan-check:
 
 CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
             latency-bad synth-lane synth-top phys-ci early-lane early-top floorplan-check \
-            utilization-bad flat-timing equiv-lane equiv-top
+            utilization-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing \
+            equiv-lane equiv-top
 
 # Each step runs on, whatever the one before gave, so one run shows every
 # failure. Logs stay in build/ci.
@@ -222,4 +227,10 @@ help:
 	@echo "bench                           top-level testbench"
 	@echo "signoff-fb-lane signoff-fb-top  sign-off of the sources and bench"
 	@echo "early-lane early-top            sign-off of constraints before routing"
+	@echo "phys phys-lane phys-top         floorplan to GDS and the lane's views"
+	@echo "flat-timing                     flat timing and clock figures, both modes and corners"
+	@echo "xcheck latency                  four-state outputs and ADC-to-DAC latency"
+	@echo "scan-shift-lane scan-shift-top  scan shift simulation of the routed netlists"
+	@echo "own-checks scan-shift-bad       own checks on broken inputs"
+	@echo "signoff-lane signoff-top        whole sign-off runs"
 	@echo "ci                              every CI step"

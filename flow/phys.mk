@@ -9,14 +9,14 @@ include tools/pnr.mk
 # Inputs and folders
 # ============================================================================
 
-PHYS_DIR        := build/phys
-VIEW_DIR        := build/views
+PHYS_DIR        := $(BUILD)/phys
+VIEW_DIR        := $(BUILD)/views
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_VIEWER   ?= openroad -no_init -exit
 IMAGE_DIR       := doc/images
 
-phys_netlist_tfb_lane := build/synth/tfb_lane/tfb_lane.synth.v
-phys_netlist_tfb_top  := build/synth/tfb_top/tfb_top.synth.v
+phys_netlist_tfb_lane := $(SYNTH_DIR)/tfb_lane/tfb_lane.synth.v
+phys_netlist_tfb_top  := $(SYNTH_DIR)/tfb_top/tfb_top.synth.v
 phys_sdc_tfb_lane     := constraints/tfb_lane.func.sdc
 phys_sdc_tfb_top      := constraints/tfb_top.func.sdc
 
@@ -36,7 +36,13 @@ phys_env = PHYS_LEVEL=$(1) PHYS_DIR=$(PHYS_DIR)/$(1) PHYS_VIEW_DIR=$(VIEW_DIR) \
 # phys_stage: level, stage, inputs. Each stage starts from the database of
 # the one before, so only the stages after a change run again.
 define phys_stage
-$(PHYS_DIR)/$(1)/$(2).odb: $(3) flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl
+$(STAMP_DIR)/phys.$(1).$(2): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(PNR_THREADS)'; sha256sum $(3) flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl tools/pnr.mk; } \
+	    | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(PHYS_DIR)/$(1)/$(2).odb: $(STAMP_DIR)/phys.$(1).$(2)
 	@mkdir -p $$(@D)
 	$$(call phys_env,$(1)) $$(PNR_RUN) $$(@D)/$(2).log flow/$(1)/$(2).tcl > /dev/null \
 	    || { tail -n 20 $$(@D)/$(2).log; exit 1; }
@@ -91,7 +97,15 @@ $(PHYS_DIR)/tfb_top/final.gds: $(PHYS_DIR)/tfb_top/final.def $(VIEW_DIR)/tfb_lan
 	    > $(PHYS_DIR)/tfb_top/stream.log 2>&1 || { tail -n 20 $(PHYS_DIR)/tfb_top/stream.log; exit 1; }
 
 # Lane abstract and timing views, read by the top's floorplan and synthesis
-$(LANE_VIEWS) &: $(PHYS_DIR)/tfb_lane/final.odb flow/common.tcl flow/tfb_lane/abstract.tcl
+LANE_VIEW_INPUTS := $(PHYS_DIR)/tfb_lane/final.odb flow/common.tcl flow/tfb_lane/abstract.tcl \
+                    constraints/tfb_lane.func.sdc tools/pnr.mk
+
+$(STAMP_DIR)/views.tfb_lane: $(LANE_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(PNR_THREADS)'; sha256sum $(LANE_VIEW_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(LANE_VIEWS) &: $(STAMP_DIR)/views.tfb_lane
 	@for corner in slow typ fast; do \
 	    $(call phys_env,tfb_lane) PHYS_CORNER=$$corner \
 	        $(PNR_RUN) $(PHYS_DIR)/tfb_lane/abstract.$$corner.log flow/tfb_lane/abstract.tcl > /dev/null \
@@ -136,7 +150,7 @@ PHYS_CI_TARGETS ?= phys-lane phys-top
 
 # Both levels' final netlists, each lane's parasitics by its instance path.
 # The sign-off extraction is used where a whole run has written it.
-FLAT_DIR       := build/flat
+FLAT_DIR       := $(BUILD)/flat
 FLAT_LANE_SPEF ?= $(PHYS_DIR)/tfb_lane/final.spef
 FLAT_TOP_SPEF  ?= $(PHYS_DIR)/tfb_top/final.spef
 FLAT_RUNS      := func.slow func.fast scan_shift.slow scan_shift.fast

@@ -58,9 +58,8 @@ module lane_history #(
   );
 
   // Upper byte of this macro is never written. With three taps its read
-  // data is unused; it stays in the netlist and the layout so that a fourth
-  // tap needs no new floorplan, and keep tells every reading of the RTL so
-  (* keep *)
+  // data is unused, but the macro stays so that a fourth tap needs no new
+  // floorplan (the wrapper keeps it)
   sram_2p_512x16 u_history_top (
     .wr_clk  (clk),
     .wr_en   (wr_en),

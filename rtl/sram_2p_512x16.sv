@@ -17,7 +17,10 @@ module sram_2p_512x16 (
 
   logic [15:0] unused_a_dout;
 
-  // A_DLY and B_DLY tied high as the macro datasheet requires, BIST held off
+  // A_DLY and B_DLY tied high as the macro datasheet requires, BIST held off.
+  // Keep holds the macro in every reading of the RTL even where its read
+  // data is unused, as the layout holds it.
+  (* keep *)
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK       (wr_clk),
     .A_MEN       (wr_en),
