@@ -157,13 +157,16 @@ FLAT_RUNS      := func.slow func.fast scan_shift.slow scan_shift.fast
 
 .PHONY: flat-timing
 
-flat-timing: $(PHYS_DIR)/tfb_lane/final.odb $(PHYS_DIR)/tfb_top/final.odb flow/flat_timing.tcl
+flat-timing: flow/flat_timing.tcl
+	@for layout in $(PHYS_DIR)/tfb_lane/final $(PHYS_DIR)/tfb_top/final; do \
+	    test -f $$layout.v -a -f $$layout.spef || { echo "$$layout.v or .spef is missing"; exit 1; }; \
+	done
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for run in $(FLAT_RUNS); do \
 	    FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_REPORT_DIR=$(FLAT_DIR)/$$run \
 	    FLAT_LANE_LAYOUT=$(PHYS_DIR)/tfb_lane/final FLAT_TOP_LAYOUT=$(PHYS_DIR)/tfb_top/final \
 	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	        $(PNR_RUN) $(FLAT_DIR)/$$run.log flow/flat_timing.tcl > /dev/null \
+	        $(FLAT_RUN) $(FLAT_DIR)/$$run.log flow/flat_timing.tcl > /dev/null \
 	        || { tail -n 20 $(FLAT_DIR)/$$run.log; failed=1; continue; }; \
 	    tail -n 1 $(FLAT_DIR)/$$run/summary.txt; \
 	    grep -q "PASS$$" $(FLAT_DIR)/$$run/summary.txt || failed=1; \
