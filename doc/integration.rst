@@ -55,33 +55,36 @@ the two clocks need no phase relation.
 ======================
 
 The ADC input delays count from the mean clock arrival at the ADC port bank,
-not from the ``core_clk`` pin. The bank's registers lie within 0.3 ns of each
-other, and the plan puts their mean arrival at about 3.9 ns after the pin.
-The ADC's launch clock must therefore be delayed from ``core_clk`` at the
-block pin by that arrival, so that a sample changes at the ``adc_data`` pins
-no earlier than 0.4 ns and settles no later than 2.75 ns after the bank's
-clock edge. Without the alignment the 0.4 ns minimum delay is lost to the
-trunk's insertion delay and the bank sees hold violations.
+not from the ``core_clk`` pin. The bank's registers lie within 0.05 ns of
+each other. The ADC's launch clock must therefore be delayed from
+``core_clk`` at the block pin by that arrival, so that a sample changes at
+the ``adc_data`` pins no earlier than 0.4 ns and settles no later than
+2.75 ns after the bank's clock edge. Without the alignment the 0.4 ns
+minimum delay is lost to the trunk's insertion delay and the bank sees hold
+violations.
 
-The tap latencies of the trunk are part of the hand-off and are listed below,
-measured from the ``core_clk`` pin. The planned figures come from the trunk
-plan of the specification, section 10.3. The measured figures are set after
-clock tree synthesis.
+The trunk's root buffer stands at the band's SW corner, and sg13g2_buf_16
+repeaters, 400 um apart at most, carry the clock up the west end of the band
+and along its centre line to the die centre. There matched arm buffers feed
+the four lane clock pins, and one feeds the band's trees, whose ADC and RLS
+branches pass through the regional gates. The DAC bank and ``dac_clk`` are
+driven from an ungated branch.
 
-=================================  ==========  ============================  ============================
-Tap                                Plan        Slow corner                   Fast corner
-=================================  ==========  ============================  ============================
-ADC port bank, mean arrival        3.9 ns      set after clock tree          set after clock tree
-                                               synthesis                     synthesis
-ADC port bank, spread              0.3 ns      set after clock tree          set after clock tree
-                                               synthesis                     synthesis
-DAC port bank, mean arrival        3.9 ns      set after clock tree          set after clock tree
-                                               synthesis                     synthesis
-``dac_clk`` output pin             --          set after clock tree          set after clock tree
-                                               synthesis                     synthesis
-Lane clock pins, four lanes        1.7 ns      set after clock tree          set after clock tree
-                                               synthesis                     synthesis
-=================================  ==========  ============================  ============================
+The tap latencies of the trunk are part of the hand-off. They are listed
+below from the ``core_clk`` pin, as flat timing of the routed block measures
+them without derates (run ``flat-timing``). The plan's figures came from the
+trunk budget of the specification; the trunk and trees came out shorter.
+
+=================================  ==========  ==============  ==============
+Tap                                Plan        Slow corner     Fast corner
+=================================  ==========  ==============  ==============
+ADC port bank, mean arrival        3.9 ns      2.380 ns        1.036 ns
+ADC port bank, spread              0.3 ns      0.047 ns        0.017 ns
+DAC port bank, mean arrival        3.9 ns      2.398 ns        1.051 ns
+``dac_clk`` output pin             --          3.168 ns        1.374 ns
+Lane clock pins, four lanes        1.7 ns      1.068-1.070 ns  0.482-0.483 ns
+Core clock registers, all          3.9 ns      2.218-2.497 ns  0.985-1.095 ns
+=================================  ==========  ==============  ==============
 
 4 Forwarded DAC clock
 =====================

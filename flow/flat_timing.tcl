@@ -76,8 +76,11 @@ foreach lane $lanes {
   }
 }
 foreach delay {max min} {
-  report_checks -path_delay $delay -through $boundary_pins -group_path_count 10 \
-    -endpoint_path_count 1 -fields {slew cap} -digits 3 > $report_dir/boundary_$delay.txt
+  report_checks -path_delay $delay -through $boundary_pins -group_path_count 20 \
+    -endpoint_path_count 1 -sort_by_slack -format end -digits 3 > $report_dir/boundary_$delay.txt
+  report_checks -path_delay $delay -through $boundary_pins -group_path_count 3 \
+    -endpoint_path_count 1 -sort_by_slack -fields {slew cap} -digits 3 \
+    > $report_dir/boundary_${delay}_paths.txt
 }
 
 # ============================================================================
