@@ -149,23 +149,32 @@ PHYS_CI_TARGETS ?= phys-lane phys-top
 # ============================================================================
 
 # Both levels' final netlists, each lane's parasitics by its instance path.
-# The sign-off extraction is used where a whole run has written it.
-FLAT_DIR       := $(BUILD)/flat
+# CORNER in a parasitics path stands for the session's corner.
+FLAT_DIR       ?= $(BUILD)/flat
 FLAT_LANE_SPEF ?= $(PHYS_DIR)/tfb_lane/final.spef
 FLAT_TOP_SPEF  ?= $(PHYS_DIR)/tfb_top/final.spef
-FLAT_RUNS      := func.slow func.fast scan_shift.slow scan_shift.fast
+FLAT_RUNS      ?= func.slow func.fast scan_shift.slow scan_shift.fast
+SIGNOFF_DIR    ?= $(BUILD)/signoff
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-signoff
+
+# The same sessions on the extraction of the whole sign-off runs, which
+# has a maximum and a minimum RC corner
+flat-timing-signoff:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_signoff \
+	    FLAT_LANE_SPEF=$(SIGNOFF_DIR)/tfb_lane/parasitics/CORNER.spef \
+	    FLAT_TOP_SPEF=$(SIGNOFF_DIR)/tfb_top/parasitics/CORNER.spef
 
 flat-timing: flow/flat_timing.tcl
 	@for layout in $(PHYS_DIR)/tfb_lane/final $(PHYS_DIR)/tfb_top/final; do \
-	    test -f $$layout.v -a -f $$layout.spef || { echo "$$layout.v or .spef is missing"; exit 1; }; \
+	    test -f $$layout.v || { echo "$$layout.v is missing"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for run in $(FLAT_RUNS); do \
 	    FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_REPORT_DIR=$(FLAT_DIR)/$$run \
 	    FLAT_LANE_LAYOUT=$(PHYS_DIR)/tfb_lane/final FLAT_TOP_LAYOUT=$(PHYS_DIR)/tfb_top/final \
-	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_LANE_SPEF=$(subst CORNER,$${run#*.},$(FLAT_LANE_SPEF)) \
+	    FLAT_TOP_SPEF=$(subst CORNER,$${run#*.},$(FLAT_TOP_SPEF)) \
 	        $(FLAT_RUN) $(FLAT_DIR)/$$run.log flow/flat_timing.tcl > /dev/null \
 	        || { tail -n 20 $(FLAT_DIR)/$$run.log; failed=1; continue; }; \
 	    tail -n 1 $(FLAT_DIR)/$$run/summary.txt; \
