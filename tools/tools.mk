@@ -69,6 +69,9 @@ endef
 # rule then finds no partner for their clear. With two clocks it would also
 # stop at every crossing. Glitches on clocks and resets go unchecked here.
 
+# Wall budget of one proof, in seconds
+EQUIV_BUDGET_S ?= 1200
+
 # equiv_run: level, RTL files, netlist, stages folder, macro names,
 # black boxes, clocks, held inputs (NAME:VALUE)
 define equiv_run
@@ -98,7 +101,7 @@ define equiv_run
 	  $(if $(8),echo "constants: {$(subst :,: ,$(subst $(space),$(comma) ,$(strip $(8))))}";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: equiv.json"; \
 	  echo "log_file: equiv.log"; \
 	} > $(EQUIV_DIR)/$(1)/job.yaml
