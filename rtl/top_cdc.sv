@@ -138,7 +138,8 @@ module top_cdc #(
   assign hit_commit  = (access_addr == 10'h005);
   assign hit_updates = (access_addr == 10'h006);
   assign hit_gain    = (access_addr[9:2] == 8'h10);
-  assign hit_tap     = (access_addr[9:4] == 6'h08);
+  // Offsets past the last tap hit nothing, so they read 0 and write nowhere
+  assign hit_tap     = (access_addr[9:4] == 6'h08) && (32'(tap_index) < TAPS);
   assign gain_index  = access_addr[1:0];
   assign tap_index   = access_addr[TAP_BITS-1:0];
 

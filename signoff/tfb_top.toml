@@ -133,3 +133,12 @@ workload = "test=workload"
 # passed them on the lane's GDS.
 [decks]
 extra_rules = false
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned offset, so the two byte-select bits of the APB address are not decoded"
