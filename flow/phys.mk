@@ -149,7 +149,7 @@ PHYS_CI_TARGETS ?= phys-lane phys-top
 # ============================================================================
 
 # Both levels' final netlists, each lane's parasitics by its instance path.
-# CORNER in a parasitics path stands for the session's corner.
+# CORNER in a parasitics path stands for the session's Liberty corner name.
 FLAT_DIR       ?= $(BUILD)/flat
 FLAT_LANE_SPEF ?= $(PHYS_DIR)/tfb_lane/final.spef
 FLAT_TOP_SPEF  ?= $(PHYS_DIR)/tfb_top/final.spef
@@ -171,10 +171,11 @@ flat-timing: flow/flat_timing.tcl
 	done
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for run in $(FLAT_RUNS); do \
+	    corner=$$(case $${run#*.} in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac); \
 	    FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_REPORT_DIR=$(FLAT_DIR)/$$run \
 	    FLAT_LANE_LAYOUT=$(PHYS_DIR)/tfb_lane/final FLAT_TOP_LAYOUT=$(PHYS_DIR)/tfb_top/final \
-	    FLAT_LANE_SPEF=$(subst CORNER,$${run#*.},$(FLAT_LANE_SPEF)) \
-	    FLAT_TOP_SPEF=$(subst CORNER,$${run#*.},$(FLAT_TOP_SPEF)) \
+	    FLAT_LANE_SPEF=$(subst CORNER,$$corner,$(FLAT_LANE_SPEF)) \
+	    FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
 	        $(FLAT_RUN) $(FLAT_DIR)/$$run.log flow/flat_timing.tcl > /dev/null \
 	        || { tail -n 20 $(FLAT_DIR)/$$run.log; failed=1; continue; }; \
 	    tail -n 1 $(FLAT_DIR)/$$run/summary.txt; \
