@@ -6,7 +6,7 @@
 include tools/own_sim.mk
 
 PYTHON          ?= python3
-OWN_DIR         := build/own_checks
+OWN_DIR         := $(BUILD)/own_checks
 OWN_PIN         ?= taskset -c 8-14
 OWN_TIMEOUT_S   ?= 600
 

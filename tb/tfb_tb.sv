@@ -643,6 +643,49 @@ module tfb_tb;
   always @(posedge dac_clk) dac_clk_edges++;
 
   // ==========================================================================
+  // Activity window
+  // ==========================================================================
+
+  // A run sets window_mark where a window may start, and window_until where
+  // it must have ended if it has such a limit. +activity_vcd=FILE opens the
+  // window +activity_skip cycles after the mark for +activity_cycles.
+  string  activity_file   = "";
+  int     activity_skip   = 0;
+  int     activity_cycles = SLOTS;
+  longint window_mark     = -1;
+  longint window_until    = -1;
+  bit     window_done     = 1'b0;
+  bit     activity_open   = 1'b0;
+
+  initial begin : activity_window
+    longint first;
+    real    start_ns;
+    if ($value$plusargs("activity_vcd=%s", activity_file)) begin
+      void'($value$plusargs("activity_skip=%d", activity_skip));
+      void'($value$plusargs("activity_cycles=%d", activity_cycles));
+      wait (window_mark >= 0);
+      first = window_mark + activity_skip;
+      // Both ends lie a quarter period after a rising edge, where the
+      // design is settled and the window holds whole cycles
+      do @(posedge core_clk); while (cycle < first);
+      #(core_period_ns / 4.0);
+      start_ns = $realtime;
+      // The bench writes no file itself; the power check's own top module
+      // dumps the design while this flag is set
+      activity_open = 1'b1;
+      repeat (activity_cycles) @(posedge core_clk);
+      #(core_period_ns / 4.0);
+      activity_open = 1'b0;
+      $display("ACTIVITY window of %0d cycles from cycle %0d, %0.3f ns to %0.3f ns", activity_cycles,
+               first, start_ns, $realtime);
+      if (window_until >= 0 && cycle > window_until) begin
+        fail($sformatf("activity window ends at cycle %0d, after its limit %0d", cycle, window_until));
+      end
+      window_done = 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // APB master
   // ==========================================================================
 
@@ -1253,6 +1296,8 @@ module tfb_tb;
     edges_start   = dac_clk_edges;
     cycles_start  = cycle;
     source        = SOURCE_VECTOR;
+    window_mark   = vector_base;
+    window_until  = vector_base + vector_count;
     wait (vector_index == vector_count);
     wait_cycles(LATENCY + 24);
     if (dac_clk_edges - edges_start < cycle - cycles_start - 1 || dac_clk_edges - edges_start > cycle - cycles_start + 1) begin
@@ -2099,6 +2144,71 @@ module tfb_tb;
   endtask
 
   // ==========================================================================
+  // Idle with the workload's configuration
+  // ==========================================================================
+
+  localparam int DRAIN_POLLS = 200;
+
+  task automatic test_idle_power();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    int          polls;
+
+    load_case("workload");
+    if (config_count == 0) begin
+      fail("case workload has no configuration writes");
+      return;
+    end
+    watchdog_cycles = 2 * INIT_CYCLES + 24 * SLOTS + 20 * config_count + activity_skip + activity_cycles;
+
+    power_up();
+    for (int write = 0; write < config_count; write++) begin
+      reg_write(config_mem[2 * write][11:0], config_mem[2 * write + 1][31:0]);
+    end
+    reg_read(ADDR_CTRL, data);
+    if (data[1:0] !== 2'b11) fail($sformatf("CTRL reads %h after the workload's configuration", data));
+    run_state = ON;
+    fb_state  = ON;
+    golden_ok = 1'b0;
+
+    phase("workload configuration running");
+    start_traffic();
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + 2);
+    expect_status(4'hF, 4'h0, "running before the idle");
+
+    phase("feedback off and adaptation frozen");
+    ctrl_write(1'b0, 1'b0);
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while ((status[STATUS_RLS_ACTIVE] || status_hist_valid(status) != 4'h0) && polls < DRAIN_POLLS);
+    if (status[STATUS_RLS_ACTIVE] || status_hist_valid(status) != 4'h0) begin
+      fail($sformatf("STATUS %h: the RLS or a lane is still running after %0d reads", status, polls));
+    end
+    note($sformatf("STATUS shows the RLS and every lane stopped at cycle %0d", cycle));
+    reg_read(ADDR_UPDATES, updates_before);
+
+    // The ADC bank's gate follows the lanes' run, so every gate has closed
+    phase("idle window");
+    window_mark = cycle;
+    if (activity_file != "") wait (window_done);
+    else wait_cycles(SLOTS);
+
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_RLS_ACTIVE] || status_hist_valid(status) != 4'h0) begin
+      fail($sformatf("STATUS %h after the idle window", status));
+    end
+    reg_read(ADDR_UPDATES, updates_after);
+    if (updates_after !== updates_before) begin
+      fail($sformatf("UPDATES moved from %0d to %0d while adaptation was frozen", updates_before, updates_after));
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2159,10 +2269,15 @@ module tfb_tb;
         covers("finding 5 (core reset in each cycle of a handshake)");
         test_reset_handshake();
       end
+      "idle_power": begin
+        covers("none directly (idle window for the power check, kicks zero-checked)");
+        test_idle_power();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
     wait_cycles(LATENCY + 8);
+    if (activity_file != "" && !window_done) fail("the activity window never closed");
     if (errors == 0 && kick_errors == 0 && zero_checked + gold_checked + vector_checked + period_checked == 0
         && test_name != "apb_access" && test_name != "reset_handshake") begin
       fail("no kick was checked");
