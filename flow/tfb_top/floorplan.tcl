@@ -23,7 +23,7 @@ set die_width   [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 set die_height  [expr {$die_width / $die_aspect}]
 set die_height  [expr {round($die_height / $row_height) * $row_height}]
 set band_height [expr {$die_height - 2 * $lane_height}]
-set arm_channel [expr {$band_height - 2 * $sram_height}]
+set arm_channel [expr {$band_height - 2 * $sram_height - 2 * $bank_well_gap}]
 puts [format "die %.2f x %.2f um, %.3f mm2, band %.2f um, arm channel %.2f um" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] $band_height $arm_channel]
 if {$arm_channel < 2 * $macro_halo + 40.0} {
@@ -60,10 +60,11 @@ if {[llength $banks] != 4} {
 }
 set west_arm   [expr {$trunk_margin + $adc_column}]
 set east_arm   [expr {$die_width - $sram_width}]
-set upper_bank [expr {$north_row - $sram_height}]
+set lower_bank [expr {$lane_height + $bank_well_gap}]
+set upper_bank [expr {$north_row - $sram_height - $bank_well_gap}]
 set placements [list \
-  [lindex $banks 0] MX   $west_arm $lane_height \
-  [lindex $banks 1] R180 $east_arm $lane_height \
+  [lindex $banks 0] MX   $west_arm $lower_bank \
+  [lindex $banks 1] R180 $east_arm $lower_bank \
   [lindex $banks 2] R0   $west_arm $upper_bank \
   [lindex $banks 3] MY   $east_arm $upper_bank]
 foreach {name orientation x y} $placements {

@@ -18,6 +18,11 @@ set adc_column            80.0
 
 set macro_halo            20.0
 
+# A bank flush with a lane broke the kit's n-well rule NW.b1 (1.8 um between
+# wells of different nets) along their common edge, so one row of bare
+# substrate is left between them
+set bank_well_gap         3.78
+
 # Pins
 
 set pin_corner_offset     10.0
