@@ -72,18 +72,20 @@ driven from an ungated branch.
 
 The tap latencies of the trunk are part of the hand-off. They are listed
 below from the ``core_clk`` pin, as flat timing of the routed block measures
-them without derates (run ``flat-timing``). The plan's figures came from the
-trunk budget of the specification; the trunk and trees came out shorter.
+them on the sign-off extraction (maximum RC at the slow corner, minimum at
+the fast one), without derates (``make flat-timing-signoff``, run on commit
+168691c). The plan's figures came from the trunk budget of the
+specification; the trunk and trees came out shorter.
 
 =================================  ==========  ==============  ==============
 Tap                                Plan        Slow corner     Fast corner
 =================================  ==========  ==============  ==============
-ADC port bank, mean arrival        3.9 ns      2.380 ns        1.036 ns
-ADC port bank, spread              0.3 ns      0.047 ns        0.017 ns
-DAC port bank, mean arrival        3.9 ns      2.398 ns        1.051 ns
-``dac_clk`` output pin             --          3.168 ns        1.374 ns
-Lane clock pins, four lanes        1.7 ns      1.068-1.070 ns  0.482-0.483 ns
-Core clock registers, all          3.9 ns      2.218-2.497 ns  0.985-1.095 ns
+ADC port bank, mean arrival        3.9 ns      2.572 ns        1.114 ns
+ADC port bank, spread              0.3 ns      0.044 ns        0.016 ns
+DAC port bank, mean arrival        3.9 ns      2.531 ns        1.097 ns
+``dac_clk`` output pin             --          3.406 ns        1.413 ns
+Lane clock pins, four lanes        1.7 ns      1.134-1.137 ns  0.516-0.519 ns
+Core clock registers, all          3.9 ns      2.343-2.677 ns  1.043-1.182 ns
 =================================  ==========  ==============  ==============
 
 4 Forwarded DAC clock

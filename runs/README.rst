@@ -11,7 +11,8 @@ Physical design runs
 ======
 
 Each run that decided something has a record of its own in this folder:
-fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst and top-trunk.rst.
+fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst, top-trunk.rst,
+lane-signoff.rst, flat-timing.rst, own-checks.rst and top-signoff.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -35,10 +36,18 @@ top-trunk-access    tfb_top   route      0.00      0.00      +0.10     0        
 top-trunk-antenna   tfb_top   sign-off   +0.311    0.00      +0.073    0         0      6.950 mm2
 top-trunk           tfb_top   final      0.00      0.00      +0.16     0         0      6.950 mm2
 top-trunk           tfb_top   sign-off   +0.307    0.00      +0.074    --        --     6.950 mm2
+lane-signoff        tfb_lane  sign-off   +0.359    0.00      +0.089    --        0      1443.36 x 812.70
+flat-timing         both      flat       +0.109    0.00      +0.073    --        --     6.950 mm2
+top-signoff-1       tfb_top   sign-off   +0.349    0.00      +0.080    --        4      6.950 mm2
+top-signoff         tfb_top   sign-off   +0.297    0.00      +0.062    --        0      6.950 mm2
+flat-signoff-rc     both      flat       +0.194    0.00      +0.049    --        --     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
 top-trunk-access stopped in detailed routing on lane pins without access,
 and top-trunk-antenna stands for two runs that failed sign-off, first on
 antennas at three lane inputs, then on slew at 15 reset pins; the records
-tell the fixes.
+tell the fixes. In the sign-off rows DRC counts the kit deck's failed
+items, and top-signoff-1 failed four of NW.b1 where the covariance banks
+stood flush with the lanes. The flat rows time both levels together, the
+first on the flow's extraction, the second on the sign-off runs'.

@@ -91,3 +91,32 @@ maximum and minimum RC. Insertion delay is about 2.5 ns against the plan's
 ADC launch alignment in the integration notes uses the measured taps.
 Hold inside the lanes is timed here with the top's SDC only, and the
 lanes' own ports are not constrained in these sessions.
+
+5 Sign-off extraction
+=====================
+
+The sessions were repeated on commit 168691c, after the register file fix
+and the bank well gap, with the whole sign-off runs' extraction (maximum RC
+at the slow corner, minimum at the fast one) in place of the flow's
+(``make flat-timing-signoff``). Every session passes.
+
+===============================  ==========  ==========  ===========  ===========
+Figure                           func slow   func fast   shift slow   shift fast
+===============================  ==========  ==========  ===========  ===========
+Setup worst slack                +0.194      +3.089      +8.737       +9.359
+Hold worst slack                 +0.161      +0.049      +0.161       +0.035
+Lane registers                   2.343-2.635 1.043-1.147 2.343-2.635  1.043-1.147
+Top registers                    2.478-2.677 1.084-1.182 2.478-2.677  1.084-1.182
+Insertion delay, latest          2.677       1.182       2.677        1.182
+Skew across lanes and top        0.334       0.139       0.334        0.139
+Lane clock pin spread            0.003       0.003       0.003        0.003
+Worst gate enable slack          +1.754      +0.646      +1.754       +0.646
+===============================  ==========  ==========  ===========  ===========
+
+The worst boundary paths keep 0.92 ns of setup (the ADC bank's turn
+register into lane 1) and 0.175 ns of hold (lane 0's slot outputs into the
+RLS). Flat hold in shift mode, +0.035 ns, is 27 ps below the top's own
+sign-off figure. It is the removal check of the APB reset synchronizer,
+whose reset comes straight from ``presetn`` in test mode, followed by the
+data inputs of the covariance banks at +0.05 ns; neither crosses the lane
+boundary. The margin is small and is listed as a weakness.

@@ -15,61 +15,73 @@ and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 
 ## Targets and results
 
-The figures below come from commit 2e91da5 (RTL and flow) and the runs
-recorded in `runs/`; the lane's whole sign-off run came after the memory
-clock naming fix of the commit that adds this README. The design is **not
-signed off**: the lane's whole sign-off run passes every check but one item
-(listed), and the top has had no whole run.
+The layout and sign-off figures come from commit 168691c, whose whole
+sign-off runs end `SIGNOFF PASS` at both levels (the lane's run was made on
+1b17575, with the same lane layout and RTL). The other figures name their
+run in `runs/`. Later commits change only documents and records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | >= 508.6 MS/s per plane | 508.6 (4.000 kick pairs per cycle) | bench `+test=workload` |
-| ADC pins to DAC pins | <= 12 cycles | 12 | bench `+test=workload` |
-| Setup, slow corner, func | >= 0 ns | lane +0.376, top +0.307 | sign-off `slack` on the routed levels |
-| Hold, fast corner, func | >= 0 ns | lane +0.093, top +0.074 | sign-off `slack` on the routed levels |
-| Die area | <= 7 mm2 at 1.25:1 | 6.950 mm2 (2946.72 x 2358.72 um) | run `fir-taps-3-sizing` |
-| Placed cells, four lanes and top | nearest 136,000 | 135,715 at FIR_TAPS = 3 | run `fir-taps-3-sizing` |
-| Standard-cell utilization | 62% | lane 62.5%, top band 63.3%, die 62.8% (placed) | run `fir-taps-3-sizing` |
-| Router violations | 0 | 0 at both levels | runs `lane-route`, `top-trunk` |
-| Bench, coverage, mutants | pass | pass at both levels | `make signoff-fb-lane signoff-fb-top` |
-| Clock insertion delay | <= 5.1 ns | not measured by a project script (tree report: lanes 0.57 to 0.59 ns at their pins, top registers 1.2 to 2.8 ns) | run `top-trunk` |
-| Skew across lanes and top | <= 0.8 ns | open: the top's registers are clocked up to about 1 ns after the lanes' | run `top-trunk` |
-| Lane clock pin spread | <= 0.25 ns | about 0.02 ns by the tree report, no project script yet | run `top-trunk` |
-| Idle power against full load | <= 15% | not measured | |
-| Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.13%, top not run | whole lane sign-off run |
-| DRC and LVS | clean | lane clean, top not run | whole lane sign-off run |
+| Sign-off, both levels | SIGNOFF PASS | PASS, `tfb_lane` 28 checks, `tfb_top` 29 checks | whole runs, `runs/lane-signoff.rst`, `runs/top-signoff.rst` |
+| Throughput | >= 508.6 MS/s per plane | 508.6 (4.000 kick pairs per cycle) | sign-off goal `throughput_msps` |
+| ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency` (impulses, 8 of 8) |
+| Setup, slow corner, both modes | >= 0 ns | lane +0.359, top +0.297, flat +0.194 | sign-off `slack`; `make flat-timing-signoff` |
+| Hold, fast corner, both modes | >= 0 ns | lane +0.089, top +0.062, flat +0.035 | sign-off `slack`; `make flat-timing-signoff` |
+| Clock insertion delay | <= 5.1 ns | 2.68 ns slow, 1.18 ns fast (latest register) | `make flat-timing-signoff` |
+| Skew across lanes and top | <= 0.8 ns | 0.33 ns slow, 0.14 ns fast | `make flat-timing-signoff` |
+| Lane clock pin spread | <= 0.25 ns | 0.003 ns | `make flat-timing-signoff` |
+| Regional gate enables | met at both corners | worst +1.75 ns slow, +0.65 ns fast | `make flat-timing-signoff` |
+| Idle standard-cell power | <= 15% of full load | 14.4% (29.0 against 201.1 mW) | `make idle-power`, `runs/own-checks.rst` |
+| Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.13%, top 0.20% | sign-off `ir` |
+| Die area | <= 7 mm2 at 1.25:1 | 6.950 mm2 (2946.72 x 2358.72 um) | floorplan check, `runs/fir-taps-3-sizing.rst` |
+| Placed cells, four lanes and top | nearest 136,000 | 135,742 at FIR_TAPS = 3 (lane 20,835, top 52,402) | floorplan check |
+| Standard-cell utilization | 62% | lane 62.5%, top band 63.3%, die 62.8% | floorplan check |
+| DRC, LVS, router | clean | clean at both levels (top without the kit's extra rules) | sign-off `drc`, `lvs`, `routing` |
+| Coverage | 90% of lines and branches | lines 98.5%, branches 96.2% | sign-off `coverage` |
+| Scan chains | shift at both levels | 4 lane chains and 20 top chains shift exactly | `make scan-shift-lane scan-shift-top` |
+| Outputs after reset | never unknown | no unknown bit in 2,622 samples | `make xcheck` |
+
+## RTL freeze
+
+The RTL is frozen at commit 8129420. The die outline at the freeze is
+2946.72 x 2358.72 um (1.25:1, 6.950 mm2), with standard cells at 62.8% of
+the die's free area (lane 62.5%, top band 63.3%), from run
+`fir-taps-3-sizing` and the placed layouts of commit 168691c. Exactly 62%
+in every region would need about 7.04 mm2, over the 7 mm2 ceiling, so the
+outline keeps its 62.8%. Any later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table in `doc/`, the
 bit-exact reference model in `model/`, the RTL at full size with
-`FIR_TAPS` = 3, the self-checking testbench (11 runs, matched against the
-model's vectors bit for bit), coverage and mutants, synthesis and
-equivalence of both levels with the RTL, floorplans by query, scan chains
-stitched by location, the lane's tree and the top's trunk, and routing to
-GDS at both levels with setup and hold met at sign-off's slow and fast
-corners.
+`FIR_TAPS` = 3, the self-checking testbench (12 runs, matched against the
+model's vectors bit for bit), synthesis and equivalence of both levels with
+the RTL, floorplans by query, scan chains stitched by location, the lane's
+tree and the top's trunk, routing to GDS at both levels, whole sign-off
+runs that pass at both levels, flat timing across the lane boundary in both
+modes at both corners, and the project's own clock, scan shift, four-state,
+latency and idle power checks, each seen to fail on a broken input.
+`signoff/pending` is empty.
 
-Open, each with its row in `signoff/pending`:
+Open and weak points:
 
-* The lane's whole sign-off run passes everything except one item of the
-  `rtl` check: the reading of the RTL drops the third history macro, whose
-  read data three taps leave unused, while the layout keeps it. The top has
-  had no whole run, and flat timing across the lane boundary has not been
-  run.
-* The equivalence checker ends inconclusive on the top's synthesized
-  netlist since the RLS input select and narrowing; CI reports that step as
-  open from its row in `signoff/pending`. The lane is proved equal.
-* Skew across lanes and top exceeds 0.8 ns, since the band's registers lie
-  deeper in the trunk than the lanes'.
-* The project's own clock, power, four-state and scan shift checks do not
-  exist yet.
 * The second plan review's first case (the RLS fits the feedback's own
   control law, so a slot's matrix decays to zero or saturates) stands. The
   model's closed-loop test shows it and is kept as an expected failure. Its
   fix adds a probe source and changes the estimator, which needs its own
   review first.
-* Mutants that survive are listed in the sign-off reports. The lane's
+* Idle power is 0.56 points under its limit. The figure leaves out glitch
+  power, which mostly falls in the busy datapaths.
+* Flat hold in scan shift is +0.035 ns at the removal of the APB reset
+  synchronizer, whose reset comes from its pin in test mode.
+* The top's DRC run leaves out the kit's extra rules, as a release run of
+  this size does; the lane's run includes them. The stricter antenna deck
+  for nets into the lanes was not run.
+* The whole sign-off runs were made from a clean checkout beside the
+  working tree, where `lock` has nothing to compare and shows N/A;
+  `signoff lock` passes in the project.
+* Surviving mutants are listed in the sign-off reports. The lane's
   realignment flush is covered twice over by the RLS write-back check and
   the switch, so its mutants cannot show at the ports.
 
@@ -77,14 +89,18 @@ Open, each with its row in `signoff/pending`:
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 command on sources and bench at both levels (with coverage and mutants),
-the model's tests and a check that the bench vectors are current,
-synthesis, the layout flow of both levels to GDS, early sign-off of the
-placed layouts, the floorplan and scan check, and equivalence of the
-netlists with the RTL. It ends with a line `N passed, M failed`.
+the model's tests and a check that the bench vectors are current, the
+four-state and latency checks, synthesis, the layout flow of both levels
+through detailed routing to GDS, early sign-off of the placed layouts, the
+floorplan and scan check, scan shift simulation of both routed netlists,
+flat timing, the idle power check, every own check's broken-input target,
+and equivalence of the netlists with the RTL. It ends with a line
+`N passed, M failed`.
 
 Other targets: `make synth`, `make phys`, `make phys-images`,
-`make cases`, `make bench`, `make count`, and `make signoff-lane` or
-`make signoff-top` for a whole sign-off run.
+`make cases`, `make bench`, `make count`, `make flat-timing-signoff`
+after the whole runs, and `make signoff-lane` or `make signoff-top` for a
+whole sign-off run (lane first). `make help` lists them.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's
 IHP platform in `$FLOW_HOME`, Verilator, KLayout, Python 3 with pytest, the
@@ -102,7 +118,7 @@ place-and-route, simulation and equivalence tools named in
 | `model/` | Reference model, vector generator and their tests |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Floorplan, grid, scan, clock, routing and view scripts |
-| `checks/` | Floorplan and scan check |
+| `checks/` | Floorplan and scan check, scan shift, four-state, latency and idle power checks |
 | `signoff/` | Sign-off configurations, limits and open items |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | Specification, interface, RLS schedule, review table, integration notes |
