@@ -15,7 +15,10 @@ measure the ADC-to-DAC latency independently of the bench, or compare idle
 against workload power. Each of these has a check of its own, run by make
 and in CI, and each has a second target that breaks its input and passes
 only when the check fails. The runs below were made on the layout of commit
-5523cb9 (lane unchanged since 7237fd9) and the RTL of commit 8129420.
+5523cb9 (lane unchanged since 7237fd9) and the RTL of commit 8129420, and
+the scan shift and idle power runs again on the final layout of commit
+168691c, where the chains are unchanged and the idle power is 29.02 against
+201.28 mW (14.42%).
 
 2 Results
 =========
@@ -67,3 +70,14 @@ latency check runs the RTL without delays in one configuration. The scan
 shift run has no delays, so hold across clock branches and the lockup
 latches are checked only as logic, and only the cut chain has a broken
 input of its own.
+
+4 Dump codes
+============
+
+The first idle power run on the final layout stopped in the timer with
+``Error: stoll``. The simulator names variables with codes of printable
+characters, and 4,520 of the 902,051 codes began with ``#``; the timer
+reads such a code after a vector value (``b1110001 #i2``) as a time stamp.
+The cut of the dump now gives those codes a prefix of ``~`` longer than
+any code in the file, and it also drops every change of a real variable,
+where it had missed every second one of two in a row.

@@ -58,25 +58,39 @@ def main():
         if last_time <= first_time:
             fail(f"{path} window is empty ({first_time} to {last_time})")
 
+        # The analysis reads any code that starts with '#' after a value as a
+        # time stamp and stops, so such codes get a prefix of '~' longer
+        # than any code in the file, which keeps every code unique
+        codes = re.findall(r"\$var\s+\S+\s+\d+\s+(\S+)", header)
+        prefix = "~" * max(len(code) for code in codes)
+        renamed = {code.encode(): (prefix + code).encode() for code in codes if code.startswith("#")}
+
         # Changes of real variables (the memory models' own times) are left
-        # out. They belong to no pin, and the analysis reads a real change
-        # whose code starts with '#' as a time stamp and stops.
+        # out, since they belong to no pin
         dropped = 0
         with open(path + ".new", "wb") as output:
-            position = 0
-            while True:
-                found = data.find(b"\nr", max(position, definitions_end), dump_off)
-                if found < 0:
-                    break
-                output.write(data[position:found + 1])
-                position = data.find(b"\n", found + 1) + 1
-                dropped += 1
-            output.write(data[position:dump_off + 1])
+            for line in data[:dump_off + 1].split(b"\n")[:-1]:
+                if line.lstrip().startswith(b"$var") and renamed:
+                    fields = line.split()
+                    if len(fields) > 3 and fields[3] in renamed:
+                        fields[3] = renamed[fields[3]]
+                        line = b" ".join(fields)
+                elif line[:1] in (b"r", b"R"):
+                    dropped += 1
+                    continue
+                elif line[:1] in (b"b", b"B"):
+                    value, _, code = line.partition(b" ")
+                    if code in renamed:
+                        line = value + b" " + renamed[code]
+                elif line[:1] in (b"0", b"1", b"x", b"z", b"X", b"Z") and line[1:] in renamed:
+                    line = line[:1] + renamed[line[1:]]
+                output.write(line + b"\n")
         data.close()
     os.replace(path + ".new", path)
 
     print(f"variables {variables}")
     print(f"real_changes_dropped {dropped}")
+    print(f"codes_renamed {len(renamed)}")
     print(f"start_ps {first_time * unit_ps:.0f}")
     print(f"end_ps {last_time * unit_ps:.0f}")
 

@@ -31,7 +31,7 @@ run in `runs/`. Later commits change only documents and records.
 | Skew across lanes and top | <= 0.8 ns | 0.33 ns slow, 0.14 ns fast | `make flat-timing-signoff` |
 | Lane clock pin spread | <= 0.25 ns | 0.003 ns | `make flat-timing-signoff` |
 | Regional gate enables | met at both corners | worst +1.75 ns slow, +0.65 ns fast | `make flat-timing-signoff` |
-| Idle standard-cell power | <= 15% of full load | 14.4% (29.0 against 201.1 mW) | `make idle-power`, `runs/own-checks.rst` |
+| Idle standard-cell power | <= 15% of full load | 14.4% (29.0 against 201.3 mW) | `make idle-power`, `runs/own-checks.rst` |
 | Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.13%, top 0.20% | sign-off `ir` |
 | Die area | <= 7 mm2 at 1.25:1 | 6.950 mm2 (2946.72 x 2358.72 um) | floorplan check, `runs/fir-taps-3-sizing.rst` |
 | Placed cells, four lanes and top | nearest 136,000 | 135,742 at FIR_TAPS = 3 (lane 20,835, top 52,402) | floorplan check |
