@@ -192,7 +192,7 @@ floorplan-check:
 CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
             latency-bad synth-lane synth-top phys-ci early-lane early-top floorplan-check \
             utilization-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing \
-            idle-power idle-power-bad equiv-lane equiv-top
+            flat-timing-bad idle-power idle-power-bad equiv-lane equiv-top
 
 # Each step runs on, whatever the one before gave, so one run shows every
 # failure. Logs stay in build/ci.
@@ -233,6 +233,7 @@ help:
 	@echo "xcheck latency                  four-state outputs and ADC-to-DAC latency"
 	@echo "scan-shift-lane scan-shift-top  scan shift simulation of the routed netlists"
 	@echo "idle-power                      idle standard-cell power against the workload's"
-	@echo "own-checks scan-shift-bad       own checks on broken inputs (also idle-power-bad)"
+	@echo "own-checks scan-shift-bad       own checks on broken inputs (also idle-power-bad,"
+	@echo "                                flat-timing-bad)"
 	@echo "signoff-lane signoff-top        whole sign-off runs"
 	@echo "ci                              every CI step"

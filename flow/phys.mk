@@ -156,7 +156,7 @@ FLAT_TOP_SPEF  ?= $(PHYS_DIR)/tfb_top/final.spef
 FLAT_RUNS      ?= func.slow func.fast scan_shift.slow scan_shift.fast
 SIGNOFF_DIR    ?= $(BUILD)/signoff
 
-.PHONY: flat-timing flat-timing-signoff
+.PHONY: flat-timing flat-timing-signoff flat-timing-bad
 
 # The same sessions on the extraction of the whole sign-off runs, which
 # has a maximum and a minimum RC corner
@@ -181,3 +181,22 @@ flat-timing: flow/flat_timing.tcl
 	    tail -n 1 $(FLAT_DIR)/$$run/summary.txt; \
 	    grep -q "PASS$$" $(FLAT_DIR)/$$run/summary.txt || failed=1; \
 	done; exit $$failed
+
+# Broken input: the arm buffer of lane 0 swapped for a delay cell in
+# a copy of the top's netlist, which delays that lane's clock pin. The slow
+# functional session must then fail on the lane pin spread.
+flat-timing-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	sed 's/^ sg13g2_buf_16 clock_arm_u_lane0 (/ sg13g2_dlygate4sd3_1 clock_arm_u_lane0 (/' \
+	    $(PHYS_DIR)/tfb_top/final.v > $(FLAT_DIR)/bad/final.v
+	@test "$$(diff $(PHYS_DIR)/tfb_top/final.v $(FLAT_DIR)/bad/final.v | grep -c '^>')" = 1 \
+	    || { echo "flat-timing-bad: the edit did not change exactly one line"; exit 1; }
+	@FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR=$(FLAT_DIR)/bad/func.slow \
+	    FLAT_LANE_LAYOUT=$(PHYS_DIR)/tfb_lane/final FLAT_TOP_LAYOUT=$(FLAT_DIR)/bad/final \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    $(FLAT_RUN) $(FLAT_DIR)/bad/func.slow.log flow/flat_timing.tcl > /dev/null \
+	    || { tail -n 20 $(FLAT_DIR)/bad/func.slow.log; exit 1; }
+	@grep -E 'lane clock pin spread|FLAT' $(FLAT_DIR)/bad/func.slow/summary.txt
+	@grep -q 'FAIL:.*lane clock pin spread' $(FLAT_DIR)/bad/func.slow/summary.txt \
+	    && echo "flat-timing-bad: PASS, the check failed on the broken input" \
+	    || { echo "flat-timing-bad: FAIL, no lane pin spread failure"; exit 1; }

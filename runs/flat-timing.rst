@@ -120,3 +120,16 @@ sign-off figure. It is the removal check of the APB reset synchronizer,
 whose reset comes straight from ``presetn`` in test mode, followed by the
 data inputs of the covariance banks at +0.05 ns; neither crosses the lane
 boundary. The margin is small and is listed as a weakness.
+
+6 Broken input
+==============
+
+``make flat-timing-bad`` swaps lane 0's arm buffer (sg13g2_buf_16) for a
+delay cell (sg13g2_dlygate4sd3_1) in a copy of the top's netlist and runs
+the slow functional session on it. The session fails as it must::
+
+    lane clock pin spread                   0.702 ns  (limit 0.25)
+    FLAT func slow FAIL: skew across lanes and top 1.084 ns over 0.80; lane clock pin spread 0.702 ns over 0.25
+
+A first try with the smallest buffer (sg13g2_buf_1) moved the pin by only
+0.21 ns and passed, so the delay cell stands in.

@@ -18,7 +18,8 @@ and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 The layout and sign-off figures come from commit 168691c, whose whole
 sign-off runs end `SIGNOFF PASS` at both levels (the lane's run was made on
 1b17575, with the same lane layout and RTL). The other figures name their
-run in `runs/`. Later commits change only documents and records.
+run in `runs/`. Later commits change only documents, records and the
+scripts of the own checks.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
