@@ -97,23 +97,30 @@ Offset    Name             Access  Fields
 0x008     STATUS           RO/W1C  [0] INIT_DONE, [4:1] HIST_VALID (lane 0 to 3),
                                    [5] COMMIT_BUSY, [6] RLS_ACTIVE,
                                    [11:8] MARKER_ERR (lane 0 to 3, sticky, W1C)
-0x00C     FORGET           RW      [3:0] K, lambda = 1 - 2^-K, used limited to 2..10
+0x00C     FORGET           RW      [3:0] K, lambda = 1 - 2^-K, used limited to 2..15
 0x010     KICK_LIMIT       RW      [10:0] LIMIT_H, [26:16] LIMIT_V
 0x014     COMMIT           WO      [0] write 1 to commit the shadow taps of all lanes
 0x018     UPDATES          RO      [31:0] count of RLS updates written, wraps
+0x01C     PROBE            RW      [7:0] A, probe amplitude in kick LSBs
+0x020     SKIP_GUARD       RO      [15:0] updates skipped in the restart guard, wraps
+0x024     SKIP_VALID       RO      [15:0] updates skipped for history not valid, wraps
+0x028     SKIP_FLAG        RO      [15:0] updates skipped for a clear FLAG, wraps
+0x02C     SKIP_ALPHA       RO      [15:0] updates skipped for abs(alpha) < lambda/2,
+                                   wraps
+0x030     SKIP_BOUND       RO      [15:0] updates skipped at the exponent bound, wraps
 0x100+4i  GAIN_i           RW      [15:0] GAIN_H, [31:16] GAIN_V of lane i (Q2.14)
 0x200+4t  TAP_t            RW      [15:0] shadow tap t = 4j + 2r + c, T(j)[r][c]
                                    (Q2.14), j < FIR_TAPS, written to all lanes
 ========  ===============  ======  =========================================
 
-Reset values are 0 except ``FORGET.K`` = 7, ``LIMIT_H`` = ``LIMIT_V`` = 2047
+Reset values are 0 except ``FORGET.K`` = 10, ``LIMIT_H`` = ``LIMIT_V`` = 2047
 and every gain 0x4000 (1.0). Reserved bits read 0. An access to any other
 offset completes at once with ``pslverr``. A tap or gain register reads back
 the value last written, not the lane's active set.
 
 The ``TAP`` offsets whose ``j`` is not below ``FIR_TAPS`` count as other
-offsets. A write to ``ID`` or ``UPDATES`` completes without error and changes
-nothing, and a read of ``COMMIT`` returns 0. A write to ``STATUS`` acts only
+offsets. A write to ``ID``, ``UPDATES`` or a ``SKIP_`` counter completes without
+error and changes nothing, and a read of ``COMMIT`` returns 0. A write to ``STATUS`` acts only
 on the ``MARKER_ERR`` bits written as 1.
 
 4 APB transfers
@@ -199,6 +206,21 @@ rule that excludes them.
 | ``FORGET`` write while an update   | Each update uses ``K`` as it was when the update   |
 | is in flight                       | started.                                           |
 +------------------------------------+----------------------------------------------------+
+| ``PROBE`` write                    | The 496-cycle restart guard starts again from the  |
+|                                    | write, so no update is written in the 496 cycles   |
+|                                    | after it. A slot probed before the write is never  |
+|                                    | updated with the new amplitude.                    |
++------------------------------------+----------------------------------------------------+
+| ``PROBE`` write while an update is | The update uses ``A`` as it was when the update    |
+| in flight                          | started, and completes unless skipped.             |
++------------------------------------+----------------------------------------------------+
+| ``PROBE`` or ``KICK_LIMIT`` write  | The probe and the feedback limit of a kick take    |
+| while a probed kick passes the     | ``A`` and both limits of one cycle.                |
+| merge                              |                                                    |
++------------------------------------+----------------------------------------------------+
+| Skip and write-back of one update  | An update is counted once, in ``UPDATES`` or in    |
+|                                    | the counter of its first skip cause.               |
++------------------------------------+----------------------------------------------------+
 | ``KICK_LIMIT`` write               | Both limits change at one edge.                    |
 +------------------------------------+----------------------------------------------------+
 | ``GAIN_i`` write                   | ``GAIN_H`` reaches lane ``i`` one core cycle       |
@@ -236,10 +258,10 @@ rule that excludes them.
 | ``mtx_`` write after a realignment | The write is dropped until the lane reports        |
 |                                    | history valid again.                               |
 +------------------------------------+----------------------------------------------------+
-| RLS write-back after its lane lost | Neither ``P`` nor ``D`` is written, and            |
-| history valid                      | ``UPDATES`` does not count it.                     |
+| RLS write-back after its lane lost | Neither ``Q`` nor ``D`` is written, and            |
+| history valid                      | ``SKIP_VALID`` counts it.                          |
 +------------------------------------+----------------------------------------------------+
-| Read, kick write and write-back on | Excluded by the RLS schedule. No bank sees two     |
+| Read, probe write and write-back on| Excluded by the RLS schedule. No bank sees two     |
 | one covariance bank                | accesses in one cycle.                             |
 +------------------------------------+----------------------------------------------------+
 | Update of a slot whose previous    | Excluded. A slot is updated once in eight turns.   |

@@ -187,17 +187,33 @@ reaches the lanes' marker check whatever the datapath does. Lane ``i`` gets
 ``adc_data[24i+11:24i]`` as ``smp_h`` and ``adc_data[24i+23:24i+12]`` as
 ``smp_v``.
 
-5.2 Kick merge and feedback switch
-----------------------------------
+5.2 Kick merge, probe and feedback switch
+-----------------------------------------
 
 At edge 10 the four kick pairs are registered with each lane's
-``sts_hist_valid``. At edge 11 each kick is limited to
-``[-KICK_LIMIT, +KICK_LIMIT]`` of its plane and passes the feedback switch.
-The switch is closed, and the kick applied, only while ``CTRL.FB_EN`` is set,
+``sts_hist_valid``, together with the probe mark of the slot that the RLS
+schedule selects (section 6.2) and its signs. At edge 11 each kick is limited
+to ``[-F, +F]`` of its plane, where ``F = max(KICK_LIMIT - A, 0)`` and ``A``
+is ``PROBE.A``. For the marked lane, ``A * z`` is then added to the limited
+kick, so the probed kick never passes ``KICK_LIMIT`` and the probe is always
+applied exactly. Both steps lie in the same stage, so the latency stays 12
+cycles.
+
+The probe is added only while the probe is enabled, that is ``A`` is not 0
+and is at most both limits, the RLS runs with ``ADAPT_EN`` set and the switch
+is closed. The applied kick then passes the feedback switch. The switch is
+closed, and the kick applied, only while ``CTRL.FB_EN`` is set,
 initialisation has ended and all four lanes report history valid in that
-cycle. Otherwise the applied kick is 0. The applied kick is registered at
-edge 12 in the DAC bank, lane ``i`` on ``dac_data[24i+23:24i]`` with the
-horizontal kick in the lower 12 bits.
+cycle. Otherwise the applied kick is 0.
+
+When the marked kick leaves the switch, the signs and ``FLAG`` are written
+into the slot's covariance word (section 6.4). ``FLAG`` is set when the
+switch was closed and the probe enabled. It never depends on ``z`` or on the
+kick's value, because a flag that changes with a pinned kick would tie ``z``
+to the motion and bias ``D``.
+
+The applied kick is registered at edge 12 in the DAC bank, lane ``i`` on
+``dac_data[24i+23:24i]`` with the horizontal kick in the lower 12 bits.
 
 6 RLS engine
 ============
@@ -205,34 +221,45 @@ horizontal kick in the lower 12 bits.
 6.1 Purpose
 -----------
 
-The RLS identifies, for each slot, the matrix that maps the slot's turn-to-turn
-motion to the kick that caused it, and writes it as the slot's ``D(s)``. It
-runs with forgetting factor ``lambda = 1 - 2^-k``, where ``k`` is
-``FORGET.K`` limited to 2..10.
+The RLS identifies, for each slot, the inverse of the slot's kick response
+``B(s)``, the matrix that maps a kick to the turn-to-turn motion that it
+causes, and writes it as the slot's ``D(s)``. In closed loop the feedback kick
+is a linear function of the slot's own past motion, so a regression of the
+applied kick on the motion would return the control law. The engine therefore
+adds a small probe kick ``y = A z`` to one slot at a time, where ``A`` is
+``PROBE.A`` in kick LSBs and ``z`` is a pair of random signs, and runs an
+instrumental-variable RLS with ``z`` as the instrument. Because ``z`` is
+independent of everything before it, the forgotten sum of ``phi z'`` tends to
+``A B`` whatever the taps and the present ``D``, and ``D`` tends to
+``B^-1``.
+
+The engine keeps, for each slot, ``Q``, the inverse of the forgotten sum
+``S = sum lambda^(n-i) phi_i z_i'``, and updates ``Q`` and ``D`` by the
+Sherman-Morrison form below. The forgetting factor is ``lambda = 1 - 2^-k``,
+where ``k`` is ``FORGET.K`` limited to 2..15.
 
 6.2 Schedule
 ------------
 
 All lanes present the same slot in every cycle. The top keeps a turn count
 ``n``, which starts at 0 after reset and counts each ``obs_slot`` step from
-495 to 0 while the RLS region is clocked. The phase of the observation at the
-``obs_`` port is ``p = (obs_slot + n) mod 8``.
+495 to 0 while the RLS region is clocked. The phase of the observation in the
+engine's stage 0 register is ``p = (obs_slot + n) mod 8``.
 
-* ``p = 2b``: the engine starts an update of slot ``obs_slot`` of lane ``b``.
-* ``p = 2b-1 (mod 8)``: slot ``obs_slot`` of lane ``b`` is marked for a kick
-  capture. Two cycles after that observation reaches the top's ``obs_``
-  register, the same sample's applied kick leaves the switch (edge 11), and
-  the kick pair with the switch state is written into the kick field of word
-  ``obs_slot`` of bank ``b`` with a bit-mask write.
+* ``p = 2b-1 (mod 8)``: slot ``obs_slot`` of lane ``b`` is marked for
+  probing. Two cycles later the same sample's kick leaves the switch with the
+  probe added (section 5.2), and the two signs and the flag are written into
+  word ``obs_slot`` of bank ``b`` with a bit-mask write.
+* ``p = 2b``: the engine starts an update of slot ``obs_slot`` of lane ``b``
+  from ``phi = x(n) - x(n-1)`` of this turn and the signs held in the word.
 
-One turn after its capture the same slot returns at ``p = 2b``, so every
-update pairs a kick with the motion of the following turn. At the turn wrap
-``p`` steps by two, which puts two updates on consecutive cycles in every
-second turn. The engine accepts one update in every cycle. The
-covariance bank schedule, with the read, the kick write and the write-back of
-each update and their offsets, is given in the RLS schedule table
-(Cedaredge-TFB RLS schedule, section 3), and the update pipeline in its
-section 2.
+One turn after its probe the same slot returns at ``p = 2b``, so every update
+pairs a probe with the motion of the following turn. At the turn wrap ``p``
+steps by two, which puts two updates on consecutive cycles in every second
+turn. The engine accepts one update in every cycle. The covariance bank
+schedule, with the read, the probe write and the write-back of each update and
+their offsets, is given in the RLS schedule table (Cedaredge-TFB RLS schedule,
+section 3), and the update pipeline in its section 2.
 
 The following table shows the 16 observations around the wrap from turn 1 to
 turn 2. Updates fall on consecutive cycles at slots 495 and 0. At the wraps
@@ -240,7 +267,7 @@ from an even to an odd turn, ``p`` steps from 6 to 0 instead, leaving three
 cycles between two updates.
 
 ====  ========  ===  ============================  ===============================
-n     obs_slot  p    Update started                Kick marked for capture
+n     obs_slot  p    Update started                Slot probed
 ====  ========  ===  ============================  ===============================
 1     488       1    --                            lane 1, slot 488
 1     489       2    lane 1, slot 489              --
@@ -260,97 +287,153 @@ n     obs_slot  p    Update started                Kick marked for capture
 2     7         1    --                            lane 1, slot 7
 ====  ========  ===  ============================  ===============================
 
-The kick of lane 1, slot 488, marked in turn 1, is used by the update of the
-same slot in turn 2, where ``p = (488 + 2) mod 8 = 2``. Slot ``s`` of lane
-``b`` is updated in the turns with ``(s + n) mod 8 = 2b``, which is exactly
-once in every eight turns.
+The probe of lane 1, slot 488, in turn 1, is used by the update of the same
+slot in turn 2, where ``p = (488 + 2) mod 8 = 2``. Slot ``s`` of lane ``b``
+is updated in the turns with ``(s + n) mod 8 = 2b``, which is exactly once in
+every eight turns.
 
-6.3 Covariance word
+6.3 Probe sequence
+------------------
+
+The signs come from a 16-bit Fibonacci LFSR in the kick merge with the
+polynomial ``x^16 + x^14 + x^13 + x^11 + 1``. With state ``L[15:0]`` the next
+state is ``{L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}``. The core reset sets
+``L = 0xACE1``. The LFSR steps at every core_clk edge at which the engine's
+registered ``ADAPT_EN`` (the one held in stage 0) is set, and holds otherwise.
+
+For an observation in stage 0 in a cycle with state ``L``, the probe signs
+are ``z_h = -1`` if ``L[0]`` is set and ``+1`` otherwise, and ``z_v = -1`` if
+``L[8]`` is set and ``+1`` otherwise. The same state ``L`` is the dither word
+``R`` of an update that starts in that cycle (section 6.5). In the word, a sign
+bit of 1 stands for -1.
+
+6.4 Covariance word
 -------------------
 
 Each bank is a 512x64 single-port macro, and word ``s`` of bank ``b`` belongs
-to slot ``s`` of lane ``b``. Its fields are listed below. ``P`` is held as
-three mantissas with a shared exponent, ``P = M * 2^-(E+10)``.
+to slot ``s`` of lane ``b``. ``Q`` is held as four signed mantissas with a
+shared exponent, ``Q[r][c] = M_rc * 2^-(E+13)``. Its fields are listed below.
 
 =========  =====  ==========================================================
 Bits       Name   Content
 =========  =====  ==========================================================
-[10:0]     M11    unsigned mantissa
-[22:11]    M12    signed mantissa
-[33:23]    M22    unsigned mantissa
-[38:34]    E      exponent, 0 to 31
-[50:39]    UH     held kick, horizontal
-[62:51]    UV     held kick, vertical
-[63]       FLAG   the held kick was applied with the switch closed
+[13:0]     M11    signed mantissa
+[27:14]    M12    signed mantissa
+[41:28]    M21    signed mantissa
+[55:42]    M22    signed mantissa
+[60:56]    E      exponent, 0 to 31
+[61]       SH     held probe sign, horizontal (1 for -1)
+[62]       SV     held probe sign, vertical (1 for -1)
+[63]       FLAG   the probe was applied with the switch closed and A not 0
 =========  =====  ==========================================================
 
-The initial word, written by the initialisation, is ``M11 = M22 = 1024``,
-``M12 = 0``, ``E = 12`` (``P = 2^-12 I``), a zero kick and a clear flag.
-The kick capture writes bits [63:39] only.
+The initial word, written by the initialisation, is ``M11 = M22 = 4096``,
+``M12 = M21 = 0``, ``E = 3`` (``Q = I / 16``), clear signs and a clear flag.
+This is a weak prior, equal to the data of a fraction of one update, so the
+first updates set ``D`` from the data whatever its start value. The probe
+write changes bits [63:61] only, and the write-back of an update bits [60:0]
+only.
 
-6.4 Update
+After each update the mantissas are normalised so that the largest magnitude
+has bit 12 as its highest set bit (4096 to 8192), unless ``E`` is held at 31.
+
+6.5 Update
 ----------
 
 An update of slot ``s`` of lane ``b`` takes ``phi`` (13-bit pair) and ``D``
-(four Q2.10 entries) from the observation, and the word of bank ``b``. With
-``u`` the held kick, it computes the following, all in exact integer
-arithmetic unless a rounding is stated.
+(four Q2.10 entries) from the observation, the word of bank ``b``, ``A`` and
+``k`` as they were in its stage 0 cycle, and the dither word ``R`` of that
+cycle. Every quantity is an exact integer unless a rounding is stated.
+``round_s(v)`` is ``floor((v + 2^(s-1)) / 2^s)`` and ``v >>> s`` is
+``floor(v / 2^s)``. With ``zh`` and ``zv`` the held signs as +1 or -1, and
+``c = E + 13``, it computes the following.
 
-1. ``h1 = M11*phi_h + M12*phi_v`` and ``h2 = M12*phi_h + M22*phi_v``
-   (25 bits). ``h = M phi``, so ``g = P phi = h * 2^-(E+10)``.
-2. ``q = phi_h*h1 + phi_v*h2`` (39 bits), and 0 where negative.
-3. ``den = 2^(E+10) - 2^(E+10-k) + q`` (42 bits), which is
-   ``(lambda + phi' P phi) * 2^(E+10)``.
-4. ``msb`` is the index of the highest set bit of ``den``.
-   ``dm`` is ``den`` shifted so that bit ``msb`` lands on bit 15
-   (``den >> (msb-15)``, or ``den << (15-msb)`` where ``msb < 15``), so
-   ``dm`` lies in ``[2^15, 2^16)``, and
-   ``rm = min(floor(2^31 / dm), 2^16 - 1)``. Then
-   ``1/den`` is ``rm * 2^-(msb+16)`` to 16 bits.
-5. Gain ``k_c = h_c / den``, held as ``kk_c = sat26(round(h_c * rm *
-   2^-(msb-8)))`` with scale ``2^-24``.
-6. Error ``e_r = sat16(u_r - round10(D[r][0]*phi_h + D[r][1]*phi_v))``.
-7. Matrix: ``D[r][c] = sat12(D[r][c] + sat14(round14(e_r * kk_c)))``.
-8. Covariance before forgetting: ``t11 = M11 - round24(h1 * kk_h)``,
-   ``t12 = M12 - round24(h1 * kk_v)``, ``t22 = M22 - round24(h2 * kk_v)``,
-   with ``t11`` and ``t22`` at least 0.
-9. Forgetting: ``w = t + (t >>> k) + (t >>> 2k)`` for each of the three.
-10. Normalisation: with ``mx = max(w11, w22)``, if ``mx >= 2048`` all three
-    are shifted right by one (``>>>``) and ``E`` falls by one. If ``mx <
-    1024`` they are shifted left until ``mx`` reaches ``[1024, 2047]``, and
-    ``E`` rises by the same count, but not beyond 31. At ``E = 0`` an
-    overflow saturates ``M11`` and ``M22`` at 2047 instead.
-11. Positive definiteness: ``M11`` and ``M22`` are at least 1. If
-    ``M12^2 >= M11*M22``, ``M12`` becomes ``sign(M12) * (min(M11, M22) - 1)``.
-    ``M12`` is then limited to 12 bits.
+=====  ===============================================================  ========
+Step   Computation                                                      Bits
+=====  ===============================================================  ========
+1      ``b_h = zh*M11 + zv*M21``, ``b_v = zh*M12 + zv*M22`` (b' = z'Q)  16
+2      ``a_r = M_r1*phi_h + M_r2*phi_v`` for r = 1, 2 (a = Q phi)       28
+3      ``g = b_h*phi_h + b_v*phi_v``,                                   47
+       ``den = 2^c - 2^(c-k) + g``, which is ``alpha * 2^c`` with
+       ``alpha = lambda + z'Q phi``
+4      ``msb`` is the index of the highest set bit of ``|den|``.        16
+       ``dm`` is ``|den|`` with bit ``msb`` moved to bit 15
+       (``|den| >> (msb-15)``, or ``<< (15-msb)`` where ``msb < 15``),
+       ``rm = min(floor(2^31 / dm), 2^16 - 1)``, and ``sgn`` is the
+       sign of ``den``. Then ``1/den = sgn * rm * 2^-(msb+16)`` to 16
+       bits
+5      ``h_c = round_14(sgn * b_c * rm)`` for c = h, v, the gain row    18
+       ``h = r b`` at scale ``2^-(msb+2)``
+6      ``e_r = sat16(A*z_r - round_10(D[r][0]*phi_h + D[r][1]*phi_v))``  16
+7      ``D[r][c] = sat12(D[r][c] + sat14((e_r*h_c + d1) >>> (msb-8)))``, 12
+       with the dither ``d1 = R << (msb-24)`` where ``msb >= 24`` and
+       ``R >> (24-msb)`` otherwise
+8      ``t_rc = M_rc - round_(msb+2)(a_r * h_c)``                       33
+9      ``w_rc = t_rc + ((t_rc + d2) >>> k) + round_2k(t_rc)``, the      33
+       division by ``lambda``, with the dither ``d2 = R >> (16-k)``
+10     Normalisation: with ``L`` the bit length of ``max |w_rc|`` and   14
+       ``s = L - 13``, if ``s > 0`` then ``M = w >>> s`` and
+       ``E = E - s``. Otherwise ``M = w << l`` and ``E = E + l`` with
+       ``l = min(-s, 31 - E)``, or ``l = 31 - E`` where every ``w`` is 0
+=====  ===============================================================  ========
 
-The new ``M`` and ``E`` are written back with the kick field unchanged, and
-the new ``D`` is sent to lane ``b`` at address ``s``.
+The new ``M`` and ``E`` are written back, and the new ``D`` is sent to lane
+``b`` at address ``s``. The dither makes the rounding of the matrix step and
+of the forgetting unbiased. Without it, a correction of ``D`` below half an
+LSB per update is rounded away, and ``D`` stops short of ``B^-1`` by several
+LSBs.
 
-6.5 Skipped updates
+6.6 Skipped updates
 -------------------
 
-An update leaves ``P`` and ``D`` unchanged, and writes neither, when any of the
-following holds. Skipped updates are not counted in ``UPDATES``.
+An update that is skipped writes neither ``Q`` nor ``D``. Each skip is counted
+once, under the first cause that applies in the order below, in the counter
+of that cause (interface description, section 3). Only updates that are
+written count in ``UPDATES``.
 
-* The word's ``FLAG`` is clear. A zero kick applied with the switch open
-  would drive ``D`` to zero, and a zero ``D`` never recovers.
-* ``obs_valid`` is 0.
-* Lane ``b`` no longer reports history valid when the update is written back.
-* The engine is in its restart guard: the first 496 cycles after its clock
-  region starts, after reset or after adaptation is resumed. Kicks are still
-  captured during the guard, so every update after it pairs motion with a
-  kick of the preceding turn.
+=====  ===========  =========================================================
+Order  Counter      Cause
+=====  ===========  =========================================================
+1      SKIP_GUARD   The engine is in its restart guard: the 496 cycles after
+                    its clock region starts (after reset or when
+                    ``ADAPT_EN`` is set) and after each write to ``PROBE``.
+                    Probes are still applied during the guard, so every
+                    update after it pairs motion with a probe of the same
+                    amplitude in the turn before
+2      SKIP_VALID   ``obs_valid`` is 0 at the start, or lane ``b`` no longer
+                    reports history valid at the write-back
+3      SKIP_FLAG    The word's ``FLAG`` is clear: the switch was open or
+                    ``A`` was 0 at the probe. With no probe applied, ``y``
+                    and ``z`` are unrelated to the motion
+4      SKIP_ALPHA   ``|den| < 2^(c-1) - 2^(c-1-k)``, that is
+                    ``|alpha| < lambda/2``. The reciprocal would amplify
+                    rounding and noise. A negative ``alpha`` of larger
+                    magnitude is used, since ``det S`` changes sign only
+                    through such a step, and a slot whose response has a
+                    negative determinant needs it
+5      SKIP_BOUND   Normalisation shifts right (``s > 0``) and the new ``E``
+                    is below ``Ebound = k + floor(log2 A) - 2``. With no
+                    response to the probe (beam lost, an empty bucket, a
+                    dead plane, a zero gain) ``Q`` grows as ``lambda^-n``
+                    and ``D`` drifts. The bound stops both once ``|Q|`` is
+                    about four times its steady value for ``|D|`` near 1
+=====  ===========  =========================================================
 
-6.6 Gating and draining
+With ``A = 0`` every probe write clears ``FLAG``, so no update is written.
+The steady ``Q`` is about ``B^-1 / (A 2^k)``, so ``E`` settles near
+``k + log2 A``. While ``E`` is still below ``Ebound`` after the weak initial
+prior, an update that lowers ``E`` is skipped, and one that raises it is
+written.
+
+6.7 Gating and draining
 -----------------------
 
 The RLS region, with its covariance banks, runs while ``CTRL.ADAPT_EN`` is
 set, during initialisation, and until its pipeline and matrix port registers
-have drained after ``ADAPT_EN`` is cleared. It starts no update while
-``ADAPT_EN`` is clear.
+have drained after ``ADAPT_EN`` is cleared. It starts no update and marks no
+probe while ``ADAPT_EN`` is clear, and the LFSR holds.
 
-6.7 Matrix writes
+6.8 Matrix writes
 -----------------
 
 Each new ``D`` is written through lane ``b``'s ``mtx_`` port. The write
@@ -360,6 +443,17 @@ The top raises ``mtx_we`` 32 cycles after the lane's ``obs_`` register, and
 the lane's port register passes the write to the macro one cycle later.
 The lane also drops any ``mtx_`` write whose address equals the read address
 of that cycle.
+
+6.9 Identification in closed loop
+---------------------------------
+
+The reference model runs one slot in a closed-loop beam model and reports
+how ``D`` converges. Each plane follows the one-turn recursion
+``x(n+1) = 2 r cos(mu) x(n) - r^2 x(n-1) + G1 (Bc u)(n) + G2 (Bc u)(n-1)
++ v(n)``, with tunes 0.05 and 0.075, kicker phase advances of 2 pi/3 and
+7 pi/12 from the pickup, radiation damping ``r = 0.999`` per turn and Gaussian
+motion noise ``v`` of 2 LSB rms per turn. ``Bc`` is chosen so that the
+response of ``phi`` to a kick is exactly ``B``.
 
 7 Initialisation
 ================
