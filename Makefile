@@ -165,11 +165,60 @@ early-lane: $(EARLY_LANE_INPUT)
 early-top: $(EARLY_TOP_INPUT)
 	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP_INPUT) --out $(BUILD)/signoff_early/tfb_top
 
+# SIGNOFF_FLAGS takes --record or --release for the runs that the README quotes
+SIGNOFF_FLAGS  ?=
+
 signoff-lane:
-	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The top's whole run leaves out the kit's extra DRC rules for its run time.
+# This runs them alone on the top's GDS, from a copy of its configuration.
+DRC_EXTRA_DIR  := $(BUILD)/drc_extra
+
+.PHONY: drc-extra
+
+drc-extra:
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/tfb_top.toml > $(DRC_EXTRA_DIR)/tfb_top.toml
+	@grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/tfb_top.toml || { echo "no decks.extra_rules line to turn on"; exit 1; }
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/tfb_top.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_DIR)/run
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# Every level is rebuilt to GDS first, then the lane is signed off before the
+# top, whose levels check reads the lane's result. The own scripts follow,
+# flat timing last but one, because it reads both runs' extraction.
+SIGNOFF_STEPS := phys signoff-lane signoff-top flat-timing-signoff scan-shift-lane \
+                 scan-shift-top idle-power xcheck latency floorplan-check equiv-lane equiv-top
+SIGNOFF_LOG   := $(BUILD)/signoff_all
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOG)
+	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then status=0; else status=1; fi; \
+	    case $$step in \
+	    signoff-lane|signoff-top) \
+	        verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOG)/$$step.log | tail -n 1 | cut -d' ' -f2); \
+	        verdict=$${verdict:-ERROR}; \
+	        if [ $$status -ne 0 ] && [ $$verdict = PASS ]; then verdict=ERROR; fi ;; \
+	    *) \
+	        if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi ;; \
+	    esac; \
+	    if [ $$verdict != PASS ]; then failed=$$((failed + 1)); fi; \
+	    printf '%-6s %-20s %6d s  %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(SIGNOFF_LOG)/$$step.log; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "overall PASS"; else echo "overall FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps"; fi; \
+	[ $$failed -eq 0 ]
 
 # ============================================================================
 # Continuous integration
@@ -235,5 +284,7 @@ help:
 	@echo "idle-power                      idle standard-cell power against the workload's"
 	@echo "own-checks scan-shift-bad       own checks on broken inputs (also idle-power-bad,"
 	@echo "                                flat-timing-bad)"
-	@echo "signoff-lane signoff-top        whole sign-off runs"
+	@echo "signoff-lane signoff-top        whole sign-off runs (SIGNOFF_FLAGS=--record)"
+	@echo "signoff                         every level to GDS, both runs and the own scripts"
+	@echo "drc-extra                       the kit's extra DRC rules on the top's GDS"
 	@echo "ci                              every CI step"
