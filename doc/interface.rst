@@ -195,8 +195,8 @@ rule that excludes them.
 |                                    | are carried out in order.                          |
 +------------------------------------+----------------------------------------------------+
 | ``CTRL`` write clearing            | The update completes and is written unless         |
-| ``ADAPT_EN`` while an RLS update   | skipped. No update or kick capture starts after    |
-| is in flight                       | the write. The lanes keep running until its matrix |
+| ``ADAPT_EN`` while an RLS update   | skipped. No update or probe mark starts after the  |
+| is in flight                       | write. The lanes keep running until its matrix     |
 |                                    | write has landed.                                  |
 +------------------------------------+----------------------------------------------------+
 | ``CTRL`` write setting             | The 496-cycle restart guard starts again from the  |

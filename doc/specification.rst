@@ -194,7 +194,8 @@ At edge 10 the four kick pairs are registered with each lane's
 ``sts_hist_valid``, together with the probe mark of the slot that the RLS
 schedule selects (section 6.2) and its signs. At edge 11 each kick is limited
 to ``[-F, +F]`` of its plane, where ``F = max(KICK_LIMIT - A, 0)`` and ``A``
-is ``PROBE.A``. For the marked lane, ``A * z`` is then added to the limited
+is ``PROBE.A``. ``F`` applies to every kick, whether or not the probe is
+enabled. For the marked lane, ``A * z`` is then added to the limited
 kick, so the probed kick never passes ``KICK_LIMIT`` and the probe is always
 applied exactly. Both steps lie in the same stage, so the latency stays 12
 cycles.
@@ -299,7 +300,10 @@ The signs come from a 16-bit Fibonacci LFSR in the kick merge with the
 polynomial ``x^16 + x^14 + x^13 + x^11 + 1``. With state ``L[15:0]`` the next
 state is ``{L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}``. The core reset sets
 ``L = 0xACE1``. The LFSR steps at every core_clk edge at which the engine's
-registered ``ADAPT_EN`` (the one held in stage 0) is set, and holds otherwise.
+stage 0 holds ``ADAPT_EN`` set and an observation whose ``obs_valid`` is set
+in all four lanes, and holds otherwise. Its state therefore depends only on
+the samples since the history became valid, not on the timing of register
+writes.
 
 For an observation in stage 0 in a cycle with state ``L``, the probe signs
 are ``z_h = -1`` if ``L[0]`` is set and ``+1`` otherwise, and ``z_v = -1`` if
@@ -353,8 +357,9 @@ Step   Computation                                                      Bits
 =====  ===============================================================  ========
 1      ``b_h = zh*M11 + zv*M21``, ``b_v = zh*M12 + zv*M22`` (b' = z'Q)  16
 2      ``a_r = M_r1*phi_h + M_r2*phi_v`` for r = 1, 2 (a = Q phi)       28
-3      ``g = b_h*phi_h + b_v*phi_v``,                                   47
-       ``den = 2^c - 2^(c-k) + g``, which is ``alpha * 2^c`` with
+3      ``g = b_h*phi_h + b_v*phi_v``, ``l = 2^c - (2^c >>> k)``         47
+       (``lambda * 2^c``, an integer for every ``k``), and
+       ``den = l + g``, which is ``alpha * 2^c`` with
        ``alpha = lambda + z'Q phi``
 4      ``msb`` is the index of the highest set bit of ``|den|``.        16
        ``dm`` is ``|den|`` with bit ``msb`` moved to bit 15
@@ -405,25 +410,28 @@ Order  Counter      Cause
 3      SKIP_FLAG    The word's ``FLAG`` is clear: the switch was open or
                     ``A`` was 0 at the probe. With no probe applied, ``y``
                     and ``z`` are unrelated to the motion
-4      SKIP_ALPHA   ``|den| < 2^(c-1) - 2^(c-1-k)``, that is
+4      SKIP_ALPHA   ``|den| < l >>> 1``, that is
                     ``|alpha| < lambda/2``. The reciprocal would amplify
                     rounding and noise. A negative ``alpha`` of larger
                     magnitude is used, since ``det S`` changes sign only
                     through such a step, and a slot whose response has a
                     negative determinant needs it
 5      SKIP_BOUND   Normalisation shifts right (``s > 0``) and the new ``E``
-                    is below ``Ebound = k + floor(log2 A) - 2``. With no
+                    is below ``Ebound = k + floor(log2 A) - 1``. With no
                     response to the probe (beam lost, an empty bucket, a
                     dead plane, a zero gain) ``Q`` grows as ``lambda^-n``
-                    and ``D`` drifts. The bound stops both once ``|Q|`` is
-                    about four times its steady value for ``|D|`` near 1
+                    and ``D`` drifts by about ``A Q`` per update. The bound
+                    stops both once ``|Q|`` passes ``2^-Ebound``, which is
+                    one to two times its steady value for ``|D|`` near 1
 =====  ===========  =========================================================
 
 With ``A = 0`` every probe write clears ``FLAG``, so no update is written.
 The steady ``Q`` is about ``B^-1 / (A 2^k)``, so ``E`` settles near
 ``k + log2 A``. While ``E`` is still below ``Ebound`` after the weak initial
 prior, an update that lowers ``E`` is skipped, and one that raises it is
-written.
+written. The weak prior is therefore not bounded: a slot that has had no
+bunch since the initialisation runs its ``D`` to saturation, and converges
+once a bunch arrives.
 
 6.7 Gating and draining
 -----------------------
@@ -631,20 +639,22 @@ Feedback on, from idle    The datapaths start, and the valid count restarts at 0
                           Kicks are applied from the first slot 0 that finds the
                           count at 4, three full turns after the first slot 0.
 Feedback off              The switch opens at once, and the applied kick is 0 from
-                          the next edge 11. Kick captures from then carry a clear
-                          flag, so those slots are skipped at their next update.
+                          the next edge 11. Probe writes from then carry a clear
+                          ``FLAG``, so those slots are skipped at their next update.
                           With ``ADAPT_EN`` clear, the datapaths stop once the RLS
                           has drained, and history valid is cleared.
-Adaptation frozen         No update or kick capture starts from the next cycle.
+Adaptation frozen         No update or probe mark starts from the next cycle.
                           Updates in flight complete and are written unless skipped.
-                          The RLS region stops once drained, and ``D`` and ``P``
-                          are held.
+                          The RLS region stops once drained, ``D`` and ``Q`` are
+                          held, and the LFSR holds.
 Adaptation resumed        The RLS region starts one edge later with its turn count
-                          where it stopped. Kicks are captured at once, and updates
+                          where it stopped. Probes are applied at once, and updates
                           are suppressed for the 496-cycle restart guard.
 Tap commit                Copied at the next slot 0 entering the edge-4 register,
                           or at once while unaligned or stopped (section 4.4).
 FORGET write              Used by every update that starts after it.
+PROBE write               Used by every probe and update from the next cycle. The
+                          restart guard starts again (section 6.6).
 KICK_LIMIT write          Both limits change together at the next edge 11.
 GAIN write                Not shadowed. ``GAIN_H`` reaches the lane one edge before
                           ``GAIN_V``.
