@@ -11,12 +11,14 @@ import sys
 import tempfile
 from pathlib import Path
 
+import beam
 import tfb_model as tfb
 
 FIR_TAPS = 3
 
 LEAD_LINES = 600
 TURNS = 14
+CLOSED_LOOP_TURNS = 40
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
 
@@ -84,7 +86,7 @@ def q14(value):
 # Register writes
 # ----------------------------------------------------------------------------
 
-def config_writes(gains, taps, limit, forget, fb_en, adapt_en):
+def config_writes(gains, taps, limit, forget, probe, fb_en, adapt_en):
     writes = []
     for lane, (gain_h, gain_v) in enumerate(gains):
         writes.append((0x100 + 4 * lane, tfb.to_unsigned(gain_h, 16) | tfb.to_unsigned(gain_v, 16) << 16))
@@ -95,6 +97,7 @@ def config_writes(gains, taps, limit, forget, fb_en, adapt_en):
     writes.append((0x014, 1))
     writes.append((0x010, limit[0] | limit[1] << 16))
     writes.append((0x00C, forget))
+    writes.append((0x01C, probe))
     writes.append((0x004, int(fb_en) | int(adapt_en) << 1))
     return writes
 
@@ -141,6 +144,12 @@ def betatron_stream(seed, tiers, tunes, coupling, noise):
 # Cases
 # ----------------------------------------------------------------------------
 
+def open_loop(writes, words):
+    config = tfb.Config.from_writes(writes, FIR_TAPS)
+    processor, dac = tfb.run_stream(config, words)
+    return writes, words, processor, dac
+
+
 def workload():
     tunes = (0.23, 0.27)
     taps_h = design_taps(FIR_TAPS, tunes[0], 0.9, -90)
@@ -149,10 +158,10 @@ def workload():
              [q14(0.08 * taps_h[j]), q14(taps_v[j])]] for j in range(FIR_TAPS)]
     gains = [(16384 + 410, 16384 - 260), (16384 - 150, 16384 + 620),
              (16384 + 90, 16384 - 480), (16384 - 330, 16384 + 170)]
-    writes = config_writes(gains, taps, (1600, 1400), 4, True, True)
+    writes = config_writes(gains, taps, (1600, 1400), 10, 32, True, True)
     tiers = [(0.01, (1900, 2300)), (0.99, (40, 900))]
     words = betatron_stream(1, tiers, tunes, coupling=(0.15, -0.12), noise=3)
-    return writes, words
+    return open_loop(writes, words)
 
 
 def saturation():
@@ -161,10 +170,10 @@ def saturation():
                [[32767, 32767], [-32768, -32768]],
                [[-20000, -32768], [32767, 16384]]]
     gains = [(32767, -32768), (-32768, 32767), (24576, -24576), (-6000, 30000)]
-    writes = config_writes(gains, extreme[:FIR_TAPS], (1500, 37), 1, True, True)
+    writes = config_writes(gains, extreme[:FIR_TAPS], (1500, 37), 1, 32, True, True)
     tiers = [(0.15, (15, 80)), (0.2, (3000, 6000)), (0.65, (1200, 3500))]
     words = betatron_stream(2, tiers, tunes=(0.21, 0.29), coupling=(0.4, 0.35), noise=40)
-    return writes, words
+    return open_loop(writes, words)
 
 
 def adapt_no_feedback():
@@ -173,19 +182,67 @@ def adapt_no_feedback():
     taps_v = design_taps(FIR_TAPS, tunes[1], 1.0, -90)
     taps = [[[q14(taps_h[j]), 0], [0, q14(taps_v[j])]] for j in range(FIR_TAPS)]
     gains = [(16384, 16384)] * tfb.LANES
-    writes = config_writes(gains, taps, (2047, 2047), 4, False, True)
+    writes = config_writes(gains, taps, (2047, 2047), 15, 32, False, True)
     tiers = [(0.01, (1900, 2300)), (0.99, (40, 1200))]
     words = betatron_stream(3, tiers, tunes, coupling=(0.2, 0.1), noise=3)
-    return writes, words
+    return open_loop(writes, words)
+
+
+CLOSED_LOOP_LIMIT = (700, 500)
+CLOSED_LOOP_FORGET = 8
+CLOSED_LOOP_PROBE = 32
+
+
+def closed_loop_bunches():
+    random = Random(4)
+    bunches = []
+    for index in range(tfb.LANES * tfb.SLOTS):
+        response = ((random.uniform(0.8, 1.2), random.uniform(-0.3, 0.3)),
+                    (random.uniform(-0.3, 0.3), random.uniform(0.8, 1.2)))
+        scale = 1500 if random.uniform(0, 1) < 0.02 else 200
+        start = (random.uniform(-scale, scale), random.uniform(-scale, scale))
+        tunes = (beam.TUNES[0] + random.uniform(-0.005, 0.005), beam.TUNES[1] + random.uniform(-0.005, 0.005))
+        bunches.append(beam.Bunch(response, seed=10000 + index, tunes=tunes, start=start))
+    return bunches
+
+
+def closed_loop():
+    # Every bunch follows the beam recursion, driven by the model's own
+    # applied kick of the previous turn
+    taps = beam.q14_taps((-0.5, -0.5), FIR_TAPS)
+    gains = [(16384, 16384)] * tfb.LANES
+    writes = config_writes(gains, taps, CLOSED_LOOP_LIMIT, CLOSED_LOOP_FORGET, CLOSED_LOOP_PROBE, True, True)
+    bunches = closed_loop_bunches()
+
+    config = tfb.Config.from_writes(writes, FIR_TAPS)
+    processor = tfb.Processor(config)
+    words = []
+    dac = []
+    for line in range(LEAD_LINES + CLOSED_LOOP_TURNS * tfb.SLOTS):
+        if line < LEAD_LINES:
+            marker, samples = False, [(0, 0)] * tfb.LANES
+        else:
+            slot = (line - LEAD_LINES) % tfb.SLOTS
+            marker = slot == 0
+            samples = [bunches[tfb.LANES * slot + lane].sample() for lane in range(tfb.LANES)]
+        words.append(tfb.pack_adc(marker, samples))
+        kicks = processor.cycle(marker, samples)
+        dac.append(tfb.pack_dac(kicks))
+        if line >= LEAD_LINES:
+            for lane in range(tfb.LANES):
+                bunches[tfb.LANES * slot + lane].step(kicks[lane])
+    return writes, words, processor, dac
 
 
 CASES = {
     "workload": (workload, "Betatron motion of every bunch in both planes with coupling, "
-                 "feedback and adaptation on, FORGET.K = 4 and rare saturation."),
-    "saturation": (saturation, "Full-scale motion, extreme gains and taps, a tight vertical kick limit "
-                   "and FORGET.K = 1 (used as 2)."),
-    "adapt_no_feedback": (adapt_no_feedback, "Adaptation on and feedback off throughout. "
-                          "Every kick is 0 and no slot matrix changes."),
+                 "feedback and adaptation on, PROBE.A = 32, FORGET.K = 10 and rare saturation."),
+    "saturation": (saturation, "Full-scale motion, extreme gains and taps, a vertical kick limit "
+                   "of 37 with PROBE.A = 32 and FORGET.K = 1 (used as 2)."),
+    "adapt_no_feedback": (adapt_no_feedback, "Adaptation on and feedback off throughout, "
+                          "PROBE.A = 32 and FORGET.K = 15. Every kick is 0 and no slot matrix changes."),
+    "closed_loop": (closed_loop, "Every bunch driven by the closed-loop beam model from the "
+                    "applied kicks, feedback and adaptation on, PROBE.A = 32 and FORGET.K = 8."),
 }
 
 
@@ -195,9 +252,7 @@ CASES = {
 
 def write_case(folder, name):
     build, _ = CASES[name]
-    writes, words = build()
-    config = tfb.Config.from_writes(writes, FIR_TAPS)
-    processor, dac = tfb.run_stream(config, words)
+    writes, words, processor, dac = build()
 
     if name == "adapt_no_feedback":
         assert processor.updates == 0 and not any(dac)
@@ -207,10 +262,11 @@ def write_case(folder, name):
     (folder / "config.hex").write_text("".join(f"{address:03X} {data:08X}\n" for address, data in writes))
     (folder / "stim.hex").write_text("".join(f"{word:025X}\n" for word in words))
     (folder / "expect.hex").write_text("".join(f"{word:024X}\n" for word in dac))
-    return len(words), processor.updates
+    return len(words), processor.updates, dict(processor.skips)
 
 
 def write_readme(folder, summary):
+    rule = "===================  =====  =======  =====  =====  =====  ====================================="
     lines = [
         "===============",
         "Testbench cases",
@@ -230,19 +286,27 @@ def write_readme(folder, summary):
         "expect.hex    ``dac_data`` 12 cycles after the same line of ``stim.hex``",
         "============  ================================================================",
         "",
-        f"Every stream opens with {LEAD_LINES} cycles of zero samples without a marker, "
-        f"followed by {TURNS} turns.",
-        "The cases are listed below. Updates is the value of ``UPDATES`` once the stream",
-        "has drained.",
+        f"Every stream opens with {LEAD_LINES} cycles of zero samples without a marker. The",
+        f"``closed_loop`` case then has {CLOSED_LOOP_TURNS} turns and the others {TURNS}. In ``closed_loop``",
+        "each bunch follows the beam model of the specification, section 6.9, and the",
+        "samples of a turn are computed from the model's applied kicks of the turn before,",
+        "so ``stim.hex`` holds the loop only while the kicks match ``expect.hex``.",
         "",
-        "===================  =====  =======  =========================================",
-        "Case                 Lines  Updates  Coverage",
-        "===================  =====  =======  =========================================",
+        "The cases are listed below. Updates, Flag, Alpha and Bound are the values of",
+        "``UPDATES``, ``SKIP_FLAG``, ``SKIP_ALPHA`` and ``SKIP_BOUND`` once the stream has",
+        "drained, counted from a reset. ``SKIP_GUARD`` and ``SKIP_VALID`` are not listed,",
+        "because they also count the updates started on the unaligned observations before",
+        "the first marker, whose number depends on the testbench's own timing.",
+        "",
+        rule,
+        "Case                 Lines  Updates  Flag   Alpha  Bound  Coverage",
+        rule,
     ]
-    for name, (lines_count, updates) in summary.items():
+    for name, (lines_count, updates, skips) in summary.items():
         text = CASES[name][1]
-        lines.append(f"{name:<19}  {lines_count:>5}  {updates:>7}  {text}")
-    lines.append("===================  =====  =======  =========================================")
+        lines.append(f"{name:<19}  {lines_count:>5}  {updates:>7}  {skips['flag']:>5}  {skips['alpha']:>5}  "
+                     f"{skips['bound']:>5}  {text}")
+    lines.append(rule)
     (folder / "README.rst").write_text("\n".join(lines) + "\n")
 
 
@@ -252,18 +316,15 @@ def generate(folder):
     return summary
 
 
-def check(committed_dir=CASES_DIR):
-    with tempfile.TemporaryDirectory() as scratch:
-        fresh = Path(scratch)
-        generate(fresh)
-        names = sorted(str(path.relative_to(fresh)) for path in fresh.rglob("*") if path.is_file())
-        failures = []
-        for name in names:
-            committed = committed_dir / name
-            if not committed.is_file():
-                failures.append(f"missing {name}")
-            elif not filecmp.cmp(fresh / name, committed, shallow=False):
-                failures.append(f"differs {name}")
+def compare(committed_dir, fresh):
+    names = sorted(str(path.relative_to(fresh)) for path in fresh.rglob("*") if path.is_file())
+    failures = []
+    for name in names:
+        committed = committed_dir / name
+        if not committed.is_file():
+            failures.append(f"missing {name}")
+        elif not filecmp.cmp(fresh / name, committed, shallow=False):
+            failures.append(f"differs {name}")
     if committed_dir.is_dir():
         for path in sorted(committed_dir.rglob("*")):
             name = str(path.relative_to(committed_dir))
@@ -275,14 +336,23 @@ def check(committed_dir=CASES_DIR):
     return 1 if failures else 0
 
 
+def check(committed_dir=CASES_DIR, fresh=None):
+    if fresh is not None:
+        return compare(committed_dir, fresh)
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(Path(scratch))
+        return compare(committed_dir, Path(scratch))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare with the committed cases")
     args = parser.parse_args()
     if args.check:
         return check()
-    for name, (lines_count, updates) in generate(CASES_DIR).items():
-        print(f"{name:<19} {lines_count} lines, {updates} updates")
+    for name, (lines_count, updates, skips) in generate(CASES_DIR).items():
+        counts = ", ".join(f"{cause} {count}" for cause, count in skips.items())
+        print(f"{name:<19} {lines_count} lines, {updates} updates, skipped {counts}")
     return 0
 
 

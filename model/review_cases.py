@@ -1,154 +1,223 @@
+#!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # review_cases.py
-# Closed-loop beam runs of the plan review cases
+# Closed-loop runs of the design review cases
 # ----------------------------------------------------------------------------
 
 import math
-import random
 
+import beam
+import convergence
 import tfb_model as tfb
 
-LANE = 0
-SLOT = 5
+TURNS = 24000
+RESPONSE = convergence.RESPONSES["coupled"]
+TAPS = (-0.5, -0.5)
+PROBE = 32
+FORGET = 10
+
+
+def slot_loop(response, start, taps, seed=1, limit=2047):
+    return beam.SlotLoop(beam.Bunch(response, seed), beam.q14_taps(taps), lane=convergence.LANE,
+                         slot=convergence.SLOT, matrix=start, probe=PROBE, forget=FORGET, limit=(limit, limit))
+
+
+def errors_from(updates, response, first_turn=0):
+    return [(update.turn, beam.identification_error(update.matrix, response))
+            for update in updates if update.turn >= first_turn]
+
+
+def motion_rms(record):
+    return math.sqrt((record.phi_square[0] + record.phi_square[1]) / (2 * max(record.phi_count, 1)))
 
 
 # ----------------------------------------------------------------------------
-# Beam and loop
+# R1: identification against the feedback's own control law
 # ----------------------------------------------------------------------------
 
-def adc(value):
-    return max(-2048, min(2047, math.floor(value + 0.5)))
+# Case R1 under the beam model of the convergence table: response -1 in
+# both planes, taps T(0) = T(1) = -0.5 times the scale, reset matrix
+R1_RESPONSE = ((-1.0, 0.0), (0.0, -1.0))
 
 
-def make_config(taps, forget):
-    config = tfb.Config(fir_taps=len(taps), fb_en=True, adapt_en=True, forget=forget)
-    config.active_taps = [0] * 16
-    for j, tap in enumerate(taps):
-        for row in range(2):
-            for col in range(2):
-                config.active_taps[4 * j + 2 * row + col] = tap[row][col]
-    return config
+def case_r1(tap_scale, seed=1):
+    taps = (-0.5 * tap_scale, -0.5 * tap_scale)
+    loop = slot_loop(R1_RESPONSE, tfb.IDENTITY, taps, seed)
+    record = loop.run(TURNS, measure_from=convergence.SETTLED_FROM)
+    errors = errors_from(record.updates, R1_RESPONSE)
+    return {
+        "settle": convergence.settle_turn(errors),
+        "final": errors[-1][1],
+        "motion": motion_rms(record),
+        "start_growth": convergence.growth_per_turn(R1_RESPONSE, tfb.IDENTITY, taps),
+        "target_growth": convergence.growth_per_turn(R1_RESPONSE, beam.inverse_q10(R1_RESPONSE), taps),
+    }
 
 
-def closed_loop(config, turns, response, tune, start, drive=None, injections=None, damping=1.0):
-    # One slot of lane 0. Every turn the slot's sample goes through the lane,
-    # the merge and the RLS schedule, and the applied kick is fed back through
-    # x(n+1) = 2 r cos(mu) x(n) - r^2 x(n-1) + R kick(n) + drive(n), with the
-    # damping factor r per turn.
-    processor = tfb.Processor(config)
-    previous = list(start)
-    position = list(start)
-    cosine = 2 * damping * math.cos(2 * math.pi * tune)
-    injections = injections or {}
-    updates = []
+# ----------------------------------------------------------------------------
+# V2: kicks pinned at the limit
+# ----------------------------------------------------------------------------
 
+V2_LIMIT = 64
+
+
+def case_v2(seed=1):
+    loop = slot_loop(RESPONSE, tfb.IDENTITY, TAPS, seed, limit=V2_LIMIT)
+    largest = 0
+    for _ in range(TURNS):
+        kick = loop.step()
+        largest = max(largest, abs(kick[0]), abs(kick[1]))
+    record = loop.record
+    errors = errors_from(record.updates, RESPONSE)
+    return {
+        "settle": convergence.settle_turn(errors),
+        "final": errors[-1][1],
+        "limited_share": record.limited / record.kicks,
+        "over_limit": record.over_limit,
+        "largest_kick": largest,
+    }
+
+
+# ----------------------------------------------------------------------------
+# V3: beam loss, dead plane and empty slot
+# ----------------------------------------------------------------------------
+
+V3_WINDOWS = {
+    "loss": (8000, 12000),
+    "dead plane": (8000, 12000),
+    "empty slot": (0, 8000),
+}
+# Allowed drift of any D entry from its value before the window, Q2.10
+V3_DRIFT = 256
+
+
+def set_presence(present):
+    def apply(bunch):
+        bunch.present = present
+    return apply
+
+
+def set_vertical(live):
+    def apply(bunch):
+        bunch.live[1] = live
+    return apply
+
+
+def case_v3(kind, seed=1):
+    start, end = V3_WINDOWS[kind]
+    if kind == "dead plane":
+        events = {start: set_vertical(False), end: set_vertical(True)}
+    else:
+        events = {start: set_presence(False), end: set_presence(True)}
+    loop = slot_loop(RESPONSE, tfb.IDENTITY, TAPS, seed)
+    record = loop.run(TURNS, events=events)
+
+    before = [update.matrix for update in record.updates if update.turn < start]
+    reference = before[-1] if before else tfb.IDENTITY
+    during = [update for update in record.updates if start <= update.turn < end]
+    entries = [(update.matrix[row][col], reference[row][col])
+               for update in during for row in range(2) for col in range(2)]
+    errors = errors_from(record.updates, RESPONSE, end)
+    settle = convergence.settle_turn(errors)
+    statuses = {}
+    for update in during:
+        statuses[update.status] = statuses.get(update.status, 0) + 1
+    return {
+        "reference": reference,
+        "drift": max((abs(value - old) for value, old in entries), default=0),
+        "largest": max((abs(value) for value, _ in entries), default=0),
+        "statuses": statuses,
+        "settle": None if settle is None else settle - end,
+        "final": errors[-1][1],
+    }
+
+
+# ----------------------------------------------------------------------------
+# Skip guards and covariance range
+# ----------------------------------------------------------------------------
+
+def case_guards(seed=1):
+    # An inverted plane gives alpha near lambda for every sign pair
+    loop = slot_loop(convergence.RESPONSES["diag(1, -1)"], ((0, 0), (0, 0)), TAPS, seed)
+    record = loop.run(TURNS)
+    errors = errors_from(record.updates, convergence.RESPONSES["diag(1, -1)"])
+    return record, convergence.settle_turn(errors), errors[-1][1]
+
+
+def case_covariance(seed=1):
+    # Normal operation, a beam loss long enough to reach the exponent bound
+    # and the return
+    events = {6000: set_presence(False), 20000: set_presence(True)}
+    loop = slot_loop(RESPONSE, tfb.IDENTITY, TAPS, seed)
+    return loop.run(30000, events=events).updates
+
+
+# ----------------------------------------------------------------------------
+# V4: no update without a probe, with feedback off or in the guard
+# ----------------------------------------------------------------------------
+
+V4_TURNS = 24
+V4_PROBE_LINE = 600 + 6 * tfb.SLOTS + 210
+V4_FEEDBACK_OFF_LINE = 600 + 16 * tfb.SLOTS + 77
+
+
+def v4_stream(turns=V4_TURNS, lead=600):
+    words = [0] * lead
     for turn in range(turns):
-        if turn in injections:
-            for plane in range(2):
-                position[plane] += injections[turn][plane]
-                previous[plane] += injections[turn][plane]
-
-        sample = (adc(position[0]), adc(position[1]))
-        valid = turn >= 3
-        observation = processor.lane_sample(LANE, SLOT, valid, sample)
-        switch = config.fb_en and valid
-        applied = processor.merge(observation.kick, switch)
-        before = processor.updates
-        processor.rls_step(SLOT, turn, {LANE: observation}, {LANE: applied}, switch)
-        if processor.updates != before:
-            word = processor.banks[LANE][SLOT]
-            updates.append({"turn": turn, "phi": observation.phi, "kick": applied,
-                            "matrix": processor.matrix[LANE][SLOT],
-                            "word": (word.m11, word.m12, word.m22, word.exponent)})
-
-        push = drive(turn) if drive else (0.0, 0.0)
-        following = [cosine * position[plane] - damping ** 2 * previous[plane]
-                     + response[plane][0] * applied[0] + response[plane][1] * applied[1]
-                     + push[plane]
-                     for plane in range(2)]
-        previous, position = position, following
-    return updates
+        for slot in range(tfb.SLOTS):
+            samples = []
+            for lane in range(tfb.LANES):
+                phase = 2 * math.pi * (0.21 * turn + 0.013 * (4 * slot + lane))
+                samples.append((round(300 * math.cos(phase)) + (slot * 7 + turn * 3) % 11 - 5,
+                                round(250 * math.sin(1.1 * phase)) + (slot * 5 + turn) % 7 - 3))
+            words.append(tfb.pack_adc(slot == 0, samples))
+    return words
 
 
-def covariance(word):
-    m11, m12, m22, exponent = word
-    scale = 2.0 ** -(exponent + 10)
-    return m11 * scale, m12 * scale, m22 * scale
-
-
-def eigenvalues(word):
-    p11, p12, p22 = covariance(word)
-    mean = (p11 + p22) / 2
-    spread = math.hypot((p11 - p22) / 2, p12)
-    return mean - spread, mean + spread
-
-
-def along(word, direction):
-    p11, p12, p22 = covariance(word)
-    norm = direction[0] ** 2 + direction[1] ** 2
-    return (p11 * direction[0] ** 2 + 2 * p12 * direction[0] * direction[1]
-            + p22 * direction[1] ** 2) / norm
+def case_v4():
+    config = tfb.Config(fir_taps=3, fb_en=True, adapt_en=True, forget=FORGET, probe=0)
+    config.active_taps = [-8192, 0, 0, -8192, -8192, 0, 0, -8192] + [0] * 8
+    writes = {V4_PROBE_LINE: [(tfb.ADDR_PROBE, PROBE)], V4_FEEDBACK_OFF_LINE: [(tfb.ADDR_CTRL, 2)]}
+    processor = tfb.Processor(config, trace=True)
+    snapshots = (V4_PROBE_LINE, V4_FEEDBACK_OFF_LINE + tfb.SLOTS)
+    matrices = {}
+    for line, word in enumerate(v4_stream()):
+        for address, data in writes.get(line, ()):
+            processor.write(address, data)
+        if line in snapshots:
+            matrices[line] = [list(lane) for lane in processor.matrix]
+        marker, samples = tfb.unpack_adc(word)
+        processor.cycle(marker, samples)
+    matrices["end"] = [list(lane) for lane in processor.matrix]
+    updates = [event for event in processor.events if event[0] == "update"]
+    return processor, updates, matrices
 
 
 # ----------------------------------------------------------------------------
-# Case 1: the RLS fits the feedback's own control law
+# Report
 # ----------------------------------------------------------------------------
-
-# The response is negative so that D = 1 damps the loop at the start and the
-# inverse response, -1, is held exactly in Q2.10.
-CASE1_RESPONSE = -1.0
-CASE1_TURNS = 2000
-CASE1_NOISE = 20.0
-
-
-def case1(tap_scale, response=CASE1_RESPONSE, forget=4, seed=11):
-    tap = tfb.sat(round(-0.5 * tap_scale * 16384), 16)
-    taps = [[[tap, 0], [0, tap]], [[tap, 0], [0, tap]]]
-    noise = random.Random(seed)
-    updates = closed_loop(make_config(taps, forget), CASE1_TURNS,
-                          response=((response, 0.0), (0.0, response)),
-                          tune=0.25, start=(100.0, 0.0),
-                          drive=lambda turn: (noise.uniform(-CASE1_NOISE, CASE1_NOISE), 0.0))
-    return [update["matrix"][0][0] for update in updates], updates
-
-
-# ----------------------------------------------------------------------------
-# Case 3: covariance range over an injection transient
-# ----------------------------------------------------------------------------
-
-CASE3_DIRECTION = (2, 1)
-CASE3_TURNS = 1200
-CASE3_INJECTIONS = {400: (100.0, 50.0), 720: (1000.0, 500.0)}
-# The ring itself damps each transient, because the adapted feedback stops
-# damping along the motion after the first one.
-CASE3_DAMPING = 0.98
-
-
-def case3(forget=4, seed=13):
-    tap = 4096
-    taps = [[[0, 0], [0, 0]], [[tap, 0], [0, tap]]]
-    noise = random.Random(seed)
-
-    def drive(turn):
-        push = noise.uniform(-3.0, 3.0)
-        return (push, push / 2)
-
-    return closed_loop(make_config(taps, forget), CASE3_TURNS,
-                       response=((1.0, 0.2), (0.1, 1.0)),
-                       tune=0.25, start=(10.0, 5.0), drive=drive,
-                       injections=CASE3_INJECTIONS, damping=CASE3_DAMPING)
-
 
 def report():
     for scale in (1, 4):
-        values, _ = case1(scale)
-        print(f"case 1, taps x{scale}: D00 per update " + " ".join(str(value) for value in values))
-    updates = case3()
-    for update in updates:
-        low, high = eigenvalues(update["word"])
-        print(f"case 3, turn {update['turn']:4d} phi {update['phi']} word {update['word']} "
-              f"eig {low:.3e} {high:.3e} along {along(update['word'], CASE3_DIRECTION):.3e} "
-              f"D {update['matrix']}")
+        figures = case_r1(scale)
+        print(f"R1 taps x{scale}: turns to 5% {figures['settle']}, final {figures['final']:.3f}, "
+              f"rms motion {figures['motion']:.1f}, growth per turn at start {figures['start_growth']:.3f}, "
+              f"at D = B^-1 {figures['target_growth']:.3f}")
+    figures = case_v2()
+    print(f"V2 KICK_LIMIT {V2_LIMIT}: limited {100 * figures['limited_share']:.2f}% of feedback kicks, "
+          f"largest applied {figures['largest_kick']}, over the limit {figures['over_limit']}, "
+          f"turns to 5% {figures['settle']}, final {figures['final']:.3f}")
+    for kind in V3_WINDOWS:
+        figures = case_v3(kind)
+        print(f"V3 {kind} in turns {V3_WINDOWS[kind]}: D before {figures['reference']}, drift {figures['drift']}, "
+              f"largest entry {figures['largest']}, updates {figures['statuses']}, "
+              f"turns to 5% after return {figures['settle']}, final {figures['final']:.3f}")
+    record, settle, final = case_guards()
+    print(f"Guards: skips {record.skips}, turns to 5% {settle}, final {final:.3f}")
+    processor, updates, _ = case_v4()
+    counts = {"UPDATES": processor.read(tfb.ADDR_UPDATES)}
+    counts.update({cause: processor.skips[cause] for cause in tfb.SKIP_CAUSES})
+    print(f"V4: {counts}")
 
 
 if __name__ == "__main__":

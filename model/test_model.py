@@ -70,115 +70,175 @@ def test_kick_limit():
 
 def test_register_writes():
     config = tfb.Config.from_writes([(0x104, 0xC0004000), (0x214, 0x8000), (0x010, 0x01230456),
-                                     (0x00C, 0), (0x004, 3)], fir_taps=4)
+                                     (0x00C, 0), (0x01C, 0x1A5), (0x004, 3)], fir_taps=4)
     assert config.gains[1] == [16384, -16384]
     assert config.shadow_taps[5] == -32768 and config.active_taps[5] == 0
     assert config.limit == [0x456, 0x123]
     assert config.forget_shift == 2
+    assert config.probe == 0xA5
+    assert config.feedback_limit == [0x456 - 0xA5, 0x123 - 0xA5]
     assert config.fb_en and config.adapt_en
     config.write(0x014, 1)
     assert config.taps[1][0][1] == -32768
     config.write(0x00C, 15)
-    assert config.forget_shift == 10
+    assert config.forget_shift == 15
+    config.write(0x00C, 1)
+    assert config.forget_shift == 2
+    for address in (0x000, 0x018, 0x020, 0x024, 0x028, 0x02C, 0x030):
+        config.write(address, 0xFFFFFFFF)
+    assert config.forget == 1 and config.probe == 0xA5 and config.limit == [0x456, 0x123]
     with pytest.raises(ValueError):
         config.write(0x240, 1)
+    with pytest.raises(ValueError):
+        config.write(0x034, 1)
+
+
+def test_reset_values():
+    processor = tfb.Processor(tfb.Config())
+    assert processor.read(0x00C) == 10 and processor.config.forget_shift == 10
+    assert processor.read(0x01C) == 0
+    assert processor.read(0x010) == 0x07FF07FF
+    assert [processor.read(address) for address in (0x018, 0x020, 0x024, 0x028, 0x02C, 0x030)] == [0] * 6
+
+
+def test_counters_wrap():
+    processor = tfb.Processor(tfb.Config())
+    processor.updates = 2**32 + 5
+    processor.skips["alpha"] = 2**16 + 3
+    assert processor.read(0x018) == 5
+    assert processor.read(0x02C) == 3
 
 
 def test_covariance_word_layout():
-    assert tfb.CovarianceWord().pack() == 0x3200000400
-    word = tfb.CovarianceWord(2047, -1, 1, 31, (-2048, 2047), True)
-    assert word.pack() == 0xBFFC_007C_00FF_FFFF
+    assert tfb.CovarianceWord().pack() == 0x0340_0000_0000_1000
+    word = tfb.CovarianceWord(8191, -8192, -1, 1, 31, 1, 0, True)
+    assert word.pack() == 0xBF00_07FF_F800_1FFF
     assert tfb.CovarianceWord.unpack(word.pack()) == word
+    word = tfb.CovarianceWord(-4096, 4096, 0, -1, 0, 0, 1, False)
+    assert tfb.CovarianceWord.unpack(word.pack()) == word
+    assert word.signs == (1, -1)
+
+
+# ----------------------------------------------------------------------------
+# Probe sequence
+# ----------------------------------------------------------------------------
+
+def test_lfsr_steps():
+    assert tfb.lfsr_next(0xACE1) == 0x59C3
+    assert tfb.lfsr_next(0x59C3) == 0xB387
+    assert tfb.lfsr_sequence(3) == [0xACE1, 0x59C3, 0xB387]
+
+
+def test_lfsr_period():
+    state = tfb.lfsr_next(tfb.LFSR_SEED)
+    steps = 1
+    while state != tfb.LFSR_SEED:
+        state = tfb.lfsr_next(state)
+        steps += 1
+    assert steps == 65535
+
+
+@pytest.mark.parametrize("state, signs", [
+    (0xACE1, (-1, 1)), (0x59C3, (-1, -1)), (0x0100, (1, -1)), (0x0000, (1, 1)),
+])
+def test_probe_signs(state, signs):
+    assert tfb.probe_signs(state) == signs
+
+
+def test_merge_kick():
+    assert tfb.merge_kick((2000, -2000), (1500, 37), 32, None) == (1468, -5)
+    assert tfb.merge_kick((2000, -2000), (1500, 37), 32, (1, -1)) == (1500, -37)
+    assert tfb.merge_kick((-12, 3), (1500, 37), 32, (-1, 1)) == (-44, 35)
+    assert tfb.merge_kick((700, -9), (30, 37), 32, None) == (0, -5)
 
 
 # ----------------------------------------------------------------------------
 # RLS update
 # ----------------------------------------------------------------------------
 
-def test_update_small_motion():
-    word = tfb.CovarianceWord(kick=(10, -4), flag=True)
-    result = tfb.rls_update(word, (3, -2), tfb.IDENTITY, 4)
-    assert result.h == (3072, -2048)
-    assert result.q == 13312
-    assert result.den == 3945472
-    assert result.msb == 21
-    assert result.rm == 34834
-    assert result.gain == (13063, -8708)
-    assert result.error == (7, -2)
-    assert result.matrix == ((1030, -4), (-2, 1025))
-    assert result.t == (1022, 2, 1023)
-    assert result.w == (1088, 2, 1089)
-    assert (result.word.m11, result.word.m12, result.word.m22, result.word.exponent) == (1088, 2, 1089, 12)
-    assert result.word.kick == (10, -4) and result.word.flag
+def test_update_from_initial_word():
+    word = tfb.CovarianceWord(flag=True)
+    result = tfb.rls_update(word, (40, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.status == "written"
+    assert result.b == (4096, 4096) and result.a == (163840, 0) and result.g == 163840
+    assert result.den == 229312 and result.msb == 17 and result.rm == 37459
+    assert result.h == (9365, 9365)
+    assert result.error == (-8, 32)
+    assert result.matrix == ((877, -147), (585, 1609))
+    assert result.t == (1169, -2927, 0, 4096)
+    assert result.w == (1170, -2930, 0, 4100)
+    assert result.word.mantissas == (1170, -2930, 0, 4100) and result.word.exponent == 3
+    assert result.word.flag and result.word.signs == (1, 1)
 
 
-def test_update_normalises_up():
-    word = tfb.CovarianceWord(kick=(50, 20), flag=True)
-    result = tfb.rls_update(word, (100, 100), tfb.IDENTITY, 4)
-    assert result.den == 24412160 and result.msb == 24 and result.rm == 45039
-    assert result.gain == (70373, 70373)
-    assert result.error == (-50, -80)
-    assert result.matrix == ((809, -215), (-344, 680))
-    assert result.t == (594, -430, 594)
-    assert result.w == (633, -459, 633)
-    assert (result.word.m11, result.word.m12, result.word.m22, result.word.exponent) == (1266, -918, 1266, 13)
+def test_update_dither():
+    word = tfb.CovarianceWord(flag=True)
+    result = tfb.rls_update(word, (40, 0), tfb.IDENTITY, 32, 10, 0xFFFF)
+    assert result.matrix == ((878, -146), (586, 1610))
+    assert result.w == (1171, -2929, 0, 4100)
 
 
-def test_update_normalises_down():
-    word = tfb.CovarianceWord(2000, 100, 500, 12, (7, 7), True)
-    result = tfb.rls_update(word, (0, 0), tfb.IDENTITY, 4)
-    assert result.gain == (0, 0)
-    assert result.matrix == tfb.IDENTITY
-    assert result.w == (2132, 106, 532)
-    assert (result.word.m11, result.word.m12, result.word.m22, result.word.exponent) == (1066, 53, 266, 11)
+def test_update_held_signs():
+    word = tfb.CovarianceWord(sign_h=1, flag=True)
+    result = tfb.rls_update(word, (40, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.b == (-4096, 4096) and result.g == -163840
+    assert result.error == (-72, 32)
 
 
-def test_update_saturates_at_exponent_zero():
-    word = tfb.CovarianceWord(2040, 0, 1500, 0, (0, 0), True)
-    result = tfb.rls_update(word, (0, 0), tfb.IDENTITY, 4)
-    assert result.den == 960 and result.msb == 9 and result.rm == 34952
-    assert (result.word.m11, result.word.m12, result.word.m22, result.word.exponent) == (2047, 0, 1598, 0)
+def test_update_alpha_skip():
+    word = tfb.CovarianceWord(flag=True)
+    result = tfb.rls_update(word, (-20, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.status == "alpha" and result.den == -16448
+    assert result.word is word and result.matrix == tfb.IDENTITY
 
 
-@pytest.mark.parametrize("w, exponent, expected", [
-    ((300, -50, 200), 12, (1200, -200, 800, 14)),
-    ((300, -50, 200), 30, (600, -100, 400, 31)),
-    ((0, 0, 0), 20, (0, 0, 0, 31)),
-    ((1024, 3, 17), 5, (1024, 3, 17, 5)),
-    ((2047, -2048, 2048), 7, (1023, -1024, 1024, 6)),
+def test_update_bound_skip():
+    # Negative alpha is used, but the right shift would take E below 14
+    word = tfb.CovarianceWord(flag=True)
+    result = tfb.rls_update(word, (-30, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.den == -57408 and result.msb == 15 and result.rm == 37407
+    assert result.h == (-9352, -9352)
+    assert result.t == (-4672, -8768, 0, 4096)
+    assert result.w == (-4677, -8777, 0, 4100)
+    assert result.shift == 1
+    assert result.status == "bound" and result.word is word and result.matrix == tfb.IDENTITY
+
+
+@pytest.mark.parametrize("exponent, status, mantissas, new_exponent", [
+    (15, "written", (4098, 0, 0, 4098), 14),
+    (14, "bound", (8190, 0, 0, 8190), 14),
 ])
-def test_normalise(w, exponent, expected):
-    assert tfb.normalise(*w, exponent) == expected
+def test_exponent_bound(exponent, status, mantissas, new_exponent):
+    assert tfb.exponent_bound(10, 32) == 14
+    word = tfb.CovarianceWord(8190, 0, 0, 8190, exponent, 0, 0, True)
+    result = tfb.rls_update(word, (0, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.w == (8197, 0, 0, 8197)
+    assert result.status == status
+    assert result.word.mantissas == mantissas and result.word.exponent == new_exponent
 
 
-@pytest.mark.parametrize("m, expected", [
-    ((100, -80, 50), (100, -49, 50)),
-    ((40, 40, 40), (40, 39, 40)),
-    ((0, 5, 300), (1, 5, 300)),
-    ((0, 0, 0), (1, 0, 1)),
-    ((1200, 30, 1100), (1200, 30, 1100)),
-    ((2047, -3000, 2047), (2047, -2046, 2047)),
+def test_forgetting_at_small_exponent():
+    # 2^c >>> k is 0 once k exceeds c
+    word = tfb.CovarianceWord(4096, 0, 0, 4096, 0, 0, 0, True)
+    result = tfb.rls_update(word, (0, 0), tfb.IDENTITY, 1, 15, 0)
+    assert result.den == 8192
+    result = tfb.rls_update(word, (0, 0), tfb.IDENTITY, 1, 12, 0)
+    assert result.den == 8190
+
+
+@pytest.mark.parametrize("w, exponent, mantissas, new_exponent", [
+    ((1170, -2930, 0, 4100), 3, (1170, -2930, 0, 4100), 3),
+    ((300, -50, 0, 200), 12, (4800, -800, 0, 3200), 16),
+    ((300, -50, 0, 200), 30, (600, -100, 0, 400), 31),
+    ((0, 0, 0, 0), 20, (0, 0, 0, 0), 31),
+    ((8192, 3, -3, 0), 5, (4096, 1, -2, 0), 4),
+    ((-8193, 5, 0, 0), 9, (-4097, 2, 0, 0), 8),
+    ((-8192, 0, 0, 0), 9, (-4096, 0, 0, 0), 8),
+    ((40000, 0, 0, -1), 9, (5000, 0, 0, -1), 6),
 ])
-def test_positive_definite(m, expected):
-    assert tfb.positive_definite(*m) == expected
-
-
-def test_update_applies_positive_definite_rule():
-    # Flooring shifts grow a negative M12 faster than the diagonal
-    word = tfb.CovarianceWord(264, -527, 1056, 12, (0, 0), True)
-    result = tfb.rls_update(word, (1, 0), tfb.IDENTITY, 4)
-    assert result.h == (264, -527) and result.den == 3932424 and result.rm == 34950
-    assert result.gain == (1126, -2248)
-    assert result.t == (264, -527, 1056)
-    assert result.w == (281, -563, 1126)
-    assert result.matrix == tfb.IDENTITY
-    assert (result.word.m11, result.word.m12, result.word.m22, result.word.exponent) == (281, -280, 1126, 12)
-
-    # Saturated diagonal at exponent 0
-    word = tfb.CovarianceWord(2040, 2030, 2040, 0, (0, 0), True)
-    result = tfb.rls_update(word, (0, 0), tfb.IDENTITY, 4)
-    assert result.w == (2174, 2163, 2174)
-    assert (result.word.m11, result.word.m12, result.word.m22, result.word.exponent) == (2047, 2046, 2047, 0)
+def test_normalise(w, exponent, mantissas, new_exponent):
+    result, result_exponent, _ = tfb.normalise(w, exponent)
+    assert (result, result_exponent) == (mantissas, new_exponent)
 
 
 # ----------------------------------------------------------------------------
@@ -195,6 +255,26 @@ def stream(turns, lead=600):
     return words
 
 
+def adapting_config(**options):
+    settings = dict(fir_taps=2, fb_en=True, adapt_en=True, forget=4, probe=32)
+    settings.update(options)
+    config = tfb.Config(**settings)
+    config.active_taps = [8192, 0, 0, 8192, -4096, 0, 0, -4096] + [0] * 8
+    return config
+
+
+def line_of(turn, slot, lead=600):
+    return lead + turn * tfb.SLOTS + slot
+
+
+LFSR_STATES = tfb.lfsr_sequence(16 * tfb.SLOTS)
+
+
+def lfsr_at(turn, slot):
+    # The LFSR steps once per cycle with a valid observation, from turn 3
+    return LFSR_STATES[(turn - 3) * tfb.SLOTS + slot]
+
+
 def test_history_valid_from_turn_three():
     config = tfb.Config(fir_taps=2, fb_en=True)
     config.active_taps = [8192, 0, 0, 8192] + [0] * 12
@@ -205,61 +285,165 @@ def test_history_valid_from_turn_three():
 
 
 def test_schedule_over_sixteen_turns():
-    config = tfb.Config(fir_taps=2, fb_en=True, adapt_en=True, forget=4)
-    config.active_taps = [8192, 0, 0, 8192, -4096, 0, 0, -4096] + [0] * 8
-    processor, _ = tfb.run_stream(config, stream(16), trace=True)
+    processor, _ = tfb.run_stream(adapting_config(), stream(16), trace=True)
 
-    captures = {}
+    probes = {}
     attempts = defaultdict(list)
-    written = defaultdict(list)
-    for kind, turn, lane, slot, kick, flag_or_skip in processor.events:
-        if kind == "capture":
-            captures[(turn, lane, slot)] = (kick, flag_or_skip)
+    for event in processor.events:
+        if event[0] == "probe":
+            _, turn, lane, slot, signs, flag, _ = event
+            probes[(turn, lane, slot)] = flag
+            assert flag == (turn >= 3)
             continue
+        _, turn, lane, slot, status, _ = event
         attempts[(lane, slot)].append(turn)
-        if flag_or_skip:
-            continue
-        written[(lane, slot)].append(turn)
-
-        # Kick of the previous turn of the same slot
-        assert (turn - 1, lane, slot) in captures
-        assert captures[(turn - 1, lane, slot)] == (kick, True)
+        assert (turn - 1, lane, slot) in probes or turn == 0
+        if turn < 3:
+            assert status == "valid"
+        elif turn == 3 or not probes[(turn - 1, lane, slot)]:
+            assert status == "flag"
+        else:
+            assert status in ("written", "alpha", "bound")
 
     every = [(lane, slot) for lane in range(tfb.LANES) for slot in range(tfb.SLOTS)]
     for key in every:
         assert [turn // 8 for turn in attempts[key]] == [0, 1]
-        assert len(written[key]) in (1, 2)
-        assert all(turn >= 4 for turn in written[key])
-        for start in range(4, 9):
-            assert sum(start <= turn < start + 8 for turn in written[key]) == 1
-    assert processor.updates == 12 * tfb.LANES * tfb.SLOTS // 8
+    assert sum(len(turns) for turns in attempts.values()) == 2 * tfb.LANES * tfb.SLOTS
+    assert processor.updates + sum(processor.skips.values()) == 2 * tfb.LANES * tfb.SLOTS
+    assert processor.skips["guard"] == 0
+
+
+def test_probe_signs_follow_lfsr():
+    # With zero taps every applied kick is the probe itself
+    config = tfb.Config(fir_taps=2, fb_en=True, adapt_en=True, probe=20)
+    _, dac = tfb.run_stream(config, stream(6))
+    for turn in range(3, 6):
+        for slot in range(tfb.SLOTS):
+            phase = (slot + turn) % 8
+            kicks = [[0, 0] for _ in range(tfb.LANES)]
+            if phase % 2:
+                signs = tfb.probe_signs(lfsr_at(turn, slot))
+                kicks[(phase + 1) // 2 % 4] = [20 * signs[0], 20 * signs[1]]
+            assert dac[line_of(turn, slot)] == tfb.pack_dac(kicks), (turn, slot)
+
+
+def test_dither_follows_lfsr():
+    # Rerun each update of one slot from the word it read, with the dither
+    # word of its own cycle
+    config = adapting_config()
+    processor = tfb.Processor(config)
+    lane, slot = 2, 13
+    words = stream(12)
+    checked = 0
+    for line, word in enumerate(words):
+        turn = (line - 600) // tfb.SLOTS
+        before = tfb.CovarianceWord(**vars(processor.banks[lane][slot]))
+        matrix = processor.matrix[lane][slot]
+        history = processor.history[lane][slot]
+        marker, samples = tfb.unpack_adc(word)
+        processor.cycle(marker, samples)
+        if line < 600 or (line - 600) % tfb.SLOTS != slot or (slot + turn) % 8 != 2 * lane or turn < 4:
+            continue
+        x = tfb.gained_sample(samples[lane][0], 16384), tfb.gained_sample(samples[lane][1], 16384)
+        phi = (x[0] - history[0][0], x[1] - history[0][1])
+        expected = tfb.rls_update(before, phi, matrix, 32, 4, lfsr_at(turn, slot))
+        assert expected.written
+        assert processor.banks[lane][slot] == expected.word
+        assert processor.matrix[lane][slot] == expected.matrix
+        unaligned = tfb.rls_update(before, phi, matrix, 32, 4, lfsr_at(turn, slot + 1))
+        assert unaligned.matrix != expected.matrix or unaligned.word != expected.word
+        checked += 1
+    assert checked == 1
 
 
 def test_new_matrix_used_from_next_turn():
-    config = tfb.Config(fir_taps=2, fb_en=True, adapt_en=True, forget=4)
+    config = adapting_config()
     config.active_taps = [16384, 0, 0, 16384] + [0] * 12
-    processor = tfb.Processor(config)
+    processor = tfb.Processor(config, trace=True)
     lane, slot = 1, 6
-    kicks = []
-    for turn in range(12):
-        observation = processor.lane_sample(lane, slot, turn >= 3, (40 * (-1) ** turn, 10 * turn))
-        applied = processor.merge(observation.kick, turn >= 3)
-        processor.rls_step(slot, turn, {lane: observation}, {lane: applied}, turn >= 3)
-        kicks.append((turn, observation.matrix, applied))
+    words = stream(14)
+    kicks = {}
+    matrices = {}
+    for line, word in enumerate(words):
+        if line >= 600 and (line - 600) % tfb.SLOTS == slot:
+            matrices[(line - 600) // tfb.SLOTS] = processor.matrix[lane][slot]
+        marker, samples = tfb.unpack_adc(word)
+        kicks[line] = processor.cycle(marker, samples)[lane]
 
-    # Phase 2 for lane 1 comes at turns 4 and 12 for slot 6, capture at turn 3
-    assert processor.updates == 1
-    assert kicks[4][1] == tfb.IDENTITY
-    assert kicks[5][1] == processor.matrix[lane][slot] != tfb.IDENTITY
+    # Updates of lane 1, slot 6 start at turns 4 and 12
+    updates = [event for event in processor.events if event[0] == "update" and event[2:4] == (lane, slot)]
+    assert [(event[1], event[4]) for event in updates] == [(4, "written"), (12, "written")]
+    assert matrices[4] == matrices[3] == tfb.IDENTITY
+    assert matrices[5] != tfb.IDENTITY
+    assert all(matrices[turn] == matrices[5] for turn in range(5, 13))
+    for turn in (4, 5):
+        _, samples = tfb.unpack_adc(words[line_of(turn, slot)])
+        expected = tfb.merge_kick(tfb.decouple(matrices[turn], samples[lane]), config.limit, 32, None)
+        assert kicks[line_of(turn, slot)] == expected
 
 
 def test_no_update_without_feedback():
-    config = tfb.Config(fir_taps=2, adapt_en=True, forget=4)
-    config.active_taps = [8192, 0, 0, 8192] + [0] * 12
+    config = adapting_config(fb_en=False)
     processor, dac = tfb.run_stream(config, stream(12))
     assert processor.updates == 0
+    assert processor.skips["flag"] == 8 * tfb.LANES * tfb.SLOTS // 8 + tfb.LANES * tfb.SLOTS // 8
     assert not any(dac)
     assert all(matrix == tfb.IDENTITY for lane in processor.matrix for matrix in lane)
+
+
+def test_no_update_without_probe():
+    processor, _ = tfb.run_stream(adapting_config(probe=0), stream(12))
+    assert processor.updates == 0 and processor.skips["flag"] > 0
+    assert all(matrix == tfb.IDENTITY for lane in processor.matrix for matrix in lane)
+
+
+def test_probe_over_limit_disabled():
+    # A above the vertical limit disables the probe and leaves no vertical feedback
+    config = adapting_config(probe=40)
+    config.limit = [1500, 37]
+    processor, dac = tfb.run_stream(config, stream(12))
+    assert processor.updates == 0
+    kicks = [tfb.unpack_adc(word)[1] for word in dac]
+    assert all(pair[1] == 0 for line in kicks for pair in line)
+    assert any(pair[0] for line in kicks for pair in line)
+
+
+def test_guard_after_probe_write():
+    words = stream(20)
+    write_line = line_of(9, 100)
+    writes = {write_line: [(0x01C, 24)]}
+    processor, _ = tfb.run_stream(adapting_config(), words, trace=True, writes=writes)
+    cycles = {}
+    for event in processor.events:
+        if event[0] == "update":
+            cycles.setdefault(event[4], []).append(event[5])
+    guarded = cycles["guard"]
+    assert len(guarded) == tfb.SLOTS // 2
+    assert min(guarded) >= write_line and max(guarded) < write_line + tfb.GUARD_CYCLES
+    assert not any(write_line <= line < write_line + tfb.GUARD_CYCLES for line in cycles["written"])
+    assert any(line >= write_line + tfb.GUARD_CYCLES for line in cycles["written"])
+    assert processor.read(0x020) == len(guarded)
+
+
+def test_guard_after_adaptation_start():
+    words = stream(20)
+    config = adapting_config(adapt_en=False)
+    start_line = line_of(8, 300)
+    processor, _ = tfb.run_stream(config, words, trace=True, writes={start_line: [(0x004, 3)]})
+    statuses = [(event[5], event[4]) for event in processor.events if event[0] == "update"]
+    assert statuses[0][0] == start_line
+    assert all(status == "guard" for line, status in statuses if line < start_line + tfb.GUARD_CYCLES)
+    assert processor.skips["guard"] == tfb.SLOTS // 2
+    assert processor.updates > 0
+
+
+def test_turn_count_holds_without_adaptation():
+    config = adapting_config(adapt_en=False)
+    processor, _ = tfb.run_stream(config, stream(5))
+    assert processor.turn == 0
+    config = adapting_config()
+    processor, _ = tfb.run_stream(config, stream(5))
+    assert processor.turn == 4
 
 
 def test_misplaced_marker_rejected():
@@ -269,21 +453,46 @@ def test_misplaced_marker_rejected():
         tfb.run_stream(tfb.Config(fb_en=True), words)
 
 
+def test_tap_commit_at_slot_zero():
+    config = tfb.Config(fir_taps=2, fb_en=True)
+    config.active_taps = [16384, 0, 0, 16384] + [0] * 12
+    words = stream(6)
+    writes = {line_of(4, 200): [(0x200, 8192), (0x20C, 8192), (0x014, 1)]}
+    processor, dac = tfb.run_stream(config, words, writes=writes)
+    for turn, scale in ((4, 1.0), (5, 0.5)):
+        _, samples = tfb.unpack_adc(words[line_of(turn, 300)])
+        kick = tfb.unpack_adc(dac[line_of(turn, 300)])[1][0]
+        assert kick == tuple(tfb.round_shift(int(scale * 16384) * value, 14) for value in samples[0])
+
+
 # ----------------------------------------------------------------------------
 # Generated cases
 # ----------------------------------------------------------------------------
 
-def test_committed_cases_current():
-    assert gen_cases.check() == 0
+@pytest.fixture(scope="module")
+def fresh_cases(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("fresh")
+    gen_cases.generate(folder)
+    return folder
 
 
-def test_check_detects_edit(tmp_path):
-    gen_cases.generate(tmp_path)
-    assert gen_cases.check(tmp_path) == 0
-    expect = tmp_path / "workload" / "expect.hex"
+def test_committed_cases_current(fresh_cases):
+    assert gen_cases.check(fresh=fresh_cases) == 0
+
+
+def test_check_detects_edit(fresh_cases, tmp_path):
+    edited = tmp_path / "edited"
+    shutil.copytree(fresh_cases, edited)
+    assert gen_cases.check(edited, fresh_cases) == 0
+    expect = edited / "workload" / "expect.hex"
     lines = expect.read_text().splitlines(keepends=True)
     lines[4000] = "0" * 23 + "1\n"
     expect.write_text("".join(lines))
-    assert gen_cases.check(tmp_path) == 1
-    shutil.rmtree(tmp_path / "saturation")
-    assert gen_cases.check(tmp_path) == 1
+    assert gen_cases.check(edited, fresh_cases) == 1
+    shutil.copytree(fresh_cases, edited, dirs_exist_ok=True)
+    assert gen_cases.check(edited, fresh_cases) == 0
+    shutil.rmtree(edited / "saturation")
+    assert gen_cases.check(edited, fresh_cases) == 1
+    shutil.copytree(fresh_cases, edited, dirs_exist_ok=True)
+    (edited / "closed_loop" / "extra.hex").write_text("0\n")
+    assert gen_cases.check(edited, fresh_cases) == 1

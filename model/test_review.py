@@ -1,77 +1,156 @@
 # ----------------------------------------------------------------------------
 # test_review.py
-# Plan review cases on the closed-loop beam
+# Design review cases on the closed-loop beam
 # ----------------------------------------------------------------------------
 
 import pytest
 
+import convergence
 import review_cases as review
+import tfb_model as tfb
+
+
+def converged(figures):
+    return figures["settle"] is not None and figures["final"] < convergence.TARGET
 
 
 # ----------------------------------------------------------------------------
-# Case 1: D against the inverse kick response
+# R1: D against the inverse kick response
 # ----------------------------------------------------------------------------
 
-def converges_to_inverse_response(tap_scale):
-    values, updates = review.case1(tap_scale)
-    inverse = round(1024 / review.CASE1_RESPONSE)
-    settled = values[-10:]
-    assert len(updates) > 200
-    assert all(abs(value - inverse) <= 102 for value in settled), \
-        f"D00 settled at {settled}, inverse response {inverse}"
-
-
-@pytest.mark.xfail(strict=True, reason="the RLS fits the feedback's own control law: "
-                   "D00 falls from 1024 to 513 in 17 updates and to 0 after 105, "
-                   "never towards the inverse response -1024")
+@pytest.mark.xfail(strict=True, reason="the reset D = I inverts both planes of the response -1 "
+                   "(growth 1.69 per turn), the ADC saturates (rms motion 913 LSB) and the error "
+                   "is 2.999 after 24000 turns")
 def test_case1_taps_half():
-    converges_to_inverse_response(1)
+    figures = review.case_r1(1)
+    assert converged(figures), figures
 
 
-@pytest.mark.xfail(strict=True, reason="with taps of -2.0 the first update drives D00 "
-                   "to -2048, the loop runs away and D00 stays saturated")
+@pytest.mark.xfail(strict=True, reason="taps of -2.0 leave the loop unstable even at D = B^-1 "
+                   "(growth 1.45 per turn, 3.54 at the reset D), the ADC saturates (rms motion "
+                   "1226 LSB) and the error is 1.378 after 24000 turns")
 def test_case1_taps_two():
-    converges_to_inverse_response(4)
+    figures = review.case_r1(4)
+    assert converged(figures), figures
 
 
 # ----------------------------------------------------------------------------
-# Case 3: covariance over an injection transient
+# V2: kicks pinned at the limit
+# ----------------------------------------------------------------------------
+
+def test_v2_pinned_kicks():
+    figures = review.case_v2()
+    assert 0.005 <= figures["limited_share"] <= 0.01, figures
+    assert figures["over_limit"] == 0
+    assert figures["largest_kick"] <= review.V2_LIMIT
+    assert converged(figures), figures
+
+
+# ----------------------------------------------------------------------------
+# V3: beam loss, dead plane and empty slot
 # ----------------------------------------------------------------------------
 
 @pytest.fixture(scope="module")
-def case3_updates():
-    return review.case3()
+def v3_figures():
+    return {kind: review.case_v3(kind) for kind in review.V3_WINDOWS}
 
 
-def test_case3_positive_definite(case3_updates):
-    assert len(case3_updates) > 100
-    for update in case3_updates:
-        m11, m12, m22, exponent = update["word"]
-        assert 1 <= m11 <= 2047 and 1 <= m22 <= 2047, update
-        assert -2048 <= m12 <= 2047 and 0 <= exponent <= 31, update
-        assert m12 * m12 < m11 * m22, update
+V3_BOUND_FAILURES = {
+    "empty slot": "the weak initial prior lies beyond the exponent bound, so the first updates take D "
+                  "to -2048 before the bound acts",
+}
+V3_RETURN_FAILURES = {}
 
 
-def test_case3_never_zero(case3_updates):
-    for update in case3_updates:
-        low, high = review.eigenvalues(update["word"])
-        assert low > 0, update
-        m11, _, m22, exponent = update["word"]
-        assert max(m11, m22) >= 1024 or exponent == 31, update
+@pytest.mark.parametrize("kind", [
+    pytest.param(kind, marks=[pytest.mark.xfail(strict=True, reason=V3_BOUND_FAILURES[kind])]
+                 if kind in V3_BOUND_FAILURES else [])
+    for kind in review.V3_WINDOWS])
+def test_v3_bounded(v3_figures, kind):
+    figures = v3_figures[kind]
+    assert figures["drift"] <= review.V3_DRIFT, figures
+    assert figures["largest"] < 2047, figures
 
 
-def test_case3_adapts_after_transient(case3_updates):
-    last_injection = max(review.CASE3_INJECTIONS)
-    first_injection = min(review.CASE3_INJECTIONS)
-    before = [update for update in case3_updates if update["turn"] < first_injection][-10:]
-    after = [update for update in case3_updates if update["turn"] > last_injection]
-    assert len(before) == 10 and len(after) > 40
+@pytest.mark.parametrize("kind", [
+    pytest.param(kind, marks=[pytest.mark.xfail(strict=True, reason=V3_RETURN_FAILURES[kind])]
+                 if kind in V3_RETURN_FAILURES else [])
+    for kind in review.V3_WINDOWS])
+def test_v3_converges_after_return(v3_figures, kind):
+    assert converged(v3_figures[kind]), v3_figures[kind]
 
-    # Every update after the transient moves the covariance
-    for older, newer in zip(after, after[1:]):
-        assert older["word"] != newer["word"], newer
 
-    # Excited direction recovers once the motion is small again
-    reference = sum(review.along(update["word"], review.CASE3_DIRECTION) for update in before) / 10
-    final = sum(review.along(update["word"], review.CASE3_DIRECTION) for update in after[-10:]) / 10
-    assert final >= reference / 4, f"P along the motion {final:.3e} against {reference:.3e} before"
+# ----------------------------------------------------------------------------
+# Skip guards and covariance range
+# ----------------------------------------------------------------------------
+
+def test_guards_act():
+    record, settle, final = review.case_guards()
+    assert record.skips["alpha"] >= 1 and record.skips["bound"] >= 1, record.skips
+    for previous, update in zip(record.updates, record.updates[1:]):
+        if update.status != "written":
+            assert (update.matrix, update.exponent, update.mantissas) == \
+                   (previous.matrix, previous.exponent, previous.mantissas)
+    assert settle is not None and final < convergence.TARGET
+
+
+def test_covariance_normalised():
+    updates = review.case_covariance()
+    bound = tfb.exponent_bound(review.FORGET, review.PROBE)
+    written = [update for update in updates if update.status == "written"]
+    assert len(written) > 2000
+    for update in written:
+        largest = max(abs(value) for value in update.mantissas)
+        assert 4096 <= largest <= 8191 or update.exponent == 31, update
+        assert all(-8192 <= value <= 8191 for value in update.mantissas), update
+
+    # Below the bound a written update never lowers E, and E settles within
+    # one step of the bound
+    for older, newer in zip(written, written[1:]):
+        if newer.exponent < bound:
+            assert newer.exponent >= older.exponent, (older, newer)
+    settled = [update for update in written if 4000 <= update.turn < 6000]
+    assert {update.exponent for update in settled} <= {bound - 1, bound, bound + 1, bound + 2}
+
+    # The loss runs Q up to the bound, where updates are skipped
+    lost = [update for update in updates if 6000 <= update.turn < 20000]
+    assert any(update.status == "bound" for update in lost)
+    assert min(update.exponent for update in lost if update.status == "written") >= bound - 1
+
+
+# ----------------------------------------------------------------------------
+# V4: no update without a probe, with feedback off or in the guard
+# ----------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def v4_run():
+    return review.case_v4()
+
+
+def test_v4_no_update_without_probe(v4_run):
+    processor, updates, matrices = v4_run
+    before = [event for event in updates if event[5] < review.V4_PROBE_LINE]
+    assert len(before) > 500
+    assert all(event[4] in ("valid", "flag") for event in before)
+    assert all(matrix == tfb.IDENTITY for lane in matrices[review.V4_PROBE_LINE] for matrix in lane)
+
+
+def test_v4_guard_after_probe_write(v4_run):
+    processor, updates, _ = v4_run
+    window = range(review.V4_PROBE_LINE, review.V4_PROBE_LINE + tfb.GUARD_CYCLES)
+    guarded = [event for event in updates if event[5] in window]
+    assert len(guarded) == tfb.SLOTS // 2
+    assert all(event[4] == "guard" for event in guarded)
+    assert processor.skips["guard"] == len(guarded)
+    assert any(event[4] == "written" for event in updates if event[5] >= window.stop)
+
+
+def test_v4_no_update_with_feedback_off(v4_run):
+    processor, updates, matrices = v4_run
+    # Updates in the turn after the switch opens still pair probes applied before it
+    settled = review.V4_FEEDBACK_OFF_LINE + tfb.SLOTS
+    later = [event for event in updates if event[5] >= settled]
+    assert len(later) > 1000
+    assert all(event[4] == "flag" for event in later)
+    assert matrices["end"] == matrices[settled] != matrices[review.V4_PROBE_LINE]
+    assert processor.read(tfb.ADDR_UPDATES) == sum(event[4] == "written" for event in updates)

@@ -9,6 +9,18 @@ LANES = 4
 SLOTS = 496
 PHASES = 8
 IDENTITY = ((1024, 0), (0, 1024))
+GUARD_CYCLES = 496
+LFSR_SEED = 0xACE1
+
+ADDR_CTRL = 0x004
+ADDR_FORGET = 0x00C
+ADDR_KICK_LIMIT = 0x010
+ADDR_COMMIT = 0x014
+ADDR_UPDATES = 0x018
+ADDR_PROBE = 0x01C
+SKIP_CAUSES = ("guard", "valid", "flag", "alpha", "bound")
+ADDR_SKIP = {cause: 0x020 + 4 * index for index, cause in enumerate(SKIP_CAUSES)}
+READ_ONLY = (0x000, ADDR_UPDATES) + tuple(ADDR_SKIP.values())
 
 
 # ----------------------------------------------------------------------------
@@ -38,6 +50,10 @@ def to_unsigned(value, width):
     return value & ((1 << width) - 1)
 
 
+def scale_up(value, bits):
+    return value << bits if bits >= 0 else value >> -bits
+
+
 # ----------------------------------------------------------------------------
 # Configuration registers
 # ----------------------------------------------------------------------------
@@ -47,7 +63,8 @@ class Config:
     fir_taps: int = 4
     fb_en: bool = False
     adapt_en: bool = False
-    forget: int = 7
+    forget: int = 10
+    probe: int = 0
     limit: list = field(default_factory=lambda: [2047, 2047])
     gains: list = field(default_factory=lambda: [[16384, 16384] for _ in range(LANES)])
     shadow_taps: list = field(default_factory=lambda: [0] * 16)
@@ -55,23 +72,28 @@ class Config:
 
     def write(self, address, data):
         address &= 0xFFC
-        if address == 0x004:
+        if address == ADDR_CTRL:
             self.fb_en = bool(data & 1)
             self.adapt_en = bool(data & 2)
-        elif address == 0x00C:
+        elif address == ADDR_FORGET:
             self.forget = data & 0xF
-        elif address == 0x010:
+        elif address == ADDR_KICK_LIMIT:
             self.limit = [data & 0x7FF, (data >> 16) & 0x7FF]
-        elif address == 0x014:
+        elif address == ADDR_COMMIT:
             if data & 1:
-                self.active_taps = list(self.shadow_taps)
+                self.commit()
+        elif address == ADDR_PROBE:
+            self.probe = data & 0xFF
         elif 0x100 <= address < 0x100 + 4 * LANES:
             lane = (address - 0x100) // 4
             self.gains[lane] = [to_signed(data, 16), to_signed(data >> 16, 16)]
         elif 0x200 <= address < 0x200 + 16 * self.fir_taps:
             self.shadow_taps[(address - 0x200) // 4] = to_signed(data, 16)
-        else:
+        elif address not in READ_ONLY:
             raise ValueError(f"no writable register at 0x{address:03x}")
+
+    def commit(self):
+        self.active_taps = list(self.shadow_taps)
 
     @classmethod
     def from_writes(cls, writes, fir_taps=4):
@@ -82,7 +104,16 @@ class Config:
 
     @property
     def forget_shift(self):
-        return min(max(self.forget, 2), 10)
+        return min(max(self.forget, 2), 15)
+
+    @property
+    def feedback_limit(self):
+        return [max(limit - self.probe, 0) for limit in self.limit]
+
+    @property
+    def probe_allowed(self):
+        # The switch is checked by the caller
+        return self.adapt_en and 0 < self.probe <= min(self.limit)
 
     @property
     def taps(self):
@@ -119,121 +150,178 @@ def limit_kick(kick, limit):
     return tuple(max(-limit[plane], min(limit[plane], kick[plane])) for plane in range(2))
 
 
+def merge_kick(kick, limit, probe, signs):
+    # Feedback limited to KICK_LIMIT - A, then the probe added in full
+    limited = limit_kick(kick, [max(value - probe, 0) for value in limit])
+    if signs is None:
+        return limited
+    return tuple(limited[plane] + probe * signs[plane] for plane in range(2))
+
+
+# ----------------------------------------------------------------------------
+# Probe sequence
+# ----------------------------------------------------------------------------
+
+def lfsr_next(state):
+    feedback = (state >> 15 ^ state >> 13 ^ state >> 12 ^ state >> 10) & 1
+    return (state << 1 & 0xFFFF) | feedback
+
+
+def probe_signs(state):
+    return (-1 if state & 1 else 1, -1 if state >> 8 & 1 else 1)
+
+
+def lfsr_sequence(count, state=LFSR_SEED):
+    states = []
+    for _ in range(count):
+        states.append(state)
+        state = lfsr_next(state)
+    return states
+
+
 # ----------------------------------------------------------------------------
 # RLS arithmetic
 # ----------------------------------------------------------------------------
 
 @dataclass
 class CovarianceWord:
-    m11: int = 1024
+    m11: int = 4096
     m12: int = 0
-    m22: int = 1024
-    exponent: int = 12
-    kick: tuple = (0, 0)
+    m21: int = 0
+    m22: int = 4096
+    exponent: int = 3
+    sign_h: int = 0
+    sign_v: int = 0
     flag: bool = False
 
+    @property
+    def mantissas(self):
+        return (self.m11, self.m12, self.m21, self.m22)
+
+    @property
+    def signs(self):
+        return (-1 if self.sign_h else 1, -1 if self.sign_v else 1)
+
+    def hold_probe(self, signs, flag):
+        self.sign_h = int(signs[0] < 0)
+        self.sign_v = int(signs[1] < 0)
+        self.flag = bool(flag)
+
     def pack(self):
-        return (to_unsigned(self.m11, 11)
-                | to_unsigned(self.m12, 12) << 11
-                | to_unsigned(self.m22, 11) << 23
-                | to_unsigned(self.exponent, 5) << 34
-                | to_unsigned(self.kick[0], 12) << 39
-                | to_unsigned(self.kick[1], 12) << 51
+        return (to_unsigned(self.m11, 14)
+                | to_unsigned(self.m12, 14) << 14
+                | to_unsigned(self.m21, 14) << 28
+                | to_unsigned(self.m22, 14) << 42
+                | to_unsigned(self.exponent, 5) << 56
+                | self.sign_h << 61
+                | self.sign_v << 62
                 | int(self.flag) << 63)
 
     @classmethod
     def unpack(cls, word):
-        return cls(m11=word & 0x7FF,
-                   m12=to_signed(word >> 11, 12),
-                   m22=(word >> 23) & 0x7FF,
-                   exponent=(word >> 34) & 0x1F,
-                   kick=(to_signed(word >> 39, 12), to_signed(word >> 51, 12)),
+        return cls(m11=to_signed(word, 14),
+                   m12=to_signed(word >> 14, 14),
+                   m21=to_signed(word >> 28, 14),
+                   m22=to_signed(word >> 42, 14),
+                   exponent=word >> 56 & 0x1F,
+                   sign_h=word >> 61 & 1,
+                   sign_v=word >> 62 & 1,
                    flag=bool(word >> 63 & 1))
 
 
-def forget_term(value, shift):
-    return value + (value >> shift) + (value >> (2 * shift))
+def exponent_bound(forget, probe):
+    return forget + probe.bit_length() - 2
 
 
-def normalise(w11, w12, w22, exponent):
-    # At E = 0 only the diagonal saturates and M12 is left to the positive
-    # definiteness rule. A left shift stops at E = 31 even below 1024.
-    largest = max(w11, w22)
-    if largest >= 2048:
-        if exponent == 0:
-            return min(w11, 2047), w12, min(w22, 2047), 0
-        w11, w12, w22, exponent = w11 >> 1, w12 >> 1, w22 >> 1, exponent - 1
-        assert max(w11, w22) < 2048, "one right shift must bring the mantissas into range"
-        return w11, w12, w22, exponent
-    shift = 0
-    while (largest << shift) < 1024 and exponent + shift < 31:
-        shift += 1
-    return w11 << shift, w12 << shift, w22 << shift, exponent + shift
-
-
-def positive_definite(m11, m12, m22):
-    m11 = max(m11, 1)
-    m22 = max(m22, 1)
-    if m12 * m12 >= m11 * m22:
-        magnitude = min(m11, m22) - 1
-        m12 = magnitude if m12 > 0 else -magnitude
-    return m11, sat(m12, 12), m22
+def normalise(w, exponent):
+    length = max(abs(value) for value in w).bit_length()
+    shift = length - 13
+    if shift > 0:
+        return tuple(value >> shift for value in w), exponent - shift, shift
+    if length == 0:
+        left = 31 - exponent
+    else:
+        left = min(-shift, 31 - exponent)
+    return tuple(value << left for value in w), exponent + left, -left
 
 
 @dataclass
 class UpdateResult:
+    status: str
     word: CovarianceWord
     matrix: tuple
-    h: tuple
-    q: int
-    den: int
-    msb: int
-    rm: int
-    gain: tuple
-    error: tuple
-    t: tuple
-    w: tuple
+    b: tuple = None
+    a: tuple = None
+    g: int = None
+    den: int = None
+    msb: int = None
+    rm: int = None
+    h: tuple = None
+    error: tuple = None
+    t: tuple = None
+    w: tuple = None
+    shift: int = None
+
+    @property
+    def written(self):
+        return self.status == "written"
 
 
-def rls_update(word, phi, matrix, shift):
+def rls_update(word, phi, matrix, probe, forget, dither):
+    # Skipped updates return the word and matrix unchanged, with the
+    # intermediates computed so far
+    m11, m12, m21, m22 = word.mantissas
+    zh, zv = word.signs
     phi_h, phi_v = phi
+    scale = word.exponent + 13
 
-    # Covariance times motion
-    h1 = word.m11 * phi_h + word.m12 * phi_v
-    h2 = word.m12 * phi_h + word.m22 * phi_v
-    q = max(phi_h * h1 + phi_v * h2, 0)
+    # Steps 1 to 3
+    b = (zh * m11 + zv * m21, zh * m12 + zv * m22)
+    a = (m11 * phi_h + m12 * phi_v, m21 * phi_h + m22 * phi_v)
+    g = b[0] * phi_h + b[1] * phi_v
+    # lambda 2^c as 2^c - (2^c >>> k), which stays an integer for k > c
+    forgetting = (1 << scale) - ((1 << scale) >> forget)
+    den = forgetting + g
+    result = UpdateResult("alpha", word, matrix, b=b, a=a, g=g, den=den)
+    if abs(den) < forgetting >> 1:
+        return result
 
-    # Reciprocal of the denominator
-    scale = word.exponent + 10
-    den = (1 << scale) - (1 << (scale - shift)) + q
-    msb = den.bit_length() - 1
-    if msb >= 15:
-        dm = den >> (msb - 15)
-    else:
-        dm = den << (15 - msb)
+    # Step 4, reciprocal
+    msb = abs(den).bit_length() - 1
+    dm = scale_up(abs(den), 15 - msb)
     rm = min((1 << 31) // dm, (1 << 16) - 1)
+    sign = -1 if den < 0 else 1
 
-    # Gain and error
-    gain = tuple(sat(round_shift(h * rm, msb - 8), 26) for h in (h1, h2))
-    error = tuple(sat(word.kick[row] - round_shift(matrix[row][0] * phi_h + matrix[row][1] * phi_v, 10), 16)
+    # Steps 5 and 6, gain row and error
+    h = tuple(round_shift(sign * value * rm, 14) for value in b)
+    signs = word.signs
+    error = tuple(sat(probe * signs[row] - round_shift(matrix[row][0] * phi_h + matrix[row][1] * phi_v, 10), 16)
                   for row in range(2))
 
-    # Slot matrix
-    new_matrix = tuple(tuple(sat(matrix[row][col] + sat(round_shift(error[row] * gain[col], 14), 14), 12)
+    # Step 7, slot matrix with dither
+    step = msb - 8
+    dither_matrix = scale_up(dither, msb - 24)
+    new_matrix = tuple(tuple(sat(matrix[row][col] + sat((error[row] * h[col] + dither_matrix) >> step, 14), 12)
                              for col in range(2))
                        for row in range(2))
 
-    # Covariance
-    t11 = max(word.m11 - round_shift(h1 * gain[0], 24), 0)
-    t12 = word.m12 - round_shift(h1 * gain[1], 24)
-    t22 = max(word.m22 - round_shift(h2 * gain[1], 24), 0)
-    w11, w12, w22 = (forget_term(t, shift) for t in (t11, t12, t22))
-    m11, m12, m22, exponent = normalise(w11, w12, w22, word.exponent)
-    m11, m12, m22 = positive_definite(m11, m12, m22)
+    # Steps 8 and 9, covariance and forgetting
+    t = tuple(m - round_shift(a[row] * h[col], msb + 2)
+              for (row, col), m in zip(((0, 0), (0, 1), (1, 0), (1, 1)), word.mantissas))
+    dither_forget = dither >> (16 - forget)
+    w = tuple(value + ((value + dither_forget) >> forget) + round_shift(value, 2 * forget) for value in t)
 
-    new_word = CovarianceWord(m11, m12, m22, exponent, word.kick, word.flag)
-    return UpdateResult(new_word, new_matrix, (h1, h2), q, den, msb, rm, gain, error,
-                        (t11, t12, t22), (w11, w12, w22))
+    # Step 10, normalisation and exponent bound
+    mantissas, exponent, shift = normalise(w, word.exponent)
+    result.msb, result.rm, result.h, result.error, result.t, result.w, result.shift = msb, rm, h, error, t, w, shift
+    if shift > 0 and exponent < exponent_bound(forget, probe):
+        result.status = "bound"
+        return result
+    assert 0 <= exponent <= 31 and all(-8192 <= value < 8192 for value in mantissas)
+    result.status = "written"
+    result.word = CovarianceWord(*mantissas, exponent, word.sign_h, word.sign_v, word.flag)
+    result.matrix = new_matrix
+    return result
 
 
 # ----------------------------------------------------------------------------
@@ -248,6 +336,12 @@ class Observation:
     valid: bool
 
 
+def phase_lane(phase):
+    if phase % 2 == 0:
+        return phase // 2
+    return (phase + 1) // 2 % LANES
+
+
 class Processor:
 
     def __init__(self, config, trace=False):
@@ -259,9 +353,59 @@ class Processor:
         self.slot = 0
         self.turn = 0
         self.valid_count = 0
+        self.cycles = 0
+        self.cycle_index = -1
+        self.lfsr = LFSR_SEED
+        self.guard_until = 0
+        self.commit_pending = False
         self.updates = 0
+        self.skips = dict.fromkeys(SKIP_CAUSES, 0)
         self.marker_errors = 0
         self.events = [] if trace else None
+
+    # ------------------------------------------------------------------------
+    # Registers
+    # ------------------------------------------------------------------------
+
+    def write(self, address, data):
+        # Takes effect for the observation of the next cycle
+        address &= 0xFFC
+        adapt_before = self.config.adapt_en
+        if address == ADDR_COMMIT:
+            self.commit_pending = self.commit_pending or bool(data & 1)
+            if self.commit_pending and not (self.aligned and self.running):
+                self.config.commit()
+                self.commit_pending = False
+            return
+        self.config.write(address, data)
+        if address == ADDR_PROBE or (address == ADDR_CTRL and self.config.adapt_en and not adapt_before):
+            self.guard_until = self.cycles + GUARD_CYCLES
+
+    def read(self, address):
+        address &= 0xFFC
+        config = self.config
+        if address == ADDR_CTRL:
+            return int(config.fb_en) | int(config.adapt_en) << 1
+        if address == ADDR_FORGET:
+            return config.forget
+        if address == ADDR_KICK_LIMIT:
+            return config.limit[0] | config.limit[1] << 16
+        if address == ADDR_UPDATES:
+            return self.updates & 0xFFFFFFFF
+        if address == ADDR_PROBE:
+            return config.probe
+        for cause, skip_address in ADDR_SKIP.items():
+            if address == skip_address:
+                return self.skips[cause] & 0xFFFF
+        raise ValueError(f"register 0x{address:03x} is not modelled for reads")
+
+    @property
+    def running(self):
+        return self.config.fb_en or self.config.adapt_en
+
+    # ------------------------------------------------------------------------
+    # Lane
+    # ------------------------------------------------------------------------
 
     def lane_sample(self, lane, slot, valid, sample):
         gains = self.config.gains[lane]
@@ -276,45 +420,40 @@ class Processor:
         phi = (x[0] - past[0][0], x[1] - past[0][1])
         return Observation(decouple(matrix, fir), phi, matrix, True)
 
-    def merge(self, kick, switch):
-        if not switch:
-            return (0, 0)
-        return limit_kick(kick, self.config.limit)
+    # ------------------------------------------------------------------------
+    # RLS engine
+    # ------------------------------------------------------------------------
 
-    def rls_step(self, slot, turn, observations, applied, switch):
-        # Captures belong to the RLS region, so none are made with ADAPT_EN clear
-        if not self.config.adapt_en:
-            return
-        phase = (slot + turn) % PHASES
-        lane = phase // 2 if phase % 2 == 0 else (phase + 1) // 2 % LANES
-        if lane not in observations:
-            return
+    def rls_update_slot(self, lane, slot, observation, dither):
         word = self.banks[lane][slot]
-
-        # Kick capture
-        if phase % 2:
-            word.kick = applied[lane]
-            word.flag = switch
-            if self.events is not None:
-                self.events.append(("capture", turn, lane, slot, word.kick, word.flag))
-            return
-
-        # Update
-        observation = observations[lane]
-        skipped = not word.flag or not observation.valid
+        config = self.config
+        if self.cycle_index < self.guard_until:
+            status = "guard"
+        elif not observation.valid:
+            status = "valid"
+        elif not word.flag:
+            status = "flag"
+        else:
+            result = rls_update(word, observation.phi, observation.matrix, config.probe,
+                                config.forget_shift, dither)
+            status = result.status
+            if result.written:
+                self.banks[lane][slot] = result.word
+                self.matrix[lane][slot] = result.matrix
+        if status == "written":
+            self.updates += 1
+        else:
+            self.skips[status] += 1
         if self.events is not None:
-            self.events.append(("update", turn, lane, slot, word.kick, skipped))
-        if skipped:
-            return
-        result = rls_update(word, observation.phi, observation.matrix, self.config.forget_shift)
-        self.banks[lane][slot] = result.word
-        self.matrix[lane][slot] = result.matrix
-        self.updates += 1
+            self.events.append(("update", self.turn, lane, slot, status, self.cycle_index))
 
     def cycle(self, marker, samples):
-        # The turn count is 0 in the aligning turn, because obs_slot holds at
-        # 0 while the lanes are unaligned. The restart guard is taken as
-        # expired before the first marker.
+        # One observation per call, in the engine's stage 0. The turn count
+        # is 0 in the aligning turn, because obs_slot holds at 0 while the
+        # lanes are unaligned. The restart guard is taken as expired before
+        # the first marker.
+        self.cycle_index = self.cycles
+        self.cycles += 1
 
         # Slot counter and marker check
         if not self.aligned:
@@ -327,27 +466,61 @@ class Processor:
             if marker and slot != 0:
                 raise NotImplementedError("realignment on a misplaced marker is outside the model")
             if slot == 0:
-                self.turn += 1
+                if self.config.adapt_en:
+                    self.turn += 1
                 if not marker:
                     self.marker_errors += 1
         self.slot = slot
 
-        # History valid count
-        running = self.config.fb_en or self.config.adapt_en
-        if not running:
+        # History valid count and tap commit
+        if not self.running:
             self.valid_count = 0
+            if self.commit_pending:
+                self.config.commit()
+                self.commit_pending = False
             return [(0, 0)] * LANES
         if slot == 0:
             self.valid_count = min(self.valid_count + 1, 4)
+            if self.commit_pending:
+                self.config.commit()
+                self.commit_pending = False
         valid = self.valid_count >= 4
 
-        # Lanes, merge and switch
+        # Lanes
         observations = {lane: self.lane_sample(lane, slot, valid, samples[lane])
                         for lane in range(LANES)}
-        switch = self.config.fb_en and valid
-        applied = {lane: self.merge(observations[lane].kick, switch) for lane in range(LANES)}
 
-        self.rls_step(slot, self.turn, observations, applied, switch)
+        # Schedule and probe mark
+        config = self.config
+        adapt = config.adapt_en
+        phase = (slot + self.turn) % PHASES
+        lane_selected = phase_lane(phase)
+        marked = adapt and phase % 2 == 1
+        signs = probe_signs(self.lfsr)
+
+        # Merge and switch
+        switch = config.fb_en and valid
+        probing = marked and switch and config.probe_allowed
+        applied = {}
+        for lane in range(LANES):
+            if not switch:
+                applied[lane] = (0, 0)
+                continue
+            added = signs if probing and lane == lane_selected else None
+            applied[lane] = merge_kick(observations[lane].kick, config.limit, config.probe, added)
+
+        # Probe write or update
+        if marked:
+            self.banks[lane_selected][slot].hold_probe(signs, probing)
+            if self.events is not None:
+                self.events.append(("probe", self.turn, lane_selected, slot, signs, probing, self.cycle_index))
+        elif adapt:
+            self.rls_update_slot(lane_selected, slot, observations[lane_selected], self.lfsr)
+
+        # Step only with a valid observation, so the state depends on the
+        # stream alone and not on the cycles before the first marker
+        if adapt and valid:
+            self.lfsr = lfsr_next(self.lfsr)
         return [applied[lane] for lane in range(LANES)]
 
 
@@ -376,10 +549,14 @@ def pack_dac(kicks):
     return word
 
 
-def run_stream(config, words, trace=False):
+def run_stream(config, words, trace=False, writes=None):
+    # Writes are keyed by the line before which they take effect
     processor = Processor(config, trace=trace)
+    writes = writes or {}
     dac = []
-    for word in words:
+    for line, word in enumerate(words):
+        for address, data in writes.get(line, ()):
+            processor.write(address, data)
         marker, samples = unpack_adc(word)
         dac.append(pack_dac(processor.cycle(marker, samples)))
     return processor, dac
