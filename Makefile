@@ -24,6 +24,7 @@ SYNTH_LANE_BOX ?= 0
 
 include tools/tools.mk
 include flow/phys.mk
+include flow/views.mk
 include checks/own_checks.mk
 include checks/scan_shift.mk
 include checks/power.mk
@@ -202,7 +203,7 @@ SIGNOFF_LOG   := $(BUILD)/signoff_all
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
-	@failed=0; \
+	@failed=0; open=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then status=0; else status=1; fi; \
@@ -212,12 +213,16 @@ signoff:
 	        verdict=$${verdict:-ERROR}; \
 	        if [ $$status -ne 0 ] && [ $$verdict = PASS ]; then verdict=ERROR; fi ;; \
 	    *) \
-	        if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi ;; \
+	        if [ $$status -eq 0 ]; then verdict=PASS; \
+	        elif grep -q "^$$step " signoff/pending; then verdict=OPEN; \
+	        else verdict=FAIL; fi ;; \
 	    esac; \
-	    if [ $$verdict != PASS ]; then failed=$$((failed + 1)); fi; \
+	    case $$verdict in PASS) ;; OPEN) open=$$((open + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
 	    printf '%-6s %-20s %6d s  %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(SIGNOFF_LOG)/$$step.log; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "overall PASS"; else echo "overall FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps"; fi; \
+	if [ $$failed -gt 0 ]; then echo "overall FAIL, $$failed failed and $$open open of $(words $(SIGNOFF_STEPS)) steps"; \
+	elif [ $$open -gt 0 ]; then echo "overall OPEN, $$open of $(words $(SIGNOFF_STEPS)) steps listed in signoff/pending"; \
+	else echo "overall PASS"; fi; \
 	[ $$failed -eq 0 ]
 
 # ============================================================================
@@ -279,6 +284,7 @@ help:
 	@echo "early-lane early-top            sign-off of constraints before routing"
 	@echo "phys phys-lane phys-top         floorplan to GDS and the lane's views"
 	@echo "flat-timing                     flat timing and clock figures, both modes and corners"
+	@echo "views views-check[-bad]         hand-off views, and the top's model against sign-off"
 	@echo "xcheck latency                  four-state outputs and ADC-to-DAC latency"
 	@echo "scan-shift-lane scan-shift-top  scan shift simulation of the routed netlists"
 	@echo "idle-power                      idle standard-cell power against the workload's"

@@ -157,3 +157,53 @@ top's grid joins from TopMetal2, and the block's supply pins lie on
 TopMetal2. The static IR drop inside the block is limited to 3% per rail,
 1.5% in the lane and 1.5% in the top, measured from the block's supply pins.
 The chip grid's own drop comes on top of that.
+
+8 Hand-off files
+================
+
+``make views`` writes the hand-off files from the routed databases of both
+levels and the extraction of their sign-off runs, into one folder for each
+level under ``build/views/``. The files are listed below, where CORNER is
+``slow``, ``typ`` or ``fast`` and MODE is ``func`` or ``scan_shift``.
+
+========================================  ========  ==============================================
+File                                      View      Content
+========================================  ========  ==============================================
+``tfb_top.gds``                           GDS       the signed-off layout, with the lanes merged
+``tfb_top.lef``                           LEF       abstract with signal pins, ``VDD`` and ``VSS``
+                                                    on TopMetal2 and obstructions on Metal1 to
+                                                    TopMetal2
+``tfb_top.CORNER.lib``                    Liberty   ``func`` timing model, late view
+``tfb_top.CORNER.early.lib``              Liberty   ``func`` timing model, early view
+``tfb_top.scan_shift.CORNER.lib``         Liberty   ``scan_shift`` timing model, late view
+``tfb_top.scan_shift.CORNER.early.lib``   Liberty   ``scan_shift`` timing model, early view
+``tfb_top.v``                             Netlist   routed and scan stitched, lanes as instances
+``tfb_top.CORNER.spef``                   SPEF      sign-off extraction of the top
+``tfb_top.MODE.CORNER.sdc``               SDC       constraints of one mode and corner
+``tfb_lane.gds``                          GDS       the signed-off lane layout
+``tfb_lane.lef``                          LEF       lane abstract, supply pins on TopMetal1
+``tfb_lane.CORNER.lib``                   Liberty   lane timing model, ``func``
+``tfb_lane.v``                            Netlist   routed and scan stitched
+``tfb_lane.CORNER.spef``                  SPEF      sign-off extraction of the lane
+``tfb_lane.MODE.CORNER.sdc``              SDC       lane constraints of one mode and corner
+========================================  ========  ==============================================
+
+``build/views/MANIFEST`` gives the size and SHA-256 checksum of every file,
+with the commit and the sign-off runs that made them. The extraction is the
+maximum RC at the slow corner and the minimum at the fast one.
+
+The timing model gives the port timing against the clock pins, with the
+clock's insertion. The late view of a corner is read as its maximum library
+and the early view as its minimum library (``read_liberty -max`` and
+``-min`` in OpenSTA). The two differ in the ``dac_data`` arcs only, which
+hold the common clock path that the DAC bank shares with ``dac_clk``, so
+these arcs must be timed against ``dac_clk``. The model's delays carry no
+derate and its checks do, so the reader applies the SDC's 5% derates. The
+input checks hold the block's slack behind an sg13g2_buf_4, because up to
+1.3 mm of wire lies between some pins and their first buffer.
+
+Every SDC counts its delays from the block's clock pins. A delay that the
+project counts from the mean clock arrival holds the arrival of the file's
+corner, so each SDC serves its own corner only. With the late and early
+views and the SDC of a corner, every interface group is timed within 20 ps
+of sign-off at the slow and fast corners (``make views-check``).
