@@ -67,15 +67,21 @@ module tfb_top (
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [3:0]   hist_valid;
-  logic [95:0]  kick_applied;
-  logic         kick_flag;
+  logic [15:0]  lfsr;
+  logic [2:0]   probe_record;
+  logic         lfsr_step;
+  logic         probe_mark;
+  logic [1:0]   probe_lane;
   logic         rls_init_done;
   logic         rls_busy;
   logic         update_done;
+  logic [4:0]   update_skip;
 
   logic         fb_en;
   logic         adapt_en;
   logic [3:0]   forget_k;
+  logic [7:0]   probe_a;
+  logic         probe_write;
   logic [10:0]  limit_h;
   logic [10:0]  limit_v;
   logic         init_done;
@@ -268,24 +274,30 @@ module tfb_top (
     .rst_n        (core_rst_n_sync),
     .adapt_en     (adapt_en),
     .forget_k     (forget_k),
+    .probe_a      (probe_a),
+    .probe_write  (probe_write),
+    .lfsr         (lfsr),
+    .probe_record (probe_record),
     .obs_phi_h    (obs_phi_h),
     .obs_phi_v    (obs_phi_v),
     .obs_mtx      (obs_mtx),
     .obs_slot     (obs_slot[8:0]),
     .obs_valid    (obs_valid),
     .hist_valid   (hist_valid),
-    .kick_applied (kick_applied),
-    .kick_flag    (kick_flag),
+    .lfsr_step    (lfsr_step),
+    .probe_mark   (probe_mark),
+    .probe_lane   (probe_lane),
     .mtx_we       (mtx_we),
     .mtx_addr     (mtx_addr),
     .mtx_data     (mtx_data),
     .init_done    (rls_init_done),
     .busy         (rls_busy),
-    .update_done  (update_done)
+    .update_done  (update_done),
+    .update_skip  (update_skip)
   );
 
   // ==========================================================================
-  // Kick merge and DAC port bank
+  // Kick merge, probe and DAC port bank
   // ==========================================================================
 
   top_kick_merge u_kick_merge (
@@ -297,9 +309,13 @@ module tfb_top (
     .init_done       (init_done),
     .limit_h         (limit_h),
     .limit_v         (limit_v),
+    .probe_a         (probe_a),
+    .lfsr_step       (lfsr_step),
+    .probe_mark      (probe_mark),
+    .probe_lane      (probe_lane),
     .hist_valid      (hist_valid),
-    .kick_applied    (kick_applied),
-    .kick_flag       (kick_flag),
+    .lfsr            (lfsr),
+    .probe_record    (probe_record),
     .dac_data        (dac_data)
   );
 
@@ -348,9 +364,12 @@ module tfb_top (
     .rls_busy         (rls_busy),
     .rls_clock_on     (rls_clock_on),
     .update_done      (update_done),
+    .update_skip      (update_skip),
     .fb_en            (fb_en),
     .adapt_en         (adapt_en),
     .forget_k         (forget_k),
+    .probe_a          (probe_a),
+    .probe_write      (probe_write),
     .limit_h          (limit_h),
     .limit_v          (limit_v),
     .init_done        (init_done),

@@ -22,9 +22,12 @@ module top_cdc #(
   input  logic        rls_busy,
   input  logic        rls_clock_on,
   input  logic        update_done,
+  input  logic [4:0]  update_skip,
   output logic        fb_en,
   output logic        adapt_en,
   output logic [3:0]  forget_k,
+  output logic [7:0]  probe_a,
+  output logic        probe_write,
   output logic [10:0] limit_h,
   output logic [10:0] limit_v,
   output logic        init_done,
@@ -126,9 +129,12 @@ module top_cdc #(
   logic                hit_limit;
   logic                hit_commit;
   logic                hit_updates;
+  logic                hit_probe;
+  logic                hit_skip;
   logic                hit_gain;
   logic                hit_tap;
   logic [1:0]          gain_index;
+  logic [2:0]          skip_index;
   logic [TAP_BITS-1:0] tap_index;
 
   assign hit_ctrl    = (access_addr == 10'h001);
@@ -137,14 +143,21 @@ module top_cdc #(
   assign hit_limit   = (access_addr == 10'h004);
   assign hit_commit  = (access_addr == 10'h005);
   assign hit_updates = (access_addr == 10'h006);
+  assign hit_probe   = (access_addr == 10'h007);
+  assign hit_skip    = (access_addr >= 10'h008) && (access_addr <= 10'h00C);
   assign hit_gain    = (access_addr[9:2] == 8'h10);
   // Offsets past the last tap hit nothing, so they read 0 and write nowhere
   assign hit_tap     = (access_addr[9:4] == 6'h08) && (32'(tap_index) < TAPS);
   assign gain_index  = access_addr[1:0];
+  assign skip_index  = access_addr[2:0];
   assign tap_index   = access_addr[TAP_BITS-1:0];
 
   assign write_now  = (state == ACCESS) & access_write;
   assign gain_write = access_write & hit_gain;
+
+  // Raised in the cycle before PROBE changes, so that the RLS restart guard
+  // starts together with the new amplitude
+  assign probe_write = write_now & hit_probe;
 
   // ==========================================================================
   // Control registers
@@ -153,6 +166,7 @@ module top_cdc #(
   logic [3:0]  marker_err;
   logic [3:0]  marker_clear;
   logic [31:0] updates;
+  logic [15:0] skips [5];
 
   // A lane pulse in the same cycle as a W1C clear sets the bit again
   assign marker_clear = (write_now & hit_status) ? access_wdata[11:8] : 4'd0;
@@ -161,11 +175,13 @@ module top_cdc #(
     if (!rst_n) begin
       fb_en      <= 1'b0;
       adapt_en   <= 1'b0;
-      forget_k   <= 4'd7;
+      forget_k   <= 4'd10;
+      probe_a    <= 8'd0;
       limit_h    <= 11'd2047;
       limit_v    <= 11'd2047;
       marker_err <= '0;
       updates    <= '0;
+      skips      <= '{default: '0};
       init_done  <= 1'b0;
       cfg_run    <= 1'b0;
     end else begin
@@ -179,6 +195,12 @@ module top_cdc #(
       if (write_now && hit_limit) begin
         limit_h <= access_wdata[10:0];
         limit_v <= access_wdata[26:16];
+      end
+      if (write_now && hit_probe) begin
+        probe_a <= access_wdata[7:0];
+      end
+      for (int cause = 0; cause < 5; cause++) begin
+        skips[cause] <= skips[cause] + {15'd0, update_skip[cause]};
       end
       marker_err <= (marker_err & ~marker_clear) | lane_marker_err;
       updates    <= updates + {31'd0, update_done};
@@ -268,6 +290,10 @@ module top_cdc #(
       read_value = {5'd0, limit_v, 5'd0, limit_h};
     end else if (hit_updates) begin
       read_value = updates;
+    end else if (hit_probe) begin
+      read_value = {24'd0, probe_a};
+    end else if (hit_skip) begin
+      read_value = {16'd0, skips[skip_index]};
     end else if (hit_gain) begin
       read_value = {gain_v[gain_index], gain_h[gain_index]};
     end else if (hit_tap) begin

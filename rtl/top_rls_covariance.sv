@@ -1,211 +1,138 @@
 // ----------------------------------------------------------------------------
 // top_rls_covariance.sv
-// Covariance forgetting, normalisation and definiteness limits
+// Covariance forgetting, normalisation and exponent bound
 // ----------------------------------------------------------------------------
 
 module top_rls_covariance (
-  input  logic               clk,
-  input  logic [10:0]        t11,
-  input  logic signed [14:0] t12,
-  input  logic [10:0]        t22,
-  input  logic [4:0]         exponent,
-  input  logic [3:0]         forget,
-  output logic [10:0]        m11,
-  output logic signed [11:0] m12,
-  output logic [10:0]        m22,
-  output logic [4:0]         exponent_out
+  input  logic         clk,
+  input  logic [127:0] t,
+  input  logic [4:0]   exponent,
+  input  logic [3:0]   forget,
+  input  logic [15:0]  dither,
+  input  logic [3:0]   amplitude_length,
+  output logic [55:0]  mantissa,
+  output logic [4:0]   exponent_out,
+  output logic         bound
 );
 
   // --------------------------------------------------------------------------
-  // Saturation helpers
+  // Forgetting, w = t + ((t + d2) >>> k) + round_2k(t)
   // --------------------------------------------------------------------------
 
-  function automatic logic signed [12:0] limit13(input logic signed [15:0] value);
-    if (value > 16'sd4095)
-      return 13'sd4095;
-    else if (value < -16'sd4096)
-      return -13'sd4096;
-    else
-      return value[12:0];
-  endfunction
-
-  function automatic logic signed [11:0] limit12(input logic signed [24:0] value);
-    if (value > 25'sd2047)
-      return 12'sd2047;
-    else if (value < -25'sd2048)
-      return -12'sd2048;
-    else
-      return value[11:0];
-  endfunction
-
-  // --------------------------------------------------------------------------
-  // Forgetting, w = t + (t >>> k) + (t >>> 2k)
-  // --------------------------------------------------------------------------
-
-  // With k at least 2, |w12| stays below 1.32 |t12|, which 16 bits hold
-  logic [4:0]         forget_twice;
-  logic [11:0]        w11_c;
-  logic [11:0]        w22_c;
-  logic signed [15:0] w12_c;
+  // Both shifted terms are taken as a floor shift and a carry. The dither
+  // d2 is the top k bits of R, so t[k-1:0] moved up to bit 15 and added to
+  // the whole of R carries out of bit 15 exactly when t[k-1:0] + d2
+  // reaches 2^k.
+  logic [4:0]  forget_twice;
+  logic [4:0]  round_bit;
+  logic [4:0]  align;
+  logic [31:0] w_c [4];
 
   assign forget_twice = {forget, 1'b0};
-  assign w11_c = 12'(t11) + 12'(t11 >> forget) + 12'(t11 >> forget_twice);
-  assign w22_c = 12'(t22) + 12'(t22 >> forget) + 12'(t22 >> forget_twice);
-  assign w12_c = 16'(t12) + 16'(t12 >>> forget) + 16'(t12 >>> forget_twice);
+  assign round_bit    = forget_twice - 5'd1;
+  assign align        = 5'd16 - {1'b0, forget};
 
-  logic [11:0]        w11_a;
-  logic [11:0]        w22_a;
-  logic signed [15:0] w12_a;
-  logic [4:0]         exponent_a;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_forget
+    logic signed [31:0] value;
+    logic signed [31:0] once;
+    logic signed [31:0] twice;
+    logic [15:0]        low_aligned;
+    logic               dither_carry;
+    logic               round_carry;
 
+    assign value        = t[32*entry +: 32];
+    assign once         = value >>> forget;
+    assign twice        = value >>> forget_twice;
+    assign low_aligned  = 16'(value[15:0] << align);
+    assign dither_carry = (dither > ~low_aligned);
+    assign round_carry  = value[round_bit];
+    assign w_c[entry]   = value + once + twice + 32'(dither_carry) + 32'(round_carry);
+  end
+
+  logic [31:0] w_a [4];
+  logic [4:0]  exponent_a;
+  logic signed [5:0] bound_a;
+
+  // Ebound = k + floor(log2 A) - 1, with floor(log2 0) taken as -1
   always_ff @(posedge clk) begin
-    w11_a      <= w11_c;
-    w22_a      <= w22_c;
-    w12_a      <= w12_c;
+    for (int entry = 0; entry < 4; entry++)
+      w_a[entry] <= w_c[entry];
     exponent_a <= exponent;
+    bound_a    <= 6'(forget) + 6'(amplitude_length) - 6'sd2;
   end
 
   // --------------------------------------------------------------------------
-  // Normalisation decision
+  // Bit length of the largest magnitude
   // --------------------------------------------------------------------------
 
-  // The leading one of w11 | w22 is that of max(w11, w22), both being
-  // non-negative, so no comparator is needed. An all-zero pair takes every
-  // shift that the exponent allows.
-  logic [11:0] either;
-  logic [4:0]  shortfall;
-  logic [4:0]  headroom;
-  logic [4:0]  count_c;
-  logic        over_c;
-
-  assign either   = w11_a | w22_a;
-  assign over_c   = either[11];
-  assign headroom = 5'd31 - exponent_a;
+  // The bit length of the largest |w| is that of the OR of all four
+  logic [31:0] magnitude_or;
+  logic [5:0]  length_c;
 
   always_comb begin
-    shortfall = 5'd31;
-    for (int bit_index = 0; bit_index < 10; bit_index++) begin
-      if (either[bit_index])
-        shortfall = 5'(10 - bit_index);
+    magnitude_or = '0;
+    for (int entry = 0; entry < 4; entry++)
+      magnitude_or = magnitude_or | (w_a[entry][31] ? 32'(-w_a[entry]) : w_a[entry]);
+    length_c = 6'd0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (magnitude_or[bit_index])
+        length_c = 6'(bit_index + 1);
     end
   end
 
-  assign count_c = (either[11:10] != 2'b00) ? 5'd0 : (shortfall < headroom) ? shortfall : headroom;
-
-  logic [11:0]        w11_b;
-  logic [11:0]        w22_b;
-  logic signed [12:0] w12_b;
-  logic [4:0]         exponent_b;
-  logic [4:0]         count_b;
-  logic               halve_b;
-  logic               clip_b;
+  logic [31:0]       w_b [4];
+  logic [4:0]        exponent_b;
+  logic signed [5:0] bound_b;
+  logic [5:0]        length_b;
 
   always_ff @(posedge clk) begin
-    w11_b      <= w11_a;
-    w22_b      <= w22_a;
-    w12_b      <= limit13(w12_a);
+    for (int entry = 0; entry < 4; entry++)
+      w_b[entry] <= w_a[entry];
     exponent_b <= exponent_a;
-    count_b    <= count_c;
-    halve_b    <= over_c & (exponent_a != 5'd0);
-    clip_b     <= over_c & (exponent_a == 5'd0);
+    bound_b    <= bound_a;
+    length_b   <= length_c;
   end
 
   // --------------------------------------------------------------------------
   // Normalisation
   // --------------------------------------------------------------------------
 
-  // A left shift only happens with both diagonals below 1024, and a count
-  // above 10 only with both at zero, so the diagonal shifts never overflow.
-  // The off-diagonal term may overflow and is held at 12 bits, because any
-  // magnitude of 2048 or more is replaced by the definiteness limit anyway.
-  logic [10:0]        m11_shifted;
-  logic [10:0]        m22_shifted;
-  logic [10:0]        m11_norm;
-  logic [10:0]        m22_norm;
-  logic [3:0]         m12_count;
-  logic signed [24:0] m12_shifted;
-  logic signed [11:0] m12_norm;
-  logic [4:0]         exponent_norm;
+  // s = L - 13 shifts right. Otherwise the shift is left by
+  // l = min(13 - L, 31 - E), which is at most 12 unless every w is 0.
+  // Both directions are one right shift of w moved up by 12 bits.
+  logic              shift_right;
+  logic [5:0]        right_count;
+  logic [5:0]        headroom;
+  logic [5:0]        shortfall;
+  logic [5:0]        left_count;
+  logic [5:0]        shift_count;
+  logic signed [6:0] exponent_right;
+  logic [4:0]        exponent_norm;
+  logic              bound_c;
 
-  assign m11_shifted = w11_b[10:0] << count_b[3:0];
-  assign m22_shifted = w22_b[10:0] << count_b[3:0];
-  assign m12_count   = (count_b > 5'd12) ? 4'd12 : count_b[3:0];
-  assign m12_shifted = 25'(w12_b) <<< m12_count;
+  assign shift_right    = (length_b > 6'd13);
+  assign right_count    = length_b - 6'd13;
+  assign headroom       = 6'd31 - 6'(exponent_b);
+  assign shortfall      = 6'd13 - length_b;
+  assign left_count     = (length_b == 6'd0 || headroom < shortfall) ? headroom : shortfall;
+  assign shift_count    = shift_right ? 6'd12 + right_count : 6'd12 - left_count;
+  assign exponent_right = 7'(exponent_b) - 7'(right_count);
+  assign exponent_norm  = shift_right ? 5'(exponent_right) : 5'(6'(exponent_b) + left_count);
+  assign bound_c        = shift_right & (exponent_right < 7'(bound_b));
 
-  always_comb begin
-    if (halve_b) begin
-      m11_norm      = w11_b[11:1];
-      m22_norm      = w22_b[11:1];
-      m12_norm      = limit12(25'(w12_b >>> 1));
-      exponent_norm = exponent_b - 5'd1;
-    end else if (clip_b) begin
-      m11_norm      = w11_b[11] ? 11'd2047 : w11_b[10:0];
-      m22_norm      = w22_b[11] ? 11'd2047 : w22_b[10:0];
-      m12_norm      = limit12(25'(w12_b));
-      exponent_norm = exponent_b;
-    end else begin
-      m11_norm      = m11_shifted;
-      m22_norm      = m22_shifted;
-      m12_norm      = limit12(m12_shifted);
-      exponent_norm = exponent_b + count_b;
-    end
+  logic [55:0] mantissa_c;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_normalise
+    logic signed [43:0] raised;
+
+    assign raised                     = 44'(signed'(w_b[entry])) <<< 12;
+    assign mantissa_c[14*entry +: 14] = 14'(raised >>> shift_count);
   end
 
-  logic [10:0]        m11_c;
-  logic [10:0]        m22_c;
-  logic signed [11:0] m12_c;
-  logic [4:0]         exponent_c;
-
   always_ff @(posedge clk) begin
-    m11_c      <= (m11_norm == 11'd0) ? 11'd1 : m11_norm;
-    m22_c      <= (m22_norm == 11'd0) ? 11'd1 : m22_norm;
-    m12_c      <= m12_norm;
-    exponent_c <= exponent_norm;
-  end
-
-  // --------------------------------------------------------------------------
-  // Definiteness test products
-  // --------------------------------------------------------------------------
-
-  logic [22:0]        square_d;
-  logic [21:0]        product_d;
-  logic [10:0]        smaller_d;
-  logic [10:0]        m11_d;
-  logic [10:0]        m22_d;
-  logic signed [11:0] m12_d;
-  logic [4:0]         exponent_d;
-  logic [22:0]        square_c;
-
-  assign square_c = m12_c * m12_c;
-
-  always_ff @(posedge clk) begin
-    square_d   <= square_c;
-    product_d  <= m11_c * m22_c;
-    smaller_d  <= ((m11_c < m22_c) ? m11_c : m22_c) - 11'd1;
-    m11_d      <= m11_c;
-    m22_d      <= m22_c;
-    m12_d      <= m12_c;
-    exponent_d <= exponent_c;
-  end
-
-  // --------------------------------------------------------------------------
-  // Definiteness limit
-  // --------------------------------------------------------------------------
-
-  // Both choices fit 12 bits, so the final 12-bit limit takes no logic
-  logic               replace;
-  logic signed [11:0] limited;
-  logic signed [11:0] m12_final;
-
-  assign replace   = ({1'b0, square_d} >= {2'b00, product_d});
-  assign limited   = m12_d[11] ? -12'(smaller_d) : 12'(smaller_d);
-  assign m12_final = replace ? limited : m12_d;
-
-  always_ff @(posedge clk) begin
-    m11          <= m11_d;
-    m22          <= m22_d;
-    m12          <= m12_final;
-    exponent_out <= exponent_d;
+    mantissa     <= mantissa_c;
+    exponent_out <= exponent_norm;
+    bound        <= bound_c;
   end
 
 endmodule

@@ -5,9 +5,9 @@
 
 module top_rls_recip (
   input  logic        clk,
-  input  logic [41:0] den,
+  input  logic [43:0] den,
   output logic [15:0] recip,
-  output logic [5:0]  shift
+  output logic [5:0]  msb
 );
 
   localparam int DIVIDE_STAGES = 8;
@@ -17,11 +17,11 @@ module top_rls_recip (
   // --------------------------------------------------------------------------
 
   // Balanced tree, so the depth grows with log2 of the width
-  function automatic logic [5:0] leading_one(input logic [41:0] value);
+  function automatic logic [5:0] leading_one(input logic [43:0] value);
     logic       found    [64];
     logic [5:0] position [64];
     for (int index = 0; index < 64; index++) begin
-      found[index]    = (index < 42) ? value[index] : 1'b0;
+      found[index]    = (index < 44) ? value[index] : 1'b0;
       position[index] = 6'(index);
     end
     for (int level = 1; level <= 6; level++) begin
@@ -53,7 +53,7 @@ module top_rls_recip (
   // Leading one
   // --------------------------------------------------------------------------
 
-  logic [41:0] den_a;
+  logic [43:0] den_a;
   logic [5:0]  lead_a;
 
   always_ff @(posedge clk) begin
@@ -65,14 +65,14 @@ module top_rls_recip (
   // Normalise to [2^15, 2^16)
   // --------------------------------------------------------------------------
 
-  // The leading one of the normalised value is not stored
+  // The leading one of the normalised value is not stored. Bits below the
+  // top 16 are dropped, as the truncating normalisation asks.
   logic [14:0] divisor_b;
-  logic [5:0]  shift_b;
+  logic [5:0]  lead_b;
 
-  // The denominator is at least 2^(E+9), so the lead is 9 or more
   always_ff @(posedge clk) begin
-    divisor_b <= 15'((den_a << (6'd41 - lead_a)) >> 26);
-    shift_b   <= lead_a - 6'd9;
+    divisor_b <= 15'((den_a << (6'd43 - lead_a)) >> 28);
+    lead_b    <= lead_a;
   end
 
   // --------------------------------------------------------------------------
@@ -82,12 +82,12 @@ module top_rls_recip (
   logic [15:0] remainder [DIVIDE_STAGES];
   logic [14:0] divisor   [DIVIDE_STAGES];
   logic [15:0] quotient  [DIVIDE_STAGES+1];
-  logic [5:0]  shift_d   [DIVIDE_STAGES+1];
+  logic [5:0]  lead_d    [DIVIDE_STAGES+1];
 
   assign remainder[0] = 16'h8000;
   assign divisor[0]   = divisor_b;
   assign quotient[0]  = 16'd0;
-  assign shift_d[0]   = shift_b;
+  assign lead_d[0]    = lead_b;
 
   for (genvar stage = 1; stage <= DIVIDE_STAGES; stage++) begin : g_divide
     logic [17:0] result;
@@ -96,7 +96,7 @@ module top_rls_recip (
 
     always_ff @(posedge clk) begin
       quotient[stage] <= {quotient[stage-1][13:0], result[1:0]};
-      shift_d[stage]  <= shift_d[stage-1];
+      lead_d[stage]   <= lead_d[stage-1];
     end
 
     if (stage < DIVIDE_STAGES) begin : g_carry
@@ -112,6 +112,6 @@ module top_rls_recip (
   end
 
   assign recip = quotient[DIVIDE_STAGES];
-  assign shift = shift_d[DIVIDE_STAGES];
+  assign msb   = lead_d[DIVIDE_STAGES];
 
 endmodule

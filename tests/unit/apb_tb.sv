@@ -34,6 +34,8 @@ module apb_tb #(
   localparam logic [11:0] ADDR_LIMIT   = 12'h010;
   localparam logic [11:0] ADDR_COMMIT  = 12'h014;
   localparam logic [11:0] ADDR_UPDATES = 12'h018;
+  localparam logic [11:0] ADDR_PROBE   = 12'h01C;
+  localparam logic [11:0] ADDR_SKIP    = 12'h020;
   localparam logic [11:0] ADDR_GAIN    = 12'h100;
   localparam logic [11:0] ADDR_TAP     = 12'h200;
 
@@ -85,10 +87,13 @@ module apb_tb #(
   logic        rls_init_done;
   logic        rls_busy;
   logic        update_done;
+  logic [4:0]  update_skip;
 
   logic        fb_en;
   logic        adapt_en;
   logic [3:0]  forget_k;
+  logic [7:0]  probe_a;
+  logic        probe_write;
   logic [10:0] limit_h;
   logic [10:0] limit_v;
   logic        init_done;
@@ -167,9 +172,12 @@ module apb_tb #(
     .rls_busy         (rls_busy),
     .rls_clock_on     (rls_clock_on),
     .update_done      (update_done),
+    .update_skip      (update_skip),
     .fb_en            (fb_en),
     .adapt_en         (adapt_en),
     .forget_k         (forget_k),
+    .probe_a          (probe_a),
+    .probe_write      (probe_write),
     .limit_h          (limit_h),
     .limit_v          (limit_v),
     .init_done        (init_done),
@@ -265,6 +273,26 @@ module apb_tb #(
   // ==========================================================================
 
   logic checking;
+
+  // probe_write is one cycle long and comes in the cycle before PROBE
+  // changes, which is the only time it may change
+  int   probe_pulses = 0;
+  logic probe_pulse_seen;
+  logic [7:0] probe_before;
+
+  always @(posedge core_clk) begin
+    probe_pulse_seen = probe_write;
+    probe_before     = probe_a;
+    if (probe_write) begin
+      probe_pulses++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (checking && core_rst_n_sync && probe_a !== probe_before && !probe_pulse_seen) begin
+      fail("PROBE changed without a probe_write pulse");
+    end
+  end
 
   // A request raised before the core left reset must never be served
   realtime last_req_rise     = 0.0;
@@ -418,13 +446,15 @@ module apb_tb #(
   logic [31:0] model_ctrl;
   logic [31:0] model_forget;
   logic [31:0] model_limit;
+  logic [31:0] model_probe;
   logic [31:0] model_gain [4];
   logic [31:0] model_tap  [16];
 
   task automatic model_reset();
     model_ctrl   = 32'h0000_0000;
-    model_forget = 32'h0000_0007;
+    model_forget = 32'h0000_000A;
     model_limit  = 32'h07FF_07FF;
+    model_probe  = 32'h0000_0000;
     for (int lane = 0; lane < 4; lane++) begin
       model_gain[lane] = 32'h4000_4000;
     end
@@ -436,7 +466,7 @@ module apb_tb #(
   function automatic logic is_mapped(logic [11:0] addr);
     logic [9:0] word;
     word = addr[11:2];
-    return (word <= 10'd6) || (word >= 10'h40 && word <= 10'h43) || (word >= 10'h80 && int'(word) < 'h80 + TAPS);
+    return (word <= 10'd12) || (word >= 10'h40 && word <= 10'h43) || (word >= 10'h80 && int'(word) < 'h80 + TAPS);
   endfunction
 
   task automatic check_all_registers();
@@ -444,6 +474,7 @@ module apb_tb #(
     read_expect(ADDR_CTRL, model_ctrl);
     read_expect(ADDR_FORGET, model_forget);
     read_expect(ADDR_LIMIT, model_limit);
+    read_expect(ADDR_PROBE, model_probe);
     read_expect(ADDR_COMMIT, 32'd0);
     for (int lane = 0; lane < 4; lane++) begin
       read_expect(ADDR_GAIN + 12'(4 * lane), model_gain[lane]);
@@ -514,11 +545,14 @@ module apb_tb #(
     model_reset();
     check_all_registers();
     read_expect(ADDR_UPDATES, 32'd0);
+    for (int cause = 0; cause < 5; cause++) begin
+      read_expect(ADDR_SKIP + 12'(4 * cause), 32'd0);
+    end
     read_expect(ADDR_STATUS, {20'd0, 4'd0, 1'b0, 1'b0, 1'b0, 4'd0, 1'b1});
   endtask
 
   task automatic test_id_and_unmapped();
-    logic [11:0] unmapped [12] = '{12'h01C, 12'h020, 12'h0FC, 12'h110, 12'h1FC, 12'h240,
+    logic [11:0] unmapped [12] = '{12'h034, 12'h03C, 12'h0FC, 12'h110, 12'h1FC, 12'h240,
                                   12'h2FC, 12'h300, 12'h400, 12'h800, 12'hFFC, 12'h0FF};
     int          tested;
     logic [11:0] addr;
@@ -578,13 +612,22 @@ module apb_tb #(
     int          pulses_before;
     int          min_waits;
     int          max_waits;
+    int          probe_before_writes;
+    int          probe_writes;
 
+    probe_before_writes = probe_pulses;
+    probe_writes        = 0;
     min_waits = 1000;
     max_waits = 0;
     for (int rep = 0; rep < 200; rep++) begin
       value = $urandom;
       cfg_log.delete();
-      case ($urandom_range(0, 4))
+      case ($urandom_range(0, 5))
+        5: begin
+          apb_transfer(1'b1, ADDR_PROBE, value, rdata, err, waits);
+          model_probe = value & 32'h0000_00FF;
+          probe_writes++;
+        end
         0: begin
           apb_transfer(1'b1, ADDR_FORGET | 12'($urandom_range(0, 3)), value, rdata, err, waits);
           model_forget = value & 32'h0000_000F;
@@ -651,8 +694,11 @@ module apb_tb #(
     // Control outputs follow their registers
     core_cycles(2);
     if (fb_en != model_ctrl[0] || adapt_en != model_ctrl[1] || forget_k != model_forget[3:0]
-        || limit_h != model_limit[10:0] || limit_v != model_limit[26:16]) begin
+        || limit_h != model_limit[10:0] || limit_v != model_limit[26:16] || probe_a != model_probe[7:0]) begin
       fail("control outputs differ from the registers");
+    end
+    if (probe_writes == 0 || probe_pulses - probe_before_writes != probe_writes) begin
+      fail($sformatf("%0d PROBE writes gave %0d probe_write pulses", probe_writes, probe_pulses - probe_before_writes));
     end
 
     // Read-only and write-only registers
@@ -660,6 +706,10 @@ module apb_tb #(
     pulses_before = commit_pulses;
     write_ok(ADDR_UPDATES, 32'h1234_5678);
     read_expect(ADDR_UPDATES, 32'd0);
+    for (int cause = 0; cause < 5; cause++) begin
+      write_ok(ADDR_SKIP + 12'(4 * cause), 32'hFFFF_FFFF);
+      read_expect(ADDR_SKIP + 12'(4 * cause), 32'd0);
+    end
     write_ok(ADDR_COMMIT, 32'hFFFF_FFFE);
     read_expect(ADDR_COMMIT, 32'd0);
     if (cfg_log.size() != 0 || commit_pulses != pulses_before) begin
@@ -774,6 +824,41 @@ module apb_tb #(
     update_done = 1'b0;
     align_pclk();
     read_expect(ADDR_UPDATES, 32'd1);
+
+    // Skip counters, one per cause, 16 bits wide
+    begin
+      int skips [5];
+      for (int cause = 0; cause < 5; cause++) begin
+        skips[cause] = 0;
+      end
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        @(negedge core_clk);
+        update_skip = 5'($urandom) & 5'($urandom);
+        for (int cause = 0; cause < 5; cause++) begin
+          if (update_skip[cause]) begin
+            skips[cause]++;
+          end
+        end
+      end
+      @(negedge core_clk);
+      update_skip = '0;
+      align_pclk();
+      for (int cause = 0; cause < 5; cause++) begin
+        if (skips[cause] == 0) begin
+          fail($sformatf("skip cause %0d never pulsed", cause));
+        end
+        read_expect(ADDR_SKIP + 12'(4 * cause), 32'(skips[cause]));
+      end
+      @(negedge core_clk);
+      force u_cdc.skips[3] = 16'hFFFE;
+      @(negedge core_clk);
+      release u_cdc.skips[3];
+      update_skip = 5'b01000;
+      repeat (3) @(negedge core_clk);
+      update_skip = '0;
+      align_pclk();
+      read_expect(ADDR_SKIP + 12'h00C, 32'd1);
+    end
   endtask
 
   task automatic test_cfg_run_and_gates();
@@ -887,7 +972,7 @@ module apb_tb #(
       wait_core_ready();
       model_reset();
       read_expect(ADDR_CTRL, 32'd0);
-      read_expect(ADDR_FORGET, 32'd7);
+      read_expect(ADDR_FORGET, 32'd10);
       read_expect(ADDR_GAIN + 12'h4, 32'h4000_4000);
     end
     $display("apb_tb: core reset sweep at %.1f ns, %0d transfers: %0d completed, %0d with pslverr", length, runs, completed_ok, completed_err);
@@ -993,7 +1078,7 @@ module apb_tb #(
     if (aborted_count == 0 || aborted_count == runs) begin
       fail("presetn sweep did not reach both outcomes");
     end
-    write_ok(ADDR_FORGET, 32'd7);
+    write_ok(ADDR_FORGET, 32'd10);
     write_ok(ADDR_CTRL, 32'd0);
   endtask
 
@@ -1067,6 +1152,7 @@ module apb_tb #(
     hist_valid      = '0;
     rls_busy        = 1'b0;
     update_done     = 1'b0;
+    update_skip     = '0;
 
     // Both resets are applied to whatever state the registers start in,
     // with the clocks running, at their minimum lengths

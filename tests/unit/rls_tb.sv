@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // rls_tb.sv
-// Self-checking unit testbench of the RLS engine
+// RLS engine testbench against reference model vectors
 // ----------------------------------------------------------------------------
 
 module rls_tb;
@@ -12,16 +12,27 @@ module rls_tb;
   // Schedule figures of the engine
   // --------------------------------------------------------------------------
 
-  // Edges counted from the edge that takes an observation into the engine
-  localparam int KICK_INPUT_EDGE = 3;
-  localparam int KICK_WRITE_EDGE = 5;
-  localparam int COMMIT_EDGE     = 31;
-  localparam int WRITEBACK_EDGE  = 32;
-  localparam int INIT_EDGES      = 513;
-  localparam int SLOTS           = 496;
-  localparam int GUARD_CYCLES    = 496;
+  // Edges counted from the edge that takes an observation into stage 0
+  localparam int PROBE_INPUT_EDGE = 3;
+  localparam int PROBE_WRITE_EDGE = 5;
+  localparam int COMMIT_EDGE      = 31;
+  localparam int WRITEBACK_EDGE   = 32;
+  localparam int INIT_EDGES       = 513;
+  localparam int SLOTS            = 496;
+  localparam int GUARD_CYCLES     = 496;
+  localparam int MAX_VECTORS      = 20000;
 
-  localparam logic [63:0] INITIAL_WORD = {25'd0, 5'd12, 11'd1024, 12'd0, 11'd1024};
+  localparam logic [63:0] INITIAL_WORD = {3'd0, 5'd3, 14'd4096, 14'd0, 14'd0, 14'd4096};
+  localparam logic [63:0] PROBE_MASK   = {3'b111, 61'd0};
+  localparam logic [63:0] STATE_MASK   = {3'b000, {61{1'b1}}};
+
+  // Expected counts of one commit edge, as {update_skip, update_done}
+  localparam logic [5:0] EVENT_WRITTEN = 6'b000001;
+  localparam logic [5:0] EVENT_GUARD   = 6'b000010;
+  localparam logic [5:0] EVENT_VALID   = 6'b000100;
+  localparam logic [5:0] EVENT_FLAG    = 6'b001000;
+  localparam logic [5:0] EVENT_ALPHA   = 6'b010000;
+  localparam logic [5:0] EVENT_BOUND   = 6'b100000;
 
   // --------------------------------------------------------------------------
   // Clock, clock gate and device under test
@@ -34,20 +45,26 @@ module rls_tb;
   logic         rls_clk;
   logic         adapt_en;
   logic [3:0]   forget_k;
+  logic [7:0]   probe_a;
+  logic         probe_write;
+  logic [15:0]  lfsr;
+  logic [2:0]   probe_record;
   logic [51:0]  obs_phi_h;
   logic [51:0]  obs_phi_v;
   logic [191:0] obs_mtx;
   logic [8:0]   obs_slot;
   logic [3:0]   obs_valid;
   logic [3:0]   hist_valid;
-  logic [95:0]  kick_applied;
-  logic         kick_flag;
+  logic         lfsr_step;
+  logic         probe_mark;
+  logic [1:0]   probe_lane;
   logic [3:0]   mtx_we;
   logic [35:0]  mtx_addr;
   logic [191:0] mtx_data;
   logic         init_done;
   logic         busy;
   logic         update_done;
+  logic [4:0]   update_skip;
 
   always #4 clk = ~clk;
 
@@ -70,20 +87,26 @@ module rls_tb;
     .rst_n        (rst_n),
     .adapt_en     (adapt_en),
     .forget_k     (forget_k),
+    .probe_a      (probe_a),
+    .probe_write  (probe_write),
+    .lfsr         (lfsr),
+    .probe_record (probe_record),
     .obs_phi_h    (obs_phi_h),
     .obs_phi_v    (obs_phi_v),
     .obs_mtx      (obs_mtx),
     .obs_slot     (obs_slot),
     .obs_valid    (obs_valid),
     .hist_valid   (hist_valid),
-    .kick_applied (kick_applied),
-    .kick_flag    (kick_flag),
+    .lfsr_step  (lfsr_step),
+    .probe_mark   (probe_mark),
+    .probe_lane   (probe_lane),
     .mtx_we       (mtx_we),
     .mtx_addr     (mtx_addr),
     .mtx_data     (mtx_data),
     .init_done    (init_done),
     .busy         (busy),
-    .update_done  (update_done)
+    .update_done  (update_done),
+    .update_skip  (update_skip)
   );
 
   int clk_edges = 0;
@@ -105,31 +128,71 @@ module rls_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20)
+    if (errors <= 30)
       $display("ERROR at clock edge %0d: %s", clk_edges, message);
   endtask
 
-  int count_commit;
-  int count_cancel;
-  int count_flag_skip;
-  int count_invalid_skip;
-  int count_guard_skip;
+  int count_event [6];
   int count_back_to_back;
   int count_capture;
   int count_stopped;
   int count_restart;
+  int count_probe_restart;
   int count_realign;
-  int count_halve;
-  int count_clip;
-  int count_grow;
-  int count_empty;
-  int count_definite;
-  int count_gain_limit;
-  int count_step_limit;
-  int count_entry_limit;
-  int count_recip_clamp;
-  int count_negative_q;
   int count_word_check;
+  int count_vector_fail;
+
+  // --------------------------------------------------------------------------
+  // Reference vectors
+  // --------------------------------------------------------------------------
+
+  // One line per update: word, phi_h, phi_v, D, A, K, R, then the status
+  // (0 written, 1 flag, 2 alpha, 3 bound), the new word bits [60:0] and the
+  // new D, all from the reference model
+  logic [63:0] vector_word   [MAX_VECTORS];
+  logic [12:0] vector_phi_h  [MAX_VECTORS];
+  logic [12:0] vector_phi_v  [MAX_VECTORS];
+  logic [47:0] vector_matrix [MAX_VECTORS];
+  logic [7:0]  vector_probe  [MAX_VECTORS];
+  logic [3:0]  vector_forget [MAX_VECTORS];
+  logic [15:0] vector_dither [MAX_VECTORS];
+  logic [3:0]  vector_status [MAX_VECTORS];
+  logic [60:0] vector_state  [MAX_VECTORS];
+  logic [47:0] vector_result [MAX_VECTORS];
+  int          vector_count;
+  int          vector_next = 0;
+
+  task automatic read_vectors();
+    string path;
+    int    file;
+    int    fields;
+    if (!$value$plusargs("vectors=%s", path))
+      $fatal(1, "rls_tb needs +vectors=FILE from tests/unit/rls_vectors.py");
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "cannot open vector file %s", path);
+    vector_count = 0;
+    while (!$feof(file) && vector_count < MAX_VECTORS) begin
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h\n",
+                       vector_word[vector_count], vector_phi_h[vector_count], vector_phi_v[vector_count],
+                       vector_matrix[vector_count], vector_probe[vector_count], vector_forget[vector_count],
+                       vector_dither[vector_count], vector_status[vector_count], vector_state[vector_count],
+                       vector_result[vector_count]);
+      if (fields == 10)
+        vector_count++;
+      else if (fields > 0)
+        $fatal(1, "vector line %0d has %0d fields", vector_count + 1, fields);
+    end
+    $fclose(file);
+    if (vector_count < 1000)
+      $fatal(1, "only %0d vectors in %s", vector_count, path);
+  endtask
+
+  function automatic string vector_text(input int index);
+    return $sformatf("vector %0d: word %h phi %h %h D %h A %h K %h R %h", index + 1, vector_word[index],
+                     vector_phi_h[index], vector_phi_v[index], vector_matrix[index], vector_probe[index],
+                     vector_forget[index], vector_dither[index]);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Covariance bank access
@@ -154,204 +217,16 @@ module rls_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Reference arithmetic of the update
-  // --------------------------------------------------------------------------
-
-  function automatic longint round_shift(input longint value, input int bits);
-    return (value + (longint'(1) <<< (bits - 1))) >>> bits;
-  endfunction
-
-  function automatic longint saturate(input longint value, input int bits);
-    longint high;
-    longint low;
-    high = (longint'(1) <<< (bits - 1)) - 1;
-    low  = -(longint'(1) <<< (bits - 1));
-    if (value > high)
-      return high;
-    if (value < low)
-      return low;
-    return value;
-  endfunction
-
-  function automatic longint field(input logic [63:0] word, input int low_bit, input int bits, input bit is_signed);
-    longint value;
-    value = longint'((word >> low_bit) & ((64'd1 << bits) - 64'd1));
-    if (is_signed && value >= (longint'(1) <<< (bits - 1)))
-      value = value - (longint'(1) <<< bits);
-    return value;
-  endfunction
-
-  task automatic golden_update(
-    input  longint      phi_h,
-    input  longint      phi_v,
-    input  logic [63:0] matrix,
-    input  logic [63:0] word,
-    input  int          forget,
-    output logic [47:0] matrix_out,
-    output logic [38:0] state_out
-  );
-    longint phi [2];
-    longint d [2][2];
-    longint u [2];
-    longint h [2];
-    longint gain [2];
-    longint residual [2];
-    longint m11;
-    longint m12;
-    longint m22;
-    longint exponent;
-    longint q;
-    longint den;
-    longint dm;
-    longint rm;
-    longint step;
-    longint entry_sum;
-    longint t11;
-    longint t12;
-    longint t22;
-    longint w11;
-    longint w12;
-    longint w22;
-    longint mx;
-    longint smaller;
-    longint scaled;
-    int     msb;
-
-    phi[0] = phi_h;
-    phi[1] = phi_v;
-    for (int r = 0; r < 2; r++) begin
-      for (int c = 0; c < 2; c++)
-        d[r][c] = field(matrix, 12 * (2 * r + c), 12, 1'b1);
-    end
-    m11      = field(word, 0, 11, 1'b0);
-    m12      = field(word, 11, 12, 1'b1);
-    m22      = field(word, 23, 11, 1'b0);
-    exponent = field(word, 34, 5, 1'b0);
-    u[0]     = field(word, 39, 12, 1'b1);
-    u[1]     = field(word, 51, 12, 1'b1);
-
-    // Steps 1 to 3
-    h[0] = m11 * phi[0] + m12 * phi[1];
-    h[1] = m12 * phi[0] + m22 * phi[1];
-    q = phi[0] * h[0] + phi[1] * h[1];
-    if (q < 0) begin
-      q = 0;
-      count_negative_q++;
-    end
-    den = (longint'(1) <<< (exponent + 10)) - (longint'(1) <<< (exponent + 10 - forget)) + q;
-
-    // Step 4
-    msb = 0;
-    for (int index = 0; index < 63; index++) begin
-      if (den[index])
-        msb = index;
-    end
-    if (msb >= 15)
-      dm = den >>> (msb - 15);
-    else
-      dm = den <<< (15 - msb);
-    rm = (longint'(1) <<< 31) / dm;
-    if (rm > 65535) begin
-      rm = 65535;
-      count_recip_clamp++;
-    end
-
-    // Step 5
-    for (int c = 0; c < 2; c++) begin
-      scaled  = round_shift(h[c] * rm, msb - 8);
-      gain[c] = saturate(scaled, 26);
-      if (gain[c] != scaled)
-        count_gain_limit++;
-    end
-
-    // Steps 6 and 7
-    for (int r = 0; r < 2; r++)
-      residual[r] = saturate(u[r] - round_shift(d[r][0] * phi[0] + d[r][1] * phi[1], 10), 16);
-    for (int r = 0; r < 2; r++) begin
-      for (int c = 0; c < 2; c++) begin
-        step = round_shift(residual[r] * gain[c], 14);
-        if (step != saturate(step, 14))
-          count_step_limit++;
-        entry_sum = d[r][c] + saturate(step, 14);
-        if (entry_sum != saturate(entry_sum, 12))
-          count_entry_limit++;
-        d[r][c] = saturate(entry_sum, 12);
-      end
-    end
-
-    // Steps 8 and 9
-    t11 = m11 - round_shift(h[0] * gain[0], 24);
-    t12 = m12 - round_shift(h[0] * gain[1], 24);
-    t22 = m22 - round_shift(h[1] * gain[1], 24);
-    if (t11 < 0)
-      t11 = 0;
-    if (t22 < 0)
-      t22 = 0;
-    w11 = t11 + (t11 >>> forget) + (t11 >>> (2 * forget));
-    w12 = t12 + (t12 >>> forget) + (t12 >>> (2 * forget));
-    w22 = t22 + (t22 >>> forget) + (t22 >>> (2 * forget));
-
-    // Step 10
-    mx = (w11 > w22) ? w11 : w22;
-    if (mx >= 2048) begin
-      if (exponent > 0) begin
-        w11 = w11 >>> 1;
-        w12 = w12 >>> 1;
-        w22 = w22 >>> 1;
-        exponent--;
-        count_halve++;
-      end else begin
-        w11 = (w11 > 2047) ? 2047 : w11;
-        w22 = (w22 > 2047) ? 2047 : w22;
-        count_clip++;
-      end
-    end else begin
-      if (mx == 0)
-        count_empty++;
-      else if (mx < 1024)
-        count_grow++;
-      while (mx < 1024 && exponent < 31) begin
-        w11 = w11 <<< 1;
-        w12 = w12 <<< 1;
-        w22 = w22 <<< 1;
-        mx  = mx <<< 1;
-        exponent++;
-      end
-    end
-
-    // Step 11. A magnitude of 2048 or more always meets the condition and
-    // is tested first, so the square cannot overflow.
-    if (w11 < 1)
-      w11 = 1;
-    if (w22 < 1)
-      w22 = 1;
-    if (w12 >= 2048 || w12 <= -2048 || w12 * w12 >= w11 * w22) begin
-      smaller = (w11 < w22) ? w11 : w22;
-      w12 = (w12 < 0) ? -(smaller - 1) : (w12 > 0) ? (smaller - 1) : 0;
-      count_definite++;
-    end
-    w12 = saturate(w12, 12);
-
-    for (int r = 0; r < 2; r++) begin
-      for (int c = 0; c < 2; c++)
-        matrix_out[12 * (2 * r + c) +: 12] = d[r][c][11:0];
-    end
-    state_out = {exponent[4:0], w22[10:0], w12[11:0], w11[10:0]};
-  endtask
-
-  // --------------------------------------------------------------------------
   // Model state
   // --------------------------------------------------------------------------
 
-  logic [63:0] cov_model    [4][512];
-  logic [47:0] matrix_model [4][512];
+  logic [63:0] cov_model [4][512];
 
   typedef struct packed {
-    int          edge_index;
-    int          lane;
-    int          slot;
-    logic [47:0] matrix;
-    logic [38:0] state;
+    int edge_index;
+    int lane;
+    int slot;
+    int vector;
   } update_t;
 
   typedef struct packed {
@@ -374,6 +249,8 @@ module rls_tb;
   access_t     pending_captures [$];
   update_t     expected_writes [$];
   word_check_t word_checks [$];
+  logic [5:0]  expected_event [int];
+  int          event_vector [int];
 
   int model_turn       = 0;
   int model_prev_slot  = 0;
@@ -386,14 +263,8 @@ module rls_tb;
   int last_dut_edges   = 0;
   int init_edge_count  = 0;
   bit init_checked     = 1'b0;
-
-  function automatic int limited_forget(input logic [3:0] value);
-    if (value < 2)
-      return 2;
-    if (value > 10)
-      return 10;
-    return int'(value);
-  endfunction
+  int vector_on_lane   = -1;
+  int stage_vector     = -1;
 
   function automatic bit word_busy(input int lane, input int slot);
     foreach (pending_updates[index]) begin
@@ -407,10 +278,23 @@ module rls_tb;
     return 1'b0;
   endfunction
 
-  task automatic start_update(input int edge_index, input int lane, input int slot);
-    update_t     item;
-    logic [63:0] word;
+  task automatic expect_event(input int edge_index, input logic [5:0] code, input int vector);
+    if (expected_event.exists(edge_index))
+      fail($sformatf("two counts expected at edge %0d", edge_index));
+    expected_event[edge_index] = code;
+    event_vector[edge_index]   = vector;
+    if (work_until < edge_index + 1)
+      work_until = edge_index + 1;
+  endtask
 
+  // The vector's word replaces the bank word before the read, and its A, K
+  // and R are driven in the stage 0 cycle. Once all have run, they are
+  // used again from the first.
+  task automatic start_update(input int edge_index, input int lane, input int slot);
+    update_t item;
+
+    if (vector_on_lane != lane)
+      fail($sformatf("bench predicted lane %0d, engine starts lane %0d", vector_on_lane, lane));
     if (word_busy(lane, slot))
       fail($sformatf("update of lane %0d slot %0d meets a pending write of its word", lane, slot));
     if (last_start_edge == edge_index - 1) begin
@@ -421,38 +305,37 @@ module rls_tb;
     last_start_edge = edge_index;
     last_start_lane = lane;
 
-    word = cov_model[lane][slot];
-    if (!word[63]) begin
-      count_flag_skip++;
-      return;
-    end
-
     item.edge_index = edge_index + COMMIT_EDGE;
     item.lane       = lane;
     item.slot       = slot;
-    golden_update(longint'(signed'(obs_phi_h[13*lane +: 13])), longint'(signed'(obs_phi_v[13*lane +: 13])),
-                  {16'd0, obs_mtx[48*lane +: 48]}, word, limited_forget(forget_k), item.matrix, item.state);
+    item.vector     = vector_next % vector_count;
+    cov_model[lane][slot] = vector_word[item.vector];
+    preload_word(lane, slot, vector_word[item.vector]);
     pending_updates.push_back(item);
+    stage_vector = item.vector;
+    vector_next++;
     if (work_until < edge_index + WRITEBACK_EDGE)
       work_until = edge_index + WRITEBACK_EDGE;
   endtask
 
   // One engine edge: the inputs present now are those the edge took in
   task automatic model_edge(input int edge_index);
-    int     slot;
-    int     phase;
-    int     lane;
-    bit     running;
+    int      slot;
+    int      phase;
+    int      lane;
+    bit      running;
     access_t capture;
 
     slot = int'(obs_slot);
-    if (slot == 0 && model_prev_slot == SLOTS - 1)
+    if (slot == 0 && model_prev_slot == SLOTS - 1 && adapt_en)
       model_turn++;
     model_prev_slot = slot;
 
-    if (!model_init_seen || (adapt_en && !model_adapt)) begin
+    if (!model_init_seen || (adapt_en && !model_adapt) || probe_write) begin
       if (adapt_en && !model_adapt && model_init_seen)
         count_restart++;
+      else if (probe_write && model_init_seen && model_adapt)
+        count_probe_restart++;
       model_guard = GUARD_CYCLES;
     end else if (model_guard > 0) begin
       model_guard--;
@@ -462,73 +345,87 @@ module rls_tb;
 
     running = model_adapt && init_done;
     phase   = (slot + model_turn) % 8;
+    if (lfsr_step !== (model_adapt && (&obs_valid)))
+      fail("lfsr_step differs from the registered adapt_en and obs_valid");
+    if (probe_mark !== (running && phase % 2 == 1))
+      fail($sformatf("probe mark %b in phase %0d", probe_mark, phase));
     if (!running)
       return;
 
     if (phase % 2 == 0) begin
       lane = phase / 2;
-      if (model_guard != 0) begin
-        if (obs_valid[lane])
-          count_guard_skip++;
-      end else if (!obs_valid[lane]) begin
-        count_invalid_skip++;
-      end else begin
+      if (model_guard != 0)
+        expect_event(edge_index + COMMIT_EDGE, EVENT_GUARD, -1);
+      else if (!obs_valid[lane])
+        expect_event(edge_index + COMMIT_EDGE, EVENT_VALID, -1);
+      else
         start_update(edge_index, lane, slot);
-      end
     end else begin
       lane = ((phase + 1) / 2) % 4;
-      capture.edge_index = edge_index + KICK_INPUT_EDGE;
+      if (probe_lane !== 2'(lane))
+        fail($sformatf("probe lane %0d, expected %0d", probe_lane, lane));
+      capture.edge_index = edge_index + PROBE_INPUT_EDGE;
       capture.lane       = lane;
       capture.slot       = slot;
       pending_captures.push_back(capture);
       count_capture++;
-      if (work_until < edge_index + KICK_WRITE_EDGE)
-        work_until = edge_index + KICK_WRITE_EDGE;
+      if (work_until < edge_index + PROBE_WRITE_EDGE)
+        work_until = edge_index + PROBE_WRITE_EDGE;
     end
   endtask
 
-  // Resolved when the inputs of the edge are known: the kick that the
-  // capture takes and the history valid that the commit sees
+  // Resolved when the inputs of the edge are known: the probe record that
+  // the capture takes and the history valid that the commit sees
   task automatic resolve_inputs(input int edge_index);
     access_t     capture;
     word_check_t check;
     update_t     item;
+    int          status;
 
     while (pending_captures.size() > 0 && pending_captures[0].edge_index == edge_index) begin
       capture = pending_captures.pop_front();
-      cov_model[capture.lane][capture.slot][63:39] = {kick_flag, kick_applied[24*capture.lane +: 24]};
-      check.edge_index = edge_index + KICK_WRITE_EDGE - KICK_INPUT_EDGE;
+      cov_model[capture.lane][capture.slot][63:61] = probe_record;
+      check.edge_index = edge_index + PROBE_WRITE_EDGE - PROBE_INPUT_EDGE;
       check.lane       = capture.lane;
       check.slot       = capture.slot;
       check.value      = cov_model[capture.lane][capture.slot];
-      check.mask       = {25'h1ffffff, 39'd0};
+      check.mask       = PROBE_MASK;
       word_checks.push_back(check);
     end
 
     while (pending_updates.size() > 0 && pending_updates[0].edge_index == edge_index) begin
-      item = pending_updates.pop_front();
-      if (hist_valid[item.lane]) begin
-        cov_model[item.lane][item.slot][38:0] = item.state;
-        matrix_model[item.lane][item.slot]    = item.matrix;
+      item   = pending_updates.pop_front();
+      status = int'(vector_status[item.vector]);
+      if (!hist_valid[item.lane]) begin
+        expect_event(edge_index, EVENT_VALID, item.vector);
+      end else if (status == 1) begin
+        expect_event(edge_index, EVENT_FLAG, item.vector);
+      end else if (status == 2) begin
+        expect_event(edge_index, EVENT_ALPHA, item.vector);
+      end else if (status == 3) begin
+        expect_event(edge_index, EVENT_BOUND, item.vector);
+      end else begin
+        expect_event(edge_index, EVENT_WRITTEN, item.vector);
+        cov_model[item.lane][item.slot][60:0] = vector_state[item.vector];
         expected_writes.push_back(item);
         check.edge_index = edge_index + WRITEBACK_EDGE - COMMIT_EDGE;
         check.lane       = item.lane;
         check.slot       = item.slot;
-        check.value      = {25'd0, item.state};
-        check.mask       = {25'd0, {39{1'b1}}};
+        check.value      = cov_model[item.lane][item.slot];
+        check.mask       = STATE_MASK;
         word_checks.push_back(check);
-        count_commit++;
-      end else begin
-        count_cancel++;
       end
     end
   endtask
 
   task automatic check_outputs(input int edge_index, input bit ran);
     logic [3:0]  expected_we;
+    logic [5:0]  expected;
+    logic [5:0]  seen;
     logic [63:0] actual;
     word_check_t check;
     update_t     item;
+    int          vector;
 
     expected_we = 4'd0;
     while (expected_writes.size() > 0 && expected_writes[0].edge_index == edge_index) begin
@@ -536,15 +433,36 @@ module rls_tb;
       expected_we[item.lane] = 1'b1;
       if (mtx_addr[9*item.lane +: 9] != 9'(item.slot))
         fail($sformatf("lane %0d matrix address %0d, expected %0d", item.lane, mtx_addr[9*item.lane +: 9], item.slot));
-      if (mtx_data[48*item.lane +: 48] != item.matrix)
-        fail($sformatf("lane %0d slot %0d matrix %h, expected %h", item.lane, item.slot, mtx_data[48*item.lane +: 48], item.matrix));
+      if (mtx_data[48*item.lane +: 48] != vector_result[item.vector]) begin
+        count_vector_fail++;
+        fail($sformatf("D %h, model %h, %s", mtx_data[48*item.lane +: 48], vector_result[item.vector],
+                       vector_text(item.vector)));
+      end
     end
     if (expected_writes.size() > 0 && expected_writes[0].edge_index < edge_index)
       fail("matrix write expected in a cycle that has passed");
     if (mtx_we != expected_we)
       fail($sformatf("matrix write enables %b, expected %b", mtx_we, expected_we));
-    if (update_done != (expected_we != 4'd0))
-      fail($sformatf("update_done %b, expected %b", update_done, expected_we != 4'd0));
+
+    expected = expected_event.exists(edge_index) ? expected_event[edge_index] : 6'd0;
+    vector   = event_vector.exists(edge_index) ? event_vector[edge_index] : -1;
+    seen     = {update_skip, update_done};
+    if (seen !== expected) begin
+      if (vector >= 0) begin
+        count_vector_fail++;
+        fail($sformatf("counts %b, expected %b, %s", seen, expected, vector_text(vector)));
+      end else begin
+        fail($sformatf("counts %b, expected %b", seen, expected));
+      end
+    end
+    for (int index = 0; index < 6; index++) begin
+      if (expected[index])
+        count_event[index]++;
+    end
+    if (expected_event.exists(edge_index)) begin
+      expected_event.delete(edge_index);
+      event_vector.delete(edge_index);
+    end
 
     while (word_checks.size() > 0 && word_checks[0].edge_index <= edge_index) begin
       check  = word_checks.pop_front();
@@ -580,94 +498,23 @@ module rls_tb;
   // --------------------------------------------------------------------------
 
   int  slot_now         = 0;
-  bit  vary_forget      = 1'b0;
   bit  adapt_request    = 1'b0;
-  int  forget_request   = 2;
-  int  special_percent  = 10;
-  bit  quiet_motion     = 1'b0;
+  bit  probe_request    = 1'b0;
   int  invalid_cycles   = 0;
   int  history_cycles   = 0;
   int  jump_in          = -1;
   int  history_drop [4] = '{0, 0, 0, 0};
 
   function automatic logic [12:0] random_motion();
-    int choice;
-    int pick;
-    choice = $urandom_range(99);
-    if (quiet_motion)
-      return 13'd0;
-    if (choice < special_percent) begin
-      pick = $urandom_range(5);
-      case (pick)
-        0:       return 13'd32;
-        1:       return -13'd32;
-        2:       return 13'd0;
-        3:       return 13'h0fff;
-        4:       return 13'h1000;
-        default: return 13'd1;
-      endcase
-    end
-    if (choice < 45)
-      return 13'($urandom);
-    if (choice < 75)
-      return 13'($signed(9'($urandom)));
-    return 13'($signed(5'($urandom)));
-  endfunction
-
-  function automatic logic [11:0] random_kick();
     if ($urandom_range(1) == 0)
-      return 12'($urandom);
-    return 12'($signed(7'($urandom)));
-  endfunction
-
-  function automatic logic [63:0] edge_word();
-    logic [10:0] m11;
-    logic [10:0] m22;
-    logic [11:0] m12;
-    logic [4:0]  exponent;
-    int          product;
-    int          root;
-    case ($urandom_range(6))
-      0:       m11 = 11'd0;
-      1:       m11 = 11'd1;
-      2:       m11 = 11'd2047;
-      3:       m11 = 11'd1024;
-      default: m11 = 11'($urandom);
-    endcase
-    case ($urandom_range(6))
-      0:       m22 = 11'd0;
-      1:       m22 = 11'd1;
-      2:       m22 = 11'd2047;
-      3:       m22 = 11'd1024;
-      default: m22 = 11'($urandom);
-    endcase
-    case ($urandom_range(5))
-      0:       exponent = 5'd0;
-      1:       exponent = 5'd1;
-      2:       exponent = 5'd31;
-      3:       exponent = 5'd30;
-      default: exponent = 5'($urandom);
-    endcase
-    product = int'(m11) * int'(m22);
-    root = 0;
-    while ((root + 1) * (root + 1) <= product)
-      root++;
-    case ($urandom_range(5))
-      0:       m12 = 12'(root);
-      1:       m12 = -12'(root);
-      2:       m12 = 12'd2047;
-      3:       m12 = 12'h800;
-      4:       m12 = 12'd0;
-      default: m12 = 12'($urandom);
-    endcase
-    // A full diagonal at E = 0 overflows on the first update without motion
-    if ($urandom_range(7) == 0)
-      return {1'b1, random_kick(), random_kick(), 5'd0, 11'd2047, 12'd0, 11'd2047};
-    return {($urandom_range(9) != 0), random_kick(), random_kick(), exponent, m22, m12, m11};
+      return 13'($urandom);
+    return 13'($signed(6'($urandom)));
   endfunction
 
   task automatic drive_inputs();
     int next_slot;
+    int next_turn;
+    int next_phase;
 
     if (jump_in == 0) begin
       next_slot = 0;
@@ -683,25 +530,45 @@ module rls_tb;
     if (history_cycles > 0)
       history_cycles--;
 
-    obs_slot  = 9'(slot_now);
-    adapt_en  = adapt_request;
-    forget_k  = 4'(forget_request);
-    kick_flag = ($urandom_range(9) != 0);
+    obs_slot      = 9'(slot_now);
+    adapt_en      = adapt_request;
+    probe_write   = probe_request;
+    probe_request = 1'b0;
+    probe_record  = 3'($urandom);
+
+    // A, K and R of an update now in stage 0, else noise
+    if (stage_vector >= 0) begin
+      probe_a  = vector_probe[stage_vector];
+      forget_k = vector_forget[stage_vector];
+      lfsr     = vector_dither[stage_vector];
+    end else begin
+      probe_a  = 8'($urandom);
+      forget_k = 4'($urandom);
+      lfsr     = 16'($urandom);
+    end
+    stage_vector = -1;
+
     for (int lane = 0; lane < 4; lane++) begin
-      obs_phi_h[13*lane +: 13]    = random_motion();
-      obs_phi_v[13*lane +: 13]    = random_motion();
-      if ($urandom_range(99) < 5) begin
-        obs_phi_h[13*lane +: 13] = 13'd0;
-        obs_phi_v[13*lane +: 13] = 13'd0;
-      end
-      obs_mtx[48*lane +: 48]      = matrix_model[lane][slot_now];
-      obs_valid[lane]             = (invalid_cycles == 0) && ($urandom_range(99) >= 3);
-      kick_applied[24*lane +: 24] = {random_kick(), random_kick()};
+      obs_phi_h[13*lane +: 13] = random_motion();
+      obs_phi_v[13*lane +: 13] = random_motion();
+      obs_mtx[48*lane +: 48]   = {$urandom, $urandom};
+      obs_valid[lane]          = (invalid_cycles == 0) && ($urandom_range(99) >= 3);
       if (history_drop[lane] > 0)
         history_drop[lane]--;
       else if ($urandom_range(999) < 3)
         history_drop[lane] = $urandom_range(1, 40);
       hist_valid[lane] = (history_cycles == 0) && (history_drop[lane] == 0);
+    end
+
+    // The lane that the next observation would update gets the next vector
+    next_turn      = model_turn + ((slot_now == 0 && model_prev_slot == SLOTS - 1 && adapt_en) ? 1 : 0);
+    next_phase     = (slot_now + next_turn) % 8;
+    vector_on_lane = -1;
+    if (next_phase % 2 == 0) begin
+      vector_on_lane = next_phase / 2;
+      obs_phi_h[13*vector_on_lane +: 13] = vector_phi_h[vector_next % vector_count];
+      obs_phi_v[13*vector_on_lane +: 13] = vector_phi_v[vector_next % vector_count];
+      obs_mtx[48*vector_on_lane +: 48]   = vector_matrix[vector_next % vector_count];
     end
   endtask
 
@@ -739,8 +606,6 @@ module rls_tb;
   task automatic run_cycles(input int cycles);
     repeat (cycles) begin
       step_cycle();
-      if (vary_forget && $urandom_range(299) == 0)
-        forget_request = $urandom_range(15);
     end
   endtask
 
@@ -749,25 +614,19 @@ module rls_tb;
   // --------------------------------------------------------------------------
 
   int seed;
-  int turns;
   int stopped_before;
+  int rounds;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("turns=%d", turns))
-      turns = 24;
     void'($urandom(seed));
-    $display("RLS unit testbench, seed %0d, %0d turns", seed, turns);
+    read_vectors();
+    $display("RLS unit testbench, seed %0d, %0d model vectors", seed, vector_count);
 
     for (int bank = 0; bank < 4; bank++) begin
-      for (int address = 0; address < 512; address++) begin
+      for (int address = 0; address < 512; address++)
         cov_model[bank][address] = INITIAL_WORD;
-        if ($urandom_range(1) == 0)
-          matrix_model[bank][address] = {12'd1024, 12'd0, 12'd0, 12'd1024};
-        else
-          matrix_model[bank][address] = {$urandom, $urandom};
-      end
     end
 
     rst_n    = 1'b0;
@@ -776,13 +635,13 @@ module rls_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // Collision check of the bank assertion: a forced kick write during
+    // Collision check of the bank assertion: a forced probe write during
     // the initialisation must be reported by the simulator
     if ($test$plusargs("collide")) begin
       run_cycles(100);
-      force dut.kick_valid = 1'b1;
+      force dut.probe_valid = 1'b1;
       run_cycles(1);
-      release dut.kick_valid;
+      release dut.probe_valid;
       run_cycles(10);
       $fatal(1, "forced bank collision was not reported");
     end
@@ -798,34 +657,25 @@ module rls_tb;
     if (busy)
       fail("busy set while idle");
 
-    // Edge-case words written while the clock is stopped
-    for (int index = 0; index < 800; index++) begin
-      int bank;
-      int address;
-      bank    = $urandom_range(3);
-      address = $urandom_range(SLOTS - 1);
-      cov_model[bank][address] = edge_word();
-      preload_word(bank, address, cov_model[bank][address]);
-    end
-
-    // Normal adaptation, first with the shortest memory
-    adapt_request  = 1'b1;
-    forget_request = 2;
+    // Adaptation with PROBE writes now and then
+    adapt_request = 1'b1;
     run_cycles(3 * SLOTS);
-    vary_forget     = 1'b1;
-    special_percent = 4;
-    run_cycles(turns * SLOTS);
+    probe_request = 1'b1;
+    run_cycles(2 * SLOTS);
+    probe_request = 1'b1;
+    run_cycles(100);
+    probe_request = 1'b1;
+    run_cycles(4 * SLOTS);
 
     // Freezes of random length, some shorter than the drain
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 6; index++) begin
       adapt_request = 1'b0;
       run_cycles((index % 2 == 0) ? $urandom_range(1, 3) : $urandom_range(40, 1500));
       adapt_request = 1'b1;
       run_cycles($urandom_range(SLOTS, 3 * SLOTS));
     end
 
-    // Single-cycle and two-cycle requests from a stopped clock, each with
-    // its own phase parity
+    // Single-cycle and two-cycle requests from a stopped clock
     for (int index = 0; index < 8; index++) begin
       adapt_request = 1'b0;
       run_cycles($urandom_range(40, 60));
@@ -841,18 +691,16 @@ module rls_tb;
     invalid_cycles = 5 + 3 * SLOTS;
     run_cycles(1);
     history_cycles = 4 + 3 * SLOTS;
-    run_cycles(8 * SLOTS);
+    run_cycles(5 * SLOTS);
 
-    // Long growth of P with no motion, down to E = 0
-    if ($test$plusargs("long")) begin
-      vary_forget    = 1'b0;
-      quiet_motion   = 1'b1;
-      forget_request = 2;
-      run_cycles(300 * SLOTS);
-      quiet_motion   = 1'b0;
-      vary_forget    = 1'b1;
-      run_cycles(2 * SLOTS);
+    // The rest of the vectors
+    rounds = 0;
+    while (vector_next < vector_count && rounds < 200) begin
+      run_cycles(SLOTS);
+      rounds++;
     end
+    if (vector_next < vector_count)
+      fail($sformatf("only %0d of %0d vectors were run", vector_next, vector_count));
 
     // Drain
     adapt_request = 1'b0;
@@ -865,24 +713,19 @@ module rls_tb;
       fail("busy or matrix write left set after the drain");
     compare_all_words("at the end");
 
-    $display("updates committed %0d, cancelled at write-back %0d, skipped for flag %0d, invalid %0d, guard %0d",
-             count_commit, count_cancel, count_flag_skip, count_invalid_skip, count_guard_skip);
-    $display("kick captures %0d, back-to-back updates %0d, stopped cycles %0d, restarts %0d, words checked %0d",
-             count_capture, count_back_to_back, count_stopped, count_restart, count_word_check);
-    $display("normalise halve %0d, clip at E=0 %0d, grow %0d, empty %0d, definiteness %0d",
-             count_halve, count_clip, count_grow, count_empty, count_definite);
-    $display("limits: gain %0d, step %0d, entry %0d, reciprocal clamp %0d, negative q %0d",
-             count_gain_limit, count_step_limit, count_entry_limit, count_recip_clamp, count_negative_q);
+    $display("vectors run %0d, vector mismatches %0d", vector_next, count_vector_fail);
+    $display("written %0d, skipped: guard %0d, valid %0d, flag %0d, alpha %0d, bound %0d",
+             count_event[0], count_event[1], count_event[2], count_event[3], count_event[4], count_event[5]);
+    $display("probe writes %0d, back-to-back updates %0d, stopped cycles %0d, restarts %0d, PROBE restarts %0d, words checked %0d",
+             count_capture, count_back_to_back, count_stopped, count_restart, count_probe_restart, count_word_check);
 
-    if (count_commit == 0 || count_cancel == 0 || count_flag_skip == 0 || count_invalid_skip == 0 ||
-        count_guard_skip == 0 || count_back_to_back == 0 || count_restart == 0 || count_realign == 0)
+    for (int index = 0; index < 6; index++) begin
+      if (count_event[index] == 0)
+        fail($sformatf("count %0d was never expected", index));
+    end
+    if (count_back_to_back == 0 || count_restart == 0 || count_probe_restart == 0 || count_realign == 0 ||
+        count_capture == 0)
       fail("a schedule case was not exercised");
-    if (count_halve == 0 || count_clip == 0 || count_grow == 0 || count_empty == 0 || count_definite == 0)
-      fail("a normalisation case was not exercised");
-    if (count_gain_limit == 0 || count_step_limit == 0 || count_entry_limit == 0)
-      fail("a saturation case was not exercised");
-    if (count_recip_clamp == 0 || count_negative_q == 0)
-      fail("the reciprocal clamp or a negative q was not exercised");
 
     if (errors != 0)
       $fatal(1, "RLS unit testbench FAILED with %0d errors", errors);
