@@ -244,7 +244,7 @@ where ``k`` is ``FORGET.K`` limited to 2..15.
 
 All lanes present the same slot in every cycle. The top keeps a turn count
 ``n``, which starts at 0 after reset and counts each ``obs_slot`` step from
-495 to 0 while the RLS region is clocked. The phase of the observation in the
+495 to 0 while ``ADAPT_EN`` is set. The phase of the observation in the
 engine's stage 0 register is ``p = (obs_slot + n) mod 8``.
 
 * ``p = 2b-1 (mod 8)``: slot ``obs_slot`` of lane ``b`` is marked for
@@ -462,6 +462,93 @@ how ``D`` converges. Each plane follows the one-turn recursion
 7 pi/12 from the pickup, radiation damping ``r = 0.999`` per turn and Gaussian
 motion noise ``v`` of 2 LSB rms per turn. ``Bc`` is chosen so that the
 response of ``phi`` to a kick is exactly ``B``.
+
+The probe is ``A = 32`` once every eight turns with ``K = 10``, and the slot is
+slot 4 of lane 0, whose first probe falls in the first turn with valid
+history. The probe-to-motion ratio is ``A`` over the rms of ``phi`` once
+settled, 1.7 to 2.1 in every run that converges. The review's taps
+``T(0) = T(1) = -0.5 I`` and the sets ``-0.3/-0.3`` and ``-0.5/-0.25`` all damp
+the loop at ``D = B^-1``.
+
+6.10 Convergence
+----------------
+
+The model's convergence table (``model/convergence.py --seeds 1 2 3 4``) is
+reproduced below. Each row runs 24,000 turns with noise seed 1. ``Turns to
+5%`` is the turn from which every entry of ``D B - I`` stays within 0.05,
+``Final`` is the largest entry at the end, and ``Start`` says whether the loop
+with the start ``D`` damps or grows. ``Skips a/b`` counts the alpha and bound
+skips, and ``Seeds`` the noise seeds of 1 to 4 that converge.
+
+=================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
+Response B         Start D    Taps        A/rms   K   Turns to 5%  Final   Start   Skips a/b  Seeds
+=================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
+coupled            0          -0.5/-0.5     1.74  10          164   0.006  damped  0/0        4 of 4
+coupled            0          -0.3/-0.3     2.07  10          348   0.011  damped  0/0        4 of 4
+coupled            0          -0.5/-0.25    2.08  10           60   0.011  damped  0/0        4 of 4
+coupled            I          -0.5/-0.5     1.74  10          564   0.009  damped  0/0        4 of 4
+coupled            I          -0.3/-0.3     2.07  10          108   0.011  damped  0/0        4 of 4
+coupled            I          -0.5/-0.25    2.08  10           92   0.010  damped  0/0        4 of 4
+coupled            saturated  -0.5/-0.5     0.03  10           --   1.156  grows   10/54      2 of 4
+coupled            saturated  -0.3/-0.3     2.07  10          452   0.013  grows   0/0        4 of 4
+coupled            saturated  -0.5/-0.25    2.08  10          444   0.014  grows   0/0        4 of 4
+coupled, det < 0   0          -0.5/-0.5     1.78  10          316   0.008  damped  0/0        4 of 4
+coupled, det < 0   0          -0.3/-0.3     2.11  10           92   0.009  damped  0/0        4 of 4
+coupled, det < 0   0          -0.5/-0.25    2.13  10           52   0.011  damped  0/0        4 of 4
+coupled, det < 0   I          -0.5/-0.5     1.79  10         4236   0.013  grows   0/1        3 of 4
+coupled, det < 0   I          -0.3/-0.3     2.11  10           68   0.012  grows   0/0        4 of 4
+coupled, det < 0   I          -0.5/-0.25    2.13  10         1052   0.011  grows   0/0        4 of 4
+coupled, det < 0   saturated  -0.5/-0.5     1.78  10         1444   0.009  damped  0/0        2 of 4
+coupled, det < 0   saturated  -0.3/-0.3     2.11  10          500   0.010  grows   0/0        4 of 4
+coupled, det < 0   saturated  -0.5/-0.25    2.13  10          436   0.015  damped  0/0        4 of 4
+diag(1, -1)        0          -0.5/-0.5     1.71  10         7228   0.012  damped  3/4        3 of 4
+diag(1, -1)        0          -0.3/-0.3     0.03  10           --   1.790  damped  7/37       1 of 4
+diag(1, -1)        0          -0.5/-0.25    2.05  10         7084   0.009  damped  3/3        3 of 4
+diag(1, -1)        I          -0.5/-0.5     0.03  10           --   1.789  grows   3/28       2 of 4
+diag(1, -1)        I          -0.3/-0.3     0.03  10           --   2.375  grows   7/41       0 of 4
+diag(1, -1)        I          -0.5/-0.25    0.03  10           --   1.829  grows   4/7        0 of 4
+diag(1, -1)        saturated  -0.5/-0.5     0.02  10           --   1.905  grows   8/54       0 of 4
+diag(1, -1)        saturated  -0.3/-0.3     0.06  10           --   0.673  grows   2/109      1 of 4
+diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   1.899  grows   10/60      1 of 4
+-I                 0          -0.5/-0.5     1.71  10          524   0.007  damped  0/0        4 of 4
+-I                 0          -0.3/-0.3     2.02  10           84   0.003  damped  0/0        4 of 4
+-I                 0          -0.5/-0.25    2.04  10           44   0.009  damped  0/0        4 of 4
+-I                 I          -0.5/-0.5     0.03  10           --   2.037  grows   5/95       1 of 4
+-I                 I          -0.3/-0.3     2.02  10          220   0.007  grows   0/0        4 of 4
+-I                 I          -0.5/-0.25    2.04  10          108   0.012  grows   1/0        4 of 4
+-I                 saturated  -0.5/-0.5     0.03  10           --   2.734  grows   5/87       2 of 4
+-I                 saturated  -0.3/-0.3     2.02  10          692   0.007  grows   0/2        3 of 4
+-I                 saturated  -0.5/-0.25    2.04  10         1556   0.013  grows   0/1        3 of 4
+=================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
+
+Every case whose start damps the loop converges with seed 1, except
+``B = diag(1, -1)`` from ``D = 0`` with the taps ``-0.3/-0.3``. For that
+response ``z'Bz = 0`` for every sign pair, so the first update under the weak
+prior sets ``D`` near ``2 zz'``, which inverts the vertical plane. Starts that
+invert a plane make the loop grow by 1.2 to 3.5 per turn, and the motion
+reaches the ADC's full scale within a few turns, before the probe can
+identify anything. Half of these converge all the same. The model keeps each
+case that does not converge as an expected failure with its figures.
+
+The further cases of the model give the following results.
+
+===========================================  ==========================================
+Case                                         Result
+===========================================  ==========================================
+Kicks pinned at ``KICK_LIMIT`` = 64          0.68% of feedback kicks limited, largest
+                                             applied kick 51, within 5% after 364 turns
+Beam lost in turns 8,000 to 12,000           460 updates skipped at the bound, D moves
+                                             by 76 LSB at most, within 5% 2,572 turns
+                                             after the beam returns
+Vertical plane dead in turns 8,000 to        462 updates skipped at the bound, D moves
+12,000                                       by 74 LSB at most, within 5% 2,500 turns
+                                             after the plane returns
+Slot empty from reset to turn 8,000          D runs to saturation under the weak prior
+                                             (713 updates written, 287 skipped), within
+                                             5% 244 turns after the bunch arrives
+``PROBE`` = 0, feedback off, guard after a   No update written
+``PROBE`` write
+===========================================  ==========================================
 
 7 Initialisation
 ================
