@@ -55,6 +55,7 @@ place_pin -pin_name clk -layer Metal4 -location [list $field_end $lane_height] \
   -force_to_die_boundary
 # Pins one track apart, so that the widest bus group fits between two via
 # stacks of the edge row
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance 1 -min_distance_in_tracks
 

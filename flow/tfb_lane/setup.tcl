@@ -28,6 +28,11 @@ set pin_field_length     300.0
 set pin_field_margin      10.0
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
+
+# Metal2 and Metal4 need 0.144 um2 of area. A pin of 0.2 x 0.52 um with a via
+# landed from each side merged to 0.142 um2 in the top's GDS (rules M2.d and
+# M4.d of the kit's extra deck), so every pin is drawn 0.8 um long.
+set pin_length            0.80
 set pin_groups            {clk rst_n smp_ kick_ obs_ mtx_ cfg_ sts_ scan_ test_mode}
 
 # Layers
