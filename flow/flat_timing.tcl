@@ -104,6 +104,7 @@ foreach clock [all_clocks] {
 
 set lane_arrivals {}
 set top_arrivals  {}
+set region_arrivals [dict create]
 set macro_arrivals {}
 set latest_pin ""
 set earliest_pin ""
@@ -120,6 +121,10 @@ foreach pin [all_registers -clock_pins -clock $core_clock] {
     lappend lane_arrivals $arrival
   } else {
     lappend top_arrivals $arrival
+    if {![regexp {^(u_[a-z0-9_]+)\.} $name -> region]} {
+      set region "tfb_top"
+    }
+    dict lappend region_arrivals $region $arrival
   }
 }
 
@@ -176,6 +181,22 @@ foreach lane $lanes {
 }
 lassign [spread $pin_arrivals] pin_min pin_max
 set pin_spread [expr {$pin_max - $pin_min}]
+
+# Regional drivers for the tap latency table: each gate's clock pin and the
+# registers of each top region, without derates
+puts $summary ""
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set clock_pin [get_pins [get_full_name $gate]/CLK]
+  puts $summary [format "%-34s         %6.3f ns" "[get_full_name $gate] clock pin" \
+    [get_property $clock_pin arrival_max_rise]]
+}
+foreach region [lsort [dict keys $region_arrivals]] {
+  set values [dict get $region_arrivals $region]
+  lassign [spread $values] region_min region_max
+  set region_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $summary [format "%-34s %6d  %6.3f to %6.3f ns, mean %6.3f ns" "$region registers" \
+    [llength $values] $region_min $region_max $region_mean]
+}
 
 # Regional gates, enable slack with the derates back on
 
