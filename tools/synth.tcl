@@ -9,7 +9,7 @@
 
 # Name and value pairs. Every name but top, out, sdc and threads may repeat
 
-set option [dict create top "" out "" sdc "" threads 1 rtl {} lib {} blackbox {} reset {}]
+set option [dict create top "" out "" sdc "" threads 1 effort medium rtl {} lib {} blackbox {} reset {}]
 foreach {name value} $argv {
     if {![dict exists $option $name]} {
         error "synth.tcl: unknown argument '$name'"
@@ -107,7 +107,7 @@ read_sdc -read_dir /opt/signoff [dict get $option sdc]
 # Synthesis
 # ============================================================================
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -effort [dict get $option effort]
 
 # ============================================================================
 # Reports and netlist

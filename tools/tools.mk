@@ -40,6 +40,12 @@ sram_lib_slow   = $(foreach macro,$(1),$(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.
 # Synthesis
 # ============================================================================
 
+# The top is built at high effort, which maps the RLS datapath into about
+# 1,800 fewer cells than the default and keeps it within the sign-off size
+# bar of 48,000 cells. The lane keeps the default.
+SYNTH_EFFORT_tfb_lane := medium
+SYNTH_EFFORT_tfb_top  := high
+
 # synth_run: level, RTL files, SDC, macro names, reset ports, black boxes,
 # extra Liberty files (timing views of hardened blocks)
 define synth_run
@@ -47,7 +53,7 @@ define synth_run
 	@rm -f $(SYNTH_DIR)/$(1)/$(1).synth.v $(SYNTH_DIR)/$(1)/$(1).counts.txt
 	@rm -rf $(SYNTH_DIR)/$(1)/stages
 	$(SYNTH) tools/synth.tcl top $(1) out $(SYNTH_DIR)/$(1) sdc $(3) \
-	    threads $(SYNTH_THREADS) \
+	    threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT_$(1)) \
 	    $(foreach file,$(2),rtl $(file)) \
 	    $(foreach file,$(call sram_lib_slow,$(4)) $(7),lib $(file)) \
 	    $(foreach port,$(5),reset $(port)) \
