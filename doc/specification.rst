@@ -373,7 +373,8 @@ Step   Computation                                                      Bits
 7      ``D[r][c] = sat12(D[r][c] + sat14((e_r*h_c + d1) >>> (msb-8)))``, 12
        with the dither ``d1 = R << (msb-24)`` where ``msb >= 24`` and
        ``R >> (24-msb)`` otherwise
-8      ``t_rc = M_rc - round_(msb+2)(a_r * h_c)``                       33
+8      ``t_rc = M_rc - round_(msb-8)(round_10(a_r) * h_c)``, with       33
+       ``round_10(a_r)`` in 18 bits
 9      ``w_rc = t_rc + ((t_rc + d2) >>> k) + round_2k(t_rc)``, the      33
        division by ``lambda``, with the dither ``d2 = R >> (16-k)``
 10     Normalisation: with ``L`` the bit length of ``max |w_rc|`` and   14
@@ -483,65 +484,66 @@ skips, and ``Seeds`` the noise seeds of 1 to 4 that converge.
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
 Response B         Start D    Taps        A/rms   K   Turns to 5%  Final   Start   Skips a/b  Seeds
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
-coupled            0          -0.5/-0.5     1.74  10          164   0.006  damped  0/0        4 of 4
-coupled            0          -0.3/-0.3     2.07  10          348   0.011  damped  0/0        4 of 4
+coupled            0          -0.5/-0.5     1.74  10          196   0.005  damped  0/0        4 of 4
+coupled            0          -0.3/-0.3     2.06  10          348   0.012  damped  0/0        4 of 4
 coupled            0          -0.5/-0.25    2.08  10           60   0.011  damped  0/0        4 of 4
-coupled            I          -0.5/-0.5     1.74  10          564   0.009  damped  0/0        4 of 4
-coupled            I          -0.3/-0.3     2.07  10          108   0.011  damped  0/0        4 of 4
-coupled            I          -0.5/-0.25    2.08  10           92   0.010  damped  0/0        4 of 4
-coupled            saturated  -0.5/-0.5     0.03  10           --   1.156  grows   10/54      2 of 4
-coupled            saturated  -0.3/-0.3     2.07  10          452   0.013  grows   0/0        4 of 4
-coupled            saturated  -0.5/-0.25    2.08  10          444   0.014  grows   0/0        4 of 4
-coupled, det < 0   0          -0.5/-0.5     1.78  10          316   0.008  damped  0/0        4 of 4
+coupled            I          -0.5/-0.5     1.74  10          540   0.008  damped  0/0        4 of 4
+coupled            I          -0.3/-0.3     2.07  10          108   0.013  damped  0/0        4 of 4
+coupled            I          -0.5/-0.25    2.08  10           92   0.008  damped  0/0        4 of 4
+coupled            saturated  -0.5/-0.5     0.03  10           --   1.762  grows   13/81      2 of 4
+coupled            saturated  -0.3/-0.3     2.06  10          396   0.017  grows   0/0        4 of 4
+coupled            saturated  -0.5/-0.25    2.08  10          452   0.013  grows   0/0        4 of 4
+coupled, det < 0   0          -0.5/-0.5     1.78  10          300   0.009  damped  0/0        4 of 4
 coupled, det < 0   0          -0.3/-0.3     2.11  10           92   0.009  damped  0/0        4 of 4
-coupled, det < 0   0          -0.5/-0.25    2.13  10           52   0.011  damped  0/0        4 of 4
-coupled, det < 0   I          -0.5/-0.5     1.79  10         4236   0.013  grows   0/1        3 of 4
-coupled, det < 0   I          -0.3/-0.3     2.11  10           68   0.012  grows   0/0        4 of 4
-coupled, det < 0   I          -0.5/-0.25    2.13  10         1052   0.011  grows   0/0        4 of 4
-coupled, det < 0   saturated  -0.5/-0.5     1.78  10         1444   0.009  damped  0/0        2 of 4
-coupled, det < 0   saturated  -0.3/-0.3     2.11  10          500   0.010  grows   0/0        4 of 4
-coupled, det < 0   saturated  -0.5/-0.25    2.13  10          436   0.015  damped  0/0        4 of 4
-diag(1, -1)        0          -0.5/-0.5     1.71  10         7228   0.012  damped  3/4        3 of 4
-diag(1, -1)        0          -0.3/-0.3     0.03  10           --   1.790  damped  7/37       1 of 4
-diag(1, -1)        0          -0.5/-0.25    2.05  10         7084   0.009  damped  3/3        3 of 4
-diag(1, -1)        I          -0.5/-0.5     0.03  10           --   1.789  grows   3/28       2 of 4
-diag(1, -1)        I          -0.3/-0.3     0.03  10           --   2.375  grows   7/41       0 of 4
-diag(1, -1)        I          -0.5/-0.25    0.03  10           --   1.829  grows   4/7        0 of 4
-diag(1, -1)        saturated  -0.5/-0.5     0.02  10           --   1.905  grows   8/54       0 of 4
-diag(1, -1)        saturated  -0.3/-0.3     0.06  10           --   0.673  grows   2/109      1 of 4
-diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   1.899  grows   10/60      1 of 4
--I                 0          -0.5/-0.5     1.71  10          524   0.007  damped  0/0        4 of 4
+coupled, det < 0   0          -0.5/-0.25    2.13  10           52   0.013  damped  0/0        4 of 4
+coupled, det < 0   I          -0.5/-0.5     1.79  10         4364   0.007  grows   0/1        3 of 4
+coupled, det < 0   I          -0.3/-0.3     2.11  10           68   0.013  grows   0/0        4 of 4
+coupled, det < 0   I          -0.5/-0.25    2.13  10         1100   0.011  grows   0/0        4 of 4
+coupled, det < 0   saturated  -0.5/-0.5     1.79  10         1444   0.014  damped  0/0        2 of 4
+coupled, det < 0   saturated  -0.3/-0.3     2.11  10          532   0.012  grows   0/0        4 of 4
+coupled, det < 0   saturated  -0.5/-0.25    2.13  10          452   0.012  damped  0/0        4 of 4
+diag(1, -1)        0          -0.5/-0.5     1.72  10         7300   0.014  damped  3/4        3 of 4
+diag(1, -1)        0          -0.3/-0.3     2.03  10         3052   0.011  damped  5/3        2 of 4
+diag(1, -1)        0          -0.5/-0.25    2.05  10         7084   0.010  damped  3/4        3 of 4
+diag(1, -1)        I          -0.5/-0.5     0.03  10           --   2.013  grows   2/37       2 of 4
+diag(1, -1)        I          -0.3/-0.3     0.03  10           --   2.238  grows   4/28       1 of 4
+diag(1, -1)        I          -0.5/-0.25    0.03  10           --   1.533  grows   5/5        0 of 4
+diag(1, -1)        saturated  -0.5/-0.5     0.02  10           --   1.370  grows   7/30       0 of 4
+diag(1, -1)        saturated  -0.3/-0.3     1.43  10           --   0.573  grows   4/70       1 of 4
+diag(1, -1)        saturated  -0.5/-0.25    1.94  10           --   0.253  grows   8/44       1 of 4
+-I                 0          -0.5/-0.5     1.71  10          628   0.007  damped  0/0        4 of 4
 -I                 0          -0.3/-0.3     2.02  10           84   0.003  damped  0/0        4 of 4
 -I                 0          -0.5/-0.25    2.04  10           44   0.009  damped  0/0        4 of 4
--I                 I          -0.5/-0.5     0.03  10           --   2.037  grows   5/95       1 of 4
+-I                 I          -0.5/-0.5     0.04  10           --   2.769  grows   5/45       1 of 4
 -I                 I          -0.3/-0.3     2.02  10          220   0.007  grows   0/0        4 of 4
--I                 I          -0.5/-0.25    2.04  10          108   0.012  grows   1/0        4 of 4
--I                 saturated  -0.5/-0.5     0.03  10           --   2.734  grows   5/87       2 of 4
--I                 saturated  -0.3/-0.3     2.02  10          692   0.007  grows   0/2        3 of 4
--I                 saturated  -0.5/-0.25    2.04  10         1556   0.013  grows   0/1        3 of 4
+-I                 I          -0.5/-0.25    2.04  10          148   0.014  grows   1/0        4 of 4
+-I                 saturated  -0.5/-0.5     0.03  10           --   2.149  grows   1/61       2 of 4
+-I                 saturated  -0.3/-0.3     2.02  10          700   0.008  grows   0/2        3 of 4
+-I                 saturated  -0.5/-0.25    2.04  10         1604   0.016  grows   0/1        3 of 4
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
 
-Every case whose start damps the loop converges with seed 1, except
-``B = diag(1, -1)`` from ``D = 0`` with the taps ``-0.3/-0.3``. For that
-response ``z'Bz = 0`` for every sign pair, so the first update under the weak
-prior sets ``D`` near ``2 zz'``, which inverts the vertical plane. Starts that
-invert a plane make the loop grow by 1.2 to 3.5 per turn, and the motion
-reaches the ADC's full scale within a few turns, before the probe can
-identify anything. Half of these converge all the same. The model keeps each
-case that does not converge as an expected failure with its figures.
+Every case whose start damps the loop converges with seed 1. The slowest
+are those with ``B = diag(1, -1)``: for that response ``z'Bz = 0`` for every
+sign pair, so the first update under the weak prior sets ``D`` near ``2 zz'``,
+which inverts the vertical plane until the data overrule it, and with other
+seeds one or two of them do not converge. Starts that invert a plane make the
+loop grow by 1.2 to 3.5 per turn, and the motion reaches the ADC's full scale
+within a few turns, before the probe can identify anything. Half of these
+converge all the same. The model keeps each case that does not converge as an
+expected failure with its figures.
 
 The further cases of the model give the following results.
 
 ===========================================  ==========================================
 Case                                         Result
 ===========================================  ==========================================
-Kicks pinned at ``KICK_LIMIT`` = 64          0.68% of feedback kicks limited, largest
-                                             applied kick 51, within 5% after 364 turns
-Beam lost in turns 8,000 to 12,000           460 updates skipped at the bound, D moves
-                                             by 76 LSB at most, within 5% 2,572 turns
+Kicks pinned at ``KICK_LIMIT`` = 64          0.66% of feedback kicks limited, largest
+                                             applied kick 50, within 5% after 524 turns
+Beam lost in turns 8,000 to 12,000           454 updates skipped at the bound, D moves
+                                             by 88 LSB at most, within 5% 4,116 turns
                                              after the beam returns
-Vertical plane dead in turns 8,000 to        462 updates skipped at the bound, D moves
-12,000                                       by 74 LSB at most, within 5% 2,500 turns
+Vertical plane dead in turns 8,000 to        457 updates skipped at the bound, D moves
+12,000                                       by 81 LSB at most, within 5% 3,476 turns
                                              after the plane returns
 Slot empty from reset to turn 8,000          D runs to saturation under the weak prior
                                              (713 updates written, 287 skipped), within

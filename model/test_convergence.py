@@ -13,39 +13,34 @@ import tfb_model as tfb
 # Measured with seed 1, lane 0, slot 4, 24000 turns
 UNSTABLE_START = {
     "coupled | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.57 per turn, the ADC saturates (rms motion 1371 LSB) "
-        "and the error is 1.201 after 24000 turns",
+        "start D grows the motion by 1.57 per turn, the ADC saturates and the error is 1.762 "
+        "after 24000 turns",
     "diag(1, -1) | I | -0.5/-0.5":
-        "start D inverts the vertical plane (growth 1.31 per turn), the ADC saturates "
-        "(rms motion 1119 LSB) and the error is 2.130 after 24000 turns",
+        "start D inverts the vertical plane (growth 1.31 per turn), the ADC saturates and the "
+        "error is 2.013 after 24000 turns",
     "diag(1, -1) | I | -0.3/-0.3":
-        "start D inverts the vertical plane (growth 1.21 per turn), the ADC saturates "
-        "(rms motion 1119 LSB) and the error is 2.146 after 24000 turns",
+        "start D inverts the vertical plane (growth 1.21 per turn), the ADC saturates and the "
+        "error is 2.238 after 24000 turns",
     "diag(1, -1) | I | -0.5/-0.25":
-        "start D inverts the vertical plane (growth 1.27 per turn), the ADC saturates "
-        "(rms motion 1118 LSB) and the error is 1.603 after 24000 turns",
+        "start D inverts the vertical plane (growth 1.27 per turn), the ADC saturates and the "
+        "error is 1.533 after 24000 turns",
     "diag(1, -1) | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.38 per turn. The loop recovers (rms motion 22 LSB) "
-        "but the error is still 0.229 after 24000 turns",
+        "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 1.370 "
+        "after 24000 turns",
     "diag(1, -1) | saturated | -0.3/-0.3":
-        "start D grows the motion by 1.29 per turn, the ADC saturates (rms motion 1440 LSB) "
-        "and the error is 1.611 after 24000 turns",
+        "start D grows the motion by 1.29 per turn. The loop recovers (A/rms 1.43) but the "
+        "error is still 0.573 after 24000 turns",
     "diag(1, -1) | saturated | -0.5/-0.25":
-        "start D grows the motion by 1.32 per turn, the ADC saturates (rms motion 1258 LSB) "
-        "and the error is 2.999 after 24000 turns",
+        "start D grows the motion by 1.32 per turn. The loop recovers (A/rms 1.94) but the "
+        "error is still 0.253 after 24000 turns",
     "-I | I | -0.5/-0.5":
-        "start D inverts both planes (growth 1.69 per turn), the ADC saturates "
-        "(rms motion 913 LSB) and the error is 2.999 after 24000 turns",
+        "start D inverts both planes (growth 1.69 per turn), the ADC saturates and the error "
+        "is 2.769 after 24000 turns",
     "-I | saturated | -0.5/-0.5":
-        "start D grows the motion by 3.43 per turn, the ADC saturates (rms motion 1118 LSB) "
-        "and the error is 2.174 after 24000 turns",
+        "start D grows the motion by 3.43 per turn, the ADC saturates and the error is 2.149 "
+        "after 24000 turns",
 }
-DAMPED_START = {
-    "diag(1, -1) | 0 | -0.3/-0.3":
-        "the start is damped, but the first written update sets D to 964 in every entry, which "
-        "inverts the vertical plane. The ADC saturates (rms motion 1117 LSB) and the error is "
-        "2.233 after 24000 turns",
-}
+DAMPED_START = {}
 
 
 def case_params():

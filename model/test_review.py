@@ -19,8 +19,8 @@ def converged(figures):
 # ----------------------------------------------------------------------------
 
 @pytest.mark.xfail(strict=True, reason="the reset D = I inverts both planes of the response -1 "
-                   "(growth 1.69 per turn), the ADC saturates (rms motion 913 LSB) and the error "
-                   "is 2.999 after 24000 turns")
+                   "(growth 1.69 per turn), the ADC saturates (rms motion 911 LSB) and the error "
+                   "is 2.769 after 24000 turns")
 def test_case1_taps_half():
     figures = review.case_r1(1)
     assert converged(figures), figures
@@ -28,7 +28,7 @@ def test_case1_taps_half():
 
 @pytest.mark.xfail(strict=True, reason="taps of -2.0 leave the loop unstable even at D = B^-1 "
                    "(growth 1.45 per turn, 3.54 at the reset D), the ADC saturates (rms motion "
-                   "1226 LSB) and the error is 1.378 after 24000 turns")
+                   "1486 LSB) and the error is 0.535 after 24000 turns")
 def test_case1_taps_two():
     figures = review.case_r1(4)
     assert converged(figures), figures

@@ -305,8 +305,9 @@ def rls_update(word, phi, matrix, probe, forget, dither):
                              for col in range(2))
                        for row in range(2))
 
-    # Steps 8 and 9, covariance and forgetting
-    t = tuple(m - round_shift(a[row] * h[col], msb + 2)
+    # Steps 8 and 9, covariance and forgetting, with a rounded to 18 bits
+    a_short = tuple(round_shift(value, 10) for value in a)
+    t = tuple(m - round_shift(a_short[row] * h[col], msb - 8)
               for (row, col), m in zip(((0, 0), (0, 1), (1, 0), (1, 1)), word.mantissas))
     dither_forget = dither >> (16 - forget)
     w = tuple(value + ((value + dither_forget) >> forget) + round_shift(value, 2 * forget) for value in t)

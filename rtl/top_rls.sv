@@ -450,7 +450,7 @@ module top_rls (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 19, gain row h, error e and a
+  // Stage 19, gain row h, error e and a rounded to 18 bits
   // --------------------------------------------------------------------------
 
   logic signed [32:0] gain_product_h;
@@ -467,9 +467,9 @@ module top_rls (
   logic signed [17:0] h_v19;
   logic signed [15:0] e_h19;
   logic signed [15:0] e_v19;
-  logic signed [27:0] a1_19;
-  logic signed [27:0] a2_19;
-  logic [5:0]         msb_pipe    [19:21];
+  logic signed [17:0] a1_19;
+  logic signed [17:0] a2_19;
+  logic [5:0]         msb_pipe    [19:20];
   logic [3:0]         length_pipe [19:23];
 
   always_ff @(posedge clk) begin
@@ -477,51 +477,41 @@ module top_rls (
     h_v19          <= 18'((gain_product_v + 33'sd8192) >>> 14);
     e_h19          <= limit16(probe_h - 17'(predict_h18));
     e_v19          <= limit16(probe_v - 17'(predict_v18));
-    a1_19          <= 28'(product_11h18) + 28'(product_12v18);
-    a2_19          <= 28'(product_21h18) + 28'(product_22v18);
+    a1_19          <= 18'((28'(product_11h18) + 28'(product_12v18) + 28'sd512) >>> 10);
+    a2_19          <= 18'((28'(product_21h18) + 28'(product_22v18) + 28'sd512) >>> 10);
     msb_pipe[19]   <= msb18;
     length_pipe[19] <= bit_length(amplitude_pipe[18]);
-    for (int stage = 20; stage <= 21; stage++)
-      msb_pipe[stage] <= msb_pipe[stage-1];
+    msb_pipe[20]   <= msb_pipe[19];
     for (int stage = 20; stage <= 23; stage++)
       length_pipe[stage] <= length_pipe[stage-1];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 20, e h products and a h partial products
+  // Stage 20, e h and a h products
   // --------------------------------------------------------------------------
 
-  // a h is split at gain bit 9 and summed in the next stage
   logic signed [33:0] step_hh20;
   logic signed [33:0] step_hv20;
   logic signed [33:0] step_vh20;
   logic signed [33:0] step_vv20;
-  logic signed [37:0] shrink_low_11_20;
-  logic signed [36:0] shrink_high_11_20;
-  logic signed [37:0] shrink_low_12_20;
-  logic signed [36:0] shrink_high_12_20;
-  logic signed [37:0] shrink_low_21_20;
-  logic signed [36:0] shrink_high_21_20;
-  logic signed [37:0] shrink_low_22_20;
-  logic signed [36:0] shrink_high_22_20;
+  logic signed [35:0] shrink_11_20;
+  logic signed [35:0] shrink_12_20;
+  logic signed [35:0] shrink_21_20;
+  logic signed [35:0] shrink_22_20;
 
   always_ff @(posedge clk) begin
     step_hh20         <= e_h19 * h_h19;
     step_hv20         <= e_h19 * h_v19;
     step_vh20         <= e_v19 * h_h19;
     step_vv20         <= e_v19 * h_v19;
-    shrink_low_11_20  <= a1_19 * signed'({1'b0, h_h19[8:0]});
-    shrink_high_11_20 <= a1_19 * signed'(h_h19[17:9]);
-    shrink_low_12_20  <= a1_19 * signed'({1'b0, h_v19[8:0]});
-    shrink_high_12_20 <= a1_19 * signed'(h_v19[17:9]);
-    shrink_low_21_20  <= a2_19 * signed'({1'b0, h_h19[8:0]});
-    shrink_high_21_20 <= a2_19 * signed'(h_h19[17:9]);
-    shrink_low_22_20  <= a2_19 * signed'({1'b0, h_v19[8:0]});
-    shrink_high_22_20 <= a2_19 * signed'(h_v19[17:9]);
+    shrink_11_20      <= a1_19 * h_h19;
+    shrink_12_20      <= a1_19 * h_v19;
+    shrink_21_20      <= a2_19 * h_h19;
+    shrink_22_20      <= a2_19 * h_v19;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 21, matrix step aligned to 16 fraction bits, a h summed
+  // Stage 21, matrix step aligned to 16 fraction bits, a h shifted
   // --------------------------------------------------------------------------
 
   // (p + d1) >>> (msb-8) equals (p 2^(24-msb) + R) >>> 16 taken with a
@@ -543,24 +533,29 @@ module top_rls (
   logic signed [30:0] aligned_hv21;
   logic signed [30:0] aligned_vh21;
   logic signed [30:0] aligned_vv21;
-  logic signed [43:0] shrink_11_21;
-  logic signed [43:0] shrink_12_21;
-  logic signed [43:0] shrink_21_21;
-  logic signed [43:0] shrink_22_21;
+  logic signed [31:0] shrink_11_21;
+  logic signed [31:0] shrink_12_21;
+  logic signed [31:0] shrink_21_21;
+  logic signed [31:0] shrink_22_21;
+  logic [5:0]         round_shift;
+
+  // round_(msb-8) is a floor shift by msb-9, then an increment and a shift
+  // by one, which stage 23 folds into its subtraction
+  assign round_shift = msb_pipe[20] - 6'd9;
 
   always_ff @(posedge clk) begin
     aligned_hh21 <= aligned_step(step_hh20, msb_pipe[20]);
     aligned_hv21 <= aligned_step(step_hv20, msb_pipe[20]);
     aligned_vh21 <= aligned_step(step_vh20, msb_pipe[20]);
     aligned_vv21 <= aligned_step(step_vv20, msb_pipe[20]);
-    shrink_11_21 <= 44'(shrink_low_11_20) + (44'(shrink_high_11_20) <<< 9);
-    shrink_12_21 <= 44'(shrink_low_12_20) + (44'(shrink_high_12_20) <<< 9);
-    shrink_21_21 <= 44'(shrink_low_21_20) + (44'(shrink_high_21_20) <<< 9);
-    shrink_22_21 <= 44'(shrink_low_22_20) + (44'(shrink_high_22_20) <<< 9);
+    shrink_11_21 <= 32'(shrink_11_20 >>> round_shift);
+    shrink_12_21 <= 32'(shrink_12_20 >>> round_shift);
+    shrink_21_21 <= 32'(shrink_21_20 >>> round_shift);
+    shrink_22_21 <= 32'(shrink_22_20 >>> round_shift);
   end
 
   // --------------------------------------------------------------------------
-  // Stage 22, new matrix, a h shifted
+  // Stage 22, new matrix
   // --------------------------------------------------------------------------
 
   function automatic logic signed [11:0] new_entry(input logic signed [11:0] old_entry,
@@ -573,16 +568,11 @@ module top_rls (
     return limit12(15'(old_entry) + 15'(limit14(step)));
   endfunction
 
-  // round_(msb+2) is a floor shift by msb+1, then an increment and a shift
-  // by one, which the next stage folds into its subtraction
   logic [47:0]        matrix_new_pipe [22:24];
-  logic [5:0]         round_shift;
   logic signed [31:0] shrink_11_22;
   logic signed [31:0] shrink_12_22;
   logic signed [31:0] shrink_21_22;
   logic signed [31:0] shrink_22_22;
-
-  assign round_shift = msb_pipe[21] + 6'd1;
 
   always_ff @(posedge clk) begin
     matrix_new_pipe[22][11:0]  <= new_entry(entry(matrix_pipe[21], 0), aligned_hh21, dither_pipe[21]);
@@ -591,14 +581,14 @@ module top_rls (
     matrix_new_pipe[22][47:36] <= new_entry(entry(matrix_pipe[21], 3), aligned_vv21, dither_pipe[21]);
     matrix_new_pipe[23]        <= matrix_new_pipe[22];
     matrix_new_pipe[24]        <= matrix_new_pipe[23];
-    shrink_11_22               <= 32'(shrink_11_21 >>> round_shift);
-    shrink_12_22               <= 32'(shrink_12_21 >>> round_shift);
-    shrink_21_22               <= 32'(shrink_21_21 >>> round_shift);
-    shrink_22_22               <= 32'(shrink_22_21 >>> round_shift);
+    shrink_11_22               <= shrink_11_21;
+    shrink_12_22               <= shrink_12_21;
+    shrink_21_22               <= shrink_21_21;
+    shrink_22_22               <= shrink_22_21;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 23, t = M - round_(msb+2)(a h)
+  // Stage 23, t = M - round_(msb-8)(round_10(a) h)
   // --------------------------------------------------------------------------
 
   // M - ((y + 1) >>> 1) is M + ~(y >>> 1) + ~y[0]
