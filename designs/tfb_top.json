@@ -87,14 +87,15 @@
       "+test=workload",
       "+test=saturation",
       "+test=adapt_no_feedback",
-      "+test=idle_restart",
+      "+test=closed_loop",
+      "+test=idle_restart,tap_commit",
       "+test=adapt_switch",
-      "+test=tap_commit",
       "+test=turn_marker",
       "+test=apb_access",
-      "+test=reset_traffic",
+      "+test=reset_traffic,reset_handshake",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_handshake"
+      "+test=probe_marks,probe_zero,probe_write",
+      "+test=probe_limit,skip_counters"
     ]
   },
   "spec": "doc/specification.rst",

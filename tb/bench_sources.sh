@@ -18,3 +18,4 @@ echo "$SRAM_MODELS/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
 echo "$SRAM_MODELS/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
 echo tb/tfb_tb_pkg.sv
 echo tb/tfb_tb.sv
+echo tb/lane_flush_check.sv

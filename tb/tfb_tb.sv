@@ -97,6 +97,7 @@ module tfb_tb;
   int     errors          = 0;
   int     kick_errors     = 0;
   longint watchdog_cycles = 400000;
+  longint watchdog_from   = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -132,10 +133,11 @@ module tfb_tb;
   int      marker_restart_at = -1;
   longint  marker_at_cycle   = -1;
   int      amplitude         = 1500;
+  int      amplitude_floor   = 0;
   int      drive_slot        = 0;
   int      drive_turn        = 0;
 
-  localparam int VECTOR_MAX = 16384;
+  localparam int VECTOR_MAX = 24576;
 
   // The top bit of every entry marks a line that the file did not fill
   logic [97:0] stim_mem   [VECTOR_MAX];
@@ -154,6 +156,10 @@ module tfb_tb;
   function automatic logic [11:0] random_sample();
     int value;
     value = int'($urandom_range(2 * amplitude)) - amplitude;
+    if (amplitude_floor > 0) begin
+      value = amplitude_floor + int'($urandom_range(amplitude - amplitude_floor));
+      if ($urandom_range(1) == 1) value = -value;
+    end
     return 12'(saturate(value, 12));
   endfunction
 
@@ -187,6 +193,8 @@ module tfb_tb;
   int     marker_events   = 0;
   int     run_state       = OFF;
   int     fb_state        = OFF;
+  int     adapt_state     = OFF;
+  bit     config_changing = 1'b0;
   bit     golden_ok       = 1'b0;
   bit     track_on        = 1'b0;
   bit     period_on       = 1'b0;
@@ -208,6 +216,13 @@ module tfb_tb;
   bit commit_pending = 1'b0;
   int kick_limit   [2];
   int hist         [LANES][SLOTS][3][2];
+  int probe_amplitude = 0;
+
+  // Largest kick limit that can be in force, for the DAC range check
+  int     limit_bound    [2];
+  int     limit_next     [2];
+  longint limit_settle   = -1;
+  int     range_errors   = 0;
 
   // Expectation of every sample in flight
   localparam int RING        = 64;
@@ -218,6 +233,13 @@ module tfb_tb;
   localparam int KIND_VECTOR = 4;
   localparam int KIND_TRACK  = 5;
   localparam int KIND_PERIOD = 6;
+  localparam int KIND_PROBE  = 7;
+
+  // LFSR steps before each sample's stage 0, fewest and most
+  longint      lfsr_low   = 0;
+  longint      lfsr_high  = 0;
+  longint      rec_lfsr_low  [RING];
+  longint      rec_lfsr_high [RING];
 
   longint      rec_cycle  [RING];
   int          rec_kind   [RING];
@@ -243,6 +265,20 @@ module tfb_tb;
   logic [23:0] period_kick [LANES][SLOTS][2];
   int          period_first_turn = 0;
   int          period_checked    = 0;
+
+  // Kicks logged for the probe analysis
+  localparam int PROBE_LOG = 8192;
+
+  bit          probe_log_on  = 1'b0;
+  int          probe_count   = 0;
+  int          probe_checked = 0;
+  longint      probe_cycle [PROBE_LOG];
+  longint      probe_low   [PROBE_LOG];
+  longint      probe_high  [PROBE_LOG];
+  int          probe_slot  [PROBE_LOG];
+  int          probe_turn  [PROBE_LOG];
+  logic [95:0] probe_gold  [PROBE_LOG];
+  logic [95:0] probe_seen  [PROBE_LOG];
 
   initial begin
     for (int index = 0; index < RING; index++) begin
@@ -282,9 +318,21 @@ module tfb_tb;
       tap_shadow[tap] = 0;
       tap_active[tap] = 0;
     end
-    commit_pending = 1'b0;
-    kick_limit[0]  = 2047;
-    kick_limit[1]  = 2047;
+    commit_pending  = 1'b0;
+    kick_limit[0]   = 2047;
+    kick_limit[1]   = 2047;
+    limit_bound     = kick_limit;
+    limit_settle    = -1;
+    probe_amplitude = 0;
+  endfunction
+
+  // The feedback kick is limited below KICK_LIMIT by the probe amplitude
+  function automatic int feedback_limit(int plane);
+    return kick_limit[plane] > probe_amplitude ? kick_limit[plane] - probe_amplitude : 0;
+  endfunction
+
+  function automatic bit probe_enabled();
+    return probe_amplitude != 0 && probe_amplitude <= kick_limit[0] && probe_amplitude <= kick_limit[1];
   endfunction
 
   // FIR and decoupling of one sample in every lane, D = identity
@@ -311,7 +359,7 @@ module tfb_tb;
       end
       for (int row = 0; row < 2; row++) begin
         sum  = longint'(1024) * longint'(f[row]);
-        kick = limit_kick(int'(saturate(round_shift(sum, 10), 12)), kick_limit[row]);
+        kick = limit_kick(int'(saturate(round_shift(sum, 10), 12)), feedback_limit(row));
         kicks[24 * lane + 12 * row +: 12] = 12'(kick);
       end
       for (int plane = 0; plane < 2; plane++) begin
@@ -323,12 +371,31 @@ module tfb_tb;
     return kicks;
   endfunction
 
+  // Outside a logged window the probes are not modelled, so a kick that may
+  // carry one is only range-checked
   function automatic int classify(bit valid);
     if (!valid || core_in_reset || fb_state == OFF) return KIND_ZERO;
+    if (probe_log_on && fb_state == ON) return KIND_PROBE;
+    if (config_changing) return KIND_ANY;
     if (period_on && fb_state == ON) return KIND_PERIOD;
     if (!golden_ok) return KIND_ANY;
     if (fb_state != ON) return KIND_EITHER;
-    return track_on ? KIND_TRACK : KIND_GOLD;
+    if (track_on) return KIND_TRACK;
+    if (adapt_state != OFF && probe_enabled()) return KIND_ANY;
+    return KIND_GOLD;
+  endfunction
+
+  // Samples still in the pipeline when the limits, the probe or adaptation
+  // change
+  function automatic void pending_config_unknown();
+    longint past;
+    int     index;
+    for (int age = 0; age < LATENCY; age++) begin
+      past  = cycle - age;
+      index = int'(past % RING);
+      if (past < 1 || rec_cycle[index] != past) continue;
+      if (rec_kind[index] == KIND_GOLD || rec_kind[index] == KIND_EITHER) rec_kind[index] = KIND_ANY;
+    end
   endfunction
 
   // A realignment clears the valid bit of every sample still inside the
@@ -447,6 +514,22 @@ module tfb_tb;
     end
 
     if (realign) invalidate_pipeline();
+    count_lfsr_steps();
+  endfunction
+
+  // The LFSR steps for every observation in stage 0 that is valid while
+  // adaptation is on, counted here at the sample's stage 0
+  function automatic void count_lfsr_steps();
+    longint past;
+    int     index;
+    past  = cycle - STAGE0_DELAY;
+    index = int'(past % RING);
+    if (past < 1 || rec_cycle[index] != past) return;
+    rec_lfsr_low[index]  = lfsr_low;
+    rec_lfsr_high[index] = lfsr_high;
+    if (!rec_valid[index] || core_in_reset) return;
+    if (adapt_state == ON) lfsr_low++;
+    if (adapt_state != OFF) lfsr_high++;
   endfunction
 
   // ==========================================================================
@@ -484,12 +567,32 @@ module tfb_tb;
     end
   endfunction
 
+  // A kick that differs from the golden by exactly the probe amplitude in
+  // both planes is a probe, not a changed matrix
+  function automatic bit is_probe(logic [95:0] seen, logic [95:0] gold, int lane);
+    int difference;
+    if (probe_amplitude == 0) return 1'b0;
+    for (int plane = 0; plane < 2; plane++) begin
+      difference = bus_value(seen, lane, plane) - bus_value(gold, lane, plane);
+      if (difference != probe_amplitude && difference != -probe_amplitude) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit golden_or_probe(logic [95:0] seen, logic [95:0] gold);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (seen[24 * lane +: 24] !== gold[24 * lane +: 24] && !is_probe(seen, gold, lane)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_track(int index, logic [95:0] seen);
     int slot;
     slot = rec_slot[index];
     if (seen !== '0 && track_first_closed < 0) track_first_closed = rec_cycle[index];
     for (int lane = 0; lane < LANES; lane++) begin
-      if (seen[24 * lane +: 24] !== rec_gold[index][24 * lane +: 24] && dev_turn[lane][slot] < 0) begin
+      if (seen[24 * lane +: 24] !== rec_gold[index][24 * lane +: 24] && dev_turn[lane][slot] < 0 &&
+          !is_probe(seen, rec_gold[index], lane)) begin
         dev_turn[lane][slot] = rec_turn[index];
       end
     end
@@ -514,11 +617,65 @@ module tfb_tb;
     end
   endfunction
 
+  function automatic void log_probe(int index, logic [95:0] seen);
+    if (probe_count >= PROBE_LOG) return;
+    probe_cycle[probe_count] = rec_cycle[index];
+    probe_low[probe_count]   = rec_lfsr_low[index];
+    probe_high[probe_count]  = rec_lfsr_high[index];
+    probe_slot[probe_count]  = rec_slot[index];
+    probe_turn[probe_count]  = rec_turn[index];
+    probe_gold[probe_count]  = rec_gold[index];
+    probe_seen[probe_count]  = seen;
+    probe_count++;
+  endfunction
+
+  // Every applied kick lies within the kick limit of its plane
+  function automatic void check_range(logic [95:0] seen);
+    int value;
+    if (limit_settle >= 0 && cycle >= limit_settle) begin
+      limit_bound  = limit_next;
+      limit_settle = -1;
+    end
+    if (core_in_reset || $isunknown(seen)) return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        value = bus_value(seen, lane, plane);
+        if (value > limit_bound[plane] || value < -limit_bound[plane]) begin
+          range_errors++;
+          if (range_errors <= 8) begin
+            fail($sformatf("lane %0d %s kick %0d is outside the kick limit %0d", lane, plane == 0 ? "h" : "v",
+                           value, limit_bound[plane]));
+          end else begin
+            errors++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // A KICK_LIMIT write widens the bound at once and narrows it only once
+  // the write has surely reached the merge
+  function automatic void note_limit_write(logic [31:0] data, bit accepted);
+    int written [2];
+    written[0] = int'(data[10:0]);
+    written[1] = int'(data[26:16]);
+    for (int plane = 0; plane < 2; plane++) begin
+      if (written[plane] > limit_bound[plane]) limit_bound[plane] = written[plane];
+    end
+    if (accepted) begin
+      limit_next   = written;
+      limit_settle = cycle + LATENCY + 4;
+    end else begin
+      limit_settle = -1;
+    end
+  endfunction
+
   function automatic void check_output();
     longint      sampled;
     int          index;
     logic [95:0] seen;
     seen = dac_data;
+    check_range(seen);
 
     if (vector_log_on && cycle >= vector_base && cycle - vector_base < VECTOR_MAX + 64) begin
       seen_log[cycle - vector_base] = seen;
@@ -544,7 +701,7 @@ module tfb_tb;
         if (seen !== rec_gold[index]) report_kick("kick differs from the golden", index, rec_gold[index], seen);
       end
       KIND_EITHER: begin
-        if (seen !== '0 && seen !== rec_gold[index]) begin
+        if (seen !== '0 && !golden_or_probe(seen, rec_gold[index])) begin
           report_kick("kick neither zero nor golden while the switch changes", index, rec_gold[index], seen);
         end
         if (track_on && seen !== '0 && track_first_closed < 0) track_first_closed = sampled;
@@ -552,6 +709,7 @@ module tfb_tb;
       KIND_VECTOR: check_vector(index, seen);
       KIND_TRACK:  check_track(index, seen);
       KIND_PERIOD: check_period(index, seen);
+      KIND_PROBE:  log_probe(index, seen);
       default: ;
     endcase
   endfunction
@@ -620,7 +778,7 @@ module tfb_tb;
   // ==========================================================================
 
   always @(posedge core_clk) begin
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_from > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, watchdog_cycles));
       $display("BENCH FAIL (%0d failed checks)", errors);
       $finish;
@@ -722,6 +880,7 @@ module tfb_tb;
     pwrite         = write;
     paddr          = address;
     pwdata         = write ? write_data : 32'h0;
+    if (write && address[11:2] == ADDR_KICK_LIMIT[11:2]) note_limit_write(write_data, 1'b0);
     apb_start      = cycle;
     apb_start_time = $realtime;
     apb_in_setup   = 1'b1;
@@ -757,6 +916,7 @@ module tfb_tb;
     penable      = 1'b0;
     pwrite       = 1'b0;
     apb_end_time = $realtime;
+    if (write && done && !error && address[11:2] == ADDR_KICK_LIMIT[11:2]) note_limit_write(write_data, 1'b1);
     if (!done && presetn === 1'b1) begin
       fail($sformatf("APB %s at 0x%03h did not complete in %0d pclk cycles",
                      write ? "write" : "read", address, APB_TIMEOUT));
@@ -840,6 +1000,9 @@ module tfb_tb;
     mdl_count      = 0;
     fb_state       = OFF;
     run_state      = OFF;
+    adapt_state    = OFF;
+    lfsr_low       = 0;
+    lfsr_high      = 0;
     x_check_from   = 1 << 30;
     reset_golden();
     pending_zero();
@@ -964,8 +1127,16 @@ module tfb_tb;
       pending_switch_unknown();
     end
     if (old_run != new_run) run_state = CHANGING;
+    if ((adapt_state == ON) != adapt) begin
+      adapt_state     = CHANGING;
+      config_changing = 1'b1;
+      pending_config_unknown();
+    end
     reg_write(ADDR_CTRL, {30'h0, adapt, feedback});
     fb_state = feedback ? ON : OFF;
+    if (adapt_state == CHANGING) wait_cycles(2);
+    adapt_state     = adapt ? ON : OFF;
+    config_changing = 1'b0;
     if (old_run && !new_run) wait_cycles(64);
     run_state = new_run ? ON : OFF;
   endtask
@@ -1088,12 +1259,80 @@ module tfb_tb;
     expect_read(ADDR_FORGET, FORGET_RESET, what);
     expect_read(ADDR_KICK_LIMIT, KICK_LIMIT_RESET, what);
     expect_read(ADDR_UPDATES, 32'h0, what);
+    expect_read(ADDR_PROBE, 32'h0, what);
+    for (int cause = 0; cause < SKIPS; cause++) expect_read(skip_address(cause), 32'h0, what);
     for (int lane = 0; lane < LANES; lane++) expect_read(ADDR_GAIN + 12'(4 * lane), GAIN_RESET, what);
     for (int tap = 0; tap < 4 * fir_taps; tap++) expect_read(ADDR_TAP + 12'(4 * tap), 32'h0, what);
     reg_read(ADDR_STATUS, status);
     if (status[11:0] !== 12'h001) begin
       fail($sformatf("%s: STATUS reads %h after reset", what, status));
     end
+  endtask
+
+  // ==========================================================================
+  // Update counters
+  // ==========================================================================
+
+  // UPDATES and the five skip counters, index 0 for UPDATES and 1 + cause
+  // for each skip. Every update that starts is counted once among them.
+  localparam int COUNTERS = 1 + SKIPS;
+
+  typedef longint counts_t [COUNTERS];
+
+  function automatic string counter_name(int index);
+    return index == 0 ? "UPDATES" : SKIP_NAME[index - 1];
+  endfunction
+
+  longint counts_cycle = 0;
+
+  task automatic read_counts(output counts_t counts);
+    logic [31:0] data;
+    counts_cycle = cycle;
+    reg_read(ADDR_UPDATES, data);
+    counts[0] = longint'(data);
+    for (int cause = 0; cause < SKIPS; cause++) begin
+      reg_read(skip_address(cause), data);
+      if (data[31:16] !== 16'h0) fail($sformatf("%s reads %h, above its 16 bits", SKIP_NAME[cause], data));
+      counts[1 + cause] = longint'(data[15:0]);
+    end
+  endtask
+
+  // Growth between two readings, across the wrap of each counter
+  function automatic longint counter_growth(counts_t earlier, counts_t later, int index);
+    longint span;
+    span = index == 0 ? 64'h1_0000_0000 : 64'h1_0000;
+    return (later[index] - earlier[index] + span) % span;
+  endfunction
+
+  function automatic string counts_text(counts_t counts);
+    string text;
+    text = "";
+    for (int index = 0; index < COUNTERS; index++) text = {text, $sformatf(" %s %0d", counter_name(index), counts[index])};
+    return text;
+  endfunction
+
+  // Updates with a valid observation outside the restart guard, whether
+  // written or skipped for the flag, alpha or the bound
+  function automatic longint judged_updates(counts_t counts);
+    return counts[0] + counts[1 + SKIP_FLAG] + counts[1 + SKIP_ALPHA] + counts[1 + SKIP_BOUND];
+  endfunction
+
+  task automatic expect_growth(counts_t earlier, counts_t later, int index, longint low, longint high, string what);
+    longint growth;
+    growth = counter_growth(earlier, later, index);
+    if (growth < low || growth > high) begin
+      fail($sformatf("%s: %s grew by %0d, expected %0d to %0d", what, counter_name(index), growth, low, high));
+    end
+  endtask
+
+  task automatic expect_still(counts_t earlier, counts_t later, int index, string what);
+    expect_growth(earlier, later, index, 0, 0, what);
+  endtask
+
+  // A counter that counts every start grows by half the cycles between two
+  // readings while they run, give or take the spread of each reading
+  task automatic expect_rate(counts_t earlier, counts_t later, longint cycles, int index, string what);
+    expect_growth(earlier, later, index, cycles / 2 - 6, cycles / 2 + 6, what);
   endtask
 
   // ==========================================================================
@@ -1123,9 +1362,10 @@ module tfb_tb;
                    name, config_count, vector_count, expect_count));
   endtask
 
-  // Realigns the lanes at UPDATE_CUT_SLOT of the given turn. Every update
-  // stops there, so UPDATES holds still while history is invalid.
-  task automatic cut_updates_at(int turn, output logic [31:0] updates, output bit closed_before);
+  // Realigns the lanes at UPDATE_CUT_SLOT of the given turn. From there
+  // every update is skipped for history not valid, so the updates judged on
+  // their data hold still while history is invalid.
+  task automatic cut_updates_at(int turn, output counts_t counts, output bit closed_before);
     wait_turn(turn);
     if (mdl_turn != turn || drive_slot >= UPDATE_CUT_SLOT) begin
       fail("testbench schedule: the update cut came too late");
@@ -1134,60 +1374,133 @@ module tfb_tb;
     marker_restart_at = UPDATE_CUT_SLOT;
     wait_turn(turn + 1);
     wait_cycles(300);
-    reg_read(ADDR_UPDATES, updates);
+    read_counts(counts);
   endtask
 
-  // Two episodes of closed switch, the second 8 turns shorter, both cut at
-  // the same slot with the same turn-count parity. Their update counts must
-  // differ by the 8 * 248 updates of 8 full turns.
-  task automatic check_update_count(logic [31:0] updates_start);
-    logic [31:0] updates_first;
-    logic [31:0] updates_second;
-    longint      count_first;
-    longint      count_second;
-    int          cut_turn;
-    int          full_first;
-    int          full_second;
-    int          valid_turn;
-    bit          closed_first;
-    bit          closed_second;
+  // Two episodes of closed switch after a realignment, the second 8 turns
+  // shorter, both cut at the same slot with the same turn-count parity.
+  // Their judged updates must differ by the 8 * 248 of 8 full turns.
+  localparam int EPISODE_TURNS = 10;
 
-    if (!closed_seen) begin
-      fail("update count: the feedback switch never closed during the stream");
-      return;
-    end
+  task automatic check_update_count();
+    counts_t counts_cut;
+    counts_t counts_first;
+    counts_t counts_second;
+    longint  count_first;
+    longint  count_second;
+    int      full_turns [2];
+    int      valid_turn;
+    bit      closed_before;
+    bit      closed_episode;
+
     phase("update count episodes");
-    cut_turn = mdl_turn + 1;
-    while (cut_turn - closed_turn - 1 < 8 || (cut_turn - closed_turn - 1) % 2 != 0) cut_turn++;
-    full_first = cut_turn - closed_turn - 1;
-    cut_updates_at(cut_turn, updates_first, closed_first);
-    if (!closed_first) begin
-      fail("update count: the switch opened before the first cut, so the count cannot be derived");
-      return;
+    full_turns[0] = EPISODE_TURNS;
+    full_turns[1] = EPISODE_TURNS - 8;
+    cut_updates_at(mdl_turn + 1, counts_cut, closed_before);
+    for (int episode = 0; episode < 2; episode++) begin
+      valid_turn    = mdl_turn + 3;
+      closed_seen   = 1'b0;
+      closed_broken = 1'b0;
+      if (episode == 0) cut_updates_at(valid_turn + full_turns[0] + 1, counts_first, closed_episode);
+      else cut_updates_at(valid_turn + full_turns[1] + 1, counts_second, closed_episode);
+      if (!closed_seen || closed_turn != valid_turn || !closed_episode) begin
+        fail($sformatf("update count: the switch did not stay closed from the expected turn in episode %0d", episode + 1));
+      end
     end
 
-    valid_turn  = mdl_turn + 3;
-    full_second = full_first - 8;
-    closed_seen   = 1'b0;
-    closed_broken = 1'b0;
-    cut_updates_at(valid_turn + full_second + 1, updates_second, closed_second);
-    if (!closed_seen || closed_turn != valid_turn || !closed_second) begin
-      fail("update count: the switch did not stay closed from the expected turn in the second episode");
-    end
-
-    count_first  = longint'(updates_first) - longint'(updates_start);
-    count_second = longint'(updates_second) - longint'(updates_first);
-    note($sformatf("UPDATES %0d at the stream start, %0d after %0d full turns and %0d slots, %0d after %0d more",
-                   updates_start, updates_first, full_first, UPDATE_CUT_SLOT, updates_second, full_second));
+    count_first  = judged_updates(counts_first) - judged_updates(counts_cut);
+    count_second = judged_updates(counts_second) - judged_updates(counts_first);
+    note($sformatf("counters after the first cut:%s", counts_text(counts_cut)));
+    note($sformatf("counters after episode 1:%s", counts_text(counts_first)));
+    note($sformatf("counters after episode 2:%s", counts_text(counts_second)));
     if (count_first - count_second != 8 * UPDATES_A_TURN) begin
-      fail($sformatf("UPDATES grew by %0d and %0d in episodes 8 turns apart, a difference of %0d instead of %0d",
+      fail($sformatf("judged updates grew by %0d and %0d in episodes 8 turns apart, a difference of %0d instead of %0d",
                      count_first, count_second, count_first - count_second, 8 * UPDATES_A_TURN));
     end
-    if (count_first < full_first * UPDATES_A_TURN ||
-        count_first > full_first * UPDATES_A_TURN + UPDATE_CUT_SLOT / 2 + 1) begin
-      fail($sformatf("UPDATES grew by %0d over %0d full turns and %0d slots, outside %0d to %0d", count_first,
-                     full_first, UPDATE_CUT_SLOT, full_first * UPDATES_A_TURN,
-                     full_first * UPDATES_A_TURN + UPDATE_CUT_SLOT / 2 + 1));
+
+    // The first valid turn's updates find the flag of a probe made while
+    // the switch was open, and the episode ends UPDATE_CUT_SLOT slots into
+    // its last turn
+    if (count_first < (full_turns[0] + 1) * UPDATES_A_TURN ||
+        count_first > (full_turns[0] + 1) * UPDATES_A_TURN + UPDATE_CUT_SLOT / 2 + 1) begin
+      fail($sformatf("judged updates grew by %0d over %0d full turns and %0d slots, outside %0d to %0d", count_first,
+                     full_turns[0] + 1, UPDATE_CUT_SLOT, (full_turns[0] + 1) * UPDATES_A_TURN,
+                     (full_turns[0] + 1) * UPDATES_A_TURN + UPDATE_CUT_SLOT / 2 + 1));
+    end
+    expect_still(counts_cut, counts_second, 1 + SKIP_GUARD, "update count episodes");
+    if (probe_enabled()) begin
+      expect_growth(counts_first, counts_second, 1 + SKIP_FLAG, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1,
+                    "first valid turn of episode 2");
+    end
+    if (counter_growth(counts_cut, counts_second, 0) == 0) fail("no update was written in either episode");
+  endtask
+
+  // ==========================================================================
+  // Expected counters of a case
+  // ==========================================================================
+
+  // The case table of the cases' README gives UPDATES, SKIP_FLAG,
+  // SKIP_ALPHA and SKIP_BOUND once the stream has drained, from a reset
+  int case_counts [4];
+  bit case_counts_known = 1'b0;
+
+  localparam int CASE_COUNTER [4] = '{0, 1 + SKIP_FLAG, 1 + SKIP_ALPHA, 1 + SKIP_BOUND};
+
+  task automatic read_case_counts(string name);
+    int    file;
+    string line;
+    string word;
+    int    lines;
+    int    values [4];
+    case_counts_known = 1'b0;
+    file = $fopen("tests/cases/README.rst", "r");
+    if (file == 0) begin
+      fail("tests/cases/README.rst cannot be read");
+      return;
+    end
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0) break;
+      if ($sscanf(line, "%s %d %d %d %d %d", word, lines, values[0], values[1], values[2], values[3]) == 6
+          && word == name) begin
+        case_counts       = values;
+        case_counts_known = 1'b1;
+      end
+    end
+    $fclose(file);
+    if (case_counts_known) begin
+      note($sformatf("case %s: UPDATES %0d, SKIP_FLAG %0d, SKIP_ALPHA %0d, SKIP_BOUND %0d expected at the end",
+                     name, case_counts[0], case_counts[1], case_counts[2], case_counts[3]));
+    end else begin
+      note($sformatf("case %s: the cases' README gives no counters, so only the episodes are counted", name));
+    end
+  endtask
+
+  // The freeze reaches the engine a few cycles after the stream, and the
+  // updates started in between land in one known group: written or judged
+  // on alpha or the bound with feedback on, skipped for the flag without
+  task automatic check_case_counts(counts_t counts, bit feedback, longint extra_most);
+    longint seen;
+    longint excess;
+    excess = 0;
+    for (int index = 0; index < 4; index++) begin
+      seen = counts[CASE_COUNTER[index]];
+      if (seen < case_counts[index]) begin
+        fail($sformatf("%s is %0d at the end of the stream, expected %0d", counter_name(CASE_COUNTER[index]), seen,
+                       case_counts[index]));
+      end else if (seen > case_counts[index]) begin
+        if (feedback == (index == 1)) begin
+          fail($sformatf("%s is %0d at the end of the stream, expected exactly %0d", counter_name(CASE_COUNTER[index]),
+                         seen, case_counts[index]));
+        end
+        excess += seen - case_counts[index];
+      end
+    end
+    if (excess > extra_most) begin
+      fail($sformatf("counters exceed the case by %0d updates, but at most %0d started after the stream", excess,
+                     extra_most));
+    end else begin
+      note($sformatf("counters match the case, with %0d updates started after the stream (at most %0d)", excess,
+                     extra_most));
     end
   endtask
 
@@ -1218,7 +1531,7 @@ module tfb_tb;
     end else if (matching == 0) begin
       latency = 4;
       for (int delay = 4; delay <= 20; delay++) if (mismatches[delay] < mismatches[latency]) latency = delay;
-      fail($sformatf("no alignment matches the vectors, fewest mismatches (%0d) at %0d cycles",
+      fail($sformatf("no alignment fits the vectors, fewest mismatches (%0d) at %0d cycles",
                      mismatches[latency], latency));
     end else begin
       if (figures) fail($sformatf("%0d alignments match the vectors, so latency cannot be measured", matching));
@@ -1255,6 +1568,11 @@ module tfb_tb;
     logic [31:0] updates_reset;
     logic [31:0] updates_start;
     logic [31:0] updates_end;
+    counts_t     counts_before;
+    counts_t     counts_after;
+    longint      cycles_before;
+    longint      stream_end;
+    longint      freeze_done;
     bit          error;
     int          waits;
     bit          done;
@@ -1263,12 +1581,13 @@ module tfb_tb;
     longint      cycles_start;
 
     load_case(name);
+    read_case_counts(name);
     if (vector_count == 0 || expect_count == 0 || config_count == 0) begin
       fail($sformatf("case %s has no vectors to run", name));
       return;
     end
     if (expect_count < vector_count) fail("expect.hex is shorter than stim.hex");
-    watchdog_cycles = 2 * INIT_CYCLES + 600 + vector_count + 12 * SLOTS + 20 * config_count + 4000;
+    watchdog_cycles = 2 * INIT_CYCLES + 600 + vector_count + 32 * SLOTS + 20 * config_count + 4000;
 
     power_up();
     reg_read(ADDR_UPDATES, updates_reset);
@@ -1278,12 +1597,14 @@ module tfb_tb;
     for (int write = 0; write < config_count; write++) begin
       apb_transfer(1'b1, config_mem[2 * write][11:0], config_mem[2 * write + 1][31:0], data, error, waits, done);
       if (!done || error) refused++;
+      else track_write(config_mem[2 * write][11:0], config_mem[2 * write + 1][31:0]);
     end
     if (refused > 0) note($sformatf("%0d configuration writes ended with pslverr", refused));
     reg_read(ADDR_CTRL, ctrl);
-    run_state = ctrl[1:0] != 2'b00 ? ON : OFF;
-    fb_state  = ctrl[0] ? ON : OFF;
-    golden_ok = 1'b0;
+    run_state   = ctrl[1:0] != 2'b00 ? ON : OFF;
+    fb_state    = ctrl[0] ? ON : OFF;
+    adapt_state = ctrl[1] ? ON : OFF;
+    golden_ok   = 1'b0;
 
     wait_cycles(600);
     reg_read(ADDR_UPDATES, updates_start);
@@ -1299,6 +1620,23 @@ module tfb_tb;
     window_mark   = vector_base;
     window_until  = vector_base + vector_count;
     wait (vector_index == vector_count);
+    stream_end = cycle;
+
+    // Adaptation is frozen once the last line has passed the engine's
+    // stage 0, so that its probe is still applied. The feedback switch is
+    // left as it was, because the last kicks are still in the pipeline.
+    freeze_done = -1;
+    if (ctrl[1]) begin
+      while (cycle < stream_end + STAGE0_DELAY + 1) @(posedge core_clk);
+      reg_write(ADDR_CTRL, {31'h0, ctrl[0]});
+      adapt_state = OFF;
+      freeze_done = apb_done;
+      if (!ctrl[0]) begin
+        wait_cycles(64);
+        run_state = OFF;
+      end
+    end
+
     wait_cycles(LATENCY + 24);
     if (dac_clk_edges - edges_start < cycle - cycles_start - 1 || dac_clk_edges - edges_start > cycle - cycles_start + 1) begin
       fail($sformatf("dac_clk had %0d rising edges in %0d core cycles", dac_clk_edges - edges_start,
@@ -1314,9 +1652,30 @@ module tfb_tb;
       note($sformatf("all %0d lines match expect.hex", vector_checked));
     end
     analyse_vectors(figures);
+    vector_log_on = 1'b0;
+
+    if (ctrl[1]) begin
+      phase("counters after the stream");
+      wait_cycles(64);
+      read_counts(counts_after);
+      note($sformatf("counters once the stream has drained:%s", counts_text(counts_after)));
+      if (case_counts_known) check_case_counts(counts_after, ctrl[0], (freeze_done - stream_end - STAGE0_DELAY) / 2 + 2);
+    end
 
     if (ctrl[1:0] == 2'b11) begin
-      check_update_count(updates_start);
+      ctrl_write(1'b1, 1'b1);
+      check_update_count();
+    end else if (ctrl[1]) begin
+      phase("adaptation alone after the stream");
+      ctrl_write(1'b0, 1'b1);
+      wait_valid_and_turn();
+      wait_turn(mdl_turn + 1);
+      read_counts(counts_before);
+      cycles_before = counts_cycle;
+      wait_turn(mdl_turn + 2);
+      read_counts(counts_after);
+      expect_still(counts_before, counts_after, 0, "adaptation alone");
+      expect_rate(counts_before, counts_after, counts_cycle - cycles_before, 1 + SKIP_FLAG, "adaptation alone");
     end else begin
       wait_cycles(SLOTS);
       reg_read(ADDR_UPDATES, updates_end);
@@ -1326,8 +1685,17 @@ module tfb_tb;
         note($sformatf("UPDATES stayed at %0d with CTRL %0d", updates_end, ctrl[1:0]));
       end
     end
-    vector_log_on = 1'b0;
   endtask
+
+  // Keeps the reference's limits and probe amplitude in step with writes
+  // that do not go through its own tasks
+  function automatic void track_write(logic [11:0] address, logic [31:0] data);
+    if (address[11:2] == ADDR_KICK_LIMIT[11:2]) begin
+      kick_limit[0] = int'(data[10:0]);
+      kick_limit[1] = int'(data[26:16]);
+    end
+    if (address[11:2] == ADDR_PROBE[11:2]) probe_amplitude = int'(data[7:0]);
+  endfunction
 
   // ==========================================================================
   // Feedback restart after a long idle
@@ -1385,20 +1753,25 @@ module tfb_tb;
     int best_offset;
     int best_match;
     int best_early;
+    int best_off;
     int best_expected;
     int match;
     int early;
+    int off_schedule;
     int expected_count;
     int capture;
     int expected;
+    int changed;
 
     best_offset   = -1;
     best_match    = -1;
     best_early    = 0;
+    best_off      = 0;
     best_expected = 0;
     for (int offset = 0; offset < 8; offset++) begin
       match          = 0;
       early          = 0;
+      off_schedule   = 0;
       expected_count = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
@@ -1408,24 +1781,31 @@ module tfb_tb;
             capture++;
           end
           expected = capture + 2;
+          changed  = dev_turn[lane][slot];
           if (expected <= last_turn) expected_count++;
-          if (dev_turn[lane][slot] >= 0 && dev_turn[lane][slot] < expected) early++;
-          else if (expected <= last_turn && dev_turn[lane][slot] == expected) match++;
+          if (changed < 0) continue;
+          if (changed < expected) early++;
+          else if ((changed - expected) % 8 != 0) off_schedule++;
+          else match++;
         end
       end
       if (match > best_match) begin
         best_offset   = offset;
         best_match    = match;
         best_early    = early;
+        best_off      = off_schedule;
         best_expected = expected_count;
       end
     end
 
-    note($sformatf("update phase: turn offset %0d, %0d of %0d slots first adapted in their own turn, %0d early",
-                   best_offset, best_match, best_expected, best_early));
+    // An update skipped for alpha or the bound leaves the slot's matrix to
+    // its update eight turns later, and a small change of D can first show
+    // in a later turn, so only early changes are failures
+    note($sformatf("update phase: turn offset %0d, %0d of %0d slots first adapted in a turn of their schedule, %0d early, %0d off it",
+                   best_offset, best_match, best_expected, best_early, best_off));
     if (best_early != 0) fail($sformatf("%0d slot matrices changed before their update turn", best_early));
-    if (best_match * 10 < best_expected * 9) begin
-      fail($sformatf("only %0d of %0d slots adapted in the turn the update schedule gives", best_match,
+    if (best_match * 2 < best_expected) begin
+      fail($sformatf("only %0d of %0d slots adapted in the turns the update schedule gives", best_match,
                      best_expected));
     end
   endtask
@@ -1436,6 +1816,9 @@ module tfb_tb;
     logic [31:0] updates_c;
     logic [31:0] updates_d;
     logic [31:0] status;
+    counts_t     counts_a;
+    counts_t     counts_b;
+    longint      cycles_a;
     int          first_turn;
     int          freeze_turn;
 
@@ -1446,9 +1829,15 @@ module tfb_tb;
     start_traffic();
 
     phase("adaptation on, feedback off for 16 turns");
+    write_probe(ADAPT_PROBE);
     ctrl_write(1'b0, 1'b1);
     reg_read(ADDR_UPDATES, updates_a);
-    wait_turn(mdl_turn + 16);
+    wait_turn(mdl_turn + 5);
+    read_counts(counts_a);
+    cycles_a = counts_cycle;
+    wait_turn(mdl_turn + 11);
+    read_counts(counts_b);
+    expect_rate(counts_a, counts_b, counts_cycle - cycles_a, 1 + SKIP_FLAG, "adaptation alone");
     reg_read(ADDR_UPDATES, updates_b);
     if (updates_b !== updates_a) begin
       fail($sformatf("UPDATES moved from %0d to %0d with feedback off", updates_a, updates_b));
@@ -1654,7 +2043,7 @@ module tfb_tb;
   // Unmapped offsets, each answered at once with pslverr
   localparam int UNMAPPED_COUNT = 10;
   localparam logic [11:0] UNMAPPED [UNMAPPED_COUNT] = '{
-    12'h01C, 12'h020, 12'h0FC, 12'h110, 12'h1FC, 12'h2FC, 12'h300, 12'h400, 12'h800, 12'hFFC
+    12'h034, 12'h038, 12'h0FC, 12'h110, 12'h1FC, 12'h2FC, 12'h300, 12'h400, 12'h800, 12'hFFC
   };
 
   task automatic check_unmapped(logic [11:0] address);
@@ -1757,12 +2146,20 @@ module tfb_tb;
     check_read_write(ADDR_CTRL, CTRL_MASK);
     check_read_write(ADDR_FORGET, FORGET_MASK);
     check_read_write(ADDR_KICK_LIMIT, KICK_LIMIT_MASK);
+    check_read_write(ADDR_PROBE, PROBE_MASK);
     for (int lane = 0; lane < LANES; lane++) check_read_write(ADDR_GAIN + 12'(4 * lane), 32'hFFFF_FFFF);
     for (int tap = 0; tap < 4 * fir_taps; tap++) check_read_write(ADDR_TAP + 12'(4 * tap), TAP_MASK);
     reg_write(ADDR_ID, 32'h0);
     expect_read(ADDR_ID, ID_VALUE, "ID after a write");
     reg_write(ADDR_UPDATES, 32'hFFFF_FFFF);
     expect_read(ADDR_UPDATES, 32'h0, "UPDATES after a write");
+    // CTRL held ADAPT_EN for a while above, so the counters may already
+    // hold updates started on the unaligned observations
+    for (int cause = 0; cause < SKIPS; cause++) begin
+      reg_read(skip_address(cause), data);
+      reg_write(skip_address(cause), ~data);
+      expect_read(skip_address(cause), data, $sformatf("%s after a write", SKIP_NAME[cause]));
+    end
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_read(ADDR_STATUS, status);
     if (status[11:0] !== 12'h001) fail($sformatf("STATUS reads %h after a write of ones", status));
@@ -2141,6 +2538,36 @@ module tfb_tb;
     expect_reset_values("both resets in mid-traffic");
     reg_read(ADDR_STATUS, data);
     wait_turn(mdl_turn + 2);
+
+    phase("single markers at the end of the initialisation");
+    marker_at_init_end(INIT_LAST_IGNORED, 1'b0);
+    marker_at_init_end(INIT_LAST_IGNORED + 1, 1'b1);
+  endtask
+
+  // The sample driven in cycle core_release + 1 + j reaches the lanes' input
+  // register at edge j + 2 after the reset rises. Lanes take markers from
+  // edge 518, the first after sts_init_done has risen at edge 517.
+  localparam int INIT_LAST_IGNORED = 516;
+
+  // A single marker a given number of cycles after the core reset ends.
+  // Where it aligns the lanes, the next slot 0 finds no marker and every
+  // lane reports a marker error; where it is ignored, none does.
+  task automatic marker_at_init_end(int delay, bit aligns);
+    logic [31:0] status;
+    markers_on = 1'b0;
+    wait_cycles(LATENCY);
+    core_reset(RESET_CORE_CYCLES);
+    marker_at_cycle = core_release + longint'(delay);
+    while (cycle < core_release + delay + SLOTS + 40) @(posedge core_clk);
+    if (marker_at_cycle >= 0) fail("testbench schedule: the marker after the reset was not driven");
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_INIT_DONE]) fail($sformatf("STATUS %h: INIT_DONE is clear %0d cycles after the reset", status,
+                                                  cycle - core_release));
+    if (status_marker_err(status) !== (aligns ? 4'hF : 4'h0)) begin
+      fail($sformatf("marker %0d cycles after the core reset: MARKER_ERR %h one turn later, so the lanes %s it", delay,
+                     status_marker_err(status), aligns ? string'("ignored") : string'("took")));
+    end
+    init_done_seen = 1'b1;
   endtask
 
   // ==========================================================================
@@ -2209,6 +2636,638 @@ module tfb_tb;
   endtask
 
   // ==========================================================================
+  // Probe analysis
+  // ==========================================================================
+
+  localparam int ADAPT_PROBE     = 16;
+  localparam int SIGNS_MATCHED   = 24;
+  localparam int PROBE_LOG_LEAST = 256;
+  localparam int STEP_SLACK      = 2;
+
+  // Result of one analysed window
+  int          found_offset = -1;
+  int          found_steps  = -1;
+  int          found_marks  = 0;
+  int          found_pinned = 0;
+
+  task automatic write_probe(int value);
+    config_changing = 1'b1;
+    pending_config_unknown();
+    reg_write(ADDR_PROBE, 32'(value));
+    probe_amplitude = value;
+    config_changing = 1'b0;
+  endtask
+
+  task automatic write_kick_limit(int limit_h, int limit_v);
+    config_changing = 1'b1;
+    pending_config_unknown();
+    reg_write(ADDR_KICK_LIMIT, {5'h0, 11'(limit_v), 5'h0, 11'(limit_h)});
+    kick_limit[0]   = limit_h;
+    kick_limit[1]   = limit_v;
+    config_changing = 1'b0;
+  endtask
+
+  task automatic start_probe_log();
+    probe_count  = 0;
+    probe_log_on = 1'b1;
+  endtask
+
+  task automatic stop_probe_log();
+    probe_log_on = 1'b0;
+    wait_cycles(LATENCY + 2);
+  endtask
+
+  function automatic int modulo8(int value);
+    return ((value % 8) + 8) % 8;
+  endfunction
+
+  function automatic logic [15:0] lfsr_steps(logic [15:0] state, longint steps);
+    for (longint step = 0; step < steps; step++) state = lfsr_next(state);
+    return state;
+  endfunction
+
+  // Checks a logged window word by word. Every lane carries its limited
+  // golden kick, and the lane that the schedule marks carries the golden
+  // plus amplitude times the signs of the LFSR state of its observation.
+  // The turn offset of the schedule is found from the window and must
+  // equal offset_expected where that is not -1. The LFSR state of each
+  // probe is the seed stepped once for every valid observation with
+  // adaptation on since the reset, within the reference's uncertainty
+  // around CTRL writes. Marks of amplitude_after may follow those of
+  // amplitude, never the other way.
+  task automatic analyse_probes(string what, bit expect_marks, int amplitude, int amplitude_after,
+                                int offset_expected);
+    longint      steps_low;
+    longint      steps_high;
+    int          first;
+    int          lane_first;
+    int          phase_now;
+    int          lane_marked;
+    int          difference [2];
+    int          magnitude;
+    int          misses;
+    int          marks;
+    bit          switched;
+    longint      mark_cycle [PROBE_LOG];
+    longint      mark_step  [PROBE_LOG];
+    int          mark_sign  [PROBE_LOG][2];
+    logic [15:0] candidate;
+    logic [15:0] state;
+    bit          matched;
+    int          fits;
+
+    found_offset = -1;
+    found_steps  = -1;
+    found_marks  = 0;
+    found_pinned = 0;
+    probe_checked += probe_count;
+    if (probe_count < PROBE_LOG_LEAST) begin
+      fail($sformatf("%s: only %0d kicks were logged for the probe check", what, probe_count));
+      return;
+    end
+
+    first = -1;
+    for (int entry = 0; entry < probe_count && first < 0; entry++) begin
+      if (probe_seen[entry] !== probe_gold[entry]) first = entry;
+    end
+    if (!expect_marks) begin
+      if (first >= 0) begin
+        fail($sformatf("%s: kick of slot %0d, turn %0d is %h, expected %h without a probe", what, probe_slot[first],
+                       probe_turn[first], probe_seen[first], probe_gold[first]));
+      end else begin
+        note($sformatf("%s: %0d kicks equal the limited golden, no probe", what, probe_count));
+      end
+      return;
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: no probe in %0d logged kicks", what, probe_count));
+      return;
+    end
+
+    lane_first = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (probe_seen[first][24 * lane +: 24] !== probe_gold[first][24 * lane +: 24]) begin
+        if (lane_first >= 0) fail($sformatf("%s: two lanes differ from the golden at slot %0d", what, probe_slot[first]));
+        lane_first = lane;
+      end
+    end
+    found_offset = modulo8(2 * lane_first - 1 - probe_slot[first] - probe_turn[first]);
+    if (offset_expected >= 0 && found_offset != offset_expected) begin
+      fail($sformatf("%s: first probe on lane %0d, slot %0d gives the turn count %0d turns from the one expected",
+                     what, lane_first, probe_slot[first], modulo8(found_offset - offset_expected)));
+    end
+
+    // Word by word
+    misses   = 0;
+    marks    = 0;
+    switched = amplitude == amplitude_after;
+    for (int entry = 0; entry < probe_count; entry++) begin
+      phase_now   = modulo8(probe_slot[entry] + probe_turn[entry] + found_offset);
+      lane_marked = marked_lane(phase_now);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != lane_marked) begin
+          if (probe_seen[entry][24 * lane +: 24] !== probe_gold[entry][24 * lane +: 24]) begin
+            misses++;
+            if (misses <= 6) begin
+              fail($sformatf("%s: unmarked lane %0d, slot %0d, turn %0d, phase %0d: %h, expected %h", what, lane,
+                             probe_slot[entry], probe_turn[entry], phase_now, probe_seen[entry][24 * lane +: 24],
+                             probe_gold[entry][24 * lane +: 24]));
+            end
+          end
+          continue;
+        end
+        for (int plane = 0; plane < 2; plane++) begin
+          difference[plane] = bus_value(probe_seen[entry], lane, plane) - bus_value(probe_gold[entry], lane, plane);
+        end
+        magnitude = difference[0] < 0 ? -difference[0] : difference[0];
+        if (!switched && magnitude == amplitude_after) switched = 1'b1;
+        if ((difference[1] != magnitude && difference[1] != -magnitude) ||
+            magnitude != (switched ? amplitude_after : amplitude)) begin
+          misses++;
+          if (misses <= 6) begin
+            fail($sformatf("%s: marked lane %0d, slot %0d, turn %0d differs from the golden by %0d and %0d, not by +-%0d",
+                           what, lane, probe_slot[entry], probe_turn[entry], difference[0], difference[1],
+                           switched ? amplitude_after : amplitude));
+          end
+          continue;
+        end
+        if (bus_value(probe_gold[entry], lane, 0) == feedback_limit(0) ||
+            bus_value(probe_gold[entry], lane, 0) == -feedback_limit(0)) begin
+          found_pinned++;
+        end
+        mark_cycle[marks]   = probe_cycle[entry];
+        mark_step[marks]    = probe_low[entry];
+        mark_sign[marks][0] = difference[0] < 0 ? 1 : 0;
+        mark_sign[marks][1] = difference[1] < 0 ? 1 : 0;
+        marks++;
+      end
+    end
+    if (misses > 6) fail($sformatf("%s: %0d logged kicks differ from the schedule in all", what, misses));
+    found_marks = marks;
+    if (marks * 3 < probe_count) begin
+      fail($sformatf("%s: %0d probes in %0d kicks, fewer than one in three", what, marks, probe_count));
+    end
+    if (marks < SIGNS_MATCHED) return;
+
+    // Signs against the LFSR. Within a window every observation is valid
+    // and adaptation stays on, so the steps between probes are exact.
+    steps_low  = probe_low[0] - STEP_SLACK;
+    steps_high = probe_high[0] + STEP_SLACK;
+    if (steps_low < 0) steps_low = 0;
+    fits      = 0;
+    candidate = lfsr_steps(LFSR_SEED, steps_low);
+    for (longint steps = steps_low; steps <= steps_high; steps++) begin
+      state   = candidate;
+      matched = 1'b1;
+      for (int mark = 0; mark < SIGNS_MATCHED && matched; mark++) begin
+        state = lfsr_steps(state, mark == 0 ? mark_step[0] - probe_low[0] : mark_step[mark] - mark_step[mark - 1]);
+        if (int'(state[0]) != mark_sign[mark][0] || int'(state[8]) != mark_sign[mark][1]) matched = 1'b0;
+      end
+      if (matched) begin
+        if (fits == 0) found_steps = int'(steps);
+        fits++;
+      end
+      candidate = lfsr_next(candidate);
+    end
+    if (fits == 0) begin
+      fail($sformatf("%s: no LFSR state %0d to %0d steps from the seed gives the probe signs", what, steps_low,
+                     steps_high));
+      return;
+    end
+    if (fits > 1) note($sformatf("%s: %0d LFSR states fit the first %0d probes", what, fits, SIGNS_MATCHED));
+
+    state  = lfsr_steps(LFSR_SEED, found_steps + mark_step[0] - probe_low[0]);
+    misses = 0;
+    for (int mark = 0; mark < marks; mark++) begin
+      if (mark > 0) state = lfsr_steps(state, mark_step[mark] - mark_step[mark - 1]);
+      if (int'(state[0]) != mark_sign[mark][0] || int'(state[8]) != mark_sign[mark][1]) begin
+        misses++;
+        if (misses <= 6) begin
+          fail($sformatf("%s: probe of the sample of cycle %0d has signs %0d %0d, the LFSR state %h gives %0d %0d", what,
+                         mark_cycle[mark], mark_sign[mark][0], mark_sign[mark][1], state, state[0], state[8]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d kicks, %0d probes (%0d pinned) at turn offset %0d, LFSR %0d steps from the seed at the first kick (%0d to %0d expected)",
+                   what, probe_count, marks, found_pinned, found_offset, found_steps, probe_low[0], probe_high[0]));
+  endtask
+
+  // Taps of zero, so that every feedback kick is 0
+  task automatic zero_tap_setup();
+    int taps [16];
+    for (int tap = 0; tap < 16; tap++) taps[tap] = 0;
+    for (int lane = 0; lane < LANES; lane++) write_gain(lane, random_gain(), random_gain());
+    write_taps(taps);
+    commit_taps();
+    golden_ok = 1'b1;
+  endtask
+
+  // ADAPT_EN set before the first marker leaves the turn count at 0 in the
+  // aligning turn, so the offset of the phase from the bench's turn is known
+  task automatic adapt_before_alignment(output int offset);
+    ctrl_write(1'b1, 1'b1);
+    start_traffic();
+    offset = modulo8(-mdl_turn);
+  endtask
+
+  // ==========================================================================
+  // Probe marks and the LFSR
+  // ==========================================================================
+
+  localparam int MARK_AMPLITUDE = 32;
+
+  task automatic test_probe_marks();
+    int     offset;
+    longint stopped_steps;
+    longint stopped_cycle;
+    int     checked;
+
+    watchdog_cycles = 40000;
+    power_up();
+    probe_fir_taps();
+    zero_tap_setup();
+    write_probe(MARK_AMPLITUDE);
+
+    phase("feedback and adaptation on, taps zero");
+    adapt_before_alignment(offset);
+    start_probe_log();
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + 5);
+    stop_probe_log();
+    analyse_probes("probes after the start", 1'b1, MARK_AMPLITUDE, MARK_AMPLITUDE, offset);
+    if (probe_low[0] != 0 || probe_high[0] != 0) fail("testbench schedule: the log did not start at the first valid observation");
+    if (found_marks < 6 * SLOTS / 2 - 8) fail($sformatf("only %0d probes in six turns", found_marks));
+
+    // While adaptation is off the reference counts no LFSR step, so the
+    // signs after the restart only fit if the LFSR has held
+    phase("adaptation off, feedback on");
+    ctrl_write(1'b1, 1'b0);
+    stopped_steps = lfsr_high;
+    stopped_cycle = cycle;
+    checked       = gold_checked;
+    wait_turn(mdl_turn + 4);
+    expect_golden_activity(checked, "adaptation off");
+    if (lfsr_high != stopped_steps) fail("testbench: LFSR steps counted while adaptation was off");
+
+    phase("adaptation on again");
+    ctrl_write(1'b1, 1'b1);
+    wait_cycles(LATENCY + 2);
+    start_probe_log();
+    wait_turn(mdl_turn + 3);
+    stop_probe_log();
+    analyse_probes("probes after the restart", 1'b1, MARK_AMPLITUDE, MARK_AMPLITUDE, -1);
+    note($sformatf("adaptation was off for %0d cycles, in which the LFSR was expected to hold",
+                   int'(probe_cycle[0] - stopped_cycle)));
+  endtask
+
+  // ==========================================================================
+  // Probe against the kick limit
+  // ==========================================================================
+
+  localparam int LIMIT_AMPLITUDE = 40;
+
+  // A logged window of one configuration. Each window starts with a PROBE
+  // write less than a guard after the last, so no update is ever written
+  // and every matrix stays the identity. The probe is written first where
+  // it fits the old limits, so that it stays enabled throughout.
+  localparam int LIMIT_WINDOW = 340;
+
+  task automatic limit_window(string what, int limit_h, int limit_v, int amplitude, int offset);
+    if (amplitude <= kick_limit[0] && amplitude <= kick_limit[1]) begin
+      write_probe(amplitude);
+      write_kick_limit(limit_h, limit_v);
+    end else begin
+      write_kick_limit(limit_h, limit_v);
+      write_probe(amplitude);
+    end
+    wait_cycles(LATENCY + 4);
+    start_probe_log();
+    wait_cycles(LIMIT_WINDOW);
+    stop_probe_log();
+    analyse_probes(what, probe_enabled(), amplitude, amplitude, offset);
+    if (probe_enabled() && found_pinned * 10 < found_marks * 8) begin
+      fail($sformatf("%s: only %0d of %0d probed kicks were pinned at the feedback limit", what, found_pinned,
+                     found_marks));
+    end
+  endtask
+
+  task automatic test_probe_limit();
+    int      taps [16];
+    int      offset;
+    counts_t counts_open;
+    counts_t counts_closed;
+    counts_t counts_windows;
+    counts_t counts_running;
+    counts_t counts_end;
+    longint  cycles_open;
+
+    watchdog_cycles = 40000;
+    power_up();
+    probe_fir_taps();
+
+    // Full-scale samples, gains and main taps near 2, so every feedback
+    // kick is pinned at its limit
+    for (int lane = 0; lane < LANES; lane++) write_gain(lane, 32767, 32767);
+    for (int tap = 0; tap < 16; tap++) taps[tap] = 0;
+    taps[0] = 32767;
+    taps[3] = 32767;
+    write_taps(taps);
+    commit_taps();
+    golden_ok       = 1'b1;
+    amplitude       = 2047;
+    amplitude_floor = 600;
+
+    phase("probe above the horizontal limit");
+    write_kick_limit(100, 300);
+    write_probe(200);
+    adapt_before_alignment(offset);
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + 1);
+    read_counts(counts_open);
+    cycles_open = counts_cycle;
+    start_probe_log();
+    wait_turn(mdl_turn + 2);
+    stop_probe_log();
+    analyse_probes("probe of 200 above a limit of 100", 1'b0, 0, 0, -1);
+    read_counts(counts_closed);
+    expect_still(counts_open, counts_closed, 0, "probe above the limit");
+    expect_rate(counts_open, counts_closed, counts_cycle - cycles_open, 1 + SKIP_FLAG, "probe above the limit");
+
+    phase("feedback pinned with the probe");
+    limit_window("limits 300 and 300, probe 40", 300, 300, LIMIT_AMPLITUDE, offset);
+    limit_window("limits 2047 and 2047, probe 40", 2047, 2047, LIMIT_AMPLITUDE, offset);
+    limit_window("limits 64 and 64, probe 64", 64, 64, 64, offset);
+    limit_window("limits 2047 and 1000, probe 40", 2047, 1000, LIMIT_AMPLITUDE, offset);
+    read_counts(counts_windows);
+    expect_still(counts_closed, counts_windows, 0, "windows with the guard held");
+
+    phase("updates with pinned kicks");
+    wait_turn(mdl_turn + 2);
+    read_counts(counts_running);
+    wait_turn(mdl_turn + 4);
+    read_counts(counts_end);
+    note($sformatf("counters with pinned kicks:%s", counts_text(counts_end)));
+    expect_still(counts_windows, counts_end, 1 + SKIP_FLAG, "pinned kicks with the probe enabled");
+    expect_still(counts_windows, counts_end, 1 + SKIP_VALID, "pinned kicks with the probe enabled");
+    if (counter_growth(counts_running, counts_end, 0) == 0) fail("no update was written with the kicks pinned");
+    expect_growth(counts_running, counts_end, 0, 1, 4 * UPDATES_A_TURN + 8, "pinned kicks");
+  endtask
+
+  // ==========================================================================
+  // Probe amplitude of zero
+  // ==========================================================================
+
+  task automatic test_probe_zero();
+    counts_t counts_start;
+    counts_t counts_end;
+    counts_t counts_frozen;
+    longint  cycles_start;
+    int      checked;
+
+    watchdog_cycles = 40000;
+    power_up();
+    probe_fir_taps();
+    golden_setup();
+    start_traffic();
+
+    phase("feedback and adaptation on, PROBE.A = 0");
+    ctrl_write(1'b1, 1'b1);
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + 1);
+    read_counts(counts_start);
+    cycles_start = counts_cycle;
+    checked      = gold_checked;
+    wait_turn(mdl_turn + 10);
+    read_counts(counts_end);
+    expect_golden_activity(checked, "PROBE.A = 0");
+    if (gold_checked - checked < 9 * SLOTS) fail($sformatf("only %0d kicks compared over ten turns", gold_checked - checked));
+    note($sformatf("counters with PROBE.A = 0:%s", counts_text(counts_end)));
+    expect_still(counts_start, counts_end, 0, "PROBE.A = 0");
+    expect_still(counts_start, counts_end, 1 + SKIP_ALPHA, "PROBE.A = 0");
+    expect_still(counts_start, counts_end, 1 + SKIP_BOUND, "PROBE.A = 0");
+    expect_still(counts_start, counts_end, 1 + SKIP_VALID, "PROBE.A = 0");
+    expect_rate(counts_start, counts_end, counts_cycle - cycles_start, 1 + SKIP_FLAG, "PROBE.A = 0");
+
+    phase("adaptation frozen");
+    ctrl_write(1'b1, 1'b0);
+    wait_cycles(200);
+    read_counts(counts_frozen);
+    wait_turn(mdl_turn + 2);
+    read_counts(counts_end);
+    for (int index = 0; index < COUNTERS; index++) expect_still(counts_frozen, counts_end, index, "adaptation frozen");
+  endtask
+
+  // ==========================================================================
+  // PROBE write while updates run
+  // ==========================================================================
+
+  localparam int WRITE_AMPLITUDE = 24;
+
+  task automatic test_probe_write();
+    int      offset;
+    longint  write_start;
+    counts_t counts_running;
+    counts_t counts_before;
+    counts_t counts_early;
+    counts_t counts_late;
+    counts_t counts_after;
+    counts_t counts_end;
+    longint  cycles_early;
+
+    watchdog_cycles = 40000;
+    power_up();
+    probe_fir_taps();
+    zero_tap_setup();
+    write_probe(WRITE_AMPLITUDE);
+
+    phase("updates running");
+    adapt_before_alignment(offset);
+    start_probe_log();
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + 2);
+    read_counts(counts_running);
+    wait_turn(mdl_turn + 1);
+    wait_slot_between(150, 250);
+    read_counts(counts_before);
+    if (counter_growth(counts_running, counts_before, 0) == 0) fail("no update was written before the PROBE write");
+
+    phase("PROBE written mid-turn");
+    write_start = cycle;
+    write_probe(WRITE_AMPLITUDE + 8);
+    wait_cycles(40);
+    read_counts(counts_early);
+    cycles_early = counts_cycle;
+    while (cycle < write_start + GUARD_CYCLES - 220) @(posedge core_clk);
+    read_counts(counts_late);
+    if (cycle > write_start + GUARD_CYCLES) fail("testbench schedule: the reading in the guard ended after it");
+    expect_still(counts_early, counts_late, 0, "guard after the PROBE write");
+    expect_rate(counts_early, counts_late, counts_cycle - cycles_early, 1 + SKIP_GUARD, "guard after the PROBE write");
+    wait_cycles(SLOTS / 2);
+    stop_probe_log();
+    analyse_probes("probes across the PROBE write", 1'b1, WRITE_AMPLITUDE, WRITE_AMPLITUDE + 8, offset);
+
+    phase("updates after the guard");
+    read_counts(counts_after);
+    wait_turn(mdl_turn + 2);
+    read_counts(counts_end);
+    expect_growth(counts_before, counts_after, 1 + SKIP_GUARD, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1,
+                  "the whole guard after the PROBE write");
+    expect_still(counts_after, counts_end, 1 + SKIP_GUARD, "after the guard");
+    if (counter_growth(counts_after, counts_end, 0) == 0) fail("no update was written after the guard");
+    note($sformatf("counters before the write:%s", counts_text(counts_before)));
+    note($sformatf("counters two turns after the guard:%s", counts_text(counts_end)));
+  endtask
+
+  // ==========================================================================
+  // Skip counters
+  // ==========================================================================
+
+  // Updates started while ADAPT_EN was set, from the CTRL writes around it
+  task automatic expect_started(counts_t earlier, counts_t later, longint on_start, longint on_done,
+                                longint off_start, longint off_done, string what);
+    longint total;
+    longint low;
+    longint high;
+    total = 0;
+    for (int index = 0; index < COUNTERS; index++) total += counter_growth(earlier, later, index);
+    low  = (off_start - on_done) / 2 - 2;
+    high = (off_done - on_start) / 2 + 2;
+    if (total < low || total > high) begin
+      fail($sformatf("%s: %0d updates counted in all, but %0d to %0d started", what, total, low, high));
+    end
+  endtask
+
+  task automatic adapt_session(int turns, output longint on_start, output longint on_done,
+                               output longint off_start, output longint off_done);
+    ctrl_write(fb_state == ON, 1'b1);
+    on_start = apb_start;
+    on_done  = apb_done;
+    wait_turn(mdl_turn + turns);
+    ctrl_write(fb_state == ON, 1'b0);
+    off_start = apb_start;
+    off_done  = apb_done;
+    wait_cycles(200);
+  endtask
+
+  task automatic test_skip_counters();
+    counts_t counts_before;
+    counts_t counts_after;
+    longint  on_start;
+    longint  on_done;
+    longint  off_start;
+    longint  off_done;
+    int      cut_turn;
+
+    watchdog_cycles = 60000;
+    power_up();
+    probe_fir_taps();
+    expect_reset_values("skip counters after reset");
+
+    // Probes and adapted matrices leave no golden kick to compare
+    zero_tap_setup();
+    golden_ok = 1'b0;
+    write_probe(MARK_AMPLITUDE);
+    start_traffic();
+    ctrl_write(1'b1, 1'b0);
+    wait_valid_and_turn();
+
+    phase("guard after ADAPT_EN is set");
+    read_counts(counts_before);
+    adapt_session(3, on_start, on_done, off_start, off_done);
+    read_counts(counts_after);
+    note($sformatf("after one session of three turns:%s", counts_text(counts_after)));
+    expect_growth(counts_before, counts_after, 1 + SKIP_GUARD, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1, "ADAPT_EN set");
+    expect_still(counts_before, counts_after, 1 + SKIP_VALID, "ADAPT_EN set");
+    expect_growth(counts_before, counts_after, 1 + SKIP_FLAG, 0, 1, "ADAPT_EN set");
+    expect_started(counts_before, counts_after, on_start, on_done, off_start, off_done, "ADAPT_EN set");
+
+    phase("counters are read-only");
+    for (int cause = 0; cause < SKIPS; cause++) reg_write(skip_address(cause), 32'h0000_5A5A);
+    reg_write(ADDR_UPDATES, 32'h0000_5A5A);
+    read_counts(counts_before);
+    for (int index = 0; index < COUNTERS; index++) expect_still(counts_after, counts_before, index, "writes to counters");
+
+    phase("valid after a realignment");
+    ctrl_write(1'b1, 1'b1);
+    on_start = apb_start;
+    on_done  = apb_done;
+    wait_turn(mdl_turn + 2);
+    cut_turn = mdl_turn + 1;
+    wait_turn(cut_turn);
+    marker_restart_at = UPDATE_CUT_SLOT;
+    wait_turn(cut_turn + 1);
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + 1);
+    ctrl_write(1'b1, 1'b0);
+    off_start = apb_start;
+    off_done  = apb_done;
+    wait_cycles(200);
+    read_counts(counts_after);
+    note($sformatf("after a realignment:%s", counts_text(counts_after)));
+    expect_growth(counts_before, counts_after, 1 + SKIP_GUARD, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1,
+                  "ADAPT_EN set before the realignment");
+    // Three turns of invalid observations, and the updates whose write-back
+    // met the realignment
+    expect_growth(counts_before, counts_after, 1 + SKIP_VALID, 3 * UPDATES_A_TURN - 1, 3 * UPDATES_A_TURN + 24,
+                  "realignment");
+    expect_growth(counts_before, counts_after, 1 + SKIP_FLAG, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1,
+                  "first valid turn after the realignment");
+    expect_started(counts_before, counts_after, on_start, on_done, off_start, off_done, "realignment");
+    clear_marker_errors();
+
+    phase("valid after a datapath restart");
+    read_counts(counts_before);
+    ctrl_write(1'b0, 1'b0);
+    wait_cycles(SLOTS);
+    ctrl_write(1'b0, 1'b1);
+    wait_turn(mdl_turn + 5);
+    ctrl_write(1'b0, 1'b0);
+    wait_cycles(200);
+    read_counts(counts_after);
+    note($sformatf("after a datapath restart:%s", counts_text(counts_after)));
+    // The observation register repeats its last slot for a few cycles after
+    // the restart, so the guard can hold a few starts more or fewer
+    expect_growth(counts_before, counts_after, 1 + SKIP_GUARD, UPDATES_A_TURN - 8, UPDATES_A_TURN + 8,
+                  "datapath restart");
+    expect_growth(counts_before, counts_after, 1 + SKIP_VALID, 2 * UPDATES_A_TURN - 4, 3 * UPDATES_A_TURN + 4,
+                  "datapath restart");
+    expect_still(counts_before, counts_after, 0, "datapath restart with feedback off");
+
+    phase("flag with feedback off");
+    ctrl_write(1'b1, 1'b0);
+    wait_valid_and_turn();
+    read_counts(counts_before);
+    ctrl_write(1'b0, 1'b1);
+    on_start = apb_start;
+    on_done  = apb_done;
+    wait_turn(mdl_turn + 3);
+    ctrl_write(1'b1, 1'b0);
+    off_start = apb_start;
+    off_done  = apb_done;
+    wait_cycles(200);
+    read_counts(counts_after);
+    note($sformatf("after three turns with feedback off:%s", counts_text(counts_after)));
+    expect_growth(counts_before, counts_after, 1 + SKIP_GUARD, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1,
+                  "feedback off");
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (index != 1 + SKIP_GUARD && index != 1 + SKIP_FLAG) expect_still(counts_before, counts_after, index, "feedback off");
+    end
+    expect_started(counts_before, counts_after, on_start, on_done, off_start, off_done, "feedback off");
+
+    phase("flag with PROBE.A = 0");
+    write_probe(0);
+    read_counts(counts_before);
+    adapt_session(3, on_start, on_done, off_start, off_done);
+    read_counts(counts_after);
+    note($sformatf("after three turns with PROBE.A = 0:%s", counts_text(counts_after)));
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (index != 1 + SKIP_GUARD && index != 1 + SKIP_FLAG) expect_still(counts_before, counts_after, index, "PROBE.A = 0");
+    end
+    expect_growth(counts_before, counts_after, 1 + SKIP_FLAG, UPDATES_A_TURN, 3 * UPDATES_A_TURN, "PROBE.A = 0");
+    expect_started(counts_before, counts_after, on_start, on_done, off_start, off_done, "PROBE.A = 0");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2216,15 +3275,8 @@ module tfb_tb;
     $display("COVERS run %s: review %s", test_name, findings);
   endtask
 
-  initial begin : main
-    int seed;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("RUN %s, core clock %0.3f ns, seed %0d", test_name, core_period_ns, seed);
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": begin
         covers("finding 1 and 6 (model-exact kicks, UPDATES over 8 turns), throughput and latency");
         run_vector_case("workload", 1'b1);
@@ -2273,17 +3325,93 @@ module tfb_tb;
         covers("none directly (idle window for the power check, kicks zero-checked)");
         test_idle_power();
       end
+      "closed_loop": begin
+        covers("R1 (closed-loop vectors with the probe, model-exact, counters)");
+        run_vector_case("closed_loop", 1'b0);
+      end
+      "probe_marks": begin
+        covers("R1 (probe slots and LFSR signs at the DAC, LFSR held while frozen)");
+        test_probe_marks();
+      end
+      "probe_limit": begin
+        covers("R1 (probe on pinned kicks, probe disabled above a limit)");
+        test_probe_limit();
+      end
+      "probe_zero": begin
+        covers("R1 (no probe and no update with PROBE.A = 0)");
+        test_probe_zero();
+      end
+      "probe_write": begin
+        covers("R5 (restart guard after a PROBE write)");
+        test_probe_write();
+      end
+      "skip_counters": begin
+        covers("R5 and R6 (skip causes and their counters)");
+        test_skip_counters();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+  endtask
+
+  // Several tests in one run, separated by commas, each from both resets
+  // as at power-on
+  task automatic restart_bench();
+    wait_cycles(LATENCY + 8);
+    source            = SOURCE_IDLE;
+    markers_on        = 1'b0;
+    marker_skip_next  = 1'b0;
+    marker_restart_at = -1;
+    marker_at_cycle   = -1;
+    amplitude         = 1500;
+    amplitude_floor   = 0;
+    golden_ok         = 1'b0;
+    track_on          = 1'b0;
+    period_on         = 1'b0;
+    probe_log_on      = 1'b0;
+    closed_seen       = 1'b0;
+    closed_broken     = 1'b0;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    psel       = 1'b0;
+    penable    = 1'b0;
+    model_core_reset();
+    watchdog_from = cycle;
+  endtask
+
+  initial begin : main
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("RUN %s, core clock %0.3f ns, seed %0d", test_name, core_period_ns, seed);
+
+    begin
+      string tests [$];
+      int    from;
+      from = 0;
+      for (int position = 0; position <= test_name.len(); position++) begin
+        if (position == test_name.len() || test_name[position] == ",") begin
+          tests.push_back(test_name.substr(from, position - 1));
+          from = position + 1;
+        end
+      end
+      foreach (tests[index]) begin
+        if (index > 0) restart_bench();
+        run_test(tests[index]);
+      end
+    end
 
     wait_cycles(LATENCY + 8);
     if (activity_file != "" && !window_done) fail("the activity window never closed");
-    if (errors == 0 && kick_errors == 0 && zero_checked + gold_checked + vector_checked + period_checked == 0
+    if (errors == 0 && kick_errors == 0 && zero_checked + gold_checked + vector_checked + period_checked + probe_checked == 0
         && test_name != "apb_access" && test_name != "reset_handshake") begin
       fail("no kick was checked");
     end
-    $display("SUMMARY %s: %0d kicks zero-checked, %0d against the golden (%0d non-zero), %0d against vectors",
-             test_name, zero_checked, gold_checked, gold_nonzero, vector_checked);
+    $display("SUMMARY %s: %0d kicks zero-checked, %0d against the golden (%0d non-zero), %0d against vectors, %0d with probes",
+             test_name, zero_checked, gold_checked, gold_nonzero, vector_checked, probe_checked);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

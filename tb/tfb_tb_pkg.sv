@@ -30,11 +30,17 @@ package tfb_tb_pkg;
   localparam logic [11:0] ADDR_KICK_LIMIT = 12'h010;
   localparam logic [11:0] ADDR_COMMIT     = 12'h014;
   localparam logic [11:0] ADDR_UPDATES    = 12'h018;
+  localparam logic [11:0] ADDR_PROBE      = 12'h01C;
+  localparam logic [11:0] ADDR_SKIP_GUARD = 12'h020;
+  localparam logic [11:0] ADDR_SKIP_VALID = 12'h024;
+  localparam logic [11:0] ADDR_SKIP_FLAG  = 12'h028;
+  localparam logic [11:0] ADDR_SKIP_ALPHA = 12'h02C;
+  localparam logic [11:0] ADDR_SKIP_BOUND = 12'h030;
   localparam logic [11:0] ADDR_GAIN       = 12'h100;
   localparam logic [11:0] ADDR_TAP        = 12'h200;
 
   localparam logic [31:0] ID_VALUE         = 32'h5446_4231;
-  localparam logic [31:0] FORGET_RESET     = 32'h0000_0007;
+  localparam logic [31:0] FORGET_RESET     = 32'h0000_000A;
   localparam logic [31:0] KICK_LIMIT_RESET = 32'h07FF_07FF;
   localparam logic [31:0] GAIN_RESET       = 32'h4000_4000;
 
@@ -42,6 +48,21 @@ package tfb_tb_pkg;
   localparam logic [31:0] FORGET_MASK     = 32'h0000_000F;
   localparam logic [31:0] KICK_LIMIT_MASK = 32'h07FF_07FF;
   localparam logic [31:0] TAP_MASK        = 32'h0000_FFFF;
+  localparam logic [31:0] PROBE_MASK      = 32'h0000_00FF;
+
+  // Counters in the order of their skip causes
+  localparam int SKIP_GUARD = 0;
+  localparam int SKIP_VALID = 1;
+  localparam int SKIP_FLAG  = 2;
+  localparam int SKIP_ALPHA = 3;
+  localparam int SKIP_BOUND = 4;
+  localparam int SKIPS      = 5;
+
+  localparam string SKIP_NAME [SKIPS] = '{"SKIP_GUARD", "SKIP_VALID", "SKIP_FLAG", "SKIP_ALPHA", "SKIP_BOUND"};
+
+  function automatic logic [11:0] skip_address(int cause);
+    return ADDR_SKIP_GUARD + 12'(4 * cause);
+  endfunction
 
   // STATUS fields
   localparam int STATUS_INIT_DONE   = 0;
@@ -54,6 +75,25 @@ package tfb_tb_pkg;
 
   function automatic logic [3:0] status_marker_err(logic [31:0] status);
     return status[11:8];
+  endfunction
+
+  // ==========================================================================
+  // RLS schedule and probe sequence
+  // ==========================================================================
+
+  localparam int          GUARD_CYCLES = 496;
+  localparam logic [15:0] LFSR_SEED    = 16'hACE1;
+
+  // The sample driven in cycle c is in the engine's stage 0 at cycle c + 9
+  localparam int STAGE0_DELAY = 9;
+
+  function automatic logic [15:0] lfsr_next(logic [15:0] state);
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+  endfunction
+
+  // Lane marked for probing at an odd phase, -1 at an even one
+  function automatic int marked_lane(int phase);
+    return phase % 2 == 1 ? ((phase + 1) / 2) % 4 : -1;
   endfunction
 
   // ==========================================================================
