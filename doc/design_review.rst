@@ -7,7 +7,10 @@ cases through it, and reviewed a second time against the requirements. Both
 reviews read the documents only. The table below lists every failing case
 found (P for the first review, R for the second, S for cases found while the
 specification was completed), its severity, the fix or the reason for none,
-and the test or run that covers it. Section numbers refer to the
+and the test or run that covers it. The RLS engine was revised after the
+first full pass to fix case R1, and the revision was reviewed again in the
+same way, working small cases of the recursion through by hand and in
+floating point. Its cases are marked V. Section numbers refer to the
 specification.
 
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
@@ -15,11 +18,14 @@ specification.
 +======+====================================+==========+====================================+====================================+
 | P1   | With p counting modulo 8 through   | high     | p = (s + n) mod 8 with the turn    | model/test_model.py                |
 |      | the marker, p equals the slot      |          | count n. Two updates on            | test_schedule_over_sixteen_turns.  |
-|      | modulo 8 every turn. 1,736 of the  |          | consecutive cycles at every second | ``+test=workload`` (UPDATES over   |
-|      | 1,984 slots never adapt and every  |          | wrap (section 6.2).                | eight turns).                      |
-|      | update reads a kick that nothing   |          |                                    | tests/unit/rls_tb.sv. Testbench    |
-|      | wrote.                             |          |                                    | assertion of one update per slot   |
-|      |                                    |          |                                    | in eight turns: not yet covered.   |
+|      | modulo 8 every turn. 1,736 of the  |          | consecutive cycles at every second | ``+test=workload`` and             |
+|      | 1,984 slots never adapt and every  |          | wrap (section 6.2).                | ``+test=closed_loop`` (UPDATES     |
+|      | update reads a kick that nothing   |          |                                    | over the stream).                  |
+|      | wrote.                             |          |                                    | tests/unit/rls_tb.sv (schedule of  |
+|      |                                    |          |                                    | every start).                      |
+|      |                                    |          |                                    | ``+test=probe_marks`` (the probe   |
+|      |                                    |          |                                    | lands on exactly the scheduled     |
+|      |                                    |          |                                    | slot of each lane in every turn).  |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | P2   | A lane clock gated at slot 100 for | high     | Lane clock pins ungated, control   | ``+test=idle_restart``             |
 |      | 1,000 cycles restarts eight slots  |          | region always clocked, datapath    |                                    |
@@ -33,75 +39,95 @@ specification.
 |      | sees a core reset.                 |          | draining. Gates held open in       |                                    |
 |      |                                    |          | reset.                             |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| P4   | With feedback off the applied kick | high     | Covariance word flag. An update    | ``+test=adapt_no_feedback``,       |
-|      | is 0, so two updates drive D to    |          | whose kick was applied with the    | ``+test=adapt_switch``,            |
-|      | zero, and D never recovers.        |          | switch open is skipped.            | model/test_model.py                |
-|      |                                    |          |                                    | test_no_update_without_feedback    |
+| P4   | With feedback off the applied kick | high     | Covariance word flag, set only     | ``+test=adapt_no_feedback``,       |
+|      | is 0, so two updates drive D to    |          | when the switch was closed and the | ``+test=adapt_switch``,            |
+|      | zero, and D never recovers.        |          | probe enabled. An update with the  | ``+test=skip_counters``,           |
+|      |                                    |          | flag clear is skipped and counted  | model/test_model.py                |
+|      |                                    |          | in SKIP_FLAG (section 6.6).        | test_no_update_without_feedback,   |
+|      |                                    |          |                                    | model/test_review.py               |
+|      |                                    |          |                                    | test_v4_no_update_with_feedback_off|
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | P5   | An APB access during a core reset  | medium   | Core reset copied into the pclk    | ``+test=reset_handshake``,         |
 |      | stalls the bus, or completes and   |          | domain. Core accesses end with     | ``+test=reset_traffic``,           |
 |      | is acted on by logic in reset.     |          | pslverr and the request is         | tests/unit/apb_tb.sv               |
 |      |                                    |          | withdrawn.                         |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| P6   | The kick capture can meet the      | medium   | Kick written on arrival at its     | Assertion bank_single_access in    |
-|      | covariance write-back on the       |          | carried slot. Write-back depth     | top_rls.sv (every simulation),     |
-|      | single-port bank once in eight     |          | chosen against the read and the    | tests/unit/rls_tb.sv, the RLS bank |
-|      | cycles.                            |          | kick write, including the step at  | schedule table                     |
-|      |                                    |          | the marker.                        |                                    |
+| P6   | The probe write can meet the       | medium   | Probe signs and flag written on    | Assertion bank_single_access in    |
+|      | covariance write-back on the       |          | arrival at the carried slot with a | top_rls.sv (every simulation),     |
+|      | single-port bank once in eight     |          | bit mask. Write-back depth chosen  | tests/unit/rls_tb.sv, the RLS bank |
+|      | cycles.                            |          | against the read and the probe     | schedule table                     |
+|      |                                    |          | write, including the step at the   |                                    |
+|      |                                    |          | marker.                            |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | P7   | With all lanes in R0 or MX the     | high     | Lanes in R0, MY, MX and R180 with  | ``make floorplan-check``           |
 |      | common pin window is about 24 um   |          | pin fields at their inner ends,    | (checks/floorplan_check.py: lane   |
 |      | for about 250 pins, and the clock  |          | facing the band centre (section    | orientations, pin sides, channels, |
 |      | pins fall under the SRAM arms.     |          | 11.3).                             | halos) on the placed top.          |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| P8   | With the kit's macros (3.12 mm2)   | high     | Halos and channels in the budget.  | ``make count``, ``make floorplan-  |
-|      | and 20 um halos the 4-tap die      |          | FIR_TAPS set at the first          | check`` (utilization, die area,    |
-|      | needs about 7.2 mm2, and one band  |          | synthesis. SRAM pin edges face at  | aspect) and goal die_area_um2 in   |
-|      | channel was 37 um.                 |          | least 40 um (section 11).          | signoff/tfb_top.limits.toml. First |
-|      |                                    |          |                                    | synthesis record in runs/: not yet |
-|      |                                    |          |                                    | covered.                           |
+| P8   | With the kit's macros (3.12 mm2)   | high     | Halos and channels in the budget.  | ``make count``, ``make             |
+|      | and 20 um halos the 4-tap die      |          | FIR_TAPS set at the first          | floorplan-check`` (utilization,    |
+|      | needs about 7.2 mm2, and one band  |          | synthesis. SRAM pin edges face at  | die area, aspect) and goal         |
+|      | channel was 37 um.                 |          | least 40 um (section 11).          | die_area_um2 of the top's limits,  |
+|      |                                    |          |                                    | met in the whole sign-off runs.    |
+|      |                                    |          |                                    | First synthesis:                   |
+|      |                                    |          |                                    | runs/fir-taps-3-sizing.rst. After  |
+|      |                                    |          |                                    | the probe engine the die is 65.8%  |
+|      |                                    |          |                                    | used, listed in signoff/pending.   |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| P9   | Enable registers clocked at a      | high     | Enable registers on the balanced   | Clock tree check of insertion,     |
-|      | gate's input tap (2.1 ns) sit 1.6  |          | leaves beside their gates, 5.3 ns  | skew, lane pin spread and gate     |
-|      | ns before the leaves, over the 0.8 |          | left for the enable path (section  | enables: not yet covered.          |
-|      | ns skew limit.                     |          | 10.4).                             |                                    |
+| P9   | Enable registers clocked at a      | high     | Enable registers on the balanced   | ``make flat-timing-signoff``       |
+|      | gate's input tap (2.1 ns) sit 1.6  |          | leaves beside their gates, 5.3 ns  | (insertion, skew, lane pin spread  |
+|      | ns before the leaves, over the 0.8 |          | left for the enable path (section  | and every gate enable at both      |
+|      | ns skew limit.                     |          | 10.4).                             | corners), runs/flat-timing.rst     |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| P10  | WEN and MEN need up to 0.54 ns of  | low      | Figures corrected (section 10.5).  | Sign-off slack at both corners:    |
-|      | setup, DIN and BM up to 0.42 ns of |          | Hold repair at both corners.       | not yet run.                       |
-|      | hold (fast) and 0.9 ns (slow).     |          |                                    |                                    |
+| P10  | WEN and MEN need up to 0.54 ns of  | low      | Figures corrected (section 10.5).  | Sign-off slack at both corners of  |
+|      | setup, DIN and BM up to 0.42 ns of |          | Hold repair at both corners.       | both levels:                       |
+|      | hold (fast) and 0.9 ns (slow).     |          |                                    | runs/lane-signoff.rst,             |
+|      |                                    |          |                                    | runs/top-signoff.rst               |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | P11  | The 0.4 ns ADC minimum delay holds | note     | Tap latencies handed off,          | constraints/tfb_top.func.sdc       |
 |      | only if the ADC launch is aligned  |          | alignment stated in the            | (delays from the bank's mean       |
-|      | to the ADC bank's clock, about 3.9 |          | integration notes.                 | arrival). Tap latency table:       |
-|      | ns after the pin.                  |          |                                    | filled after clock tree synthesis. |
+|      | to the ADC bank's clock, about 3.9 |          | integration notes.                 | arrival). Tap latency table of the |
+|      | ns after the pin.                  |          |                                    | integration notes, from ``make     |
+|      |                                    |          |                                    | flat-timing-signoff``.             |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| R1   | The RLS fits the feedback's own    | high     | Open. A small known probe kick at  | model/test_review.py               |
-|      | control law. With small kicks phi  |          | the merge, correlated in the RLS,  | test_case1_taps_half and           |
-|      | is about -x(n-1)-x(n-2), e = -D    |          | changes the architecture and needs | test_case1_taps_two, kept as       |
-|      | phi/2, and D goes to D/2, D/4 and  |          | its own review before RTL.         | strict expected failures           |
-|      | zero. With taps four times larger  |          |                                    |                                    |
-|      | D saturates.                       |          |                                    |                                    |
+| R1   | The RLS fits the feedback's own    | high     | Fixed. A probe A z from an LFSR is | model/convergence.py and           |
+|      | control law. With small kicks phi  |          | added to one slot at a time after  | model/test_convergence.py (section |
+|      | is about -x(n-1)-x(n-2), e = -D    |          | the feedback limit, and the engine | 6.10: every damped start           |
+|      | phi/2, and D goes to D/2, D/4 and  |          | is an instrumental-variable RLS    | converges), ``+test=closed_loop``  |
+|      | zero. With taps four times larger  |          | with z as the instrument, so D     | (RTL against the model in closed   |
+|      | D saturates.                       |          | tends to B^-1 whatever the control | loop). The two scenarios of        |
+|      |                                    |          | law (sections 5.2 and 6).          | model/test_review.py               |
+|      |                                    |          |                                    | test_case1_taps_half and           |
+|      |                                    |          |                                    | test_case1_taps_two now assert     |
+|      |                                    |          |                                    | convergence and stay strict        |
+|      |                                    |          |                                    | expected failures: their start D   |
+|      |                                    |          |                                    | inverts both planes (growth 1.69   |
+|      |                                    |          |                                    | per turn), and with taps of -2.0   |
+|      |                                    |          |                                    | the loop grows even at D = B^-1.   |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | R2   | Gating the ADC port bank also      | high     | The adc_turn register is on the    | ``+test=idle_restart`` (alignment  |
 |      | stops the turn marker that the     |          | ungated clock. Only the 96 data    | kept over the idle),               |
 |      | ungated lane logic needs.          |          | registers are gated (section 5.1). | ``+test=turn_marker``              |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| R3   | The covariance word cannot hold P  | high     | Three mantissas with a shared      | model/test_review.py               |
-|      | over the range of motion, and      |          | exponent, normalised so that       | test_case3_positive_definite,      |
-|      | clipping its elements makes P      |          | forgetting always acts, with a     | test_case3_never_zero,             |
-|      | indefinite.                        |          | positive minimum and M12^2 < M11   | test_case3_adapts_after_transient. |
-|      |                                    |          | M22 (section 6.4 steps 10 and 11). | model/test_model.py test_update_ap |
-|      |                                    |          |                                    | plies_positive_definite_rule.      |
+| R3   | The covariance word cannot hold P  | high     | Four mantissas with a shared       | model/test_review.py               |
+|      | (now Q) over the range of motion,  |          | exponent, normalised after every   | test_covariance_normalised,        |
+|      | and clipping its elements breaks   |          | update so that forgetting always   | model/test_model.py                |
+|      | it.                                |          | acts, E held within 0 to 31        | test_normalise,                    |
+|      |                                    |          | (section 6.4, 6.5 step 10).        | test_forgetting_at_small_exponent, |
+|      |                                    |          |                                    | tests/unit/rls_tb.sv (E at 31,     |
+|      |                                    |          |                                    | all-zero w)                        |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | R4   | An asynchronously asserted core    | medium   | Two-stage pclk synchronizer after  | ``+test=reset_handshake``,         |
-|      | reset drives the APB response      |          | the core reset synchronizer. Only  | tests/unit/apb_tb.sv. Crossing     |
-|      | logic as data.                     |          | its output drives pready, pslverr  | check of sign-off: not yet run.    |
+|      | reset drives the APB response      |          | the core reset synchronizer. Only  | tests/unit/apb_tb.sv, crossings    |
+|      | logic as data.                     |          | its output drives pready, pslverr  | check of the whole sign-off runs.  |
 |      |                                    |          | and the withdrawal (section 8.1).  |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | R5   | Resuming adaptation pairs old      | medium   | Restart guard of 496 cycles after  | tests/unit/rls_tb.sv (guard and    |
-|      | kicks with new motion.             |          | each start of the RLS region.      | restart counts),                   |
-|      |                                    |          | Kicks captured, updates suppressed | ``+test=adapt_switch``             |
-|      |                                    |          | (section 6.5).                     |                                    |
+|      | kicks with new motion.             |          | each start of the RLS region and   | restart counts),                   |
+|      |                                    |          | after each PROBE write. Probes     | ``+test=adapt_switch``,            |
+|      |                                    |          | applied, updates skipped and       | ``+test=probe_write``              |
+|      |                                    |          | counted in SKIP_GUARD (section     |                                    |
+|      |                                    |          | 6.6).                              |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | R6   | A moved turn marker leaves history | high     | Realignment clears history valid,  | ``+test=turn_marker``,             |
 |      | valid and breaks the SRAM address  |          | cancels writes in flight, drops    | tests/unit/lane_tb.sv,             |
@@ -123,4 +149,41 @@ specification.
 |      | can already be in the core, which  |          | access is carried out at most once | sweep), ``+test=reset_traffic``    |
 |      | then carries it out.               |          | (interface description, section    |                                    |
 |      |                                    |          | 5).                                |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| V1   | Skipping every update with alpha   | high     | Skip only when |alpha| < lambda/2, | model/test_convergence.py: B with  |
+|      | below lambda/2 keeps the sign of   |          | with a signed reciprocal (section  | det < 0, diag(1, -1) and -I from D |
+|      | det Q, so a slot with det B < 0 is |          | 6.6).                              | = 0, I and saturated (section      |
+|      | never identified. B = diag(1, -1)  |          |                                    | 6.10). Every start that damps the  |
+|      | ended at [[-0.50, -1.39], [0.68,   |          |                                    | loop converges, the slowest with   |
+|      | 0.19]] or saturated.               |          |                                    | diag(1, -1) in about 7,300 turns.  |
+|      |                                    |          |                                    | model/test_review.py               |
+|      |                                    |          |                                    | test_guards_act.                   |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| V2   | A flag cleared when DAC saturation | high     | The feedback kick is limited to    | model/test_review.py               |
+|      | changes the probed kick depends on |          | KICK_LIMIT - A before the probe,   | test_v2_pinned_kicks (0.66% of     |
+|      | z and biases D to 0.65 to 0.91 of  |          | and FLAG depends on the switch and | kicks limited, within 5% after 524 |
+|      | B^-1 with 0.5 to 1% of kicks       |          | A alone (section 5.2).             | turns), model/test_convergence.py  |
+|      | pinned. The probe lets the kick    |          |                                    | test_no_kick_over_limit,           |
+|      | pass KICK_LIMIT by A.              |          |                                    | ``+test=probe_limit`` and the      |
+|      |                                    |          |                                    | testbench's limit assertion on     |
+|      |                                    |          |                                    | every DAC word.                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| V3   | With no response to the probe      | high     | Skip and count an update whose     | model/test_review.py               |
+|      | (beam lost, empty bucket, dead     |          | normalisation would take E below k | test_v3_bounded and                |
+|      | plane, zero gain) Q grows as       |          | + floor(log2 A) - 1 (section 6.6). | test_v3_converges_after_return:    |
+|      | lambda^-n and D saturates in about |          | With -2, the first bound tried, D  | beam loss and dead plane keep D    |
+|      | 1,000 updates.                     |          | still drifted to saturation.       | within 88 LSB and converge after   |
+|      |                                    |          |                                    | the return. A slot empty from      |
+|      |                                    |          |                                    | reset runs D to saturation under   |
+|      |                                    |          |                                    | the weak prior and stays a strict  |
+|      |                                    |          |                                    | expected failure; it converges 244 |
+|      |                                    |          |                                    | turns after the bunch arrives.     |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| V4   | A PROBE write between a slot's     | low      | Every PROBE write restarts the     | model/test_review.py               |
+|      | probe and its update pairs the old |          | 496-cycle guard (section 6.6,      | test_v4_guard_after_probe_write,   |
+|      | amplitude with the new y = A z.    |          | interface description section 5).  | test_v4_no_update_without_probe,   |
+|      | From 8 to 0 it runs 248 updates    |          |                                    | ``+test=probe_write`` and          |
+|      | with y = 0.                        |          |                                    | ``+test=probe_zero``,              |
+|      |                                    |          |                                    | tests/unit/rls_tb.sv (PROBE        |
+|      |                                    |          |                                    | restarts).                         |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+

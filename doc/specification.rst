@@ -150,7 +150,9 @@ late)                                      realigns: the sample is slot 0
 A realignment clears the history valid count at once, sets ``obs_valid`` and
 ``sts_hist_valid`` to 0 for every sample already in the pipeline, cancels the
 history writes in flight, and drops every ``mtx_`` write until history is
-valid again. A late marker therefore gives two pulses, one at slot 0 and one
+valid again. The writes cancelled are those of the two samples that entered
+the input register before the realigning sample. The write clocked at the
+edge at which the realigning sample enters is made. A late marker therefore gives two pulses, one at slot 0 and one
 when it arrives.
 
 4.3 History valid
@@ -255,7 +257,11 @@ engine's stage 0 register is ``p = (obs_slot + n) mod 8``.
   from ``phi = x(n) - x(n-1)`` of this turn and the signs held in the word.
 
 One turn after its probe the same slot returns at ``p = 2b``, so every update
-pairs a probe with the motion of the following turn. At the turn wrap ``p``
+pairs a probe with the motion of the following turn. While a lane is
+unaligned or its datapath is stopped, ``obs_slot`` holds and ``p`` stands
+still, so an update starts in every such cycle with an even ``p`` while
+``ADAPT_EN`` is set. These starts are skipped and counted under
+``SKIP_GUARD`` or ``SKIP_VALID``. At the turn wrap ``p``
 steps by two, which puts two updates on consecutive cycles in every second
 turn. The engine accepts one update in every cycle. The covariance bank
 schedule, with the read, the probe write and the write-back of each update and
@@ -403,6 +409,8 @@ Order  Counter      Cause
 1      SKIP_GUARD   The engine is in its restart guard: the 496 cycles after
                     its clock region starts (after reset or when
                     ``ADAPT_EN`` is set) and after each write to ``PROBE``.
+                    The guard and the probe marks start in the same cycle,
+                    the first in which stage 0 holds ``ADAPT_EN``.
                     Probes are still applied during the guard, so every
                     update after it pairs motion with a probe of the same
                     amplitude in the turn before
