@@ -12,7 +12,8 @@ Physical design runs
 
 Each run that decided something has a record of its own in this folder:
 fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst, top-trunk.rst,
-lane-signoff.rst, flat-timing.rst, own-checks.rst and top-signoff.rst.
+lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
+views-model-check.rst, probe-engine.rst and drc-extra.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -41,6 +42,11 @@ flat-timing         both      flat       +0.109    0.00      +0.073    --       
 top-signoff-1       tfb_top   sign-off   +0.349    0.00      +0.080    --        4      6.950 mm2
 top-signoff         tfb_top   sign-off   +0.297    0.00      +0.062    --        0      6.950 mm2
 flat-signoff-rc     both      flat       +0.194    0.00      +0.049    --        --     6.950 mm2
+probe-engine-1      tfb_top   final      0.00      0.00      +0.28     0         0      6.950 mm2
+probe-engine-1      tfb_top   sign-off   +0.328    0.00      +0.072    --        --     6.950 mm2
+drc-extra-1         tfb_top   drc        --        --        --        --        13     6.950 mm2
+lane-pins-0.8       tfb_lane  final      0.00      0.00      +0.10     0         0      1443.36 x 812.70
+probe-engine-2      tfb_top   final      0.00      0.00      +0.13     0         0      6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -51,3 +57,9 @@ tell the fixes. In the sign-off rows DRC counts the kit deck's failed
 items, and top-signoff-1 failed four of NW.b1 where the covariance banks
 stood flush with the lanes. The flat rows time both levels together, the
 first on the flow's extraction, the second on the sign-off runs'.
+probe-engine-1 is the first layout of the probe engine, whose sign-off row
+covers slack, clocks, electrical and antenna checks only; it failed the
+floorplan check at 65.8% and the size check at 49,809 cells.
+drc-extra-1 counts the markers of the kit's extra rules on the top's GDS
+of commit 168691c, all at lane pins, which lane-pins-0.8 removed at their
+cause. probe-engine-2 is the final layout.
