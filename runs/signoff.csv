@@ -1,33 +1,33 @@
 name,figure,value
-tfb_lane,bench_cycles,14839
+tfb_lane,bench_cycles,20607
 tfb_lane,bench_kick_pairs_per_cycle,4
 tfb_lane,bench_latency_cycles,12
-tfb_lane,cell_area_um2,281393
+tfb_lane,cell_area_um2,280065
 tfb_lane,core_area_um2,1.17302e+06
 tfb_lane,die_area_um2,1.17302e+06
 tfb_lane,excepted_endpoints,0
 tfb_lane,exceptions,4
-tfb_lane,hold_slack_ns,0.088874
+tfb_lane,hold_slack_ns,0.080727
 tfb_lane,period_ns,7.864
-tfb_lane,power_mw,44.8124
-tfb_lane,setup_slack_ns,0.358707
+tfb_lane,power_mw,47.8138
+tfb_lane,setup_slack_ns,0.502819
 tfb_lane,synth_cells,18137
 tfb_lane,timed_endpoints,8142
-tfb_lane,wire_length_um,991257
-tfb_top,bench_cycles,14839
+tfb_lane,wire_length_um,994457
+tfb_top,bench_cycles,20607
 tfb_top,bench_kick_pairs_per_cycle,4
 tfb_top,bench_latency_cycles,12
-tfb_top,cell_area_um2,914369
+tfb_top,cell_area_um2,943570
 tfb_top,core_area_um2,2.02723e+06
 tfb_top,die_area_um2,6.95049e+06
 tfb_top,excepted_endpoints,160
 tfb_top,exceptions,8
-tfb_top,hold_slack_ns,0.062267
+tfb_top,hold_slack_ns,0.072469
 tfb_top,max_delays_ns,7.8
 tfb_top,period_ns,7.864
-tfb_top,power_mw,275.555
-tfb_top,setup_slack_ns,0.296952
-tfb_top,synth_cells,46218
+tfb_top,power_mw,294.49
+tfb_top,setup_slack_ns,0.282849
+tfb_top,synth_cells,46253
 tfb_top,throughput_msps,508.647
-tfb_top,timed_endpoints,34627
-tfb_top,wire_length_um,3.43281e+06
+tfb_top,timed_endpoints,36607
+tfb_top,wire_length_um,3.58588e+06
