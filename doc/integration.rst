@@ -73,20 +73,31 @@ driven from an ungated branch.
 The tap latencies of the trunk are part of the hand-off. They are listed
 below from the ``core_clk`` pin, as flat timing of the routed block measures
 them on the sign-off extraction (maximum RC at the slow corner, minimum at
-the fast one), without derates (``make flat-timing-signoff``, run on commit
-168691c). The plan's figures came from the trunk budget of the
-specification; the trunk and trees came out shorter.
+the fast one), without derates (``make flat-timing-signoff`` in the run of
+``make signoff`` on commit 4b45252). A gate's row gives the arrival at its
+clock pin, and the registers behind it follow from their own rows. The
+plan's figures came from the trunk budget of the specification; the trunk
+and trees came out shorter.
 
-=================================  ==========  ==============  ==============
-Tap                                Plan        Slow corner     Fast corner
-=================================  ==========  ==============  ==============
-ADC port bank, mean arrival        3.9 ns      2.572 ns        1.114 ns
-ADC port bank, spread              0.3 ns      0.044 ns        0.016 ns
-DAC port bank, mean arrival        3.9 ns      2.531 ns        1.097 ns
-``dac_clk`` output pin             --          3.406 ns        1.413 ns
-Lane clock pins, four lanes        1.7 ns      1.134-1.137 ns  0.516-0.519 ns
-Core clock registers, all          3.9 ns      2.343-2.677 ns  1.043-1.182 ns
-=================================  ==========  ==============  ==============
+=====================================  ==========  ==============  ==============
+Tap                                    Plan        Slow corner     Fast corner
+=====================================  ==========  ==============  ==============
+ADC port bank, mean arrival            3.9 ns      2.683 ns        1.176 ns
+ADC port bank, spread                  0.3 ns      0.038 ns        0.012 ns
+DAC port bank, mean arrival            3.9 ns      2.730 ns        1.183 ns
+``dac_clk`` output pin                 --          3.504 ns        1.464 ns
+Lane clock pins, four lanes            1.7 ns      1.135-1.139 ns  0.518-0.523 ns
+Lane datapath gates, clock pin         --          1.413-1.417 ns  0.649-0.654 ns
+Lane registers                         3.9 ns      2.432-2.764 ns  1.069-1.200 ns
+ADC region gate, clock pin             --          2.000 ns        0.880 ns
+RLS region gate, clock pin             --          1.381 ns        0.623 ns
+RLS registers, mean                    3.9 ns      2.680 ns        1.177 ns
+Merge and DAC registers, mean          3.9 ns      2.715 ns        1.182 ns
+Register file and CDC, mean            3.9 ns      2.688 ns        1.186 ns
+SRAM clock pins                        up to 0.4   2.055-2.662 ns  0.922-1.166 ns
+                                       ns early
+All core clock registers               3.9 ns      2.432-2.764 ns  1.069-1.222 ns
+=====================================  ==========  ==============  ==============
 
 4 Forwarded DAC clock
 =====================
@@ -123,32 +134,8 @@ written. Kicks reach the DAC three full turns after the first turn marker
 that follows ``INIT_DONE``, provided ``CTRL.FB_EN`` is set. In ``scan_shift``
 (``test_mode`` = 1) both resets bypass their synchronizers and act directly.
 
-6 Hand-off views
-================
-
-Every view is built by make from the repository's own checkout. The views
-are listed below.
-
-==========================  =====================================  ==============================
-View                        Content                                Corners and modes
-==========================  =====================================  ==============================
-GDS                         ``tfb_top`` with the four lanes        --
-                            merged
-LEF                         ``tfb_top`` abstract with pins and     --
-                            obstructions
-Liberty                     ``tfb_top`` timing model               slow and fast, ``func``
-Netlist                     routed Verilog of ``tfb_top`` and      --
-                            ``tfb_lane``
-SPEF                        ``tfb_top`` and ``tfb_lane``           slow and fast
-SDC                         ``tfb_top`` constraints                ``func`` and ``scan_shift``
-Tap latencies               the table of section 3                 slow and fast
-==========================  =====================================  ==============================
-
-The lane's own GDS, LEF, Liberty and SDC are part of the build, for flat
-timing of the block across its hierarchy.
-
-7 Power pins
-============
+6 Power pins and grid
+=====================
 
 The block has one supply, ``VDD`` at the core voltage (1.2 V nominal), and
 one ground, ``VSS``. The SRAMs' array supply is joined to ``VDD`` inside the
@@ -158,7 +145,75 @@ TopMetal2. The static IR drop inside the block is limited to 3% per rail,
 1.5% in the lane and 1.5% in the top, measured from the block's supply pins.
 The chip grid's own drop comes on top of that.
 
-8 Hand-off files
+The grid of each level is listed below. The lane's straps run across its
+SRAMs, which block Metal1 to Metal4, and the top joins each lane's TopMetal1
+straps from TopMetal2 with vias only.
+
+=====================  ============================================  ============================================
+Layer                  Lane                                          Top
+=====================  ============================================  ============================================
+Metal1                 rails on every row (0.44 um)                  rails on every row (0.44 um)
+Metal5                 stripes over each SRAM, 2.0 um at 20 um,      stripes over each SRAM, 2.0 um at 20 um,
+                       joining its Metal4 supply pins                joining its Metal4 supply pins
+TopMetal1              straps of 2.2 um at 75.6 um, the lane's       straps of 2.2 um at 75.6 um in the band
+                       supply pins
+TopMetal2              --                                            straps of 4.0 um at 75.6 um over the whole
+                                                                     die, the block's supply pins
+=====================  ============================================  ============================================
+
+The static IR drop is shared out as 1.5% to the lane and 1.5% to the top.
+The sign-off runs on commit 4b45252 measured 0.11% in the lane and 0.23% in
+the top at the slow corner. Both take the supply on every strap of the level's top layer,
+not at the chip's bumps, so the figures hold for a chip grid that feeds the
+block's TopMetal2 straps along their length.
+
+7 Floorplan, keep-outs and layers
+=================================
+
+The block is 2946.72 x 2358.72 um. The four lanes sit in the quadrants
+(lane 0 southwest, 1 southeast, 2 northwest, 3 northeast) with a 40 um
+channel between west and east, and the top's band runs across the middle
+with the covariance SRAMs in its west and east arms. The pins lie on the
+edges given in section 2. The layers that the block uses are listed below.
+
+==================  ===============================================================
+Layer               Use in the block
+==================  ===============================================================
+Metal1 to Metal5    signal routing of the lanes and the top, fully blocked in the
+                    LEF over the block
+TopMetal1           lane and top supply straps, top signal routing and clock
+                    trunk
+TopMetal2           top supply straps and supply pins, top signal routing
+==================  ===============================================================
+
+The chip must not route over the block on any layer, since the LEF
+obstructs every routing layer inside the outline. Every macro keeps a 20 um
+halo free of cells inside the block, so no keep-out is asked of the chip
+beyond the outline.
+
+8 Test mode, scan and registers
+===============================
+
+``test_mode`` and ``scan_en`` are 0 in normal operation. For scan shift both
+are 1, ``core_clk`` carries the 25 MHz scan clock, the pclk domain shifts on
+it through the clock mux, every clock gate is held open by ``scan_en``, and
+both resets bypass their synchronizers. The chains are listed below.
+
+=========  =============================  ===============================
+Chains     Path                           Length
+=========  =============================  ===============================
+0 to 15    chains 4i to 4i+3 in lane i    382 or 383 flops each
+16 to 19   the top                        2,065 to 2,067 flops each
+=========  =============================  ===============================
+
+Each chain shifts on the rising edge and is tied to ``scan_in[n]`` and
+``scan_out[n]``. Lockup latches stand where a chain crosses between clock
+branches. The APB registers, their reset values and the outcome of every
+pair of requests that can meet are given in the interface description,
+sections 3 to 5.
+
+
+9 Hand-off files
 ================
 
 ``make views`` writes the hand-off files from the routed databases of both

@@ -13,7 +13,8 @@ Physical design runs
 Each run that decided something has a record of its own in this folder:
 fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst, top-trunk.rst,
 lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
-views-model-check.rst, probe-engine.rst and drc-extra.rst.
+views-model-check.rst, probe-engine.rst, drc-extra.rst and
+probe-signoff.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -47,6 +48,9 @@ probe-engine-1      tfb_top   sign-off   +0.328    0.00      +0.072    --       
 drc-extra-1         tfb_top   drc        --        --        --        --        13     6.950 mm2
 lane-pins-0.8       tfb_lane  final      0.00      0.00      +0.10     0         0      1443.36 x 812.70
 probe-engine-2      tfb_top   final      0.00      0.00      +0.13     0         0      6.950 mm2
+probe-signoff       tfb_lane  sign-off   +0.503    0.00      +0.081    --        0      1443.36 x 812.70
+probe-signoff       tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
+probe-flat          both      flat       +0.170    0.00      +0.024    --        --     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,

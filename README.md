@@ -15,76 +15,109 @@ and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 
 ## Targets and results
 
-The layout and sign-off figures come from commit 168691c, whose whole
-sign-off runs end `SIGNOFF PASS` at both levels (the lane's run was made on
-1b17575, with the same lane layout and RTL). The other figures name their
-run in `runs/`. Later commits change only documents, records and the
-scripts of the own checks.
+The layout and sign-off figures come from `make signoff SIGNOFF_FLAGS=--record`
+on commit 4b45252, run in the project checkout with the locked limits
+compared: both whole sign-off runs end `SIGNOFF PASS`, and the own scripts
+pass. Its summary is quoted below. Figures of own checks name their run in
+`runs/`. Later commits change only documents, records and the hand-off view
+scripts.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS | PASS, `tfb_lane` 28 checks, `tfb_top` 29 checks | whole runs, `runs/lane-signoff.rst`, `runs/top-signoff.rst` |
+| Sign-off, both levels | SIGNOFF PASS | PASS, `tfb_lane` 28 checks, `tfb_top` 30 checks | whole runs, `runs/probe-signoff.rst` |
 | Throughput | >= 508.6 MS/s per plane | 508.6 (4.000 kick pairs per cycle) | sign-off goal `throughput_msps` |
 | ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency` (impulses, 8 of 8) |
-| Setup, slow corner, both modes | >= 0 ns | lane +0.359, top +0.297, flat +0.194 | sign-off `slack`; `make flat-timing-signoff` |
-| Hold, fast corner, both modes | >= 0 ns | lane +0.089, top +0.062, flat +0.035 | sign-off `slack`; `make flat-timing-signoff` |
-| Clock insertion delay | <= 5.1 ns | 2.68 ns slow, 1.18 ns fast (latest register) | `make flat-timing-signoff` |
-| Skew across lanes and top | <= 0.8 ns | 0.33 ns slow, 0.14 ns fast | `make flat-timing-signoff` |
-| Lane clock pin spread | <= 0.25 ns | 0.003 ns | `make flat-timing-signoff` |
-| Regional gate enables | met at both corners | worst +1.75 ns slow, +0.65 ns fast | `make flat-timing-signoff` |
-| Idle standard-cell power | <= 15% of full load | 14.4% (29.0 against 201.3 mW) | `make idle-power`, `runs/own-checks.rst` |
-| Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.13%, top 0.20% | sign-off `ir` |
-| Die area | <= 7 mm2 at 1.25:1 | 6.950 mm2 (2946.72 x 2358.72 um) | floorplan check, `runs/fir-taps-3-sizing.rst` |
-| Placed cells, four lanes and top | nearest 136,000 | 135,742 at FIR_TAPS = 3 (lane 20,835, top 52,402) | floorplan check |
-| Standard-cell utilization | 62% | lane 62.5%, top band 63.3%, die 62.8% | floorplan check |
+| RLS identification in closed loop | D within 5% of B^-1 | every start that damps the loop, 27 of 36 table cases (section 6.10) | `model/convergence.py` |
+| Setup, slow corner, both modes | >= 0 ns | lane +0.503, top +0.283, flat +0.170 | sign-off `slack`; `make flat-timing-signoff` |
+| Hold, fast corner, both modes | >= 0 ns | lane +0.081, top +0.072, flat +0.058 (scan shift +0.024) | sign-off `slack`; `make flat-timing-signoff` |
+| Clock insertion delay | <= 5.1 ns | 2.76 ns slow, 1.22 ns fast (latest register) | `make flat-timing-signoff` |
+| Skew across lanes and top | <= 0.8 ns | 0.33 ns slow, 0.15 ns fast | `make flat-timing-signoff` |
+| Lane clock pin spread | <= 0.25 ns | 0.004 ns slow, 0.005 ns fast | `make flat-timing-signoff` |
+| Regional gate enables | met at both corners | worst +1.89 ns slow, +0.67 ns fast | `make flat-timing-signoff` |
+| Idle standard-cell power | <= 15% of full load | 14.65% (30.20 against 206.06 mW) | `make idle-power` |
+| Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.11%, top 0.23% | sign-off `ir` |
+| Die area | <= 6,950,500 um2 (frozen outline) | 6.950 mm2 (2946.72 x 2358.72 um) | sign-off goal `die_area_um2` |
+| Placed cells, four lanes and top | nearest 136,000 | 135,814 (lane 20,841, top 52,450) | floorplan check |
+| Standard-cell utilization | 62% | lane 62.5%, top band 65.4% | floorplan check |
 | DRC, LVS, router | clean | clean at both levels (top without the kit's extra rules) | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% of lines and branches | lines 98.5%, branches 96.2% | sign-off `coverage` |
+| Coverage | 90% of lines and branches | lane 100% / 98.4%, top 99.7% / 99.2% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 / 18, top 28 / 19 | sign-off `mutants` |
 | Scan chains | shift at both levels | 4 lane chains and 20 top chains shift exactly | `make scan-shift-lane scan-shift-top` |
 | Outputs after reset | never unknown | no unknown bit in 2,622 samples | `make xcheck` |
 
-## RTL freeze
+```
+commit 4b45252ef4ca67678b9746c2d230d3770ce92546
+PASS   phys                      2 s  build/signoff_all/phys.log
+PASS   signoff-lane           2568 s  build/signoff_all/signoff-lane.log
+PASS   signoff-top            3256 s  build/signoff_all/signoff-top.log
+PASS   flat-timing-signoff      28 s  build/signoff_all/flat-timing-signoff.log
+PASS   scan-shift-lane           4 s  build/signoff_all/scan-shift-lane.log
+PASS   scan-shift-top           22 s  build/signoff_all/scan-shift-top.log
+PASS   idle-power              488 s  build/signoff_all/idle-power.log
+PASS   xcheck                    1 s  build/signoff_all/xcheck.log
+PASS   latency                   1 s  build/signoff_all/latency.log
+PASS   floorplan-check           5 s  build/signoff_all/floorplan-check.log
+PASS   equiv-lane                7 s  build/signoff_all/equiv-lane.log
+PASS   equiv-top                53 s  build/signoff_all/equiv-top.log
+overall PASS
+```
 
-The RTL is frozen at commit 8129420. The die outline at the freeze is
-2946.72 x 2358.72 um (1.25:1, 6.950 mm2), with standard cells at 62.8% of
-the die's free area (lane 62.5%, top band 63.3%), from run
-`fir-taps-3-sizing` and the placed layouts of commit 168691c. Exactly 62%
-in every region would need about 7.04 mm2, over the 7 mm2 ceiling, so the
-outline keeps its 62.8%. Any later RTL change needs a reason from a report,
-a review or a failing test.
+## RTL freeze and the probe engine
+
+The RTL was frozen at commit 8129420 with the outline of 2946.72 x
+2358.72 um (6.950 mm2). The one change after the freeze replaces the RLS
+engine, for the plan review's case R1: in closed loop the old engine fitted
+the feedback's own control law. The new engine adds a small probe kick
+from an LFSR to one slot at a time and runs an instrumental-variable RLS
+with the probe's signs as the instrument (specification, sections 5.2 and
+6). It was reviewed again before its RTL, and the review's four cases are
+in the review table. The lanes and their ports are unchanged but for longer
+pin shapes. The top places 52,450 cells against 52,402 at the freeze, with
+its band at 65.4% of its free area against 63.3%, inside the same outline
+(`runs/probe-engine.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table in `doc/`, the
-bit-exact reference model in `model/`, the RTL at full size with
-`FIR_TAPS` = 3, the self-checking testbench (12 runs, matched against the
-model's vectors bit for bit), synthesis and equivalence of both levels with
-the RTL, floorplans by query, scan chains stitched by location, the lane's
-tree and the top's trunk, routing to GDS at both levels, whole sign-off
-runs that pass at both levels, flat timing across the lane boundary in both
-modes at both corners, and the project's own clock, scan shift, four-state,
-latency and idle power checks, each seen to fail on a broken input.
+bit-exact reference model with its closed-loop beam in `model/`, the RTL
+at full size with `FIR_TAPS` = 3, the self-checking testbench (18 runs,
+matched against the model's vectors bit for bit, one of them in closed
+loop), synthesis and equivalence of both levels with the RTL, floorplans
+by query, scan chains stitched by location, the lane's tree and the top's
+trunk, routing to GDS at both levels, whole sign-off runs that pass at both
+levels on one commit, flat timing across the lane boundary in both modes
+at both corners, the project's own clock, scan shift, four-state, latency
+and idle power checks, each seen to fail on a broken input, `make signoff`,
+and the hand-off views with their timing model checked against sign-off.
 `signoff/pending` is empty.
 
 Open and weak points:
 
-* The second plan review's first case (the RLS fits the feedback's own
-  control law, so a slot's matrix decays to zero or saturates) stands. The
-  model's closed-loop test shows it and is kept as an expected failure. Its
-  fix adds a probe source and changes the estimator, which needs its own
-  review first.
-* Idle power is 0.56 points under its limit. The figure leaves out glitch
-  power, which mostly falls in the busy datapaths.
-* Flat hold in scan shift is +0.035 ns at the removal of the APB reset
-  synchronizer, whose reset comes from its pin in test mode.
-* The top's DRC run leaves out the kit's extra rules, as a release run of
-  this size does; the lane's run includes them. The stricter antenna deck
-  for nets into the lanes was not run.
-* The whole sign-off runs were made from a clean checkout beside the
-  working tree, where `lock` has nothing to compare and shows N/A;
-  `signoff lock` passes in the project.
-* Surviving mutants are listed in the sign-off reports. The lane's
-  realignment flush is covered twice over by the RLS write-back check and
-  the switch, so its mutants cannot show at the ports.
+* Nine of the 36 convergence cases do not converge. In each the start
+  matrix inverts a plane or over-drives the loop, the motion grows by 1.2
+  to 3.5 per turn and saturates the ADC before the probe can identify
+  anything. The model keeps them as strict expected failures, as it keeps
+  the two scenarios of case R1, whose start inverts both planes, and a slot
+  empty from reset, whose matrix runs to saturation under the weak initial
+  prior before the exponent bound acts.
+* The kit's extra DRC rules have not completed on the final top GDS. A run
+  on the top of commit 168691c found 13 minimum-area markers at lane pins,
+  which the longer lane pins remove at their cause (`runs/drc-extra.rst`).
+  The stricter antenna deck for nets into the lanes was not run.
+* `signoff run --release` has not been run on the final commit, and the
+  `make signoff` run above found every layout stage current, so it rebuilt
+  nothing; a run from an empty build folder is still to be made.
+* Surviving mutants: in the top, the RLS gate enable stuck at 1 (only
+  clock activity), an equivalent comparator bit in the lane input, and the
+  `obs_valid` flush of lane 0, which a check bound into the lanes catches
+  in `make bench` but which the sign-off bench cannot bind. In the lane's
+  own run, two registers that lose their reset and two flush and
+  initialisation terms, which no lane port shows within the bench's runs.
+* Idle power is 0.35 points under its limit, and flat hold in scan shift is
+  +0.024 ns at the fast corner. Its path was not traced again on this
+  layout; on the frozen layout the worst was the removal check of the APB
+  reset synchronizer, whose reset comes from its pin in test mode.
+* The unit benches in `tests/unit/` run in the simulator only, by hand.
 
 ## Building and testing
 
@@ -100,8 +133,11 @@ and equivalence of the netlists with the RTL. It ends with a line
 
 Other targets: `make synth`, `make phys`, `make phys-images`,
 `make cases`, `make bench`, `make count`, `make flat-timing-signoff`
-after the whole runs, and `make signoff-lane` or `make signoff-top` for a
-whole sign-off run (lane first). `make help` lists them.
+after the whole runs, `make signoff-lane` or `make signoff-top` for a
+whole sign-off run (lane first), `make signoff` for every level rebuilt to
+GDS with both runs and the own scripts, `make views` and `make views-check`
+for the hand-off views, and `make drc-extra` for the kit's extra DRC rules
+on the top. `make help` lists them.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's
 IHP platform in `$FLOW_HOME`, Verilator, KLayout, Python 3 with pytest, the
