@@ -205,14 +205,39 @@ ADC group alone, as it must::
     VIEWS CHECK FAIL: 1 of the comparisons exceed 20 ps or miss a side
     views-check-bad: PASS, the check failed on the shifted ADC group only
 
-6 Not run
+6 Final databases
+=================
+
+``make views`` and ``make views-check`` ran again on the layouts of the
+probe engine, after the whole sign-off runs on commit 4b45252 (manifest of
+commit 10b6c8f). Every group of both modes at both corners agrees within
+18.7 ps, the largest at the APB outputs' setup in scan shift at the slow
+corner. The functional rows at the slow corner are::
+
+    adc_in     func        slow   setup     3.176     3.178    -1.6  ok
+    adc_in     func        slow   hold      0.879     0.879    +0.6  ok
+    dac_out    func        slow   setup     2.847     2.862   -14.8  ok
+    dac_out    func        slow   hold      0.261     0.273   -12.6  ok
+    apb_in     func        slow   setup     5.842     5.842    +0.0  ok
+    apb_in     func        slow   hold      0.663     0.668    -4.8  ok
+    apb_out    func        slow   setup     7.777     7.786    -9.3  ok
+    apb_out    func        slow   hold      0.860     0.852    +7.6  ok
+    reset_in   func        slow   setup     3.977     3.978    -1.0  ok
+    reset_in   func        slow   hold      0.597     0.597    +0.2  ok
+    scan_in    func        slow   setup     2.095     2.095    -0.4  ok
+    scan_in    func        slow   hold      0.530     0.529    +0.7  ok
+    scan_out   func        slow   setup     2.448     2.463   -14.6  ok
+    scan_out   func        slow   hold      1.077     1.065   +12.3  ok
+    VIEWS CHECK PASS: every group within 20 ps of sign-off
+
+7 Not run
 =========
 
 The typical corner's views are written but not compared, and the lane's
 views, which the physical flow writes, are not timed against the lane's
 sign-off here. No other timer has read the late and early views, and a
 view read alone was not timed. After this run the top was synthesized and
-laid out again from new RTL, with no sign-off run yet, and ``make views``
-now stops at its input check until both runs are made again. The last
+laid out again from new RTL, and the check was repeated on it (section 6).
+The last
 changes to the view scripts were checked in a scratch copy on the
 signed-off top's DEF, with the same comparison to the last digit.
