@@ -963,7 +963,11 @@ Four taps put the die 5% over 7 mm2, so ``FIR_TAPS`` is 3. At three taps the
 placed total is 135,715 cells (lane 20,835, top 52,375). The top is over three
 times its estimate, mostly the RLS pipeline, so the die cannot hold 62% in
 every region within 7 mm2. The lane is sized for 62%, and the band takes
-the rest at 63.3% of its own area (62.8% over the die when placed).
+the rest at 63.3% of its own area (62.8% over the die when placed). The
+probe engine of section 6 replaced the RLS after the RTL freeze inside the
+same outline. Its top places 52,450 cells at 65.4% of the band's own area,
+with the top synthesized at high effort and ``a`` rounded to 18 bits
+before the covariance step (step 8 of section 6.5).
 
 11.2 Macros
 -----------
