@@ -51,6 +51,7 @@ probe-engine-2      tfb_top   final      0.00      0.00      +0.13     0        
 probe-signoff       tfb_lane  sign-off   +0.503    0.00      +0.081    --        0      1443.36 x 812.70
 probe-signoff       tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
 probe-flat          both      flat       +0.170    0.00      +0.024    --        --     6.950 mm2
+drc-extra-4         tfb_top   drc        --        --        --        --        6      6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -66,4 +67,5 @@ covers slack, clocks, electrical and antenna checks only; it failed the
 floorplan check at 65.8% and the size check at 49,809 cells.
 drc-extra-1 counts the markers of the kit's extra rules on the top's GDS
 of commit 168691c, all at lane pins, which lane-pins-0.8 removed at their
-cause. probe-engine-2 is the final layout.
+cause. probe-engine-2 is the final layout, and drc-extra-4 the extra rules
+on it, with decks still running when it was recorded.

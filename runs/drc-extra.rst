@@ -24,6 +24,7 @@ Run         GDS                       Time              Result
 3           commit 4b45252 (final)    stopped after     stopped to give its memory to the top's
                                       98 min            whole sign-off run, which it would have
                                                         pushed out of memory
+4           commit 4b45252 (final)    see section 3     6 markers in the minimum area deck
 ==========  ========================  ================  ==========================================
 
 2 Markers of run 1
@@ -47,9 +48,33 @@ no Via4 lands on the pin. The fix is at the cause: every lane pin is drawn
 The other extra decks of run 1 (front, back, wells and the first four
 extra sets) gave no marker.
 
-3 Not run
+3 Markers of run 4
+==================
+
+Run 4 started after the whole sign-off runs. Its minimum area deck, and the
+wells deck and four other extra sets, have ended; the markers are listed
+below.
+
+::
+
+    Rule M2.d: 3 error(s)
+    Rule M3.d: 1 error(s)
+    Rule M4.d: 2 error(s)
+    'M2.d' polygon: (1185.82,1547.555;1185.82,1548.075;1186.02,1548.075;1186.02,1547.555)
+    'M3.d' polygon: (1458.125,1631.18;1458.125,1631.38;1458.645,1631.38;1458.645,1631.18)
+
+All six lie inside the outline of a lane, one to 85 um from its band edge,
+on lane shapes of 0.2 x 0.52 um where a via stack lands: the M2.d marker
+above is a lane pad with Via1 and Via2 on it, which merge to about
+0.142 um2. The lane pins themselves no longer fail. The lane's own run with
+the extra rules finds none of these six, so the difference lies in how the
+lane's GDS is merged into the top's, and it has not been analysed further.
+They are open.
+
+4 Not run
 =========
 
-No run of the extra rules has completed on the final GDS yet, so the fix
-is shown by construction and by the lane's clean reroute, not by the deck.
+Run 4 had not ended all its decks when this record was written; the
+verdict of the sign-off command and the markers of the decks still running
+are not in it.
 The stricter antenna deck for nets into the lanes was not run.

@@ -100,10 +100,15 @@ Open and weak points:
   the two scenarios of case R1, whose start inverts both planes, and a slot
   empty from reset, whose matrix runs to saturation under the weak initial
   prior before the exponent bound acts.
-* The kit's extra DRC rules have not completed on the final top GDS. A run
-  on the top of commit 168691c found 13 minimum-area markers at lane pins,
-  which the longer lane pins remove at their cause (`runs/drc-extra.rst`).
-  The stricter antenna deck for nets into the lanes was not run.
+* The kit's extra DRC rules on the final top GDS: a run on the top of
+  commit 168691c found 13 minimum-area markers at lane pins, which the
+  longer lane pins removed at their cause. The run on the final GDS had
+  not finished all its decks at this writing; its minimum-area deck finds 6
+  markers (M2.d, M3.d, M4.d) on via pads inside the lanes' outline, which
+  the lane's own run with the same rules does not find. Their cause is not
+  found yet (`runs/drc-extra.rst`). The sign-off DRC of both levels, which
+  the whole runs made, is clean. The stricter antenna deck for nets into
+  the lanes was not run.
 * `signoff run --release` has not been run on the final commit, and the
   `make signoff` run above found every layout stage current, so it rebuilt
   nothing; a run from an empty build folder is still to be made.
