@@ -64,12 +64,17 @@ below.
     'M3.d' polygon: (1458.125,1631.18;1458.125,1631.38;1458.645,1631.38;1458.645,1631.18)
 
 All six lie inside the outline of a lane, one to 85 um from its band edge,
-on lane shapes of 0.2 x 0.52 um where a via stack lands: the M2.d marker
-above is a lane pad with Via1 and Via2 on it, which merge to about
-0.142 um2. The lane pins themselves no longer fail. The lane's own run with
-the extra rules finds none of these six, so the difference lies in how the
-lane's GDS is merged into the top's, and it has not been analysed further.
-They are open.
+on lane shapes of 0.2 x 0.52 um where a via stack lands. The lane pins
+themselves no longer fail. The M2.d marker above is a lane pad with a Via1
+and a Via2 on it. The lane's own checked GDS holds the same pad and vias,
+and its run with the extra rules finds no marker there. Merged with the
+vias' pads (0.20 and 0.21 um wide) the shape is about 0.145 um2, just over
+the rule, whereas each marker is the 0.2 x 0.52 um pad alone. The top's run
+therefore seems not to merge the pad with the vias one level of hierarchy
+deeper, which would make the markers an effect of the top's hierarchy and
+would hold for the 13 markers of run 1 too. This is a reading of the
+shapes, not a proof, and the markers stay open until a flat run of the
+deck on the top, or a change of the pads, settles them.
 
 4 Not run
 =========

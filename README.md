@@ -105,8 +105,10 @@ Open and weak points:
   longer lane pins removed at their cause. The run on the final GDS had
   not finished all its decks at this writing; its minimum-area deck finds 6
   markers (M2.d, M3.d, M4.d) on via pads inside the lanes' outline, which
-  the lane's own run with the same rules does not find. Their cause is not
-  found yet (`runs/drc-extra.rst`). The sign-off DRC of both levels, which
+  the lane's own run with the same rules does not find on the same shapes.
+  Each marker is a pad without the vias that land on it, so they may come
+  from the top's hierarchy; that is not proven, and they stay open
+  (`runs/drc-extra.rst`). The sign-off DRC of both levels, which
   the whole runs made, is clean. The stricter antenna deck for nets into
   the lanes was not run.
 * `signoff run --release` has not been run on the final commit, and the
