@@ -68,4 +68,4 @@ floorplan check at 65.8% and the size check at 49,809 cells.
 drc-extra-1 counts the markers of the kit's extra rules on the top's GDS
 of commit 168691c, all at lane pins, which lane-pins-0.8 removed at their
 cause. probe-engine-2 is the final layout, and drc-extra-4 the extra rules
-on it, with decks still running when it was recorded.
+on it, whose sign-off DRC passed with six raw markers inside the lanes.

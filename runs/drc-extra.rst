@@ -24,7 +24,7 @@ Run         GDS                       Time              Result
 3           commit 4b45252 (final)    stopped after     stopped to give its memory to the top's
                                       98 min            whole sign-off run, which it would have
                                                         pushed out of memory
-4           commit 4b45252 (final)    see section 3     6 markers in the minimum area deck
+4           commit 4b45252 (final)    60 min            sign-off PASS, 6 markers in the raw deck
 ==========  ========================  ================  ==========================================
 
 2 Markers of run 1
@@ -51,9 +51,15 @@ extra sets) gave no marker.
 3 Markers of run 4
 ==================
 
-Run 4 started after the whole sign-off runs. Its minimum area deck, and the
-wells deck and four other extra sets, have ended; the markers are listed
-below.
+Run 4 started after the whole sign-off runs and ended with the sign-off
+DRC passing with the extra rules::
+
+    PASS  drc          3 of 3 items passed, 3583 s
+            note: black boxes, not checked inside: tfb_lane (passed in build/signoff/tfb_lane/report.json)
+
+Every raw deck but the minimum area set is free of markers (front, back,
+wells and extra sets 0 to 4). The minimum area set holds the markers
+below, which sign-off takes as the lanes' own.
 
 ::
 
@@ -79,7 +85,4 @@ deck on the top, or a change of the pads, settles them.
 4 Not run
 =========
 
-Run 4 had not ended all its decks when this record was written; the
-verdict of the sign-off command and the markers of the decks still running
-are not in it.
 The stricter antenna deck for nets into the lanes was not run.

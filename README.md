@@ -102,8 +102,8 @@ Open and weak points:
   prior before the exponent bound acts.
 * The kit's extra DRC rules on the final top GDS: a run on the top of
   commit 168691c found 13 minimum-area markers at lane pins, which the
-  longer lane pins removed at their cause. The run on the final GDS had
-  not finished all its decks at this writing; its minimum-area deck finds 6
+  longer lane pins removed at their cause. On the final GDS the sign-off
+  DRC with the extra rules passes, but the raw minimum-area deck finds 6
   markers (M2.d, M3.d, M4.d) on via pads inside the lanes' outline, which
   the lane's own run with the same rules does not find on the same shapes.
   Each marker is a pad without the vias that land on it, so they may come
