@@ -73,15 +73,77 @@ Worst gate enable                 setup +4.712,   setup +6.499,
 4 Survivors and what was not run
 ================================
 
-The top's survivors are the RLS gate enable stuck at 1, which only adds
-clock activity; a comparator bit in the lane input that the comparison
-never reads; and the ``obs_valid`` flush of lane 0, which no port shows
-because the switch needs all four lanes valid. A check bound into each
-lane catches the last in ``make bench``, but the sign-off bench takes no
-bound module. The lane's run leaves two registers that lose their reset
-and two flush and initialisation terms alive, which no lane port shows in
-its bench's runs.
+Each survivor of the two runs, with the reason why no run of the sign-off
+bench catches it, is listed below. The sign-off bench may not reach
+inside the design, so a mutant counts as caught only where a port of the
+top shows it (the lane's runs drive ``u_lane0`` through the top). Each
+reason is an argument from the RTL and the specification, not a proof: the
+sign-off's own equivalence proof did not decide these at this size.
 
-The kit's extra DRC rules did not complete on this GDS in time (record of
-the extra DRC runs). ``signoff run --release`` was not run: it cannot write
-the record in the same run, and needs its own pair of whole runs after it.
+======  ===================================  =========================================================
+Level   Mutant                               Why no port of the top shows it
+======  ===================================  =========================================================
+lane    12: ``u_input.marker_err`` loses     Its next value is ``aligned & ...`` and ``aligned`` is
+        its reset                            reset, so it is 0 from the first clock edge in reset. The
+                                             clock runs during reset (specification, section 8), and
+                                             the top's marker status leaves reset two edges before
+                                             the lane does.
+lane    21: ``u_decouple.write_blocked``     It then keeps its value over a reset until history is
+        loses its reset                      valid. The only ``mtx_`` writes after a reset are RLS
+                                             write-backs, which follow an observation with
+                                             ``obs_valid`` in all lanes by the engine's pipeline, and
+                                             ``sts_hist_valid`` clears the block one edge after
+                                             ``obs_valid``.
+lane    30: ``live_edge4`` loses its reset   Its input ``live_edge3`` is reset, so it is 0 from the
+                                             first clock edge in reset, as for mutant 12.
+lane    93: ``~flush`` stuck at 1 in         ``live_edge5`` enables the slot matrix read. The mutant
+        ``live_edge5``                       makes one extra read, for the sample behind a
+                                             realignment, which only reloads the matrix register.
+                                             The kick of that sample is held at 0, because the
+                                             switch needs history valid in all lanes and a
+                                             realignment clears it at once; its observation is not
+                                             valid; and the matrix write that the read could block
+                                             is already blocked until history is valid again.
+lane    102: ``sts_init_done`` stuck at 1    The datapath gate then stays shut through the
+        in ``run``                           initialisation while ``cfg_run`` is 0. The matrix
+                                             initialisation runs on the free clock, the applied kick
+                                             is 0 with feedback off, and when ``cfg_run`` rises the
+                                             valid count starts from 0, so nothing computed by the
+                                             unclocked registers reaches a port.
+top     17: ``rls_clock_on`` stuck at 1 at   The engine's registers hold their state by their own
+        the RLS gate                         enables; the gate only saves power (the idle power
+                                             check sees it, the bench cannot).
+top     29: bit 24 of ``product + 8192``     Bit 24 only changes values that are already negative,
+        stuck at 0 in lane 0's saturation    which stay negative and below 2047; the same
+        compare                              comparison's bit 18 in the lane's draw was proved
+                                             equivalent.
+top     91: ``u_lane0.flush`` stuck at 0 in  Lane 0's ``obs_valid`` and ``sts_hist_valid`` then
+        ``valid_edge7``                      rise for one cycle each, just after a realignment.
+                                             All four lanes take the same turn marker and realign
+                                             at the same edge, and lanes 1 to 3 flush
+                                             their valid bits, so no cycle has all four
+                                             ``obs_valid``, no update starts and no kick passes the
+                                             switch. A write-back of a lane 0 slot that reaches its
+                                             commit stage in the one cycle of the pulse would commit
+                                             instead of being skipped, but the bench's realignment
+                                             run (``turn_marker``) keeps adaptation off, so no
+                                             write-back is in flight. This is a gap of the bench:
+                                             no run realigns the lanes while the engine writes back.
+                                             ``tb/lane_flush_check.sv``, bound into each lane in
+                                             ``make bench``, checks the valid bits after a
+                                             realignment.
+======  ===================================  =========================================================
+
+Mutants 91 and 93 were also simulated in ``make bench``'s ``turn_marker``
+run, each drawn by hand into ``rtl/tfb_lane.sv`` of a copy of the tree (in
+all four lanes, since the lane is one module), on the release commit's
+sources. With mutant 91 the run fails on the bound check
+(``obs_valid 1 and sts_hist_valid 0, 2 edges after a realignment`` in
+``u_lane1``, the first lane to report). Each lane has its own check that
+sees only its own valid bits, so lane 0's check sees the same in the
+sign-off's mutant of lane 0 alone; that single-lane mutant itself was not
+simulated. With mutant 93 it passes, as the reason above expects, since
+the check watches history writes and valid bits, not the matrix read.
+
+The record of the extra DRC runs gives the kit's extra rules on this GDS,
+and the release record gives the ``--release`` runs that followed.
