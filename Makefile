@@ -187,6 +187,30 @@ drc-extra:
 	@grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/tfb_top.toml || { echo "no decks.extra_rules line to turn on"; exit 1; }
 	$(SIGNOFF) run $(DRC_EXTRA_DIR)/tfb_top.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_DIR)/run
 
+# Every marker of the raw reports of that run, measured on the whole top GDS
+# with the lanes and their vias. The run checks a layout with the lanes cut
+# out as black boxes, in which a lane pad near the band can lose the vias
+# that land on it. The bad target measures on that cut layout and must fail.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_MARKER_REPORTS = $(wildcard $(DRC_EXTRA_DIR)/run/drc/*.lyrdb)
+
+.PHONY: drc-markers drc-markers-bad
+
+drc-markers:
+	@[ -n "$(DRC_MARKER_REPORTS)" ] || { echo "no reports in $(DRC_EXTRA_DIR)/run/drc: run make drc-extra first"; exit 1; }
+	@for report in $(DRC_MARKER_REPORTS); do \
+	    echo "== $$report"; \
+	    $(KLAYOUT_PYTHON) flow/drc_markers.py $$report $(PHYS_DIR)/tfb_top/final.gds tfb_top || exit 1; \
+	done
+
+drc-markers-bad:
+	@[ -n "$(DRC_MARKER_REPORTS)" ] || { echo "no reports in $(DRC_EXTRA_DIR)/run/drc: run make drc-extra first"; exit 1; }
+	@failed=0; for report in $(DRC_MARKER_REPORTS); do \
+	    $(KLAYOUT_PYTHON) flow/drc_markers.py $$report $(DRC_EXTRA_DIR)/run/drc/checked.gds tfb_top > /dev/null || failed=1; \
+	done; \
+	if [ $$failed -eq 1 ]; then echo "PASS: the black-boxed layout fails the marker check"; \
+	else echo "FAIL: the marker check passed the black-boxed layout"; exit 1; fi
+
 # ============================================================================
 # Whole sign-off
 # ============================================================================
@@ -293,4 +317,5 @@ help:
 	@echo "signoff-lane signoff-top        whole sign-off runs (SIGNOFF_FLAGS=--record)"
 	@echo "signoff                         every level to GDS, both runs and the own scripts"
 	@echo "drc-extra                       the kit's extra DRC rules on the top's GDS"
+	@echo "drc-markers                     measure drc-extra's markers on the whole top GDS"
 	@echo "ci                              every CI step"
