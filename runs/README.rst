@@ -13,8 +13,8 @@ Physical design runs
 Each run that decided something has a record of its own in this folder:
 fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst, top-trunk.rst,
 lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
-views-model-check.rst, probe-engine.rst, drc-extra.rst and
-probe-signoff.rst.
+views-model-check.rst, probe-engine.rst, drc-extra.rst,
+probe-signoff.rst and release-1.0.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -52,6 +52,10 @@ probe-signoff       tfb_lane  sign-off   +0.503    0.00      +0.081    --       
 probe-signoff       tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
 probe-flat          both      flat       +0.170    0.00      +0.024    --        --     6.950 mm2
 drc-extra-4         tfb_top   drc        --        --        --        --        6      6.950 mm2
+release             tfb_lane  sign-off   +0.503    0.00      +0.081    --        0      1443.36 x 812.70
+release             tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
+release-flat        both      flat       +0.170    0.00      +0.024    --        --     6.950 mm2
+drc-extra-5         tfb_top   drc        --        --        --        --        6      6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -60,8 +64,8 @@ and top-trunk-antenna stands for two runs that failed sign-off, first on
 antennas at three lane inputs, then on slew at 15 reset pins; the records
 tell the fixes. In the sign-off rows DRC counts the kit deck's failed
 items, and top-signoff-1 failed four of NW.b1 where the covariance banks
-stood flush with the lanes. The flat rows time both levels together, the
-first on the flow's extraction, the second on the sign-off runs'.
+stood flush with the lanes. The flat rows time both levels together,
+flat-timing on the flow's extraction, the others on the sign-off runs'.
 probe-engine-1 is the first layout of the probe engine, whose sign-off row
 covers slack, clocks, electrical and antenna checks only; it failed the
 floorplan check at 65.8% and the size check at 49,809 cells.
@@ -69,3 +73,9 @@ drc-extra-1 counts the markers of the kit's extra rules on the top's GDS
 of commit 168691c, all at lane pins, which lane-pins-0.8 removed at their
 cause. probe-engine-2 is the final layout, and drc-extra-4 the extra rules
 on it, whose sign-off DRC passed with six raw markers inside the lanes.
+release is the pair of ``--release`` runs of ``make signoff`` on commit
+7903d1b, which rebuilt every level from an empty build folder, and
+release-flat its flat timing. drc-extra-5 ran the extra rules on that
+build: sign-off DRC passed, and the six raw markers, the same as in
+drc-extra-4, each meet the rule on the whole layout (``make drc-markers``),
+so they come from the black-boxed lanes in the checked layout.

@@ -15,16 +15,18 @@ and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 
 ## Targets and results
 
-The layout and sign-off figures come from `make signoff SIGNOFF_FLAGS=--record`
-on commit 4b45252, run in the project checkout with the locked limits
-compared: both whole sign-off runs end `SIGNOFF PASS`, and the own scripts
-pass. Its summary is quoted below. Figures of own checks name their run in
-`runs/`. Later commits change only documents, records and the hand-off view
-scripts.
+The layout and sign-off figures come from `make signoff SIGNOFF_FLAGS=--release`
+on commit 7903d1b, run in a clean project checkout from an empty build
+folder, with the locked limits compared: every level was rebuilt to GDS,
+both whole sign-off runs end `SIGNOFF PASS` with `--release`, their figures
+match the record in `runs/signoff.csv`, and the own scripts pass. Its
+summary is quoted below (`runs/release-1.0.rst`). Figures of own checks
+name their run in `runs/`. Later commits change only documents, records
+and the script that measures the extra DRC rules' markers.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS | PASS, `tfb_lane` 28 checks, `tfb_top` 30 checks | whole runs, `runs/probe-signoff.rst` |
+| Sign-off, both levels | SIGNOFF PASS | PASS with `--release`, `tfb_lane` 29 checks, `tfb_top` 31 checks | whole runs, `runs/release-1.0.rst` |
 | Throughput | >= 508.6 MS/s per plane | 508.6 (4.000 kick pairs per cycle) | sign-off goal `throughput_msps` |
 | ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency` (impulses, 8 of 8) |
 | RLS identification in closed loop | D within 5% of B^-1 | every start that damps the loop, 27 of 36 table cases (section 6.10) | `model/convergence.py` |
@@ -46,19 +48,19 @@ scripts.
 | Outputs after reset | never unknown | no unknown bit in 2,622 samples | `make xcheck` |
 
 ```
-commit 4b45252ef4ca67678b9746c2d230d3770ce92546
-PASS   phys                      2 s  build/signoff_all/phys.log
-PASS   signoff-lane           2568 s  build/signoff_all/signoff-lane.log
-PASS   signoff-top            3256 s  build/signoff_all/signoff-top.log
-PASS   flat-timing-signoff      28 s  build/signoff_all/flat-timing-signoff.log
-PASS   scan-shift-lane           4 s  build/signoff_all/scan-shift-lane.log
-PASS   scan-shift-top           22 s  build/signoff_all/scan-shift-top.log
-PASS   idle-power              488 s  build/signoff_all/idle-power.log
-PASS   xcheck                    1 s  build/signoff_all/xcheck.log
+commit 7903d1bcf557f53e10170c80ff44e243e069e7d3
+PASS   phys                     95 s  build/signoff_all/phys.log
+PASS   signoff-lane           1724 s  build/signoff_all/signoff-lane.log
+PASS   signoff-top            2080 s  build/signoff_all/signoff-top.log
+PASS   flat-timing-signoff      22 s  build/signoff_all/flat-timing-signoff.log
+PASS   scan-shift-lane           3 s  build/signoff_all/scan-shift-lane.log
+PASS   scan-shift-top           15 s  build/signoff_all/scan-shift-top.log
+PASS   idle-power              334 s  build/signoff_all/idle-power.log
+PASS   xcheck                    0 s  build/signoff_all/xcheck.log
 PASS   latency                   1 s  build/signoff_all/latency.log
-PASS   floorplan-check           5 s  build/signoff_all/floorplan-check.log
-PASS   equiv-lane                7 s  build/signoff_all/equiv-lane.log
-PASS   equiv-top                53 s  build/signoff_all/equiv-top.log
+PASS   floorplan-check           4 s  build/signoff_all/floorplan-check.log
+PASS   equiv-lane                5 s  build/signoff_all/equiv-lane.log
+PASS   equiv-top                40 s  build/signoff_all/equiv-top.log
 overall PASS
 ```
 
@@ -76,7 +78,12 @@ pin shapes. The top places 52,450 cells against 52,402 at the freeze, with
 its band at 65.4% of its free area against 63.3%, inside the same outline
 (`runs/probe-engine.rst`).
 
-## What is closed and what is open
+## Release 1.0
+
+Release 1.0 is commit 7903d1b: `signoff run --release` passes at both
+levels on it, with `signoff/pending` empty, in the run quoted above.
+The tools that the project needs, with their versions and the steps each
+runs, are in `tools/README.rst`.
 
 Closed: the specification, interface and review table in `doc/`, the
 bit-exact reference model with its closed-loop beam in `model/`, the RTL
@@ -84,12 +91,15 @@ at full size with `FIR_TAPS` = 3, the self-checking testbench (18 runs,
 matched against the model's vectors bit for bit, one of them in closed
 loop), synthesis and equivalence of both levels with the RTL, floorplans
 by query, scan chains stitched by location, the lane's tree and the top's
-trunk, routing to GDS at both levels, whole sign-off runs that pass at both
-levels on one commit, flat timing across the lane boundary in both modes
-at both corners, the project's own clock, scan shift, four-state, latency
-and idle power checks, each seen to fail on a broken input, `make signoff`,
-and the hand-off views with their timing model checked against sign-off.
-`signoff/pending` is empty.
+trunk, routing to GDS at both levels, whole sign-off runs that pass with
+`--release` at both levels on one commit, flat timing across the lane
+boundary in both modes at both corners, the project's own clock, scan
+shift, four-state, latency and idle power checks, each seen to fail on a
+broken input, `make signoff`, and the hand-off views with their timing
+model checked against sign-off. The kit's extra DRC rules on the final
+top pass in sign-off; the six raw minimum-area markers that the black-boxed
+lanes leave in their report measure 0.1449 um2 against 0.144 on the whole
+layout (`make drc-markers`, `runs/drc-extra.rst`).
 
 Open and weak points:
 
@@ -100,31 +110,26 @@ Open and weak points:
   the two scenarios of case R1, whose start inverts both planes, and a slot
   empty from reset, whose matrix runs to saturation under the weak initial
   prior before the exponent bound acts.
-* The kit's extra DRC rules on the final top GDS: a run on the top of
-  commit 168691c found 13 minimum-area markers at lane pins, which the
-  longer lane pins removed at their cause. On the final GDS the sign-off
-  DRC with the extra rules passes, but the raw minimum-area deck finds 6
-  markers (M2.d, M3.d, M4.d) on via pads inside the lanes' outline, which
-  the lane's own run with the same rules does not find on the same shapes.
-  Each marker is a pad without the vias that land on it, so they may come
-  from the top's hierarchy; that is not proven, and they stay open
-  (`runs/drc-extra.rst`). The sign-off DRC of both levels, which
-  the whole runs made, is clean. The stricter antenna deck for nets into
-  the lanes was not run.
-* `signoff run --release` has not been run on the final commit, and the
-  `make signoff` run above found every layout stage current, so it rebuilt
-  nothing; a run from an empty build folder is still to be made.
-* Surviving mutants: in the top, the RLS gate enable stuck at 1 (only
-  clock activity), an equivalent comparator bit in the lane input, and the
-  `obs_valid` flush of lane 0, which a check bound into the lanes catches
-  in `make bench` but which the sign-off bench cannot bind. In the lane's
-  own run, two registers that lose their reset and two flush and
-  initialisation terms, which no lane port shows within the bench's runs.
-* Idle power is 0.35 points under its limit, and flat hold in scan shift is
-  +0.024 ns at the fast corner. Its path was not traced again on this
-  layout; on the frozen layout the worst was the removal check of the APB
-  reset synchronizer, whose reset comes from its pin in test mode.
-* The unit benches in `tests/unit/` run in the simulator only, by hand.
+* Surviving mutants, each listed with its reason in
+  `runs/probe-signoff.rst`: in the top, the RLS gate enable stuck at 1
+  (only clock activity), an equivalent comparator bit in the lane input,
+  and the `obs_valid` flush of lane 0. The last one shows at a port only
+  if a lane 0 write-back reaches its commit stage in the cycle after a
+  realignment, and no bench run realigns the lanes while the engine
+  adapts; a check bound into the lanes catches it in `make bench`, but the
+  sign-off bench cannot bind it. In the lane's own run, three registers that
+  lose their reset and two flush and initialisation terms, which no port
+  shows within the bench's runs.
+* The sign-off's `rtl` check is not a full proof: 443 of 6,033 compare
+  points in the lane and 474 of 25,852 in the top rest on 20,000 random
+  cycles. The project's own equivalence runs prove both netlists equal to
+  the RTL.
+* Idle power is 0.35 points under its limit. Flat hold in scan shift is
+  +0.024 ns at the fast corner, on the path from the `scan_in[16]` port to
+  the first flop of its chain, with the input's minimum delay taken as 0
+  after the clock's insertion; the chip's scan source adds to it.
+* The stricter antenna deck for nets into the lanes was not run, and the
+  unit benches in `tests/unit/` run in the simulator only, by hand.
 
 ## Building and testing
 
@@ -143,8 +148,8 @@ Other targets: `make synth`, `make phys`, `make phys-images`,
 after the whole runs, `make signoff-lane` or `make signoff-top` for a
 whole sign-off run (lane first), `make signoff` for every level rebuilt to
 GDS with both runs and the own scripts, `make views` and `make views-check`
-for the hand-off views, and `make drc-extra` for the kit's extra DRC rules
-on the top. `make help` lists them.
+for the hand-off views, and `make drc-extra` with `make drc-markers` for
+the kit's extra DRC rules on the top. `make help` lists them.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's
 IHP platform in `$FLOW_HOME`, Verilator, KLayout, Python 3 with pytest, the
