@@ -41,7 +41,7 @@ and the script that measures the extra DRC rules' markers.
 | Die area | <= 6,950,500 um2 (frozen outline) | 6.950 mm2 (2946.72 x 2358.72 um) | sign-off goal `die_area_um2` |
 | Placed cells, four lanes and top | nearest 136,000 | 135,814 (lane 20,841, top 52,450) | floorplan check |
 | Standard-cell utilization | 62% | lane 62.5%, top band 65.4% | floorplan check |
-| DRC, LVS, router | clean | clean at both levels (top without the kit's extra rules) | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, router | clean | clean at both levels; the top's extra rules pass in sign-off, their 6 raw markers meet the rule on the whole layout | sign-off `drc`, `lvs`, `routing`; `make drc-extra drc-markers` |
 | Coverage | 90% of lines and branches | lane 100% / 98.4%, top 99.7% / 99.2% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 / 18, top 28 / 19 | sign-off `mutants` |
 | Scan chains | shift at both levels | 4 lane chains and 20 top chains shift exactly | `make scan-shift-lane scan-shift-top` |
