@@ -124,11 +124,19 @@ top     91: ``u_lane0.flush`` stuck at 0 in  Lane 0's ``obs_valid`` and ``sts_hi
                                              their valid bits, so no cycle has all four
                                              ``obs_valid``, no update starts and no kick passes the
                                              switch. A write-back of a lane 0 slot that reaches its
-                                             commit stage in the one cycle of the pulse would commit
-                                             instead of being skipped, but the bench's realignment
-                                             run (``turn_marker``) keeps adaptation off, so no
-                                             write-back is in flight. This is a gap of the bench:
-                                             no run realigns the lanes while the engine writes back.
+                                             commit stage in the one cycle of the pulse would be
+                                             written instead of skipped, moving one count from
+                                             ``SKIP_VALID`` to ``UPDATES``. The runs that realign
+                                             while the engine adapts (``skip_counters`` and the
+                                             update-count episodes of the vector runs) accept that:
+                                             the episodes compare two cuts at the same slot, whose
+                                             shifts cancel, and ``SKIP_VALID`` is checked within a
+                                             range, and neither compares kicks, since probes and
+                                             adapted matrices leave no golden kick.
+                                             Whether a lane 0 write-back meets the pulse at
+                                             their cut slot was not established. A run that counts
+                                             both exactly against the schedule at a realignment
+                                             would show it; none is written, a gap of the bench.
                                              ``tb/lane_flush_check.sv``, bound into each lane in
                                              ``make bench``, checks the valid bits after a
                                              realignment.

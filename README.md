@@ -115,9 +115,10 @@ Open and weak points:
   (only clock activity), an equivalent comparator bit in the lane input,
   and the `obs_valid` flush of lane 0. The last one shows at a port only
   if a lane 0 write-back reaches its commit stage in the cycle after a
-  realignment, and no bench run realigns the lanes while the engine
-  adapts; a check bound into the lanes catches it in `make bench`, but the
-  sign-off bench cannot bind it. In the lane's own run, three registers that
+  realignment, and then only as one update counted as written instead of
+  skipped, which the bench's realignment runs during adaptation accept
+  within their ranges; a check bound into the lanes catches it in
+  `make bench`, but the sign-off bench cannot bind it. In the lane's own run, three registers that
   lose their reset and two flush and initialisation terms, which no port
   shows within the bench's runs.
 * The sign-off's `rtl` check is not a full proof: 443 of 6,033 compare
