@@ -74,7 +74,9 @@ The tap latencies of the trunk are part of the hand-off. They are listed
 below from the ``core_clk`` pin, as flat timing of the routed block measures
 them on the sign-off extraction (maximum RC at the slow corner, minimum at
 the fast one), without derates (``make flat-timing-signoff`` in the run of
-``make signoff`` on commit 4b45252). A gate's row gives the arrival at its
+``make signoff`` on commit 4b45252; the release run of ``make signoff`` on
+commit 7903d1b, rebuilt from an empty build folder, measured the same
+figures). A gate's row gives the arrival at its
 clock pin, and the registers behind it follow from their own rows. The
 plan's figures came from the trunk budget of the specification; the trunk
 and trees came out shorter.
