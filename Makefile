@@ -319,3 +319,9 @@ help:
 	@echo "drc-extra                       the kit's extra DRC rules on the top's GDS"
 	@echo "drc-markers                     measure drc-extra's markers on the whole top GDS"
 	@echo "ci                              every CI step"
+
+# ============================================================================
+# Release 1.1
+# ============================================================================
+
+include flow/eco.mk

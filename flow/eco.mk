@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# eco.mk
+# Release 1.1 functional ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Patched copy of the sources
+# ============================================================================
+
+ECO_DIR        := $(BUILD)/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_PATCH      := eco/release-1.1.patch
+ECO_COPIED     := rtl model tb tests designs doc
+ECO_COPY_FILES := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/eco.src,$(ECO_PATCH) $(ECO_COPY_FILES),copy))
+
+# The sign-off's design file names the copy's sources, so its bench and
+# RTL checks read the patched design. Bench cases come from the patched
+# model.
+$(ECO_SRC)/designs/tfb_top.json: $(STAMP_DIR)/eco.src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_COPY_FILES) | tar -xf - -C $(ECO_SRC)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py > gen_cases.log
+	$(PYTHON) -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); \
+	    prefix = sys.argv[2] + "/"; \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
+	    design["spec"] = prefix + design["spec"]; \
+	    design["model"] = prefix + design["model"]; \
+	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC)
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/designs/tfb_top.json
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/tfb_top/tfb_top.synth.v
+ECO_TOP_RTL     = $(addprefix $(ECO_SRC)/,$(filter-out rtl/lane_%,$(TOP_RTL)))
+
+$(ECO_NETLIST): $(ECO_SRC)/designs/tfb_top.json $(LANE_LIB_SLOW) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) synth-eco-netlist
+
+.PHONY: synth-eco-netlist
+
+synth-eco-netlist:
+	$(call synth_run,tfb_top,$(ECO_TOP_RTL),$(TOP_SDC),$(TOP_MACROS),core_rst_n presetn,,$(LANE_LIB_SLOW))
+
+# ============================================================================
+# Patch and layout
+# ============================================================================
+
+ECO_PHYS_DIR   := $(ECO_DIR)/phys/tfb_top
+ECO_START      := $(PHYS_DIR)/tfb_top/final
+ECO_LIBERTY     = $(CELL_LIB_SLOW) $(call sram_lib_slow,$(TOP_MACROS)) $(LANE_LIB_SLOW)
+
+$(ECO_PHYS_DIR)/patch.tcl: $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_START).v flow/eco/eco_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco/eco_diff.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_START).v \
+	    --liberty $(ECO_LIBERTY) --tcl $@ | tee $(ECO_PHYS_DIR)/patch.txt
+
+$(ECO_PHYS_DIR)/final.odb: $(ECO_PHYS_DIR)/patch.tcl $(ECO_START).odb $(ECO_START).spef \
+                           flow/tfb_top/eco.tcl flow/common.tcl flow/tfb_top/setup.tcl
+	$(call phys_env,tfb_top) PHYS_DIR=$(ECO_PHYS_DIR) ECO_START_DB=$(ECO_START).odb \
+	    ECO_START_SPEF=$(ECO_START).spef ECO_PATCH=$(ECO_PHYS_DIR)/patch.tcl \
+	    $(PNR_RUN) $(ECO_PHYS_DIR)/eco.log flow/tfb_top/eco.tcl > /dev/null \
+	    || { tail -n 20 $(ECO_PHYS_DIR)/eco.log; exit 1; }
+
+$(ECO_PHYS_DIR)/final.def $(ECO_PHYS_DIR)/final.v $(ECO_PHYS_DIR)/final.spef: $(ECO_PHYS_DIR)/final.odb
+	@test -f $@
+
+$(ECO_PHYS_DIR)/final.gds: $(ECO_PHYS_DIR)/final.def $(VIEW_DIR)/tfb_lane/tfb_lane.gds flow/stream.py
+	$(LAYOUT_STREAMER) -rd in_def=$< -rd top=tfb_top -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" -rd out=$@ \
+	    -rd allow_empty='RM_IHPSG13_[12]P_BITKIT_16x2_.*' -r flow/stream.py \
+	    > $(ECO_PHYS_DIR)/stream.log 2>&1 || { tail -n 20 $(ECO_PHYS_DIR)/stream.log; exit 1; }
+
+.PHONY: eco-phys
+
+eco-phys: $(ECO_PHYS_DIR)/final.gds
