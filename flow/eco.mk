@@ -86,3 +86,16 @@ $(ECO_PHYS_DIR)/final.gds: $(ECO_PHYS_DIR)/final.def $(VIEW_DIR)/tfb_lane/tfb_la
 .PHONY: eco-phys
 
 eco-phys: $(ECO_PHYS_DIR)/final.gds
+
+# ============================================================================
+# Sign-off configuration
+# ============================================================================
+
+# The frozen check's exceptions are the cells that the ECO removed
+.PHONY: eco-frozen-list eco-frozen-check
+
+eco-frozen-list: $(ECO_PHYS_DIR)/final.odb
+	$(PYTHON) flow/eco/frozen_except.py $(ECO_PHYS_DIR)/reports/eco.removed.txt signoff/tfb_top_eco.toml
+
+eco-frozen-check: $(ECO_PHYS_DIR)/final.odb
+	$(PYTHON) flow/eco/frozen_except.py --check $(ECO_PHYS_DIR)/reports/eco.removed.txt signoff/tfb_top_eco.toml
