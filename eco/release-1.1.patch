@@ -1,5 +1,5 @@
 diff --git a/model/beam.py b/model/beam.py
-index 580c3ce..4172177 100644
+index 580c3ce..b258289 100644
 --- a/model/beam.py
 +++ b/model/beam.py
 @@ -71,8 +71,13 @@ class Bunch:
@@ -41,7 +41,7 @@ index 580c3ce..4172177 100644
 -        if result.written:
 -            self.word = result.word
 -            self.matrix = result.matrix
-+        if tfb.below_floor(phi, self.motion_floor):
++        if tfb.below_floor(phi, tfb.floor_used(self.motion_floor, self.probe)):
 +            status = "motion"
          else:
 -            record.skips[result.status] += 1
@@ -188,10 +188,10 @@ index 94eea11..a251f32 100644
  }
  DAMPED_START = {}
 diff --git a/model/test_model.py b/model/test_model.py
-index e4cab04..87b25b4 100644
+index e4cab04..b4bdd3d 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -3,6 +3,7 @@
+@@ -3,12 +3,14 @@
  # Hand-worked checks of the reference model
  # ----------------------------------------------------------------------------
  
@@ -199,7 +199,14 @@ index e4cab04..87b25b4 100644
  import shutil
  from collections import defaultdict
  
-@@ -84,13 +85,14 @@ def test_register_writes():
+ import pytest
+ 
+ import gen_cases
++import convergence
+ import tfb_model as tfb
+ 
+ 
+@@ -84,13 +86,14 @@ def test_register_writes():
      assert config.forget_shift == 15
      config.write(0x00C, 1)
      assert config.forget_shift == 2
@@ -216,7 +223,7 @@ index e4cab04..87b25b4 100644
  
  
  def test_reset_values():
-@@ -256,7 +258,9 @@ def stream(turns, lead=600):
+@@ -256,7 +259,9 @@ def stream(turns, lead=600):
  
  
  def adapting_config(**options):
@@ -227,7 +234,7 @@ index e4cab04..87b25b4 100644
      settings.update(options)
      config = tfb.Config(**settings)
      config.active_taps = [8192, 0, 0, 8192, -4096, 0, 0, -4096] + [0] * 8
-@@ -465,6 +469,107 @@ def test_tap_commit_at_slot_zero():
+@@ -465,6 +470,126 @@ def test_tap_commit_at_slot_zero():
          assert kick == tuple(tfb.round_shift(int(scale * 16384) * value, 14) for value in samples[0])
  
  
@@ -259,8 +266,8 @@ index e4cab04..87b25b4 100644
 +
 +
 +def test_floor_skips_flagged_updates():
-+    # The stream moves by less than 255 per turn
-+    processor, _ = tfb.run_stream(adapting_config(motion_floor=255), stream(16), trace=True)
++    # The stream moves by less than 127 per turn, the floor in use at A = 255
++    processor, _ = tfb.run_stream(adapting_config(motion_floor=255, probe=255), stream(16), trace=True)
 +    probes = {}
 +    for event in processor.events:
 +        if event[0] == "probe":
@@ -290,7 +297,8 @@ index e4cab04..87b25b4 100644
 +def test_guard_counted_before_motion():
 +    write_line = line_of(9, 100)
 +    writes = {write_line: [(0x01C, 24)]}
-+    processor, _ = tfb.run_stream(adapting_config(motion_floor=255), stream(20), trace=True, writes=writes)
++    processor, _ = tfb.run_stream(adapting_config(motion_floor=255, probe=255), stream(20), trace=True,
++                                  writes=writes)
 +    window = range(write_line, write_line + tfb.GUARD_CYCLES)
 +    statuses = [event[4] for event in processor.events if event[0] == "update" and event[5] in window]
 +    assert statuses == ["guard"] * (tfb.SLOTS // 2)
@@ -300,13 +308,31 @@ index e4cab04..87b25b4 100644
 +def test_floor_write_without_guard():
 +    write_line = line_of(10, 100)
 +    writes = {write_line: [(0x038, 0)]}
-+    processor, _ = tfb.run_stream(adapting_config(motion_floor=255), stream(20), trace=True, writes=writes)
++    processor, _ = tfb.run_stream(adapting_config(motion_floor=255, probe=255), stream(20), trace=True,
++                                  writes=writes)
 +    updates = [(event[5], event[4]) for event in processor.events if event[0] == "update"]
 +    before = {status for line, status in updates if line < write_line}
 +    after = {status for line, status in updates if line >= write_line}
 +    assert "motion" in before and "written" not in before
 +    assert "motion" not in after and "written" in after
 +    assert processor.skips["guard"] == 0
++
++
++@pytest.mark.parametrize("floor, probe, used", [
++    (16, 32, 16), (16, 20, 10), (16, 0, 0), (0, 255, 0), (255, 255, 127), (255, 1, 0), (7, 15, 7), (8, 15, 7)])
++def test_floor_held_to_half_probe(floor, probe, used):
++    assert tfb.floor_used(floor, probe) == used
++    config = adapting_config(motion_floor=floor, probe=probe)
++    assert tfb.floor_used(config.motion_floor, config.probe) == used
++
++
++# Small probes with the reset floor: the floor in use is A/2, so every case
++# that converges with the floor off converges with it
++@pytest.mark.parametrize("probe", [8, 12, 16, 20])
++def test_small_probe_converges(probe):
++    case = convergence.Case("coupled", "0", "-0.3/-0.3", probe=probe)
++    outcome = convergence.run_case(case)
++    assert outcome.converged, (probe, outcome.turns_to_target, outcome.final_error)
 +
 +
 +# Release 1.0 figures of the committed saturation case
@@ -336,7 +362,7 @@ index e4cab04..87b25b4 100644
  # Generated cases
  # ----------------------------------------------------------------------------
 diff --git a/model/test_review.py b/model/test_review.py
-index ee8c30c..afeb76b 100644
+index ee8c30c..a768b22 100644
 --- a/model/test_review.py
 +++ b/model/test_review.py
 @@ -19,8 +19,8 @@ def converged(figures):
@@ -407,8 +433,28 @@ index ee8c30c..afeb76b 100644
      bound = tfb.exponent_bound(review.FORGET, review.PROBE)
      written = [update for update in updates if update.status == "written"]
      assert len(written) > 2000
+@@ -154,3 +170,19 @@ def test_v4_no_update_with_feedback_off(v4_run):
+     assert all(event[4] == "flag" for event in later)
+     assert matrices["end"] == matrices[settled] != matrices[review.V4_PROBE_LINE]
+     assert processor.read(tfb.ADDR_UPDATES) == sum(event[4] == "written" for event in updates)
++
++
++# ----------------------------------------------------------------------------
++# Review of the motion floor: one noise sample over the floor
++# ----------------------------------------------------------------------------
++
++@pytest.mark.xfail(strict=True, reason="the floor lowers the rate at which ADC noise reaches an update "
++                   "(9.9e-8 an update at 2 LSB rms, 5.4e-4 at 3 LSB rms), but the first one that passes "
++                   "meets the weak initial prior and moves D by about 1024, with an entry at saturation")
++def test_single_noise_pass_bounded():
++    word = tfb.CovarianceWord()
++    word.hold_probe((1, -1), True)
++    result = tfb.rls_update(word, (16, 0), tfb.IDENTITY, review.PROBE, review.FORGET, 0)
++    assert result.written
++    drift = max(abs(result.matrix[row][col] - tfb.IDENTITY[row][col]) for row in range(2) for col in range(2))
++    assert drift <= review.V3_DRIFT, result.matrix
 diff --git a/model/tfb_model.py b/model/tfb_model.py
-index 70cffdb..cf98486 100644
+index 70cffdb..b19aa29 100644
 --- a/model/tfb_model.py
 +++ b/model/tfb_model.py
 @@ -18,8 +18,9 @@ ADDR_KICK_LIMIT = 0x010
@@ -439,10 +485,15 @@ index 70cffdb..cf98486 100644
          elif 0x100 <= address < 0x100 + 4 * LANES:
              lane = (address - 0x100) // 4
              self.gains[lane] = [to_signed(data, 16), to_signed(data >> 16, 16)]
-@@ -267,6 +271,10 @@ class UpdateResult:
+@@ -267,6 +271,15 @@ class UpdateResult:
          return self.status == "written"
  
  
++def floor_used(floor, probe):
++    # Held to A/2, so that a present bunch's probe response stays above it
++    return min(floor, probe >> 1)
++
++
 +def below_floor(phi, floor):
 +    return abs(phi[0]) < floor and abs(phi[1]) < floor
 +
@@ -450,7 +501,7 @@ index 70cffdb..cf98486 100644
  def rls_update(word, phi, matrix, probe, forget, dither):
      # Skipped updates return the word and matrix unchanged, with the
      # intermediates computed so far
-@@ -395,6 +403,8 @@ class Processor:
+@@ -395,6 +408,8 @@ class Processor:
              return self.updates & 0xFFFFFFFF
          if address == ADDR_PROBE:
              return config.probe
@@ -459,11 +510,11 @@ index 70cffdb..cf98486 100644
          for cause, skip_address in ADDR_SKIP.items():
              if address == skip_address:
                  return self.skips[cause] & 0xFFFF
-@@ -434,6 +444,8 @@ class Processor:
+@@ -434,6 +449,8 @@ class Processor:
              status = "valid"
          elif not word.flag:
              status = "flag"
-+        elif below_floor(observation.phi, config.motion_floor):
++        elif below_floor(observation.phi, floor_used(config.motion_floor, config.probe)):
 +            status = "motion"
          else:
              result = rls_update(word, observation.phi, observation.matrix, config.probe,
@@ -656,7 +707,7 @@ index ec2261e..b05de7b 100644
    end
  
 diff --git a/rtl/top_rls.sv b/rtl/top_rls.sv
-index 37bd1fc..489ba3b 100644
+index 37bd1fc..eeea7ae 100644
 --- a/rtl/top_rls.sv
 +++ b/rtl/top_rls.sv
 @@ -9,6 +9,7 @@ module top_rls (
@@ -714,7 +765,7 @@ index 37bd1fc..489ba3b 100644
      if (cause[8] == CAUSE_NONE && alpha_low)
        cause[9] <= CAUSE_ALPHA;
      if (cause[26] == CAUSE_NONE && bound_low)
-@@ -299,6 +305,26 @@ module top_rls (
+@@ -299,6 +305,30 @@ module top_rls (
        amplitude_pipe[stage] <= amplitude_pipe[stage-1];
    end
  
@@ -722,16 +773,20 @@ index 37bd1fc..489ba3b 100644
 +  // Motion floor
 +  // --------------------------------------------------------------------------
 +
-+  // Both planes below the floor that was set when the update started
++  // Both planes below the floor in use when the update started. The floor
++  // is held to A/2 at most, so that a present bunch's probe response stays
++  // above it whatever A is programmed.
 +  logic [12:0] motion_h;
 +  logic [12:0] motion_v;
++  logic [7:0]  floor_used;
 +  logic        motion_low_pipe [1:4];
 +
-+  assign motion_h = phi_h_in[12] ? 13'(-phi_h_in) : phi_h_in;
-+  assign motion_v = phi_v_in[12] ? 13'(-phi_v_in) : phi_v_in;
++  assign motion_h   = phi_h_in[12] ? 13'(-phi_h_in) : phi_h_in;
++  assign motion_v   = phi_v_in[12] ? 13'(-phi_v_in) : phi_v_in;
++  assign floor_used = (motion_floor < (probe_a >> 1)) ? motion_floor : (probe_a >> 1);
 +
 +  always_ff @(posedge clk) begin
-+    motion_low_pipe[1] <= (motion_h < 13'(motion_floor)) && (motion_v < 13'(motion_floor));
++    motion_low_pipe[1] <= (motion_h < 13'(floor_used)) && (motion_v < 13'(floor_used));
 +    for (int stage = 2; stage <= 4; stage++)
 +      motion_low_pipe[stage] <= motion_low_pipe[stage-1];
 +  end
@@ -741,7 +796,7 @@ index 37bd1fc..489ba3b 100644
    // --------------------------------------------------------------------------
    // Stage 4, covariance word of the lane
    // --------------------------------------------------------------------------
-@@ -646,7 +672,7 @@ module top_rls (
+@@ -646,7 +676,7 @@ module top_rls (
    logic       history_kept;
    cause_t     cause_final;
    logic       commit;
@@ -750,7 +805,7 @@ index 37bd1fc..489ba3b 100644
    logic [3:0] writeback_request;
    logic [3:0] matrix_load;
  
-@@ -659,12 +685,13 @@ module top_rls (
+@@ -659,12 +689,13 @@ module top_rls (
    assign skip_now[2] = token[COMMIT_STAGE] & (cause_final == CAUSE_FLAG) & history_kept;
    assign skip_now[3] = token[COMMIT_STAGE] & (cause_final == CAUSE_ALPHA) & history_kept;
    assign skip_now[4] = token[COMMIT_STAGE] & (cause_final == CAUSE_BOUND) & history_kept;

@@ -10,15 +10,17 @@
 ECO_DIR        := $(BUILD)/eco
 ECO_SRC        := $(ECO_DIR)/src
 ECO_PATCH      := eco/release-1.1.patch
-ECO_COPIED     := rtl model tb tests designs doc
-ECO_COPY_FILES := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+ECO_COPY_FILES := $(shell git ls-files 2>/dev/null)
 
 $(eval $(call stamp_rule,$(STAMP_DIR)/eco.src,$(ECO_PATCH) $(ECO_COPY_FILES),copy))
 
-# The sign-off's design file names the copy's sources, so its bench and
-# RTL checks read the patched design. Bench cases come from the patched
-# model.
-$(ECO_SRC)/designs/tfb_top.json: $(STAMP_DIR)/eco.src
+# The copy holds every committed file, so that the own checks run in it on
+# the patched RTL and bench. The sign-off's design file names the copy's
+# sources, so its bench and RTL checks read the patched design. Bench cases
+# come from the patched model.
+ECO_DESIGN     := $(ECO_DIR)/tfb_top.json
+
+$(ECO_DESIGN): $(STAMP_DIR)/eco.src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	tar -cf - $(ECO_COPY_FILES) | tar -xf - -C $(ECO_SRC)
@@ -32,11 +34,11 @@ $(ECO_SRC)/designs/tfb_top.json: $(STAMP_DIR)/eco.src
 	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
 	    design["spec"] = prefix + design["spec"]; \
 	    design["model"] = prefix + design["model"]; \
-	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC)
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/designs/tfb_top.json $(ECO_SRC) $@
 
 .PHONY: eco-src
 
-eco-src: $(ECO_SRC)/designs/tfb_top.json
+eco-src: $(ECO_DESIGN)
 
 # ============================================================================
 # Synthesis of the patched RTL
@@ -46,7 +48,7 @@ ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/tfb_top/tfb_top.synth.v
 ECO_TOP_RTL     = $(addprefix $(ECO_SRC)/,$(filter-out rtl/lane_%,$(TOP_RTL)))
 
-$(ECO_NETLIST): $(ECO_SRC)/designs/tfb_top.json $(LANE_LIB_SLOW) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+$(ECO_NETLIST): $(ECO_DESIGN) $(LANE_LIB_SLOW) $(TOP_SDC) tools/synth.tcl tools/tools.mk
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) synth-eco-netlist
 
 .PHONY: synth-eco-netlist
@@ -99,3 +101,52 @@ eco-frozen-list: $(ECO_PHYS_DIR)/final.odb
 
 eco-frozen-check: $(ECO_PHYS_DIR)/final.odb
 	$(PYTHON) flow/eco/frozen_except.py --check $(ECO_PHYS_DIR)/reports/eco.removed.txt signoff/tfb_top_eco.toml
+
+# ============================================================================
+# Own checks of the ECO top
+# ============================================================================
+
+# The checks run in the patched copy, on the 1.0 lane and the ECO top. A
+# folder of links stands for the physical and sign-off folders there.
+ECO_CHECK_DIR  := $(ECO_DIR)/checks
+ECO_LAYOUTS    := $(ECO_DIR)/layouts
+ECO_SIGNOFF    := $(ECO_DIR)/signoff_runs
+ECO_SIGNOFF_OUT = $(SIGNOFF_DIR)/tfb_top_eco
+ECO_IN_COPY     = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_CHECK_DIR)) \
+                  PHYS_DIR=$(abspath $(ECO_LAYOUTS)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+                  SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF))
+
+.PHONY: eco-links flat-timing-eco scan-shift-eco idle-power-eco xcheck-eco latency-eco equiv-eco
+
+eco-links:
+	@mkdir -p $(ECO_LAYOUTS) $(ECO_SIGNOFF)
+	ln -sfn $(abspath $(PHYS_DIR)/tfb_lane) $(ECO_LAYOUTS)/tfb_lane
+	ln -sfn $(abspath $(ECO_PHYS_DIR)) $(ECO_LAYOUTS)/tfb_top
+	ln -sfn $(abspath $(SIGNOFF_DIR)/tfb_lane) $(ECO_SIGNOFF)/tfb_lane
+	ln -sfn $(abspath $(ECO_SIGNOFF_OUT)) $(ECO_SIGNOFF)/tfb_top
+
+flat-timing-eco: eco-links $(ECO_DESIGN)
+	$(ECO_IN_COPY) flat-timing-signoff
+
+scan-shift-eco: eco-links $(ECO_DESIGN)
+	$(ECO_IN_COPY) scan-shift-top
+
+idle-power-eco: eco-links $(ECO_DESIGN)
+	$(ECO_IN_COPY) idle-power
+
+xcheck-eco: $(ECO_DESIGN)
+	$(ECO_IN_COPY) xcheck
+
+latency-eco: $(ECO_DESIGN)
+	$(ECO_IN_COPY) latency
+
+# The ECO layout's netlist against the patched RTL, lanes as boxes and scan
+# held off
+EQUIV_ECO_DIR := $(ECO_DIR)/equiv
+
+# The synthesis stages of the patched RTL serve as the proof's hints
+equiv-eco: EQUIV_DIR := $(EQUIV_ECO_DIR)
+equiv-eco: $(ECO_PHYS_DIR)/final.v $(ECO_DESIGN) $(ECO_NETLIST)
+	@rm -rf $(ECO_PHYS_DIR)/stages
+	cp -r $(ECO_SYNTH_DIR)/tfb_top/stages $(ECO_PHYS_DIR)/stages
+	$(call equiv_run,tfb_top,$(ECO_TOP_RTL),$(ECO_PHYS_DIR)/final.v,$(ECO_PHYS_DIR)/stages,$(TOP_MACROS),tfb_lane,core_clk pclk,scan_en:0 test_mode:0)

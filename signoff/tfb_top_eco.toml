@@ -5,7 +5,7 @@
 
 include = "signoff/tfb_top.limits.toml"
 # The patched copy of the sources, which make writes from eco/
-design = "build/eco/src/designs/tfb_top.json"
+design = "build/eco/tfb_top.json"
 
 # The top's checks read all four lanes flat, about 136,000 cells
 patience = 3
@@ -129,6 +129,7 @@ except = [
   "_060347_",
   "_060348_",
   "_060353_",
+  "_060364_",
   "_060365_",
   "_060366_",
   "_060377_",
@@ -138,6 +139,7 @@ except = [
   "_060404_",
   "_060405_",
   "_060406_",
+  "_060417_",
   "_060422_",
   "_060423_",
   "_060424_",
@@ -223,7 +225,6 @@ except = [
   "_061893_",
   "_061894_",
   "_061895_",
-  "_068388_",
   "_070202_",
   "_070203_",
   "_070204_",
@@ -252,38 +253,6 @@ except = [
   "_070283_",
   "_070285_",
   "_070286_",
-  "input8254",
-  "input8255",
-  "input8256",
-  "input8257",
-  "input8258",
-  "input8259",
-  "input8260",
-  "input8261",
-  "input8262",
-  "input8263",
-  "input8264",
-  "input8265",
-  "input8266",
-  "input8267",
-  "input8268",
-  "input8269",
-  "input8270",
-  "input8271",
-  "input8272",
-  "input8273",
-  "input8274",
-  "input8275",
-  "input8276",
-  "input8277",
-  "input8278",
-  "input8279",
-  "input8280",
-  "input8281",
-  "input8282",
-  "input8283",
-  "input8284",
-  "input8285",
   "rebuffer10523",
   "rebuffer10524",
   "rebuffer10525",

@@ -82,7 +82,14 @@ proc resolve {reference} {
   lassign $reference kind name pin
   switch $kind {
     port {
+      # Behind the port's input buffer, which every input has
       set net [[$::block findBTerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+          set net [[[$iterm getInst] findITerm X] getNet]
+          break
+        }
+      }
     }
     pin - new {
       set net [output_net [existing_inst $name] $pin]
