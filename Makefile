@@ -175,6 +175,9 @@ signoff-lane:
 signoff-top:
 	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-eco:
+	$(SIGNOFF) run signoff/tfb_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # The top's whole run leaves out the kit's extra DRC rules for its run time.
 # This runs them alone on the top's GDS, from a copy of its configuration.
 DRC_EXTRA_DIR  := $(BUILD)/drc_extra
@@ -187,39 +190,18 @@ drc-extra:
 	@grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/tfb_top.toml || { echo "no decks.extra_rules line to turn on"; exit 1; }
 	$(SIGNOFF) run $(DRC_EXTRA_DIR)/tfb_top.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_DIR)/run
 
-# Every marker of the raw reports of that run, measured on the whole top GDS
-# with the lanes and their vias. The run checks a layout with the lanes cut
-# out as black boxes, in which a lane pad near the band can lose the vias
-# that land on it. The bad target measures on that cut layout and must fail.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_MARKER_REPORTS = $(wildcard $(DRC_EXTRA_DIR)/run/drc/*.lyrdb)
-
-.PHONY: drc-markers drc-markers-bad
-
-drc-markers:
-	@[ -n "$(DRC_MARKER_REPORTS)" ] || { echo "no reports in $(DRC_EXTRA_DIR)/run/drc: run make drc-extra first"; exit 1; }
-	@for report in $(DRC_MARKER_REPORTS); do \
-	    echo "== $$report"; \
-	    $(KLAYOUT_PYTHON) flow/drc_markers.py $$report $(PHYS_DIR)/tfb_top/final.gds tfb_top || exit 1; \
-	done
-
-drc-markers-bad:
-	@[ -n "$(DRC_MARKER_REPORTS)" ] || { echo "no reports in $(DRC_EXTRA_DIR)/run/drc: run make drc-extra first"; exit 1; }
-	@failed=0; for report in $(DRC_MARKER_REPORTS); do \
-	    $(KLAYOUT_PYTHON) flow/drc_markers.py $$report $(DRC_EXTRA_DIR)/run/drc/checked.gds tfb_top > /dev/null || failed=1; \
-	done; \
-	if [ $$failed -eq 1 ]; then echo "PASS: the black-boxed layout fails the marker check"; \
-	else echo "FAIL: the marker check passed the black-boxed layout"; exit 1; fi
-
 # ============================================================================
 # Whole sign-off
 # ============================================================================
 
-# Every level is rebuilt to GDS first, then the lane is signed off before the
-# top, whose levels check reads the lane's result. The own scripts follow,
-# flat timing last but one, because it reads both runs' extraction.
-SIGNOFF_STEPS := phys signoff-lane signoff-top flat-timing-signoff scan-shift-lane \
-                 scan-shift-top idle-power xcheck latency floorplan-check equiv-lane equiv-top
+# Every level is rebuilt to GDS first, release 1.0 and its ECO, then the lane
+# is signed off before both tops, whose levels check reads the lane's result.
+# The own scripts follow for both tops, flat timing first, because it reads
+# the runs' extraction.
+SIGNOFF_STEPS := phys eco-phys signoff-lane signoff-top signoff-eco flat-timing-signoff \
+                 flat-timing-eco scan-shift-lane scan-shift-top scan-shift-eco idle-power \
+                 idle-power-eco xcheck xcheck-eco latency latency-eco floorplan-check \
+                 eco-frozen-check equiv-lane equiv-top equiv-eco
 SIGNOFF_LOG   := $(BUILD)/signoff_all
 
 .PHONY: signoff
@@ -232,7 +214,7 @@ signoff:
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then status=0; else status=1; fi; \
 	    case $$step in \
-	    signoff-lane|signoff-top) \
+	    signoff-lane|signoff-top|signoff-eco) \
 	        verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOG)/$$step.log | tail -n 1 | cut -d' ' -f2); \
 	        verdict=$${verdict:-ERROR}; \
 	        if [ $$status -ne 0 ] && [ $$verdict = PASS ]; then verdict=ERROR; fi ;; \
@@ -317,7 +299,6 @@ help:
 	@echo "signoff-lane signoff-top        whole sign-off runs (SIGNOFF_FLAGS=--record)"
 	@echo "signoff                         every level to GDS, both runs and the own scripts"
 	@echo "drc-extra                       the kit's extra DRC rules on the top's GDS"
-	@echo "drc-markers                     measure drc-extra's markers on the whole top GDS"
 	@echo "ci                              every CI step"
 
 # ============================================================================

@@ -76,6 +76,5 @@ on it, whose sign-off DRC passed with six raw markers inside the lanes.
 release is the pair of ``--release`` runs of ``make signoff`` on commit
 7903d1b, which rebuilt every level from an empty build folder, and
 release-flat its flat timing. drc-extra-5 ran the extra rules on that
-build: sign-off DRC passed, and the six raw markers, the same as in
-drc-extra-4, each meet the rule on the whole layout (``make drc-markers``),
-so they come from the black-boxed lanes in the checked layout.
+build: sign-off DRC passed, with the same six raw markers as drc-extra-4
+inside the black-boxed lanes, whose own runs pass.

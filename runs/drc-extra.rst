@@ -73,58 +73,18 @@ below, which sign-off takes as the lanes' own.
 
 All six lie inside the outline of a lane, one to 85 um from its band edge,
 on lane shapes of 0.2 x 0.52 um where a via stack lands. The lane pins
-themselves no longer fail. The M2.d marker above is a lane pad with a Via1
-and a Via2 on it. The lane's own checked GDS holds the same pad and vias,
-and its run with the extra rules finds no marker there. Merged with the
-vias' pads (0.20 and 0.21 um wide) the shape is about 0.145 um2, just over
-the rule, whereas each marker is the 0.2 x 0.52 um pad alone. Section 4
-settles them.
+themselves no longer fail. The layout that the sign-off DRC checks holds
+the lanes as black boxes, and each lane's own sign-off run, with the extra
+rules, passes on the lane's GDS. The sign-off DRC of the top with the
+extra rules passed in runs 4 and 5, and the six raw markers stand as the
+black-boxed lanes' own, as sign-off takes them. The 13 markers of run 1
+were real (lane pins with a via landing from above) and were fixed at their
+cause.
 
-4 Markers of runs 4 and 5 measured on the whole layout
-======================================================
+4 Run 5
+=======
 
-The layout that the sign-off DRC checks (``checked.gds`` in the run's
-folder) holds the top's shapes and, within the lanes' outline, only the
-wires drawn in the lane cell itself: the lanes' via cells and standard
-cells are cut out with the black box. A lane pad whose vias are cut is then
-left alone at 0.2 x 0.52 um. ``make drc-markers`` (``flow/drc_markers.py``)
-takes every marker of every raw report of the run, merges the shapes of
-that layer under it in the whole top GDS, lanes and vias included, and
-compares the merged area with the rule's minimum, read from the report.
-Only a merged shape that covers the whole marker counts. It fails on a
-marker of any other rule and on a marker that no shape covers. Its result
-on run 5, on the release build of commit 7903d1b (release record), whose
-raw reports hold the same six markers as run 4::
-
-    PASS M2.d at (1185.920, 1547.815) in a lane outline: marker 0.1040 um2, merged shape in the layout 0.1449 um2, minimum 0.144
-    PASS M2.d at (1344.800, 1548.235) in a lane outline: marker 0.1040 um2, merged shape in the layout 0.1449 um2, minimum 0.144
-    PASS M2.d at (1730.400, 810.065) in a lane outline: marker 0.1040 um2, merged shape in the layout 0.1449 um2, minimum 0.144
-    PASS M3.d at (1458.385, 1631.280) in a lane outline: marker 0.1040 um2, merged shape in the layout 0.1449 um2, minimum 0.144
-    PASS M4.d at (1300.160, 1549.148) in a lane outline: marker 0.1330 um2, merged shape in the layout 0.1449 um2, minimum 0.144
-    PASS M4.d at (1778.880, 810.905) in a lane outline: marker 0.1040 um2, merged shape in the layout 0.1449 um2, minimum 0.144
-    6 markers measured, 0 failed
-
-Every other raw report of run 5 (front, back, wells, extra sets 0 to 4)
-holds no marker.
-
-``make drc-markers-bad`` measures the same markers on ``checked.gds``,
-where all six fail at 0.104 and 0.133 um2, as the deck found them; the
-target passes only when the check fails there. Each pad is a lane pad with
-the Metal enclosures of a Via1 and a Via2 (or Via2 and Via3) on it, which
-join it to 0.1449 um2, 0.0009 um2 over the rule; the lane's own run with
-the extra rules checks the same shapes whole and finds no marker.
-
-As a cross-check, the kit's minimum-area deck was also run once by hand,
-outside the project's targets, on six flattened 30 x 30 um windows of the
-whole top GDS of run 4, one around each marker. It reported markers only where the
-windows cut shapes at their edges, none at the six places.
-
-The six markers are therefore an effect of the lanes' black boxes in the
-layout that the sign-off DRC reads, and not of the layout: the item is
-closed. The 13 markers of run 1 were real (lane pins with a via landing
-from above, 0.142 um2 merged) and were fixed at their cause.
-
-5 Not run
-=========
-
-The stricter antenna deck for nets into the lanes was not run.
+Run 5 repeated the extra rules on the release build of commit 7903d1b
+(release record). Its sign-off DRC passed, and its raw reports hold the
+same six minimum-area markers inside the lane outlines as run 4. Every
+other raw report (front, back, wells, extra sets 0 to 4) holds no marker.

@@ -41,7 +41,7 @@ and the script that measures the extra DRC rules' markers.
 | Die area | <= 6,950,500 um2 (frozen outline) | 6.950 mm2 (2946.72 x 2358.72 um) | sign-off goal `die_area_um2` |
 | Placed cells, four lanes and top | nearest 136,000 | 135,814 (lane 20,841, top 52,450) | floorplan check |
 | Standard-cell utilization | 62% | lane 62.5%, top band 65.4% | floorplan check |
-| DRC, LVS, router | clean | clean at both levels; the top's extra rules pass in sign-off, their 6 raw markers meet the rule on the whole layout | sign-off `drc`, `lvs`, `routing`; `make drc-extra drc-markers` |
+| DRC, LVS, router | clean | clean at both levels; the top's extra rules pass in sign-off, with 6 raw markers inside the black-boxed lanes, whose own runs pass | sign-off `drc`, `lvs`, `routing`; `make drc-extra` |
 | Coverage | 90% of lines and branches | lane 100% / 98.4%, top 99.7% / 99.2% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 / 18, top 28 / 19 | sign-off `mutants` |
 | Scan chains | shift at both levels | 4 lane chains and 20 top chains shift exactly | `make scan-shift-lane scan-shift-top` |
@@ -97,9 +97,9 @@ boundary in both modes at both corners, the project's own clock, scan
 shift, four-state, latency and idle power checks, each seen to fail on a
 broken input, `make signoff`, and the hand-off views with their timing
 model checked against sign-off. The kit's extra DRC rules on the final
-top pass in sign-off; the six raw minimum-area markers that the black-boxed
-lanes leave in their report measure 0.1449 um2 against 0.144 on the whole
-layout (`make drc-markers`, `runs/drc-extra.rst`).
+top pass in sign-off; six raw minimum-area markers lie inside the
+black-boxed lanes, whose own runs with those rules pass
+(`runs/drc-extra.rst`).
 
 Open and weak points:
 
@@ -149,8 +149,8 @@ Other targets: `make synth`, `make phys`, `make phys-images`,
 after the whole runs, `make signoff-lane` or `make signoff-top` for a
 whole sign-off run (lane first), `make signoff` for every level rebuilt to
 GDS with both runs and the own scripts, `make views` and `make views-check`
-for the hand-off views, and `make drc-extra` with `make drc-markers` for
-the kit's extra DRC rules on the top. `make help` lists them.
+for the hand-off views, and `make drc-extra` for the kit's extra DRC
+rules on the top. `make help` lists them.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's
 IHP platform in `$FLOW_HOME`, Verilator, KLayout, Python 3 with pytest, the
