@@ -21,11 +21,13 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/eco.src,$(ECO_PATCH) $(ECO_COPY_FILES),cop
 ECO_DESIGN     := $(ECO_DIR)/tfb_top.json
 
 $(ECO_DESIGN): $(STAMP_DIR)/eco.src
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	tar -cf - $(ECO_COPY_FILES) | tar -xf - -C $(ECO_SRC).new
+	patch -p1 -s -d $(ECO_SRC).new < $(ECO_PATCH)
+	cd $(ECO_SRC).new && $(PYTHON) model/gen_cases.py > gen_cases.log
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar -cf - $(ECO_COPY_FILES) | tar -xf - -C $(ECO_SRC)
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py > gen_cases.log
+	mv $(ECO_SRC).new $(ECO_SRC)
 	$(PYTHON) -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); \
 	    prefix = sys.argv[2] + "/"; \
@@ -48,7 +50,11 @@ ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/tfb_top/tfb_top.synth.v
 ECO_TOP_RTL     = $(addprefix $(ECO_SRC)/,$(filter-out rtl/lane_%,$(TOP_RTL)))
 
-$(ECO_NETLIST): $(ECO_DESIGN) $(LANE_LIB_SLOW) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+# Synthesis follows the content of the patched RTL, not the copy's date
+$(eval $(call stamp_rule,$(STAMP_DIR)/eco.synth,$(ECO_TOP_RTL) $(TOP_SDC) $(LANE_LIB_SLOW) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(STAMP_DIR)/eco.synth: | $(ECO_DESIGN)
+
+$(ECO_NETLIST): $(STAMP_DIR)/eco.synth
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) synth-eco-netlist
 
 .PHONY: synth-eco-netlist
@@ -112,14 +118,16 @@ ECO_CHECK_DIR  := $(ECO_DIR)/checks
 ECO_LAYOUTS    := $(ECO_DIR)/layouts
 ECO_SIGNOFF    := $(ECO_DIR)/signoff_runs
 ECO_SIGNOFF_OUT = $(SIGNOFF_DIR)/tfb_top_eco
+ECO_VIEWS      := $(ECO_DIR)/views
 ECO_IN_COPY     = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_CHECK_DIR)) \
-                  PHYS_DIR=$(abspath $(ECO_LAYOUTS)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+                  PHYS_DIR=$(abspath $(ECO_LAYOUTS)) VIEW_DIR=$(abspath $(ECO_VIEWS)) \
                   SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF))
 
-.PHONY: eco-links flat-timing-eco scan-shift-eco idle-power-eco xcheck-eco latency-eco equiv-eco
+.PHONY: eco-links flat-timing-eco scan-shift-eco idle-power-eco xcheck-eco latency-eco
 
 eco-links:
-	@mkdir -p $(ECO_LAYOUTS) $(ECO_SIGNOFF)
+	@mkdir -p $(ECO_LAYOUTS) $(ECO_SIGNOFF) $(ECO_VIEWS)
+	ln -sfn $(abspath $(VIEW_DIR)/tfb_lane) $(ECO_VIEWS)/tfb_lane
 	ln -sfn $(abspath $(PHYS_DIR)/tfb_lane) $(ECO_LAYOUTS)/tfb_lane
 	ln -sfn $(abspath $(ECO_PHYS_DIR)) $(ECO_LAYOUTS)/tfb_top
 	ln -sfn $(abspath $(SIGNOFF_DIR)/tfb_lane) $(ECO_SIGNOFF)/tfb_lane
@@ -140,13 +148,30 @@ xcheck-eco: $(ECO_DESIGN)
 latency-eco: $(ECO_DESIGN)
 	$(ECO_IN_COPY) latency
 
-# The ECO layout's netlist against the patched RTL, lanes as boxes and scan
-# held off
-EQUIV_ECO_DIR := $(ECO_DIR)/equiv
+# Hand-off views of the ECO top beside the 1.0 lane's, and their check
+.PHONY: views-eco views-check-eco
 
-# The synthesis stages of the patched RTL serve as the proof's hints
+views-eco: eco-links $(ECO_DESIGN)
+	$(ECO_IN_COPY) views
+
+views-check-eco: eco-links $(ECO_DESIGN)
+	$(ECO_IN_COPY) views-check
+
+# Equivalence of the patched RTL's synthesis with the RTL, lanes as boxes,
+# as for release 1.0. The sign-off's equiv check proves the ECO layout
+# against the same RTL's synthesis.
+EQUIV_ECO_DIR    := $(ECO_DIR)/equiv
+ECO_BOX_SYNTH    := $(ECO_DIR)/synth_box
+ECO_BOX_NETLIST  := $(ECO_BOX_SYNTH)/tfb_top/tfb_top.synth.v
+
+ifneq ($(SYNTH_DIR),$(ECO_BOX_SYNTH))
+$(ECO_BOX_NETLIST): $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_BOX_SYNTH) STAMP_DIR=$(ECO_BOX_SYNTH)/stamps \
+	    SYNTH_LANE_BOX=1 TOP_SYNTH_RTL="$(ECO_TOP_RTL)" synth-top
+endif
+
+.PHONY: equiv-eco
+
 equiv-eco: EQUIV_DIR := $(EQUIV_ECO_DIR)
-equiv-eco: $(ECO_PHYS_DIR)/final.v $(ECO_DESIGN) $(ECO_NETLIST)
-	@rm -rf $(ECO_PHYS_DIR)/stages
-	cp -r $(ECO_SYNTH_DIR)/tfb_top/stages $(ECO_PHYS_DIR)/stages
-	$(call equiv_run,tfb_top,$(ECO_TOP_RTL),$(ECO_PHYS_DIR)/final.v,$(ECO_PHYS_DIR)/stages,$(TOP_MACROS),tfb_lane,core_clk pclk,scan_en:0 test_mode:0)
+equiv-eco: $(ECO_BOX_NETLIST)
+	$(call equiv_run,tfb_top,$(ECO_TOP_RTL),$(ECO_BOX_NETLIST),$(ECO_BOX_SYNTH)/tfb_top/stages,$(TOP_MACROS),tfb_lane,core_clk pclk,)
