@@ -175,3 +175,14 @@ endif
 equiv-eco: EQUIV_DIR := $(EQUIV_ECO_DIR)
 equiv-eco: $(ECO_BOX_NETLIST)
 	$(call equiv_run,tfb_top,$(ECO_TOP_RTL),$(ECO_BOX_NETLIST),$(ECO_BOX_SYNTH)/tfb_top/stages,$(TOP_MACROS),tfb_lane,core_clk pclk,)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+.PHONY: eco-image
+
+eco-image: $(ECO_PHYS_DIR)/final.def
+	$(call phys_env,tfb_top) PHYS_DIR=$(ECO_PHYS_DIR) PHYS_STAGE=final PHYS_IMAGE=$(IMAGE_DIR)/tfb_top_eco_routed.png \
+	    QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/image.tcl > $(ECO_PHYS_DIR)/image.log 2>&1 \
+	    || { tail -n 20 $(ECO_PHYS_DIR)/image.log; exit 1; }
