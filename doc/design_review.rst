@@ -130,9 +130,9 @@ specification.
 |      |                                    |          | 6.6).                              |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | R6   | A moved turn marker leaves history | high     | Realignment clears history valid,  | ``+test=turn_marker``,             |
-|      | valid and breaks the SRAM address  |          | cancels writes in flight, drops    | tests/unit/lane_tb.sv,             |
-|      | separation.                        |          | matrix writes until valid. The RLS | tests/unit/rls_tb.sv               |
-|      |                                    |          | writes back only if the lane still |                                    |
+|      | valid and breaks the SRAM address  |          | cancels writes in flight, drops    | ``+test=realign_counts``,          |
+|      | separation.                        |          | matrix writes until valid. The RLS | tests/unit/lane_tb.sv,             |
+|      |                                    |          | writes back only if the lane still | tests/unit/rls_tb.sv               |
 |      |                                    |          | reports history valid.             |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | S1   | A core reset shorter than 64.3 ns  | medium   | Minimum core reset of 16 core_clk  | ``+test=reset_handshake``,         |

@@ -280,6 +280,16 @@ module tfb_tb;
   logic [95:0] probe_gold  [PROBE_LOG];
   logic [95:0] probe_seen  [PROBE_LOG];
 
+  // Every sample driven while the ledger runs, indexed from ledger_base
+  localparam int LEDGER = 16384;
+
+  bit          ledger_on      = 1'b0;
+  longint      ledger_base    = 0;
+  int          ledger_slot    [LEDGER];
+  bit          ledger_valid   [LEDGER];
+  bit          ledger_realign [LEDGER];
+  logic [95:0] ledger_kick    [LEDGER];
+
   initial begin
     for (int index = 0; index < RING; index++) begin
       rec_cycle[index]  = -1;
@@ -513,6 +523,12 @@ module tfb_tb;
       closed_broken = 1'b1;
     end
 
+    if (ledger_on && cycle >= ledger_base && cycle - ledger_base < LEDGER) begin
+      ledger_slot[cycle - ledger_base]    = slot;
+      ledger_valid[cycle - ledger_base]   = valid;
+      ledger_realign[cycle - ledger_base] = realign;
+    end
+
     if (realign) invalidate_pipeline();
     count_lfsr_steps();
   endfunction
@@ -687,6 +703,7 @@ module tfb_tb;
 
     sampled = cycle - LATENCY;
     if (sampled < 1) return;
+    if (ledger_on && sampled >= ledger_base && sampled - ledger_base < LEDGER) ledger_kick[sampled - ledger_base] = seen;
     index = int'(sampled % RING);
     if (rec_cycle[index] != sampled) return;
 
@@ -3268,6 +3285,282 @@ module tfb_tb;
   endtask
 
   // ==========================================================================
+  // Exact counts through a realignment
+  // ==========================================================================
+
+  localparam int COUNT_AMPLITUDE = 32;
+  localparam int COUNT_SIGNS     = 24;
+
+  // A realignment at sample R flushes valid_edge7 while it holds sample R-5
+  localparam int EDGE7_AHEAD = 5;
+
+  // Lane 0 slot of the update that the realignment meets, before its phase
+  // offset is added
+  localparam int MEETING_SLOT_BASE = 168;
+
+  int ledger_split      = 0;
+  int ledger_until      = 0;
+  int second_adapt_from = 0;
+
+  function automatic bit realigned_within(int index, int span);
+    for (int ahead = 1; ahead <= span; ahead++) begin
+      if (index + ahead < LEDGER && ledger_realign[index + ahead]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit obs_valid_at(int index);
+    return ledger_valid[index] && !realigned_within(index, FLUSH_OBS);
+  endfunction
+
+  function automatic bit hist_valid_at(int index);
+    return ledger_valid[index] && !realigned_within(index, FLUSH_HIST);
+  endfunction
+
+  function automatic logic [23:0] probe_pair(logic [15:0] state);
+    return {12'(state[8] ? -COUNT_AMPLITUDE : COUNT_AMPLITUDE), 12'(state[0] ? -COUNT_AMPLITUDE : COUNT_AMPLITUDE)};
+  endfunction
+
+  // Replays the RLS schedule over the ledger with ADAPT_EN in stage 0 from
+  // sample first to sample last. Gives the counter of every update, the
+  // DAC words that differ from the replay before sample stop, the LFSR
+  // steps of the session and the lane 0 update that meets a realignment.
+  //
+  // Samples are all zero, so phi is 0 and every word is still the initial
+  // one at its only update of the session (a slot is updated once in eight
+  // turns). Then den is lambda 2^c and w stays below 2^13, so no update can
+  // be skipped for alpha or the bound.
+  function automatic void replay_session(int first, int last, int stop, output counts_t expected,
+                                         output int misses, output longint steps, output int meeting);
+    bit          flag [LANES][SLOTS];
+    logic [15:0] state;
+    logic [95:0] kick;
+    int          turn;
+    int          phase_now;
+    int          lane;
+    int          slot;
+    int          counter;
+
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      for (int slot_index = 0; slot_index < SLOTS; slot_index++) flag[lane_index][slot_index] = 1'b0;
+    end
+    for (int index = 0; index < COUNTERS; index++) expected[index] = 0;
+    state   = LFSR_SEED;
+    turn    = 0;
+    misses  = 0;
+    steps   = 0;
+    meeting = -1;
+
+    for (int index = 0; index < stop; index++) begin
+      kick = '0;
+      if (index >= first && index <= last) begin
+        slot = ledger_slot[index];
+        if (index > first && slot == 0 && ledger_slot[index - 1] == SLOTS - 1) turn++;
+        phase_now = (slot + turn) % 8;
+
+        // Probe mark, applied and flagged only with the switch closed
+        if (phase_now % 2 == 1) begin
+          lane = marked_lane(phase_now);
+          if (hist_valid_at(index)) kick[24 * lane +: 24] = probe_pair(state);
+          flag[lane][slot] = hist_valid_at(index);
+        end
+
+        // Update, counted under its first skip cause
+        if (phase_now % 2 == 0) begin
+          lane = phase_now / 2;
+          if (index - first < GUARD_CYCLES) counter = 1 + SKIP_GUARD;
+          else if (!obs_valid_at(index) || !hist_valid_at(index + COMMIT_VALID_LAG)) counter = 1 + SKIP_VALID;
+          else if (!flag[lane][slot]) counter = 1 + SKIP_FLAG;
+          else counter = 0;
+          expected[counter]++;
+          if (lane == 0 && counter == 1 + SKIP_VALID && obs_valid_at(index) && flag[lane][slot] &&
+              index - first >= GUARD_CYCLES && index + COMMIT_VALID_LAG + EDGE7_AHEAD < LEDGER &&
+              ledger_realign[index + COMMIT_VALID_LAG + EDGE7_AHEAD]) begin
+            meeting = index;
+          end
+        end
+
+        if (obs_valid_at(index)) begin
+          state = lfsr_next(state);
+          steps++;
+        end
+      end
+      if (ledger_kick[index] !== kick) misses++;
+    end
+  endfunction
+
+  // Probe signs at the DAC from sample first_valid on, where every
+  // observation is valid and adaptation runs, so the LFSR steps once for
+  // every sample after steps_before
+  function automatic int sign_misses(longint steps_before, int first_valid, int stop, output int probes);
+    logic [15:0] state;
+    int          misses;
+    int          marked;
+    state  = lfsr_steps(LFSR_SEED, steps_before);
+    misses = 0;
+    probes = 0;
+    for (int index = first_valid; index < stop; index++) begin
+      if (ledger_kick[index] !== '0) begin
+        marked = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (ledger_kick[index][24 * lane +: 24] !== 24'h0) begin
+            marked++;
+            if (ledger_kick[index][24 * lane +: 24] !== probe_pair(state)) misses++;
+          end
+        end
+        if (marked != 1) misses++;
+        probes++;
+      end
+      state = lfsr_next(state);
+    end
+    return misses;
+  endfunction
+
+  // The DAC fixes the session to one cycle at each end: the first probe
+  // lies at or one after the first cycle of ADAPT_EN in stage 0, and the
+  // last probe at or one before its last. The LFSR signs of the first
+  // session decide its start, and those after the second start its end.
+  task automatic check_realign_counts(counts_t earlier, counts_t later);
+    counts_t expected;
+    counts_t chosen;
+    longint  steps;
+    int      first_probe;
+    int      last_probe;
+    int      second_realign;
+    int      first_valid;
+    int      misses;
+    int      meeting;
+    int      signs_missed;
+    int      probes;
+    int      fits;
+    int      chosen_first;
+    int      chosen_meeting;
+
+    first_probe    = -1;
+    last_probe     = -1;
+    second_realign = -1;
+    first_valid    = -1;
+    for (int index = 0; index < ledger_split; index++) begin
+      if (ledger_kick[index] !== '0) begin
+        if (first_probe < 0) first_probe = index;
+        last_probe = index;
+      end
+    end
+    for (int index = ledger_split; index < ledger_until && second_realign < 0; index++) begin
+      if (ledger_realign[index]) second_realign = index;
+    end
+    for (int index = second_realign + 1; second_realign >= 0 && index < ledger_until && first_valid < 0; index++) begin
+      if (obs_valid_at(index)) first_valid = index;
+    end
+    if (first_probe < 1 || second_realign < 0 || first_valid < 0) begin
+      fail($sformatf("realignment counts: no session found (first probe %0d, second realignment %0d, valid from %0d)",
+                     first_probe, second_realign, first_valid));
+      return;
+    end
+    if (second_adapt_from >= first_valid) fail("testbench schedule: adaptation resumed after history became valid");
+    for (int index = first_valid; index < ledger_until; index++) begin
+      if (!obs_valid_at(index)) fail($sformatf("testbench schedule: sample %0d of the second session is not valid", index));
+    end
+
+    fits           = 0;
+    chosen_first   = -1;
+    chosen_meeting = -1;
+    for (int early = 0; early < 2; early++) begin
+      for (int late = 0; late < 2; late++) begin
+        replay_session(first_probe - early, last_probe + late, ledger_split, expected, misses, steps, meeting);
+        signs_missed = sign_misses(steps, first_valid, ledger_until, probes);
+        note($sformatf("session from sample %0d to %0d: %0d DAC words differ, %0d of %0d signs after the restart differ",
+                       first_probe - early, last_probe + late, misses, signs_missed, probes));
+        if (misses == 0 && signs_missed == 0 && probes >= COUNT_SIGNS) begin
+          fits++;
+          chosen         = expected;
+          chosen_first   = first_probe - early;
+          chosen_meeting = meeting;
+        end
+      end
+    end
+    if (fits != 1) begin
+      fail($sformatf("realignment counts: %0d of the four session bounds fit the probes at the DAC", fits));
+      return;
+    end
+
+    if (chosen_meeting < 0) begin
+      fail("testbench schedule: no lane 0 write-back commits against the sample at edge 7 of the realignment");
+    end else begin
+      note($sformatf("lane 0 update of slot %0d, %0d cycles into the session, commits against the realignment",
+                     ledger_slot[chosen_meeting], chosen_meeting - chosen_first));
+    end
+    note($sformatf("counts from the schedule:%s", counts_text(chosen)));
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (counter_growth(earlier, later, index) != chosen[index]) begin
+        fail($sformatf("realignment during adaptation: %s grew by %0d, the schedule gives %0d", counter_name(index),
+                       counter_growth(earlier, later, index), chosen[index]));
+      end
+    end
+  endtask
+
+  task automatic test_realign_counts();
+    counts_t counts_before;
+    counts_t counts_after;
+    int      start_turn;
+    int      realign_slot;
+
+    watchdog_cycles = 20000;
+    power_up();
+    probe_fir_taps();
+    zero_tap_setup();
+    write_probe(COUNT_AMPLITUDE);
+    markers_on = 1'b1;
+    wait_aligned();
+    ctrl_write(1'b1, 1'b0);
+    wait_valid_and_turn();
+    read_counts(counts_before);
+
+    phase("adaptation on with history valid");
+    // The ledger must hold the samples ahead of the first stage 0 with
+    // ADAPT_EN, and a CTRL write in the slot window starts at once
+    ledger_base = cycle + 1;
+    ledger_on   = 1'b1;
+    wait_cycles(2 * LATENCY);
+    ctrl_write(1'b1, 1'b1);
+    start_turn = mdl_turn;
+
+    // The turn count n starts at 0 and is 2 in the second turn after the
+    // start. A lane 0 update has phase 0, so its slot s meets (s + n) mod 8
+    // = 0. Its commit tests hist_valid of the sample 29 behind it, and that
+    // sample is the one at edge 7 when a marker arrives 34 slots after s.
+    wait_turn(start_turn + 2);
+    realign_slot = MEETING_SLOT_BASE + modulo8(-(mdl_turn - start_turn)) + COMMIT_VALID_LAG + EDGE7_AHEAD;
+    if (drive_slot >= realign_slot - 16) fail("testbench schedule: the realignment came too late in its turn");
+    marker_restart_at = realign_slot;
+    wait_turn(mdl_turn + 1);
+
+    phase("history valid again");
+    wait_valid_and_turn();
+    ctrl_write(1'b1, 1'b0);
+    wait_cycles(100);
+    read_counts(counts_after);
+    ledger_split = int'(cycle - ledger_base);
+
+    // Second session, started before history is valid so that the LFSR
+    // holds until then
+    phase("realignment with adaptation off, then adaptation on");
+    wait_turn(mdl_turn + 1);
+    marker_restart_at = UPDATE_CUT_SLOT;
+    wait_turn(mdl_turn + 1);
+    ctrl_write(1'b1, 1'b1);
+    second_adapt_from = int'(cycle - ledger_base);
+    wait_valid_and_turn();
+    ctrl_write(1'b1, 1'b0);
+    wait_cycles(LATENCY + 8);
+    ledger_until = int'(cycle - LATENCY - 1 - ledger_base);
+    ledger_on    = 1'b0;
+
+    clear_marker_errors();
+    check_realign_counts(counts_before, counts_after);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3349,6 +3642,10 @@ module tfb_tb;
         covers("R5 and R6 (skip causes and their counters)");
         test_skip_counters();
       end
+      "realign_counts": begin
+        covers("R6 (every update counter exact through a realignment during adaptation)");
+        test_realign_counts();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -3368,6 +3665,7 @@ module tfb_tb;
     track_on          = 1'b0;
     period_on         = 1'b0;
     probe_log_on      = 1'b0;
+    ledger_on         = 1'b0;
     closed_seen       = 1'b0;
     closed_broken     = 1'b0;
     @(posedge core_clk);

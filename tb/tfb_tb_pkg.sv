@@ -87,6 +87,14 @@ package tfb_tb_pkg;
   // The sample driven in cycle c is in the engine's stage 0 at cycle c + 9
   localparam int STAGE0_DELAY = 9;
 
+  // The commit of an update tests the history valid bit of the sample 29
+  // cycles behind its own
+  localparam int COMMIT_VALID_LAG = 29;
+
+  // Samples ahead of a realigning one that lose obs_valid and sts_hist_valid
+  localparam int FLUSH_OBS  = 6;
+  localparam int FLUSH_HIST = 7;
+
   function automatic logic [15:0] lfsr_next(logic [15:0] state);
     return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
   endfunction
