@@ -10,7 +10,10 @@ specification was completed), its severity, the fix or the reason for none,
 and the test or run that covers it. The RLS engine was revised after the
 first full pass to fix case R1, and the revision was reviewed again in the
 same way, working small cases of the recursion through by hand and in
-floating point. Its cases are marked V. Section numbers refer to the
+floating point. Its cases are marked V. The motion floor of release 1.1 was
+reviewed against the requirements and the changed sections of the
+specification, the interface description and the RTL, with runs of the
+reference model. Its cases are marked E. Section numbers refer to the
 specification.
 
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
@@ -170,14 +173,23 @@ specification.
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | V3   | With no response to the probe      | high     | Skip and count an update whose     | model/test_review.py               |
 |      | (beam lost, empty bucket, dead     |          | normalisation would take E below k | test_v3_bounded and                |
-|      | plane, zero gain) Q grows as       |          | + floor(log2 A) - 1 (section 6.6). | test_v3_converges_after_return:    |
-|      | lambda^-n and D saturates in about |          | With -2, the first bound tried, D  | beam loss and dead plane keep D    |
-|      | 1,000 updates.                     |          | still drifted to saturation.       | within 88 LSB and converge after   |
-|      |                                    |          |                                    | the return. A slot empty from      |
-|      |                                    |          |                                    | reset runs D to saturation under   |
-|      |                                    |          |                                    | the weak prior and stays a strict  |
-|      |                                    |          |                                    | expected failure; it converges 244 |
-|      |                                    |          |                                    | turns after the bunch arrives.     |
+|      | plane, zero gain) Q grows as       |          | + floor(log2 A) - 1 (section 6.6). | test_v3_converges_after_return for |
+|      | lambda^-n and D saturates in about |          | With -2, the first bound tried, D  | beam loss, dead plane, empty slot  |
+|      | 1,000 updates.                     |          | still drifted to saturation. The   | and empty slot with ADC noise of 2 |
+|      |                                    |          | bound does not hold the weak       | LSB rms: D moves by 78 LSB at most |
+|      |                                    |          | initial prior, so in release 1.0 a | and converges after the return.    |
+|      |                                    |          | slot empty from reset runs D to    | test_v3_held_below_floor (every    |
+|      |                                    |          | saturation (713 updates written).  | update of an empty window skipped, |
+|      |                                    |          | Fixed in release 1.1 by the motion | D unchanged),                      |
+|      |                                    |          | floor: an update with abs(phi)     | test_v3_empty_slot_floor_zero      |
+|      |                                    |          | below MOTION_FLOOR in both planes  | (release 1.0 figures with the      |
+|      |                                    |          | is skipped and counted in          | floor at 0). model/test_model.py   |
+|      |                                    |          | SKIP_MOTION (section 6.6).         | test_motion_floor_registers,       |
+|      |                                    |          |                                    | test_floor_skips_flagged_updates,  |
+|      |                                    |          |                                    | test_flag_counted_before_motion,   |
+|      |                                    |          |                                    | test_guard_counted_before_motion,  |
+|      |                                    |          |                                    | test_floor_write_without_guard,    |
+|      |                                    |          |                                    | test_floor_zero_is_release_1_0.    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | V4   | A PROBE write between a slot's     | low      | Every PROBE write restarts the     | model/test_review.py               |
 |      | probe and its update pairs the old |          | 496-cycle guard (section 6.6,      | test_v4_guard_after_probe_write,   |
@@ -186,4 +198,39 @@ specification.
 |      | with y = 0.                        |          |                                    | ``+test=probe_zero``,              |
 |      |                                    |          |                                    | tests/unit/rls_tb.sv (PROBE        |
 |      |                                    |          |                                    | restarts).                         |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E1   | An empty slot whose ADC noise      | high     | None in release 1.1. The floor     | model/test_review.py               |
+|      | passes the floor once: the update  |          | lowers the rate only; a fix of the | test_single_noise_pass_bounded, a  |
+|      | meets the weak initial prior and   |          | prior itself (a bounded D step or  | strict expected failure.           |
+|      | moves D by about 1024, one entry   |          | a stronger start of Q) is larger   |                                    |
+|      | at saturation. The chance is       |          | than this ECO and slowed           |                                    |
+|      | 9.9e-8 an update at 2 LSB rms of   |          | convergence in the model. The      |                                    |
+|      | noise in x and 5.4e-4 at 3 LSB rms |          | limit on noise is stated in        |                                    |
+|      | (mean time 314 s and 58 ms a       |          | section 6.6.                       |                                    |
+|      | slot).                             |          |                                    |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E2   | A FLOOR above the probe response,  | high     | The floor in use is the smaller of | model/test_model.py                |
+|      | which is about A times the         |          | FLOOR and A/2 (section 6.6). Every | test_floor_held_to_half_probe,     |
+|      | response gain: with the reset      |          | case that converges with the floor | test_small_probe_converges (A = 8, |
+|      | FLOOR of 16, A from 4 to 20        |          | off then converges at the reset    | 12, 16, 20).                       |
+|      | stopped converging (0.10 to 0.49   |          | value for A = 8 to 24.             |                                    |
+|      | from B^-1 after 24,000 turns)      |          |                                    |                                    |
+|      | where the floor off converged.     |          |                                    |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E3   | With a floor near the probe        | medium   | Removed with E2's hold to A/2.     | As E2.                             |
+|      | response the skips select updates  |          | Section 6.6 states the bias.       |                                    |
+|      | by the response, which biases D    |          |                                    |                                    |
+|      | (0.10 from B^-1 at A = 16 and F =  |          |                                    |                                    |
+|      | 16, for 96,000 turns), not only    |          |                                    |                                    |
+|      | slows it.                          |          |                                    |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E4   | The flip-flop count of the change  | low      | Section 6.6 gives 13 flip-flops in | Text.                              |
+|      | was given for the engine alone.    |          | the engine, with the floor in use  |                                    |
+|      |                                    |          | registered beside stage 0, and 24  |                                    |
+|      |                                    |          | in the register file.              |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E5   | The SKIP_BOUND row still named an  | low      | Rows of section 6.6 reworded.      | Text.                              |
+|      | empty bucket and a saturated ADC   |          |                                    |                                    |
+|      | as bound cases, which the floor    |          |                                    |                                    |
+|      | now takes first.                   |          |                                    |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+

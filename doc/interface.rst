@@ -108,15 +108,21 @@ Offset    Name             Access  Fields
 0x02C     SKIP_ALPHA       RO      [15:0] updates skipped for abs(alpha) < lambda/2,
                                    wraps
 0x030     SKIP_BOUND       RO      [15:0] updates skipped at the exponent bound, wraps
+0x034     SKIP_MOTION      RO      [15:0] updates skipped below the motion floor, wraps
+                                   (release 1.1)
+0x038     MOTION_FLOOR     RW      [7:0] FLOOR, motion floor in LSBs of x, used
+                                   limited to A/2 (release 1.1)
 0x100+4i  GAIN_i           RW      [15:0] GAIN_H, [31:16] GAIN_V of lane i (Q2.14)
 0x200+4t  TAP_t            RW      [15:0] shadow tap t = 4j + 2r + c, T(j)[r][c]
                                    (Q2.14), j < FIR_TAPS, written to all lanes
 ========  ===============  ======  =========================================
 
-Reset values are 0 except ``FORGET.K`` = 10, ``LIMIT_H`` = ``LIMIT_V`` = 2047
-and every gain 0x4000 (1.0). Reserved bits read 0. An access to any other
-offset completes at once with ``pslverr``. A tap or gain register reads back
-the value last written, not the lane's active set.
+Reset values are 0 except ``FORGET.K`` = 10, ``LIMIT_H`` = ``LIMIT_V`` = 2047,
+``MOTION_FLOOR.FLOOR`` = 16 and every gain 0x4000 (1.0). Reserved bits read 0.
+An access to any other offset completes at once with ``pslverr``. In release
+1.0 the offsets 0x034 and 0x038 are other offsets and answer with ``pslverr``.
+A tap or gain register reads back the value last written, not the lane's
+active set.
 
 The ``TAP`` offsets whose ``j`` is not below ``FIR_TAPS`` count as other
 offsets. A write to ``ID``, ``UPDATES`` or a ``SKIP_`` counter completes without
@@ -214,12 +220,23 @@ rule that excludes them.
 | ``PROBE`` write while an update is | The update uses ``A`` as it was when the update    |
 | in flight                          | started, and completes unless skipped.             |
 +------------------------------------+----------------------------------------------------+
+| ``MOTION_FLOOR`` write while an    | The update uses ``FLOOR`` as it was in the core    |
+| update is in flight (release 1.1)  | cycle before it started.                           |
++------------------------------------+----------------------------------------------------+
+| ``MOTION_FLOOR`` write and the     | The restart guard does not start again. Updates    |
+| restart guard (release 1.1)        | that start two core cycles or more after the       |
+|                                    | register changes use the new ``FLOOR``.            |
++------------------------------------+----------------------------------------------------+
 | ``PROBE`` or ``KICK_LIMIT`` write  | The probe and the feedback limit of a kick take    |
 | while a probed kick passes the     | ``A`` and both limits of one cycle.                |
 | merge                              |                                                    |
 +------------------------------------+----------------------------------------------------+
 | Skip and write-back of one update  | An update is counted once, in ``UPDATES`` or in    |
-|                                    | the counter of its first skip cause.               |
+|                                    | the counter of its first skip cause. The causes    |
+|                                    | are tested in the order guard, valid, flag,        |
+|                                    | motion, alpha and bound, so an update with a clear |
+|                                    | ``FLAG`` and motion below the floor counts in      |
+|                                    | ``SKIP_FLAG``. Release 1.0 has no motion cause.    |
 +------------------------------------+----------------------------------------------------+
 | ``KICK_LIMIT`` write               | Both limits change at one edge.                    |
 +------------------------------------+----------------------------------------------------+

@@ -252,12 +252,15 @@ amplitude, as it covers the first 496 cycles after a restart. The first
 update after a start or a PROBE write therefore uses a probe made after it.
 ``A``, ``k`` (``FORGET.K`` limited to 2..15) and the dither ``R`` are taken
 in the stage 0 cycle of an update, registered with it at edge 10 and used
-for the whole update.
+for the whole update. In release 1.1 the motion floor test is made in the
+same cycle, on ``phi`` and ``MOTION_FLOOR``, and its registered result is
+carried to the stage 4 to 5 step, where the flag is tested.
 
 Every update opportunity, an even phase in stage 0 while the engine runs,
 travels to the commit stage with the first cause that skips it, and is
 counted there once, on ``update_done`` or on one bit of ``update_skip``
-(guard, valid, flag, alpha and bound from bit 0). A lane that lost history
+(guard, valid, flag, alpha and bound from bit 0, and in release 1.1 motion
+at bit 5). The motion floor is tested after the flag and ahead of alpha. A lane that lost history
 valid is found at the commit, after the guard and a low ``obs_valid`` and
 ahead of the other causes. The register file keeps the counters on the
 ungated clock.

@@ -401,7 +401,9 @@ LSBs.
 An update that is skipped writes neither ``Q`` nor ``D``. Each skip is counted
 once, under the first cause that applies in the order below, in the counter
 of that cause (interface description, section 3). Only updates that are
-written count in ``UPDATES``.
+written count in ``UPDATES``. The motion floor (order 4) is added in release
+1.1. Release 1.0 tests the other five causes in the same order and has no
+``SKIP_MOTION`` counter.
 
 =====  ===========  =========================================================
 Order  Counter      Cause
@@ -419,28 +421,72 @@ Order  Counter      Cause
 3      SKIP_FLAG    The word's ``FLAG`` is clear: the switch was open or
                     ``A`` was 0 at the probe. With no probe applied, ``y``
                     and ``z`` are unrelated to the motion
-4      SKIP_ALPHA   ``|den| < l >>> 1``, that is
+4      SKIP_MOTION  Release 1.1. ``|phi_h| < F`` and ``|phi_v| < F``, where
+                    ``F`` is the smaller of ``MOTION_FLOOR.FLOOR`` and
+                    ``A >> 1``, in the LSBs of ``x``. The slot shows no
+                    response to the probe, so the update could only move
+                    ``D`` by the probe. ``F = 0`` never skips
+5      SKIP_ALPHA   ``|den| < l >>> 1``, that is
                     ``|alpha| < lambda/2``. The reciprocal would amplify
                     rounding and noise. A negative ``alpha`` of larger
                     magnitude is used, since ``det S`` changes sign only
                     through such a step, and a slot whose response has a
                     negative determinant needs it
-5      SKIP_BOUND   Normalisation shifts right (``s > 0``) and the new ``E``
+6      SKIP_BOUND   Normalisation shifts right (``s > 0``) and the new ``E``
                     is below ``Ebound = k + floor(log2 A) - 1``. With no
-                    response to the probe (beam lost, an empty bucket, a
-                    dead plane, a zero gain) ``Q`` grows as ``lambda^-n``
-                    and ``D`` drifts by about ``A Q`` per update. The bound
+                    response to the probe ``Q`` grows as ``lambda^-n`` and
+                    ``D`` drifts by about ``A Q`` per update. The bound
                     stops both once ``|Q|`` passes ``2^-Ebound``, which is
-                    one to two times its steady value for ``|D|`` near 1
+                    one to two times its steady value for ``|D|`` near 1.
+                    In release 1.1 the floor takes such updates first where
+                    the motion is below it (beam lost, an empty bucket), and
+                    the bound acts on those whose noise passes the floor
 =====  ===========  =========================================================
 
 With ``A = 0`` every probe write clears ``FLAG``, so no update is written.
 The steady ``Q`` is about ``B^-1 / (A 2^k)``, so ``E`` settles near
 ``k + log2 A``. While ``E`` is still below ``Ebound`` after the weak initial
 prior, an update that lowers ``E`` is skipped, and one that raises it is
-written. The weak prior is therefore not bounded: a slot that has had no
-bunch since the initialisation runs its ``D`` to saturation, and converges
-once a bunch arrives.
+written. The bound therefore does not hold the weak prior. In release 1.0 a
+slot that has had no bunch since the initialisation sees ``phi = 0``, and
+each update moves ``D`` by the probe until ``E`` reaches the bound. ``D`` runs
+to saturation and converges once a bunch arrives.
+
+In release 1.1 the motion floor skips these updates, because an empty bucket
+reads 0 or ADC noise well below ``F``. ``F`` is registered in the cycle
+before the update's stage 0 cycle, from ``FLOOR`` and ``A`` of that cycle,
+so a ``MOTION_FLOOR`` write acts on the updates whose stage 0 cycle comes
+two core cycles or more after the register changes. The write does not
+start the restart guard again. The test adds 13 flip-flops to the engine
+(``F``, and the result carried to the stage in which the flag is tested,
+off the paths of the arithmetic) and 24 to the register file (``FLOOR`` and
+``SKIP_MOTION``).
+
+``F`` must lie above the motion noise of an empty bucket and below the
+probe's response, about ``A |B|``. Holding it to ``A/2`` keeps it below the
+response for the responses of the convergence table, so every case that
+converges with the floor off also converges at the reset value for
+``A`` = 8 to 32. With ``MOTION_FLOOR`` above ``A/2`` and no such hold the
+floor would select updates by the probe response and bias ``D`` (0.10 from
+``B^-1`` with ``A`` = 16 and ``F`` = 16). The figures below come from the
+review cases of section 6.9 run at other noise levels, with ``A = 32``.
+
+=====================  ==========================  ===============================
+ADC noise, LSB rms     Updates passing ``F = 16``  Mean time to the first, a slot
+=====================  ==========================  ===============================
+2.0                    9.9e-8 an update            314 s
+2.5                    2.5e-5 an update            1.25 s
+3.0                    5.4e-4 an update            58 ms
+=====================  ==========================  ===============================
+
+The floor lowers the rate but does not change the weak initial prior. The
+first noise sample that passes it in a slot that has never had a bunch is
+written and moves ``D`` by about 1024, with one entry at saturation (model
+test ``test_single_noise_pass_bounded``, a strict expected failure). The
+floor therefore holds an empty slot only where the ADC noise in the LSBs of
+``x`` (after the gain) stays near 2 LSB rms or below. A slot whose motion
+pins the ADC in both planes also has ``phi`` near 0, so its updates are
+skipped while ``D`` keeps the motion out of range.
 
 6.7 Gating and draining
 -----------------------
@@ -482,24 +528,25 @@ the loop at ``D = B^-1``.
 6.10 Convergence
 ----------------
 
-The model's convergence table (``model/convergence.py --seeds 1 2 3 4``) is
-reproduced below. Each row runs 24,000 turns with noise seed 1. ``Turns to
-5%`` is the turn from which every entry of ``D B - I`` stays within 0.05,
-``Final`` is the largest entry at the end, and ``Start`` says whether the loop
-with the start ``D`` damps or grows. ``Skips a/b`` counts the alpha and bound
-skips, and ``Seeds`` the noise seeds of 1 to 4 that converge.
+The model's convergence table (``model/convergence.py --seeds 1 2 3 4``) for
+release 1.1, with ``MOTION_FLOOR`` at its reset value of 16, is reproduced
+below. Each row runs 24,000 turns with noise seed 1. ``Turns to 5%`` is the
+turn from which every entry of ``D B - I`` stays within 0.05, ``Final`` is the
+largest entry at the end, and ``Start`` says whether the loop with the start
+``D`` damps or grows. ``Skips a/b`` counts the alpha and bound skips, and
+``Seeds`` the noise seeds of 1 to 4 that converge.
 
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
 Response B         Start D    Taps        A/rms   K   Turns to 5%  Final   Start   Skips a/b  Seeds
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
-coupled            0          -0.5/-0.5     1.74  10          196   0.005  damped  0/0        4 of 4
+coupled            0          -0.5/-0.5     1.74  10          196   0.009  damped  0/0        4 of 4
 coupled            0          -0.3/-0.3     2.06  10          348   0.012  damped  0/0        4 of 4
 coupled            0          -0.5/-0.25    2.08  10           60   0.011  damped  0/0        4 of 4
-coupled            I          -0.5/-0.5     1.74  10          540   0.008  damped  0/0        4 of 4
+coupled            I          -0.5/-0.5     1.74  10          540   0.007  damped  0/0        4 of 4
 coupled            I          -0.3/-0.3     2.07  10          108   0.013  damped  0/0        4 of 4
 coupled            I          -0.5/-0.25    2.08  10           92   0.008  damped  0/0        4 of 4
-coupled            saturated  -0.5/-0.5     0.03  10           --   1.762  grows   13/81      2 of 4
-coupled            saturated  -0.3/-0.3     2.06  10          396   0.017  grows   0/0        4 of 4
+coupled            saturated  -0.5/-0.5     0.04  10           --   2.217  grows   2/65       2 of 4
+coupled            saturated  -0.3/-0.3     2.07  10          396   0.008  grows   0/0        4 of 4
 coupled            saturated  -0.5/-0.25    2.08  10          452   0.013  grows   0/0        4 of 4
 coupled, det < 0   0          -0.5/-0.5     1.78  10          300   0.009  damped  0/0        4 of 4
 coupled, det < 0   0          -0.3/-0.3     2.11  10           92   0.009  damped  0/0        4 of 4
@@ -512,20 +559,20 @@ coupled, det < 0   saturated  -0.3/-0.3     2.11  10          532   0.012  grows
 coupled, det < 0   saturated  -0.5/-0.25    2.13  10          452   0.012  damped  0/0        4 of 4
 diag(1, -1)        0          -0.5/-0.5     1.72  10         7300   0.014  damped  3/4        3 of 4
 diag(1, -1)        0          -0.3/-0.3     2.03  10         3052   0.011  damped  5/3        2 of 4
-diag(1, -1)        0          -0.5/-0.25    2.05  10         7084   0.010  damped  3/4        3 of 4
-diag(1, -1)        I          -0.5/-0.5     0.03  10           --   2.013  grows   2/37       2 of 4
-diag(1, -1)        I          -0.3/-0.3     0.03  10           --   2.238  grows   4/28       1 of 4
-diag(1, -1)        I          -0.5/-0.25    0.03  10           --   1.533  grows   5/5        0 of 4
-diag(1, -1)        saturated  -0.5/-0.5     0.02  10           --   1.370  grows   7/30       0 of 4
-diag(1, -1)        saturated  -0.3/-0.3     1.43  10           --   0.573  grows   4/70       1 of 4
-diag(1, -1)        saturated  -0.5/-0.25    1.94  10           --   0.253  grows   8/44       1 of 4
+diag(1, -1)        0          -0.5/-0.25    2.05  10         7140   0.013  damped  3/3        3 of 4
+diag(1, -1)        I          -0.5/-0.5     0.03  10           --   1.781  grows   3/36       1 of 4
+diag(1, -1)        I          -0.3/-0.3     0.03  10           --   1.879  grows   6/27       0 of 4
+diag(1, -1)        I          -0.5/-0.25    0.03  10           --   1.803  grows   5/34       1 of 4
+diag(1, -1)        saturated  -0.5/-0.5     0.03  10           --   2.414  grows   8/131      0 of 4
+diag(1, -1)        saturated  -0.3/-0.3     2.04  10        16260   0.021  grows   3/11       2 of 4
+diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   0.878  grows   5/12       0 of 4
 -I                 0          -0.5/-0.5     1.71  10          628   0.007  damped  0/0        4 of 4
 -I                 0          -0.3/-0.3     2.02  10           84   0.003  damped  0/0        4 of 4
 -I                 0          -0.5/-0.25    2.04  10           44   0.009  damped  0/0        4 of 4
--I                 I          -0.5/-0.5     0.04  10           --   2.769  grows   5/45       1 of 4
+-I                 I          -0.5/-0.5     0.03  10           --   2.212  grows   3/56       2 of 4
 -I                 I          -0.3/-0.3     2.02  10          220   0.007  grows   0/0        4 of 4
 -I                 I          -0.5/-0.25    2.04  10          148   0.014  grows   1/0        4 of 4
--I                 saturated  -0.5/-0.5     0.03  10           --   2.149  grows   1/61       2 of 4
+-I                 saturated  -0.5/-0.5     0.03  10           --   1.653  grows   3/27       1 of 4
 -I                 saturated  -0.3/-0.3     2.02  10          700   0.008  grows   0/2        3 of 4
 -I                 saturated  -0.5/-0.25    2.04  10         1604   0.016  grows   0/1        3 of 4
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
@@ -537,28 +584,70 @@ which inverts the vertical plane until the data overrule it, and with other
 seeds one or two of them do not converge. Starts that invert a plane make the
 loop grow by 1.2 to 3.5 per turn, and the motion reaches the ADC's full scale
 within a few turns, before the probe can identify anything. Half of these
-converge all the same. The model keeps each case that does not converge as an
-expected failure with its figures.
+converge all the same. The model keeps each case that does not converge
+within 16,000 turns as an expected failure with its figures, and
+``diag(1, -1)``, saturated, ``-0.3/-0.3`` stays one, since it is within 5%
+only from turn 16,260.
 
-The further cases of the model give the following results.
+The same table for release 1.0 (the model without the floor) differs in the
+rows below. Over the four seeds 109 of the 144 runs converge in release 1.0
+and 108 in release 1.1. With seed 1, 27 of the 36 cases converge in release
+1.0 and 28 in release 1.1. The growing starts lose updates below the floor
+while the ADC is pinned in both planes (300 to 1,661 of 3,000), and
+``diag(1, -1)``, saturated, ``-0.5/-0.25`` no longer recovers with seed 1.
 
-===========================================  ==========================================
-Case                                         Result
-===========================================  ==========================================
-Kicks pinned at ``KICK_LIMIT`` = 64          0.66% of feedback kicks limited, largest
-                                             applied kick 50, within 5% after 524 turns
-Beam lost in turns 8,000 to 12,000           454 updates skipped at the bound, D moves
-                                             by 88 LSB at most, within 5% 4,116 turns
-                                             after the beam returns
-Vertical plane dead in turns 8,000 to        457 updates skipped at the bound, D moves
-12,000                                       by 81 LSB at most, within 5% 3,476 turns
-                                             after the plane returns
-Slot empty from reset to turn 8,000          D runs to saturation under the weak prior
-                                             (713 updates written, 287 skipped), within
-                                             5% 244 turns after the bunch arrives
-``PROBE`` = 0, feedback off, guard after a   No update written
-``PROBE`` write
-===========================================  ==========================================
+=================  =========  ==========  ==============================  ==============================
+Response B         Start D    Taps        Release 1.0                     Release 1.1
+                                          (turns, final, seeds)           (turns, final, seeds)
+=================  =========  ==========  ==============================  ==============================
+coupled            0          -0.5/-0.5   196, 0.005, 4 of 4              196, 0.009, 4 of 4
+coupled            I          -0.5/-0.5   540, 0.008, 4 of 4              540, 0.007, 4 of 4
+coupled            saturated  -0.5/-0.5   --, 1.762, 2 of 4               --, 2.217, 2 of 4
+coupled            saturated  -0.3/-0.3   396, 0.017, 4 of 4              396, 0.008, 4 of 4
+diag(1, -1)        0          -0.5/-0.25  7084, 0.010, 3 of 4             7140, 0.013, 3 of 4
+diag(1, -1)        I          -0.5/-0.5   --, 2.013, 2 of 4               --, 1.781, 1 of 4
+diag(1, -1)        I          -0.3/-0.3   --, 2.238, 1 of 4               --, 1.879, 0 of 4
+diag(1, -1)        I          -0.5/-0.25  --, 1.533, 0 of 4               --, 1.803, 1 of 4
+diag(1, -1)        saturated  -0.5/-0.5   --, 1.370, 0 of 4               --, 2.414, 0 of 4
+diag(1, -1)        saturated  -0.3/-0.3   --, 0.573, 1 of 4               16260, 0.021, 2 of 4
+diag(1, -1)        saturated  -0.5/-0.25  --, 0.253, 1 of 4               --, 0.878, 0 of 4
+-I                 I          -0.5/-0.5   --, 2.769, 1 of 4               --, 2.212, 2 of 4
+-I                 saturated  -0.5/-0.5   --, 2.149, 2 of 4               --, 1.653, 1 of 4
+=================  =========  ==========  ==============================  ==============================
+
+The further cases of the model (``model/review_cases.py``) give the results
+below for both releases. The release 1.0 figures of the empty slot with ADC
+noise come from the release 1.1 model with ``MOTION_FLOOR`` = 0, which
+reproduces release 1.0 exactly.
+
+=======================================  ==============================  ==============================
+Case                                     Release 1.0                     Release 1.1
+=======================================  ==============================  ==============================
+Kicks pinned at ``KICK_LIMIT`` = 64      0.66% of feedback kicks         0.67% of feedback kicks
+                                         limited, largest applied kick   limited, largest applied kick
+                                         50, within 5% after 524 turns   51, within 5% after 524 turns
+Beam lost in turns 8,000 to 12,000       454 updates skipped at the      All 500 updates skipped below
+                                         bound, D moves by 88 LSB at     the floor, D unchanged, within
+                                         most, within 5% 4,116 turns     5% 4 turns after the beam
+                                         after the beam returns          returns
+Vertical plane dead in turns 8,000 to    457 updates skipped at the      438 updates skipped at the
+12,000                                   bound, D moves by 81 LSB at     bound and 20 below the floor,
+                                         most, within 5% 3,476 turns     D moves by 78 LSB at most,
+                                         after the plane returns         within 5% 2,828 turns after
+                                                                         the plane returns
+Slot empty from reset to turn 8,000      D runs to saturation under the  All 1,000 updates skipped
+                                         weak prior (713 updates         below the floor, D stays I,
+                                         written, 287 skipped), within   within 5% 452 turns after the
+                                         5% 244 turns after the bunch    bunch arrives
+                                         arrives
+Slot empty from reset to turn 8,000,     D moves by 2,795 LSB to         All 1,000 updates skipped
+ADC noise of 2 LSB rms in each plane     saturation (946 updates         below the floor, D stays I,
+                                         written, 54 skipped), within    within 5% 220 turns after the
+                                         5% 4,372 turns after the bunch  bunch arrives
+                                         arrives
+``PROBE`` = 0, feedback off, guard       No update written               No update written
+after a ``PROBE`` write
+=======================================  ==============================  ==============================
 
 7 Initialisation
 ================
@@ -752,6 +841,8 @@ Tap commit                Copied at the next slot 0 entering the edge-4 register
 FORGET write              Used by every update that starts after it.
 PROBE write               Used by every probe and update from the next cycle. The
                           restart guard starts again (section 6.6).
+MOTION_FLOOR write        Release 1.1. Used by every update that starts after it.
+                          The restart guard does not start again.
 KICK_LIMIT write          Both limits change together at the next edge 11.
 GAIN write                Not shadowed. ``GAIN_H`` reaches the lane one edge before
                           ``GAIN_V``.

@@ -14,7 +14,7 @@ Each run that decided something has a record of its own in this folder:
 fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst, top-trunk.rst,
 lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
 views-model-check.rst, probe-engine.rst, drc-extra.rst,
-probe-signoff.rst and release-1.0.rst.
+probe-signoff.rst, release-1.0.rst and eco-motion-floor.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -78,3 +78,7 @@ release is the pair of ``--release`` runs of ``make signoff`` on commit
 release-flat its flat timing. drc-extra-5 ran the extra rules on that
 build: sign-off DRC passed, with the same six raw markers as drc-extra-4
 inside the black-boxed lanes, whose own runs pass.
+
+eco-motion-floor is a run of the reference model for release 1.1, not of the
+layout, so it has no row in the table. Its record compares the convergence
+table and the review cases before and after the motion floor.
