@@ -252,7 +252,8 @@ floorplan-check:
 CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
             latency-bad synth-lane synth-top phys-ci early-lane early-top floorplan-check \
             utilization-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing \
-            flat-timing-bad idle-power idle-power-bad equiv-lane equiv-top
+            flat-timing-bad idle-power idle-power-bad equiv-lane equiv-top xcheck-eco latency-eco \
+            equiv-eco
 
 # Each step runs on, whatever the one before gave, so one run shows every
 # failure. Logs stay in build/ci.
@@ -299,6 +300,11 @@ help:
 	@echo "signoff-lane signoff-top        whole sign-off runs (SIGNOFF_FLAGS=--record)"
 	@echo "signoff                         every level to GDS, both runs and the own scripts"
 	@echo "drc-extra                       the kit's extra DRC rules on the top's GDS"
+	@echo "eco-src eco-phys                release 1.1: patched copy, ECO on the routed top"
+	@echo "signoff-eco equiv-eco           release 1.1 sign-off and equivalence"
+	@echo "flat-timing-eco scan-shift-eco  release 1.1 own checks (also idle-power-eco,"
+	@echo "                                xcheck-eco, latency-eco, eco-frozen-check)"
+	@echo "views-eco views-check-eco       release 1.1 hand-off views of the top"
 	@echo "ci                              every CI step"
 
 # ============================================================================

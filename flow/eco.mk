@@ -95,6 +95,9 @@ $(ECO_PHYS_DIR)/final.gds: $(ECO_PHYS_DIR)/final.def $(VIEW_DIR)/tfb_lane/tfb_la
 
 eco-phys: $(ECO_PHYS_DIR)/final.gds
 
+# CI takes the ECO through detailed routing with the levels it patches
+PHYS_CI_TARGETS += eco-phys
+
 # ============================================================================
 # Sign-off configuration
 # ============================================================================
