@@ -16,8 +16,8 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/eco.src,$(ECO_PATCH) $(ECO_COPY_FILES),cop
 
 # The copy holds every committed file, so that the own checks run in it on
 # the patched RTL and bench. The sign-off's design file names the copy's
-# sources, so its bench and RTL checks read the patched design. Bench cases
-# come from the patched model.
+# sources, so its bench and RTL checks read the patched design, and points
+# the bench at the copy's cases, which come from the patched model.
 ECO_DESIGN     := $(ECO_DIR)/tfb_top.json
 
 $(ECO_DESIGN): $(STAMP_DIR)/eco.src
@@ -34,6 +34,7 @@ $(ECO_DESIGN): $(STAMP_DIR)/eco.src
 	    design["files"] = [prefix + name for name in design["files"]]; \
 	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
+	    design["bench"]["plusargs"] = [run + " +cases=" + prefix + "tests/cases" for run in design["bench"]["plusargs"]]; \
 	    design["spec"] = prefix + design["spec"]; \
 	    design["model"] = prefix + design["model"]; \
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/designs/tfb_top.json $(ECO_SRC) $@

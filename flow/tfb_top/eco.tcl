@@ -71,7 +71,8 @@ proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block eco_net_[$inst getName]_$pin]
+    regsub -all {[^A-Za-z0-9_]} eco_net_[$inst getName]_$pin _ net_name
+    set net [odb::dbNet_create $::block $net_name]
     $iterm connect $net
   }
   return $net
@@ -101,8 +102,10 @@ proc resolve {reference} {
   return $net
 }
 
+# The database keeps the brackets of flattened names escaped, as the
+# netlist reader writes them, so new registers are named the same way
 proc eco_register {name cell sibling} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+  set inst [odb::dbInst_create $::block [$::db findMaster $cell] [string map {[ \\[ ] \\]} $name]]
   lappend ::added_insts $inst
   lappend ::added_flops [list $inst [existing_inst $sibling]]
   output_net $inst Q
