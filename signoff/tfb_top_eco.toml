@@ -406,8 +406,9 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 # Power
 # ============================================================================
 
+# The run's name carries the copy's cases folder
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # ============================================================================
 # Decks
