@@ -31,3 +31,19 @@ tfb_top,synth_cells,46253
 tfb_top,throughput_msps,508.647
 tfb_top,timed_endpoints,36607
 tfb_top,wire_length_um,3.58588e+06
+tfb_top_eco,bench_cycles,20625
+tfb_top_eco,bench_kick_pairs_per_cycle,4
+tfb_top_eco,bench_latency_cycles,12
+tfb_top_eco,cell_area_um2,948548
+tfb_top_eco,core_area_um2,2.02723e+06
+tfb_top_eco,die_area_um2,6.95049e+06
+tfb_top_eco,excepted_endpoints,160
+tfb_top_eco,exceptions,8
+tfb_top_eco,hold_slack_ns,0.091461
+tfb_top_eco,max_delays_ns,7.8
+tfb_top_eco,period_ns,7.864
+tfb_top_eco,power_mw,103.558
+tfb_top_eco,setup_slack_ns,0.282984
+tfb_top_eco,synth_cells,46989
+tfb_top_eco,timed_endpoints,36803
+tfb_top_eco,wire_length_um,3.63704e+06
