@@ -11,7 +11,7 @@ slot's matrix, the kick merge, the converter port banks, the APB3 registers
 and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 `func` and `scan_shift`.
 
-<img src="doc/images/tfb_top_routed.png" width="420" alt="Routed top level with its four lanes">
+<img src="doc/images/tfb_top_eco_routed.png" width="420" alt="Routed release 1.1 top level with its four lanes">
 
 ## Targets and results
 
@@ -77,6 +77,30 @@ in the review table. The lanes and their ports are unchanged but for longer
 pin shapes. The top places 52,450 cells against 52,402 at the freeze, with
 its band at 65.4% of its free area against 63.3%, inside the same outline
 (`runs/probe-engine.rst`).
+
+## Release 1.1
+
+Release 1.1 is a functional ECO on the routed release 1.0 top, which stays
+described and buildable below. It adds a motion floor to the RLS engine
+(specification, section 6.6): an update whose motion lies below the floor in
+both planes is skipped and counted, so that a slot without a bunch no longer
+runs its matrix to saturation on the probe alone. The new `MOTION_FLOOR`
+register (0x038, reset 16, used limited to `A/2`) and `SKIP_MOTION` counter
+(0x034) are in the interface description. The lanes do not change. The fix
+was chosen in the reference model against a start of the covariance near its
+bound (`runs/eco-motion-floor.rst`), and reviewed against the requirements
+(review cases E1 to E5).
+
+The ECO is `make eco-phys` (`flow/eco.mk`): `eco/release-1.1.patch`
+applied to a copy of the sources, synthesis of the patched RTL, the changed
+registers' cones brought into the routed top database, dead logic swept,
+new cells placed with the kept cells locked, incremental global route, the
+router's ECO pass, antennas, fill and extraction (`runs/eco-release-1.1.rst`).
+It adds 37 registers and 453 gates, removes 243 cells, and moves no kept
+cell. `signoff/tfb_top_eco.toml` signs it off with the top's locked limits,
+a `[frozen]` table against the release 1.0 database and the ECO's own size
+goals, and `make signoff` rebuilds release 1.0, applies the ECO and signs off
+the lane, the 1.0 top and the ECO top, with the own scripts on both tops.
 
 ## Release 1.0
 
