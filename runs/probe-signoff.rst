@@ -153,5 +153,18 @@ sign-off's mutant of lane 0 alone; that single-lane mutant itself was not
 simulated. With mutant 93 it passes, as the reason above expects, since
 the check watches history writes and valid bits, not the matrix read.
 
+After the release, the bench gained the run ``realign_counts``, which
+starts adaptation on a stream with no motion, realigns the lanes at slot
+208 so that the commit of lane 0's update of slot 174 tests history valid
+on the sample at edge 7 of the realignment, and compares ``UPDATES`` and
+every skip counter exactly with a replay of the schedule (278 updates, 248
+guard, 762 valid and 248 flag skips). With mutant 91 drawn by hand into
+lane 0 alone, in a copy of the tree, it fails on ``UPDATES`` 279 against
+278 and ``SKIP_VALID`` 761 against 762. The sign-off's own mutant check
+(``--only lock,design,bench,mutants``) then reported 91 as caught, by
+``test=turn_marker,realign_counts``, with 48 caught, mutant 22 found
+equivalent, and 17 and 29 surviving. The run's session bounds are taken
+from the probes at the DAC pins, and it covers lane 0 only.
+
 The record of the extra DRC runs gives the kit's extra rules on this GDS,
 and the release record gives the ``--release`` runs that followed.

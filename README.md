@@ -21,8 +21,8 @@ folder, with the locked limits compared: every level was rebuilt to GDS,
 both whole sign-off runs end `SIGNOFF PASS` with `--release`, their figures
 match the record in `runs/signoff.csv`, and the own scripts pass. Its
 summary is quoted below (`runs/release-1.0.rst`). Figures of own checks
-name their run in `runs/`. Later commits change only documents, records
-and the script that measures the extra DRC rules' markers.
+name their run in `runs/`. Later commits add the release 1.1 ECO and a
+bench run, and change no release 1.0 RTL, layout script or constraint.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -136,15 +136,14 @@ Open and weak points:
   prior before the exponent bound acts.
 * Surviving mutants, each listed with its reason in
   `runs/probe-signoff.rst`: in the top, the RLS gate enable stuck at 1
-  (only clock activity), an equivalent comparator bit in the lane input,
-  and the `obs_valid` flush of lane 0. The last one shows at a port only
-  if a lane 0 write-back reaches its commit stage in the cycle after a
-  realignment, and then only as one update counted as written instead of
-  skipped, which the bench's realignment runs during adaptation accept
-  within their ranges; a check bound into the lanes catches it in
-  `make bench`, but the sign-off bench cannot bind it. In the lane's own run, three registers that
-  lose their reset and two flush and initialisation terms, which no port
-  shows within the bench's runs.
+  (only clock activity) and an equivalent comparator bit in the lane
+  input. In the lane's own run, three registers that lose their reset and
+  two flush and initialisation terms, which no port shows within the
+  bench's runs. The top's third survivor of the release run, the
+  `obs_valid` flush of lane 0, is caught since by the bench run
+  `realign_counts`, which counts `UPDATES` and every skip counter exactly
+  against the schedule through a realignment during adaptation; it sees
+  the one count that the mutant moves from `SKIP_VALID` to `UPDATES`.
 * The sign-off's `rtl` check is not a full proof: 443 of 6,033 compare
   points in the lane and 474 of 25,852 in the top rest on 20,000 random
   cycles. The project's own equivalence runs prove both netlists equal to
