@@ -264,3 +264,10 @@ project counts from the mean clock arrival holds the arrival of the file's
 corner, so each SDC serves its own corner only. With the late and early
 views and the SDC of a corner, every interface group is timed within 20 ps
 of sign-off at the slow and fast corners (``make views-check``).
+
+Release 1.1 changes the top only. ``make views-eco`` writes the same files
+for its top from the ECO database and its own sign-off run, into
+``build/eco/views/tfb_top/``, beside the release 1.0 lane's files, and
+``make views-check-eco`` times them against that sign-off. The ports, pin
+shapes, outline and layers are those of release 1.0. The two new registers
+add 37 flops, 13 to chain 18 and 24 to chain 19 of the top.
