@@ -14,7 +14,8 @@ Each run that decided something has a record of its own in this folder:
 fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst, top-trunk.rst,
 lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
 views-model-check.rst, probe-engine.rst, drc-extra.rst,
-probe-signoff.rst, release-1.0.rst and eco-motion-floor.rst.
+probe-signoff.rst, release-1.0.rst, eco-motion-floor.rst,
+eco-release-1.1.rst and release-1.1.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -82,3 +83,8 @@ inside the black-boxed lanes, whose own runs pass.
 eco-motion-floor is a run of the reference model for release 1.1, not of the
 layout, so it has no row in the table. Its record compares the convergence
 table and the review cases before and after the motion floor.
+
+eco-release-1.1 is the functional ECO on the routed top, and release-1.1 the
+``make signoff --release`` run on commit e3ae9d7 that rebuilt 1.0, applied
+the ECO and signed off all three configurations; the ECO top failed only its
+record check.

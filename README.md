@@ -102,6 +102,29 @@ a `[frozen]` table against the release 1.0 database and the ECO's own size
 goals, and `make signoff` rebuilds release 1.0, applies the ECO and signs off
 the lane, the 1.0 top and the ECO top, with the own scripts on both tops.
 
+Release 1.1 is not signed off yet. `make signoff SIGNOFF_FLAGS=--release`
+on commit e3ae9d7, from an empty build folder, gave `SIGNOFF PASS` for the
+lane and the 1.0 top, and for the ECO top 31 passed checks and one failed:
+`record`, because its rows in `runs/signoff.csv` came from partial runs
+(throughput missing, and power recorded as 103.56 mW where the whole run
+measures 294.81 mW). Every own script passed, on both tops
+(`runs/release-1.1.rst`). The item stands in `signoff/pending`; a whole
+`--record` run of `signoff/tfb_top_eco.toml` and a new release run are the
+next work. The hand-off views of the ECO top (`make views-eco`,
+`make views-check-eco`) were not built on that run.
+
+| Release 1.1 top | Specification | Measured (commit e3ae9d7) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | 31 checks pass, `record` fails (listed) |
+| ECO size | goals set from the patch | 564 cells added, 243 removed, 0 resized, 0 moved, 1,432 nets rerouted |
+| Setup / hold, sign-off | >= 0 ns | +0.283 / +0.091 ns |
+| Flat setup / hold, func | >= 0 ns | +0.175 slow / +0.059 fast |
+| Insertion, skew, lane pin spread | 5.1, 0.8, 0.25 ns | 2.81, 0.38, 0.004 ns |
+| Idle standard-cell power | <= 15% | 14.72% (30.39 against 206.51 mW) |
+| IR drop | <= 1.5% | 0.12% VDD, 0.23% VSS |
+| Mutants, coverage | 85% / 70%, 90% | 28 of 30, 20 of 20; 99.75% lines, 99.26% branches |
+| Equivalence | proved | sign-off `equiv`, and `make equiv-eco` |
+
 ## Release 1.0
 
 Release 1.0 is commit 7903d1b: `signoff run --release` passes at both
