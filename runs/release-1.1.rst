@@ -115,7 +115,14 @@ proves the patched RTL's synthesis equal to it.
 5 Not run
 =========
 
-``make views-eco`` and ``make views-check-eco`` were not run on this
-build, so the hand-off views of the ECO top are not checked yet. The
+``make views-eco`` was run afterwards on the same build and stopped at its
+input check, before writing any view::
+
+    /work/rel11/build/eco/signoff_runs/tfb_top: build/views/tfb_lane/tfb_lane.typ.lib is missing
+    the sign-off runs do not match the layouts at hand
+
+The check runs inside the patched copy, where the sign-off report's paths,
+relative to the project's root, do not resolve. The hand-off views of the
+ECO top are therefore neither built nor checked. The
 whole ``--record`` run of the ECO top and the release run after it are
 open.

@@ -110,8 +110,9 @@ lane and the 1.0 top, and for the ECO top 31 passed checks and one failed:
 measures 294.81 mW). Every own script passed, on both tops
 (`runs/release-1.1.rst`). The item stands in `signoff/pending`; a whole
 `--record` run of `signoff/tfb_top_eco.toml` and a new release run are the
-next work. The hand-off views of the ECO top (`make views-eco`,
-`make views-check-eco`) were not built on that run.
+next work. The hand-off views of the ECO top (`make views-eco`) stop at their input
+check, because the sign-off report's relative paths do not resolve inside
+the patched copy; they are not built or checked yet.
 
 | Release 1.1 top | Specification | Measured (commit e3ae9d7) |
 |---|---|---|
