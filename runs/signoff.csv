@@ -42,8 +42,9 @@ tfb_top_eco,exceptions,8
 tfb_top_eco,hold_slack_ns,0.091461
 tfb_top_eco,max_delays_ns,7.8
 tfb_top_eco,period_ns,7.864
-tfb_top_eco,power_mw,103.558
+tfb_top_eco,power_mw,294.814
 tfb_top_eco,setup_slack_ns,0.282984
 tfb_top_eco,synth_cells,46989
+tfb_top_eco,throughput_msps,508.647
 tfb_top_eco,timed_endpoints,36803
 tfb_top_eco,wire_length_um,3.63704e+06
