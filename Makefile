@@ -197,11 +197,12 @@ drc-extra:
 # Every level is rebuilt to GDS first, release 1.0 and its ECO, then the lane
 # is signed off before both tops, whose levels check reads the lane's result.
 # The own scripts follow for both tops, flat timing first, because it reads
-# the runs' extraction.
+# the runs' extraction. The hand-off views of both releases and their check
+# come last, since they are written from the sign-off runs.
 SIGNOFF_STEPS := phys eco-phys signoff-lane signoff-top signoff-eco flat-timing-signoff \
                  flat-timing-eco scan-shift-lane scan-shift-top scan-shift-eco idle-power \
                  idle-power-eco xcheck xcheck-eco latency latency-eco floorplan-check \
-                 eco-frozen-check equiv-lane equiv-top equiv-eco
+                 eco-frozen-check equiv-lane equiv-top equiv-eco views views-check
 SIGNOFF_LOG   := $(BUILD)/signoff_all
 
 .PHONY: signoff
@@ -291,7 +292,8 @@ help:
 	@echo "early-lane early-top            sign-off of constraints before routing"
 	@echo "phys phys-lane phys-top         floorplan to GDS and the lane's views"
 	@echo "flat-timing                     flat timing and clock figures, both modes and corners"
-	@echo "views views-check[-bad]         hand-off views, and the top's model against sign-off"
+	@echo "views views-check[-bad]         hand-off views of both releases, and the tops' models"
+	@echo "                                against sign-off"
 	@echo "xcheck latency                  four-state outputs and ADC-to-DAC latency"
 	@echo "scan-shift-lane scan-shift-top  scan shift simulation of the routed netlists"
 	@echo "idle-power                      idle standard-cell power against the workload's"
@@ -304,7 +306,7 @@ help:
 	@echo "signoff-eco equiv-eco           release 1.1 sign-off and equivalence"
 	@echo "flat-timing-eco scan-shift-eco  release 1.1 own checks (also idle-power-eco,"
 	@echo "                                xcheck-eco, latency-eco, eco-frozen-check)"
-	@echo "views-eco views-check-eco       release 1.1 hand-off views of the top"
+	@echo "views-eco views-check-eco       release 1.1 hand-off views alone (build/eco/views)"
 	@echo "ci                              every CI step"
 
 # ============================================================================

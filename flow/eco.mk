@@ -117,7 +117,9 @@ eco-frozen-check: $(ECO_PHYS_DIR)/final.odb
 # ============================================================================
 
 # The checks run in the patched copy, on the 1.0 lane and the ECO top. A
-# folder of links stands for the physical and sign-off folders there.
+# folder of links stands for the physical and sign-off folders there, and
+# the views folder holds copies of the lane's layout and timing views, so
+# that the ECO top's hand-off views are written beside them.
 ECO_CHECK_DIR  := $(ECO_DIR)/checks
 ECO_LAYOUTS    := $(ECO_DIR)/layouts
 ECO_SIGNOFF    := $(ECO_DIR)/signoff_runs
@@ -131,7 +133,12 @@ ECO_IN_COPY     = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(E
 
 eco-links:
 	@mkdir -p $(ECO_LAYOUTS) $(ECO_SIGNOFF) $(ECO_VIEWS)
-	ln -sfn $(abspath $(VIEW_DIR)/tfb_lane) $(ECO_VIEWS)/tfb_lane
+	@if [ -L $(ECO_VIEWS)/tfb_lane ]; then rm -f $(ECO_VIEWS)/tfb_lane; fi
+	@mkdir -p $(ECO_VIEWS)/tfb_lane
+	@for view in $(LANE_VIEWS) $(VIEW_DIR)/tfb_lane/tfb_lane.gds; do \
+	    copy=$(ECO_VIEWS)/tfb_lane/$$(basename $$view); \
+	    cmp -s $$view $$copy || cp $$view $$copy || exit 1; \
+	done
 	ln -sfn $(abspath $(PHYS_DIR)/tfb_lane) $(ECO_LAYOUTS)/tfb_lane
 	ln -sfn $(abspath $(ECO_PHYS_DIR)) $(ECO_LAYOUTS)/tfb_top
 	ln -sfn $(abspath $(SIGNOFF_DIR)/tfb_lane) $(ECO_SIGNOFF)/tfb_lane
@@ -152,14 +159,26 @@ xcheck-eco: $(ECO_DESIGN)
 latency-eco: $(ECO_DESIGN)
 	$(ECO_IN_COPY) latency
 
-# Hand-off views of the ECO top beside the 1.0 lane's, and their check
+# Hand-off views of the ECO top beside the 1.0 lane's, and their check.
+# They run in the project's root, where the sign-off reports' input paths
+# resolve, on the folders of links. The patch leaves the constraints and
+# flow scripts that the views read unchanged.
+ECO_VIEW_VARS   = PHYS_DIR=$(ECO_LAYOUTS) VIEW_DIR=$(ECO_VIEWS) SIGNOFF_DIR=$(ECO_SIGNOFF) \
+                  HANDOFF_DIR=$(ECO_DIR)/views_handoff ECO_VIEW_RUN=1
+
 .PHONY: views-eco views-check-eco
 
-views-eco: eco-links $(ECO_DESIGN)
-	$(ECO_IN_COPY) views
+views-eco: eco-links
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) views
 
-views-check-eco: eco-links $(ECO_DESIGN)
-	$(ECO_IN_COPY) views-check
+views-check-eco: eco-links
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) views-check
+
+# make views and views-check cover both releases
+ifndef ECO_VIEW_RUN
+views: views-eco
+views-check: views-check-eco
+endif
 
 # Equivalence of the patched RTL's synthesis with the RTL, lanes as boxes,
 # as for release 1.0. The sign-off's equiv check proves the ECO layout
