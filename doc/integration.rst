@@ -267,7 +267,9 @@ of sign-off at the slow and fast corners (``make views-check``).
 
 Release 1.1 changes the top only. ``make views-eco`` writes the same files
 for its top from the ECO database and its own sign-off run, into
-``build/eco/views/tfb_top/``, beside the release 1.0 lane's files, and
-``make views-check-eco`` times them against that sign-off. The ports, pin
+``build/eco/views/tfb_top/``, beside a copy of the release 1.0 lane's
+views in ``build/eco/views/tfb_lane/``, with a manifest of its own, and
+``make views-check-eco`` times them against that sign-off. ``make views``
+and ``make views-check`` build and check both releases' sets. The ports, pin
 shapes, outline and layers are those of release 1.0. The two new registers
 add 37 flops, 13 to chain 18 and 24 to chain 19 of the top.

@@ -57,6 +57,13 @@ release             tfb_lane  sign-off   +0.503    0.00      +0.081    --       
 release             tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
 release-flat        both      flat       +0.170    0.00      +0.024    --        --     6.950 mm2
 drc-extra-5         tfb_top   drc        --        --        --        --        6      6.950 mm2
+eco-release-1.1     tfb_top   eco        +0.26     0.00      +0.09     0         0      6.950 mm2
+release-1.1-1       tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
+release-1.1-1       eco top   sign-off   +0.283    0.00      +0.091    --        0      6.950 mm2
+release-1.1         tfb_lane  sign-off   +0.503    0.00      +0.081    --        0      1443.36 x 812.70
+release-1.1         tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
+release-1.1         eco top   sign-off   +0.283    0.00      +0.091    --        0      6.950 mm2
+release-1.1-flat    eco both  flat       +0.175    0.00      +0.059    --        --     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -84,7 +91,12 @@ eco-motion-floor is a run of the reference model for release 1.1, not of the
 layout, so it has no row in the table. Its record compares the convergence
 table and the review cases before and after the motion floor.
 
-eco-release-1.1 is the functional ECO on the routed top, and release-1.1 the
-``make signoff --release`` run on commit e3ae9d7 that rebuilt 1.0, applied
-the ECO and signed off all three configurations; the ECO top failed only its
-record check.
+eco-release-1.1 is the functional ECO on the routed top, with the stage's
+own figures on its extraction; at its global route 38 gcell edges exceeded
+the adjusted capacity, all with free tracks, and the router left no
+violation. release-1.1-1 is the ``make signoff --release`` run on commit
+e3ae9d7 that rebuilt 1.0, applied the ECO and signed off all three
+configurations; the ECO top failed only its record check, whose rows came
+from partial runs. release-1.1 is the run on commit a0d93c7, after a whole
+``--record`` run of the ECO top: all three configurations pass, and
+release-1.1-flat is the ECO top's flat timing with the lanes in that run.
