@@ -28,6 +28,7 @@ include flow/views.mk
 include checks/own_checks.mk
 include checks/scan_shift.mk
 include checks/power.mk
+include tools/coupling.mk
 
 # ============================================================================
 # Sources
@@ -194,29 +195,45 @@ drc-extra:
 # Whole sign-off
 # ============================================================================
 
-# Every level is rebuilt to GDS first, release 1.0 and its ECO, then the lane
-# is signed off before both tops, whose levels check reads the lane's result.
-# The own scripts follow for both tops, flat timing first, because it reads
-# the runs' extraction. The hand-off views of both releases and their check
-# come last, since they are written from the sign-off runs.
-SIGNOFF_STEPS := phys eco-phys signoff-lane signoff-top signoff-eco flat-timing-signoff \
-                 flat-timing-eco scan-shift-lane scan-shift-top scan-shift-eco idle-power \
-                 idle-power-eco xcheck xcheck-eco latency latency-eco floorplan-check \
-                 eco-frozen-check equiv-lane equiv-top equiv-eco views views-check
+# Release 1.2 is the shipped one. Every level is rebuilt to GDS first:
+# release 1.0, its 1.1 ECO and the spare stages of both levels. The 1.2 lane
+# is signed off before the 1.2 top, whose levels check reads the lane's
+# result. The own scripts follow on the 1.2 top, flat timing first, because
+# it reads the runs' extraction. The hand-off views and their check come
+# after the runs that they are written from, and the kit's extra DRC rules
+# last, because they need most of the memory.
+SIGNOFF_STEPS := phys eco-phys spares-phys signoff-lane-spares signoff-top-spares flat-timing-spares \
+                 scan-shift-lane-spares scan-shift-spares idle-power-spares xcheck-eco latency-eco \
+                 floorplan-check equiv-spares-lane equiv-spares-top views views-check drc-extra-spares
+
+# Release 1.1 as it was signed off: the lane, the 1.0 top and the ECO top,
+# the own scripts on both tops and the hand-off views of both releases
+SIGNOFF_STEPS_1.1 := phys eco-phys signoff-lane signoff-top signoff-eco flat-timing-signoff \
+                     flat-timing-eco scan-shift-lane scan-shift-top scan-shift-eco idle-power \
+                     idle-power-eco xcheck xcheck-eco latency latency-eco floorplan-check \
+                     eco-frozen-check equiv-lane equiv-top equiv-eco views-1.0 views-check-1.0 \
+                     views-eco views-check-eco
 SIGNOFF_LOG   := $(BUILD)/signoff_all
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.1
 
-signoff:
-	@mkdir -p $(SIGNOFF_LOG)
+signoff: STEPS = $(SIGNOFF_STEPS)
+signoff: STEP_LOG = $(SIGNOFF_LOG)
+signoff-1.1: STEPS = $(SIGNOFF_STEPS_1.1)
+signoff-1.1: STEP_LOG = $(BUILD)/signoff_all_1.1
+
+# A sign-off run's verdict is its last line; every other step passes on
+# its exit status or is listed as open
+signoff signoff-1.1:
+	@mkdir -p $(STEP_LOG)
 	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
 	@failed=0; open=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then status=0; else status=1; fi; \
+	    if $(MAKE) --no-print-directory $$step > $(STEP_LOG)/$$step.log 2>&1; then status=0; else status=1; fi; \
 	    case $$step in \
-	    signoff-lane|signoff-top|signoff-eco) \
-	        verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOG)/$$step.log | tail -n 1 | cut -d' ' -f2); \
+	    signoff-lane|signoff-top|signoff-eco|signoff-lane-spares|signoff-top-spares) \
+	        verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(STEP_LOG)/$$step.log | tail -n 1 | cut -d' ' -f2); \
 	        verdict=$${verdict:-ERROR}; \
 	        if [ $$status -ne 0 ] && [ $$verdict = PASS ]; then verdict=ERROR; fi ;; \
 	    *) \
@@ -225,10 +242,10 @@ signoff:
 	        else verdict=FAIL; fi ;; \
 	    esac; \
 	    case $$verdict in PASS) ;; OPEN) open=$$((open + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
-	    printf '%-6s %-20s %6d s  %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(SIGNOFF_LOG)/$$step.log; \
+	    printf '%-6s %-22s %6d s  %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(STEP_LOG)/$$step.log; \
 	done; \
-	if [ $$failed -gt 0 ]; then echo "overall FAIL, $$failed failed and $$open open of $(words $(SIGNOFF_STEPS)) steps"; \
-	elif [ $$open -gt 0 ]; then echo "overall OPEN, $$open of $(words $(SIGNOFF_STEPS)) steps listed in signoff/pending"; \
+	if [ $$failed -gt 0 ]; then echo "overall FAIL, $$failed failed and $$open open of $(words $(STEPS)) steps"; \
+	elif [ $$open -gt 0 ]; then echo "overall OPEN, $$open of $(words $(STEPS)) steps listed in signoff/pending"; \
 	else echo "overall PASS"; fi; \
 	[ $$failed -eq 0 ]
 
@@ -292,6 +309,8 @@ help:
 	@echo "early-lane early-top            sign-off of constraints before routing"
 	@echo "phys phys-lane phys-top         floorplan to GDS and the lane's views"
 	@echo "flat-timing                     flat timing and clock figures, both modes and corners"
+	@echo "coupling                        coupling noise of reset, test and gate-enable nets"
+	@echo "                                (COUPLING_LAYOUT, COUPLING_LEVEL)"
 	@echo "views views-check[-bad]         hand-off views of both releases, and the tops' models"
 	@echo "                                against sign-off"
 	@echo "xcheck latency                  four-state outputs and ADC-to-DAC latency"
@@ -307,6 +326,8 @@ help:
 	@echo "flat-timing-eco scan-shift-eco  release 1.1 own checks (also idle-power-eco,"
 	@echo "                                xcheck-eco, latency-eco, eco-frozen-check)"
 	@echo "views-eco views-check-eco       release 1.1 hand-off views alone (build/eco/views)"
+	@echo "equiv-spares-lane               release 1.2 routed netlists with spare cells against the"
+	@echo "equiv-spares-top                RTL, functional mode (also equiv-spares-bad)"
 	@echo "ci                              every CI step"
 
 # ============================================================================
@@ -314,3 +335,10 @@ help:
 # ============================================================================
 
 include flow/eco.mk
+
+# ============================================================================
+# Release 1.2
+# ============================================================================
+
+include flow/spares.mk
+include tools/equiv_layout.mk

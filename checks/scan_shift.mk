@@ -23,11 +23,15 @@ SCAN_SHIFT_TIME_LIMIT   ?= 300
 SCAN_SHIFT_LANE_HOLD    := test_mode=1 scan_en=1 rst_n=1
 SCAN_SHIFT_TOP_HOLD     := test_mode=1 scan_en=1 core_rst_n=1 presetn=1 pclk=0
 
+# Spare flops may stay off the chains while every input is tied
+SCAN_SHIFT_SPARE_PREFIX ?= spare_
+
 # Chain broken in the bad-input copy of the lane
 SCAN_SHIFT_BAD_CHAIN    ?= 2
 
 # scan_shift_run: level, folder, clock port, chain count, held ports, netlists
 scan_shift_run = SCAN_SHIFT_SIM='$(SCAN_SHIFT_SIM_RUN)' SCAN_SHIFT_KIT=$(SCAN_SHIFT_KIT) \
+                 SCAN_SHIFT_SPARE_PREFIX=$(SCAN_SHIFT_SPARE_PREFIX) \
                  SCAN_SHIFT_TIME_LIMIT=$(SCAN_SHIFT_TIME_LIMIT) PYTHON=$(PYTHON) \
                  taskset -c $(SCAN_SHIFT_CORES) checks/scan_shift/run.sh $(1) $(2) $(3) $(4) '$(5)' $(6)
 

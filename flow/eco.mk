@@ -164,21 +164,15 @@ latency-eco: $(ECO_DESIGN)
 # resolve, on the folders of links. The patch leaves the constraints and
 # flow scripts that the views read unchanged.
 ECO_VIEW_VARS   = PHYS_DIR=$(ECO_LAYOUTS) VIEW_DIR=$(ECO_VIEWS) SIGNOFF_DIR=$(ECO_SIGNOFF) \
-                  HANDOFF_DIR=$(ECO_DIR)/views_handoff ECO_VIEW_RUN=1
+                  HANDOFF_DIR=$(ECO_DIR)/views_handoff
 
 .PHONY: views-eco views-check-eco
 
 views-eco: eco-links
-	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) views
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) handoff-views
 
 views-check-eco: eco-links
-	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) views-check
-
-# make views and views-check cover both releases
-ifndef ECO_VIEW_RUN
-views: views-eco
-views-check: views-check-eco
-endif
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) handoff-views-check
 
 # Equivalence of the patched RTL's synthesis with the RTL, lanes as boxes,
 # as for release 1.0. The sign-off's equiv check proves the ECO layout

@@ -157,10 +157,10 @@ HANDOFF_SOURCES := $(sort $(wildcard constraints/*.sdc flow/views*)) flow/common
 HANDOFF_FILES   := $(foreach level,tfb_lane tfb_top,$(call handoff_sdcs,$(level)) $(call handoff_copies,$(level))) \
                    $(TOP_LEF) $(TOP_MODELS)
 
-.PHONY: views
+.PHONY: handoff-views
 
 # The lane's GDS, LEF and Liberty are the physical flow's, and are only read
-views: $(HANDOFF_FILES) | views-inputs
+handoff-views: $(HANDOFF_FILES) | views-inputs
 	$(PYTHON) flow/views_manifest.py write --views $(VIEW_DIR)/tfb_lane $(VIEW_DIR)/tfb_top \
 	    --signoff $(SIGNOFF_DIR)/tfb_lane $(SIGNOFF_DIR)/tfb_top --output $(HANDOFF_MANIFEST) \
 	    --layouts $(foreach level,tfb_lane tfb_top,$(foreach kind,odb def gds v,$(PHYS_DIR)/$(level)/final.$(kind))) \
@@ -190,9 +190,9 @@ define handoff_wrapper_run
 	    || { tail -n 20 $(3)/model.$$run.log; exit 1; }
 endef
 
-.PHONY: views-check views-check-bad
+.PHONY: handoff-views-check views-check-bad
 
-views-check: $(TOP_MODELS) $(call handoff_sdcs,tfb_top)
+handoff-views-check: $(TOP_MODELS) $(call handoff_sdcs,tfb_top)
 	@mkdir -p $(CHECK_DIR)
 	@for run in $(CHECK_RUNS); do \
 	    $(call handoff_wrapper_run,$$run,$(VIEW_DIR)/tfb_top/tfb_top.$$run.sdc,$(CHECK_DIR)); \

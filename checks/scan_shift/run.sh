@@ -40,6 +40,9 @@ trace=(--top "$level" --cells "$CELLS" --clock "$clock" --chains-out "$out/chain
 for netlist in "${netlists[@]}"; do
   trace+=(--netlist "$netlist")
 done
+if [ -n "${SCAN_SHIFT_SPARE_PREFIX:-}" ]; then
+  trace+=(--spare-prefix "$SCAN_SHIFT_SPARE_PREFIX")
+fi
 for hold in $holds; do
   trace+=(--hold "$hold")
 done

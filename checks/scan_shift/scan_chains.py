@@ -17,6 +17,7 @@ PASS_THROUGH_CELLS = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTING_CELLS = re.compile(r"^sg13g2_inv")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 LOCKUP_LATCH = "sg13g2_dllrq_1"
+TIE_CELLS = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
@@ -448,6 +449,21 @@ def all_flops(graphs, graph, prefix=""):
     return names
 
 
+def idle_flops(graphs, graph, prefix=""):
+    # Flops whose every input comes straight from a tie cell, so that they
+    # neither clock nor change
+    names = set()
+    for flop in graph.flops:
+        inputs = [net for pin, net in flop.pins.items() if pin not in ("Q", "Q_N")]
+        drivers = [graph.driver.get(graph.root(net)) for net in inputs]
+        if drivers and all(driver is not None and TIE_CELLS.match(driver[0].cell) for driver in drivers):
+            names.add(prefix + flop.name)
+    for instance in graph.module.instances:
+        if instance.cell in graphs:
+            names |= idle_flops(graphs, graphs[instance.cell], f"{prefix}{instance.name}.")
+    return names
+
+
 def trace_chains(modules, top, cell_outputs):
     graphs = {name: Graph(module, modules, cell_outputs) for name, module in modules.items()}
     graph = graphs[top]
@@ -482,7 +498,7 @@ def trace_chains(modules, top, cell_outputs):
     for chain in chains:
         chained.update(chain.flops, chain.tail)
     unchained = [name for name in flops if name not in chained]
-    return chains, flops, unchained
+    return chains, flops, unchained, idle_flops(graphs, graph)
 
 
 # ============================================================================
@@ -534,6 +550,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--testbench-dir")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which may stay off the chains if tied")
     arguments = parser.parse_args()
 
     holds = {}
@@ -549,7 +566,7 @@ def main():
         if arguments.top not in modules:
             raise ValueError(f"no module {arguments.top} in {', '.join(arguments.netlist)}")
         cell_outputs = read_cell_outputs(arguments.cells)
-        chains, flops, unchained = trace_chains(modules, arguments.top, cell_outputs)
+        chains, flops, unchained, idle = trace_chains(modules, arguments.top, cell_outputs)
     except (OSError, ValueError) as error:
         print(f"FAIL inputs: {error}")
         return 1
@@ -577,11 +594,23 @@ def main():
         else:
             detail = f"PASS {chain.flops[0]} to {chain.flops[-1]}"
         print(f"{chain.index:>5}  {len(chain.flops):>5}  {chain.latches:>7}  {detail}")
+    # Spare flops stay off the chains only while every input is tied
+    spares = [name for name in unchained if arguments.spare_prefix
+              and name.split(".")[-1].startswith(arguments.spare_prefix)]
+    busy_spares = [name for name in spares if name not in idle]
+    unchained = [name for name in unchained if name not in spares]
     if unchained:
         failures += 1
         print(f"FAIL unchained: {len(unchained)} of {len(flops)} scan flops on no chain, first {unchained[0]}")
     else:
-        print(f"PASS unchained: all {len(flops)} scan flops lie on the {len(chains)} chains")
+        others = f" but the {len(spares)} spares" if spares else ""
+        print(f"PASS unchained: all {len(flops) - len(spares)} scan flops{others} lie on the {len(chains)} chains")
+    if busy_spares:
+        failures += 1
+        print(f"FAIL spares: {len(busy_spares)} of {len(spares)} spare flops off the chains have an input "
+              f"that no tie cell drives, first {busy_spares[0]}")
+    elif spares:
+        print(f"PASS spares: {len(spares)} spare flops off the chains, every input tied")
 
     if arguments.testbench_dir:
         try:
