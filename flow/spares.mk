@@ -244,8 +244,12 @@ PYTHON_LAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: spares-image
 
-spares-image: $(SPARES_TOP)/final.def $(SPARES_LANE_VIEW).lef
+spares-image: $(SPARES_TOP)/final.def $(SPARES_LANE)/final.def $(SPARES_LANE_VIEW).lef
 	$(PYTHON_LAYOUT) flow/spares_picture.py --def $(SPARES_TOP)/final.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
 	    $(SPARES_LANE_VIEW).lef --output $(IMAGE_DIR)/tfb_top_spares_placed.png
+	$(PYTHON_LAYOUT) flow/spares_picture.py --def $(SPARES_LANE)/final.def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	    --output $(IMAGE_DIR)/tfb_lane_spares_placed.png

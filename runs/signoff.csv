@@ -14,6 +14,21 @@ tfb_lane,setup_slack_ns,0.502819
 tfb_lane,synth_cells,18137
 tfb_lane,timed_endpoints,8142
 tfb_lane,wire_length_um,994457
+tfb_lane_spares,bench_cycles,20607
+tfb_lane_spares,bench_kick_pairs_per_cycle,4
+tfb_lane_spares,bench_latency_cycles,12
+tfb_lane_spares,cell_area_um2,287267
+tfb_lane_spares,core_area_um2,1.17302e+06
+tfb_lane_spares,die_area_um2,1.17302e+06
+tfb_lane_spares,excepted_endpoints,0
+tfb_lane_spares,exceptions,4
+tfb_lane_spares,hold_slack_ns,0.081746
+tfb_lane_spares,period_ns,7.864
+tfb_lane_spares,power_mw,47.8197
+tfb_lane_spares,setup_slack_ns,0.49814
+tfb_lane_spares,synth_cells,18137
+tfb_lane_spares,timed_endpoints,8142
+tfb_lane_spares,wire_length_um,1.00036e+06
 tfb_top,bench_cycles,20607
 tfb_top,bench_kick_pairs_per_cycle,4
 tfb_top,bench_latency_cycles,12

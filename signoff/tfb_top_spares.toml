@@ -37,10 +37,13 @@ reason = "release 1.2 adds spare cells and reset-net repair to the routed releas
 # Size of the change
 # ============================================================================
 
-# Set from the plan before the run
+# Set from the plan before the run: 90 clusters of 12 spares and 4 tie
+# cells, three sets of 226 spares and 84 tie cells beside the RLS engine,
+# and 10 buffers on control nets, 1,760 cells. The new nets are the 444 tie
+# nets and 20 control nets; the router may move some neighbours.
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 1800
 
 [[goal]]
 figure = "cells_removed"

@@ -31,7 +31,36 @@ set spare_cluster {
   sg13g2_dlygate4sd3_1  1
   sg13g2_sdfrbpq_1      1
 }
-set spare_extra           {}
+
+# Sets beside the RLS engine, sized to carry the fix of review case E1 that
+# the sizing trial found (144 gates and 30 flops, with about a quarter
+# spare): at the motion floor test, at the stage 21 matrix steps and at the
+# matrix write strobes, which the fix reads and drives
+set spare_extra {
+  {u_rls.motion_low_pipe* {
+    sg13g2_sdfrbpq_1 12  sg13g2_inv_1 16    sg13g2_o21ai_1 8   sg13g2_a21oi_1 8
+    sg13g2_nor2_1 5      sg13g2_nand2_1 5   sg13g2_a22oi_1 4   sg13g2_nor4_1 4
+    sg13g2_xnor2_1 4     sg13g2_nor2b_1 3   sg13g2_nand4_1 3   sg13g2_nand3_1 3
+    sg13g2_nand2b_1 3    sg13g2_a221oi_1 3  sg13g2_a21o_1 2    sg13g2_xor2_1 2
+    sg13g2_or3_1 1       sg13g2_or2_1 1     sg13g2_and4_1 1    sg13g2_nor3_1 1
+    sg13g2_and3_1 1
+  }}
+  {u_rls.aligned_??21* {
+    sg13g2_sdfrbpq_1 18  sg13g2_inv_1 18    sg13g2_o21ai_1 9   sg13g2_a21oi_1 8
+    sg13g2_nor2_1 6      sg13g2_nand2_1 5   sg13g2_a22oi_1 4   sg13g2_nor4_1 4
+    sg13g2_xnor2_1 3     sg13g2_nor2b_1 3   sg13g2_nand4_1 4   sg13g2_nand3_1 4
+    sg13g2_nand2b_1 3    sg13g2_a221oi_1 3  sg13g2_a21o_1 2    sg13g2_xor2_1 2
+    sg13g2_or3_1 1       sg13g2_or2_1 1     sg13g2_and4_1 1    sg13g2_nor3_1 1
+    sg13g2_and3_1 1
+  }}
+  {u_rls.mtx_we* {
+    sg13g2_sdfrbpq_1 6   sg13g2_inv_1 6     sg13g2_o21ai_1 3   sg13g2_a21oi_1 2
+    sg13g2_nor2_1 2      sg13g2_nand2_1 2   sg13g2_a22oi_1 2   sg13g2_nor4_1 1
+    sg13g2_xnor2_1 1     sg13g2_nor2b_1 2   sg13g2_nand4_1 1   sg13g2_nand3_1 1
+    sg13g2_nand2b_1 1    sg13g2_a221oi_1 1  sg13g2_a21o_1 1    sg13g2_or3_1 1
+    sg13g2_or2_1 1       sg13g2_and4_1 1
+  }}
+}
 
 # Ties
 
