@@ -203,8 +203,9 @@ drc-extra:
 # after the runs that they are written from, and the kit's extra DRC rules
 # last, because they need most of the memory.
 SIGNOFF_STEPS := phys eco-phys spares-phys signoff-lane-spares signoff-top-spares flat-timing-spares \
-                 scan-shift-lane-spares scan-shift-spares idle-power-spares xcheck-eco latency-eco \
-                 floorplan-check equiv-spares-lane equiv-spares-top views views-check drc-extra-spares
+                 scan-shift-lane-spares scan-shift-spares idle-power-spares coupling-spares xcheck-eco \
+                 latency-eco floorplan-check equiv-spares-lane equiv-spares-top views views-check \
+                 drc-extra-spares
 
 # Release 1.1 as it was signed off: the lane, the 1.0 top and the ECO top,
 # the own scripts on both tops and the hand-off views of both releases
@@ -271,7 +272,8 @@ CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-
             latency-bad synth-lane synth-top phys-ci early-lane early-top floorplan-check \
             utilization-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing \
             flat-timing-bad idle-power idle-power-bad equiv-lane equiv-top xcheck-eco latency-eco \
-            equiv-eco
+            equiv-eco scan-shift-lane-spares scan-shift-spares scan-shift-spares-bad coupling-spares \
+            coupling-bad equiv-spares-lane equiv-spares-top equiv-spares-bad
 
 # Each step runs on, whatever the one before gave, so one run shows every
 # failure. Logs stay in build/ci.
@@ -311,23 +313,33 @@ help:
 	@echo "flat-timing                     flat timing and clock figures, both modes and corners"
 	@echo "coupling                        coupling noise of reset, test and gate-enable nets"
 	@echo "                                (COUPLING_LAYOUT, COUPLING_LEVEL)"
-	@echo "views views-check[-bad]         hand-off views of both releases, and the tops' models"
-	@echo "                                against sign-off"
+	@echo "views views-check               hand-off views of release 1.2, and the top's model"
+	@echo "                                against sign-off (views-1.0, views-check-1.0 and"
+	@echo "                                views-check-bad for release 1.0)"
 	@echo "xcheck latency                  four-state outputs and ADC-to-DAC latency"
 	@echo "scan-shift-lane scan-shift-top  scan shift simulation of the routed netlists"
 	@echo "idle-power                      idle standard-cell power against the workload's"
 	@echo "own-checks scan-shift-bad       own checks on broken inputs (also idle-power-bad,"
 	@echo "                                flat-timing-bad)"
 	@echo "signoff-lane signoff-top        whole sign-off runs (SIGNOFF_FLAGS=--record)"
-	@echo "signoff                         every level to GDS, both runs and the own scripts"
+	@echo "signoff                         release 1.2: every level to GDS, the 1.2 runs and the"
+	@echo "                                own scripts (signoff-1.1 as release 1.1 was signed off)"
 	@echo "drc-extra                       the kit's extra DRC rules on the top's GDS"
 	@echo "eco-src eco-phys                release 1.1: patched copy, ECO on the routed top"
 	@echo "signoff-eco equiv-eco           release 1.1 sign-off and equivalence"
 	@echo "flat-timing-eco scan-shift-eco  release 1.1 own checks (also idle-power-eco,"
 	@echo "                                xcheck-eco, latency-eco, eco-frozen-check)"
 	@echo "views-eco views-check-eco       release 1.1 hand-off views alone (build/eco/views)"
+	@echo "spares-lane spares-top          release 1.2: spare cells on the routed lane and top"
+	@echo "signoff-lane-spares             release 1.2 sign-off runs (also signoff-top-spares)"
+	@echo "drc-extra-spares                the kit's extra DRC rules on both 1.2 levels"
+	@echo "flat-timing-spares              release 1.2 own checks (also scan-shift-lane-spares,"
+	@echo "                                scan-shift-spares, idle-power-spares)"
+	@echo "coupling-spares coupling-bad    coupling noise of control nets against the bound"
+	@echo "noise-thresholds                switching points of the control nets' receivers"
 	@echo "equiv-spares-lane               release 1.2 routed netlists with spare cells against the"
 	@echo "equiv-spares-top                RTL, functional mode (also equiv-spares-bad)"
+	@echo "spares-image                    placement pictures with the spares marked"
 	@echo "ci                              every CI step"
 
 # ============================================================================

@@ -1134,3 +1134,165 @@ add along the path from the top's grid to a lane cell, 1.5% is given to the
 lane and 1.5% to the top. Idle standard-cell power, with feedback off and
 adaptation frozen, must stay within 15% of the sustained workload's, which the
 regional gates provide.
+
+12 Spare cells
+==============
+
+12.1 Plan
+---------
+
+From release 1.2 both levels carry spare cells, so that a later change of
+up to a few hundred gates needs new metal masks only. The spares take about
+2% of each level's placed cells. They stand in clusters spread over every
+part of the standard-cell area, and every cluster holds every kind. Their
+kinds follow the cells that the release 1.1 ECO placed (453 gates, 37
+flip-flops and 74 repair and clock buffers). One cluster holds the cells
+below.
+
+====================  =====  ============================================
+Cell                  Count  Share of the release 1.1 ECO
+====================  =====  ============================================
+sg13g2_inv_1          2      inverters, 22% of its gates
+sg13g2_a22oi_1        2      and-or-invert, 19%; with an inverter a mux
+sg13g2_nand2_1        1      11% with ``nand2b``
+sg13g2_nor2_1         1      7% with ``nor2b``
+sg13g2_o21ai_1        1      8%
+sg13g2_a21oi_1        1      9% with ``a21o``
+sg13g2_xor2_1         1      5% with ``xnor2``
+sg13g2_buf_2          1      42 fanout buffers and 6 clock leaf copies
+sg13g2_dlygate4sd3_1  1      26 hold buffers
+sg13g2_sdfrbpq_1      1      8% of its cells were flip-flops
+====================  =====  ============================================
+
+The twelve spares have 29 inputs, which four ``sg13g2_tielo`` cells hold
+low, each within the kit's fanout limit of 8. Every spare and tie cell is
+named ``spare_NN_KIND_I`` or ``spare_NN_tie_I``, where NN is the cluster,
+and is set ``dont_touch``. Outputs are left open.
+
+The top adds three larger sets beside the RLS engine, sized to carry the
+fix of review case E1 that the sizing trial found (section 12.5). The
+counts of both levels are listed below, from the spare stages of release
+1.2 (``runs/release-1.2.rst``).
+
+==========================  ===========  ===========
+Figure                      tfb_lane     tfb_top
+==========================  ===========  ===========
+Logic cells before          21,099       54,247
+Clusters of twelve          36           90
+Spares in clusters          432          1,080
+Spares beside the RLS       --           226
+Spares in all               432 (2.0%)   1,306 (2.4%)
+Tie cells                   144          444
+Utilization before          63.77%       67.40%
+Utilization after           65.41%       69.01%
+Largest distance            180.2 um     172.6 um
+==========================  ===========  ===========
+
+Utilization is standard-cell area over the core less the macros and their
+halos, as in section 11.1, and includes the ten buffers of section 13 at
+the top and five in the lane.
+
+12.2 Cluster distance
+---------------------
+
+No standard cell may lie more than 200 um, in x plus y, from the farthest
+cell of its nearest complete cluster. A spare path then takes at most
+400 um of wire, from the net that it taps to the spare and from the spare to
+its load. On Metal2 and Metal3 that is 69 fF and 0.83 kOhm, which with one
+input pin an x1 spare drives at the slow corner (1.08 V, 125 C, 0.17 ns
+input slew) in 0.44 ns as a NAND or inverter and in 0.81 ns as an AOI22,
+with 0.03 ns of wire delay. A fix of two spare stages therefore costs at
+most about 0.9 ns, or 1.3 ns with an AOI, in a period of 7.864 ns. At the
+release 1.1 sign-off 94% of the top's register endpoints (16,197 of 17,241)
+and 92% of the lane's had at least 1.5 ns of setup slack at that corner, so
+such a fix fits almost any path.
+
+The clusters are placed on a grid of 180 um tiles. A tile with 20 logic
+cells or more gets a cluster near the centre of its cells: at the nearest
+40 um window within 80 um that holds 300 um of free row, about three times
+the cluster's 100 um of cells, or else at the window with the most. Any
+tile with a cell farther than 140 um (the limit less 60 um for a cluster's
+spread) from every cluster gets one more at the centre of those cells. Each
+cluster is then packed, widest cell first, into the free stretches of row
+nearest its window, so that it needs no legalization. The stage measures
+the distance and fails above the limit.
+
+12.3 Spare flip-flops
+---------------------
+
+The spare flip-flops are scan flops with an asynchronous reset
+(``sg13g2_sdfrbpq_1``). Clock, data, scan input, scan enable and reset are
+tied low, so each is held in reset with ``Q`` at 0 and adds no clock load
+and no switching. They are on no clock branch, so the idle power of section
+11.4 is unchanged by them. They stay out of the scan chains, because a
+chain through them would shift nothing that the design uses and would need
+a clock that they do not have. The scan shift check fails on a spare flop
+with any input that no tie cell drives.
+
+12.4 Metal-only changes
+-----------------------
+
+A later change uses the spares by new metal alone. It may change Metal1 to
+Metal5 and Via1 to Via4 in a lane, and also TopVia1, TopMetal1, TopVia2 and
+TopMetal2 at the top. Every layer below Metal1 stays as released: the
+wells, active area, gate poly, implants and contacts, and with them the
+place and the kind of every cell, fill included. A spare joins the logic
+when the change cuts its inputs from their tie net and wires them to the
+nets it needs, and wires its output to its loads. A spare flip-flop gets
+its clock from a leaf net of the clock region that it joins, whose buffer
+has room under the fanout limit of 8, and its reset from that region's
+reset net. Its hold is then repaired with the spare delay cells of its
+cluster. The change is signed off as an ECO with a ``[frozen]`` table that
+keeps the base layers (``base_layers``) against the released database.
+
+12.5 Sizing for review case E1
+------------------------------
+
+The sizing trial of ``runs/e1-sizing-trial.rst`` took a fix of review case
+E1 that holds ``D`` when the motion lies in a band just above the floor and
+a step of ``D`` leaves 9 bits. It keeps the convergence table of section
+6.10 and needs 144 gates and 30 flip-flops, all in ``top_rls``, against
+559 gates for a plain bound on the step. The top carries that mix with
+about a quarter spare, 190 gates and 36 flip-flops, in three sets at the
+registers that the fix reads and drives, listed below.
+
+===============================  =====  ==========  =========================
+Set, beside                      Gates  Flip-flops  Part of the fix
+===============================  =====  ==========  =========================
+``u_rls.motion_low_pipe``        78     12          band test, first stages
+``u_rls.aligned_*21``            83     18          step tests, hold flag
+``u_rls.mtx_we``                 29     6           write strobe
+===============================  =====  ==========  =========================
+
+The sets have 84 tie cells. The fix itself is not part of release 1.2.
+
+13 Coupling on control nets
+===========================
+
+A net that holds a reset, a test control or a clock-gate enable must not be
+thrown across the input threshold of what it drives by switching
+neighbours. The switching points of those inputs at the slow corner,
+simulated by ``make noise-thresholds``, are listed below as the disturbance
+from the held level that flips them.
+
+==================================  =========  ==========================
+Input                               Switches   Disturbance
+==================================  =========  ==========================
+``sg13g2_buf_1`` and ``buf_2`` A    0.548 V    0.49 of the supply
+``sg13g2_mux2_1`` S                 0.548 V    0.49
+``sg13g2_sdfrbpq_1`` RESET_B        0.516 V    0.52
+``sg13g2_dfrbp_1`` RESET_B          0.519 V    0.52
+``sg13g2_slgcp_1`` GATE             0.553 V    0.51
+``sg13g2_slgcp_1`` SCE              0.559 V    0.52
+==================================  =========  ==========================
+
+The estimated noise of every such net must stay within 0.40 of the supply:
+the lowest switching point, 0.49 at a buffer input, less 0.09 (about
+100 mV) for supply noise at the net's driver and its receiver. The
+estimate is that of ``runs/control-net-coupling.rst``, section 2: each
+neighbour that can switch couples its share of the net's capacitance
+through the holding resistance of the net's driver, with every neighbour
+switching at once at its fastest edge. The sign-off has no crosstalk check,
+so ``make coupling-spares`` holds both 1.2 levels to the bound. It leaves
+out timing windows, the fast corner and the filtering of short glitches by
+the receiving cells, and takes no credit for any of them.

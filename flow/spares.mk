@@ -94,6 +94,9 @@ spares-top: $(SPARES_TOP)/final.gds
 
 spares-phys: spares-lane spares-top
 
+# CI takes both spare stages through detailed routing
+PHYS_CI_TARGETS += spares-phys
+
 # ============================================================================
 # Sign-off
 # ============================================================================
