@@ -57,12 +57,18 @@ $(STAMP_DIR)/spares.views.tfb_lane: $(SPARES_VIEW_INPUTS) FORCE
 	@{ echo '$(PNR_THREADS)'; sha256sum $(SPARES_VIEW_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# The 1.1 top was routed around the 1.0 lane's abstract, which its database
+# holds, so the 1.2 lane's must be the same but for its first line
 $(SPARES_LANE_VIEWS) &: $(STAMP_DIR)/spares.views.tfb_lane
 	@for corner in slow typ fast; do \
 	    $(call phys_env,tfb_lane) PHYS_DIR=$(SPARES_LANE) PHYS_VIEW_DIR=$(SPARES_VIEWS) PHYS_CORNER=$$corner \
 	        $(PNR_RUN) $(SPARES_LANE)/abstract.$$corner.log flow/tfb_lane/abstract.tcl > /dev/null \
 	        || { tail -n 20 $(SPARES_LANE)/abstract.$$corner.log; exit 1; }; \
 	done
+	@diff <(tail -n +2 $(VIEW_DIR)/tfb_lane/tfb_lane.lef) <(tail -n +2 $(SPARES_LANE_VIEW).lef) \
+	    > $(SPARES_LANE)/abstract.diff \
+	    || { echo "the 1.2 lane's abstract differs from release 1.0's"; head -n 20 $(SPARES_LANE)/abstract.diff; \
+	         rm -f $(SPARES_LANE_VIEW).lef; exit 1; }
 
 $(SPARES_LANE_VIEW).gds: $(SPARES_LANE)/final.gds
 	@mkdir -p $(@D)

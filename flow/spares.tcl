@@ -80,6 +80,26 @@ dict for {y pieces} $fill_pieces {
   lappend free_runs $run
 }
 
+# Stretches near the die edge are left out, so that the new wiring stays
+# off the band that the level's abstract keeps open for the level above
+set die    [$block getDieArea]
+set margin [expr {round($spare_edge_margin * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+set inner_runs {}
+foreach run $free_runs {
+  lassign $run y x0 x1 orient
+  if {$y < [$die yMin] + $margin || $y > [$die yMax] - $margin} {
+    continue
+  }
+  set x0 [expr {max($x0, [$die xMin] + $margin)}]
+  set x1 [expr {min($x1, [$die xMax] - $margin)}]
+  set x0 [expr {$x0 + ($site_step - ($x0 % $site_step)) % $site_step}]
+  if {$x1 > $x0} {
+    lappend inner_runs [list $y $x0 $x1 $orient]
+  }
+}
+set free_runs $inner_runs
+
 remove_fillers
 set start_insts   [dict create]
 set start_masters [dict create]

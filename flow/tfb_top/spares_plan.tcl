@@ -17,6 +17,10 @@ set spare_window          40.0
 set spare_reach           80.0
 set spare_room            300.0
 
+# No spare stands nearer the die edge than this, twice the 5 um band of
+# wiring that the level's abstract keeps
+set spare_edge_margin     10.0
+
 # One cluster, kinds in the proportions of the release 1.1 change
 
 set spare_cluster {
