@@ -153,9 +153,9 @@ specification.
 |      | then carries it out.               |          | (interface description, section    |                                    |
 |      |                                    |          | 5).                                |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| V1   | Skipping every update with alpha   | high     | Skip only when |alpha| < lambda/2, | model/test_convergence.py: B with  |
-|      | below lambda/2 keeps the sign of   |          | with a signed reciprocal (section  | det < 0, diag(1, -1) and -I from D |
-|      | det Q, so a slot with det B < 0 is |          | 6.6).                              | = 0, I and saturated (section      |
+| V1   | Skipping every update with alpha   | high     | Skip only when abs(alpha) <        | model/test_convergence.py: B with  |
+|      | below lambda/2 keeps the sign of   |          | lambda/2, with a signed reciprocal | det < 0, diag(1, -1) and -I from D |
+|      | det Q, so a slot with det B < 0 is |          | (section 6.6).                     | = 0, I and saturated (section      |
 |      | never identified. B = diag(1, -1)  |          |                                    | 6.10). Every start that damps the  |
 |      | ended at [[-0.50, -1.39], [0.68,   |          |                                    | loop converges, the slowest with   |
 |      | 0.19]] or saturated.               |          |                                    | diag(1, -1) in about 7,300 turns.  |
@@ -207,7 +207,10 @@ specification.
 |      | 9.9e-8 an update at 2 LSB rms of   |          | convergence in the model. The      |                                    |
 |      | noise in x and 5.4e-4 at 3 LSB rms |          | limit on noise is stated in        |                                    |
 |      | (mean time 314 s and 58 ms a       |          | section 6.6.                       |                                    |
-|      | slot).                             |          |                                    |                                    |
+|      | slot).                             |          | Release 1.2 carries spares sized   |                                    |
+|      |                                    |          | for a fix (144 gates, 30 flops,    |                                    |
+|      |                                    |          | specification section 12.5), which |                                    |
+|      |                                    |          | is not released.                   |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | E2   | A FLOOR above the probe response,  | high     | The floor in use is the smaller of | model/test_model.py                |
 |      | which is about A times the         |          | FLOOR and A/2 (section 6.6). Every | test_floor_held_to_half_probe,     |

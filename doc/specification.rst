@@ -375,9 +375,11 @@ Step   Computation                                                      Bits
        bits
 5      ``h_c = round_14(sgn * b_c * rm)`` for c = h, v, the gain row    18
        ``h = r b`` at scale ``2^-(msb+2)``
-6      ``e_r = sat16(A*z_r - round_10(D[r][0]*phi_h + D[r][1]*phi_v))``  16
-7      ``D[r][c] = sat12(D[r][c] + sat14((e_r*h_c + d1) >>> (msb-8)))``, 12
-       with the dither ``d1 = R << (msb-24)`` where ``msb >= 24`` and
+6      ``e_r = sat16(A*z_r - round_10(D[r][0]*phi_h``                   16
+       ``+ D[r][1]*phi_v))``
+7      ``D[r][c] = sat12(D[r][c]``                                      12
+       ``+ sat14((e_r*h_c + d1) >>> (msb-8)))``, with the dither
+       ``d1 = R << (msb-24)`` where ``msb >= 24`` and
        ``R >> (24-msb)`` otherwise
 8      ``t_rc = M_rc - round_(msb-8)(round_10(a_r) * h_c)``, with       33
        ``round_10(a_r)`` in 18 bits
@@ -386,7 +388,8 @@ Step   Computation                                                      Bits
 10     Normalisation: with ``L`` the bit length of ``max |w_rc|`` and   14
        ``s = L - 13``, if ``s > 0`` then ``M = w >>> s`` and
        ``E = E - s``. Otherwise ``M = w << l`` and ``E = E + l`` with
-       ``l = min(-s, 31 - E)``, or ``l = 31 - E`` where every ``w`` is 0
+       ``l = min(-s, 31 - E)``, or ``l = 31 - E`` where every ``w``
+       is 0
 =====  ===============================================================  ========
 
 The new ``M`` and ``E`` are written back, and the new ``D`` is sent to lane

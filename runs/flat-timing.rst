@@ -40,19 +40,19 @@ with the flow's own extraction of each level.
 The table gives each session's figures. Arrivals are in ns from the
 ``core_clk`` pin.
 
-===============================  ==========  ==========  ===========  ===========
-Figure                           func slow   func fast   shift slow   shift fast
-===============================  ==========  ==========  ===========  ===========
-Setup worst slack                +0.109      +3.149      +8.841       +9.359
-Hold worst slack                 +0.157      +0.073      +0.157       +0.059
-Lane registers (6,128)           2.218-2.472 0.985-1.095 2.218-2.472  0.985-1.095
-Top registers                    2.278-2.497 0.999-1.089 2.278-2.497  0.999-1.089
-Memory clock pins (44)           2.113-2.397 0.931-1.044 2.113-2.397  0.931-1.044
-Insertion delay, latest          2.497       1.095       2.497        1.095
-Skew across lanes and top        0.279       0.110       0.279        0.110
-Lane clock pin spread            0.002       0.001       0.002        0.001
-Worst gate enable slack          +2.045      +0.795      +2.045       +0.795
-===============================  ==========  ==========  ===========  ===========
+===============================  ===========  ===========  ===========  ===========
+Figure                           func slow    func fast    shift slow   shift fast
+===============================  ===========  ===========  ===========  ===========
+Setup worst slack                +0.109       +3.149       +8.841       +9.359
+Hold worst slack                 +0.157       +0.073       +0.157       +0.059
+Lane registers (6,128)           2.218-2.472  0.985-1.095  2.218-2.472  0.985-1.095
+Top registers                    2.278-2.497  0.999-1.089  2.278-2.497  0.999-1.089
+Memory clock pins (44)           2.113-2.397  0.931-1.044  2.113-2.397  0.931-1.044
+Insertion delay, latest          2.497        1.095        2.497        1.095
+Skew across lanes and top        0.279        0.110        0.279        0.110
+Lane clock pin spread            0.002        0.001        0.002        0.001
+Worst gate enable slack          +2.045       +0.795       +2.045       +0.795
+===============================  ===========  ===========  ===========  ===========
 
 TNS is 0 in every session, and every session passes its limits (insertion
 5.1 ns, skew 0.8 ns, lane pin spread 0.25 ns, gate enables and slack at or
@@ -100,18 +100,18 @@ and the bank well gap, with the whole sign-off runs' extraction (maximum RC
 at the slow corner, minimum at the fast one) in place of the flow's
 (``make flat-timing-signoff``). Every session passes.
 
-===============================  ==========  ==========  ===========  ===========
-Figure                           func slow   func fast   shift slow   shift fast
-===============================  ==========  ==========  ===========  ===========
-Setup worst slack                +0.194      +3.089      +8.737       +9.359
-Hold worst slack                 +0.161      +0.049      +0.161       +0.035
-Lane registers                   2.343-2.635 1.043-1.147 2.343-2.635  1.043-1.147
-Top registers                    2.478-2.677 1.084-1.182 2.478-2.677  1.084-1.182
-Insertion delay, latest          2.677       1.182       2.677        1.182
-Skew across lanes and top        0.334       0.139       0.334        0.139
-Lane clock pin spread            0.003       0.003       0.003        0.003
-Worst gate enable slack          +1.754      +0.646      +1.754       +0.646
-===============================  ==========  ==========  ===========  ===========
+===============================  ===========  ===========  ===========  ===========
+Figure                           func slow    func fast    shift slow   shift fast
+===============================  ===========  ===========  ===========  ===========
+Setup worst slack                +0.194       +3.089       +8.737       +9.359
+Hold worst slack                 +0.161       +0.049       +0.161       +0.035
+Lane registers                   2.343-2.635  1.043-1.147  2.343-2.635  1.043-1.147
+Top registers                    2.478-2.677  1.084-1.182  2.478-2.677  1.084-1.182
+Insertion delay, latest          2.677        1.182        2.677        1.182
+Skew across lanes and top        0.334        0.139        0.334        0.139
+Lane clock pin spread            0.003        0.003        0.003        0.003
+Worst gate enable slack          +1.754       +0.646       +1.754       +0.646
+===============================  ===========  ===========  ===========  ===========
 
 The worst boundary paths keep 0.92 ns of setup (the ADC bank's turn
 register into lane 1) and 0.175 ns of hold (lane 0's slot outputs into the

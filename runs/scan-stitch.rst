@@ -25,12 +25,12 @@ repair_design builds the enable tree.
 
 The table lists the chains of the current run.
 
-========  ============  ============  ==============  ==============
-Level     Chains        Flops         Clock regions   Lockup latches
-========  ============  ============  ==============  ==============
-tfb_lane  scan_in[3:0]  382 to 383    2               1
-tfb_top   [19:16]       2,021 to 2,024  4             3
-========  ============  ============  ==============  ==============
+========  ============  ==============  ==============  ==============
+Level     Chains        Flops           Clock regions   Lockup latches
+========  ============  ==============  ==============  ==============
+tfb_lane  scan_in[3:0]  382 to 383      2               1
+tfb_top   [19:16]       2,021 to 2,024  4               3
+========  ============  ==============  ==============  ==============
 
 The floorplan check traces each chain from scan_in to scan_out through
 buffers and inverters, and fails a fork, a break, an inversion, a flop on

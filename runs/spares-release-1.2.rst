@@ -81,28 +81,28 @@ the 1.2 levels. The nets over the bound of 0.40 before the stage, and each
 after it, are listed below. For a buffered net the figure after is the
 larger of the driver's short stub and the new buffer's net.
 
-==============  ====================  =======================  ======  ======
-Net             Driver before         Wire before (um)         Before  After
-==============  ====================  =======================  ======  ======
-``presetn``     port, buf_4           M4 834, M5 25, M2 3      0.40    0.28
-``test_mode``   port, buf_4           M2 345, M4 495           0.52    0.33
-``scan_en``     port, buf_4           M4 840                   0.41    0.32
-``_032086_``    inv_1 (ADC gate)      M5 745, M3 97, M4 41     0.56    0.20
-``_000048_``    sdfrbpq_1             M3 89                    0.42    0.14
-``net11780``    buf_1 (scan_en)       M5 722, M4 139           0.44    0.16
-``net2506``     buf_1 (scan_en)       M5 663, M3 180           0.43    0.20
-``net600``      buf_1 (reset tie)     M5 797, M3 79            0.48    0.22
-``net892``      buf_1 (reset tie)     M5 604, M4 80, M3 71     0.46    0.16
-``net1720``     buf_1 (reset tie)     M4 290, M5 306, M3 139   0.45    0.17
-``net1735``     buf_1 (reset tie)     M5 485, M3 201, M4 123   0.44    0.18
-``net1662``     buf_1 (reset tie)     M5 226, M3 166, M4 122   0.42    0.15
-``net1117``     buf_1 (reset tie)     M5 173, M3 62            0.41    0.20
-lane ``net378``  buf_1 (reset tie)    M3 54                    0.51    0.21
-lane ``net362``  buf_1 (reset tie)    M4 172, M3 145           0.43    0.19
-lane ``net332``  inv_1 (reset tie)    M5 205, M4 48            0.42    0.18
-lane ``_16862_`` tiehi (reset tie)    M4 319, M3 106, M5 107   0.41    0.19
-lane ``net326``  buf_1 (reset tie)    M4 206, M2 57            0.40    0.20
-==============  ====================  =======================  ======  ======
+========  ==============  ====================  ======================  ======  ======
+Level     Net             Driver before         Wire before (um)        Before  After
+========  ==============  ====================  ======================  ======  ======
+tfb_top   ``presetn``     port, buf_4           M4 834, M5 25, M2 3     0.40    0.28
+tfb_top   ``test_mode``   port, buf_4           M2 345, M4 495          0.52    0.33
+tfb_top   ``scan_en``     port, buf_4           M4 840                  0.41    0.32
+tfb_top   ``_032086_``    inv_1 (ADC gate)      M5 745, M3 97, M4 41    0.56    0.20
+tfb_top   ``_000048_``    sdfrbpq_1             M3 89                   0.42    0.14
+tfb_top   ``net11780``    buf_1 (scan_en)       M5 722, M4 139          0.44    0.16
+tfb_top   ``net2506``     buf_1 (scan_en)       M5 663, M3 180          0.43    0.20
+tfb_top   ``net600``      buf_1 (reset tie)     M5 797, M3 79           0.48    0.22
+tfb_top   ``net892``      buf_1 (reset tie)     M5 604, M4 80, M3 71    0.46    0.16
+tfb_top   ``net1720``     buf_1 (reset tie)     M4 290, M5 306, M3 139  0.45    0.17
+tfb_top   ``net1735``     buf_1 (reset tie)     M5 485, M3 201, M4 123  0.44    0.18
+tfb_top   ``net1662``     buf_1 (reset tie)     M5 226, M3 166, M4 122  0.42    0.15
+tfb_top   ``net1117``     buf_1 (reset tie)     M5 173, M3 62           0.41    0.20
+tfb_lane  ``net378``      buf_1 (reset tie)     M3 54                   0.51    0.21
+tfb_lane  ``net362``      buf_1 (reset tie)     M4 172, M3 145          0.43    0.19
+tfb_lane  ``net332``      inv_1 (reset tie)     M5 205, M4 48           0.42    0.18
+tfb_lane  ``_16862_``     tiehi (reset tie)     M4 319, M3 106, M5 107  0.41    0.19
+tfb_lane  ``net326``      buf_1 (reset tie)     M4 206, M2 57           0.40    0.20
+========  ==============  ====================  ======================  ======  ======
 
 The top went from 13 of 2,873 nets over the bound to none of 2,996, its
 worst now ``net752`` of the reset tie tree at 0.39, and the lane from 5 of
