@@ -220,7 +220,7 @@ sections 3 to 5.
 
 ``make views`` writes the hand-off files from the routed databases of both
 levels and the extraction of their sign-off runs, into one folder for each
-level under ``build/views/``. The files are listed below, where CORNER is
+level (for release 1.2 under ``build/spares/views/``). The files are listed below, where CORNER is
 ``slow``, ``typ`` or ``fast`` and MODE is ``func`` or ``scan_shift``.
 
 ========================================  ========  ==============================================
@@ -245,7 +245,7 @@ File                                      View      Content
 ``tfb_lane.MODE.CORNER.sdc``              SDC       lane constraints of one mode and corner
 ========================================  ========  ==============================================
 
-``build/views/MANIFEST`` gives the size and SHA-256 checksum of every file,
+The folder's ``MANIFEST`` gives the size and SHA-256 checksum of every file,
 with the commit and the sign-off runs that made them. The extraction is the
 maximum RC at the slow corner and the minimum at the fast one.
 
@@ -265,11 +265,26 @@ corner, so each SDC serves its own corner only. With the late and early
 views and the SDC of a corner, every interface group is timed within 20 ps
 of sign-off at the slow and fast corners (``make views-check``).
 
-Release 1.1 changes the top only. ``make views-eco`` writes the same files
-for its top from the ECO database and its own sign-off run, into
-``build/eco/views/tfb_top/``, beside a copy of the release 1.0 lane's
-views in ``build/eco/views/tfb_lane/``, with a manifest of its own, and
-``make views-check-eco`` times them against that sign-off. ``make views``
-and ``make views-check`` build and check both releases' sets. The ports, pin
-shapes, outline and layers are those of release 1.0. The two new registers
-add 37 flops, 13 to chain 18 and 24 to chain 19 of the top.
+Release 1.2, the shipped one, adds spare cells to both levels and repairs
+the coupling on control nets, with no change of function, port, pin shape,
+outline or layer. ``make views`` writes its files from the spare stages'
+databases and their sign-off runs, into ``build/spares/views/tfb_top/``
+and ``build/spares/views/tfb_lane/``, with a manifest of its own, and
+``make views-check`` times them against those runs. The scan chains are
+those of release 1.1, since the spare flip-flops stay off them.
+``make views-1.0`` and ``make views-eco`` still write the sets of releases
+1.0 and 1.1, into ``build/views/`` and ``build/eco/views/``, with their
+checks ``views-check-1.0`` and ``views-check-eco``. Release 1.1 changed the
+top only. Its two new registers added 37 flops, 13 to chain 18 and 24 to
+chain 19 of the top.
+
+10 Spare cells
+==============
+
+Each level holds clusters of spare cells for a later change in metal alone,
+named ``spare_NN_KIND_I`` with their tie cells ``spare_NN_tie_I``. Their
+kinds, counts and places, the layers that such a change may use and how a
+spare flip-flop gets its clock and reset are given in the specification,
+section 12. The spares' inputs are tied low and their outputs are open, so
+they draw leakage only. Equivalence, scan and power views treat them as
+ordinary cells of the netlist.
