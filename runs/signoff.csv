@@ -24,7 +24,7 @@ tfb_lane_spares,excepted_endpoints,0
 tfb_lane_spares,exceptions,4
 tfb_lane_spares,hold_slack_ns,0.081746
 tfb_lane_spares,period_ns,7.864
-tfb_lane_spares,power_mw,47.8197
+tfb_lane_spares,power_mw,47.8196
 tfb_lane_spares,setup_slack_ns,0.49814
 tfb_lane_spares,synth_cells,18137
 tfb_lane_spares,timed_endpoints,8142
@@ -63,3 +63,20 @@ tfb_top_eco,synth_cells,46989
 tfb_top_eco,throughput_msps,508.647
 tfb_top_eco,timed_endpoints,36803
 tfb_top_eco,wire_length_um,3.63704e+06
+tfb_top_spares,bench_cycles,20625
+tfb_top_spares,bench_kick_pairs_per_cycle,4
+tfb_top_spares,bench_latency_cycles,12
+tfb_top_spares,cell_area_um2,971199
+tfb_top_spares,core_area_um2,2.02723e+06
+tfb_top_spares,die_area_um2,6.95049e+06
+tfb_top_spares,excepted_endpoints,160
+tfb_top_spares,exceptions,8
+tfb_top_spares,hold_slack_ns,0.09155
+tfb_top_spares,max_delays_ns,7.8
+tfb_top_spares,period_ns,7.864
+tfb_top_spares,power_mw,294.864
+tfb_top_spares,setup_slack_ns,0.2829
+tfb_top_spares,synth_cells,46989
+tfb_top_spares,throughput_msps,508.647
+tfb_top_spares,timed_endpoints,36803
+tfb_top_spares,wire_length_um,3.65977e+06
