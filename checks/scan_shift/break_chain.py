@@ -31,7 +31,7 @@ def main():
 
     try:
         modules = read_netlists([arguments.netlist])
-        chains, _, _ = trace_chains(modules, arguments.top, read_cell_outputs(arguments.cells))
+        chains = trace_chains(modules, arguments.top, read_cell_outputs(arguments.cells))[0]
         chain = next(chain for chain in chains if chain.index == arguments.chain)
     except (OSError, ValueError, StopIteration) as error:
         print(f"FAIL inputs: {error}")
