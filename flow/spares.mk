@@ -57,6 +57,8 @@ $(STAMP_DIR)/spares.views.tfb_lane: $(SPARES_VIEW_INPUTS) FORCE
 	@{ echo '$(PNR_THREADS)'; sha256sum $(SPARES_VIEW_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# A make of the views in the 1.2 folder has these rules from phys.mk already
+ifneq ($(VIEW_DIR),$(SPARES_VIEWS))
 # The 1.1 top was routed around the 1.0 lane's abstract, which its database
 # holds, so the 1.2 lane's must be the same but for its first line
 $(SPARES_LANE_VIEWS) &: $(STAMP_DIR)/spares.views.tfb_lane
@@ -73,6 +75,7 @@ $(SPARES_LANE_VIEWS) &: $(STAMP_DIR)/spares.views.tfb_lane
 $(SPARES_LANE_VIEW).gds: $(SPARES_LANE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 .PHONY: spares-lane
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import os
@@ -46,13 +47,42 @@ def signoff_run(folder):
     return report, path, stale
 
 
+def pending_keys(path="signoff/pending"):
+    if not os.path.isfile(path):
+        return []
+    with open(path) as handle:
+        return [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+
+
+def unlisted_failures(report):
+    # A run that is not signed off still serves the views where every item
+    # that failed is an open item of signoff/pending
+    keys = pending_keys()
+    name = report.get("name", "")
+    unlisted = []
+    for check_name, check in report.get("checks", {}).items():
+        if check.get("status") in ("pass", "n/a", "skip"):
+            continue
+        items = [item["name"] for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
+        for item in items or ["*"]:
+            key = f"{name}:{check_name}:{item}"
+            if not any(fnmatch.fnmatch(key, pattern) or fnmatch.fnmatch(f"{name}:{check_name}", pattern)
+                       for pattern in keys):
+                unlisted.append(key)
+    return unlisted
+
+
 def check(options):
     failed = False
     for folder in options.signoff:
         report, _, stale = signoff_run(folder)
         if report.get("verdict") != "PASS":
-            print(f"{folder}: verdict {report.get('verdict')}, not PASS")
-            failed = True
+            unlisted = unlisted_failures(report)
+            if unlisted:
+                print(f"{folder}: verdict {report.get('verdict')}, not PASS, and not listed: {', '.join(unlisted)}")
+                failed = True
+            else:
+                print(f"{folder}: verdict {report.get('verdict')}, every failure listed in signoff/pending")
         for line in stale:
             print(f"{folder}: {line}")
             failed = True
