@@ -15,7 +15,8 @@ fir-taps-3-sizing.rst, scan-stitch.rst, lane-route.rst, top-trunk.rst,
 lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
 views-model-check.rst, probe-engine.rst, drc-extra.rst,
 probe-signoff.rst, release-1.0.rst, eco-motion-floor.rst,
-eco-release-1.1.rst and release-1.1.rst.
+eco-release-1.1.rst, release-1.1.rst, control-net-coupling.rst,
+e1-sizing-trial.rst, spares-release-1.2.rst and release-1.2.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -64,6 +65,19 @@ release-1.1         tfb_lane  sign-off   +0.503    0.00      +0.081    --       
 release-1.1         tfb_top   sign-off   +0.283    0.00      +0.072    --        0      6.950 mm2
 release-1.1         eco top   sign-off   +0.283    0.00      +0.091    --        0      6.950 mm2
 release-1.1-flat    eco both  flat       +0.175    0.00      +0.059    --        --     6.950 mm2
+control-nets        eco top   eco        +0.25     0.00      +0.09     0         0      6.950 mm2
+spares-1            tfb_lane  sign-off   +0.503    0.00      +0.082    --        0      1443.36 x 812.70
+spares-1            1.2 top   sign-off   --        --        --        --        16     6.950 mm2
+spares              tfb_lane  spares     +0.44     0.00      +0.07     0         0      1443.36 x 812.70
+spares              1.2 top   spares     +0.25     0.00      +0.09     0         0      6.950 mm2
+spares-record       tfb_lane  sign-off   +0.498    0.00      +0.082    --        0      1443.36 x 812.70
+spares-record       1.2 top   sign-off   +0.283    0.00      +0.092    --        0      6.950 mm2
+spares-flat         1.2 both  flat       +0.174    0.00      +0.060    --        --     6.950 mm2
+release-1.2         tfb_lane  sign-off   +0.498    0.00      +0.082    --        0      1443.36 x 812.70
+release-1.2         1.2 top   sign-off   +0.283    0.00      +0.092    --        0      6.950 mm2
+release-1.2-flat    1.2 both  flat       +0.174    0.00      +0.060    --        --     6.950 mm2
+drc-extra-1.2       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
+drc-extra-1.2       1.2 top   drc        --        --        --        --        6      6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -100,3 +114,18 @@ configurations; the ECO top failed only its record check, whose rows came
 from partial runs. release-1.1 is the run on commit a0d93c7, after a whole
 ``--record`` run of the ECO top: all three configurations pass, and
 release-1.1-flat is the ECO top's flat timing with the lanes in that run.
+
+control-nets is the prototype of the control-net fragment on a copy of the
+routed release 1.1 top, timed on the stage's own extraction. It has not
+been signed off. spares-1 is the first pair of whole runs of release 1.2:
+the lane passed, and the top failed routing on 16 Metal2 shorts between its
+wires and new lane wiring at the lane's edge, so the spares were kept 10 um
+from the die edge. spares is the final spare stage of each level, timed on
+its own extraction, and spares-record the whole ``--record`` runs of its
+layouts, in which the top failed its ``nets_rerouted`` goal alone.
+spares-flat is the 1.2 top's flat timing with the four 1.2 lanes on those
+runs' extraction. release-1.2 is the run on commit f553a51: the lane passes
+with ``--release``, and the top fails on its ``nets_rerouted`` goal alone,
+which ``signoff/pending`` lists. drc-extra-1.2 is the kit's extra DRC rules
+in that run; the top's six raw markers are those of drc-extra-4 and 5,
+inside the black-boxed lanes, and its sign-off DRC passes.

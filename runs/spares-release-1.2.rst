@@ -139,7 +139,48 @@ the 1.0 abstract had not, while the top's database, routed around the 1.0
 abstract, had ``dac_data`` and ``test_mode`` wires along the lanes' edges.
 The stage now keeps every spare 10 um from the die edge, and the lane's
 views fail unless the 1.2 abstract equals the 1.0 one but for its first
-line. Both levels were built again and signed off anew.
+line. Both levels were built again and run through the sign-off anew.
+
+5.2 Record runs
+---------------
+
+Whole ``--record`` runs of both final layouts followed, the lane first.
+The lane passed all 30 checks. The top passed 30 checks and failed its
+size goals on one figure::
+
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 1097 (at most 1000)
+
+The frozen figures of both levels are listed below against the goals that
+each configuration set from the plan before its first run.
+
+==================  ============  =====  ============  =====
+Figure              tfb_lane      Goal   tfb_top       Goal
+==================  ============  =====  ============  =====
+cells_added         581           600    1,760         1,800
+cells_removed       0             0      0             0
+cells_resized       0             0      0             0
+cells_moved         0             0      0             0
+nets_rerouted       259           400    1,097         1,000
+==================  ============  =====  ============  =====
+
+The outline, pins, pin order and the place of every kept cell are
+unchanged at both levels, with no exception. At the top the plan counted
+454 new nets (444 tie nets and 10 buffer outputs) and 23 changed control
+nets, and allowed about 520 neighbours that the router might move, by the
+lane's first run (240 nets for 140 new ones). The router moved 634: only
+the 13 control nets whose wires the stage removed differ after the global
+route, and every other change came in the detailed router's ECO pass, as it
+made room for the tie nets in the full rows of the band, about 100 of them
+around the three sets beside the RLS engine and 63 in the lanes' channel.
+Three quick trials on a copy of the build, counted from the DEF, did not
+bring the count under the goal: accepting the global route's overflow left
+that route as it was, a cluster window of 900 um of free row in place of
+300 um gave the same count, and a spacing of three pitches in
+place of four on the port wires gave 1,068. The miss
+stands in ``signoff/pending``, so release 1.2 is not signed off. A later
+stage could route the tie nets on Metal1 and Metal2 inside each cluster
+before the router's pass, or give each tie fewer, nearer loads.
 
 6 Not checked
 =============
