@@ -91,7 +91,7 @@
       "+test=idle_restart,tap_commit",
       "+test=adapt_switch",
       "+test=turn_marker,realign_counts",
-      "+test=apb_access",
+      "+test=apb_access,motion_floor",
       "+test=reset_traffic,reset_handshake",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=probe_marks,probe_zero,probe_write",

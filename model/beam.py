@@ -71,8 +71,13 @@ class Bunch:
         self.present = True
         self.live = [True, True]
 
+        # ADC noise read while the bucket is empty, rms LSB
+        self.empty_noise = 0.0
+
     def sample(self):
         if not self.present:
+            if self.empty_noise:
+                return tuple(adc(self.random.gauss(0.0, self.empty_noise)) for _ in range(2))
             return (0, 0)
         return tuple(adc(self.position[plane]) if self.live[plane] else 0 for plane in range(2))
 
@@ -125,7 +130,7 @@ class SlotLoop:
     # valid from turn 3 and the LFSR stepping once per valid cycle.
 
     def __init__(self, bunch, taps, lane=0, slot=5, matrix=tfb.IDENTITY, probe=32, forget=10,
-                 limit=(2047, 2047), gains=(16384, 16384), word=None):
+                 limit=(2047, 2047), gains=(16384, 16384), word=None, motion_floor=16):
         self.bunch = bunch
         self.taps = taps
         self.lane = lane
@@ -136,6 +141,7 @@ class SlotLoop:
         self.limit = list(limit)
         self.gains = gains
         self.word = word or tfb.CovarianceWord()
+        self.motion_floor = motion_floor
         self.history = []
         self.turn = 0
         self.record = SlotRecord()
@@ -193,13 +199,17 @@ class SlotLoop:
         if not self.word.flag:
             record.skips["flag"] += 1
             return
-        result = tfb.rls_update(self.word, phi, self.matrix, self.probe, self.forget, state)
-        if result.written:
-            self.word = result.word
-            self.matrix = result.matrix
+        if tfb.below_floor(phi, tfb.floor_used(self.motion_floor, self.probe)):
+            status = "motion"
         else:
-            record.skips[result.status] += 1
-        record.updates.append(UpdateRecord(self.turn, self.matrix, result.status, self.word.exponent,
+            result = tfb.rls_update(self.word, phi, self.matrix, self.probe, self.forget, state)
+            status = result.status
+            if result.written:
+                self.word = result.word
+                self.matrix = result.matrix
+        if status != "written":
+            record.skips[status] += 1
+        record.updates.append(UpdateRecord(self.turn, self.matrix, status, self.word.exponent,
                                            self.word.mantissas))
 
     def run(self, turns, measure_from=0, events=None):

@@ -78,6 +78,7 @@ class Case:
     limit: int = 2047
     turns: int = TURNS
     slot: int = SLOT
+    motion_floor: int = 16
 
     @property
     def name(self):
@@ -120,7 +121,7 @@ def run_case(case):
     taps = beam.q14_taps(TAPS[case.taps])
     loop = beam.SlotLoop(beam.Bunch(response, case.seed), taps, lane=LANE, slot=case.slot,
                          matrix=STARTS[case.start], probe=case.probe, forget=case.forget,
-                         limit=(case.limit, case.limit))
+                         limit=(case.limit, case.limit), motion_floor=case.motion_floor)
     largest = 0
     for _ in range(case.turns):
         loop.step(SETTLED_FROM)

@@ -15,11 +15,13 @@ RESPONSE = convergence.RESPONSES["coupled"]
 TAPS = (-0.5, -0.5)
 PROBE = 32
 FORGET = 10
+MOTION_FLOOR = 16
 
 
-def slot_loop(response, start, taps, seed=1, limit=2047):
+def slot_loop(response, start, taps, seed=1, limit=2047, motion_floor=MOTION_FLOOR):
     return beam.SlotLoop(beam.Bunch(response, seed), beam.q14_taps(taps), lane=convergence.LANE,
-                         slot=convergence.SLOT, matrix=start, probe=PROBE, forget=FORGET, limit=(limit, limit))
+                         slot=convergence.SLOT, matrix=start, probe=PROBE, forget=FORGET, limit=(limit, limit),
+                         motion_floor=motion_floor)
 
 
 def errors_from(updates, response, first_turn=0):
@@ -86,7 +88,9 @@ V3_WINDOWS = {
     "loss": (8000, 12000),
     "dead plane": (8000, 12000),
     "empty slot": (0, 8000),
+    "empty slot, ADC noise": (0, 8000),
 }
+V3_EMPTY_NOISE = 2.0
 # Allowed drift of any D entry from its value before the window, Q2.10
 V3_DRIFT = 256
 
@@ -103,13 +107,15 @@ def set_vertical(live):
     return apply
 
 
-def case_v3(kind, seed=1):
+def case_v3(kind, seed=1, motion_floor=MOTION_FLOOR):
     start, end = V3_WINDOWS[kind]
     if kind == "dead plane":
         events = {start: set_vertical(False), end: set_vertical(True)}
     else:
         events = {start: set_presence(False), end: set_presence(True)}
-    loop = slot_loop(RESPONSE, tfb.IDENTITY, TAPS, seed)
+    loop = slot_loop(RESPONSE, tfb.IDENTITY, TAPS, seed, motion_floor=motion_floor)
+    if kind == "empty slot, ADC noise":
+        loop.bunch.empty_noise = V3_EMPTY_NOISE
     record = loop.run(TURNS, events=events)
 
     before = [update.matrix for update in record.updates if update.turn < start]
@@ -144,11 +150,11 @@ def case_guards(seed=1):
     return record, convergence.settle_turn(errors), errors[-1][1]
 
 
-def case_covariance(seed=1):
+def case_covariance(seed=1, motion_floor=MOTION_FLOOR):
     # Normal operation, a beam loss long enough to reach the exponent bound
     # and the return
     events = {6000: set_presence(False), 20000: set_presence(True)}
-    loop = slot_loop(RESPONSE, tfb.IDENTITY, TAPS, seed)
+    loop = slot_loop(RESPONSE, tfb.IDENTITY, TAPS, seed, motion_floor=motion_floor)
     return loop.run(30000, events=events).updates
 
 

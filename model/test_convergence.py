@@ -13,31 +13,31 @@ import tfb_model as tfb
 # Measured with seed 1, lane 0, slot 4, 24000 turns
 UNSTABLE_START = {
     "coupled | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.57 per turn, the ADC saturates and the error is 1.762 "
+        "start D grows the motion by 1.57 per turn, the ADC saturates and the error is 2.217 "
         "after 24000 turns",
     "diag(1, -1) | I | -0.5/-0.5":
         "start D inverts the vertical plane (growth 1.31 per turn), the ADC saturates and the "
-        "error is 2.013 after 24000 turns",
+        "error is 1.781 after 24000 turns",
     "diag(1, -1) | I | -0.3/-0.3":
         "start D inverts the vertical plane (growth 1.21 per turn), the ADC saturates and the "
-        "error is 2.238 after 24000 turns",
+        "error is 1.879 after 24000 turns",
     "diag(1, -1) | I | -0.5/-0.25":
         "start D inverts the vertical plane (growth 1.27 per turn), the ADC saturates and the "
-        "error is 1.533 after 24000 turns",
+        "error is 1.803 after 24000 turns",
     "diag(1, -1) | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 1.370 "
+        "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 2.414 "
         "after 24000 turns",
     "diag(1, -1) | saturated | -0.3/-0.3":
-        "start D grows the motion by 1.29 per turn. The loop recovers (A/rms 1.43) but the "
-        "error is still 0.573 after 24000 turns",
+        "start D grows the motion by 1.29 per turn. The loop recovers (A/rms 2.04), but D "
+        "stays within 5% only from turn 16260, after the 16000 turns allowed (final error 0.021)",
     "diag(1, -1) | saturated | -0.5/-0.25":
-        "start D grows the motion by 1.32 per turn. The loop recovers (A/rms 1.94) but the "
-        "error is still 0.253 after 24000 turns",
+        "start D grows the motion by 1.32 per turn, the ADC saturates (A/rms 0.03, 1661 updates "
+        "below the motion floor) and the error is 0.878 after 24000 turns",
     "-I | I | -0.5/-0.5":
         "start D inverts both planes (growth 1.69 per turn), the ADC saturates and the error "
-        "is 2.769 after 24000 turns",
+        "is 2.212 after 24000 turns",
     "-I | saturated | -0.5/-0.5":
-        "start D grows the motion by 3.43 per turn, the ADC saturates and the error is 2.149 "
+        "start D grows the motion by 3.43 per turn, the ADC saturates and the error is 1.653 "
         "after 24000 turns",
 }
 DAMPED_START = {}

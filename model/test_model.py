@@ -3,12 +3,14 @@
 # Hand-worked checks of the reference model
 # ----------------------------------------------------------------------------
 
+import hashlib
 import shutil
 from collections import defaultdict
 
 import pytest
 
 import gen_cases
+import convergence
 import tfb_model as tfb
 
 
@@ -84,13 +86,14 @@ def test_register_writes():
     assert config.forget_shift == 15
     config.write(0x00C, 1)
     assert config.forget_shift == 2
-    for address in (0x000, 0x018, 0x020, 0x024, 0x028, 0x02C, 0x030):
+    for address in (0x000, 0x018, 0x020, 0x024, 0x028, 0x02C, 0x030, 0x034):
         config.write(address, 0xFFFFFFFF)
     assert config.forget == 1 and config.probe == 0xA5 and config.limit == [0x456, 0x123]
+    assert config.motion_floor == 16
     with pytest.raises(ValueError):
         config.write(0x240, 1)
     with pytest.raises(ValueError):
-        config.write(0x034, 1)
+        config.write(0x03C, 1)
 
 
 def test_reset_values():
@@ -256,7 +259,9 @@ def stream(turns, lead=600):
 
 
 def adapting_config(**options):
-    settings = dict(fir_taps=2, fb_en=True, adapt_en=True, forget=4, probe=32)
+    # The stream moves by a few LSB per turn, below the reset floor, so the
+    # floor is cleared here to reach the update arithmetic
+    settings = dict(fir_taps=2, fb_en=True, adapt_en=True, forget=4, probe=32, motion_floor=0)
     settings.update(options)
     config = tfb.Config(**settings)
     config.active_taps = [8192, 0, 0, 8192, -4096, 0, 0, -4096] + [0] * 8
@@ -463,6 +468,126 @@ def test_tap_commit_at_slot_zero():
         _, samples = tfb.unpack_adc(words[line_of(turn, 300)])
         kick = tfb.unpack_adc(dac[line_of(turn, 300)])[1][0]
         assert kick == tuple(tfb.round_shift(int(scale * 16384) * value, 14) for value in samples[0])
+
+
+# ----------------------------------------------------------------------------
+# Motion floor
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("phi, floor, below", [
+    ((15, -15), 16, True), ((-15, 3), 16, True), ((16, 0), 16, False), ((0, -16), 16, False),
+    ((0, 0), 0, False), ((254, -254), 255, True), ((255, 0), 255, False), ((-4095, 0), 255, False),
+])
+def test_below_floor(phi, floor, below):
+    assert tfb.below_floor(phi, floor) == below
+
+
+def test_motion_floor_registers():
+    processor = tfb.Processor(tfb.Config())
+    assert processor.read(0x038) == 16
+    assert processor.read(0x034) == 0
+    processor.write(0x038, 0xFFFFFF07)
+    assert processor.read(0x038) == 7 and processor.config.motion_floor == 7
+    assert processor.guard_until == 0
+
+    processor.skips["motion"] = 9
+    processor.write(0x034, 0xFFFFFFFF)
+    assert processor.read(0x034) == 9
+    processor.skips["motion"] = 2**16 + 3
+    assert processor.read(0x034) == 3
+
+
+def test_floor_skips_flagged_updates():
+    # The stream moves by less than 127 per turn, the floor in use at A = 255
+    processor, _ = tfb.run_stream(adapting_config(motion_floor=255, probe=255), stream(16), trace=True)
+    probes = {}
+    for event in processor.events:
+        if event[0] == "probe":
+            _, turn, lane, slot, _, flag, _ = event
+            probes[(turn, lane, slot)] = flag
+            continue
+        _, turn, lane, slot, status, _ = event
+        if turn < 3:
+            assert status == "valid"
+        elif turn == 3 or not probes[(turn - 1, lane, slot)]:
+            assert status == "flag"
+        else:
+            assert status == "motion"
+    assert processor.updates == 0 and processor.read(0x018) == 0
+    assert processor.read(0x034) == processor.skips["motion"] > 1000
+    assert processor.skips["alpha"] == processor.skips["bound"] == 0
+    assert processor.updates + sum(processor.skips.values()) == 2 * tfb.LANES * tfb.SLOTS
+    assert all(matrix == tfb.IDENTITY for lane in processor.matrix for matrix in lane)
+
+
+def test_flag_counted_before_motion():
+    processor, _ = tfb.run_stream(adapting_config(probe=0, motion_floor=255), stream(12))
+    assert processor.skips["flag"] > 1000
+    assert processor.skips["motion"] == 0 and processor.updates == 0
+
+
+def test_guard_counted_before_motion():
+    write_line = line_of(9, 100)
+    writes = {write_line: [(0x01C, 24)]}
+    processor, _ = tfb.run_stream(adapting_config(motion_floor=255, probe=255), stream(20), trace=True,
+                                  writes=writes)
+    window = range(write_line, write_line + tfb.GUARD_CYCLES)
+    statuses = [event[4] for event in processor.events if event[0] == "update" and event[5] in window]
+    assert statuses == ["guard"] * (tfb.SLOTS // 2)
+    assert processor.skips["motion"] > 0
+
+
+def test_floor_write_without_guard():
+    write_line = line_of(10, 100)
+    writes = {write_line: [(0x038, 0)]}
+    processor, _ = tfb.run_stream(adapting_config(motion_floor=255, probe=255), stream(20), trace=True,
+                                  writes=writes)
+    updates = [(event[5], event[4]) for event in processor.events if event[0] == "update"]
+    before = {status for line, status in updates if line < write_line}
+    after = {status for line, status in updates if line >= write_line}
+    assert "motion" in before and "written" not in before
+    assert "motion" not in after and "written" in after
+    assert processor.skips["guard"] == 0
+
+
+@pytest.mark.parametrize("floor, probe, used", [
+    (16, 32, 16), (16, 20, 10), (16, 0, 0), (0, 255, 0), (255, 255, 127), (255, 1, 0), (7, 15, 7), (8, 15, 7)])
+def test_floor_held_to_half_probe(floor, probe, used):
+    assert tfb.floor_used(floor, probe) == used
+    config = adapting_config(motion_floor=floor, probe=probe)
+    assert tfb.floor_used(config.motion_floor, config.probe) == used
+
+
+# Small probes with the reset floor: the floor in use is A/2, so every case
+# that converges with the floor off converges with it
+@pytest.mark.parametrize("probe", [8, 12, 16, 20])
+def test_small_probe_converges(probe):
+    case = convergence.Case("coupled", "0", "-0.3/-0.3", probe=probe)
+    outcome = convergence.run_case(case)
+    assert outcome.converged, (probe, outcome.turns_to_target, outcome.final_error)
+
+
+# Release 1.0 figures of the committed saturation case
+RELEASE_1_0_SATURATION = {"updates": 1971, "flag": 248, "alpha": 42, "bound": 467}
+RELEASE_1_0_SATURATION_EXPECT = "2564104182b03b8856c434485e9b83877d1e27dbbe52da853d099d225adcf67a"
+
+
+def expect_digest(dac):
+    return hashlib.sha256("".join(f"{word:024X}\n" for word in dac).encode()).hexdigest()
+
+
+def test_floor_zero_is_release_1_0():
+    writes, words, floored, floored_dac = gen_cases.saturation()
+    assert floored.skips["motion"] > 0
+    assert expect_digest(floored_dac) != RELEASE_1_0_SATURATION_EXPECT
+
+    config = tfb.Config.from_writes(writes + [(tfb.ADDR_MOTION_FLOOR, 0)], gen_cases.FIR_TAPS)
+    processor, dac = tfb.run_stream(config, words)
+    counts = {"updates": processor.updates}
+    counts.update({cause: processor.skips[cause] for cause in ("flag", "alpha", "bound")})
+    assert counts == RELEASE_1_0_SATURATION
+    assert processor.skips["motion"] == 0
+    assert expect_digest(dac) == RELEASE_1_0_SATURATION_EXPECT
 
 
 # ----------------------------------------------------------------------------

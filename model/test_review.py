@@ -19,8 +19,8 @@ def converged(figures):
 # ----------------------------------------------------------------------------
 
 @pytest.mark.xfail(strict=True, reason="the reset D = I inverts both planes of the response -1 "
-                   "(growth 1.69 per turn), the ADC saturates (rms motion 911 LSB) and the error "
-                   "is 2.769 after 24000 turns")
+                   "(growth 1.69 per turn), the ADC saturates (rms motion 965 LSB) and the error "
+                   "is 2.212 after 24000 turns")
 def test_case1_taps_half():
     figures = review.case_r1(1)
     assert converged(figures), figures
@@ -28,7 +28,7 @@ def test_case1_taps_half():
 
 @pytest.mark.xfail(strict=True, reason="taps of -2.0 leave the loop unstable even at D = B^-1 "
                    "(growth 1.45 per turn, 3.54 at the reset D), the ADC saturates (rms motion "
-                   "1486 LSB) and the error is 0.535 after 24000 turns")
+                   "1463 LSB) and the error is 0.795 after 24000 turns")
 def test_case1_taps_two():
     figures = review.case_r1(4)
     assert converged(figures), figures
@@ -55,11 +55,9 @@ def v3_figures():
     return {kind: review.case_v3(kind) for kind in review.V3_WINDOWS}
 
 
-V3_BOUND_FAILURES = {
-    "empty slot": "the weak initial prior lies beyond the exponent bound, so the first updates take D "
-                  "to -2048 before the bound acts",
-}
+V3_BOUND_FAILURES = {}
 V3_RETURN_FAILURES = {}
+V3_EMPTY = ("loss", "empty slot", "empty slot, ADC noise")
 
 
 @pytest.mark.parametrize("kind", [
@@ -80,6 +78,22 @@ def test_v3_converges_after_return(v3_figures, kind):
     assert converged(v3_figures[kind]), v3_figures[kind]
 
 
+@pytest.mark.parametrize("kind", V3_EMPTY)
+def test_v3_held_below_floor(v3_figures, kind):
+    figures = v3_figures[kind]
+    start, end = review.V3_WINDOWS[kind]
+    assert figures["statuses"] == {"motion": (end - start) // 8}, figures
+    assert figures["drift"] == 0
+
+
+def test_v3_empty_slot_floor_zero():
+    # FLOOR = 0 gives the release 1.0 figures
+    figures = review.case_v3("empty slot", motion_floor=0)
+    assert figures["statuses"] == {"written": 713, "bound": 287}, figures
+    assert figures["drift"] == figures["largest"] == 2048
+    assert figures["settle"] == 244 and converged(figures)
+
+
 # ----------------------------------------------------------------------------
 # Skip guards and covariance range
 # ----------------------------------------------------------------------------
@@ -95,7 +109,9 @@ def test_guards_act():
 
 
 def test_covariance_normalised():
-    updates = review.case_covariance()
+    # A loss reads exactly 0, so the floor is cleared to let the loss run Q
+    # up to the bound
+    updates = review.case_covariance(motion_floor=0)
     bound = tfb.exponent_bound(review.FORGET, review.PROBE)
     written = [update for update in updates if update.status == "written"]
     assert len(written) > 2000
@@ -154,3 +170,19 @@ def test_v4_no_update_with_feedback_off(v4_run):
     assert all(event[4] == "flag" for event in later)
     assert matrices["end"] == matrices[settled] != matrices[review.V4_PROBE_LINE]
     assert processor.read(tfb.ADDR_UPDATES) == sum(event[4] == "written" for event in updates)
+
+
+# ----------------------------------------------------------------------------
+# Review of the motion floor: one noise sample over the floor
+# ----------------------------------------------------------------------------
+
+@pytest.mark.xfail(strict=True, reason="the floor lowers the rate at which ADC noise reaches an update "
+                   "(9.9e-8 an update at 2 LSB rms, 5.4e-4 at 3 LSB rms), but the first one that passes "
+                   "meets the weak initial prior and moves D by about 1024, with an entry at saturation")
+def test_single_noise_pass_bounded():
+    word = tfb.CovarianceWord()
+    word.hold_probe((1, -1), True)
+    result = tfb.rls_update(word, (16, 0), tfb.IDENTITY, review.PROBE, review.FORGET, 0)
+    assert result.written
+    drift = max(abs(result.matrix[row][col] - tfb.IDENTITY[row][col]) for row in range(2) for col in range(2))
+    assert drift <= review.V3_DRIFT, result.matrix

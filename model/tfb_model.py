@@ -18,8 +18,9 @@ ADDR_KICK_LIMIT = 0x010
 ADDR_COMMIT = 0x014
 ADDR_UPDATES = 0x018
 ADDR_PROBE = 0x01C
-SKIP_CAUSES = ("guard", "valid", "flag", "alpha", "bound")
+SKIP_CAUSES = ("guard", "valid", "flag", "alpha", "bound", "motion")
 ADDR_SKIP = {cause: 0x020 + 4 * index for index, cause in enumerate(SKIP_CAUSES)}
+ADDR_MOTION_FLOOR = 0x038
 READ_ONLY = (0x000, ADDR_UPDATES) + tuple(ADDR_SKIP.values())
 
 
@@ -65,6 +66,7 @@ class Config:
     adapt_en: bool = False
     forget: int = 10
     probe: int = 0
+    motion_floor: int = 16
     limit: list = field(default_factory=lambda: [2047, 2047])
     gains: list = field(default_factory=lambda: [[16384, 16384] for _ in range(LANES)])
     shadow_taps: list = field(default_factory=lambda: [0] * 16)
@@ -84,6 +86,8 @@ class Config:
                 self.commit()
         elif address == ADDR_PROBE:
             self.probe = data & 0xFF
+        elif address == ADDR_MOTION_FLOOR:
+            self.motion_floor = data & 0xFF
         elif 0x100 <= address < 0x100 + 4 * LANES:
             lane = (address - 0x100) // 4
             self.gains[lane] = [to_signed(data, 16), to_signed(data >> 16, 16)]
@@ -267,6 +271,15 @@ class UpdateResult:
         return self.status == "written"
 
 
+def floor_used(floor, probe):
+    # Held to A/2, so that a present bunch's probe response stays above it
+    return min(floor, probe >> 1)
+
+
+def below_floor(phi, floor):
+    return abs(phi[0]) < floor and abs(phi[1]) < floor
+
+
 def rls_update(word, phi, matrix, probe, forget, dither):
     # Skipped updates return the word and matrix unchanged, with the
     # intermediates computed so far
@@ -395,6 +408,8 @@ class Processor:
             return self.updates & 0xFFFFFFFF
         if address == ADDR_PROBE:
             return config.probe
+        if address == ADDR_MOTION_FLOOR:
+            return config.motion_floor
         for cause, skip_address in ADDR_SKIP.items():
             if address == skip_address:
                 return self.skips[cause] & 0xFFFF
@@ -434,6 +449,8 @@ class Processor:
             status = "valid"
         elif not word.flag:
             status = "flag"
+        elif below_floor(observation.phi, floor_used(config.motion_floor, config.probe)):
+            status = "motion"
         else:
             result = rls_update(word, observation.phi, observation.matrix, config.probe,
                                 config.forget_shift, dither)

@@ -75,12 +75,13 @@ module tfb_top (
   logic         rls_init_done;
   logic         rls_busy;
   logic         update_done;
-  logic [4:0]   update_skip;
+  logic [5:0]   update_skip;
 
   logic         fb_en;
   logic         adapt_en;
   logic [3:0]   forget_k;
   logic [7:0]   probe_a;
+  logic [7:0]   motion_floor;
   logic         probe_write;
   logic [10:0]  limit_h;
   logic [10:0]  limit_v;
@@ -275,6 +276,7 @@ module tfb_top (
     .adapt_en     (adapt_en),
     .forget_k     (forget_k),
     .probe_a      (probe_a),
+    .motion_floor (motion_floor),
     .probe_write  (probe_write),
     .lfsr         (lfsr),
     .probe_record (probe_record),
@@ -369,6 +371,7 @@ module tfb_top (
     .adapt_en         (adapt_en),
     .forget_k         (forget_k),
     .probe_a          (probe_a),
+    .motion_floor     (motion_floor),
     .probe_write      (probe_write),
     .limit_h          (limit_h),
     .limit_v          (limit_v),

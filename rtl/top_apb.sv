@@ -79,6 +79,7 @@ module top_apb #(
   assign word     = paddr[11:2];
   assign hit_id   = (word == 10'h000);
   assign hit_core = (word >= 10'h001 && word <= 10'h00C)
+                  | (word == 10'h00D || word == 10'h00E)
                   | (word[9:2] == 8'h10)
                   | (word[9:4] == 6'h08 && int'(word[3:0]) < TAPS);
 

@@ -22,11 +22,12 @@ module top_cdc #(
   input  logic        rls_busy,
   input  logic        rls_clock_on,
   input  logic        update_done,
-  input  logic [4:0]  update_skip,
+  input  logic [5:0]  update_skip,
   output logic        fb_en,
   output logic        adapt_en,
   output logic [3:0]  forget_k,
   output logic [7:0]  probe_a,
+  output logic [7:0]  motion_floor,
   output logic        probe_write,
   output logic [10:0] limit_h,
   output logic [10:0] limit_v,
@@ -131,6 +132,8 @@ module top_cdc #(
   logic                hit_updates;
   logic                hit_probe;
   logic                hit_skip;
+  logic                hit_skip_motion;
+  logic                hit_floor;
   logic                hit_gain;
   logic                hit_tap;
   logic [1:0]          gain_index;
@@ -145,6 +148,8 @@ module top_cdc #(
   assign hit_updates = (access_addr == 10'h006);
   assign hit_probe   = (access_addr == 10'h007);
   assign hit_skip    = (access_addr >= 10'h008) && (access_addr <= 10'h00C);
+  assign hit_skip_motion = (access_addr == 10'h00D);
+  assign hit_floor       = (access_addr == 10'h00E);
   assign hit_gain    = (access_addr[9:2] == 8'h10);
   // Offsets past the last tap hit nothing, so they read 0 and write nowhere
   assign hit_tap     = (access_addr[9:4] == 6'h08) && (32'(tap_index) < TAPS);
@@ -167,23 +172,26 @@ module top_cdc #(
   logic [3:0]  marker_clear;
   logic [31:0] updates;
   logic [15:0] skips [5];
+  logic [15:0] skip_motion;
 
   // A lane pulse in the same cycle as a W1C clear sets the bit again
   assign marker_clear = (write_now & hit_status) ? access_wdata[11:8] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fb_en      <= 1'b0;
-      adapt_en   <= 1'b0;
-      forget_k   <= 4'd10;
-      probe_a    <= 8'd0;
-      limit_h    <= 11'd2047;
-      limit_v    <= 11'd2047;
-      marker_err <= '0;
-      updates    <= '0;
-      skips      <= '{default: '0};
-      init_done  <= 1'b0;
-      cfg_run    <= 1'b0;
+      fb_en        <= 1'b0;
+      adapt_en     <= 1'b0;
+      forget_k     <= 4'd10;
+      probe_a      <= 8'd0;
+      motion_floor <= 8'd16;
+      limit_h      <= 11'd2047;
+      limit_v      <= 11'd2047;
+      marker_err   <= '0;
+      updates      <= '0;
+      skips        <= '{default: '0};
+      skip_motion  <= '0;
+      init_done    <= 1'b0;
+      cfg_run      <= 1'b0;
     end else begin
       if (write_now && hit_ctrl) begin
         fb_en    <= access_wdata[0];
@@ -199,9 +207,13 @@ module top_cdc #(
       if (write_now && hit_probe) begin
         probe_a <= access_wdata[7:0];
       end
+      if (write_now && hit_floor) begin
+        motion_floor <= access_wdata[7:0];
+      end
       for (int cause = 0; cause < 5; cause++) begin
         skips[cause] <= skips[cause] + {15'd0, update_skip[cause]};
       end
+      skip_motion <= skip_motion + {15'd0, update_skip[5]};
       marker_err <= (marker_err & ~marker_clear) | lane_marker_err;
       updates    <= updates + {31'd0, update_done};
       init_done  <= (&lane_init_done) & rls_init_done;
@@ -275,29 +287,41 @@ module top_cdc #(
   // COMMIT_BUSY is the lanes' own flag. It is up within three cycles of the
   // commit pulse, well before the handshake can bring the next access.
   logic [31:0] status_value;
+  logic [31:0] register_value;
 
   assign status_value = {20'd0, marker_err, 1'b0, rls_clock_on, (|lane_commit_busy), hist_valid, init_done};
 
   always_comb begin
-    read_value = '0;
+    register_value = '0;
     if (hit_ctrl) begin
-      read_value = {30'd0, adapt_en, fb_en};
+      register_value = {30'd0, adapt_en, fb_en};
     end else if (hit_status) begin
-      read_value = status_value;
+      register_value = status_value;
     end else if (hit_forget) begin
-      read_value = {28'd0, forget_k};
+      register_value = {28'd0, forget_k};
     end else if (hit_limit) begin
-      read_value = {5'd0, limit_v, 5'd0, limit_h};
+      register_value = {5'd0, limit_v, 5'd0, limit_h};
     end else if (hit_updates) begin
-      read_value = updates;
+      register_value = updates;
     end else if (hit_probe) begin
-      read_value = {24'd0, probe_a};
+      register_value = {24'd0, probe_a};
     end else if (hit_skip) begin
-      read_value = {16'd0, skips[skip_index]};
+      register_value = {16'd0, skips[skip_index]};
     end else if (hit_gain) begin
-      read_value = {gain_v[gain_index], gain_h[gain_index]};
+      register_value = {gain_v[gain_index], gain_h[gain_index]};
     end else if (hit_tap) begin
-      read_value = {16'd0, tap[tap_index]};
+      register_value = {16'd0, tap[tap_index]};
+    end
+  end
+
+  // Registers of release 1.1 ahead of the others
+  always_comb begin
+    if (hit_floor) begin
+      read_value = {24'd0, motion_floor};
+    end else if (hit_skip_motion) begin
+      read_value = {16'd0, skip_motion};
+    end else begin
+      read_value = register_value;
     end
   end
 

@@ -9,6 +9,7 @@ module top_rls (
   input  logic         adapt_en,
   input  logic [3:0]   forget_k,
   input  logic [7:0]   probe_a,
+  input  logic [7:0]   motion_floor,
   input  logic         probe_write,
   input  logic [15:0]  lfsr,
   input  logic [2:0]   probe_record,
@@ -27,7 +28,7 @@ module top_rls (
   output logic         init_done,
   output logic         busy,
   output logic         update_done,
-  output logic [4:0]   update_skip
+  output logic [5:0]   update_skip
 );
 
   localparam logic [8:0]  LAST_SLOT     = 9'd495;
@@ -35,15 +36,17 @@ module top_rls (
   localparam logic [60:0] INITIAL_STATE = {5'd3, 14'd4096, 14'd0, 14'd0, 14'd4096};
   localparam int          COMMIT_STAGE  = 30;
 
-  // Skip causes in counting order. update_skip carries them one-hot in
-  // the same order, from bit 0.
+  // Skip causes. update_skip carries them one-hot from bit 0 in the order
+  // of the SKIP_ counters, motion last, while the pipeline tests motion
+  // right after the flag.
   typedef enum logic [2:0] {
     CAUSE_NONE,
     CAUSE_GUARD,
     CAUSE_VALID,
     CAUSE_FLAG,
     CAUSE_ALPHA,
-    CAUSE_BOUND
+    CAUSE_BOUND,
+    CAUSE_MOTION
   } cause_t;
 
   // --------------------------------------------------------------------------
@@ -237,6 +240,7 @@ module top_rls (
   logic [8:0]            slot_pipe  [1:COMMIT_STAGE];
   logic [2:1]            capture_valid;
   logic                  flag_clear;
+  logic                  motion_low;
   logic                  alpha_low;
   logic                  bound_low;
 
@@ -261,6 +265,8 @@ module top_rls (
     end
     if (cause[4] == CAUSE_NONE && flag_clear)
       cause[5] <= CAUSE_FLAG;
+    else if (cause[4] == CAUSE_NONE && motion_low)
+      cause[5] <= CAUSE_MOTION;
     if (cause[8] == CAUSE_NONE && alpha_low)
       cause[9] <= CAUSE_ALPHA;
     if (cause[26] == CAUSE_NONE && bound_low)
@@ -298,6 +304,34 @@ module top_rls (
     for (int stage = 2; stage <= 18; stage++)
       amplitude_pipe[stage] <= amplitude_pipe[stage-1];
   end
+
+  // --------------------------------------------------------------------------
+  // Motion floor
+  // --------------------------------------------------------------------------
+
+  // Both planes below the floor in use when the update started. The floor
+  // is held to A/2 at most, so that a present bunch's probe response stays
+  // above it whatever A is programmed. It is registered beside stage 0,
+  // which keeps the register file's wires out of the comparison's cycle.
+  logic [12:0] motion_h;
+  logic [12:0] motion_v;
+  logic [7:0]  floor_used;
+  logic        motion_low_pipe [1:4];
+
+  always_ff @(posedge clk) begin
+    floor_used <= (motion_floor < (probe_a >> 1)) ? motion_floor : (probe_a >> 1);
+  end
+
+  assign motion_h = phi_h_in[12] ? 13'(-phi_h_in) : phi_h_in;
+  assign motion_v = phi_v_in[12] ? 13'(-phi_v_in) : phi_v_in;
+
+  always_ff @(posedge clk) begin
+    motion_low_pipe[1] <= (motion_h < 13'(floor_used)) && (motion_v < 13'(floor_used));
+    for (int stage = 2; stage <= 4; stage++)
+      motion_low_pipe[stage] <= motion_low_pipe[stage-1];
+  end
+
+  assign motion_low = motion_low_pipe[4];
 
   // --------------------------------------------------------------------------
   // Stage 4, covariance word of the lane
@@ -646,7 +680,7 @@ module top_rls (
   logic       history_kept;
   cause_t     cause_final;
   logic       commit;
-  logic [4:0] skip_now;
+  logic [5:0] skip_now;
   logic [3:0] writeback_request;
   logic [3:0] matrix_load;
 
@@ -659,12 +693,13 @@ module top_rls (
   assign skip_now[2] = token[COMMIT_STAGE] & (cause_final == CAUSE_FLAG) & history_kept;
   assign skip_now[3] = token[COMMIT_STAGE] & (cause_final == CAUSE_ALPHA) & history_kept;
   assign skip_now[4] = token[COMMIT_STAGE] & (cause_final == CAUSE_BOUND) & history_kept;
+  assign skip_now[5] = token[COMMIT_STAGE] & (cause_final == CAUSE_MOTION) & history_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mtx_we      <= 4'd0;
       update_done <= 1'b0;
-      update_skip <= 5'd0;
+      update_skip <= 6'd0;
     end else begin
       mtx_we      <= writeback_request;
       update_done <= commit;

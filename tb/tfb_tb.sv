@@ -1277,6 +1277,7 @@ module tfb_tb;
     expect_read(ADDR_KICK_LIMIT, KICK_LIMIT_RESET, what);
     expect_read(ADDR_UPDATES, 32'h0, what);
     expect_read(ADDR_PROBE, 32'h0, what);
+    expect_read(ADDR_MOTION_FLOOR, FLOOR_RESET, what);
     for (int cause = 0; cause < SKIPS; cause++) expect_read(skip_address(cause), 32'h0, what);
     for (int lane = 0; lane < LANES; lane++) expect_read(ADDR_GAIN + 12'(4 * lane), GAIN_RESET, what);
     for (int tap = 0; tap < 4 * fir_taps; tap++) expect_read(ADDR_TAP + 12'(4 * tap), 32'h0, what);
@@ -1290,7 +1291,7 @@ module tfb_tb;
   // Update counters
   // ==========================================================================
 
-  // UPDATES and the five skip counters, index 0 for UPDATES and 1 + cause
+  // UPDATES and the six skip counters, index 0 for UPDATES and 1 + cause
   // for each skip. Every update that starts is counted once among them.
   localparam int COUNTERS = 1 + SKIPS;
 
@@ -1329,9 +1330,9 @@ module tfb_tb;
   endfunction
 
   // Updates with a valid observation outside the restart guard, whether
-  // written or skipped for the flag, alpha or the bound
+  // written or skipped for the flag, the motion floor, alpha or the bound
   function automatic longint judged_updates(counts_t counts);
-    return counts[0] + counts[1 + SKIP_FLAG] + counts[1 + SKIP_ALPHA] + counts[1 + SKIP_BOUND];
+    return counts[0] + counts[1 + SKIP_FLAG] + counts[1 + SKIP_MOTION] + counts[1 + SKIP_ALPHA] + counts[1 + SKIP_BOUND];
   endfunction
 
   task automatic expect_growth(counts_t earlier, counts_t later, int index, longint low, longint high, string what);
@@ -1358,9 +1359,16 @@ module tfb_tb;
 
   localparam int UPDATE_CUT_SLOT = 200;
 
+  // A patched copy of the project keeps its own cases, which +cases names
+  function automatic string cases_folder();
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    return folder;
+  endfunction
+
   task automatic load_case(string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_folder(), "/", name, "/"};
     for (int line = 0; line < VECTOR_MAX; line++) begin
       stim_mem[line]   = {1'b1, 97'h0};
       expect_mem[line] = {1'b1, 96'h0};
@@ -1457,49 +1465,80 @@ module tfb_tb;
   // ==========================================================================
 
   // The case table of the cases' README gives UPDATES, SKIP_FLAG,
-  // SKIP_ALPHA and SKIP_BOUND once the stream has drained, from a reset
-  int case_counts [4];
+  // SKIP_ALPHA and SKIP_BOUND once the stream has drained, from a reset.
+  // It does not list SKIP_MOTION. Every turn after the 600 lead lines
+  // starts 248 updates, and those of the first three turns find history
+  // not valid, so the motion skips are what the listed counters leave of
+  // the starts with valid history.
+  localparam int CASE_LEAD_LINES   = 600;
+  localparam int CASE_VALID_LATER  = 3;
+  localparam int CASE_LISTED       = 4;
+  localparam int CASE_CHECKED      = 5;
+
+  int case_counts [CASE_CHECKED];
+  int case_lines        = 0;
   bit case_counts_known = 1'b0;
 
-  localparam int CASE_COUNTER [4] = '{0, 1 + SKIP_FLAG, 1 + SKIP_ALPHA, 1 + SKIP_BOUND};
+  localparam int CASE_COUNTER [CASE_CHECKED] = '{0, 1 + SKIP_FLAG, 1 + SKIP_ALPHA, 1 + SKIP_BOUND, 1 + SKIP_MOTION};
 
   task automatic read_case_counts(string name);
     int    file;
     string line;
     string word;
     int    lines;
-    int    values [4];
+    int    values [CASE_LISTED];
+    int    turns;
+    int    listed;
     case_counts_known = 1'b0;
-    file = $fopen("tests/cases/README.rst", "r");
+    file = $fopen({cases_folder(), "/README.rst"}, "r");
     if (file == 0) begin
-      fail("tests/cases/README.rst cannot be read");
+      fail({cases_folder(), "/README.rst cannot be read"});
       return;
     end
     while (!$feof(file)) begin
       if ($fgets(line, file) == 0) break;
       if ($sscanf(line, "%s %d %d %d %d %d", word, lines, values[0], values[1], values[2], values[3]) == 6
           && word == name) begin
-        case_counts       = values;
+        for (int index = 0; index < CASE_LISTED; index++) case_counts[index] = values[index];
+        case_lines        = lines;
         case_counts_known = 1'b1;
       end
     end
     $fclose(file);
-    if (case_counts_known) begin
-      note($sformatf("case %s: UPDATES %0d, SKIP_FLAG %0d, SKIP_ALPHA %0d, SKIP_BOUND %0d expected at the end",
-                     name, case_counts[0], case_counts[1], case_counts[2], case_counts[3]));
-    end else begin
+    if (!case_counts_known) begin
       note($sformatf("case %s: the cases' README gives no counters, so only the episodes are counted", name));
+      return;
     end
+
+    turns = (case_lines - CASE_LEAD_LINES) / SLOTS;
+    if (turns * SLOTS + CASE_LEAD_LINES != case_lines || turns <= CASE_VALID_LATER) begin
+      fail($sformatf("case %s: %0d lines are no whole number of turns after the lead, so SKIP_MOTION is not known",
+                     name, case_lines));
+      case_counts_known = 1'b0;
+      return;
+    end
+    listed = 0;
+    for (int index = 0; index < CASE_LISTED; index++) listed += case_counts[index];
+    case_counts[CASE_LISTED] = (turns - CASE_VALID_LATER) * UPDATES_A_TURN - listed;
+    if (case_counts[CASE_LISTED] < 0) begin
+      fail($sformatf("case %s: the README counts %0d updates, more than the %0d with valid history", name, listed,
+                     (turns - CASE_VALID_LATER) * UPDATES_A_TURN));
+      case_counts_known = 1'b0;
+      return;
+    end
+    note($sformatf("case %s: UPDATES %0d, SKIP_FLAG %0d, SKIP_ALPHA %0d, SKIP_BOUND %0d, SKIP_MOTION %0d expected at the end",
+                   name, case_counts[0], case_counts[1], case_counts[2], case_counts[3], case_counts[4]));
   endtask
 
   // The freeze reaches the engine a few cycles after the stream, and the
-  // updates started in between land in one known group: written or judged
-  // on alpha or the bound with feedback on, skipped for the flag without
+  // updates started in between land in one known group: written, or judged
+  // on the floor, alpha or the bound with feedback on, skipped for the flag
+  // without
   task automatic check_case_counts(counts_t counts, bit feedback, longint extra_most);
     longint seen;
     longint excess;
     excess = 0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < CASE_CHECKED; index++) begin
       seen = counts[CASE_COUNTER[index]];
       if (seen < case_counts[index]) begin
         fail($sformatf("%s is %0d at the end of the stream, expected %0d", counter_name(CASE_COUNTER[index]), seen,
@@ -2060,7 +2099,7 @@ module tfb_tb;
   // Unmapped offsets, each answered at once with pslverr
   localparam int UNMAPPED_COUNT = 10;
   localparam logic [11:0] UNMAPPED [UNMAPPED_COUNT] = '{
-    12'h034, 12'h038, 12'h0FC, 12'h110, 12'h1FC, 12'h2FC, 12'h300, 12'h400, 12'h800, 12'hFFC
+    12'h03C, 12'h040, 12'h0FC, 12'h110, 12'h1FC, 12'h2FC, 12'h300, 12'h400, 12'h800, 12'hFFC
   };
 
   task automatic check_unmapped(logic [11:0] address);
@@ -2164,6 +2203,7 @@ module tfb_tb;
     check_read_write(ADDR_FORGET, FORGET_MASK);
     check_read_write(ADDR_KICK_LIMIT, KICK_LIMIT_MASK);
     check_read_write(ADDR_PROBE, PROBE_MASK);
+    check_read_write(ADDR_MOTION_FLOOR, FLOOR_MASK);
     for (int lane = 0; lane < LANES; lane++) check_read_write(ADDR_GAIN + 12'(4 * lane), 32'hFFFF_FFFF);
     for (int tap = 0; tap < 4 * fir_taps; tap++) check_read_write(ADDR_TAP + 12'(4 * tap), TAP_MASK);
     reg_write(ADDR_ID, 32'h0);
@@ -3285,6 +3325,335 @@ module tfb_tb;
   endtask
 
   // ==========================================================================
+  // Motion floor
+  // ==========================================================================
+
+  // Sample kinds of the motion floor stream. Each slot alternates between
+  // a base pair and the base plus the motion below, so |phi| is the same in
+  // every turn.
+  localparam int MOTION_ZERO  = 0;
+  localparam int MOTION_STILL = 1;
+  localparam int MOTION_15    = 2;
+  localparam int MOTION_16_H  = 3;
+  localparam int MOTION_16_V  = 4;
+  localparam int MOTION_126   = 5;
+  localparam int MOTION_127   = 6;
+  localparam int MOTION_LARGE = 7;
+  localparam int MOTION_KINDS = 8;
+
+  localparam int MOTION_PHI [MOTION_KINDS][2] = '{
+    '{0, 0}, '{0, 0}, '{15, -15}, '{16, 0}, '{0, -16}, '{126, 126}, '{-127, 100}, '{1200, -1000}
+  };
+
+  // Mixed kinds fill the first blocks of 8 slots, so that every lane has
+  // exactly one update of each block in every turn. The blocks before the
+  // update cut and those where the MOTION_FLOOR write lands hold one kind.
+  localparam int MOTION_BLOCKS     = 18;
+  localparam int BOUNDARY_FIRST    = 320;
+  localparam int BOUNDARY_LAST     = 399;
+  localparam int MOTION_PROBE      = 32;
+  localparam int WIDE_PROBE        = 255;
+  localparam int MOTION_TURNS      = 9;
+  localparam int FLOOR_WRITE_SLOT  = 326;
+
+  // Updates started up to 31 cycles before a realignment, and those still
+  // in the lanes, are skipped at the write-back for history not valid
+  localparam int CUT_LOSS_MOST = 24;
+
+  function automatic int motion_kind(int lane, int slot);
+    if (slot >= BOUNDARY_FIRST && slot <= BOUNDARY_LAST) return MOTION_126;
+    if (slot / 8 >= MOTION_BLOCKS) return MOTION_LARGE;
+    return (slot / 8 + 3 * lane) % MOTION_KINDS;
+  endfunction
+
+  // The floor in use is MOTION_FLOOR held to A/2
+  function automatic int floor_used(int floor, int probe);
+    return floor < (probe >> 1) ? floor : probe >> 1;
+  endfunction
+
+  function automatic bit below_floor(int kind, int floor);
+    int phi_h;
+    int phi_v;
+    phi_h = MOTION_PHI[kind][0] < 0 ? -MOTION_PHI[kind][0] : MOTION_PHI[kind][0];
+    phi_v = MOTION_PHI[kind][1] < 0 ? -MOTION_PHI[kind][1] : MOTION_PHI[kind][1];
+    return phi_h < floor && phi_v < floor;
+  endfunction
+
+  function automatic void make_motion_pattern();
+    int kind;
+    int base [2];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        kind    = motion_kind(lane, slot);
+        base[0] = kind == MOTION_ZERO ? 0 : -600 + 40 * lane;
+        base[1] = kind == MOTION_ZERO ? 0 : 500 - 30 * lane;
+        for (int plane = 0; plane < 2; plane++) begin
+          pattern_value[lane][slot][0][plane] = base[plane];
+          pattern_value[lane][slot][1][plane] = base[plane] + MOTION_PHI[kind][plane];
+        end
+      end
+    end
+  endfunction
+
+  // Updates of the slots below last_slot in one turn, and how many of them
+  // the floor skips. Slot s of lane b starts its update in the turns where
+  // (s + n) mod 8 = 2b, once in every 8 slots of each lane.
+  function automatic int updates_before(int last_slot);
+    return LANES * (last_slot / 8);
+  endfunction
+
+  function automatic int floor_skips(int floor, int first_slot, int last_slot);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = first_slot; slot < last_slot; slot += 8) begin
+        if (below_floor(motion_kind(lane, slot), floor)) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic write_floor(int floor);
+    reg_write(ADDR_MOTION_FLOOR, 32'(floor));
+  endtask
+
+  // One episode between two update cuts: the first valid turn finds the
+  // flags of probes made with the switch open, the later turns find flags
+  // set. Judged counts every start with a valid observation and a set flag.
+  task automatic expect_episode(string what, counts_t earlier, counts_t later, longint skips_low, longint skips_high,
+                                longint judged);
+    longint growth;
+    expect_still(earlier, later, 1 + SKIP_GUARD, what);
+    expect_growth(earlier, later, 1 + SKIP_FLAG, UPDATES_A_TURN, UPDATES_A_TURN, what);
+    expect_growth(earlier, later, 1 + SKIP_MOTION, skips_low, skips_high, what);
+    growth = counter_growth(earlier, later, 0) + counter_growth(earlier, later, 1 + SKIP_MOTION)
+           + counter_growth(earlier, later, 1 + SKIP_ALPHA) + counter_growth(earlier, later, 1 + SKIP_BOUND);
+    if (growth < judged - CUT_LOSS_MOST || growth > judged) begin
+      fail($sformatf("%s: %0d updates written or skipped for motion, alpha or the bound, expected %0d less at most %0d",
+                     what, growth, judged, CUT_LOSS_MOST));
+    end
+    note($sformatf("%s: SKIP_MOTION grew by %0d (%0d to %0d expected), %0d updates judged on their data, %0d written",
+                   what, counter_growth(earlier, later, 1 + SKIP_MOTION), skips_low, skips_high, growth,
+                   counter_growth(earlier, later, 0)));
+  endtask
+
+  function automatic void start_matrix_track();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) dev_turn[lane][slot] = -1;
+    end
+    track_first_closed = -1;
+    track_on           = 1'b1;
+  endfunction
+
+  // Kicks show D wherever the samples are not zero. No slot may change
+  // before the first update after the cut can have landed, and no slot
+  // below held_floor may change. Of the slots that must adapt, at least
+  // least_percent must change, and no more than the updates written.
+  // Many first updates from the weak prior lower E and are skipped at the
+  // bound, so not every slot above the floor is written.
+  task automatic check_matrices(string what, int first_turn, int held_floor, int moved_floor, bit kinds_above,
+                                int least_percent, longint written);
+    int kind;
+    int changed;
+    int early;
+    int held;
+    int eligible;
+    int moved;
+    early    = 0;
+    held     = 0;
+    eligible = 0;
+    moved    = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        kind    = motion_kind(lane, slot);
+        changed = dev_turn[lane][slot];
+        if (kind == MOTION_ZERO) continue;
+        if (below_floor(kind, held_floor)) begin
+          if (changed >= 0) begin
+            held++;
+            if (held <= 6) begin
+              fail($sformatf("%s: lane %0d, slot %0d with |phi| below the floor changed its kick in turn %0d",
+                             what, lane, slot, changed));
+            end
+          end
+          continue;
+        end
+        if (below_floor(kind, moved_floor) == kinds_above) continue;
+        if (changed >= 0 && changed < first_turn) begin
+          early++;
+          if (early <= 6) begin
+            fail($sformatf("%s: lane %0d, slot %0d changed its kick in turn %0d, before any update was written",
+                           what, lane, slot, changed));
+          end
+        end
+        eligible++;
+        if (changed >= 0) moved++;
+      end
+    end
+    note($sformatf("%s: %0d of %0d slots that must adapt changed their kicks, %0d held slots changed", what, moved,
+                   eligible, held));
+    if (eligible == 0 || moved * 100 < eligible * least_percent) begin
+      fail($sformatf("%s: only %0d of %0d slots that must adapt changed their kicks", what, moved, eligible));
+    end
+    if (moved > written) fail($sformatf("%s: %0d slots changed their kicks, but only %0d updates were written", what,
+                                        moved, written));
+  endtask
+
+  task automatic test_motion_floor();
+    int          taps [16];
+    int          cut_turn;
+    int          valid_turn;
+    int          write_turn;
+    longint      write_start;
+    longint      write_done;
+    longint      region_end;
+    longint      skips_low;
+    longint      skips_high;
+    int          wide_floor;
+    logic [31:0] data;
+    counts_t     counts_cut;
+    counts_t     counts_floor;
+    counts_t     counts_written;
+    counts_t     counts_switch;
+    counts_t     counts_held;
+    counts_t     counts_wide;
+    counts_t     counts_zero;
+    counts_t     counts_flag;
+    bit          closed;
+
+    watchdog_cycles = 60000;
+    power_up();
+    probe_fir_taps();
+
+    phase("MOTION_FLOOR and SKIP_MOTION registers");
+    expect_reset_values("motion floor after reset");
+    check_read_write(ADDR_MOTION_FLOOR, FLOOR_MASK);
+    reg_write(ADDR_SKIP_MOTION, 32'hFFFF_FFFF);
+    expect_read(ADDR_SKIP_MOTION, 32'h0, "SKIP_MOTION after a write");
+    write_floor(16);
+
+    // Unit gains and T(0) = I/2 give kicks of D x / 2, so a changed D shows
+    // at the DAC
+    for (int lane = 0; lane < LANES; lane++) write_gain(lane, 16384, 16384);
+    for (int tap = 0; tap < 16; tap++) taps[tap] = 0;
+    taps[0] = 8192;
+    taps[3] = 8192;
+    write_taps(taps);
+    commit_taps();
+    golden_ok = 1'b1;
+    write_probe(MOTION_PROBE);
+    make_motion_pattern();
+
+    phase("feedback and adaptation on, FLOOR = 16");
+    ctrl_write(1'b1, 1'b1);
+    source     = SOURCE_PATTERN;
+    markers_on = 1'b1;
+    wait_aligned();
+
+    // History becomes valid 4 turns after each cut, and no update is
+    // written before the first cut
+    cut_turn = mdl_turn + 1;
+    cut_updates_at(cut_turn, counts_cut, closed);
+    valid_turn = cut_turn + 4;
+    start_matrix_track();
+    cut_turn = valid_turn + MOTION_TURNS + 1;
+    cut_updates_at(cut_turn, counts_floor, closed);
+    track_on = 1'b0;
+    expect_episode("FLOOR = 16", counts_cut, counts_floor,
+                   MOTION_TURNS * floor_skips(floor_used(16, MOTION_PROBE), 0, SLOTS)
+                   + floor_skips(floor_used(16, MOTION_PROBE), 0, UPDATE_CUT_SLOT),
+                   MOTION_TURNS * floor_skips(floor_used(16, MOTION_PROBE), 0, SLOTS)
+                   + floor_skips(floor_used(16, MOTION_PROBE), 0, UPDATE_CUT_SLOT),
+                   MOTION_TURNS * UPDATES_A_TURN + updates_before(UPDATE_CUT_SLOT));
+    check_matrices("FLOOR = 16", valid_turn + 2, 16, 16, 1'b1, 25, counter_growth(counts_cut, counts_floor, 0));
+
+    // A = 255 lifts the hold to 127. The PROBE write restarts the guard,
+    // which ends before history is valid again.
+    phase("PROBE.A = 255 and SKIP_MOTION write while history is not valid");
+    write_probe(WIDE_PROBE);
+    wait_cycles(GUARD_CYCLES + 8);
+    reg_read(ADDR_SKIP_MOTION, data);
+    if (data == 32'h0) fail("SKIP_MOTION is 0 after an episode with slots below the floor");
+    reg_write(ADDR_SKIP_MOTION, ~data);
+    expect_read(ADDR_SKIP_MOTION, data, "SKIP_MOTION after a write");
+    read_counts(counts_written);
+    if (mdl_turn >= cut_turn + 4) fail("testbench schedule: the counters were read after history was valid again");
+
+    // The write lands inside the boundary slots, where |phi| = 126. Those
+    // started before it are judged and those started after it are skipped.
+    phase("FLOOR written from 16 to 255 while updates run, PROBE.A = 255");
+    valid_turn = cut_turn + 4;
+    write_turn = valid_turn + 1;
+    wait_turn(write_turn);
+    wait_slot_between(FLOOR_WRITE_SLOT, FLOOR_WRITE_SLOT + 6);
+    if (mdl_turn != write_turn) fail("testbench schedule: the MOTION_FLOOR write missed its turn");
+    write_floor(255);
+    write_start = apb_start;
+    write_done  = apb_done;
+    region_end  = turn_start[write_turn % TURN_LOG] + BOUNDARY_LAST + STAGE0_DELAY;
+    if (write_start + STAGE0_DELAY < turn_start[write_turn % TURN_LOG] + BOUNDARY_FIRST || write_done >= region_end) begin
+      fail("testbench schedule: the MOTION_FLOOR write did not fall inside the boundary slots");
+    end
+    cut_turn = valid_turn + 4;
+    cut_updates_at(cut_turn, counts_switch, closed);
+    wide_floor = floor_used(255, WIDE_PROBE);
+    skips_low  = floor_skips(floor_used(16, WIDE_PROBE), 0, BOUNDARY_FIRST) + 2 * floor_skips(wide_floor, 0, SLOTS)
+               + floor_skips(wide_floor, 0, UPDATE_CUT_SLOT);
+    skips_high = skips_low + (region_end - write_start) / 2 + 1;
+    skips_low  = skips_low + (region_end - write_done) / 2 - 1;
+    note($sformatf("MOTION_FLOOR write from cycle %0d to %0d, boundary updates started up to cycle %0d", write_start,
+                   write_done, region_end));
+    expect_episode("FLOOR = 16, then 255, PROBE.A = 255", counts_written, counts_switch, skips_low, skips_high,
+                   3 * UPDATES_A_TURN + updates_before(UPDATE_CUT_SLOT));
+    if (counter_growth(counts_written, counts_switch, 0) == 0) fail("no update was written with FLOOR = 255");
+
+    phase("FLOOR = 255 held to 16 by PROBE.A = 32");
+    write_probe(MOTION_PROBE);
+    wait_cycles(GUARD_CYCLES + 8);
+    read_counts(counts_held);
+    if (mdl_turn >= cut_turn + 4) fail("testbench schedule: the counters were read after history was valid again");
+    valid_turn = cut_turn + 4;
+    cut_turn   = valid_turn + 3;
+    cut_updates_at(cut_turn, counts_wide, closed);
+    expect_episode("FLOOR = 255, PROBE.A = 32", counts_held, counts_wide,
+                   2 * floor_skips(floor_used(255, MOTION_PROBE), 0, SLOTS)
+                   + floor_skips(floor_used(255, MOTION_PROBE), 0, UPDATE_CUT_SLOT),
+                   2 * floor_skips(floor_used(255, MOTION_PROBE), 0, SLOTS)
+                   + floor_skips(floor_used(255, MOTION_PROBE), 0, UPDATE_CUT_SLOT),
+                   2 * UPDATES_A_TURN + updates_before(UPDATE_CUT_SLOT));
+
+    phase("FLOOR = 0 on the same stream");
+    write_floor(0);
+    valid_turn = cut_turn + 4;
+    start_matrix_track();
+    cut_turn = valid_turn + MOTION_TURNS + 1;
+    cut_updates_at(cut_turn, counts_zero, closed);
+    track_on = 1'b0;
+    expect_episode("FLOOR = 0", counts_wide, counts_zero, 0, 0,
+                   MOTION_TURNS * UPDATES_A_TURN + updates_before(UPDATE_CUT_SLOT));
+    check_matrices("FLOOR = 0, slots below 16", valid_turn + 2, 0, 16, 1'b0, 90, counter_growth(counts_wide, counts_zero, 0));
+    golden_ok = 1'b0;
+
+    // With PROBE.A = 0 every flag is clear and the floor in use is 0
+    phase("PROBE.A = 0 with slots below the floor");
+    write_floor(16);
+    write_probe(0);
+    if (mdl_turn >= cut_turn + 4) fail("testbench schedule: the PROBE write came after history was valid again");
+    valid_turn = cut_turn + 4;
+    wait_turn(valid_turn + 3);
+    read_counts(counts_flag);
+    note($sformatf("counters with PROBE.A = 0:%s", counts_text(counts_flag)));
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (index != 1 + SKIP_GUARD && index != 1 + SKIP_VALID && index != 1 + SKIP_FLAG) begin
+        expect_still(counts_zero, counts_flag, index, "PROBE.A = 0");
+      end
+    end
+    expect_growth(counts_zero, counts_flag, 1 + SKIP_GUARD, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1,
+                  "guard after the PROBE write");
+    expect_growth(counts_zero, counts_flag, 1 + SKIP_FLAG, 3 * UPDATES_A_TURN, 4 * UPDATES_A_TURN, "PROBE.A = 0");
+  endtask
+
+  // ==========================================================================
   // Exact counts through a realignment
   // ==========================================================================
 
@@ -3510,6 +3879,10 @@ module tfb_tb;
     probe_fir_taps();
     zero_tap_setup();
     write_probe(COUNT_AMPLITUDE);
+
+    // The stream has no motion, so the floor is cleared to count every
+    // update as the schedule judges it without one
+    write_floor(0);
     markers_on = 1'b1;
     wait_aligned();
     ctrl_write(1'b1, 1'b0);
@@ -3641,6 +4014,10 @@ module tfb_tb;
       "skip_counters": begin
         covers("R5 and R6 (skip causes and their counters)");
         test_skip_counters();
+      end
+      "motion_floor": begin
+        covers("none directly (motion floor of release 1.1, SKIP_MOTION against the schedule)");
+        test_motion_floor();
       end
       "realign_counts": begin
         covers("R6 (every update counter exact through a realignment during adaptation)");

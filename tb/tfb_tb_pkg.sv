@@ -23,42 +23,49 @@ package tfb_tb_pkg;
   // Register map
   // ==========================================================================
 
-  localparam logic [11:0] ADDR_ID         = 12'h000;
-  localparam logic [11:0] ADDR_CTRL       = 12'h004;
-  localparam logic [11:0] ADDR_STATUS     = 12'h008;
-  localparam logic [11:0] ADDR_FORGET     = 12'h00C;
-  localparam logic [11:0] ADDR_KICK_LIMIT = 12'h010;
-  localparam logic [11:0] ADDR_COMMIT     = 12'h014;
-  localparam logic [11:0] ADDR_UPDATES    = 12'h018;
-  localparam logic [11:0] ADDR_PROBE      = 12'h01C;
-  localparam logic [11:0] ADDR_SKIP_GUARD = 12'h020;
-  localparam logic [11:0] ADDR_SKIP_VALID = 12'h024;
-  localparam logic [11:0] ADDR_SKIP_FLAG  = 12'h028;
-  localparam logic [11:0] ADDR_SKIP_ALPHA = 12'h02C;
-  localparam logic [11:0] ADDR_SKIP_BOUND = 12'h030;
-  localparam logic [11:0] ADDR_GAIN       = 12'h100;
-  localparam logic [11:0] ADDR_TAP        = 12'h200;
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CTRL         = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_FORGET       = 12'h00C;
+  localparam logic [11:0] ADDR_KICK_LIMIT   = 12'h010;
+  localparam logic [11:0] ADDR_COMMIT       = 12'h014;
+  localparam logic [11:0] ADDR_UPDATES      = 12'h018;
+  localparam logic [11:0] ADDR_PROBE        = 12'h01C;
+  localparam logic [11:0] ADDR_SKIP_GUARD   = 12'h020;
+  localparam logic [11:0] ADDR_SKIP_VALID   = 12'h024;
+  localparam logic [11:0] ADDR_SKIP_FLAG    = 12'h028;
+  localparam logic [11:0] ADDR_SKIP_ALPHA   = 12'h02C;
+  localparam logic [11:0] ADDR_SKIP_BOUND   = 12'h030;
+  localparam logic [11:0] ADDR_SKIP_MOTION  = 12'h034;
+  localparam logic [11:0] ADDR_MOTION_FLOOR = 12'h038;
+  localparam logic [11:0] ADDR_GAIN         = 12'h100;
+  localparam logic [11:0] ADDR_TAP          = 12'h200;
 
   localparam logic [31:0] ID_VALUE         = 32'h5446_4231;
   localparam logic [31:0] FORGET_RESET     = 32'h0000_000A;
   localparam logic [31:0] KICK_LIMIT_RESET = 32'h07FF_07FF;
   localparam logic [31:0] GAIN_RESET       = 32'h4000_4000;
+  localparam logic [31:0] FLOOR_RESET      = 32'h0000_0010;
 
   localparam logic [31:0] CTRL_MASK       = 32'h0000_0003;
   localparam logic [31:0] FORGET_MASK     = 32'h0000_000F;
   localparam logic [31:0] KICK_LIMIT_MASK = 32'h07FF_07FF;
   localparam logic [31:0] TAP_MASK        = 32'h0000_FFFF;
   localparam logic [31:0] PROBE_MASK      = 32'h0000_00FF;
+  localparam logic [31:0] FLOOR_MASK      = 32'h0000_00FF;
 
-  // Counters in the order of their skip causes
-  localparam int SKIP_GUARD = 0;
-  localparam int SKIP_VALID = 1;
-  localparam int SKIP_FLAG  = 2;
-  localparam int SKIP_ALPHA = 3;
-  localparam int SKIP_BOUND = 4;
-  localparam int SKIPS      = 5;
+  // Skip counters in register order. The causes are tested in the order
+  // guard, valid, flag, motion, alpha, bound.
+  localparam int SKIP_GUARD  = 0;
+  localparam int SKIP_VALID  = 1;
+  localparam int SKIP_FLAG   = 2;
+  localparam int SKIP_ALPHA  = 3;
+  localparam int SKIP_BOUND  = 4;
+  localparam int SKIP_MOTION = 5;
+  localparam int SKIPS       = 6;
 
-  localparam string SKIP_NAME [SKIPS] = '{"SKIP_GUARD", "SKIP_VALID", "SKIP_FLAG", "SKIP_ALPHA", "SKIP_BOUND"};
+  localparam string SKIP_NAME [SKIPS] = '{"SKIP_GUARD", "SKIP_VALID", "SKIP_FLAG", "SKIP_ALPHA", "SKIP_BOUND",
+                                          "SKIP_MOTION"};
 
   function automatic logic [11:0] skip_address(int cause);
     return ADDR_SKIP_GUARD + 12'(4 * cause);

@@ -11,6 +11,8 @@ module xcheck_tb;
   import tfb_tb_pkg::ADDR_CTRL;
   import tfb_tb_pkg::ADDR_STATUS;
   import tfb_tb_pkg::ADDR_KICK_LIMIT;
+  import tfb_tb_pkg::ADDR_MOTION_FLOOR;
+  import tfb_tb_pkg::FLOOR_RESET;
   import tfb_tb_pkg::ID_VALUE;
 
   // ==========================================================================
@@ -248,7 +250,8 @@ module xcheck_tb;
 
     // Short accesses of each kind
     expect_transfer(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b0);
-    expect_transfer(1'b0, 12'h034, 32'h0, 32'h0, 1'b1);
+    expect_transfer(1'b0, 12'h03C, 32'h0, 32'h0, 1'b1);
+    expect_transfer(1'b0, ADDR_MOTION_FLOOR, 32'h0, FLOOR_RESET, 1'b0);
     expect_transfer(1'b1, ADDR_KICK_LIMIT, 32'h03FF_03FF, 32'h0, 1'b0);
     expect_transfer(1'b0, ADDR_KICK_LIMIT, 32'h0, 32'h03FF_03FF, 1'b0);
     apb_transfer(1'b0, ADDR_STATUS, 32'h0, status, error);
