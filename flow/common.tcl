@@ -198,3 +198,78 @@ proc report_stage {stage} {
     -digits 3 > $report.paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.rpt
 }
+
+# Enable register of a clock gate and the inverters and buffers between
+# them, gate side first. Synthesis builds a register reset to 1 as a flop
+# and an inverter, so the cell that drives the gate is often not the
+# register itself.
+proc enable_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm GATE] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      error "enable chain of [$gate getName]: [$net getName] has no driving cell"
+    }
+    set driver [$output getInst]
+    lappend chain $driver
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $chain
+    }
+    if {![regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]]} {
+      error "enable chain of [$gate getName]: [$driver getName] ([[$driver getMaster] getName]) is neither a register, a buffer nor an inverter"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "enable chain of [$gate getName]: no register within 4 cells"
+}
+
+# The chain goes in a row to the right of the gate, nearest cell first
+proc place_enable_chain {gate} {
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  set chain [enable_chain $gate]
+  foreach inst $chain {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  set_dont_touch [lmap inst $chain {$inst getName}]
+  puts "enable chain of [$gate getName]: [join [lmap inst $chain {format {%s (%s)} [$inst getName] [[$inst getMaster] getName]}] {, }]"
+  return $chain
+}
+
+# Largest distance, x plus y between origins, from a gate to a cell of its
+# enable chain, in um
+proc enable_chain_spread {gate} {
+  lassign [$gate getLocation] gate_x gate_y
+  set largest 0
+  foreach inst [enable_chain $gate] {
+    lassign [$inst getLocation] x y
+    set largest [expr {max($largest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  return [expr {double($largest) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Every gate's enable chain within the limit, or the stage stops
+proc check_enable_chains {gate_names limit} {
+  foreach name $gate_names {
+    set gate [[ord::get_db_block] findInst $name]
+    set spread [enable_chain_spread $gate]
+    puts [format "enable chain of %s: %.1f um from the gate" $name $spread]
+    if {$spread > $limit} {
+      error [format "enable chain of %s lies %.1f um from the gate, over %.1f um" $name $spread $limit]
+    }
+  }
+}
+
+# Once legal, the chains are locked, since timing repair otherwise moves
+# the register back towards its other loads
+proc lock_enable_chains {gate_names} {
+  foreach name $gate_names {
+    set gate [[ord::get_db_block] findInst $name]
+    foreach inst [enable_chain $gate] {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}

@@ -53,25 +53,12 @@ set root [insert_buffer -buffer_cell $clock_root_cell -net [$clock_port_net getN
   -buffer_name clock_root -net_name clock_core]
 set core_net [[[$block findInst [get_full_name $root]] findITerm X] getNet]
 
-# Datapath gate at the centre of its region, enable beside it
+# Datapath gate at the centre of its region
 
 set gate [$block findInst $datapath_gate]
 set gated_net [[$gate findITerm GCLK] getNet]
 lassign [centre_of [loads_of $gated_net]] gate_x gate_y
 $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
-
-# The enable may come through logic; its last cell moves beside the gate
-set enable_net [[$gate findITerm GATE] getNet]
-for {set depth 0} {$depth < 4} {incr depth} {
-  set driver [[$enable_net getFirstOutput] getInst]
-  if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-    break
-  }
-  set enable_net [[$driver findITerm A] getNet]
-}
-$driver setLocation [expr {round($gate_x * $dbu) + [[$gate getMaster] getWidth]}] \
-  [expr {round($gate_y * $dbu)}]
-puts "enable driver [$driver getName] ([[$driver getMaster] getName]) beside [$gate getName]"
 detailed_placement
 
 # Tree
@@ -80,7 +67,13 @@ set_dont_touch $root
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
+
+# The tree builder places the gate where the tree needs it. The enable
+# register and the inverters and buffers after it then stand in a row
+# beside the gate, so the enable path is a clock-to-output and one wire.
+place_enable_chain $gate
 detailed_placement
+lock_enable_chains [list $datapath_gate]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -234,6 +227,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
+check_enable_chains [list $datapath_gate] $enable_chain_limit
 
 # Figures
 

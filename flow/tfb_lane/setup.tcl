@@ -58,6 +58,9 @@ set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size      8
 set cts_max_skew          0.15
 
+# Each gate's enable register and the cells after it, origin to origin
+set enable_chain_limit    30.0
+
 # Memories are clocked this far ahead of their read registers, within the
 # limit; the buffer delay only picks the taps that are tried
 set memory_clock_cell     sg13g2_buf_4
@@ -70,6 +73,9 @@ set memory_tap_trials     12
 
 set setup_margin          0.05
 set hold_margin           0.10
+
+# Hold repair of the spare stage, on the extraction of the routed layout
+set extracted_hold_margin 0.03
 set shift_sdc_file        constraints/tfb_lane.scan_shift.sdc
 
 # Routing

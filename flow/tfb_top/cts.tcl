@@ -87,7 +87,7 @@ foreach iterm $band_loads {
   $iterm connect $band_net
 }
 
-# Region gates at the centre of their loads, enables beside them
+# Region gates at the centre of their loads
 
 foreach gate_name $region_gates {
   set gate [$block findInst $gate_name]
@@ -100,11 +100,6 @@ foreach gate_name $region_gates {
   }
   lassign [centre_of $loads] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  set enable [[[$gate findITerm GATE] getNet] getFirstOutput]
-  if {$enable ne "NULL" && [[$enable getInst] findITerm CLK] ne "NULL"} {
-    [$enable getInst] setLocation [expr {round($x * $dbu) + [[$gate getMaster] getWidth]}] \
-      [expr {round($y * $dbu)}]
-  }
 }
 global_connect
 set_dont_touch [get_cells {clock_trunk_* clock_arm_* scan_lockup_*}]
@@ -113,7 +108,42 @@ detailed_placement
 # Trees below the arms
 
 clock_tree_synthesis -root_buf $arm_cell -buf_list $clock_buffers \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+
+# Double width and spacing on the port wire, the trunk, the arms and every
+# tree net above the leaves. Leaf nets reach the registers with the default
+# rule.
+create_ndr -name $clock_rule -width *2 -spacing *2
+set clock_rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set at_register 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master getName] eq "tfb_lane"} {
+      continue
+    }
+    if {[string match RM_IHPSG13_* [$master getName]] \
+        || ([$master findMTerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]])} {
+      set at_register 1
+      break
+    }
+  }
+  if {!$at_register} {
+    assign_ndr -ndr $clock_rule -net [$net getName]
+    lappend clock_rule_nets [$net getName]
+  }
+}
+puts "clock rule $clock_rule on [llength $clock_rule_nets] nets"
+
+# Enable registers beside the gates where the tree builder left them
+foreach gate_name $region_gates {
+  place_enable_chain [$block findInst $gate_name]
+}
+detailed_placement
+lock_enable_chains $region_gates
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -137,6 +167,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
+check_enable_chains $region_gates $enable_chain_limit
 
 # Figures
 

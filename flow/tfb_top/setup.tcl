@@ -32,7 +32,7 @@ set pin_layers_horizontal {Metal3 Metal5}
 # Layers
 
 set signal_layers         Metal2-TopMetal2
-set clock_layers          Metal2-TopMetal2
+set clock_layers          Metal5-TopMetal1
 set supply_pin_layer      TopMetal2
 
 # Placement
@@ -54,10 +54,19 @@ set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size      8
 set cts_max_skew          0.15
 
+# Each gate's enable register and the cells after it, origin to origin
+set enable_chain_limit    30.0
+
+# Trunk, arms and tree nets above the leaves
+set clock_rule            clock_double
+
 # Repair
 
 set setup_margin          0.05
 set hold_margin           0.10
+
+# Hold repair of the spare stage, on the extraction of the routed layout
+set extracted_hold_margin 0.03
 set shift_sdc_file        constraints/tfb_top.scan_shift.sdc
 
 # Routing
