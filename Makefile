@@ -176,56 +176,44 @@ signoff-lane:
 signoff-top:
 	$(SIGNOFF) run signoff/tfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-eco:
-	$(SIGNOFF) run signoff/tfb_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# The top's whole run leaves out the kit's extra DRC rules for its run time.
-# This runs them alone on the top's GDS, from a copy of its configuration.
+# The kit's extra DRC rules, which a release run of either level leaves
+# out. The lane's configuration takes them as it stands; the top's takes
+# them through a copy with its decks setting turned on.
 DRC_EXTRA_DIR  := $(BUILD)/drc_extra
 
 .PHONY: drc-extra
 
 drc-extra:
 	@mkdir -p $(DRC_EXTRA_DIR)
+	$(SIGNOFF) run signoff/tfb_lane.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_DIR)/tfb_lane
 	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/tfb_top.toml > $(DRC_EXTRA_DIR)/tfb_top.toml
 	@grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/tfb_top.toml || { echo "no decks.extra_rules line to turn on"; exit 1; }
-	$(SIGNOFF) run $(DRC_EXTRA_DIR)/tfb_top.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_DIR)/run
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/tfb_top.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_DIR)/tfb_top
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
 
-# Release 1.2 is the shipped one. Every level is rebuilt to GDS first:
-# release 1.0, its 1.1 ECO and the spare stages of both levels. The 1.2 lane
-# is signed off before the 1.2 top, whose levels check reads the lane's
-# result. The own scripts follow on the 1.2 top, flat timing first, because
-# it reads the runs' extraction. The hand-off views and their check come
-# after the runs that they are written from, and the kit's extra DRC rules
-# last, because they need most of the memory.
-SIGNOFF_STEPS := phys eco-phys spares-phys signoff-lane-spares signoff-top-spares flat-timing-spares \
-                 scan-shift-lane-spares scan-shift-spares idle-power-spares coupling-spares xcheck-eco \
-                 latency-eco floorplan-check equiv-spares-lane equiv-spares-top views views-check \
-                 drc-extra-spares
-
-# Release 1.1 as it was signed off: the lane, the 1.0 top and the ECO top,
-# the own scripts on both tops and the hand-off views of both releases
-SIGNOFF_STEPS_1.1 := phys eco-phys signoff-lane signoff-top signoff-eco flat-timing-signoff \
-                     flat-timing-eco scan-shift-lane scan-shift-top scan-shift-eco idle-power \
-                     idle-power-eco xcheck xcheck-eco latency latency-eco floorplan-check \
-                     eco-frozen-check equiv-lane equiv-top equiv-eco views-1.0 views-check-1.0 \
-                     views-eco views-check-eco
+# Every level is rebuilt to GDS first, through its spare stage, and the
+# router's reports are checked. The lane is signed off before the top,
+# whose levels check reads the lane's result. The own scripts follow on the
+# finished levels, flat timing first, because it reads the runs'
+# extraction. The hand-off views and their check come after the runs that
+# they are written from, and the kit's extra DRC rules last, because they
+# need most of the memory.
+SIGNOFF_STEPS := phys route-check signoff-lane signoff-top flat-timing-spares scan-shift-lane-spares \
+                 scan-shift-spares idle-power-spares coupling-spares xcheck latency floorplan-check \
+                 equiv-spares-lane equiv-spares-top views views-check drc-extra
 SIGNOFF_LOG   := $(BUILD)/signoff_all
 
-.PHONY: signoff signoff-1.1
+.PHONY: signoff
 
 signoff: STEPS = $(SIGNOFF_STEPS)
 signoff: STEP_LOG = $(SIGNOFF_LOG)
-signoff-1.1: STEPS = $(SIGNOFF_STEPS_1.1)
-signoff-1.1: STEP_LOG = $(BUILD)/signoff_all_1.1
 
 # A sign-off run's verdict is its last line; every other step passes on
 # its exit status or is listed as open
-signoff signoff-1.1:
+signoff:
 	@mkdir -p $(STEP_LOG)
 	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
 	@failed=0; open=0; \
@@ -233,7 +221,7 @@ signoff signoff-1.1:
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(STEP_LOG)/$$step.log 2>&1; then status=0; else status=1; fi; \
 	    case $$step in \
-	    signoff-lane|signoff-top|signoff-eco|signoff-lane-spares|signoff-top-spares) \
+	    signoff-lane|signoff-top) \
 	        verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(STEP_LOG)/$$step.log | tail -n 1 | cut -d' ' -f2); \
 	        verdict=$${verdict:-ERROR}; \
 	        if [ $$status -ne 0 ] && [ $$verdict = PASS ]; then verdict=ERROR; fi ;; \
@@ -269,10 +257,9 @@ floorplan-check:
 	$(FLOORPLAN_CHECK)
 
 CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
-            latency-bad synth-lane synth-top phys-ci early-lane early-top floorplan-check \
-            utilization-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing \
-            flat-timing-bad idle-power idle-power-bad equiv-lane equiv-top xcheck-eco latency-eco \
-            equiv-eco scan-shift-lane-spares scan-shift-spares scan-shift-spares-bad coupling-spares \
+            latency-bad synth-lane synth-top phys-ci route-check route-check-bad early-lane early-top \
+            floorplan-check utilization-bad scan-shift-lane-spares scan-shift-spares scan-shift-bad \
+            scan-shift-spares-bad flat-timing flat-timing-bad idle-power idle-power-bad coupling-spares \
             coupling-bad equiv-spares-lane equiv-spares-top equiv-spares-bad
 
 # Each step runs on, whatever the one before gave, so one run shows every
@@ -304,52 +291,37 @@ ci:
 
 help:
 	@echo "synth-lane synth-top count      synthesis and cell counts"
-	@echo "equiv-lane equiv-top            equivalence of the netlists with the RTL"
+	@echo "equiv-lane equiv-top            equivalence of the synthesized netlists with the RTL"
 	@echo "cases cases-check model-test    reference model"
 	@echo "bench                           top-level testbench"
 	@echo "signoff-fb-lane signoff-fb-top  sign-off of the sources and bench"
 	@echo "early-lane early-top            sign-off of constraints before routing"
-	@echo "phys phys-lane phys-top         floorplan to GDS and the lane's views"
+	@echo "phys phys-lane phys-top         floorplan to GDS through the spare stage, and the"
+	@echo "                                lane's views (spares-lane spares-top for that stage)"
+	@echo "route-check route-check-bad     router violations and unrouted nets of every routing stage"
 	@echo "flat-timing                     flat timing and clock figures, both modes and corners"
 	@echo "coupling                        coupling noise of reset, test and gate-enable nets"
 	@echo "                                (COUPLING_LAYOUT, COUPLING_LEVEL)"
-	@echo "views views-check               hand-off views of release 1.2, and the top's model"
-	@echo "                                against sign-off (views-1.0, views-check-1.0 and"
-	@echo "                                views-check-bad for release 1.0)"
+	@echo "coupling-spares coupling-bad    coupling noise of control nets against the bound"
+	@echo "noise-thresholds                switching points of the control nets' receivers"
+	@echo "views views-check               hand-off views and the top's model against sign-off"
 	@echo "xcheck latency                  four-state outputs and ADC-to-DAC latency"
 	@echo "scan-shift-lane scan-shift-top  scan shift simulation of the routed netlists"
 	@echo "idle-power                      idle standard-cell power against the workload's"
 	@echo "own-checks scan-shift-bad       own checks on broken inputs (also idle-power-bad,"
-	@echo "                                flat-timing-bad)"
+	@echo "                                flat-timing-bad, scan-shift-spares-bad)"
+	@echo "flat-timing-spares              own checks of the finished levels (also"
+	@echo "                                scan-shift-lane-spares, scan-shift-spares, idle-power-spares)"
+	@echo "equiv-spares-lane               finished netlists against the RTL, functional mode"
+	@echo "equiv-spares-top                (also equiv-spares-bad)"
 	@echo "signoff-lane signoff-top        whole sign-off runs (SIGNOFF_FLAGS=--record)"
-	@echo "signoff                         release 1.2: every level to GDS, the 1.2 runs and the"
-	@echo "                                own scripts (signoff-1.1 as release 1.1 was signed off)"
-	@echo "drc-extra                       the kit's extra DRC rules on the top's GDS"
-	@echo "eco-src eco-phys                release 1.1: patched copy, ECO on the routed top"
-	@echo "signoff-eco equiv-eco           release 1.1 sign-off and equivalence"
-	@echo "flat-timing-eco scan-shift-eco  release 1.1 own checks (also idle-power-eco,"
-	@echo "                                xcheck-eco, latency-eco, eco-frozen-check)"
-	@echo "views-eco views-check-eco       release 1.1 hand-off views alone (build/eco/views)"
-	@echo "spares-lane spares-top          release 1.2: spare cells on the routed lane and top"
-	@echo "signoff-lane-spares             release 1.2 sign-off runs (also signoff-top-spares)"
-	@echo "drc-extra-spares                the kit's extra DRC rules on both 1.2 levels"
-	@echo "flat-timing-spares              release 1.2 own checks (also scan-shift-lane-spares,"
-	@echo "                                scan-shift-spares, idle-power-spares)"
-	@echo "coupling-spares coupling-bad    coupling noise of control nets against the bound"
-	@echo "noise-thresholds                switching points of the control nets' receivers"
-	@echo "equiv-spares-lane               release 1.2 routed netlists with spare cells against the"
-	@echo "equiv-spares-top                RTL, functional mode (also equiv-spares-bad)"
+	@echo "signoff                         every level to GDS, both runs and the own scripts"
+	@echo "drc-extra                       the kit's extra DRC rules on both levels"
 	@echo "spares-image                    placement pictures with the spares marked"
 	@echo "ci                              every CI step"
 
 # ============================================================================
-# Release 1.1
-# ============================================================================
-
-include flow/eco.mk
-
-# ============================================================================
-# Release 1.2
+# Spare stage
 # ============================================================================
 
 include flow/spares.mk

@@ -5,8 +5,8 @@
 
 # Sourced by the spare stage after global_route -start_incremental, with
 # $block, the proc touch and the list ::added_insts in place, and the
-# level's control_ports and control_nets from its plan. The caller legalizes
-# the new cells and routes the touched nets again.
+# level's control_ports from its plan. The caller legalizes the new cells
+# and routes the touched nets again.
 
 set long_buffer_cell  sg13g2_buf_8
 set short_buffer_cell sg13g2_buf_4
@@ -35,17 +35,32 @@ foreach port $control_ports {
 # Weak drivers of long wires
 # ============================================================================
 
-# The new buffer takes over every load of the net and starts on its driver's
-# place. Repair steps remove buffers that no limit asks for, so it is marked
-# dont_touch.
+# The new buffer takes over every load of the net and starts on its
+# driver's place. A net driven from a clock gate's enable chain keeps the
+# chain's own cells, so that the enable path stays one wire. Repair steps
+# remove buffers that no limit asks for, so the buffer is marked dont_touch.
 proc control_buffer {net cell name x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
   set output [odb::dbNet_create $::block ${name}_net]
+  set chain_net 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      set chain_net 1
     }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    if {$kept && $chain_net} {
+      continue
+    }
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $load setDoNotTouch $kept
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
@@ -57,6 +72,30 @@ proc control_buffer {net cell name x y} {
   touch $output
   return $output
 }
+
+# Nets to buffer: those of the coupling table of the start layout whose
+# estimate passes the selection level, which lies below the bound to leave
+# room for the wiring that this stage adds. Port nets are spaced instead.
+set control_nets {}
+set handle [open $::env(SPARES_COUPLING_TABLE)]
+set columns [split [gets $handle] \t]
+set net_column  [lsearch -exact $columns net]
+set held_column [lsearch -exact $columns held]
+if {$net_column < 0 || $held_column < 0} {
+  error "control nets: the coupling table has no net or held column"
+}
+while {[gets $handle line] >= 0} {
+  set fields [split $line \t]
+  set name [lindex $fields $net_column]
+  set held [lindex $fields $held_column]
+  if {![string is double -strict $held]} {
+    error "control nets: unreadable figure for $name in the coupling table"
+  }
+  if {$held > $control_select_level && $name ni $control_ports} {
+    lappend control_nets $name
+  }
+}
+close $handle
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach name $control_nets {

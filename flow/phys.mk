@@ -20,6 +20,12 @@ phys_netlist_tfb_top  := $(SYNTH_DIR)/tfb_top/tfb_top.synth.v
 phys_sdc_tfb_lane     := constraints/tfb_lane.func.sdc
 phys_sdc_tfb_top      := constraints/tfb_top.func.sdc
 
+# The spare stage finishes each level on its routed database
+SPARES_DIR      := $(BUILD)/spares
+SPARES_PHYS     := $(SPARES_DIR)/phys
+SPARES_LANE     := $(SPARES_PHYS)/tfb_lane
+SPARES_TOP      := $(SPARES_PHYS)/tfb_top
+
 LANE_VIEWS      := $(VIEW_DIR)/tfb_lane/tfb_lane.lef \
                    $(foreach corner,slow typ fast,$(VIEW_DIR)/tfb_lane/tfb_lane.$(corner).lib)
 LANE_PLACED_DEF := $(PHYS_DIR)/tfb_lane/place.def
@@ -80,7 +86,7 @@ $(PHYS_DIR)/tfb_lane/final.gds: $(PHYS_DIR)/tfb_lane/final.def flow/stream.py
 	    -rd allow_empty='RM_IHPSG13_2P_BITKIT_16x2_.*' -r flow/stream.py \
 	    > $(PHYS_DIR)/tfb_lane/stream.log 2>&1 || { tail -n 20 $(PHYS_DIR)/tfb_lane/stream.log; exit 1; }
 
-$(VIEW_DIR)/tfb_lane/tfb_lane.gds: $(PHYS_DIR)/tfb_lane/final.gds
+$(VIEW_DIR)/tfb_lane/tfb_lane.gds: $(SPARES_LANE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -96,8 +102,9 @@ $(PHYS_DIR)/tfb_top/final.gds: $(PHYS_DIR)/tfb_top/final.def $(VIEW_DIR)/tfb_lan
 	    -rd allow_empty='RM_IHPSG13_[12]P_BITKIT_16x2_.*' -r flow/stream.py \
 	    > $(PHYS_DIR)/tfb_top/stream.log 2>&1 || { tail -n 20 $(PHYS_DIR)/tfb_top/stream.log; exit 1; }
 
-# Lane abstract and timing views, read by the top's floorplan and synthesis
-LANE_VIEW_INPUTS := $(PHYS_DIR)/tfb_lane/final.odb flow/common.tcl flow/tfb_lane/abstract.tcl \
+# Lane abstract and timing views of the finished lane, read by the top's
+# floorplan and synthesis
+LANE_VIEW_INPUTS := $(SPARES_LANE)/final.odb flow/common.tcl flow/tfb_lane/abstract.tcl \
                     constraints/tfb_lane.func.sdc tools/pnr.mk
 
 $(STAMP_DIR)/views.tfb_lane: $(LANE_VIEW_INPUTS) FORCE
@@ -107,7 +114,7 @@ $(STAMP_DIR)/views.tfb_lane: $(LANE_VIEW_INPUTS) FORCE
 
 $(LANE_VIEWS) &: $(STAMP_DIR)/views.tfb_lane
 	@for corner in slow typ fast; do \
-	    $(call phys_env,tfb_lane) PHYS_CORNER=$$corner \
+	    $(call phys_env,tfb_lane) PHYS_DIR=$(SPARES_LANE) PHYS_CORNER=$$corner \
 	        $(PNR_RUN) $(PHYS_DIR)/tfb_lane/abstract.$$corner.log flow/tfb_lane/abstract.tcl > /dev/null \
 	        || { tail -n 20 $(PHYS_DIR)/tfb_lane/abstract.$$corner.log; exit 1; }; \
 	done
@@ -129,9 +136,9 @@ endef
 
 .PHONY: phys-lane phys-top phys phys-images
 
-phys-lane: $(LANE_PLACED_DEF) $(PHYS_DIR)/tfb_lane/final.gds $(LANE_VIEWS) $(VIEW_DIR)/tfb_lane/tfb_lane.gds
+phys-lane: $(LANE_PLACED_DEF) $(SPARES_LANE)/final.gds $(LANE_VIEWS) $(VIEW_DIR)/tfb_lane/tfb_lane.gds
 
-phys-top: $(TOP_PLACED_DEF) $(PHYS_DIR)/tfb_top/final.gds
+phys-top: $(TOP_PLACED_DEF) $(SPARES_TOP)/final.gds
 
 phys: phys-lane phys-top
 

@@ -103,9 +103,11 @@ set free_runs $inner_runs
 remove_fillers
 set start_insts   [dict create]
 set start_masters [dict create]
+set start_places  [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [$inst getPlacementStatus]
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_places [$inst getName] [$inst getLocation]
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -166,6 +168,106 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+set added_insts  {}
+set touched_nets [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+# ============================================================================
+# Reset and control nets
+# ============================================================================
+
+# By the names of the start layout's coupling table, so ahead of any repair
+source $flow_dir/control_nets.tcl
+
+# ============================================================================
+# Hold on the extracted layout
+# ============================================================================
+
+# The estimates of the routing stage read some long port paths slower than
+# extraction does, so hold is repaired once more on the start layout's
+# extraction, in both modes. Every net whose pins the repair changes is
+# routed again, and the repair's cells and the control buffers are
+# legalized before the clusters take their stretches.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+repair_timing -hold -hold_margin $extracted_hold_margin
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $extracted_hold_margin
+read_constraints
+set_propagated_clock [all_clocks]
+set repaired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    touch $net
+    incr repaired
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]] && ![string match spare_* [$inst getName]] \
+      && [lsearch -exact $added_insts $inst] < 0} {
+    lappend added_insts $inst
+  }
+}
+puts "SPARES: hold repair changed $repaired nets"
+report_worst_slack -min
+
+# The repair's cells take their sites now, out of the free stretches that
+# the clusters are packed into
+proc set_start_cells {status} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_insts $name] && [dict get $::start_insts $name] eq "PLACED"} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+set_start_cells LOCKED
+detailed_placement
+set_start_cells PLACED
+foreach inst $added_insts {
+  set box [$inst getBBox]
+  set runs {}
+  foreach run $free_runs {
+    lassign $run ry x0 x1 orient
+    if {$ry != [$box yMin] || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      lappend runs $run
+      continue
+    }
+    if {[$box xMin] > $x0} {
+      lappend runs [list $ry $x0 [$box xMin] $orient]
+    }
+    if {[$box xMax] < $x1} {
+      lappend runs [list $ry [$box xMax] $x1 $orient]
+    }
+  }
+  set free_runs $runs
+}
 
 # ============================================================================
 # Clusters
@@ -331,8 +433,10 @@ set tie_insts   {}
 set tie_nets    {}
 set cluster_members [dict create]
 set cluster_index 0
-foreach site $sites {
-  lassign $site x y kinds
+
+proc add_cluster {x y kinds} {
+  global block db tie_fanout spare_insts tie_insts tie_nets cluster_members cluster_index \
+    spare_tie_cell spare_tie_pin
   set members {}
   set inputs {}
   foreach {master_name count} $kinds {
@@ -373,32 +477,84 @@ foreach site $sites {
   dict set cluster_members $cluster_index $members
   incr cluster_index
 }
-puts "SPARES: $cluster_index clusters, [llength $spare_insts] spares, [llength $tie_insts] tie cells"
 
-# ============================================================================
-# Reset and control nets
-# ============================================================================
-
-set added_insts  {}
-set touched_nets [dict create]
-
-proc touch {net} {
-  if {$net ne "NULL"} {
-    dict set ::touched_nets [$net getName] 1
-  }
+foreach site $sites {
+  add_cluster {*}$site
 }
 
-source $flow_dir/control_nets.tcl
+# A cluster packed into a channel of scattered single sites between
+# macros spreads far beyond its window. Such a cluster is packed again in
+# a tight block of rows at its window, and the cells around it are let
+# move aside when the new cells are legalized. The larger sets beside the
+# RLS engine stay as packed.
+set crowded_sites {}
+set spread_limit [expr {round($spare_spread * $dbu)}]
+set cluster_size [llength [dict get $cluster_members 0]]
+dict for {index members} $cluster_members {
+  if {[llength $members] != $cluster_size} {
+    continue
+  }
+  set x0 ""
+  foreach inst $members {
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {($x1 - $x0) + ($y1 - $y0) <= $spread_limit} {
+    continue
+  }
+  lassign [lindex $sites $index] site_x site_y
+  set row_step [expr {round($row_height * $dbu)}]
+  set row_y    [expr {($site_y - [$die yMin]) / $row_step * $row_step + [$die yMin]}]
+  set row_width [expr {round($spare_block_width * $dbu)}]
+  set x [expr {$site_x - $row_width / 2}]
+  set y $row_y
+  foreach inst $members {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $site_x + $row_width / 2} {
+      set x [expr {$site_x - $row_width / 2}]
+      set y [expr {$y + $row_step}]
+    }
+    $inst setLocation [expr {$x - $x % $site_step}] $y
+    set x [expr {$x + $width}]
+  }
+  lappend crowded_sites [list $site_x [expr {($row_y + $y) / 2}]]
+  puts [format "SPARES: cluster %02d spread over %.1f um, packed again at %.1f %.1f" $index \
+    [expr {double(($x1 - $x0) + ($y1 - $y0)) / $dbu}] [expr {$site_x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+}
+
+
+puts "SPARES: $cluster_index clusters, [llength $spare_insts] spares, [llength $tie_insts] tie cells"
+
+
 
 # ============================================================================
 # Legal places
 # ============================================================================
 
-# Cells of the start database are locked, so only the new cells move
+# Cells of the start database are locked, so only the new cells move,
+# but for the cells around a cluster packed again, which make room for it
 proc lock_start_cells {status} {
+  set room [expr {round($::spare_room_radius * $::dbu)}]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::start_insts $name] && [dict get $::start_insts $name] eq "PLACED"} {
+    if {![dict exists $::start_insts $name] || [dict get $::start_insts $name] ne "PLACED"} {
+      continue
+    }
+    lassign [center_of $inst] x y
+    set near 0
+    foreach site $::crowded_sites {
+      if {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) <= $room} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
       $inst setPlacementStatus $status
     }
   }
@@ -414,10 +570,21 @@ foreach inst [concat $spare_insts $tie_insts] {
   set_dont_touch [$inst getName]
 }
 
-# Nets of new cells and of cells whose pins changed
+# Nets of new cells, of cells whose pins changed and of cells that moved
 foreach net $tie_nets {
   touch $net
 }
+set moved 0
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "SPARES: $moved cells moved aside"
 foreach inst $added_insts {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
@@ -501,6 +668,7 @@ puts $handle [format "%-28s %8.1f um (%s)" largest_distance [expr {double($large
 puts $handle [format "%-28s %8.1f um" largest_cluster_box [expr {double($largest_spread) / $dbu}]]
 puts $handle [format "%-28s %8.2f %%" utilization_before [expr {100.0 * $start_cell_area / $free_area}]]
 puts $handle [format "%-28s %8.2f %%" utilization_after [expr {100.0 * $end_cell_area / $free_area}]]
+puts $handle [format "%-28s %8d" cells_moved $moved]
 puts $handle [format "%-28s %8d" nets_to_route $rerouted]
 puts $handle [join $cluster_lines "\n"]
 close $handle

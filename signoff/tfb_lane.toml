@@ -7,7 +7,7 @@ include = "signoff/tfb_lane.limits.toml"
 design = "designs/tfb_lane.json"
 
 [vars]
-layout = "build/phys/tfb_lane/final"
+layout = "build/spares/phys/tfb_lane/final"
 
 [files]
 synth = "build/synth/tfb_lane/tfb_lane.synth.v"

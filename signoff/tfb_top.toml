@@ -10,7 +10,7 @@ design = "designs/tfb_top.json"
 patience = 3
 
 [vars]
-layout = "build/phys/tfb_top/final"
+layout = "build/spares/phys/tfb_top/final"
 lane_views = "build/views/tfb_lane"
 
 [files]

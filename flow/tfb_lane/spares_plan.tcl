@@ -17,6 +17,11 @@ set spare_window          40.0
 set spare_reach           80.0
 set spare_room            300.0
 
+# A cluster spread over more than the spread above is packed again in rows
+# this wide at its window, and cells this near, in x plus y, move aside
+set spare_block_width     40.0
+set spare_room_radius     60.0
+
 # No spare stands nearer the die edge than this, twice the 5 um band of
 # wiring that the level's abstract keeps
 set spare_edge_margin     10.0
@@ -44,7 +49,8 @@ set spare_tie_pin         L_LO
 
 # Control nets
 
-# Nets whose coupling noise passed the bound in the report on the start
-# database, by its names: ports get wider spacing, weak drivers a buffer
+# Ports get wider spacing. Other nets whose estimate in the coupling table
+# of the start layout passes the selection level, 0.05 below the bound of
+# 0.40, get a buffer at their driver.
 set control_ports         {}
-set control_nets          { net378 net362 net332 _16862_ net326 }
+set control_select_level  0.35
