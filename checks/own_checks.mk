@@ -104,6 +104,43 @@ latency-bad:
 	$(call own_expect_fail,latency-bad,$(OWN_DIR)/latency-bad,^latency 13 cycles$$)
 
 # ============================================================================
+# Router violations and unwired nets
+# ============================================================================
+
+# Every routing stage of both levels: the router's violation reports and the
+# stage's routed layout. A miss stops CI unless signoff/pending lists it.
+ROUTE_CHECK := $(OWN_PIN) $(PYTHON) checks/route_check.py
+
+.PHONY: route-check route-check-bad
+
+route-check:
+	@failed=0; \
+	for level in tfb_lane tfb_top; do \
+	    $(ROUTE_CHECK) --name $$level.route --drc $(PHYS_DIR)/$$level/reports/route.drc.rpt \
+	        --def $(PHYS_DIR)/$$level/final.def || failed=1; \
+	    $(ROUTE_CHECK) --name $$level.spares --drc $(SPARES_PHYS)/$$level/reports/spares.route.drc.rpt \
+	        --def $(SPARES_PHYS)/$$level/final.def || failed=1; \
+	done; exit $$failed
+
+# Broken inputs, written by hand: a report with two violations, one with a
+# line of no known form, and a layout with a net that has no wiring
+ROUTE_CASES := tests/cases/route_check
+
+route-check-bad:
+	@mkdir -p $(OWN_DIR)
+	@if $(ROUTE_CHECK) --name bad --drc $(ROUTE_CASES)/violations.drc.rpt --def $(ROUTE_CASES)/unwired.def \
+	    > $(OWN_DIR)/route-check-bad.log 2>&1; then echo "route-check-bad: FAIL, the broken case passed"; exit 1; fi
+	@grep '^FAIL' $(OWN_DIR)/route-check-bad.log
+	@grep -q '^FAIL violations .*: 2 (1 Metal Spacing, 1 Short)' $(OWN_DIR)/route-check-bad.log \
+	    && grep -q '^FAIL unwired .*: 1 of 3 nets (first: second_out)' $(OWN_DIR)/route-check-bad.log \
+	    || { echo "route-check-bad: FAIL, a violation or the unwired net was not found"; exit 1; }
+	@if $(ROUTE_CHECK) --name bad --drc $(ROUTE_CASES)/unparsed.drc.rpt --def $(ROUTE_CASES)/unwired.def \
+	    > $(OWN_DIR)/route-check-unparsed.log 2>&1; then echo "route-check-bad: FAIL, the unparsed report passed"; exit 1; fi
+	@grep '^FAIL inputs: .*unparsed line' $(OWN_DIR)/route-check-unparsed.log \
+	    || { echo "route-check-bad: FAIL, the unparsed line went unnoticed"; exit 1; }
+	@echo "route-check-bad: PASS, the check failed on every broken input"
+
+# ============================================================================
 # Standard-cell utilization
 # ============================================================================
 
