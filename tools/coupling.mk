@@ -5,7 +5,7 @@
 
 # Any routed layout, .odb or .def, of either level
 COUPLING_LEVEL  ?= tfb_top
-COUPLING_LAYOUT ?= $(BUILD)/eco/phys/tfb_top/final.odb
+COUPLING_LAYOUT ?= $(BUILD)/spares/phys/tfb_top/final.odb
 COUPLING_DIR    ?= $(BUILD)/coupling/$(COUPLING_LEVEL)
 
 # Reads finished layouts only, on the cores and threads of the layout stages

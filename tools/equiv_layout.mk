@@ -124,9 +124,9 @@ equiv-spares-lane: $(SPARES_LANE)/final.v
 	$(call equiv_layout_run,$(SPARES_EQUIV_DIR)/tfb_lane,tfb_lane,$(LANE_RTL),$<,$(LANE_MACROS),,clk,$(SPARES_HOLD),$(SPARES_PORTS_OFF))
 	$(call equiv_layout_expect,equiv-spares-lane,$(SPARES_EQUIV_DIR)/tfb_lane,0,Verdict: EQUIVALENT \(exit 0\))
 
-# The top is proved against the release 1.1 RTL, with the lanes as boxes
+# The top is proved with the lanes as boxes
 equiv-spares-top: $(SPARES_TOP)/final.v
-	$(call equiv_layout_run,$(SPARES_EQUIV_DIR)/tfb_top,tfb_top,$(ECO_TOP_RTL),$<,$(TOP_MACROS),tfb_lane,core_clk pclk,$(SPARES_HOLD),$(SPARES_PORTS_OFF))
+	$(call equiv_layout_run,$(SPARES_EQUIV_DIR)/tfb_top,tfb_top,$(TOP_SYNTH_RTL),$<,$(TOP_MACROS),tfb_lane,core_clk pclk,$(SPARES_HOLD),$(SPARES_PORTS_OFF))
 	$(call equiv_layout_expect,equiv-spares-top,$(SPARES_EQUIV_DIR)/tfb_top,0,Verdict: EQUIVALENT \(exit 0\))
 
 # The broken lane must fail with a difference on the port, not end without
