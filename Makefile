@@ -202,7 +202,7 @@ drc-extra:
 # they are written from, and the kit's extra DRC rules last, because they
 # need most of the memory.
 SIGNOFF_STEPS := phys route-check signoff-lane signoff-top flat-timing-spares scan-shift-lane-spares \
-                 scan-shift-spares idle-power-spares coupling-spares xcheck latency floorplan-check \
+                 scan-shift-spares idle-power-spares coupling-spares xcheck latency floorplan-check clock-layers \
                  equiv-spares-lane equiv-spares-top views views-check drc-extra
 SIGNOFF_LOG   := $(BUILD)/signoff_all
 
@@ -258,7 +258,7 @@ floorplan-check:
 
 CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
             latency-bad synth-lane synth-top phys-ci route-check route-check-bad early-lane early-top \
-            floorplan-check utilization-bad scan-shift-lane-spares scan-shift-spares scan-shift-bad \
+            floorplan-check floorplan-rules-bad clock-layers utilization-bad scan-shift-lane-spares scan-shift-spares scan-shift-bad \
             scan-shift-spares-bad flat-timing flat-timing-bad idle-power idle-power-bad coupling-spares \
             coupling-bad equiv-spares-lane equiv-spares-top equiv-spares-bad
 

@@ -28,9 +28,11 @@ SW_CORNER_SHARE = 0.10
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5",
                "TopMetal1", "TopMetal2"]
 LEVEL_LAYERS = {
-    "tfb_lane": {"signal": "Metal5", "supply": "TopMetal1"},
-    "tfb_top": {"signal": "TopMetal2", "supply": "TopMetal2"},
+    "tfb_lane": {"signal": "Metal5", "supply": "TopMetal1", "clock": "Metal2-Metal5"},
+    "tfb_top": {"signal": "TopMetal2", "supply": "TopMetal2", "clock": "Metal5-TopMetal1"},
 }
+CLOCK_LAYER_SHARE = 0.90
+CLOCK_RULE_FACTOR = 2.0
 LANE_PLACEMENT = {
     "u_lane0": ("N", "west", "south"),
     "u_lane1": ("FN", "east", "south"),
@@ -179,9 +181,11 @@ def read_def(path):
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         layout.pins[match.group(1)] = {
             "net": match.group(2),
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else "",
             "layers": layers,
             "x": int(place.group(2)) * scale if place else None,
             "y": int(place.group(3)) * scale if place else None,
@@ -341,9 +345,9 @@ def flow_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -579,12 +583,12 @@ def check_pins(report, level, layout, interface):
 def check_layers(report, level, layout, settings):
     wanted = LEVEL_LAYERS[level]
     signal_top = settings.get("signal_layers", "").split("-")[-1]
-    clock_top = settings.get("clock_layers", "").split("-")[-1]
+    clock = settings.get("clock_layers", "")
     supply = settings.get("supply_pin_layer", "")
-    report.item("layers.settings", signal_top == wanted["signal"] and clock_top == wanted["signal"] and
+    report.item("layers.settings", signal_top == wanted["signal"] and clock == wanted["clock"] and
                 supply == wanted["supply"],
-                f"signal to {signal_top}, clock to {clock_top}, supply pins on {supply} "
-                f"(wants {wanted['signal']}, {wanted['supply']})")
+                f"signal to {signal_top}, clock {clock}, supply pins on {supply} "
+                f"(wants {wanted['signal']}, {wanted['clock']}, {wanted['supply']})")
 
     limit = layer_index(wanted["signal"])
     high_pins = [name for name, pin in layout.pins.items() if pin["use"] not in {"POWER", "GROUND"} and
@@ -600,6 +604,201 @@ def check_layers(report, level, layout, settings):
     report.item("layers.supply", pin_layers == [wanted["supply"]] and grid_top == layer_index(wanted["supply"]),
                 f"supply pins on {pin_layers}, grid up to "
                 f"{LAYER_ORDER[grid_top] if grid_top >= 0 else 'nothing'}")
+
+
+# ============================================================================
+# Clock rule and enable chains of the finished layouts
+# ============================================================================
+
+def tech_rules(path):
+    """Default width and least spacing of each routing layer of a technology LEF."""
+    rules = {}
+    layer = None
+    routing = False
+    in_table = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if re.match(r"^LAYER \S+\s*$", line):
+                layer, routing, in_table = words[1], False, False
+                rules[layer] = {}
+            elif layer is None:
+                continue
+            elif words[0] == "TYPE":
+                routing = words[1] == "ROUTING"
+            elif words[0] == "SPACINGTABLE":
+                in_table = True
+            elif words[0] == "WIDTH" and len(words) == 2 and not in_table:
+                rules[layer]["width"] = float(words[1])
+            elif words[0] == "WIDTH" and in_table and "spacing" not in rules[layer]:
+                rules[layer]["spacing"] = float(words[2])
+            elif words[0] == "SPACING" and len(words) == 2 and "spacing" not in rules[layer]:
+                rules[layer]["spacing"] = float(words[1])
+            elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+                if not routing:
+                    del rules[layer]
+                layer = None
+    return rules
+
+
+def net_records(path):
+    """Each net's flags and wire length by layer, read line by line."""
+    records = {}
+    rules = {}
+    in_nets = False
+    in_rules = False
+    rule = None
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NONDEFAULTRULES"):
+                in_rules = True
+                continue
+            if in_rules:
+                if line.startswith("END NONDEFAULTRULES"):
+                    in_rules = False
+                    continue
+                start = re.match(r"^\s*- (\S+)", line)
+                if start:
+                    rule = start.group(1)
+                    rules[rule] = {}
+                layer = re.search(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", line)
+                if layer and rule:
+                    rules[rule][layer.group(1)] = (int(layer.group(2)), int(layer.group(3)))
+                continue
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if line.startswith("END NETS"):
+                break
+            start = re.match(r"^\s*- (\S+)", line)
+            if start:
+                name = start.group(1)
+                records[name] = {"clock": False, "rule": None, "length": {}}
+            if name is None:
+                continue
+            record = records[name]
+            if "+ USE CLOCK" in line:
+                record["clock"] = True
+            ndr = re.search(r"\+ NONDEFAULTRULE (\S+)", line)
+            if ndr:
+                record["rule"] = ndr.group(1)
+            wire = re.search(r"(?:ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
+            if wire:
+                x0, y0 = int(wire.group(2)), int(wire.group(3))
+                x1 = x0 if wire.group(4) == "*" else int(wire.group(4))
+                y1 = y0 if wire.group(5) == "*" else int(wire.group(5))
+                record["length"][wire.group(1)] = record["length"].get(wire.group(1), 0) + abs(x1 - x0) + abs(y1 - y0)
+    return rules, records
+
+
+def clock_rule_nets(layout, masters, records):
+    """Clock nets of the trunk and tree above the leaves: no register or memory clock pin among their
+    loads, and no output port, which leaves out the forwarded clock's wire to its pin."""
+    nets = []
+    for name, record in records.items():
+        if not record["clock"]:
+            continue
+        at_register = False
+        for instance, pin in layout.nets.get(name, []):
+            if instance == "PIN" and layout.pins.get(pin, {}).get("direction") == "OUTPUT":
+                at_register = True
+                break
+            if instance == "PIN" or instance not in layout.components:
+                continue
+            master = masters[layout.components[instance]["master"]]
+            if master.name == "tfb_lane" or master.pins.get(pin, {}).get("direction") != "INPUT":
+                continue
+            if master.name.startswith("RM_IHPSG13_") or ("CLK" in master.pins and "lgcp" not in master.name):
+                at_register = True
+                break
+        if not at_register:
+            nets.append(name)
+    return nets
+
+
+def check_clock_rule(report, layout, masters, settings, records, rules, tech):
+    rule_name = settings.get("clock_rule", "")
+    rule = rules.get(rule_name)
+    if not rule:
+        report.item("clock_rule.widths", False, f"no rule {rule_name!r} in the layout")
+        return
+    dbu = layout.dbu
+    wrong = []
+    for layer in ("Metal5", "TopMetal1"):
+        width, spacing = rule.get(layer, (0, 0))
+        want = (round(CLOCK_RULE_FACTOR * tech[layer]["width"] * dbu),
+                round(CLOCK_RULE_FACTOR * tech[layer]["spacing"] * dbu))
+        if (width, spacing) != want:
+            wrong.append(f"{layer} {width}/{spacing} for {want[0]}/{want[1]}")
+    report.item("clock_rule.widths", not wrong,
+                f"{rule_name} doubles width and spacing on Metal5 and TopMetal1" if not wrong
+                else "; ".join(wrong))
+    nets = clock_rule_nets(layout, masters, records)
+    without = [name for name in nets if records[name]["rule"] != rule_name]
+    trunk = [name for name in nets if name.startswith(("clock_trunk_", "clock_arm_"))]
+    report.item("clock_rule.nets", not without and len(trunk) >= 2,
+                f"{len(nets) - len(without)} of {len(nets)} trunk and tree nets above the leaves carry "
+                f"{rule_name}, {len(trunk)} of them trunk and arms"
+                + (f"; without: {without[:5]}" if without else ""))
+
+
+def clock_layer_share(layout, masters, records):
+    nets = clock_rule_nets(layout, masters, records)
+    total = 0
+    upper = 0
+    for name in nets:
+        for layer, length in records[name]["length"].items():
+            total += length
+            if layer in ("Metal5", "TopMetal1"):
+                upper += length
+    return nets, total / layout.dbu, upper / layout.dbu
+
+
+def enable_chain(layout, masters, pin_net, gate):
+    """Enable register of a gate and the cells between them, gate side first."""
+    chain = []
+    net = pin_net.get((gate, "GATE"))
+    for _ in range(4):
+        drivers = [instance for instance, pin in layout.nets.get(net, [])
+                   if instance in layout.components
+                   and masters[layout.components[instance]["master"]].pins.get(pin, {}).get("direction") == "OUTPUT"]
+        if len(drivers) != 1:
+            raise ValueError(f"enable net {net} of {gate} has {len(drivers)} drivers")
+        driver = drivers[0]
+        chain.append(driver)
+        master = masters[layout.components[driver]["master"]]
+        if "CLK" in master.pins:
+            return chain
+        if not (PASS_THROUGH_CELLS.match(master.name) or INVERTING_CELLS.match(master.name)):
+            raise ValueError(f"{driver} ({master.name}) in the enable chain of {gate} is no register, buffer or inverter")
+        net = pin_net.get((driver, "A"))
+    raise ValueError(f"no register within 4 cells of {gate}")
+
+
+def check_enable_chains(report, layout, masters, settings):
+    gates = settings.get("region_gates", settings.get("datapath_gate", "")).split()
+    limit = float(settings.get("enable_chain_limit", "0"))
+    pin_net = {}
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+    spreads = []
+    for gate in gates:
+        if gate not in layout.components:
+            raise ValueError(f"no gate {gate}")
+        chain = enable_chain(layout, masters, pin_net, gate)
+        origin = layout.components[gate]
+        spread = max(abs(layout.components[cell]["x"] - origin["x"]) + abs(layout.components[cell]["y"] - origin["y"])
+                     for cell in chain)
+        spreads.append((gate, chain[-1], spread))
+    report.item("enable_chains", bool(spreads) and limit > 0 and all(spread <= limit for _, _, spread in spreads),
+                ", ".join(f"{register} {spread:.1f} um from {gate}" for gate, register, spread in spreads)
+                + f" (at most {limit:.0f} um)")
 
 
 def clock_root(layout, masters, pin_net, drivers, net):
@@ -775,6 +974,15 @@ def check_level(report, level, arguments, masters):
     check_layers(report, level, layout, settings)
     check_scan(report, level, layout, masters)
 
+    finished = read_def(arguments.finished[level])
+    check_enable_chains(report, finished, masters, settings)
+    if level == "tfb_top":
+        rules, records = net_records(arguments.finished[level])
+        check_clock_rule(report, finished, masters, settings, records, rules, tech_rules(arguments.tech_lef))
+        nets, total, upper = clock_layer_share(finished, masters, records)
+        report.note("clock_layers", f"{upper:.0f} of {total:.0f} um of the {len(nets)} trunk and tree nets "
+                    f"on Metal5 and TopMetal1 ({100.0 * upper / max(total, 1.0):.1f}%, make clock-layers)")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Hold placed layouts to the floorplan and scan targets.")
@@ -783,12 +991,18 @@ def main():
     parser.add_argument("--top-def", default="build/phys/tfb_top/place.def")
     parser.add_argument("--lane-lef", default="build/views/tfb_lane/tfb_lane.lef")
     parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--lane-finished", default="build/spares/phys/tfb_lane/final.def")
+    parser.add_argument("--top-finished", default="build/spares/phys/tfb_top/final.def")
+    parser.add_argument("--clock-layers", action="store_true",
+                        help="hold the top's trunk and tree to Metal5 and TopMetal1 alone")
     arguments = parser.parse_args()
     arguments.layout = {"tfb_lane": arguments.lane_def, "tfb_top": arguments.top_def}
+    arguments.finished = {"tfb_lane": arguments.lane_finished, "tfb_top": arguments.top_finished}
     levels = arguments.level or ["tfb_lane", "tfb_top"]
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+    arguments.tech_lef = os.path.join(platform, "lef", "sg13g2_tech.lef")
     lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
     for memories in LEVEL_MEMORIES.values():
         lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{master}.lef") for master in memories]
@@ -803,6 +1017,19 @@ def main():
     except (OSError, ValueError) as error:
         report.item("inputs", False, str(error))
         return 1
+    if arguments.clock_layers:
+        try:
+            finished = read_def(arguments.finished["tfb_top"])
+            _, records = net_records(arguments.finished["tfb_top"])
+            nets, total, upper = clock_layer_share(finished, masters, records)
+            share = upper / total if total else 0.0
+            report.item("tfb_top.clock_layers", bool(nets) and share >= CLOCK_LAYER_SHARE,
+                        f"{upper:.0f} of {total:.0f} um of the {len(nets)} trunk and tree nets on Metal5 and "
+                        f"TopMetal1, {100.0 * share:.1f}% (at least {100.0 * CLOCK_LAYER_SHARE:.0f}%)")
+        except (OSError, ValueError, KeyError) as error:
+            report.item("tfb_top.clock_layers", False, f"{type(error).__name__}: {error}")
+        print(f"clock layer check: {report.failures} failed")
+        return 1 if report.failures else 0
     for level in levels:
         try:
             check_level(report, level, arguments, masters)

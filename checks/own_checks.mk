@@ -141,6 +141,40 @@ route-check-bad:
 	@echo "route-check-bad: PASS, the check failed on every broken input"
 
 # ============================================================================
+# Clock rule and enable chains
+# ============================================================================
+
+# Broken inputs: the finished top with the clock rule taken off the first
+# trunk net, and the finished lane with the datapath enable register moved
+# 100 um from its gate. Each must fail its own item alone.
+RULES_BAD := $(OWN_DIR)/floorplan-rules-bad
+
+.PHONY: floorplan-rules-bad clock-layers
+
+floorplan-rules-bad:
+	@rm -rf $(RULES_BAD)
+	@mkdir -p $(RULES_BAD)
+	sed 's/^\(    - clock_trunk_1_net .*\) + NONDEFAULTRULE clock_double/\1/' $(SPARES_TOP)/final.def > $(RULES_BAD)/top.def
+	@test "$$(diff $(SPARES_TOP)/final.def $(RULES_BAD)/top.def | grep -c '^>')" = 1 \
+	    || { echo "floorplan-rules-bad: the rule was not taken off one net"; exit 1; }
+	awk '/^    - run\$$_DFF_PP1_ / { $$8 = $$8 + 100000 } { print }' $(SPARES_LANE)/final.def > $(RULES_BAD)/lane.def
+	@test "$$(diff $(SPARES_LANE)/final.def $(RULES_BAD)/lane.def | grep -c '^>')" = 1 \
+	    || { echo "floorplan-rules-bad: the register was not moved"; exit 1; }
+	$(OWN_PIN) $(PYTHON) checks/floorplan_check.py --top-finished $(RULES_BAD)/top.def \
+	    --lane-finished $(RULES_BAD)/lane.def > $(RULES_BAD)/run.log 2>&1 || true
+	@grep -E '^FAIL' $(RULES_BAD)/run.log || true
+	@if [ "$$(grep -c '^FAIL' $(RULES_BAD)/run.log)" = 2 ] && grep -q '^FAIL clock_rule.nets: .*without: .*clock_trunk_1_net' $(RULES_BAD)/run.log \
+	    && grep -q '^FAIL enable_chains: run' $(RULES_BAD)/run.log; then \
+	    echo "floorplan-rules-bad: PASS, each broken layout failed its item alone"; \
+	else \
+	    echo "floorplan-rules-bad: FAIL, see $(RULES_BAD)/run.log"; exit 1; \
+	fi
+
+# Trunk and tree of the top on Metal5 and TopMetal1
+clock-layers:
+	$(OWN_PIN) $(PYTHON) checks/floorplan_check.py --clock-layers
+
+# ============================================================================
 # Standard-cell utilization
 # ============================================================================
 
