@@ -147,18 +147,25 @@ Access                                       Wait states
 ``ID``                                       0
 Other offset (``pslverr``)                   0
 Core register, core in reset                 0, with ``pslverr``
-Core register                                4 to 6 at the nominal clocks
+Core register                                4 to 6
+Core register, right after a core access     5 to 9
 ===========================================  ==================================
 
-A core-register access raises a level request, which reaches the core through
-a two-stage synchronizer. The register file carries the access out in its
-next cycle, or in two cycles for a gain write, and raises an acknowledge,
-which returns through a two-stage synchronizer on pclk and sets ``pready``.
-The acknowledge rises 4 to 6 core_clk cycles after the request, up to 47 ns,
-and ``pready`` follows 2 to 3 pclk edges later, which gives the 4 to 6 wait
-states. The request then falls, and the next core access starts only after the
-acknowledge has fallen too. Back-to-back core accesses are therefore carried
-out one at a time and in order, each within the same 4 to 6 wait states.
+A core-register access raises a level request at the pclk edge that ends its
+setup cycle, or at the first later edge at which the acknowledge of the
+previous access is seen low. The request reaches the core through a two-stage
+synchronizer. The register file carries the access out in its next cycle, or
+in two cycles for a gain write, and raises an acknowledge, which returns
+through a two-stage synchronizer on pclk and sets ``pready``. The acknowledge
+rises 4 to 6 core_clk cycles after the request, up to 47 ns, and ``pready``
+follows 2 to 3 pclk edges later, which gives the 4 to 6 wait states. The
+request falls with ``pready``, and the acknowledge falls after it. Core
+accesses are therefore carried out one at a time and in order. An access
+whose setup cycle directly follows the last cycle of another core access
+still sees that acknowledge high, so its request rises 1 to 3 edges late and
+it takes 5 to 9 wait states. After 3 idle cycles or more the acknowledge is
+always seen low. These counts hold over the range of clock frequencies given
+in the specification, section 8.3.
 
 4.2 During resets
 -----------------

@@ -749,6 +749,24 @@ Reset           core_clk       pclk           Binding need
 The core reset is specified in core_clk cycles (125.8 ns) and the APB reset in
 pclk cycles (100 ns). The other column gives the same time in the other clock.
 
+These minimums, and the wait states of the interface description, section
+4.1, hold while the pclk period lies between 2 and 3 core_clk periods, with
+neither clock faster than signed off (section 10.1). With core_clk at
+127.15 MHz, pclk can therefore run from 42.4 MHz to 50 MHz, and with pclk at
+50 MHz, core_clk from 100 MHz to 127.15 MHz. The acknowledge of a core access
+rises more than 3 and at most 6 core_clk periods after the request. A pclk
+period of at most 3 core_clk periods keeps it from reaching the first pclk
+edge after the request, which sets the least wait. One of at least 2 core_clk
+periods lets the third edge take it, or the fourth where the synchronizer
+resolves late, which sets the most. It also keeps the fall of the
+acknowledge, at most 4 core_clk periods after the request falls, within 2
+pclk periods, which bounds the wait of an access right after another. In
+this range the core reset needs at most 4 x 3 - 2 = 10 core_clk cycles, and
+the 5 pclk cycles of the APB reset are at least 10 core_clk cycles, twice the
+5 that end a cut-off handshake. A slower pclk needs ``core_rst_n`` for at
+least 4 pclk cycles as well, and a core access can then take one wait state
+fewer.
+
 core_clk must run during both resets and for the release. A core-register
 access while core_clk is stopped and the core is not in reset is never
 answered.
@@ -891,17 +909,22 @@ after its observation is not written (section 6.5).
 10.1 Clocks and modes
 ---------------------
 
-The clocks are named as below in every constraint file and limit.
+The clocks are named as below in every constraint file and limit. The
+period is the signed-off one and the shortest allowed. A clock can run slower,
+up to the longest period listed, the range in which the reset minimums and the
+APB wait states hold (section 8.3).
 
-==========  ==========================================  ========  ==========
-Clock       Source                                      Period    Mode
-==========  ==========================================  ========  ==========
-core_clk    port ``core_clk``, southwest corner         7.864 ns  func
-dac_clk     generated on port ``dac_clk``, core_clk     7.864 ns  func
+==========  ==========================================  ========  ======================  ==========
+Clock       Source                                      Period    Longest period          Mode
+==========  ==========================================  ========  ======================  ==========
+core_clk    port ``core_clk``, southwest corner         7.864 ns  half the pclk period    func
+                                                                  (10.0 ns)
+dac_clk     generated on port ``dac_clk``, core_clk     7.864 ns  as core_clk             func
             divided by 1
-pclk        port ``pclk``, asynchronous to core_clk     20.0 ns   func
-scan_clk    port ``core_clk`` at 25 MHz                 40.0 ns   scan_shift
-==========  ==========================================  ========  ==========
+pclk        port ``pclk``, asynchronous to core_clk     20.0 ns   3 core_clk periods      func
+                                                                  (23.6 ns)
+scan_clk    port ``core_clk`` at 25 MHz                 40.0 ns   --                      scan_shift
+==========  ==========================================  ========  ======================  ==========
 
 The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0.
 In ``scan_shift`` both are 1, and the clock mux ``u_clock/u_apb_clock_mux``
