@@ -296,7 +296,14 @@ rule that excludes them.
 +------------------------------------+----------------------------------------------------+
 | ``STATUS`` or ``UPDATES`` read     | The value in the core cycle in which the access is |
 | while the flags or the count       | carried out. An update counts at its write-back.   |
-| change                             |                                                    |
+| change                             | ``INIT_DONE`` is set one edge after the lanes'     |
+|                                    | ``sts_init_done`` and the RLS's ``init_done`` are  |
+|                                    | all set, and a ``MARKER_ERR`` bit one edge after   |
+|                                    | its lane's ``sts_marker_err``. ``HIST_VALID`` is   |
+|                                    | the kick merge's edge-10 copy of each lane's       |
+|                                    | ``sts_hist_valid``, ``COMMIT_BUSY`` the OR of the  |
+|                                    | lanes' own flags and ``RLS_ACTIVE`` the enable     |
+|                                    | register ``rls_clock_on``.                         |
 +------------------------------------+----------------------------------------------------+
 | ``COMMIT``, then a ``STATUS`` read | ``COMMIT_BUSY`` is already set, because the lanes  |
 |                                    | set it within 3 core cycles, sooner than the next  |

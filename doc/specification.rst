@@ -173,9 +173,11 @@ Tap writes go to shadow registers. A commit copies all shadow taps to the
 active set at the edge at which slot 0 enters the edge-4 register (x(n)), so
 every slot of one turn uses one tap set. While the lane is unaligned a commit
 takes effect at once, and so does a commit while the datapath region is
-stopped. ``sts_commit_busy`` is set from the commit until the copy. A
-commit while one is pending leaves one commit pending. A shadow write
-in the same cycle as the copy lands in the shadow register after the copy.
+stopped. A commit pending when the region stops is copied at the stop, at the
+first edge that the gate holds back from the region. ``sts_commit_busy`` is
+set from the commit until the copy. A commit while one is pending leaves one
+commit pending. A shadow write in the same cycle as the copy lands in the
+shadow register after the copy.
 
 5 Top datapath
 ==============
@@ -202,12 +204,15 @@ kick, so the probed kick never passes ``KICK_LIMIT`` and the probe is always
 applied exactly. Both steps lie in the same stage, so the latency stays 12
 cycles.
 
-The probe is added only while the probe is enabled, that is ``A`` is not 0
-and is at most both limits, the RLS runs with ``ADAPT_EN`` set and the switch
-is closed. The applied kick then passes the feedback switch. The switch is
-closed, and the kick applied, only while ``CTRL.FB_EN`` is set,
-initialisation has ended and all four lanes report history valid in that
-cycle. Otherwise the applied kick is 0.
+The probe is added only where the slot was marked in stage 0 (section 6.2),
+the probe is enabled, that is ``A`` is not 0 and is at most both limits, and
+the switch is closed, all three tested at edge 11. Marks are made only while
+stage 0 holds ``ADAPT_EN`` set, but ``ADAPT_EN`` is not tested again, so a
+mark is applied even where ``ADAPT_EN`` has been cleared since. The applied
+kick then passes the feedback switch. The switch is closed, and the kick
+applied, only while ``CTRL.FB_EN`` is set, initialisation has ended and all
+four lanes report history valid in that cycle. Otherwise the applied kick
+is 0.
 
 When the marked kick leaves the switch, the signs and ``FLAG`` are written
 into the slot's covariance word (section 6.4). ``FLAG`` is set when the
@@ -305,11 +310,11 @@ every eight turns.
 The signs come from a 16-bit Fibonacci LFSR in the kick merge with the
 polynomial ``x^16 + x^14 + x^13 + x^11 + 1``. With state ``L[15:0]`` the next
 state is ``{L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}``. The core reset sets
-``L = 0xACE1``. The LFSR steps at every core_clk edge at which the engine's
+``L = 0xACE1``. The LFSR steps at the end of every cycle in which the engine's
 stage 0 holds ``ADAPT_EN`` set and an observation whose ``obs_valid`` is set
-in all four lanes, and holds otherwise. Its state therefore depends only on
-the samples since the history became valid, not on the timing of register
-writes.
+in all four lanes, and holds otherwise, so the first such observation uses
+0xACE1. Its state therefore depends only on the samples since the history
+became valid, not on the timing of register writes.
 
 For an observation in stage 0 in a cycle with state ``L``, the probe signs
 are ``z_h = -1`` if ``L[0]`` is set and ``+1`` otherwise, and ``z_v = -1`` if
@@ -496,8 +501,15 @@ skipped while ``D`` keeps the motion out of range.
 
 The RLS region, with its covariance banks, runs while ``CTRL.ADAPT_EN`` is
 set, during initialisation, and until its pipeline and matrix port registers
-have drained after ``ADAPT_EN`` is cleared. It starts no update and marks no
-probe while ``ADAPT_EN`` is clear, and the LFSR holds.
+have drained after ``ADAPT_EN`` is cleared. Its last clock edge, at which
+``STATUS.RLS_ACTIVE`` falls, is the 32nd core_clk edge after the edge that
+ends the last stage-0 cycle starting an update, skipped or not. That is two
+edges after the update is counted on ``update_done`` or ``update_skip``, and,
+while the phase advances, 32 or 33 edges after the edge at which
+``CTRL.ADAPT_EN`` clears. Where the last probe mark drains later, as with the
+phase standing at an odd value, the last edge is the 5th after the edge that
+ends the mark's stage-0 cycle. The region starts no update and marks no probe
+while ``ADAPT_EN`` is clear, and the LFSR holds.
 
 6.8 Matrix writes
 -----------------
