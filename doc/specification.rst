@@ -173,9 +173,11 @@ Tap writes go to shadow registers. A commit copies all shadow taps to the
 active set at the edge at which slot 0 enters the edge-4 register (x(n)), so
 every slot of one turn uses one tap set. While the lane is unaligned a commit
 takes effect at once, and so does a commit while the datapath region is
-stopped. ``sts_commit_busy`` is set from the commit until the copy. A
-commit while one is pending leaves one commit pending. A shadow write
-in the same cycle as the copy lands in the shadow register after the copy.
+stopped. A commit pending when the region stops is copied at the stop, at the
+first edge that the gate holds back from the region. ``sts_commit_busy`` is
+set from the commit until the copy. A commit while one is pending leaves one
+commit pending. A shadow write in the same cycle as the copy lands in the
+shadow register after the copy.
 
 5 Top datapath
 ==============
@@ -202,12 +204,15 @@ kick, so the probed kick never passes ``KICK_LIMIT`` and the probe is always
 applied exactly. Both steps lie in the same stage, so the latency stays 12
 cycles.
 
-The probe is added only while the probe is enabled, that is ``A`` is not 0
-and is at most both limits, the RLS runs with ``ADAPT_EN`` set and the switch
-is closed. The applied kick then passes the feedback switch. The switch is
-closed, and the kick applied, only while ``CTRL.FB_EN`` is set,
-initialisation has ended and all four lanes report history valid in that
-cycle. Otherwise the applied kick is 0.
+The probe is added only where the slot was marked in stage 0 (section 6.2),
+the probe is enabled, that is ``A`` is not 0 and is at most both limits, and
+the switch is closed, all three tested at edge 11. Marks are made only while
+stage 0 holds ``ADAPT_EN`` set, but ``ADAPT_EN`` is not tested again, so a
+mark is applied even where ``ADAPT_EN`` has been cleared since. The applied
+kick then passes the feedback switch. The switch is closed, and the kick
+applied, only while ``CTRL.FB_EN`` is set, initialisation has ended and all
+four lanes report history valid in that cycle. Otherwise the applied kick
+is 0.
 
 When the marked kick leaves the switch, the signs and ``FLAG`` are written
 into the slot's covariance word (section 6.4). ``FLAG`` is set when the
@@ -305,11 +310,11 @@ every eight turns.
 The signs come from a 16-bit Fibonacci LFSR in the kick merge with the
 polynomial ``x^16 + x^14 + x^13 + x^11 + 1``. With state ``L[15:0]`` the next
 state is ``{L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}``. The core reset sets
-``L = 0xACE1``. The LFSR steps at every core_clk edge at which the engine's
+``L = 0xACE1``. The LFSR steps at the end of every cycle in which the engine's
 stage 0 holds ``ADAPT_EN`` set and an observation whose ``obs_valid`` is set
-in all four lanes, and holds otherwise. Its state therefore depends only on
-the samples since the history became valid, not on the timing of register
-writes.
+in all four lanes, and holds otherwise, so the first such observation uses
+0xACE1. Its state therefore depends only on the samples since the history
+became valid, not on the timing of register writes.
 
 For an observation in stage 0 in a cycle with state ``L``, the probe signs
 are ``z_h = -1`` if ``L[0]`` is set and ``+1`` otherwise, and ``z_v = -1`` if
@@ -496,8 +501,15 @@ skipped while ``D`` keeps the motion out of range.
 
 The RLS region, with its covariance banks, runs while ``CTRL.ADAPT_EN`` is
 set, during initialisation, and until its pipeline and matrix port registers
-have drained after ``ADAPT_EN`` is cleared. It starts no update and marks no
-probe while ``ADAPT_EN`` is clear, and the LFSR holds.
+have drained after ``ADAPT_EN`` is cleared. Its last clock edge, at which
+``STATUS.RLS_ACTIVE`` falls, is the 32nd core_clk edge after the edge that
+ends the last stage-0 cycle starting an update, skipped or not. That is two
+edges after the update is counted on ``update_done`` or ``update_skip``, and,
+while the phase advances, 32 or 33 edges after the edge at which
+``CTRL.ADAPT_EN`` clears. Where the last probe mark drains later, as with the
+phase standing at an odd value, the last edge is the 5th after the edge that
+ends the mark's stage-0 cycle. The region starts no update and marks no probe
+while ``ADAPT_EN`` is clear, and the LFSR holds.
 
 6.8 Matrix writes
 -----------------
@@ -749,6 +761,24 @@ Reset           core_clk       pclk           Binding need
 The core reset is specified in core_clk cycles (125.8 ns) and the APB reset in
 pclk cycles (100 ns). The other column gives the same time in the other clock.
 
+These minimums, and the wait states of the interface description, section
+4.1, hold while the pclk period lies between 2 and 3 core_clk periods, with
+neither clock faster than signed off (section 10.1). With core_clk at
+127.15 MHz, pclk can therefore run from 42.4 MHz to 50 MHz, and with pclk at
+50 MHz, core_clk from 100 MHz to 127.15 MHz. The acknowledge of a core access
+rises more than 3 and at most 6 core_clk periods after the request. A pclk
+period of at most 3 core_clk periods keeps it from reaching the first pclk
+edge after the request, which sets the least wait. One of at least 2 core_clk
+periods lets the third edge take it, or the fourth where the synchronizer
+resolves late, which sets the most. It also keeps the fall of the
+acknowledge, at most 4 core_clk periods after the request falls, within 2
+pclk periods, which bounds the wait of an access right after another. In
+this range the core reset needs at most 4 x 3 - 2 = 10 core_clk cycles, and
+the 5 pclk cycles of the APB reset are at least 10 core_clk cycles, twice the
+5 that end a cut-off handshake. A slower pclk needs ``core_rst_n`` for at
+least 4 pclk cycles as well, and a core access can then take one wait state
+fewer.
+
 core_clk must run during both resets and for the release. A core-register
 access while core_clk is stopped and the core is not in reset is never
 answered.
@@ -891,17 +921,22 @@ after its observation is not written (section 6.5).
 10.1 Clocks and modes
 ---------------------
 
-The clocks are named as below in every constraint file and limit.
+The clocks are named as below in every constraint file and limit. The
+period is the signed-off one and the shortest allowed. A clock can run slower,
+up to the longest period listed, the range in which the reset minimums and the
+APB wait states hold (section 8.3).
 
-==========  ==========================================  ========  ==========
-Clock       Source                                      Period    Mode
-==========  ==========================================  ========  ==========
-core_clk    port ``core_clk``, southwest corner         7.864 ns  func
-dac_clk     generated on port ``dac_clk``, core_clk     7.864 ns  func
+==========  ==========================================  ========  ======================  ==========
+Clock       Source                                      Period    Longest period          Mode
+==========  ==========================================  ========  ======================  ==========
+core_clk    port ``core_clk``, southwest corner         7.864 ns  half the pclk period    func
+                                                                  (10.0 ns)
+dac_clk     generated on port ``dac_clk``, core_clk     7.864 ns  as core_clk             func
             divided by 1
-pclk        port ``pclk``, asynchronous to core_clk     20.0 ns   func
-scan_clk    port ``core_clk`` at 25 MHz                 40.0 ns   scan_shift
-==========  ==========================================  ========  ==========
+pclk        port ``pclk``, asynchronous to core_clk     20.0 ns   3 core_clk periods      func
+                                                                  (23.6 ns)
+scan_clk    port ``core_clk`` at 25 MHz                 40.0 ns   --                      scan_shift
+==========  ==========================================  ========  ======================  ==========
 
 The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0.
 In ``scan_shift`` both are 1, and the clock mux ``u_clock/u_apb_clock_mux``
