@@ -1,19 +1,19 @@
 name,figure,value
-tfb_lane,bench_cycles,20607
+tfb_lane,bench_cycles,20625
 tfb_lane,bench_kick_pairs_per_cycle,4
 tfb_lane,bench_latency_cycles,12
-tfb_lane,cell_area_um2,280065
+tfb_lane,cell_area_um2,288034
 tfb_lane,core_area_um2,1.17302e+06
 tfb_lane,die_area_um2,1.17302e+06
 tfb_lane,excepted_endpoints,0
 tfb_lane,exceptions,4
-tfb_lane,hold_slack_ns,0.080727
+tfb_lane,hold_slack_ns,0.115874
 tfb_lane,period_ns,7.864
-tfb_lane,power_mw,47.8138
-tfb_lane,setup_slack_ns,0.502819
+tfb_lane,power_mw,47.9019
+tfb_lane,setup_slack_ns,0.388222
 tfb_lane,synth_cells,18137
 tfb_lane,timed_endpoints,8142
-tfb_lane,wire_length_um,994457
+tfb_lane,wire_length_um,1.00142e+06
 tfb_lane_spares,bench_cycles,20607
 tfb_lane_spares,bench_kick_pairs_per_cycle,4
 tfb_lane_spares,bench_latency_cycles,12
