@@ -34,7 +34,8 @@ module top_rls (
   localparam logic [8:0]  LAST_SLOT     = 9'd495;
   localparam logic [8:0]  GUARD_CYCLES  = 9'd496;
   localparam logic [60:0] INITIAL_STATE = {5'd3, 14'd4096, 14'd0, 14'd0, 14'd4096};
-  localparam int          COMMIT_STAGE  = 30;
+  localparam int          MATRIX_STAGE  = 30;
+  localparam int          COMMIT_STAGE  = 33;
 
   // Skip causes. update_skip carries them one-hot from bit 0 in the order
   // of the SKIP_ counters, motion last, while the pipeline tests motion
@@ -233,12 +234,14 @@ module top_rls (
   // --------------------------------------------------------------------------
 
   // Every opportunity runs down the pipeline to the commit stage with the
-  // first cause that skips it, so that each is counted once and in order
+  // first cause that skips it, so that each is counted once and in order.
+  // The slot is carried to the matrix request only: the write-back takes
+  // its address from the lane's mtx_addr register (see the commit).
   logic [COMMIT_STAGE:1] token;
   cause_t                cause      [1:COMMIT_STAGE];
   logic [1:0]            lane_pipe  [1:COMMIT_STAGE];
-  logic [8:0]            slot_pipe  [1:COMMIT_STAGE];
-  logic [2:1]            capture_valid;
+  logic [8:0]            slot_pipe  [1:MATRIX_STAGE];
+  logic [3:1]            capture_valid;
   logic                  flag_clear;
   logic                  motion_low;
   logic                  alpha_low;
@@ -250,7 +253,7 @@ module top_rls (
       capture_valid <= '0;
     end else begin
       token         <= {token[COMMIT_STAGE-1:1], opportunity};
-      capture_valid <= {capture_valid[1], start_capture};
+      capture_valid <= {capture_valid[2:1], start_capture};
     end
   end
 
@@ -261,8 +264,9 @@ module top_rls (
     for (int stage = 2; stage <= COMMIT_STAGE; stage++) begin
       cause[stage]     <= cause[stage-1];
       lane_pipe[stage] <= lane_pipe[stage-1];
-      slot_pipe[stage] <= slot_pipe[stage-1];
     end
+    for (int stage = 2; stage <= MATRIX_STAGE; stage++)
+      slot_pipe[stage] <= slot_pipe[stage-1];
     if (cause[4] == CAUSE_NONE && flag_clear)
       cause[5] <= CAUSE_FLAG;
     else if (cause[4] == CAUSE_NONE && motion_low)
@@ -662,29 +666,62 @@ module top_rls (
     .bound            (bound_low)
   );
 
-  // The finished word waits here for the commit
-  logic [60:0] state_pipe [27:COMMIT_STAGE];
+  // The finished word waits in its lane's register for the commit. It is
+  // loaded seven cycles before the commit reads it, and updates of one lane
+  // are at least seven cycles apart, so the next word of the lane is loaded
+  // at the earliest at the edge at which the commit takes this one.
+  logic [3:0]  state_load;
+  logic [60:0] state_held [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_state_load
+    assign state_load[lane] = token[26] & (cause[26] == CAUSE_NONE) & (lane_pipe[26] == 2'(lane));
+  end
 
   always_ff @(posedge clk) begin
-    state_pipe[27] <= {exponent26, mantissa26};
-    for (int stage = 28; stage <= COMMIT_STAGE; stage++)
-      state_pipe[stage] <= state_pipe[stage-1];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (state_load[lane])
+        state_held[lane] <= {exponent26, mantissa26};
+    end
   end
 
   // --------------------------------------------------------------------------
   // Commit, counts and matrix port
   // --------------------------------------------------------------------------
 
-  // The lane's history valid is checked in the cycle that loads the
-  // write-back, so a lane that realigned cancels matrix and covariance alike
+  // The lane's history valid is checked twice. The matrix request loads
+  // mtx_we at edge 40 only if hist_valid shows the lane valid in the cycle
+  // before. The lane drops that write if a realigning sample enters it at
+  // edge 41 or earlier, and hist_valid shows such a sample from edge 42.
+  // The write-back and the count are therefore decided in the cycle after
+  // edge 42 and loaded at edge 43, and they need both checks, so a lane
+  // that realigned cancels matrix and covariance alike. The write-back
+  // takes its address from the lane's mtx_addr register, which the matrix
+  // request loaded three cycles before and which the next request of the
+  // lane, seven or more cycles later, has not yet changed.
+  logic       matrix_kept;
   logic       history_kept;
+  logic       kept_pipe [MATRIX_STAGE+1:COMMIT_STAGE];
   cause_t     cause_final;
   logic       commit;
   logic [5:0] skip_now;
+  logic [3:0] matrix_request;
   logic [3:0] writeback_request;
   logic [3:0] matrix_load;
 
-  assign history_kept = hist_valid[lane_pipe[COMMIT_STAGE]];
+  assign matrix_kept = hist_valid[lane_pipe[MATRIX_STAGE]];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_matrix_request
+    assign matrix_request[lane] = token[MATRIX_STAGE] & (cause[MATRIX_STAGE] == CAUSE_NONE) & matrix_kept &
+                                  (lane_pipe[MATRIX_STAGE] == 2'(lane));
+  end
+
+  always_ff @(posedge clk) begin
+    kept_pipe[MATRIX_STAGE+1] <= matrix_kept;
+    for (int stage = MATRIX_STAGE + 2; stage <= COMMIT_STAGE; stage++)
+      kept_pipe[stage] <= kept_pipe[stage-1];
+  end
+
+  assign history_kept = kept_pipe[COMMIT_STAGE] & hist_valid[lane_pipe[COMMIT_STAGE]];
   assign cause_final  = cause[COMMIT_STAGE];
   assign commit       = token[COMMIT_STAGE] & (cause_final == CAUSE_NONE) & history_kept;
 
@@ -701,16 +738,16 @@ module top_rls (
       update_done <= 1'b0;
       update_skip <= 6'd0;
     end else begin
-      mtx_we      <= writeback_request;
+      mtx_we      <= matrix_request;
       update_done <= commit;
       update_skip <= skip_now;
     end
   end
 
   // The new matrix goes into the lane's data register as soon as it is
-  // known and waits there for the commit. Updates of one lane are at least
-  // seven cycles apart, so the register is not reloaded before the lane has
-  // taken the write.
+  // known and waits there for the matrix request. Updates of one lane are
+  // at least seven cycles apart, so the register is not reloaded before the
+  // lane has taken the write.
   for (genvar lane = 0; lane < 4; lane++) begin : g_matrix_load
     assign matrix_load[lane] = token[24] & (cause[24] == CAUSE_NONE) & (lane_pipe[24] == 2'(lane));
   end
@@ -719,8 +756,8 @@ module top_rls (
     for (int lane = 0; lane < 4; lane++) begin
       if (matrix_load[lane])
         mtx_data[48*lane +: 48] <= matrix_new_pipe[24];
-      if (writeback_request[lane])
-        mtx_addr[9*lane +: 9] <= slot_pipe[COMMIT_STAGE];
+      if (matrix_request[lane])
+        mtx_addr[9*lane +: 9] <= slot_pipe[MATRIX_STAGE];
     end
   end
 
@@ -729,9 +766,10 @@ module top_rls (
   // --------------------------------------------------------------------------
 
   // The signs and flag of the marked kick leave the merge two cycles after
-  // the mark and are held one more cycle, which puts every probe write four
+  // the mark and are held two more cycles, which puts every probe write five
   // cycles after its mark
   logic       probe_valid;
+  logic [2:0] probe_hold;
   logic [1:0] probe_write_lane;
   logic [8:0] probe_write_slot;
   logic [2:0] probe_field;
@@ -740,14 +778,16 @@ module top_rls (
     if (!rst_n)
       probe_valid <= 1'b0;
     else
-      probe_valid <= capture_valid[2];
+      probe_valid <= capture_valid[3];
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid[2]) begin
-      probe_write_lane <= lane_pipe[2];
-      probe_write_slot <= slot_pipe[2];
-      probe_field      <= probe_record;
+    if (capture_valid[2])
+      probe_hold <= probe_record;
+    if (capture_valid[3]) begin
+      probe_write_lane <= lane_pipe[3];
+      probe_write_slot <= slot_pipe[3];
+      probe_field      <= probe_hold;
     end
   end
 
@@ -766,8 +806,8 @@ module top_rls (
   logic [60:0] bank_state_data;
   logic [63:0] bank_read [4];
 
-  // Reads are issued 1 cycle after stage 0, probe writes 4 and write-backs
-  // 31. The phase steps by one each cycle and by two at a turn wrap, and
+  // Reads are issued 1 cycle after stage 0, probe writes 5 and write-backs
+  // 34. The phase steps by one each cycle and by two at a turn wrap, and
   // with these offsets no two accesses of a bank ever fall on one cycle.
   for (genvar bank = 0; bank < 4; bank++) begin : g_request
     assign read_request[bank]      = start_update & (lane_selected == 2'(bank));
@@ -794,7 +834,7 @@ module top_rls (
       if (init_run)
         bank_addr[bank] <= init_addr;
       else if (writeback_request[bank])
-        bank_addr[bank] <= slot_pipe[COMMIT_STAGE];
+        bank_addr[bank] <= mtx_addr[9*bank +: 9];
       else if (probe_request[bank])
         bank_addr[bank] <= probe_write_slot;
       else if (read_request[bank])
@@ -812,7 +852,7 @@ module top_rls (
       if (probe_valid)
         bank_probe_data <= probe_field;
       if (commit)
-        bank_state_data <= state_pipe[COMMIT_STAGE];
+        bank_state_data <= state_held[lane_pipe[COMMIT_STAGE]];
     end
   end
 
@@ -860,7 +900,7 @@ module top_rls (
 
     always_comb begin
       waiting = 1'b0;
-      for (int stage = 25; stage <= COMMIT_STAGE; stage++) begin
+      for (int stage = 25; stage <= MATRIX_STAGE; stage++) begin
         if (token[stage] && cause[stage] == CAUSE_NONE && lane_pipe[stage] == 2'(lane))
           waiting = 1'b1;
       end
@@ -871,16 +911,39 @@ module top_rls (
     );
   end
 
+  // A word may be loaded at the edge at which the commit takes the lane's
+  // previous word, but not before
+  for (genvar lane = 0; lane < 4; lane++) begin : g_state_hold
+    logic waiting;
+
+    always_comb begin
+      waiting = 1'b0;
+      for (int stage = 27; stage < COMMIT_STAGE; stage++) begin
+        if (token[stage] && cause[stage] == CAUSE_NONE && lane_pipe[stage] == 2'(lane))
+          waiting = 1'b1;
+      end
+    end
+
+    state_data_held : assert property (
+      @(posedge clk) disable iff (!rst_n) !(state_load[lane] && waiting)
+    );
+  end
+
   logic word_pending;
 
   always_comb begin
     word_pending = 1'b0;
-    for (int stage = 1; stage <= COMMIT_STAGE; stage++) begin
+    for (int stage = 1; stage <= MATRIX_STAGE; stage++) begin
       if (token[stage] && cause[stage] != CAUSE_GUARD && cause[stage] != CAUSE_VALID &&
           lane_pipe[stage] == lane_selected && slot_pipe[stage] == slot_in)
         word_pending = 1'b1;
     end
-    for (int stage = 1; stage <= 2; stage++) begin
+    for (int stage = MATRIX_STAGE + 1; stage <= COMMIT_STAGE; stage++) begin
+      if (token[stage] && cause[stage] == CAUSE_NONE && kept_pipe[stage] &&
+          lane_pipe[stage] == lane_selected && mtx_addr[9*lane_selected +: 9] == slot_in)
+        word_pending = 1'b1;
+    end
+    for (int stage = 1; stage <= 3; stage++) begin
       if (capture_valid[stage] && lane_pipe[stage] == lane_selected && slot_pipe[stage] == slot_in)
         word_pending = 1'b1;
     end

@@ -94,9 +94,11 @@ package tfb_tb_pkg;
   // The sample driven in cycle c is in the engine's stage 0 at cycle c + 9
   localparam int STAGE0_DELAY = 9;
 
-  // The commit of an update tests the history valid bit of the sample 29
-  // cycles behind its own
-  localparam int COMMIT_VALID_LAG = 29;
+  // The write-back and count of an update test the history valid bit of
+  // the sample 32 cycles behind its own. Its matrix request tests the
+  // sample 29 behind, and a realignment that clears that bit clears the
+  // later one too.
+  localparam int COMMIT_VALID_LAG = 32;
 
   // Samples ahead of a realigning one that lose obs_valid and sts_hist_valid
   localparam int FLUSH_OBS  = 6;

@@ -14,9 +14,10 @@ module rls_tb;
 
   // Edges counted from the edge that takes an observation into stage 0
   localparam int PROBE_INPUT_EDGE = 3;
-  localparam int PROBE_WRITE_EDGE = 5;
-  localparam int COMMIT_EDGE      = 31;
-  localparam int WRITEBACK_EDGE   = 32;
+  localparam int PROBE_WRITE_EDGE = 6;
+  localparam int MATRIX_EDGE      = 31;
+  localparam int COMMIT_EDGE      = 34;
+  localparam int WRITEBACK_EDGE   = 35;
   localparam int INIT_EDGES       = 513;
   localparam int SLOTS            = 496;
   localparam int GUARD_CYCLES     = 496;
@@ -227,6 +228,7 @@ module rls_tb;
     int lane;
     int slot;
     int vector;
+    bit kept;
   } update_t;
 
   typedef struct packed {
@@ -246,6 +248,7 @@ module rls_tb;
   } word_check_t;
 
   update_t     pending_updates [$];
+  update_t     pending_commits [$];
   access_t     pending_captures [$];
   update_t     expected_writes [$];
   word_check_t word_checks [$];
@@ -269,6 +272,10 @@ module rls_tb;
   function automatic bit word_busy(input int lane, input int slot);
     foreach (pending_updates[index]) begin
       if (pending_updates[index].lane == lane && pending_updates[index].slot == slot)
+        return 1'b1;
+    end
+    foreach (pending_commits[index]) begin
+      if (pending_commits[index].lane == lane && pending_commits[index].slot == slot)
         return 1'b1;
     end
     foreach (pending_captures[index]) begin
@@ -305,10 +312,11 @@ module rls_tb;
     last_start_edge = edge_index;
     last_start_lane = lane;
 
-    item.edge_index = edge_index + COMMIT_EDGE;
+    item.edge_index = edge_index + MATRIX_EDGE;
     item.lane       = lane;
     item.slot       = slot;
     item.vector     = vector_next % vector_count;
+    item.kept       = 1'b0;
     cov_model[lane][slot] = vector_word[item.vector];
     preload_word(lane, slot, vector_word[item.vector]);
     pending_updates.push_back(item);
@@ -375,7 +383,9 @@ module rls_tb;
   endtask
 
   // Resolved when the inputs of the edge are known: the probe record that
-  // the capture takes and the history valid that the commit sees
+  // the capture takes and the history valid that the matrix request and
+  // the commit see. The matrix request needs history valid at its edge, and
+  // the write-back and its count need it at both edges.
   task automatic resolve_inputs(input int edge_index);
     access_t     capture;
     word_check_t check;
@@ -394,9 +404,19 @@ module rls_tb;
     end
 
     while (pending_updates.size() > 0 && pending_updates[0].edge_index == edge_index) begin
-      item   = pending_updates.pop_front();
+      item      = pending_updates.pop_front();
+      status    = int'(vector_status[item.vector]);
+      item.kept = hist_valid[item.lane];
+      if (item.kept && status == 0)
+        expected_writes.push_back(item);
+      item.edge_index = edge_index + COMMIT_EDGE - MATRIX_EDGE;
+      pending_commits.push_back(item);
+    end
+
+    while (pending_commits.size() > 0 && pending_commits[0].edge_index == edge_index) begin
+      item   = pending_commits.pop_front();
       status = int'(vector_status[item.vector]);
-      if (!hist_valid[item.lane]) begin
+      if (!item.kept || !hist_valid[item.lane]) begin
         expect_event(edge_index, EVENT_VALID, item.vector);
       end else if (status == 1) begin
         expect_event(edge_index, EVENT_FLAG, item.vector);
@@ -407,7 +427,6 @@ module rls_tb;
       end else begin
         expect_event(edge_index, EVENT_WRITTEN, item.vector);
         cov_model[item.lane][item.slot][60:0] = vector_state[item.vector];
-        expected_writes.push_back(item);
         check.edge_index = edge_index + WRITEBACK_EDGE - COMMIT_EDGE;
         check.lane       = item.lane;
         check.slot       = item.slot;
