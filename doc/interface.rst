@@ -272,11 +272,30 @@ rule that excludes them.
 | ``mtx_`` write to the address read | The write is dropped and not retried. The RLS      |
 | at the matrix port B in that cycle | schedule never issues one.                         |
 +------------------------------------+----------------------------------------------------+
-| ``mtx_`` write after a realignment | The write is dropped until the lane reports        |
-|                                    | history valid again.                               |
+| ``mtx_`` write and a realignment   | A write that the lane's port register takes at or  |
+|                                    | after the edge at which the realigning sample      |
+|                                    | enters the input register is dropped, and so is    |
+|                                    | every write until the lane reports history valid   |
+|                                    | again. A write taken one edge or more before it is |
+|                                    | made (specification, section 4.2).                 |
 +------------------------------------+----------------------------------------------------+
-| RLS write-back after its lane lost | Neither ``Q`` nor ``D`` is written, and            |
-| history valid                      | ``SKIP_VALID`` counts it.                          |
+| RLS update and a realignment of    | With edges counted for the update's own sample, a  |
+| its lane                           | realigning sample that enters at edge 41 or        |
+|                                    | earlier leaves neither ``Q`` nor ``D`` written,    |
+|                                    | and ``SKIP_VALID`` counts the update unless it is  |
+|                                    | in the restart guard. At edge 39, 40 or 41 the top |
+|                                    | has raised ``mtx_we`` at edge 40 and the lane      |
+|                                    | drops the write, and the top cancels the           |
+|                                    | write-back at edge 43. A realigning sample at edge |
+|                                    | 42 or later leaves the update as it would be       |
+|                                    | without it (specification, section 6.8).           |
++------------------------------------+----------------------------------------------------+
+| RLS update and a datapath stop,    | ``Q`` and ``D`` are written together. The lanes    |
+| core reset or initialisation       | run until every update in flight has been decided. |
+|                                    | A core reset can cut an update between its two     |
+|                                    | writes, but the initialisation after it writes     |
+|                                    | every ``Q`` and ``D`` again. No update starts      |
+|                                    | before the initialisation has ended.               |
 +------------------------------------+----------------------------------------------------+
 | Read, probe write and write-back on| Excluded by the RLS schedule. No bank sees two     |
 | one covariance bank                | accesses in one cycle.                             |

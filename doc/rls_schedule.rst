@@ -7,7 +7,7 @@ Cedaredge-TFB RLS schedule
 
 The RLS engine (``top_rls``) takes one observation per cycle in its own
 register at edge 9, that of the lane which the phase of the slot selects,
-and runs a fully pipelined update of 31 stages. It accepts a new update in
+and runs a fully pipelined update of 34 stages. It accepts a new update in
 every cycle, so the two updates that meet at a turn wrap need no stall. Each
 lane has one covariance bank, a single-port 512x64 macro that serves three
 kinds of access: the read of an update, the probe write and the write-back
@@ -53,10 +53,15 @@ Edge   Stage  Register content
 34     25     Bit length of the largest ``|w|``. The new D is loaded into the
                lane's ``mtx_data`` register
 35     26     Normalised M and E, exponent bound test
-36-39  27-30  New word carried to the commit
-40     31     Commit. Bank input registers of the write-back, ``mtx_we``,
-               ``mtx_addr``, ``update_done`` and ``update_skip``. The bank
-               is written at edge 41
+36     27     New word in the write-back register of its lane, where it
+               waits for the commit
+37-39  28-30  Control carried
+40     31     Matrix request after the first ``hist_valid`` test:
+               ``mtx_we`` and ``mtx_addr``. The lane writes D at edge 42
+41-42  32-33  Control carried
+43     34     Commit after the second ``hist_valid`` test. Bank input
+               registers of the write-back, ``update_done`` and
+               ``update_skip``. The bank is written at edge 44
 =====  =====  ==============================================================
 
 The lane is selected ahead of the edge-9 register from ``obs_slot`` and
@@ -134,8 +139,9 @@ the observation sits in stage 0, the offsets are as follows.
 Access              Offset  Source
 ==================  ======  ===============================================
 Update read         +1      Start decision in stage 0
-Probe write         +4      Signs and FLAG taken at edge 12 and held a cycle
-Write-back          +31     Commit in stage 30
+Probe write         +5      Signs and FLAG taken at edge 12 and held two
+                            cycles
+Write-back          +34     Commit in stage 33
 ==================  ======  ===============================================
 
 Over ``m`` cycles the phase advances by ``m``, or by ``m + 1`` where a turn
@@ -147,17 +153,21 @@ and none of them can occur.
 ==========================  =====================  ====================
 Pair                        Advance needed mod 8   Advance possible
 ==========================  =====================  ====================
-Read and probe              1 over 3 cycles        3 or 4
-Read and write-back         0 over 30 cycles       30 or 31
-Probe and write-back        7 over 27 cycles       27 or 28
+Read and probe              1 over 4 cycles        4 or 5
+Read and write-back         0 over 33 cycles       33 or 34
+Probe and write-back        7 over 29 cycles       29 or 30
 ==========================  =====================  ====================
 
 Two accesses of one kind never meet, because each comes from one
-observation per cycle. With the read at +1 and the probe write at +4, a
-write-back offset is free of collisions exactly when it is 4, 5, 6 or 7
-modulo 8. The signs and FLAG are held one extra cycle to reach +4, and 31 is
-the depth of the pipeline. Initialisation writes take every bank in every cycle, but only
-before ``init_done``, when nothing else starts. The assertion
+observation per cycle. With the read at +1 and the probe write at +5, a
+write-back offset is free of collisions exactly when it is 2, 5, 6 or 7
+modulo 8. The write-back cannot come before +34, because its commit waits
+for the second ``hist_valid`` test (section 5). With the probe write at +4
+the free offsets would be 4 to 7 modulo 8, and the first one after the test
++36, which would hold the new word two more cycles. The signs and FLAG are
+therefore held two cycles to reach +5, and 34 is the depth of the pipeline.
+Initialisation writes take every bank in every cycle, but only before
+``init_done``, when nothing else starts. The assertion
 ``bank_single_access`` in ``top_rls`` checks every bank in every cycle.
 
 3.3 Bank schedule per phase
@@ -169,56 +179,59 @@ the observation in stage 0 during that cycle. They are listed below.
 =====  ====  =====  ==========
 Phase  Read  Probe  Write-back
 =====  ====  =====  ==========
-0      --    --     --
-1      0     3      1
-2      --    --     --
-3      1     0      2
-4      --    --     --
-5      2     1      3
-6      --    --     --
-7      3     2      0
+0      --    2      3
+1      0     --     --
+2      --    3      0
+3      1     --     --
+4      --    0      1
+5      2     --     --
+6      --    1      2
+7      3     --     --
 =====  ====  =====  ==========
 
 The following table gives the accesses around a turn wrap in which slot 495
 has phase 6, with cycle 0 the cycle of slot 0. The three sources fall on
-different sides of the wrap for cycles 1 to 30.
+different sides of the wrap for cycles 1 to 33.
 
 =====  =====  ================  ====  =====  ==========
 Cycle  Phase  Action            Read  Probe  Write-back
 =====  =====  ================  ====  =====  ==========
--1     6      Update lane 3     --    --     --
-0      0      Update lane 0     3     2      0
-1      1      Probe lane 1      0     --     --
-2      2      Update lane 1     --    3      1
-3      3      Probe lane 2      1     --     --
-4      4      Update lane 2     --    --     2
-5      5      Probe lane 3      2     1      --
-30     6      Update lane 3     --    --     3
-31     7      Probe lane 0      3     2      0
-32     0      Update lane 0     --    --     --
-33     1      Probe lane 1      0     3      1
+-1     6      Update lane 3     --    1      2
+0      0      Update lane 0     3     --     --
+1      1      Probe lane 1      0     2      3
+2      2      Update lane 1     --    --     --
+3      3      Probe lane 2      1     3      0
+4      4      Update lane 2     --    --     --
+5      5      Probe lane 3      2     --     1
+33     1      Probe lane 1      0     --     3
+34     2      Update lane 1     --    3      0
+35     3      Probe lane 2      1     --     --
+36     4      Update lane 2     --    0      1
 =====  =====  ================  ====  =====  ==========
 
 3.4 Realignment
 ---------------
 
 A lane realignment (specification, section 4.2) moves the slot count, and
-so the phase, by an arbitrary amount. The lanes clear ``obs_valid`` and
-``sts_hist_valid`` at once, so no read starts after the jump, and
-``hist_valid`` at the merge is low about five cycles before the jumped
-observation reaches stage 0. The first probe write after the jump comes at
-+4. A write-back from before the jump that could meet it is loaded three or
-more cycles after the jumped observation, so its commit sees the low
-``hist_valid`` and is cancelled, and earlier write-backs have ended. Probe
-writes from before the jump end before the first one after it. The bank schedule therefore also holds
-across a realignment, provided all lanes realign together.
+so the phase, by an arbitrary amount. Edges are counted here for the
+realigning sample, which enters the lane at its edge 2 and reaches stage 0
+at its edge 9. The lanes clear ``obs_valid`` and ``sts_hist_valid`` at
+edge 2, so the last read before the jump is loaded into the bank input
+registers at edge 3 and no read starts after it, and ``hist_valid`` at the
+merge is low from edge 3. The first probe write after the jump is loaded at
+edge 14 (+5). A write-back from before the jump that is loaded at edge 4 or
+later is decided after ``hist_valid`` has gone low, so it is cancelled, and
+those loaded earlier have reached the bank by edge 4. Probe writes from
+before the jump are loaded by edge 13, before the first one after it. The
+bank schedule therefore also holds across a realignment, provided all lanes
+realign together.
 
 4 Newest data
 =============
 
 An update reads the word of its own slot. The probe write to that word
 belongs to the probe one turn earlier, and the previous write-back of it to
-the update eight turns earlier, so both have ended at least 492 cycles
+the update eight turns earlier, so both have ended at least 491 cycles
 before the read. Only a realignment can bring a slot back early, and then
 ``obs_valid`` is low, so no read is issued. No bypass is needed. The
 assertion ``fresh_word_read`` checks that no update starts while a write to
@@ -229,15 +242,35 @@ write-back bits [60:0], so neither disturbs the other's field.
 ===============
 
 The new D is loaded into the lane's ``mtx_data`` register at edge 34 and
-``mtx_we`` and ``mtx_addr`` follow at edge 40 with the commit, 32 cycles
-after the lane's ``obs_`` register. Updates of one lane are at least seven
-cycles apart, so the data register is not reloaded before the lane takes the
-write at edge 41. The assertion ``matrix_data_held`` checks this. A lane's
-matrix write and its covariance write-back are committed together, in the
-cycle before edge 40, when ``hist_valid`` of the lane is tested. Because
-``hist_valid`` is the merge's edge-10 register, an update of the sample of
-slot ``s`` commits only if the lane's ``sts_hist_valid`` is set for the
-sample 29 slots later.
+``mtx_we`` and ``mtx_addr`` follow at edge 40 with the matrix request, 32
+cycles after the lane's ``obs_`` register. Updates of one lane are at least
+seven cycles apart, so the data register is not reloaded before the lane
+takes the write at edge 41. The assertion ``matrix_data_held`` checks this.
+
+``hist_valid`` of the lane is tested twice. ``hist_valid`` is the merge's
+edge-10 register, so in the cycle before edge ``e`` it holds the lane's
+``sts_hist_valid`` of the sample ``e - 11`` slots after the update's. The
+matrix request is made in the cycle before edge 40, only if the bit of the
+sample 29 slots later is set. The lane's port register takes the write at
+edge 41 and the macro at edge 42, and the lane drops it if a realigning
+sample entered at edge 41 or earlier (specification, section 4.2). The
+bit of the sample 32 slots later, in the cycle before edge 43, is clear
+exactly when such a sample entered, so the write-back and the count are
+committed at edge 43, when both tests have passed, and the bank is written
+at edge 44. A realigning sample at edge 39, 40 or 41 therefore leaves both
+``Q`` and ``D`` unwritten and the update is counted under ``SKIP_VALID``,
+and one at edge 42 or later does not change the outcome of the update.
+
+The new word is loaded at edge 36 into a register of its lane, which the
+commit reads at edge 43. Updates of one lane are at least seven cycles
+apart, so the next word of the lane is loaded at the earliest at the edge of
+that commit. The assertion ``state_data_held`` checks this. The write-back
+takes its bank address from the lane's ``mtx_addr`` register, which the
+matrix request of the same update loaded and which the next request of the
+lane has not yet changed. The three cycles between the request and the
+commit add 25 flip-flops to the engine: the control carried in stages 31 to
+33 with the result of the first test, and one more cycle of the probe signs
+and FLAG (section 3.2).
 
 6 Starts, restart guard and initialisation
 ==========================================

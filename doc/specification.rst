@@ -150,10 +150,24 @@ late)                                      realigns: the sample is slot 0
 A realignment clears the history valid count at once, sets ``obs_valid`` and
 ``sts_hist_valid`` to 0 for every sample already in the pipeline, cancels the
 history writes in flight, and drops every ``mtx_`` write until history is
-valid again. The writes cancelled are those of the two samples that entered
-the input register before the realigning sample. The write clocked at the
-edge at which the realigning sample enters is made. A late marker therefore gives two pulses, one at slot 0 and one
-when it arrives.
+valid again. The history writes cancelled are those of the two samples that
+entered the input register before the realigning sample. The history write
+clocked at the edge at which the realigning sample enters, that of the
+sample that entered three edges before it, is made.
+
+``mtx_`` writes are dropped from the edge after the one at which the
+realigning sample enters the input register: the slot matrix write clocked
+at the edge at which it enters is made, and every one clocked at a later
+edge is dropped until history is valid again. The lane's port register takes ``mtx_we`` one edge after the
+top raises it and writes the macro at the next edge, so a write whose
+``mtx_we`` the top raises two or more edges before the realigning sample
+enters is made, and one raised one edge before it or later is dropped. The
+matrix write of an RLS update, raised at edge 40 of the update's own sample
+(section 6.8), is therefore dropped if the realigning sample enters at edge
+41 or earlier, and made if it enters at edge 42 or later.
+
+A late marker therefore gives two pulses, one at slot 0 and one when it
+arrives.
 
 4.3 History valid
 -----------------
@@ -510,6 +524,35 @@ the lane's port register passes the write to the macro one cycle later.
 The lane also drops any ``mtx_`` write whose address equals the read address
 of that cycle.
 
+``Q`` and ``D`` of an update are written together or not at all. Edges here
+are those of the update's own sample (section 3.3): its observation is in
+the ``obs_`` register at edge 8, ``mtx_we`` rises at edge 40 and the lane
+writes the macro at edge 42. The top tests the history valid of the lane
+twice, in its merge register of ``sts_hist_valid`` (section 5.2), which in
+the cycle before edge ``e`` holds the bit of the sample ``e - 11`` slots
+after the update's. It raises ``mtx_we`` only if the bit is set in the
+cycle before edge 40. The lane drops that write if a realigning sample
+enters at edge 41 or earlier (section 4.2). The bit in the cycle before
+edge 43 is clear exactly when such a sample has entered, because the update
+started with history valid and no datapath stop can come between (below).
+The top therefore decides the write-back of ``Q`` and the count of the
+update at edge 43, and the bank takes ``Q`` at edge 44. An update that is
+not skipped for the restart guard or a low ``obs_valid`` is counted in
+``SKIP_VALID`` if either test fails, whatever its later causes (section
+6.6), and is written and counted in ``UPDATES`` only if both pass and no
+other cause skips it. A realigning sample that enters at edge 39, 40 or 41
+thus leaves ``mtx_we`` raised and the write dropped by the lane, ``Q``
+unwritten and the update counted in ``SKIP_VALID``. One that enters at edge
+42 or later does not change the outcome of the update.
+
+No other case drops a write that the top has made. The read at port B in
+the cycle of the write belongs to the sample 36 slots later, in the same
+slot numbering unless a realignment has already dropped the write. The RLS
+keeps ``cfg_run`` set until every update in flight has been decided
+(section 9.2), so a datapath stop never clears history valid ahead of a
+decision. A core reset can cut an update between its two writes, but the
+initialisation that follows writes every ``Q`` and ``D`` again (section 7).
+
 6.9 Identification in closed loop
 ---------------------------------
 
@@ -860,7 +903,8 @@ valid bit, and the valid count is held at 0. The slot counter and marker
 check run on, so the lane keeps its alignment. When the region restarts, the
 count starts again from the next slot 0, and history is valid again after
 three full turns. The RLS keeps ``cfg_run`` set until its matrix writes have
-reached the lanes, so no write is lost by a stop.
+reached the lanes and its last write-back has been decided, so no write is
+lost by a stop.
 
 9.3 Turn marker faults
 ----------------------
@@ -876,14 +920,20 @@ Missing            One pulse. The counter keeps its place and history stays
                    valid.
 Early              One pulse. The lane realigns, history valid is cleared at
                    once, history writes in flight are cancelled and ``mtx_``
-                   writes are dropped until history is valid again.
+                   writes reaching the macro from the edge after the
+                   realigning sample enters are dropped until history is
+                   valid again (section 4.2).
 Late               Two pulses, one at slot 0 and one at the marker, where the
                    lane realigns as for an early marker.
 =================  ===========================================================
 
 After a realignment the switch stays open until all four lanes report
-history valid, three full turns later. An RLS update whose lane realigned
-after its observation is not written (section 6.5).
+history valid, three full turns later. An RLS update whose lane realigns
+with the realigning sample entering at edge 41 or earlier, edges counted
+for the update's own sample, writes neither ``Q`` nor ``D`` and is counted
+in ``SKIP_VALID``, unless it is in the restart guard. A realigning sample
+at edge 42 or later leaves the update as it would be without it (section
+6.8).
 
 10 Clocks
 =========
