@@ -999,7 +999,11 @@ The test enable of every clock gate is ``scan_en``.
 Each gated region has a final driver with a ``clock_gate`` (sg13g2_slgcp_1)
 at its entry. Every enable register is clocked from the ordinary balanced
 leaves, placed beside its gate, and reset to 1, so every gate is open during
-a core reset and through the initialisation. The regions are listed below.
+a core reset and through the initialisation. Synthesis builds such a
+register as a flop and an inverter. Once the tree builder has placed the
+gate, the layout puts the register and the cells between it and the gate in
+a row beside the gate and locks them there, within 30 um of the gate, origin
+to origin. The regions are listed below.
 
 ===================================  ======================  ================  ===================================
 Region                               Gate                    Enable register   Clocked while
@@ -1033,11 +1037,18 @@ The core clock enters at the southwest corner. A root driver sends it along
 the west margin to the band and along the band to the die centre, which is
 the centre of the load. From there a balanced tree of matched arms feeds the
 four lane clock pins, which lie close around the centre, and the final
-drivers of the top regions. The trunk and tree use double-width,
-double-spacing wires on Metal5 and TopMetal1 in the top's area. Inside a
-lane the clock runs from its pin to the centre of the lane's load and then
+drivers of the top regions. The port wire, the trunk, the arms and every
+tree net above the leaf buffers in the top's area use double-width,
+double-spacing wires, planned on Metal5 and TopMetal1. The leaf nets and the
+forwarded ``dac_clk`` wire use the default rule on the signal layers. Inside
+a lane the clock runs from its pin to the centre of the lane's load and then
 through a balanced tree. The top regions are balanced to the lane's internal
 latency.
+
+The router holds no layer range on the trunk and tree nets, so in the
+release 1.3 layout only 52.3% of their wire lies on Metal5 and TopMetal1,
+and their vertical runs lie on Metal4. The sign-off lists this as open. The
+double-width, double-spacing rule is on every one of those nets.
 
 The insertion delay is planned as follows, against the targets at the slow
 corner.
@@ -1217,6 +1228,9 @@ Top         Metal1 to TopMetal2  own grid in the band, TopMetal2 joining the
 Trunk       Metal5, TopMetal1    --
 ==========  ===================  =============================================
 
+The trunk's two layers are those of the plan, which the layout does not
+meet in full (section 10.3).
+
 Static IR drop is limited to 3% per rail. Because the drops of the two levels
 add along the path from the top's grid to a lane cell, 1.5% is given to the
 lane and 1.5% to the top. Idle standard-cell power, with feedback off and
@@ -1229,8 +1243,10 @@ regional gates provide.
 12.1 Plan
 ---------
 
-From release 1.2 both levels carry spare cells, so that a later change of
-up to a few hundred gates needs new metal masks only. The spares take about
+Both levels carry spare cells, so that a later change of up to a few
+hundred gates needs new metal masks only. They are added by the spare stage,
+the last stage of each level's layout, on the routed and extracted
+database. The spares take about
 2% of each level's placed cells. They stand in clusters spread over every
 part of the standard-cell area, and every cluster holds every kind. Their
 kinds follow the cells that the release 1.1 ECO placed (453 gates, 37
@@ -1259,26 +1275,31 @@ and is set ``dont_touch``. Outputs are left open.
 
 The top adds three larger sets beside the RLS engine, sized to carry the
 fix of review case E1 that the sizing trial found (section 12.5). The
-counts of both levels are listed below, from the spare stages of release
-1.2 (``runs/release-1.2.rst``).
+counts of both levels are listed below, from the spare stages of the
+release 1.3 layout (record of the release 1.3 run).
 
 ==========================  ===========  ===========
 Figure                      tfb_lane     tfb_top
 ==========================  ===========  ===========
-Logic cells before          21,099       54,247
-Clusters of twelve          36           90
-Spares in clusters          432          1,080
+Logic cells before          21,144       55,128
+Clusters of twelve          36           94
+Spares in clusters          432          1,128
 Spares beside the RLS       --           226
-Spares in all               432 (2.0%)   1,306 (2.4%)
-Tie cells                   144          444
-Utilization before          63.77%       67.40%
-Utilization after           65.41%       69.01%
-Largest distance            180.2 um     172.6 um
+Spares in all               432 (2.0%)   1,354 (2.5%)
+Tie cells                   144          460
+Utilization before          63.89%       67.97%
+Utilization after           65.58%       69.68%
+Largest distance            180.2 um     180.5 um
 ==========================  ===========  ===========
 
 Utilization is standard-cell area over the core less the macros and their
-halos, as in section 11.1, and includes the ten buffers of section 13 at
-the top and five in the lane.
+halos, as in section 11.1. The figure after the stage includes the buffers
+of section 13 and of the stage's hold repair.
+
+Before the clusters, the stage repairs hold once more on the extraction of
+the routed layout, with a margin of 0.03 ns in both modes, because the
+routing stage's estimates read some long port paths slower than extraction
+does.
 
 12.2 Cluster distance
 ---------------------
@@ -1302,8 +1323,12 @@ the cluster's 100 um of cells, or else at the window with the most. Any
 tile with a cell farther than 140 um (the limit less 60 um for a cluster's
 spread) from every cluster gets one more at the centre of those cells. Each
 cluster is then packed, widest cell first, into the free stretches of row
-nearest its window, so that it needs no legalization. The stage measures
-the distance and fails above the limit.
+nearest its window, so that it needs no legalization. Where the free row
+is single sites between cells, as in the channels between memories, a
+cluster so packed can spread over far more than 60 um. Such a cluster is
+packed again in rows 40 um wide at its window, and the cells within 60 um
+of it move aside when it is legalized. The stage measures the distance and
+fails above the limit.
 
 12.3 Spare flip-flops
 ---------------------
@@ -1377,10 +1402,20 @@ Input                               Switches   Disturbance
 The estimated noise of every such net must stay within 0.40 of the supply:
 the lowest switching point, 0.49 at a buffer input, less 0.09 (about
 100 mV) for supply noise at the net's driver and its receiver. The
-estimate is that of ``runs/control-net-coupling.rst``, section 2: each
-neighbour that can switch couples its share of the net's capacitance
+estimate is that of the record of the control-net coupling runs, section 2:
+each neighbour that can switch couples its share of the net's capacitance
 through the holding resistance of the net's driver, with every neighbour
 switching at once at its fastest edge. The sign-off has no crosstalk check,
-so ``make coupling-spares`` holds both 1.2 levels to the bound. It leaves
-out timing windows, the fast corner and the filtering of short glitches by
-the receiving cells, and takes no credit for any of them.
+so ``make coupling-spares`` holds both finished levels to the bound. It
+leaves out timing windows, the fast corner and the filtering of short
+glitches by the receiving cells, and takes no credit for any of them.
+
+The spare stage repairs these nets from the estimate of its start layout.
+The wires from the ports ``presetn``, ``test_mode`` and ``scan_en``, which
+run down the channel between the upper lanes, keep two free tracks to each
+side. Every other net above 0.35, 0.05 under the bound to leave room for
+the stage's own wiring, gets a buffer at its driver (sg13g2_buf_8 above
+500 um of wire, else sg13g2_buf_4) that takes over its loads. A net driven
+from a clock gate's enable chain keeps the chain's cells. In the release
+1.3 layout that buffered 17 lane and 27 top nets, and no net of either
+level stays above the bound.
