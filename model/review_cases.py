@@ -143,8 +143,9 @@ def case_v3(kind, seed=1, motion_floor=MOTION_FLOOR):
 # ----------------------------------------------------------------------------
 
 def case_guards(seed=1):
-    # An inverted plane gives alpha near lambda for every sign pair
-    loop = slot_loop(convergence.RESPONSES["diag(1, -1)"], ((0, 0), (0, 0)), TAPS, seed)
+    # The reset D inverts the vertical plane, and the motion that grows
+    # before the first updates meets both guards just above the weak prior
+    loop = slot_loop(convergence.RESPONSES["diag(1, -1)"], tfb.IDENTITY, convergence.TAPS["-0.3/-0.3"], seed)
     record = loop.run(TURNS)
     errors = errors_from(record.updates, convergence.RESPONSES["diag(1, -1)"])
     return record, convergence.settle_turn(errors), errors[-1][1]

@@ -13,26 +13,11 @@ import tfb_model as tfb
 # Measured with seed 1, lane 0, slot 4, 24000 turns
 UNSTABLE_START = {
     "coupled | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.57 per turn, the ADC saturates and the error is 2.217 "
-        "after 24000 turns",
-    "diag(1, -1) | I | -0.5/-0.5":
-        "start D inverts the vertical plane (growth 1.31 per turn), the ADC saturates and the "
-        "error is 1.781 after 24000 turns",
-    "diag(1, -1) | I | -0.3/-0.3":
-        "start D inverts the vertical plane (growth 1.21 per turn), the ADC saturates and the "
-        "error is 1.879 after 24000 turns",
-    "diag(1, -1) | I | -0.5/-0.25":
-        "start D inverts the vertical plane (growth 1.27 per turn), the ADC saturates and the "
-        "error is 1.803 after 24000 turns",
+        "start D grows the motion by 1.57 per turn. The loop recovers (A/rms 1.76), but D "
+        "stays within 5% only from turn 22220, after the 16000 turns allowed (final error 0.038)",
     "diag(1, -1) | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 2.414 "
+        "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 1.695 "
         "after 24000 turns",
-    "diag(1, -1) | saturated | -0.3/-0.3":
-        "start D grows the motion by 1.29 per turn. The loop recovers (A/rms 2.04), but D "
-        "stays within 5% only from turn 16260, after the 16000 turns allowed (final error 0.021)",
-    "diag(1, -1) | saturated | -0.5/-0.25":
-        "start D grows the motion by 1.32 per turn, the ADC saturates (A/rms 0.03, 1661 updates "
-        "below the motion floor) and the error is 0.878 after 24000 turns",
     "-I | I | -0.5/-0.5":
         "start D inverts both planes (growth 1.69 per turn), the ADC saturates and the error "
         "is 2.212 after 24000 turns",

@@ -189,22 +189,36 @@ def test_update_held_signs():
 
 
 def test_update_alpha_skip():
-    word = tfb.CovarianceWord(flag=True)
-    result = tfb.rls_update(word, (-20, 0), tfb.IDENTITY, 32, 10, 0)
-    assert result.status == "alpha" and result.den == -16448
+    # E = 5 is above the initial word, so the alpha test skips
+    word = tfb.CovarianceWord(4096, 0, 0, 4096, 5, 0, 0, True)
+    result = tfb.rls_update(word, (-80, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.status == "alpha" and result.den == -65792
     assert result.word is word and result.matrix == tfb.IDENTITY
 
 
 def test_update_bound_skip():
     # Negative alpha is used, but the right shift would take E below 14
-    word = tfb.CovarianceWord(flag=True)
-    result = tfb.rls_update(word, (-30, 0), tfb.IDENTITY, 32, 10, 0)
-    assert result.den == -57408 and result.msb == 15 and result.rm == 37407
+    word = tfb.CovarianceWord(4096, 0, 0, 4096, 5, 0, 0, True)
+    result = tfb.rls_update(word, (-120, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.den == -229632 and result.msb == 17 and result.rm == 37407
     assert result.h == (-9352, -9352)
     assert result.t == (-4672, -8768, 0, 4096)
     assert result.w == (-4677, -8777, 0, 4100)
     assert result.shift == 1
     assert result.status == "bound" and result.word is word and result.matrix == tfb.IDENTITY
+
+
+def test_weak_word_bound_at_zero():
+    # The same step from the initial word is written, and only E below 0
+    # is skipped
+    word = tfb.CovarianceWord(flag=True)
+    result = tfb.rls_update(word, (-30, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.den == -57408 and result.shift == 1
+    assert result.status == "written" and result.word.exponent == 2
+    assert result.word.mantissas == (-2339, -4389, 0, 2050)
+    word = tfb.CovarianceWord(4096, 0, 0, 4096, 0, 0, 0, True)
+    result = tfb.rls_update(word, (-4, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.shift == 1 and result.status == "bound"
 
 
 @pytest.mark.parametrize("exponent, status, mantissas, new_exponent", [
@@ -576,10 +590,14 @@ def expect_digest(dac):
     return hashlib.sha256("".join(f"{word:024X}\n" for word in dac).encode()).hexdigest()
 
 
-def test_floor_zero_is_release_1_0():
+def test_floor_zero_is_release_1_0(monkeypatch):
     writes, words, floored, floored_dac = gen_cases.saturation()
     assert floored.skips["motion"] > 0
     assert expect_digest(floored_dac) != RELEASE_1_0_SATURATION_EXPECT
+
+    # Release 1.0 has no weak-word rule: the alpha test and the bound act on
+    # every word
+    monkeypatch.setattr(tfb, "weak_prior", lambda exponent: False)
 
     config = tfb.Config.from_writes(writes + [(tfb.ADDR_MOTION_FLOOR, 0)], gen_cases.FIR_TAPS)
     processor, dac = tfb.run_stream(config, words)

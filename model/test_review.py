@@ -86,8 +86,10 @@ def test_v3_held_below_floor(v3_figures, kind):
     assert figures["drift"] == 0
 
 
-def test_v3_empty_slot_floor_zero():
-    # FLOOR = 0 gives the release 1.0 figures
+def test_v3_empty_slot_floor_zero(monkeypatch):
+    # FLOOR = 0 with the alpha test and the bound on every word gives the
+    # release 1.0 figures
+    monkeypatch.setattr(tfb, "weak_prior", lambda exponent: False)
     figures = review.case_v3("empty slot", motion_floor=0)
     assert figures["statuses"] == {"written": 713, "bound": 287}, figures
     assert figures["drift"] == figures["largest"] == 2048
@@ -101,6 +103,8 @@ def test_v3_empty_slot_floor_zero():
 def test_guards_act():
     record, settle, final = review.case_guards()
     assert record.skips["alpha"] >= 1 and record.skips["bound"] >= 1, record.skips
+    assert all(not tfb.weak_prior(update.exponent) for update in record.updates
+               if update.status in ("alpha", "bound"))
     for previous, update in zip(record.updates, record.updates[1:]):
         if update.status != "written":
             assert (update.matrix, update.exponent, update.mantissas) == \
@@ -120,10 +124,10 @@ def test_covariance_normalised():
         assert 4096 <= largest <= 8191 or update.exponent == 31, update
         assert all(-8192 <= value <= 8191 for value in update.mantissas), update
 
-    # Below the bound a written update never lowers E, and E settles within
-    # one step of the bound
+    # Below the bound only a weak word is written with a lower E, and E
+    # settles within one step of the bound
     for older, newer in zip(written, written[1:]):
-        if newer.exponent < bound:
+        if newer.exponent < bound and not tfb.weak_prior(older.exponent):
             assert newer.exponent >= older.exponent, (older, newer)
     settled = [update for update in written if 4000 <= update.turn < 6000]
     assert {update.exponent for update in settled} <= {bound - 1, bound, bound + 1, bound + 2}

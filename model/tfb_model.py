@@ -233,8 +233,17 @@ class CovarianceWord:
                    flag=bool(word >> 63 & 1))
 
 
+INITIAL_EXPONENT = 3
+
+
 def exponent_bound(forget, probe):
     return forget + probe.bit_length() - 2
+
+
+def weak_prior(exponent):
+    # No stronger than the initial word, so the data must still be allowed
+    # to grow Q
+    return exponent <= INITIAL_EXPONENT
 
 
 def normalise(w, exponent):
@@ -296,8 +305,13 @@ def rls_update(word, phi, matrix, probe, forget, dither):
     forgetting = (1 << scale) - ((1 << scale) >> forget)
     den = forgetting + g
     result = UpdateResult("alpha", word, matrix, b=b, a=a, g=g, den=den)
+    weak = weak_prior(word.exponent)
     if abs(den) < forgetting >> 1:
-        return result
+        if not weak:
+            return result
+        # A weak word takes |alpha| as lambda/2, which weights the sample by
+        # 2/3 to 2 and keeps Q and D consistent
+        den = -(forgetting >> 1) if den < 0 else forgetting >> 1
 
     # Step 4, reciprocal
     msb = abs(den).bit_length() - 1
@@ -325,10 +339,11 @@ def rls_update(word, phi, matrix, probe, forget, dither):
     dither_forget = dither >> (16 - forget)
     w = tuple(value + ((value + dither_forget) >> forget) + round_shift(value, 2 * forget) for value in t)
 
-    # Step 10, normalisation and exponent bound
+    # Step 10, normalisation and exponent bound, which a weak word meets at 0
     mantissas, exponent, shift = normalise(w, word.exponent)
     result.msb, result.rm, result.h, result.error, result.t, result.w, result.shift = msb, rm, h, error, t, w, shift
-    if shift > 0 and exponent < exponent_bound(forget, probe):
+    bound = 0 if weak else exponent_bound(forget, probe)
+    if shift > 0 and exponent < bound:
         result.status = "bound"
         return result
     assert 0 <= exponent <= 31 and all(-8192 <= value < 8192 for value in mantissas)
