@@ -202,7 +202,8 @@ class SlotLoop:
         if tfb.below_floor(phi, tfb.floor_used(self.motion_floor, self.probe)):
             status = "motion"
         else:
-            result = tfb.rls_update(self.word, phi, self.matrix, self.probe, self.forget, state)
+            result = tfb.rls_update(self.word, phi, self.matrix, self.probe, self.forget, state,
+                                    tfb.floor_used(self.motion_floor, self.probe))
             status = result.status
             if result.written:
                 self.word = result.word

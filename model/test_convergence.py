@@ -16,8 +16,11 @@ UNSTABLE_START = {
         "start D grows the motion by 1.57 per turn. The loop recovers (A/rms 1.76), but D "
         "stays within 5% only from turn 22220, after the 16000 turns allowed (final error 0.038)",
     "diag(1, -1) | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 1.695 "
+        "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 2.414 "
         "after 24000 turns",
+    "diag(1, -1) | saturated | -0.5/-0.25":
+        "start D grows the motion by 1.32 per turn, the ADC saturates (A/rms 0.03, 1661 updates "
+        "below the motion floor) and the error is 0.878 after 24000 turns",
     "-I | I | -0.5/-0.5":
         "start D inverts both planes (growth 1.69 per turn), the ADC saturates and the error "
         "is 2.212 after 24000 turns",

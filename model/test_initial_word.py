@@ -129,3 +129,20 @@ def test_closed_loop_pure_coupling():
         held += loop.matrix == tfb.IDENTITY
         worst = max(worst, beam.identification_error(loop.matrix, response))
     assert held == 0 and worst < 0.1, (held, worst)
+
+
+# ----------------------------------------------------------------------------
+# Noise over the floor in one plane keeps both guards
+# ----------------------------------------------------------------------------
+
+def test_one_plane_over_floor_keeps_guards():
+    # Review case E1: an empty slot's noise passes the floor in one plane
+    word = tfb.CovarianceWord(sign_h=1, flag=True)
+    result = tfb.rls_update(word, (16, 0), tfb.IDENTITY, PROBE, FORGET, 0, floor=16)
+    assert result.den == -64 and result.status == "alpha" and result.word is word
+    result = tfb.rls_update(word, (24, 8), tfb.IDENTITY, PROBE, FORGET, 0, floor=16)
+    assert result.den == -64 and result.status == "alpha"
+    result = tfb.rls_update(word, (24, 8), tfb.IDENTITY, PROBE, FORGET, 0, floor=8)
+    assert result.msb == 14 and result.status == "written"
+    result = tfb.rls_update(word, (16, 0), tfb.IDENTITY, PROBE, FORGET, 0, floor=0)
+    assert result.status == "written"

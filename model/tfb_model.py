@@ -289,9 +289,10 @@ def below_floor(phi, floor):
     return abs(phi[0]) < floor and abs(phi[1]) < floor
 
 
-def rls_update(word, phi, matrix, probe, forget, dither):
+def rls_update(word, phi, matrix, probe, forget, dither, floor=0):
     # Skipped updates return the word and matrix unchanged, with the
-    # intermediates computed so far
+    # intermediates computed so far. The floor in use only selects the weak
+    # word rule.
     m11, m12, m21, m22 = word.mantissas
     zh, zv = word.signs
     phi_h, phi_v = phi
@@ -305,9 +306,12 @@ def rls_update(word, phi, matrix, probe, forget, dither):
     forgetting = (1 << scale) - ((1 << scale) >> forget)
     den = forgetting + g
     result = UpdateResult("alpha", word, matrix, b=b, a=a, g=g, den=den)
-    weak = weak_prior(word.exponent)
+    # A weak word whose motion reaches the floor in both planes is neither
+    # held by the bound nor skipped at alpha. A single noise sample over the
+    # floor of an empty slot rarely reaches it in both.
+    prior_open = weak_prior(word.exponent) and min(abs(phi_h), abs(phi_v)) >= floor
     if abs(den) < forgetting >> 1:
-        if not weak:
+        if not prior_open:
             return result
         # A weak word takes |alpha| as lambda/2, which weights the sample by
         # 2/3 to 2 and keeps Q and D consistent
@@ -342,7 +346,7 @@ def rls_update(word, phi, matrix, probe, forget, dither):
     # Step 10, normalisation and exponent bound, which a weak word meets at 0
     mantissas, exponent, shift = normalise(w, word.exponent)
     result.msb, result.rm, result.h, result.error, result.t, result.w, result.shift = msb, rm, h, error, t, w, shift
-    bound = 0 if weak else exponent_bound(forget, probe)
+    bound = 0 if prior_open else exponent_bound(forget, probe)
     if shift > 0 and exponent < bound:
         result.status = "bound"
         return result
@@ -468,7 +472,7 @@ class Processor:
             status = "motion"
         else:
             result = rls_update(word, observation.phi, observation.matrix, config.probe,
-                                config.forget_shift, dither)
+                                config.forget_shift, dither, floor_used(config.motion_floor, config.probe))
             status = result.status
             if result.written:
                 self.banks[lane][slot] = result.word
