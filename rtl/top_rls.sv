@@ -317,6 +317,7 @@ module top_rls (
   logic [12:0] motion_v;
   logic [7:0]  floor_used;
   logic        motion_low_pipe [1:4];
+  logic        motion_high_pipe [1:23];
 
   always_ff @(posedge clk) begin
     floor_used <= (motion_floor < (probe_a >> 1)) ? motion_floor : (probe_a >> 1);
@@ -329,6 +330,14 @@ module top_rls (
     motion_low_pipe[1] <= (motion_h < 13'(floor_used)) && (motion_v < 13'(floor_used));
     for (int stage = 2; stage <= 4; stage++)
       motion_low_pipe[stage] <= motion_low_pipe[stage-1];
+  end
+
+  // Both planes at or above the floor, which the weak word rule of the alpha
+  // test and the exponent bound asks for
+  always_ff @(posedge clk) begin
+    motion_high_pipe[1] <= (motion_h >= 13'(floor_used)) && (motion_v >= 13'(floor_used));
+    for (int stage = 2; stage <= 23; stage++)
+      motion_high_pipe[stage] <= motion_high_pipe[stage-1];
   end
 
   assign motion_low = motion_low_pipe[4];
@@ -405,6 +414,10 @@ module top_rls (
   logic [43:0] den_abs8;
   logic        den_sign_pipe [8:17];
   logic [5:0]  scale_8;
+  logic [43:0] half_8;
+  logic        below_half_8;
+  logic        weak_8;
+  logic [43:0] den_used8;
 
   always_ff @(posedge clk) begin
     den_abs8         <= den7[44] ? 44'(-den7) : den7[43:0];
@@ -413,9 +426,17 @@ module top_rls (
       den_sign_pipe[stage] <= den_sign_pipe[stage-1];
   end
 
-  // |alpha| < lambda/2, with the halved forgetting term as threshold
-  assign scale_8   = 6'(exponent_pipe[8]) + 6'd13;
-  assign alpha_low = den_abs8 < (forgetting_term(scale_8, forget_pipe[8]) >> 1);
+  // |alpha| < lambda/2, with the halved forgetting term as threshold. A word
+  // with E of 3 or less, no stronger than the initial word, takes the
+  // threshold as |den| instead of being skipped where its motion reaches the
+  // floor in both planes, since the same skip would meet its unchanged word
+  // again at every later update.
+  assign scale_8      = 6'(exponent_pipe[8]) + 6'd13;
+  assign half_8       = forgetting_term(scale_8, forget_pipe[8]) >> 1;
+  assign below_half_8 = den_abs8 < half_8;
+  assign weak_8       = (exponent_pipe[8][4:2] == 3'd0) & motion_high_pipe[8];
+  assign alpha_low    = below_half_8 & ~weak_8;
+  assign den_used8    = (below_half_8 & weak_8) ? half_8 : den_abs8;
 
   // --------------------------------------------------------------------------
   // Stages 9 to 18, reciprocal
@@ -426,7 +447,7 @@ module top_rls (
 
   top_rls_recip u_recip (
     .clk   (clk),
-    .den   (den_abs8),
+    .den   (den_used8),
     .recip (recip18),
     .msb   (msb18)
   );
@@ -657,6 +678,7 @@ module top_rls (
     .forget           (forget_pipe[23]),
     .dither           (dither_pipe[23]),
     .amplitude_length (length_pipe[23]),
+    .motion_high      (motion_high_pipe[23]),
     .mantissa         (mantissa26),
     .exponent_out     (exponent26),
     .bound            (bound_low)

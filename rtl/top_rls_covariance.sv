@@ -10,6 +10,7 @@ module top_rls_covariance (
   input  logic [3:0]   forget,
   input  logic [15:0]  dither,
   input  logic [3:0]   amplitude_length,
+  input  logic         motion_high,
   output logic [55:0]  mantissa,
   output logic [4:0]   exponent_out,
   output logic         bound
@@ -53,12 +54,19 @@ module top_rls_covariance (
   logic [4:0]  exponent_a;
   logic signed [5:0] bound_a;
 
-  // Ebound = k + floor(log2 A) - 1, with floor(log2 0) taken as -1
+  // Ebound = k + floor(log2 A) - 1, with floor(log2 0) taken as -1. A word
+  // with E of 3 or less whose motion reaches the floor in both planes is
+  // bounded at 0 only, so that the first updates from the initial word can
+  // grow Q.
+  logic weak_word;
+
+  assign weak_word = (exponent[4:2] == 3'd0) & motion_high;
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++)
       w_a[entry] <= w_c[entry];
     exponent_a <= exponent;
-    bound_a    <= 6'(forget) + 6'(amplitude_length) - 6'sd2;
+    bound_a    <= weak_word ? 6'sd0 : 6'(forget) + 6'(amplitude_length) - 6'sd2;
   end
 
   // --------------------------------------------------------------------------

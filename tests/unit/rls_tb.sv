@@ -26,13 +26,14 @@ module rls_tb;
   localparam logic [63:0] PROBE_MASK   = {3'b111, 61'd0};
   localparam logic [63:0] STATE_MASK   = {3'b000, {61{1'b1}}};
 
-  // Expected counts of one commit edge, as {update_skip, update_done}
-  localparam logic [5:0] EVENT_WRITTEN = 6'b000001;
-  localparam logic [5:0] EVENT_GUARD   = 6'b000010;
-  localparam logic [5:0] EVENT_VALID   = 6'b000100;
-  localparam logic [5:0] EVENT_FLAG    = 6'b001000;
-  localparam logic [5:0] EVENT_ALPHA   = 6'b010000;
-  localparam logic [5:0] EVENT_BOUND   = 6'b100000;
+  // Expected counts of one commit edge, as {update_skip, update_done}. The
+  // floor is held at 0, so the motion count (bit 6) is never expected.
+  localparam logic [6:0] EVENT_WRITTEN = 7'b0000001;
+  localparam logic [6:0] EVENT_GUARD   = 7'b0000010;
+  localparam logic [6:0] EVENT_VALID   = 7'b0000100;
+  localparam logic [6:0] EVENT_FLAG    = 7'b0001000;
+  localparam logic [6:0] EVENT_ALPHA   = 7'b0010000;
+  localparam logic [6:0] EVENT_BOUND   = 7'b0100000;
 
   // --------------------------------------------------------------------------
   // Clock, clock gate and device under test
@@ -46,6 +47,7 @@ module rls_tb;
   logic         adapt_en;
   logic [3:0]   forget_k;
   logic [7:0]   probe_a;
+  logic [7:0]   motion_floor = 8'd0;
   logic         probe_write;
   logic [15:0]  lfsr;
   logic [2:0]   probe_record;
@@ -64,7 +66,7 @@ module rls_tb;
   logic         init_done;
   logic         busy;
   logic         update_done;
-  logic [4:0]   update_skip;
+  logic [5:0]   update_skip;
 
   always #4 clk = ~clk;
 
@@ -88,6 +90,7 @@ module rls_tb;
     .adapt_en     (adapt_en),
     .forget_k     (forget_k),
     .probe_a      (probe_a),
+    .motion_floor (motion_floor),
     .probe_write  (probe_write),
     .lfsr         (lfsr),
     .probe_record (probe_record),
@@ -97,7 +100,7 @@ module rls_tb;
     .obs_slot     (obs_slot),
     .obs_valid    (obs_valid),
     .hist_valid   (hist_valid),
-    .lfsr_step  (lfsr_step),
+    .lfsr_step    (lfsr_step),
     .probe_mark   (probe_mark),
     .probe_lane   (probe_lane),
     .mtx_we       (mtx_we),
@@ -249,7 +252,7 @@ module rls_tb;
   access_t     pending_captures [$];
   update_t     expected_writes [$];
   word_check_t word_checks [$];
-  logic [5:0]  expected_event [int];
+  logic [6:0]  expected_event [int];
   int          event_vector [int];
 
   int model_turn       = 0;
@@ -278,7 +281,7 @@ module rls_tb;
     return 1'b0;
   endfunction
 
-  task automatic expect_event(input int edge_index, input logic [5:0] code, input int vector);
+  task automatic expect_event(input int edge_index, input logic [6:0] code, input int vector);
     if (expected_event.exists(edge_index))
       fail($sformatf("two counts expected at edge %0d", edge_index));
     expected_event[edge_index] = code;
@@ -420,8 +423,8 @@ module rls_tb;
 
   task automatic check_outputs(input int edge_index, input bit ran);
     logic [3:0]  expected_we;
-    logic [5:0]  expected;
-    logic [5:0]  seen;
+    logic [6:0]  expected;
+    logic [6:0]  seen;
     logic [63:0] actual;
     word_check_t check;
     update_t     item;
@@ -444,7 +447,7 @@ module rls_tb;
     if (mtx_we != expected_we)
       fail($sformatf("matrix write enables %b, expected %b", mtx_we, expected_we));
 
-    expected = expected_event.exists(edge_index) ? expected_event[edge_index] : 6'd0;
+    expected = expected_event.exists(edge_index) ? expected_event[edge_index] : 7'd0;
     vector   = event_vector.exists(edge_index) ? event_vector[edge_index] : -1;
     seen     = {update_skip, update_done};
     if (seen !== expected) begin

@@ -175,6 +175,29 @@ def bound_vector(rng):
     return Vector(word, phi, random_matrix(rng), probe, forget, rng.randrange(65536), "bound")
 
 
+def weak_vector(rng):
+    # A word no stronger than the initial one meets a response whose z'Bz
+    # is the same for every sign pair, near 0 or near -16 lambda / A, where
+    # alpha is held at lambda/2 or the bound acts at E = 0
+    signs = random_signs(rng)
+    zh = -1 if signs[0] else 1
+    zv = -1 if signs[1] else 1
+    probe = rng.randrange(8, 256)
+    forget = rng.randrange(2, 16)
+    exponent = rng.randrange(0, 4)
+    if rng.randrange(2) == 0:
+        mantissas = (4096, 0, 0, 4096)
+    else:
+        mantissas = normalised_mantissas(rng)
+    diagonal = rng.choice((0.0, -2.0 ** exponent / probe)) * rng.uniform(0.8, 1.2)
+    coupling = rng.uniform(-1.5, 1.5)
+    response = ((diagonal, coupling), (-coupling, diagonal))
+    phi = tuple(max(-4096, min(4095, round(probe * (row[0] * zh + row[1] * zv) + rng.gauss(0.0, 2.0))))
+                for row in response)
+    word = pack_word(mantissas, exponent, signs)
+    return Vector(word, phi, random_matrix(rng), probe, forget, rng.randrange(65536), "weak")
+
+
 def top_exponent_vector(rng):
     vector = random_vector(rng, "e31")
     word = tfb.CovarianceWord.unpack(vector.word)
@@ -246,6 +269,7 @@ def main():
     vectors += [alpha_vector(rng) for _ in range(arguments.corners)]
     vectors += [top_exponent_vector(rng) for _ in range(arguments.corners)]
     vectors += [zero_vector(rng) for _ in range(arguments.corners // 5)]
+    vectors += [weak_vector(rng) for _ in range(2 * arguments.corners)]
 
     found = []
     while len(found) < arguments.corners:
