@@ -340,9 +340,12 @@ Bits       Name   Content
 The initial word, written by the initialisation, is ``M11 = M22 = 4096``,
 ``M12 = M21 = 0``, ``E = 3`` (``Q = I / 16``), clear signs and a clear flag.
 This is a weak prior, equal to the data of a fraction of one update, so the
-first updates set ``D`` from the data whatever its start value. The probe
-write changes bits [63:61] only, and the write-back of an update bits [60:0]
-only.
+first updates set ``D`` from the data whatever its start value. A word whose
+``E`` is 3 or less is no stronger than the initial word and is called weak
+below. The first updates from a weak word can need ``Q`` to grow, so the
+alpha test and the exponent bound do not hold a weak word where the update's
+motion reaches the floor in both planes (section 6.6). The probe write
+changes bits [63:61] only, and the write-back of an update bits [60:0] only.
 
 After each update the mantissas are normalised so that the largest magnitude
 has bit 12 as its highest set bit (4096 to 8192), unless ``E`` is held at 31.
@@ -367,7 +370,9 @@ Step   Computation                                                      Bits
        (``lambda * 2^c``, an integer for every ``k``), and
        ``den = l + g``, which is ``alpha * 2^c`` with
        ``alpha = lambda + z'Q phi``
-4      ``msb`` is the index of the highest set bit of ``|den|``.        16
+4      ``msb`` is the index of the highest set bit of ``|den|``,        16
+       with ``|den|`` taken as ``l >>> 1`` where section 6.6,
+       order 5, holds a weak word.
        ``dm`` is ``|den|`` with bit ``msb`` moved to bit 15
        (``|den| >> (msb-15)``, or ``<< (15-msb)`` where ``msb < 15``),
        ``rm = min(floor(2^31 / dm), 2^16 - 1)``, and ``sgn`` is the
@@ -434,9 +439,16 @@ Order  Counter      Cause
                     rounding and noise. A negative ``alpha`` of larger
                     magnitude is used, since ``det S`` changes sign only
                     through such a step, and a slot whose response has a
-                    negative determinant needs it
+                    negative determinant needs it. An update of a weak word
+                    with ``|phi_h| >= F`` and ``|phi_v| >= F`` is not
+                    skipped: ``|den|`` is taken as ``l >>> 1`` with the sign
+                    of ``den`` (positive where ``den`` is 0). This is an
+                    exact step of ``Q`` and ``D`` with the sample weighted
+                    by 2/3 to 2
 6      SKIP_BOUND   Normalisation shifts right (``s > 0``) and the new ``E``
-                    is below ``Ebound = k + floor(log2 A) - 1``. With no
+                    is below ``Ebound = k + floor(log2 A) - 1``, or below 0
+                    for a weak word with ``|phi_h| >= F`` and
+                    ``|phi_v| >= F``. With no
                     response to the probe ``Q`` grows as ``lambda^-n`` and
                     ``D`` drifts by about ``A Q`` per update. The bound
                     stops both once ``|Q|`` passes ``2^-Ebound``, which is
@@ -448,12 +460,30 @@ Order  Counter      Cause
 
 With ``A = 0`` every probe write clears ``FLAG``, so no update is written.
 The steady ``Q`` is about ``B^-1 / (A 2^k)``, so ``E`` settles near
-``k + log2 A``. While ``E`` is still below ``Ebound`` after the weak initial
-prior, an update that lowers ``E`` is skipped, and one that raises it is
-written. The bound therefore does not hold the weak prior. In release 1.0 a
-slot that has had no bunch since the initialisation sees ``phi = 0``, and
-each update moves ``D`` by the probe until ``E`` reaches the bound. ``D`` runs
-to saturation and converges once a bunch arrives.
+``k + log2 A``. Between the initial word and the bound, an update that lowers
+``E`` below ``Ebound`` is skipped, and one that raises it is written. Once
+``E`` is above 3 it therefore never returns to the weak range while
+``Ebound`` is 4 or more.
+
+The weak word is treated apart because its first updates can need ``Q`` to
+grow. Where ``z'Bz`` is the same for every sign pair the skip would meet the
+unchanged word at every later update, and identification would never start.
+For ``B = [a b; -b -a]`` (``diag(1, -1)``, a pure coupling ``[0 1; -1 0]``)
+``z'Bz = 0``, so ``alpha = lambda`` and the first step from ``Q = I/16``
+takes the largest mantissa to three times its start, lowering ``E`` to 2.
+For ``B = [a b; -b a]`` ``z'Bz = 2a``, and where that is near
+``-16 lambda / A`` (``a = -0.25`` at ``A = 32``, as in ``[-0.25 1; -1 -0.25]``
+or ``-I/4``) ``alpha`` is near 0 for every sign pair. Releases 1.0 to 1.2 apply the alpha test and the
+bound to every word and stall at the initial word for these responses. The
+motion test keeps the rule away from the noise of an empty slot (see below),
+since such a sample reaches ``F`` in one plane only almost every time.
+
+In release 1.0 a slot that has had no bunch since the initialisation sees
+``phi = 0``, and each update moves ``D`` by the probe until the first right
+shift of the normalisation meets the bound. ``D`` runs to saturation and
+converges once a bunch arrives. With ``MOTION_FLOOR`` = 0 the present rule
+writes every such update, since the word stays weak, and ``D`` saturates in
+the same way.
 
 In release 1.1 the motion floor skips these updates, because an empty bucket
 reads 0 or ADC noise well below ``F``. ``F`` is registered in the cycle
@@ -484,8 +514,13 @@ ADC noise, LSB rms     Updates passing ``F = 16``  Mean time to the first, a slo
 
 The floor lowers the rate but does not change the weak initial prior. The
 first noise sample that passes it in a slot that has never had a bunch is
-written and moves ``D`` by about 1024, with one entry at saturation (model
-test ``test_single_noise_pass_bounded``, a strict expected failure). The
+written where the alpha test and the bound pass it, and then moves ``D`` by
+about 1024, with one entry at saturation (model test
+``test_single_noise_pass_bounded``, a strict expected failure). The weak-word
+rule does not raise this rate, because it needs ``F`` in both planes: about
+7e-8 an update at 3 LSB rms against 5.4e-4 in either plane. Over 80,000
+empty turns at 3 and 3.5 LSB rms, with seeds 1 to 4, every update is skipped
+or written exactly as without the rule. The
 floor therefore holds an empty slot only where the ADC noise in the LSBs of
 ``x`` (after the gain) stays near 2 LSB rms or below. A slot whose motion
 pins the ADC in both planes also has ``phi`` near 0, so its updates are
@@ -531,13 +566,14 @@ the loop at ``D = B^-1``.
 6.10 Convergence
 ----------------
 
-The model's convergence table (``model/convergence.py --seeds 1 2 3 4``) for
-release 1.1, with ``MOTION_FLOOR`` at its reset value of 16, is reproduced
-below. Each row runs 24,000 turns with noise seed 1. ``Turns to 5%`` is the
-turn from which every entry of ``D B - I`` stays within 0.05, ``Final`` is the
-largest entry at the end, and ``Start`` says whether the loop with the start
-``D`` damps or grows. ``Skips a/b`` counts the alpha and bound skips, and
-``Seeds`` the noise seeds of 1 to 4 that converge.
+The model's convergence table (``model/convergence.py --seeds 1 2 3 4``),
+with the weak-word rule of section 6.6 and ``MOTION_FLOOR`` at its reset
+value of 16, is reproduced below. Each row runs 24,000 turns with noise
+seed 1. ``Turns to 5%`` is the turn from which every entry of ``D B - I``
+stays within 0.05, ``Final`` is the largest entry at the end, and ``Start``
+says whether the loop with the start ``D`` damps or grows. ``Skips a/b``
+counts the alpha and bound skips, and ``Seeds`` the noise seeds of 1 to 4
+that converge.
 
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
 Response B         Start D    Taps        A/rms   K   Turns to 5%  Final   Start   Skips a/b  Seeds
@@ -548,7 +584,7 @@ coupled            0          -0.5/-0.25    2.08  10           60   0.011  dampe
 coupled            I          -0.5/-0.5     1.74  10          540   0.007  damped  0/0        4 of 4
 coupled            I          -0.3/-0.3     2.07  10          108   0.013  damped  0/0        4 of 4
 coupled            I          -0.5/-0.25    2.08  10           92   0.008  damped  0/0        4 of 4
-coupled            saturated  -0.5/-0.5     0.04  10           --   2.217  grows   2/65       2 of 4
+coupled            saturated  -0.5/-0.5     1.76  10        22220   0.038  grows   3/2        3 of 4
 coupled            saturated  -0.3/-0.3     2.07  10          396   0.008  grows   0/0        4 of 4
 coupled            saturated  -0.5/-0.25    2.08  10          452   0.013  grows   0/0        4 of 4
 coupled, det < 0   0          -0.5/-0.5     1.78  10          300   0.009  damped  0/0        4 of 4
@@ -560,14 +596,14 @@ coupled, det < 0   I          -0.5/-0.25    2.13  10         1100   0.011  grows
 coupled, det < 0   saturated  -0.5/-0.5     1.79  10         1444   0.014  damped  0/0        2 of 4
 coupled, det < 0   saturated  -0.3/-0.3     2.11  10          532   0.012  grows   0/0        4 of 4
 coupled, det < 0   saturated  -0.5/-0.25    2.13  10          452   0.012  damped  0/0        4 of 4
-diag(1, -1)        0          -0.5/-0.5     1.72  10         7300   0.014  damped  3/4        3 of 4
-diag(1, -1)        0          -0.3/-0.3     2.03  10         3052   0.011  damped  5/3        2 of 4
-diag(1, -1)        0          -0.5/-0.25    2.05  10         7140   0.013  damped  3/3        3 of 4
-diag(1, -1)        I          -0.5/-0.5     0.03  10           --   1.781  grows   3/36       1 of 4
-diag(1, -1)        I          -0.3/-0.3     0.03  10           --   1.879  grows   6/27       0 of 4
-diag(1, -1)        I          -0.5/-0.25    0.03  10           --   1.803  grows   5/34       1 of 4
-diag(1, -1)        saturated  -0.5/-0.5     0.03  10           --   2.414  grows   8/131      0 of 4
-diag(1, -1)        saturated  -0.3/-0.3     2.04  10        16260   0.021  grows   3/11       2 of 4
+diag(1, -1)        0          -0.5/-0.5     1.71  10          924   0.010  damped  0/0        2 of 4
+diag(1, -1)        0          -0.3/-0.3     2.03  10          236   0.007  damped  0/0        3 of 4
+diag(1, -1)        0          -0.5/-0.25    2.05  10          468   0.009  damped  0/0        4 of 4
+diag(1, -1)        I          -0.5/-0.5     1.72  10         5244   0.013  grows   1/1        4 of 4
+diag(1, -1)        I          -0.3/-0.3     2.03  10          620   0.009  grows   1/2        4 of 4
+diag(1, -1)        I          -0.5/-0.25    2.05  10         1924   0.011  grows   0/0        3 of 4
+diag(1, -1)        saturated  -0.5/-0.5     0.03  10           --   2.414  grows   8/131      1 of 4
+diag(1, -1)        saturated  -0.3/-0.3     2.03  10          108   0.006  grows   0/0        3 of 4
 diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   0.878  grows   5/12       0 of 4
 -I                 0          -0.5/-0.5     1.71  10          628   0.007  damped  0/0        4 of 4
 -I                 0          -0.3/-0.3     2.02  10           84   0.003  damped  0/0        4 of 4
@@ -580,48 +616,58 @@ diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   0.878  grows
 -I                 saturated  -0.5/-0.25    2.04  10         1604   0.016  grows   0/1        3 of 4
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
 
-Every case whose start damps the loop converges with seed 1. The slowest
-are those with ``B = diag(1, -1)``: for that response ``z'Bz = 0`` for every
-sign pair, so the first update under the weak prior sets ``D`` near ``2 zz'``,
-which inverts the vertical plane until the data overrule it, and with other
-seeds one or two of them do not converge. Starts that invert a plane make the
-loop grow by 1.2 to 3.5 per turn, and the motion reaches the ADC's full scale
-within a few turns, before the probe can identify anything. Half of these
-converge all the same. The model keeps each case that does not converge
-within 16,000 turns as an expected failure with its figures, and
-``diag(1, -1)``, saturated, ``-0.3/-0.3`` stays one, since it is within 5%
-only from turn 16,260.
+Every case whose start damps the loop converges with seed 1, and 31 of the
+36 cases converge within 16,000 turns. For ``B = diag(1, -1)``, ``z'Bz = 0``
+for every sign pair, so the first update from the initial word grows ``Q``
+and sets ``D`` near ``2 zz'``, which inverts a plane until the data overrule
+it. With other seeds one or two of these runs do not converge. Starts that
+invert a plane or over-drive the loop make it grow by 1.2 to 3.5 per turn,
+and the motion reaches the ADC's full scale within a few turns, before the
+probe can identify anything. Fifteen of these 19 cases converge all the
+same. The model keeps each case that does not converge within 16,000 turns
+as an expected failure with its figures. Coupled, saturated, ``-0.5/-0.5``
+stays one, since it is within 5% only from turn 22,220.
 
-The same table for release 1.0 (the model without the floor) differs in the
-rows below. Over the four seeds 109 of the 144 runs converge in release 1.0
-and 108 in release 1.1. With seed 1, 27 of the 36 cases converge in release
-1.0 and 28 in release 1.1. The growing starts lose updates below the floor
-while the ADC is pinned in both planes (300 to 1,661 of 3,000), and
-``diag(1, -1)``, saturated, ``-0.5/-0.25`` no longer recovers with seed 1.
+The table differs from those of releases 1.0 and 1.1, which apply the alpha
+test and the bound to every word, in the rows below. Over the four seeds 109
+of the 144 runs converge in release 1.0, 108 in release 1.1 and 121 with the
+weak-word rule. With seed 1, 27 of the 36 cases converge within 16,000 turns
+in release 1.0 and 1.1, and 31 with the rule. In release 1.1 the growing
+starts lose updates below the floor while the ADC is pinned in both planes
+(300 to 1,661 of 3,000), and ``diag(1, -1)``, saturated, ``-0.5/-0.25`` no
+longer recovers with seed 1. Two runs that converge in release 1.1 do not
+with the rule: ``diag(1, -1)``, ``0``, ``-0.3/-0.3`` with seed 2 and
+``diag(1, -1)``, ``0``, ``-0.5/-0.5`` with seed 3, which release 1.1 brings
+within 5% only from turn 20,252. In both the first written update sets ``D``
+near ``2 zz'`` and the loop grows.
 
-=================  =========  ==========  ==============================  ==============================
-Response B         Start D    Taps        Release 1.0                     Release 1.1
-                                          (turns, final, seeds)           (turns, final, seeds)
-=================  =========  ==========  ==============================  ==============================
-coupled            0          -0.5/-0.5   196, 0.005, 4 of 4              196, 0.009, 4 of 4
-coupled            I          -0.5/-0.5   540, 0.008, 4 of 4              540, 0.007, 4 of 4
-coupled            saturated  -0.5/-0.5   --, 1.762, 2 of 4               --, 2.217, 2 of 4
-coupled            saturated  -0.3/-0.3   396, 0.017, 4 of 4              396, 0.008, 4 of 4
-diag(1, -1)        0          -0.5/-0.25  7084, 0.010, 3 of 4             7140, 0.013, 3 of 4
-diag(1, -1)        I          -0.5/-0.5   --, 2.013, 2 of 4               --, 1.781, 1 of 4
-diag(1, -1)        I          -0.3/-0.3   --, 2.238, 1 of 4               --, 1.879, 0 of 4
-diag(1, -1)        I          -0.5/-0.25  --, 1.533, 0 of 4               --, 1.803, 1 of 4
-diag(1, -1)        saturated  -0.5/-0.5   --, 1.370, 0 of 4               --, 2.414, 0 of 4
-diag(1, -1)        saturated  -0.3/-0.3   --, 0.573, 1 of 4               16260, 0.021, 2 of 4
-diag(1, -1)        saturated  -0.5/-0.25  --, 0.253, 1 of 4               --, 0.878, 0 of 4
--I                 I          -0.5/-0.5   --, 2.769, 1 of 4               --, 2.212, 2 of 4
--I                 saturated  -0.5/-0.5   --, 2.149, 2 of 4               --, 1.653, 1 of 4
-=================  =========  ==========  ==============================  ==============================
+=================  =========  ==========  ====================  ====================  ====================
+Response B         Start D    Taps        Release 1.0           Release 1.1           Weak-word rule
+                                          (turns, final,        (turns, final,        (turns, final,
+                                          seeds)                seeds)                seeds)
+=================  =========  ==========  ====================  ====================  ====================
+coupled            0          -0.5/-0.5   196, 0.005, 4 of 4    196, 0.009, 4 of 4    196, 0.009, 4 of 4
+coupled            I          -0.5/-0.5   540, 0.008, 4 of 4    540, 0.007, 4 of 4    540, 0.007, 4 of 4
+coupled            saturated  -0.5/-0.5   --, 1.762, 2 of 4     --, 2.217, 2 of 4     22220, 0.038, 3 of 4
+coupled            saturated  -0.3/-0.3   396, 0.017, 4 of 4    396, 0.008, 4 of 4    396, 0.008, 4 of 4
+diag(1, -1)        0          -0.5/-0.5   7300, 0.014, 3 of 4   7300, 0.014, 3 of 4   924, 0.010, 2 of 4
+diag(1, -1)        0          -0.3/-0.3   3052, 0.011, 2 of 4   3052, 0.011, 2 of 4   236, 0.007, 3 of 4
+diag(1, -1)        0          -0.5/-0.25  7084, 0.010, 3 of 4   7140, 0.013, 3 of 4   468, 0.009, 4 of 4
+diag(1, -1)        I          -0.5/-0.5   --, 2.013, 2 of 4     --, 1.781, 1 of 4     5244, 0.013, 4 of 4
+diag(1, -1)        I          -0.3/-0.3   --, 2.238, 1 of 4     --, 1.879, 0 of 4     620, 0.009, 4 of 4
+diag(1, -1)        I          -0.5/-0.25  --, 1.533, 0 of 4     --, 1.803, 1 of 4     1924, 0.011, 3 of 4
+diag(1, -1)        saturated  -0.5/-0.5   --, 1.370, 0 of 4     --, 2.414, 0 of 4     --, 2.414, 1 of 4
+diag(1, -1)        saturated  -0.3/-0.3   --, 0.573, 1 of 4     16260, 0.021, 2 of 4  108, 0.006, 3 of 4
+diag(1, -1)        saturated  -0.5/-0.25  --, 0.253, 1 of 4     --, 0.878, 0 of 4     --, 0.878, 0 of 4
+-I                 I          -0.5/-0.5   --, 2.769, 1 of 4     --, 2.212, 2 of 4     --, 2.212, 2 of 4
+-I                 saturated  -0.5/-0.5   --, 2.149, 2 of 4     --, 1.653, 1 of 4     --, 1.653, 1 of 4
+=================  =========  ==========  ====================  ====================  ====================
 
 The further cases of the model (``model/review_cases.py``) give the results
-below for both releases. The release 1.0 figures of the empty slot with ADC
-noise come from the release 1.1 model with ``MOTION_FLOOR`` = 0, which
-reproduces release 1.0 exactly.
+below for both releases. The weak-word rule leaves every release 1.1 figure
+of this table unchanged. The release 1.0 figures of the empty slot with ADC
+noise come from the model with ``MOTION_FLOOR`` = 0 and without the
+weak-word rule, which reproduces release 1.0 exactly.
 
 =======================================  ==============================  ==============================
 Case                                     Release 1.0                     Release 1.1

@@ -16,7 +16,8 @@ lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
 views-model-check.rst, probe-engine.rst, drc-extra.rst,
 probe-signoff.rst, release-1.0.rst, eco-motion-floor.rst,
 eco-release-1.1.rst, release-1.1.rst, control-net-coupling.rst,
-e1-sizing-trial.rst, spares-release-1.2.rst and release-1.2.rst.
+e1-sizing-trial.rst, spares-release-1.2.rst, release-1.2.rst and
+weak-prior-rule.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow

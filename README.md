@@ -36,7 +36,7 @@ passes. Figures of own checks name their run in `runs/`.
 | Sign-off | SIGNOFF PASS | `tfb_lane_spares` PASS with `--release`, 31 checks; `tfb_top_spares` fails `--release` on its `nets_rerouted` goal alone, 31 checks pass | whole runs, `runs/release-1.2.rst` |
 | Throughput | >= 508.6 MS/s per plane | 508.65 (4.000 kick pairs per cycle) | sign-off goal `throughput_msps` |
 | ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency-eco` (impulses, 8 of 8) |
-| RLS identification in closed loop | D within 5% of B^-1 | every start that damps the loop, 28 of 36 table cases (section 6.10); an empty slot stays bounded (section 6.6) | `model/convergence.py`, `runs/eco-motion-floor.rst` |
+| RLS identification in closed loop | D within 5% of B^-1 | every start that damps the loop, 31 of 36 table cases within 16,000 turns (section 6.10); the first updates from the initial word are written for any response, and an empty slot stays bounded (section 6.6) | `model/convergence.py`, `runs/eco-motion-floor.rst`, `runs/weak-prior-rule.rst` |
 | Setup, slow corner, both modes | >= 0 ns | lane +0.498, top +0.283, flat +0.174 | sign-off `slack`; `make flat-timing-spares` |
 | Hold, fast corner, both modes | >= 0 ns | lane +0.082, top +0.092, flat +0.060 (scan shift +0.060) | sign-off `slack`; `make flat-timing-spares` |
 | Clock insertion delay | <= 5.1 ns | 2.81 ns slow, 1.22 ns fast (latest register) | `make flat-timing-spares` |
@@ -260,8 +260,8 @@ Open and weak points:
   as a strict expected failure. Release 1.2 carries spares sized for a fix
   that keeps the convergence table (144 gates and 30 flops), but the fix is
   not released, and a sample at or above its band top would still pass.
-* Eight of the 36 convergence cases do not converge within the table's
-  16,000 turns. One of them, diag(1,-1) saturated, converges at 16,260. In
+* Five of the 36 convergence cases do not converge within the table's
+  16,000 turns. One of them, coupled saturated, converges at 22,220. In
   the others the start matrix inverts a plane or over-drives the loop, the
   motion grows by 1.2 to 3.5 per turn and saturates the ADC before the
   probe can identify anything. The model keeps them as strict expected
