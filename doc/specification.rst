@@ -471,12 +471,13 @@ unchanged word at every later update, and identification would never start.
 For ``B = [a b; -b -a]`` (``diag(1, -1)``, a pure coupling ``[0 1; -1 0]``)
 ``z'Bz = 0``, so ``alpha = lambda`` and the first step from ``Q = I/16``
 takes the largest mantissa to three times its start, lowering ``E`` to 2.
-For ``B = [a b; -b a]`` ``z'Bz = 2a``, and where that is near
-``-16 lambda / A`` (``a = -0.25`` at ``A = 32``, as in ``[-0.25 1; -1 -0.25]``
-or ``-I/4``) ``alpha`` is near 0 for every sign pair. Releases 1.0 to 1.2 apply the alpha test and the
-bound to every word and stall at the initial word for these responses. The
-motion test keeps the rule away from the noise of an empty slot (see below),
-since such a sample reaches ``F`` in one plane only almost every time.
+For ``B = [a b; -b a]``, ``z'Bz = 2a``, and where that is near
+``-16 lambda / A`` (``a = -0.25`` at ``A = 32``, as in
+``[-0.25 1; -1 -0.25]`` or ``-I/4``) ``alpha`` is near 0 for every sign
+pair. Releases 1.0 to 1.2 apply the alpha test and the bound to every word
+and stall at the initial word for these responses. The motion test keeps the
+rule away from the noise of an empty slot (see below), since such a sample
+reaches ``F`` in one plane only almost every time.
 
 In release 1.0 a slot that has had no bunch since the initialisation sees
 ``phi = 0``, and each update moves ``D`` by the probe until the first right
