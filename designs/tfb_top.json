@@ -90,7 +90,7 @@
       "+test=closed_loop",
       "+test=idle_restart,tap_commit",
       "+test=adapt_switch",
-      "+test=turn_marker,realign_counts",
+      "+test=turn_marker,realign_counts,realign_window",
       "+test=apb_access,motion_floor",
       "+test=reset_traffic,reset_handshake",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",

@@ -289,6 +289,12 @@ module tfb_tb;
   bit          ledger_valid   [LEDGER];
   bit          ledger_realign [LEDGER];
   logic [95:0] ledger_kick    [LEDGER];
+  int          ledger_fir     [LEDGER][LANES][2];
+  int          ledger_phi     [LEDGER][LANES][2];
+
+  // FIR output and motion of the last sample through the golden, per lane
+  int golden_fir [LANES][2];
+  int golden_phi [LANES][2];
 
   initial begin
     for (int index = 0; index < RING; index++) begin
@@ -367,12 +373,14 @@ module tfb_tb;
         end
         f[row] = int'(saturate(round_shift(sum, 14), 12));
       end
+      golden_fir[lane] = f;
       for (int row = 0; row < 2; row++) begin
         sum  = longint'(1024) * longint'(f[row]);
         kick = limit_kick(int'(saturate(round_shift(sum, 10), 12)), feedback_limit(row));
         kicks[24 * lane + 12 * row +: 12] = 12'(kick);
       end
       for (int plane = 0; plane < 2; plane++) begin
+        golden_phi[lane][plane]    = x[plane] - hist[lane][slot][0][plane];
         hist[lane][slot][2][plane] = hist[lane][slot][1][plane];
         hist[lane][slot][1][plane] = hist[lane][slot][0][plane];
         hist[lane][slot][0][plane] = x[plane];
@@ -527,6 +535,12 @@ module tfb_tb;
       ledger_slot[cycle - ledger_base]    = slot;
       ledger_valid[cycle - ledger_base]   = valid;
       ledger_realign[cycle - ledger_base] = realign;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int plane = 0; plane < 2; plane++) begin
+          ledger_fir[cycle - ledger_base][lane][plane] = slot >= 0 ? golden_fir[lane][plane] : 0;
+          ledger_phi[cycle - ledger_base][lane][plane] = slot >= 0 ? golden_phi[lane][plane] : 0;
+        end
+      end
     end
 
     if (realign) invalidate_pipeline();
@@ -3738,7 +3752,7 @@ module tfb_tb;
         if (phase_now % 2 == 0) begin
           lane = phase_now / 2;
           if (index - first < GUARD_CYCLES) counter = 1 + SKIP_GUARD;
-          else if (!obs_valid_at(index) || !hist_valid_at(index + COMMIT_VALID_LAG)) counter = 1 + SKIP_VALID;
+          else if (!obs_valid_at(index) || realigned_within(index, WRITE_BACK_REACH)) counter = 1 + SKIP_VALID;
           else if (!flag[lane][slot]) counter = 1 + SKIP_FLAG;
           else counter = 0;
           expected[counter]++;
@@ -3934,6 +3948,443 @@ module tfb_tb;
   endtask
 
   // ==========================================================================
+  // Realignment against an update's write-back
+  // ==========================================================================
+
+  localparam int WINDOW_SAMPLE   = 800;
+  localparam int WINDOW_REALIGNS = 3;
+  localparam int WINDOW_MISSES   = 8;
+
+  // Phase of the sample 40 ahead of each realigning one. An odd phase puts
+  // updates 39 and 37 samples ahead of the realigning sample, so that it
+  // enters at their edges 41 and 39, and an even phase one 38 ahead, at its
+  // edge 40. The three cover every lane.
+  localparam int WINDOW_PHASE [WINDOW_REALIGNS] = '{7, 2, 3};
+
+  // The slots whose write-back the first realignment meets are updated
+  // again eight turns later, and their kicks show the new matrix a turn on
+  localparam int WINDOW_NEXT_TURNS = 10;
+
+  int          window_probe  = 0;
+  int          window_forget = 0;
+  int          window_floor  = 0;
+  int          window_from   = 0;
+  int          window_zero   = 0;
+  int          window_stop   = 0;
+  int          window_read_index [WINDOW_REALIGNS + 1];
+  longint      window_read_valid [WINDOW_REALIGNS + 1];
+  logic [63:0] window_word   [LANES][SLOTS];
+  logic [47:0] window_matrix [LANES][SLOTS];
+  bit          window_open   [LANES][SLOTS];
+  longint      window_opened = 0;
+
+  // A word no stronger than the initial one is the weak prior, which the
+  // first updates must overrule (specification, sections 6.4 and 6.6).
+  // Where the alpha test or the bound would skip an update of it, those
+  // sections disagree, so the replay leaves that update open and stops
+  // following the slot.
+  localparam int WEAK_EXPONENT = 3;
+
+  // Kick pair of one lane after the limit, without a probe
+  function automatic logic [23:0] merged_kick(logic [47:0] matrix, int fir_h, int fir_v);
+    logic [23:0] pair;
+    longint      sum;
+    for (int row = 0; row < 2; row++) begin
+      sum = longint'(matrix_entry(matrix, row, 0)) * fir_h + longint'(matrix_entry(matrix, row, 1)) * fir_v;
+      pair[12 * row +: 12] = 12'(limit_kick(int'(saturate(round_shift(sum, 10), 12)), feedback_limit(row)));
+    end
+    return pair;
+  endfunction
+
+  function automatic logic [23:0] probed_kick(logic [23:0] pair, logic [15:0] state, int probe);
+    pair[11:0]  = 12'(signed12(pair[11:0]) + (state[0] ? -probe : probe));
+    pair[23:12] = 12'(signed12(pair[23:12]) + (state[8] ? -probe : probe));
+    return pair;
+  endfunction
+
+  function automatic logic [95:0] unit_kicks(int index);
+    logic [95:0] kick;
+    kick = '0;
+    if (ledger_slot[index] < 0 || !hist_valid_at(index)) return kick;
+    for (int lane = 0; lane < LANES; lane++) begin
+      kick[24 * lane +: 24] = merged_kick(MATRIX_UNIT, ledger_fir[index][lane][0], ledger_fir[index][lane][1]);
+    end
+    return kick;
+  endfunction
+
+  function automatic int ledger_turns(int from, int stop);
+    int turns;
+    turns = 0;
+    for (int index = from + 1; index < stop; index++) begin
+      if (ledger_slot[index] == 0 && ledger_slot[index - 1] == SLOTS - 1) turns++;
+    end
+    return turns;
+  endfunction
+
+  function automatic int realign_ahead(int index, int low, int high);
+    for (int ahead = low; ahead <= high; ahead++) begin
+      if (index + ahead < LEDGER && ledger_realign[index + ahead]) return ahead;
+    end
+    return -1;
+  endfunction
+
+  // Replays the session from sample first to sample last through the RLS
+  // of the specification, on the logged samples, FIR outputs and motions.
+  // Gives every counter, SKIP_VALID ahead of each reading and the number
+  // of DAC words that differ.
+  function automatic int replay_window(int first, int last, bit report, output counts_t expected,
+                                       output longint valid_read [WINDOW_REALIGNS + 1]);
+    logic [15:0] state;
+    logic [95:0] kick;
+    logic [63:0] word;
+    logic [47:0] matrix;
+    int          phi [2];
+    int          turn;
+    int          phase_now;
+    int          lane;
+    int          slot;
+    int          counter;
+    int          ahead;
+    int          misses;
+    int          floor_in_use;
+    bit          closed;
+
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      for (int slot_index = 0; slot_index < SLOTS; slot_index++) begin
+        window_word[lane_index][slot_index]   = WORD_INITIAL;
+        window_matrix[lane_index][slot_index] = MATRIX_UNIT;
+        window_open[lane_index][slot_index]   = 1'b0;
+      end
+    end
+    for (int index = 0; index < COUNTERS; index++) expected[index] = 0;
+    for (int read = 0; read <= WINDOW_REALIGNS; read++) valid_read[read] = 0;
+    floor_in_use  = floor_used(window_floor, window_probe);
+    state         = LFSR_SEED;
+    turn          = 0;
+    misses        = 0;
+    window_opened = 0;
+
+    for (int index = 0; index < window_stop; index++) begin
+      slot   = ledger_slot[index];
+      closed = slot >= 0 && hist_valid_at(index);
+      kick   = '0;
+      if (closed) begin
+        for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+          kick[24 * lane_index +: 24] = merged_kick(window_matrix[lane_index][slot], ledger_fir[index][lane_index][0],
+                                                    ledger_fir[index][lane_index][1]);
+        end
+      end
+
+      if (index >= first && index <= last && slot >= 0) begin
+        if (index > first && slot == 0 && ledger_slot[index - 1] == SLOTS - 1) turn++;
+        phase_now = (slot + turn) % 8;
+
+        // Probe mark, flagged only with the switch closed
+        if (phase_now % 2 == 1) begin
+          lane = marked_lane(phase_now);
+          if (closed) kick[24 * lane +: 24] = probed_kick(kick[24 * lane +: 24], state, window_probe);
+          window_word[lane][slot][63:61] = {closed, state[8], state[0]};
+        end
+
+        // Update, counted under its first skip cause
+        if (phase_now % 2 == 0) begin
+          lane   = phase_now / 2;
+          phi[0] = ledger_phi[index][lane][0];
+          phi[1] = ledger_phi[index][lane][1];
+          if (index - first < GUARD_CYCLES) begin
+            counter = 1 + SKIP_GUARD;
+          end else if (!obs_valid_at(index) || realigned_within(index, WRITE_BACK_REACH)) begin
+            counter = 1 + SKIP_VALID;
+          end else if (!window_word[lane][slot][63]) begin
+            counter = 1 + SKIP_FLAG;
+          end else if (phi[0] < floor_in_use && phi[0] > -floor_in_use && phi[1] < floor_in_use &&
+                       phi[1] > -floor_in_use) begin
+            counter = 1 + SKIP_MOTION;
+          end else if (window_open[lane][slot]) begin
+            counter = -1;
+          end else begin
+            counter = rls_update(window_word[lane][slot], window_matrix[lane][slot], phi, window_probe, window_forget,
+                                 state, word, matrix);
+            if (counter == UPDATE_WRITTEN) begin
+              window_word[lane][slot]   = word;
+              window_matrix[lane][slot] = matrix;
+              counter = 0;
+            end else if (window_word[lane][slot][60:56] <= WEAK_EXPONENT) begin
+              window_open[lane][slot] = 1'b1;
+              counter = -1;
+            end else begin
+              counter = counter + 1;
+            end
+          end
+          if (counter < 0) window_opened++;
+          else expected[counter]++;
+          for (int read = 0; read <= WINDOW_REALIGNS; read++) begin
+            if (counter == 1 + SKIP_VALID && index < window_read_index[read]) valid_read[read]++;
+          end
+
+          // The updates whose write-back a realignment meets
+          ahead = realign_ahead(index, WRITE_BACK_REACH - 2, WRITE_BACK_REACH);
+          if (report && ahead > 0 && obs_valid_at(index) && index - first >= GUARD_CYCLES) begin
+            note($sformatf("realigning sample enters at edge %0d of the update of lane %0d, slot %0d (sample %0d, flag %0d)",
+                           ahead + 2, lane, slot, index, window_word[lane][slot][63]));
+          end
+        end
+
+        if (obs_valid_at(index)) state = lfsr_next(state);
+      end
+
+      for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+        if (slot >= 0 && window_open[lane_index][slot]) kick[24 * lane_index +: 24] = ledger_kick[index][24 * lane_index +: 24];
+      end
+      if (ledger_kick[index] !== kick) begin
+        misses++;
+        if (report && misses <= WINDOW_MISSES) begin
+          for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+            if (ledger_kick[index][24 * lane_index +: 24] !== kick[24 * lane_index +: 24]) begin
+              fail($sformatf("realign window: DAC of sample %0d, lane %0d, slot %0d is h %0d v %0d, the specification gives h %0d v %0d",
+                             index, lane_index, slot, bus_value(ledger_kick[index], lane_index, 0),
+                             bus_value(ledger_kick[index], lane_index, 1), bus_value(kick, lane_index, 0),
+                             bus_value(kick, lane_index, 1)));
+            end
+          end
+        end
+      end
+    end
+    return misses;
+  endfunction
+
+  function automatic int open_slots();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) count += window_open[lane][slot];
+    end
+    return count;
+  endfunction
+
+  // Every counter as the replay gives it, where each open update adds one
+  // to UPDATES, SKIP_ALPHA or SKIP_BOUND
+  function automatic bit counts_fit(counts_t earlier, counts_t later, counts_t expected, bit report);
+    longint growth;
+    longint judged;
+    bit     fit;
+    fit    = 1'b1;
+    judged = 0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      growth = counter_growth(earlier, later, index);
+      if (index == 0 || index == 1 + SKIP_ALPHA || index == 1 + SKIP_BOUND) begin
+        judged += growth - expected[index];
+        if (growth >= expected[index] && growth <= expected[index] + window_opened) continue;
+      end else if (growth == expected[index]) begin
+        continue;
+      end
+      fit = 1'b0;
+      if (report) begin
+        fail($sformatf("realign window: %s grew by %0d, the specification gives %0d%s", counter_name(index), growth,
+                       expected[index], index == 0 || index == 1 + SKIP_ALPHA || index == 1 + SKIP_BOUND ?
+                       $sformatf(" to %0d", expected[index] + window_opened) : ""));
+      end
+    end
+    if (judged != window_opened) begin
+      fit = 1'b0;
+      if (report) begin
+        fail($sformatf("realign window: UPDATES, SKIP_ALPHA and SKIP_BOUND grew by %0d more than the replay, which left %0d open",
+                       judged, window_opened));
+      end
+    end
+    return fit;
+  endfunction
+
+  // Waits for a sample whose phase, 40 samples ahead of the next one, fits
+  // and realigns there. Returns the bench turn that the realignment starts.
+  task automatic place_window_realign(int phase_ahead, output int realign_turn);
+    int turns;
+    int ahead_slot;
+    forever begin
+      turns      = ledger_turns(window_from, int'(cycle - ledger_base));
+      ahead_slot = drive_slot + 16;
+      while ((ahead_slot + turns) % 8 != phase_ahead) ahead_slot++;
+      if (ahead_slot + WRITE_BACK_REACH + 1 < SLOTS - 1) break;
+      wait_turn(mdl_turn + 1);
+    end
+    marker_restart_at = ahead_slot + WRITE_BACK_REACH + 1;
+    realign_turn      = mdl_turn + 1;
+    wait_turn(realign_turn);
+    if (drive_slot != 1) fail("testbench schedule: the realignment was not placed where planned");
+  endtask
+
+  task automatic read_window_valid(int read);
+    logic [31:0] data;
+    window_read_index[read] = int'(cycle - ledger_base);
+    reg_read(ADDR_SKIP_VALID, data);
+    window_read_valid[read] = longint'(data[15:0]);
+  endtask
+
+  // The session starts with the first stage 0 holding ADAPT_EN, and its
+  // first probe is the first kick off the identity. The probe's signs tell
+  // whether the start is that sample or the one before. Zero taps at the
+  // end leave the probes alone at the DAC, so the last one ends the session
+  // or is followed by one more update.
+  task automatic check_realign_window(counts_t earlier, counts_t later);
+    counts_t     expected;
+    longint      valid_read [WINDOW_REALIGNS + 1];
+    logic [95:0] unit;
+    logic [15:0] state;
+    int          first_probe;
+    int          last_probe;
+    int          first;
+    int          lane;
+    int          misses;
+    int          fits;
+    int          difference [2];
+
+    // A CTRL write can reach the samples that are still ahead of stage 0
+    first_probe = -1;
+    for (int index = window_from - STAGE0_DELAY; index < window_stop && first_probe < 0; index++) begin
+      if (ledger_kick[index] !== unit_kicks(index)) first_probe = index;
+    end
+    last_probe = -1;
+    for (int index = window_zero; index < window_stop; index++) begin
+      if (ledger_kick[index] !== '0) last_probe = index;
+    end
+    if (first_probe < 1 || last_probe < 0) begin
+      fail($sformatf("realign window: no session found (first probe %0d, last probe %0d)", first_probe, last_probe));
+      return;
+    end
+
+    unit = unit_kicks(first_probe);
+    lane = -1;
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      if (ledger_kick[first_probe][24 * lane_index +: 24] !== unit[24 * lane_index +: 24]) lane = lane_index;
+    end
+    for (int plane = 0; plane < 2; plane++) begin
+      difference[plane] = bus_value(ledger_kick[first_probe], lane, plane) - bus_value(unit, lane, plane);
+    end
+    if (lane != marked_lane(ledger_slot[first_probe] % 8) ||
+        (difference[0] != window_probe && difference[0] != -window_probe) ||
+        (difference[1] != window_probe && difference[1] != -window_probe)) begin
+      fail($sformatf("realign window: the first kick off the identity, sample %0d, is no probe of the schedule",
+                     first_probe));
+      return;
+    end
+
+    // The LFSR is at its seed in the first cycle, and steps once before the
+    // probe if the session starts with the update ahead of it
+    first = -1;
+    state = LFSR_SEED;
+    if ((difference[0] < 0) == state[0] && (difference[1] < 0) == state[8]) first = first_probe;
+    state = lfsr_next(state);
+    if ((difference[0] < 0) == state[0] && (difference[1] < 0) == state[8] && ledger_slot[first_probe - 1] % 2 == 0) begin
+      if (first >= 0) fail("realign window: the first probe's signs fit both starts of the session");
+      first = first_probe - 1;
+    end
+    if (first < 0) begin
+      fail($sformatf("realign window: the signs of the first probe, sample %0d, fit no start of the session", first_probe));
+      return;
+    end
+    note($sformatf("session from sample %0d, last probe at sample %0d, taps zero from sample %0d", first, last_probe,
+                   window_zero));
+
+    misses = replay_window(first, last_probe, 1'b1, expected, valid_read);
+    note($sformatf("counts from the specification:%s", counts_text(expected)));
+    note($sformatf("counts read:%s", counts_text(later)));
+    if (misses != 0) fail($sformatf("realign window: %0d DAC words differ from the specification", misses));
+
+    note($sformatf("%0d updates of a weak word left open, %0d slots no longer followed", window_opened,
+                   open_slots()));
+
+    // The one sample after the last probe may hold one more update
+    fits = 0;
+    for (int late = 0; late < 2; late++) begin
+      if (late == 1) void'(replay_window(first, last_probe + 1, 1'b0, expected, valid_read));
+      if (counts_fit(earlier, later, expected, 1'b0)) fits++;
+    end
+    if (fits == 0) begin
+      void'(replay_window(first, last_probe, 1'b0, expected, valid_read));
+      void'(counts_fit(earlier, later, expected, 1'b1));
+    end
+
+    for (int read = 0; read <= WINDOW_REALIGNS; read++) begin
+      note($sformatf("SKIP_VALID reads %0d at sample %0d, the specification gives %0d", window_read_valid[read],
+                     window_read_index[read], valid_read[read]));
+      if (window_read_valid[read] != valid_read[read]) begin
+        fail($sformatf("realign window: SKIP_VALID reads %0d %s, the specification gives %0d",
+                       window_read_valid[read], read == 0 ? "before the first realignment" :
+                       $sformatf("after realignment %0d", read), valid_read[read]));
+      end
+    end
+  endtask
+
+  task automatic test_realign_window();
+    counts_t     counts_before;
+    counts_t     counts_after;
+    int          taps [16];
+    int          realign_turn;
+    logic [31:0] updates_early;
+    logic [31:0] updates_late;
+
+    watchdog_cycles = 20000;
+    power_up();
+    probe_fir_taps();
+
+    for (int lane = 0; lane < LANES; lane++) write_gain(lane, random_between(8192, 24576), random_between(8192, 24576));
+    for (int tap = 0; tap < 16; tap++) taps[tap] = random_between(-8192, 8192);
+    write_taps(taps);
+    commit_taps();
+    golden_ok     = 1'b1;
+    amplitude     = WINDOW_SAMPLE;
+    window_probe  = random_between(8, 48);
+    window_forget = random_between(4, 12);
+    window_floor  = random_between(0, 8);
+    write_probe(window_probe);
+    reg_write(ADDR_FORGET, 32'(window_forget));
+    write_floor(window_floor);
+    note($sformatf("PROBE.A %0d, FORGET.K %0d, MOTION_FLOOR %0d", window_probe, window_forget, window_floor));
+
+    phase("feedback on, history valid");
+    ctrl_write(1'b1, 1'b0);
+    start_traffic();
+    wait_valid_and_turn();
+    read_counts(counts_before);
+
+    phase("adaptation on");
+    ledger_base = cycle + 1;
+    ledger_on   = 1'b1;
+    wait_cycles(2 * LATENCY);
+    ctrl_write(1'b1, 1'b1);
+    window_from = int'(apb_start - ledger_base);
+    wait_cycles(GUARD_CYCLES + 64);
+    reg_read(ADDR_UPDATES, updates_early);
+    wait_turn(mdl_turn + 2);
+    reg_read(ADDR_UPDATES, updates_late);
+    if (updates_late == updates_early) fail("testbench schedule: UPDATES did not rise before the realignments");
+
+    for (int realign = 0; realign < WINDOW_REALIGNS; realign++) begin
+      phase($sformatf("realignment %0d", realign + 1));
+      read_window_valid(realign);
+      place_window_realign(WINDOW_PHASE[realign], realign_turn);
+      wait_valid_and_turn();
+      if (realign == 0) wait_turn(realign_turn + WINDOW_NEXT_TURNS);
+    end
+    read_window_valid(WINDOW_REALIGNS);
+
+    phase("taps zero, then adaptation off");
+    for (int tap = 0; tap < 16; tap++) taps[tap] = 0;
+    write_taps(taps);
+    commit_taps();
+    wait_turn(mdl_turn + 1);
+    window_zero = int'(turn_start[mdl_turn % TURN_LOG] - ledger_base);
+    ctrl_write(1'b1, 1'b0);
+    wait_cycles(200);
+    read_counts(counts_after);
+    window_stop = int'(cycle - LATENCY - 1 - ledger_base);
+    ledger_on   = 1'b0;
+
+    clear_marker_errors();
+    check_realign_window(counts_before, counts_after);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4022,6 +4473,10 @@ module tfb_tb;
       "realign_counts": begin
         covers("R6 (every update counter exact through a realignment during adaptation)");
         test_realign_counts();
+      end
+      "realign_window": begin
+        covers("none directly (realignment against an update's write-back, counters and kicks exact)");
+        test_realign_window();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase

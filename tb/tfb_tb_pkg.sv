@@ -102,6 +102,10 @@ package tfb_tb_pkg;
   localparam int FLUSH_OBS  = 6;
   localparam int FLUSH_HIST = 7;
 
+  // A realigning sample that enters the lanes by edge 41 of an update, up to
+  // 39 samples behind the update's own, cancels its write-back
+  localparam int WRITE_BACK_REACH = 39;
+
   function automatic logic [15:0] lfsr_next(logic [15:0] state);
     return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
   endfunction
@@ -151,6 +155,133 @@ package tfb_tb_pkg;
   // Lane i occupies bits [24i+23:24i], horizontal value in the lower half
   function automatic int bus_value(logic [95:0] bus, int lane, int plane);
     return signed12(bus[24 * lane + 12 * plane +: 12]);
+  endfunction
+
+  // ==========================================================================
+  // RLS update
+  // ==========================================================================
+
+  localparam logic [63:0] WORD_INITIAL = {3'b000, 5'd3, 14'd4096, 14'd0, 14'd0, 14'd4096};
+  localparam logic [47:0] MATRIX_UNIT  = {12'd1024, 12'd0, 12'd0, 12'd1024};
+
+  localparam int UPDATE_WRITTEN = -1;
+
+  function automatic int matrix_entry(logic [47:0] matrix, int row, int col);
+    return signed12(matrix[24 * row + 12 * col +: 12]);
+  endfunction
+
+  function automatic longint mantissa(logic [63:0] word, int index);
+    return longint'(signed'(word[14 * index +: 14]));
+  endfunction
+
+  function automatic int bit_length(longint value);
+    int length;
+    length = 0;
+    while (value > 0) begin
+      value = value >>> 1;
+      length++;
+    end
+    return length;
+  endfunction
+
+  // Exact for a shift of 0, unlike round_shift
+  function automatic longint round_by(longint value, int shift);
+    if (shift <= 0) return value;
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint shift_up(longint value, int shift);
+    return shift >= 0 ? value <<< shift : value >>> (-shift);
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // Steps 1 to 10 of an update of one slot from its word and matrix. Returns
+  // UPDATE_WRITTEN with the new word and matrix, or the skip cause.
+  function automatic int rls_update(logic [63:0] word, logic [47:0] matrix, int phi [2], int probe, int forget,
+                                    logic [15:0] dither, output logic [63:0] new_word,
+                                    output logic [47:0] new_matrix);
+    longint m [4];
+    longint z [2];
+    longint b [2];
+    longint a [2];
+    longint h [2];
+    longint error [2];
+    longint t [4];
+    longint w [4];
+    longint g;
+    longint lambda_scaled;
+    longint den;
+    longint dm;
+    longint rm;
+    longint sign;
+    longint step;
+    longint largest;
+    int     exponent;
+    int     msb;
+    int     length;
+    int     shift;
+    int     left;
+
+    new_word   = word;
+    new_matrix = matrix;
+    for (int index = 0; index < 4; index++) m[index] = mantissa(word, index);
+    z[0]     = word[61] ? -1 : 1;
+    z[1]     = word[62] ? -1 : 1;
+    exponent = int'(word[60:56]);
+
+    b[0] = z[0] * m[0] + z[1] * m[2];
+    b[1] = z[0] * m[1] + z[1] * m[3];
+    a[0] = m[0] * phi[0] + m[1] * phi[1];
+    a[1] = m[2] * phi[0] + m[3] * phi[1];
+    g    = b[0] * phi[0] + b[1] * phi[1];
+    lambda_scaled = (longint'(1) <<< (exponent + 13)) - ((longint'(1) <<< (exponent + 13)) >>> forget);
+    den  = lambda_scaled + g;
+    if (magnitude(den) < (lambda_scaled >>> 1)) return SKIP_ALPHA;
+
+    msb  = bit_length(magnitude(den)) - 1;
+    dm   = shift_up(magnitude(den), 15 - msb);
+    rm   = (longint'(1) <<< 31) / dm;
+    if (rm > 65535) rm = 65535;
+    sign = den < 0 ? -1 : 1;
+    for (int col = 0; col < 2; col++) h[col] = round_by(sign * b[col] * rm, 14);
+    for (int row = 0; row < 2; row++) begin
+      error[row] = saturate(longint'(probe) * z[row]
+                            - round_by(longint'(matrix_entry(matrix, row, 0)) * phi[0]
+                                       + longint'(matrix_entry(matrix, row, 1)) * phi[1], 10), 16);
+    end
+
+    for (int row = 0; row < 2; row++) begin
+      for (int col = 0; col < 2; col++) begin
+        step = saturate((error[row] * h[col] + shift_up(longint'(dither), msb - 24)) >>> (msb - 8), 14);
+        new_matrix[24 * row + 12 * col +: 12] = 12'(saturate(matrix_entry(matrix, row, col) + step, 12));
+      end
+    end
+
+    largest = 0;
+    for (int index = 0; index < 4; index++) begin
+      t[index] = m[index] - round_by(round_by(a[index / 2], 10) * h[index % 2], msb - 8);
+      w[index] = t[index] + ((t[index] + (longint'(dither) >>> (16 - forget))) >>> forget)
+               + round_by(t[index], 2 * forget);
+      if (magnitude(w[index]) > largest) largest = magnitude(w[index]);
+    end
+
+    length = bit_length(largest);
+    shift  = length - 13;
+    if (shift > 0) begin
+      if (exponent - shift < forget + bit_length(longint'(probe)) - 2) return SKIP_BOUND;
+      for (int index = 0; index < 4; index++) w[index] = w[index] >>> shift;
+      exponent = exponent - shift;
+    end else begin
+      left = length == 0 ? 31 - exponent : (-shift < 31 - exponent ? -shift : 31 - exponent);
+      for (int index = 0; index < 4; index++) w[index] = w[index] <<< left;
+      exponent = exponent + left;
+    end
+    for (int index = 0; index < 4; index++) new_word[14 * index +: 14] = 14'(w[index]);
+    new_word[60:56] = 5'(exponent);
+    return UPDATE_WRITTEN;
   endfunction
 
 endpackage
