@@ -89,7 +89,7 @@
       "+test=adapt_no_feedback",
       "+test=closed_loop",
       "+test=idle_restart,tap_commit",
-      "+test=adapt_switch",
+      "+test=adapt_switch,prior_response",
       "+test=turn_marker,realign_counts,realign_window",
       "+test=apb_access,motion_floor",
       "+test=reset_traffic,reset_handshake",

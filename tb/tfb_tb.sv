@@ -124,7 +124,9 @@ module tfb_tb;
     SOURCE_IDLE,
     SOURCE_RANDOM,
     SOURCE_VECTOR,
-    SOURCE_PATTERN
+    SOURCE_PATTERN,
+    SOURCE_PLANT,
+    SOURCE_UNIT
   } source_t;
 
   source_t source            = SOURCE_IDLE;
@@ -563,6 +565,56 @@ module tfb_tb;
   endfunction
 
   // ==========================================================================
+  // Beam plant
+  // ==========================================================================
+
+  // Each bunch moves by phi(n+1) = B u(n) + v per turn, where u(n) is the
+  // kick applied to it in turn n and v is Gaussian noise in LSBs
+  bit  plant_on       = 1'b0;
+  real plant_rms      = 1.5;
+  int  plant_clipped  = 0;
+  int  plant_position [LANES][SLOTS][2];
+  int  plant_response [LANES][2][2];
+  int  rec_bunch      [RING];
+
+  initial for (int index = 0; index < RING; index++) rec_bunch[index] = -1;
+
+  // With T(0) = I, a sample of 1024 in one plane gives a kick of one column
+  // of the slot's matrix
+  bit          measure_on = 1'b0;
+  int          rec_column [RING];
+  logic [23:0] measured   [LANES][SLOTS][2];
+
+  function automatic int gaussian_lsb(real rms);
+    real first;
+    real second;
+    real value;
+    first  = (real'($urandom) + 1.0) / 4294967297.0;
+    second = real'($urandom) / 4294967296.0;
+    value  = rms * $sqrt(-2.0 * $ln(first)) * $cos(6.283185307179586 * second);
+    return value < 0.0 ? -$rtoi(0.5 - value) : $rtoi(value + 0.5);
+  endfunction
+
+  function automatic logic [11:0] plant_sample(int lane, int slot, int plane);
+    int position;
+    position = plant_position[lane][slot][plane];
+    if (position > 2047 || position < -2048) plant_clipped++;
+    return 12'(saturate(position, 12));
+  endfunction
+
+  function automatic void plant_step(int slot, logic [95:0] kicks);
+    int kick [2];
+    for (int lane = 0; lane < LANES; lane++) begin
+      kick[0] = bus_value(kicks, lane, 0);
+      kick[1] = bus_value(kicks, lane, 1);
+      for (int row = 0; row < 2; row++) begin
+        plant_position[lane][slot][row] += plant_response[lane][row][0] * kick[0]
+                                         + plant_response[lane][row][1] * kick[1] + gaussian_lsb(plant_rms);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Per-cycle drive and check
   // ==========================================================================
 
@@ -720,6 +772,10 @@ module tfb_tb;
     if (ledger_on && sampled >= ledger_base && sampled - ledger_base < LEDGER) ledger_kick[sampled - ledger_base] = seen;
     index = int'(sampled % RING);
     if (rec_cycle[index] != sampled) return;
+    if (plant_on && rec_bunch[index] >= 0) plant_step(rec_bunch[index], seen);
+    if (measure_on && rec_bunch[index] >= 0) begin
+      for (int lane = 0; lane < LANES; lane++) measured[lane][rec_bunch[index]][rec_column[index]] = seen[24 * lane +: 24];
+    end
 
     case (rec_kind[index])
       KIND_ZERO: begin
@@ -785,6 +841,8 @@ module tfb_tb;
             SOURCE_RANDOM:  data[24 * lane + 12 * plane +: 12] = random_sample();
             SOURCE_PATTERN: data[24 * lane + 12 * plane +: 12] =
                               12'(pattern_value[lane][slot][drive_turn % 2][plane]);
+            SOURCE_PLANT:   data[24 * lane + 12 * plane +: 12] = plant_sample(lane, slot, plane);
+            SOURCE_UNIT:    data[24 * lane + 12 * plane +: 12] = plane == drive_turn % 2 ? 12'd1024 : 12'd0;
             default: ;
           endcase
         end
@@ -794,6 +852,8 @@ module tfb_tb;
     adc_data = data;
     adc_turn = marker;
     model_sample(data, marker, from_vector);
+    rec_bunch[cycle % RING]  = from_vector ? -1 : slot;
+    rec_column[cycle % RING] = drive_turn % 2;
     drive_slot = (slot + 1) % SLOTS;
   endfunction
 
@@ -4385,6 +4445,171 @@ module tfb_tb;
   endtask
 
   // ==========================================================================
+  // Identification from the initial word
+  // ==========================================================================
+
+  localparam int  PRIOR_PROBE       = 32;
+  localparam int  PRIOR_FORGET      = 10;
+  localparam int  PRIOR_FLOOR       = 16;
+  localparam int  PRIOR_START       = 900;
+  localparam int  PRIOR_FIRST_TURNS = 8;
+  localparam real PRIOR_WITHIN      = 0.05;
+  localparam real PRIOR_LARGEST     = 0.5;
+  localparam int  PRIOR_BOUND_SHARE = 100;
+
+  // From the weak prior, IV-RLS leaves D B - I = 16 (I - B^-1)(16 B^-1 + A Z)^-1
+  // after the updates whose sign products sum to Z, about 1/n in the largest
+  // entry after n updates for these responses. 300 turns give each slot 37
+  // updates, so the mean over the slots must be inside 5%. A slot's own
+  // figure spreads with its sign sequence, and all of them within 5% would
+  // take some 800 turns, over which the probes walk many bunches out of the
+  // ADC range. No slot may be left near its start, where the largest entry
+  // is 2 for diag(1, -1) and 1 for the coupling. Once identified, E settles
+  // near k + log2 A, one above the bound, so few updates meet the bound.
+  localparam int  PRIOR_TURNS       = 300;
+
+  // z'Bz = 0 for every sign pair with B = diag(1, -1) in lanes 0 and 1 and
+  // B = [0 1; -1 0] in lanes 2 and 3
+  localparam int PRIOR_RESPONSE [LANES][2][2] = '{
+    '{'{1, 0}, '{0, -1}}, '{'{1, 0}, '{0, -1}}, '{'{0, 1}, '{-1, 0}}, '{'{0, 1}, '{-1, 0}}
+  };
+
+  // Largest entry of D B - I, with D in Q2.10 as measured
+  function automatic real prior_error(int lane, int slot);
+    real worst;
+    real entry;
+    worst = 0.0;
+    for (int row = 0; row < 2; row++) begin
+      for (int col = 0; col < 2; col++) begin
+        entry = (row == col) ? -1.0 : 0.0;
+        for (int inner = 0; inner < 2; inner++) begin
+          entry += real'(signed12(measured[lane][slot][inner][12 * row +: 12]) * PRIOR_RESPONSE[lane][inner][col]) / 1024.0;
+        end
+        if (entry < 0.0) entry = -entry;
+        if (entry > worst) worst = entry;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Freezes adaptation and reads every slot's matrix through the kicks:
+  // T(0) = I makes f = x, and samples of 1024 in one plane give one column
+  task automatic measure_matrices();
+    int taps [16];
+    golden_ok = 1'b0;
+    ctrl_write(1'b1, 1'b0);
+    plant_on = 1'b0;
+    for (int tap = 0; tap < 16; tap++) taps[tap] = 0;
+    taps[0] = 16384;
+    taps[3] = 16384;
+    write_taps(taps);
+    commit_taps();
+    source = SOURCE_UNIT;
+    wait_turn(mdl_turn + 1);
+    measure_on = 1'b1;
+    wait_turn(mdl_turn + 2);
+    wait_cycles(LATENCY + 2);
+    measure_on = 1'b0;
+  endtask
+
+  task automatic test_prior_response();
+    counts_t counts_start;
+    counts_t counts_first;
+    counts_t counts_later;
+    longint  judged;
+    int      converged;
+    int      near_count;
+    real     error;
+    real     worst;
+    real     total;
+
+    watchdog_cycles = (PRIOR_TURNS + PRIOR_FIRST_TURNS + 32) * SLOTS;
+    power_up();
+    probe_fir_taps();
+    write_probe(PRIOR_PROBE);
+    reg_write(ADDR_FORGET, 32'(PRIOR_FORGET));
+    write_floor(PRIOR_FLOOR);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int plane = 0; plane < 2; plane++) plant_position[lane][slot][plane] = random_between(-PRIOR_START, PRIOR_START);
+      end
+      plant_response[lane] = PRIOR_RESPONSE[lane];
+    end
+    plant_on   = 1'b1;
+    source     = SOURCE_PLANT;
+    markers_on = 1'b1;
+    wait_aligned();
+    read_counts(counts_start);
+
+    // The first valid turn's updates find flags of probes made with the
+    // switch open. Each of the next eight turns updates every slot for the
+    // first time from the initial word, and the stop comes inside the last.
+    phase("CTRL = 3, open loop from the initial word");
+    ctrl_write(1'b1, 1'b1);
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + PRIOR_FIRST_TURNS - 1);
+    ctrl_write(1'b1, 1'b0);
+    wait_cycles(200);
+    read_counts(counts_first);
+    note($sformatf("first updates from the initial word:%s", counts_text(counts_first)));
+    judged = counter_growth(counts_start, counts_first, 0) + counter_growth(counts_start, counts_first, 1 + SKIP_ALPHA)
+           + counter_growth(counts_start, counts_first, 1 + SKIP_MOTION)
+           + counter_growth(counts_start, counts_first, 1 + SKIP_BOUND);
+    if (judged < (PRIOR_FIRST_TURNS - 1) * UPDATES_A_TURN || judged > PRIOR_FIRST_TURNS * UPDATES_A_TURN) begin
+      fail($sformatf("prior response: %0d updates judged on their data, expected %0d to %0d", judged,
+                     (PRIOR_FIRST_TURNS - 1) * UPDATES_A_TURN, PRIOR_FIRST_TURNS * UPDATES_A_TURN));
+    end
+    expect_growth(counts_start, counts_first, 1 + SKIP_FLAG, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1,
+                  "first valid turn");
+    expect_still(counts_start, counts_first, 1 + SKIP_BOUND, "first updates from the initial word");
+    if (counter_growth(counts_start, counts_first, 0) < (PRIOR_FIRST_TURNS - 1) * UPDATES_A_TURN
+        - counter_growth(counts_start, counts_first, 1 + SKIP_ALPHA) - counter_growth(counts_start, counts_first, 1 + SKIP_MOTION)) begin
+      fail($sformatf("prior response: only %0d of the first updates from the initial word were written",
+                     counter_growth(counts_start, counts_first, 0)));
+    end
+
+    phase($sformatf("adaptation on for %0d turns", PRIOR_TURNS));
+    ctrl_write(1'b1, 1'b1);
+    wait_turn(mdl_turn + PRIOR_TURNS);
+    measure_matrices();
+    read_counts(counts_later);
+    note($sformatf("after %0d more turns:%s", PRIOR_TURNS, counts_text(counts_later)));
+    if (counter_growth(counts_first, counts_later, 1 + SKIP_BOUND) * PRIOR_BOUND_SHARE >
+        counter_growth(counts_first, counts_later, 0)) begin
+      fail($sformatf("prior response: %0d updates skipped at the bound and %0d written over %0d turns",
+                     counter_growth(counts_first, counts_later, 1 + SKIP_BOUND), counter_growth(counts_first, counts_later, 0),
+                     PRIOR_TURNS));
+    end
+    if (plant_clipped != 0) fail($sformatf("testbench: %0d plant positions left the ADC range", plant_clipped));
+
+    converged     = 0;
+    near_count    = 0;
+    worst         = 0.0;
+    total         = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        error = prior_error(lane, slot);
+        total += error;
+        if (error > worst) worst = error;
+        if (error <= PRIOR_WITHIN) converged++;
+        if (error <= 2.0 * PRIOR_WITHIN) near_count++;
+      end
+    end
+    note($sformatf("D B - I: %0d of %0d slots within %0.2f, %0d within %0.2f, mean %0.4f, largest %0.4f", converged,
+                   LANES * SLOTS, PRIOR_WITHIN, near_count, 2.0 * PRIOR_WITHIN, total / (LANES * SLOTS), worst));
+    if (total / (LANES * SLOTS) > PRIOR_WITHIN) begin
+      fail($sformatf("prior response: the largest entry of D B - I averages %0.4f over the slots, above %0.2f",
+                     total / (LANES * SLOTS), PRIOR_WITHIN));
+    end
+    if (2 * converged < LANES * SLOTS) begin
+      fail($sformatf("prior response: only %0d of %0d slots have D within %0.2f of B^-1", converged, LANES * SLOTS,
+                     PRIOR_WITHIN));
+    end
+    if (worst > PRIOR_LARGEST) fail($sformatf("prior response: a slot's D B - I has an entry of %0.4f", worst));
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4474,6 +4699,10 @@ module tfb_tb;
         covers("R6 (every update counter exact through a realignment during adaptation)");
         test_realign_counts();
       end
+      "prior_response": begin
+        covers("none directly (identification from the initial word with z'Bz = 0, open loop)");
+        test_prior_response();
+      end
       "realign_window": begin
         covers("none directly (realignment against an update's write-back, counters and kicks exact)");
         test_realign_window();
@@ -4498,6 +4727,8 @@ module tfb_tb;
     period_on         = 1'b0;
     probe_log_on      = 1'b0;
     ledger_on         = 1'b0;
+    plant_on          = 1'b0;
+    measure_on        = 1'b0;
     closed_seen       = 1'b0;
     closed_broken     = 1'b0;
     @(posedge core_clk);
