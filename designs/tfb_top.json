@@ -89,8 +89,8 @@
       "+test=adapt_no_feedback",
       "+test=closed_loop",
       "+test=idle_restart,tap_commit",
-      "+test=adapt_switch",
-      "+test=turn_marker,realign_counts",
+      "+test=adapt_switch,prior_response",
+      "+test=turn_marker,realign_counts,realign_window",
       "+test=apb_access,motion_floor",
       "+test=reset_traffic,reset_handshake",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
