@@ -552,12 +552,12 @@ skipped while ``D`` keeps the motion out of range.
 The RLS region, with its covariance banks, runs while ``CTRL.ADAPT_EN`` is
 set, during initialisation, and until its pipeline and matrix port registers
 have drained after ``ADAPT_EN`` is cleared. Its last clock edge, at which
-``STATUS.RLS_ACTIVE`` falls, is the 32nd core_clk edge after the edge that
+``STATUS.RLS_ACTIVE`` falls, is the 35th core_clk edge after the edge that
 ends the last stage-0 cycle starting an update, skipped or not. That is two
 edges after the update is counted on ``update_done`` or ``update_skip``, and,
-while the phase advances, 32 or 33 edges after the edge at which
+while the phase advances, 35 or 36 edges after the edge at which
 ``CTRL.ADAPT_EN`` clears. Where the last probe mark drains later, as with the
-phase standing at an odd value, the last edge is the 5th after the edge that
+phase standing at an odd value, the last edge is the 6th after the edge that
 ends the mark's stage-0 cycle. The region starts no update and marks no probe
 while ``ADAPT_EN`` is clear, and the LFSR holds.
 
