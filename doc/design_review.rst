@@ -190,6 +190,18 @@ specification.
 |      |                                    |          |                                    | test_guard_counted_before_motion,  |
 |      |                                    |          |                                    | test_floor_write_without_guard,    |
 |      |                                    |          |                                    | test_floor_zero_is_release_1_0.    |
+|      |                                    |          | Release 1.3 lets a word no         |                                    |
+|      |                                    |          | stronger than the initial one (E   |                                    |
+|      |                                    |          | of 3 or less) grow to E = 0 when   |                                    |
+|      |                                    |          | the motion passes the floor in     |                                    |
+|      |                                    |          | both planes, and holds its alpha   |                                    |
+|      |                                    |          | test at l/2, so that               |                                    |
+|      |                                    |          | identification starts for any      |                                    |
+|      |                                    |          | response (section 6.6,             |                                    |
+|      |                                    |          | model/test_initial_word.py,        |                                    |
+|      |                                    |          | +test=prior_response). The release |                                    |
+|      |                                    |          | 1.0 comparisons run with that rule |                                    |
+|      |                                    |          | switched off.                      |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | V4   | A PROBE write between a slot's     | low      | Every PROBE write restarts the     | model/test_review.py               |
 |      | probe and its update pairs the old |          | 496-cycle guard (section 6.6,      | test_v4_guard_after_probe_write,   |
@@ -211,6 +223,10 @@ specification.
 |      |                                    |          | for a fix (144 gates, 30 flops,    |                                    |
 |      |                                    |          | specification section 12.5), which |                                    |
 |      |                                    |          | is not released.                   |                                    |
+|      |                                    |          | The weak-word rule of release 1.3  |                                    |
+|      |                                    |          | acts only where the motion passes  |                                    |
+|      |                                    |          | the floor in both planes, so the   |                                    |
+|      |                                    |          | E1 figures stay as in release 1.1. |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | E2   | A FLOOR above the probe response,  | high     | The floor in use is the smaller of | model/test_model.py                |
 |      | which is about A times the         |          | FLOOR and A/2 (section 6.6). Every | test_floor_held_to_half_probe,     |

@@ -1424,7 +1424,7 @@ Set, beside                      Gates  Flip-flops  Part of the fix
 ``u_rls.mtx_we``                 29     6           write strobe
 ===============================  =====  ==========  =========================
 
-The sets have 84 tie cells. The fix itself is not part of release 1.2.
+The sets have 84 tie cells. The fix itself is not part of the design.
 
 13 Coupling on control nets
 ===========================
