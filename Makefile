@@ -259,7 +259,7 @@ floorplan-check:
 CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
             latency-bad synth-lane synth-top phys-ci route-check route-check-bad early-lane early-top \
             floorplan-check floorplan-rules-bad clock-layers utilization-bad scan-shift-lane-spares scan-shift-spares scan-shift-bad \
-            scan-shift-spares-bad flat-timing flat-timing-bad idle-power idle-power-bad coupling-spares \
+            scan-shift-spares-bad flat-timing-finished flat-timing-bad idle-power idle-power-bad coupling-spares \
             coupling-bad equiv-spares-lane equiv-spares-top equiv-spares-bad
 
 # Each step runs on, whatever the one before gave, so one run shows every
@@ -310,7 +310,7 @@ help:
 	@echo "idle-power                      idle standard-cell power against the workload's"
 	@echo "own-checks scan-shift-bad       own checks on broken inputs (also idle-power-bad,"
 	@echo "                                flat-timing-bad, scan-shift-spares-bad)"
-	@echo "flat-timing-spares              own checks of the finished levels (also"
+	@echo "flat-timing-spares              own checks of the finished levels (also flat-timing-finished,"
 	@echo "                                scan-shift-lane-spares, scan-shift-spares, idle-power-spares)"
 	@echo "equiv-spares-lane               finished netlists against the RTL, functional mode"
 	@echo "equiv-spares-top                (also equiv-spares-bad)"

@@ -128,7 +128,7 @@ SPARES_CHECKS    = $(MAKE) --no-print-directory BUILD=$(abspath $(SPARES_DIR)/ch
                    PHYS_DIR=$(abspath $(SPARES_LAYOUTS)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
                    SIGNOFF_DIR=$(abspath $(SPARES_SIGNOFF))
 
-.PHONY: spares-links flat-timing-spares scan-shift-lane-spares scan-shift-spares scan-shift-spares-bad \
+.PHONY: spares-links flat-timing-spares flat-timing-finished scan-shift-lane-spares scan-shift-spares scan-shift-spares-bad \
         idle-power-spares
 
 spares-links:
@@ -140,6 +140,10 @@ spares-links:
 
 flat-timing-spares: spares-links
 	$(SPARES_CHECKS) flat-timing-signoff
+
+# The same on the spare stages' own extraction, which CI has
+flat-timing-finished: spares-links
+	$(SPARES_CHECKS) flat-timing
 
 scan-shift-lane-spares:
 	$(MAKE) --no-print-directory scan-shift-lane SCAN_SHIFT_LANE_NETLIST=$(SPARES_LANE)/final.v \
