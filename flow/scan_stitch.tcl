@@ -32,6 +32,27 @@ foreach clock [lsort [dict keys $regions]] {
   puts "scan region $clock: [llength [dict get $regions $clock]] flops"
 }
 
+# A synchronizer's first stage must feed its second stage alone, so the
+# second stage follows it in the chain. Elsewhere in the order the first
+# stage's next scan cell would be a second load, a lockup latch where the
+# clock changes there.
+foreach first $order {
+  if {![regexp {\.stage1(\$|$)} [$first getName]]} {
+    continue
+  }
+  set second ""
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [regexp {^sg13g2_sdf} [[[$iterm getInst] getMaster] getName]]} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$second eq ""} {
+    error "scan order: no second stage behind [$first getName]"
+  }
+  set order [lsearch -all -inline -not -exact $order $second]
+  set order [linsert $order [expr {[lsearch -exact $order $first] + 1}] $second]
+}
+
 # Equal chains in that order
 
 set chain_count [llength $scan_chains]
