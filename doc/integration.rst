@@ -220,7 +220,7 @@ sections 3 to 5.
 
 ``make views`` writes the hand-off files from the routed databases of both
 levels and the extraction of their sign-off runs, into one folder for each
-level (for release 1.2 under ``build/spares/views/``). The files are listed below, where CORNER is
+level under ``build/views/``. The files are listed below, where CORNER is
 ``slow``, ``typ`` or ``fast`` and MODE is ``func`` or ``scan_shift``.
 
 ========================================  ========  ==============================================
@@ -265,18 +265,9 @@ corner, so each SDC serves its own corner only. With the late and early
 views and the SDC of a corner, every interface group is timed within 20 ps
 of sign-off at the slow and fast corners (``make views-check``).
 
-Release 1.2, the shipped one, adds spare cells to both levels and repairs
-the coupling on control nets, with no change of function, port, pin shape,
-outline or layer. ``make views`` writes its files from the spare stages'
-databases and their sign-off runs, into ``build/spares/views/tfb_top/``
-and ``build/spares/views/tfb_lane/``, with a manifest of its own, and
-``make views-check`` times them against those runs. The scan chains are
-those of release 1.1, since the spare flip-flops stay off them.
-``make views-1.0`` and ``make views-eco`` still write the sets of releases
-1.0 and 1.1, into ``build/views/`` and ``build/eco/views/``, with their
-checks ``views-check-1.0`` and ``views-check-eco``. Release 1.1 changed the
-top only. Its two new registers added 37 flops, 13 to chain 18 and 24 to
-chain 19 of the top.
+The files are written from the finished layouts of release 1.3, those of
+the spare stage of each level, and from their sign-off runs. The hand-off
+views of releases 1.0 to 1.2 are made at commit 14c8e3b.
 
 10 Spare cells
 ==============

@@ -1093,7 +1093,7 @@ through a balanced tree. The top regions are balanced to the lane's internal
 latency.
 
 The router holds no layer range on the trunk and tree nets, so in the
-release 1.3 layout only 52.3% of their wire lies on Metal5 and TopMetal1,
+release 1.3 layout only 51.6% of their wire lies on Metal5 and TopMetal1,
 and their vertical runs lie on Metal4. The sign-off lists this as open. The
 double-width, double-spacing rule is on every one of those nets.
 
@@ -1328,15 +1328,15 @@ release 1.3 layout (record of the release 1.3 run).
 ==========================  ===========  ===========
 Figure                      tfb_lane     tfb_top
 ==========================  ===========  ===========
-Logic cells before          21,144       55,128
-Clusters of twelve          36           94
-Spares in clusters          432          1,128
+Logic cells before          21,157       55,163
+Clusters of twelve          35           102
+Spares in clusters          420          1,224
 Spares beside the RLS       --           226
-Spares in all               432 (2.0%)   1,354 (2.5%)
-Tie cells                   144          460
-Utilization before          63.89%       67.97%
-Utilization after           65.58%       69.68%
-Largest distance            180.2 um     180.5 um
+Spares in all               420 (2.0%)   1,450 (2.6%)
+Tie cells                   140          492
+Utilization before          63.88%       68.23%
+Utilization after           65.53%       70.06%
+Largest distance            180.2 um     179.9 um
 ==========================  ===========  ===========
 
 Utilization is standard-cell area over the core less the macros and their
@@ -1464,5 +1464,5 @@ side. Every other net above 0.35, 0.05 under the bound to leave room for
 the stage's own wiring, gets a buffer at its driver (sg13g2_buf_8 above
 500 um of wire, else sg13g2_buf_4) that takes over its loads. A net driven
 from a clock gate's enable chain keeps the chain's cells. In the release
-1.3 layout that buffered 17 lane and 27 top nets, and no net of either
+1.3 layout that buffered 15 lane and 20 top nets, and no net of either
 level stays above the bound.

@@ -48,7 +48,7 @@ lane ``u_gate``      ``run``               16.2 um
 
 The tree stage now gives a rule of double width and double spacing to the
 port wire, the trunk, the arms and every tree net above the leaves, 249
-nets after the tree and 261 in the finished top. The tree builder's own
+nets after the tree and 260 in the finished top. The tree builder's own
 rule is turned off (``-apply_ndr none``). The rule routed without a
 violation.
 
@@ -66,7 +66,7 @@ of ``clock_trunk_root_net`` and ``clock_trunk_5_net``:
   Metal5 and TopMetal1, but 3,694 gcell edges were over capacity after the
   second route.
 
-The finished top has 52.3% of its trunk and tree wire on Metal5 and
+The finished top has 51.6% of its trunk and tree wire on Metal5 and
 TopMetal1. The floorplan check holds the rule, and ``make clock-layers``
 holds the layers and fails; the miss stands in ``signoff/pending``.
 
@@ -96,8 +96,9 @@ small change of placement from section 2 was enough. Windows weighed by
 their longest stretch, a larger reach and further clusters at the cells
 left over were tried and gave 233.6 to 623.6 um. The stage now packs a
 cluster that spreads over more than 60 um again, in rows 40 um wide at its
-window, and lets the cells within 60 um move aside (80 lane and 61 top
-cells). The lane then gives 180.2 um and the top 170.4 um.
+window, and lets the cells within 60 um move aside (75 lane and 62 top
+cells in the release layout). The lane then gives 180.2 um and the top
+179.9 um.
 
 The control nets to buffer were named by hand in release 1.2. The stage now
 reads them from the coupling table of its start layout: every net above
@@ -123,3 +124,25 @@ Nets over 0.40 after   0 of 711    0 of 3,144
 ``make route-check`` found no violation and no unwired net in the routing
 and spare stages of both levels. Its broken inputs fail as they must
 (``make route-check-bad``).
+
+7 Scan stitch and crossings
+===========================
+
+The first whole top run of the new layout (commit 0e21b25) failed one item
+of ``crossings``::
+
+    FAIL  crossings    9 of 10 items passed
+          fail reset/presetn: presetn to u_clock.u_apb_reset.stage1: stage 1
+          of 2 (u_clock.u_apb_reset.stage1) must feed one flip-flop of its own
+          clock and nothing else, and feeds scan_lockup_0,
+          u_clock.u_apb_reset.stage2
+
+The stitch orders the flops of each clock by place, and the APB reset
+synchronizer's first stage came last among the pclk flops of its chain, so
+its next scan cell was a lockup latch. The stitch now puts every second
+stage right behind its first stage in the order. ``crossings`` then passed
+at both levels (``--only crossings``), and the lane's chains changed too,
+so both levels were laid out and signed off again. The tables above come
+from the layout before this change. In the release layout the stage's hold
+repair changed 19 lane and 115 top nets, 15 lane and 20 top control nets
+were buffered, and 0 of 716 lane and 0 of 3,118 top nets stay over 0.40.
