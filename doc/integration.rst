@@ -55,7 +55,7 @@ the two clocks need no phase relation.
 ======================
 
 The ADC input delays count from the mean clock arrival at the ADC port bank,
-not from the ``core_clk`` pin. The bank's registers lie within 0.05 ns of
+not from the ``core_clk`` pin. The bank's registers lie within 0.06 ns of
 each other. The ADC's launch clock must therefore be delayed from
 ``core_clk`` at the block pin by that arrival, so that a sample changes at
 the ``adc_data`` pins no earlier than 0.4 ns and settles no later than
@@ -71,34 +71,32 @@ branches pass through the regional gates. The DAC bank and ``dac_clk`` are
 driven from an ungated branch.
 
 The tap latencies of the trunk are part of the hand-off. They are listed
-below from the ``core_clk`` pin, as flat timing of the routed block measures
-them on the sign-off extraction (maximum RC at the slow corner, minimum at
-the fast one), without derates (``make flat-timing-signoff`` in the run of
-``make signoff`` on commit 4b45252; the release run of ``make signoff`` on
-commit 7903d1b, rebuilt from an empty build folder, measured the same
-figures). A gate's row gives the arrival at its
-clock pin, and the registers behind it follow from their own rows. The
-plan's figures came from the trunk budget of the specification; the trunk
-and trees came out shorter.
+below from the ``core_clk`` pin, as flat timing of the finished block
+measures them on the sign-off extraction (maximum RC at the slow corner,
+minimum at the fast one), without derates (``make flat-timing-spares`` in
+the run of ``make signoff`` on commit aaa8f88, rebuilt from an empty build
+folder). A gate's row gives the arrival at its clock pin, and the registers
+behind it follow from their own rows. The plan's figures came from the
+trunk budget of the specification; the trunk and trees came out shorter.
 
 =====================================  ==========  ==============  ==============
 Tap                                    Plan        Slow corner     Fast corner
 =====================================  ==========  ==============  ==============
-ADC port bank, mean arrival            3.9 ns      2.683 ns        1.176 ns
-ADC port bank, spread                  0.3 ns      0.038 ns        0.012 ns
-DAC port bank, mean arrival            3.9 ns      2.730 ns        1.183 ns
-``dac_clk`` output pin                 --          3.504 ns        1.464 ns
-Lane clock pins, four lanes            1.7 ns      1.135-1.139 ns  0.518-0.523 ns
-Lane datapath gates, clock pin         --          1.413-1.417 ns  0.649-0.654 ns
-Lane registers                         3.9 ns      2.432-2.764 ns  1.069-1.200 ns
-ADC region gate, clock pin             --          2.000 ns        0.880 ns
-RLS region gate, clock pin             --          1.381 ns        0.623 ns
-RLS registers, mean                    3.9 ns      2.680 ns        1.177 ns
-Merge and DAC registers, mean          3.9 ns      2.715 ns        1.182 ns
-Register file and CDC, mean            3.9 ns      2.688 ns        1.186 ns
-SRAM clock pins                        up to 0.4   2.055-2.662 ns  0.922-1.166 ns
+ADC port bank, mean arrival            3.9 ns      2.584 ns        1.129 ns
+ADC port bank, spread                  0.3 ns      0.059 ns        0.025 ns
+DAC port bank, mean arrival            3.9 ns      2.612 ns        1.145 ns
+``dac_clk`` output pin                 --          3.448 ns        1.436 ns
+Lane clock pins, four lanes            1.7 ns      1.149-1.153 ns  0.526-0.528 ns
+Lane datapath gates, clock pin         --          1.428-1.434 ns  0.657-0.662 ns
+Lane registers                         3.9 ns      2.462-2.779 ns  1.077-1.206 ns
+ADC region gate, clock pin             --          1.875 ns        0.825 ns
+RLS region gate, clock pin             --          1.232 ns        0.556 ns
+RLS registers, mean                    3.9 ns      2.588 ns        1.141 ns
+Merge and DAC registers, mean          3.9 ns      2.611 ns        1.143 ns
+Register file and CDC, mean            3.9 ns      2.598 ns        1.143 ns
+SRAM clock pins                        up to 0.4   2.066-2.657 ns  0.928-1.177 ns
                                        ns early
-All core clock registers               3.9 ns      2.432-2.764 ns  1.069-1.222 ns
+All core clock registers               3.9 ns      2.462-2.779 ns  1.077-1.206 ns
 =====================================  ==========  ==============  ==============
 
 4 Forwarded DAC clock
@@ -204,8 +202,14 @@ both resets bypass their synchronizers. The chains are listed below.
 =========  =============================  ===============================
 Chains     Path                           Length
 =========  =============================  ===============================
-0 to 15    chains 4i to 4i+3 in lane i    382 or 383 flops each
-16 to 19   the top                        2,065 to 2,067 flops each
+4i         lane i, for i = 0 to 3         383 flops
+4i + 1     lane i                         383 flops
+4i + 2     lane i                         383 flops
+4i + 3     lane i                         382 flops
+16         the top                        2,033 flops
+17         the top                        2,033 flops
+18         the top                        2,033 flops
+19         the top                        2,030 flops
 =========  =============================  ===============================
 
 Each chain shifts on the rising edge and is tied to ``scan_in[n]`` and
