@@ -16,8 +16,8 @@ lane-signoff.rst, flat-timing.rst, own-checks.rst, top-signoff.rst,
 views-model-check.rst, probe-engine.rst, drc-extra.rst,
 probe-signoff.rst, release-1.0.rst, eco-motion-floor.rst,
 eco-release-1.1.rst, release-1.1.rst, control-net-coupling.rst,
-e1-sizing-trial.rst, spares-release-1.2.rst, release-1.2.rst and
-weak-prior-rule.rst.
+e1-sizing-trial.rst, spares-release-1.2.rst, release-1.2.rst,
+weak-prior-rule.rst, layout-1.3.rst and release-1.3.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -79,6 +79,18 @@ release-1.2         1.2 top   sign-off   +0.283    0.00      +0.092    --       
 release-1.2-flat    1.2 both  flat       +0.174    0.00      +0.060    --        --     6.950 mm2
 drc-extra-1.2       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
 drc-extra-1.2       1.2 top   drc        --        --        --        --        6      6.950 mm2
+enable-before-tree  tfb_lane  final      0.00      0.00      +0.16     0         0      1443.36 x 812.70
+layout-1.3-1        tfb_top   final      0.00      0.00      -0.05     0         0      6.950 mm2
+spares-1.3-1        tfb_lane  spares     --        --        --        --        stop   1443.36 x 812.70
+layout-1.3          tfb_lane  spares     0.00      0.00      +0.09     0         0      1443.36 x 812.70
+layout-1.3          tfb_top   spares     0.00      0.00      +0.11     0         0      6.950 mm2
+release-1.3-1       tfb_lane  sign-off   +0.388    0.00      +0.116    --        0      1443.36 x 812.70
+release-1.3-1       tfb_top   sign-off   --        --        --        --        --     6.950 mm2
+release-1.3         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
+release-1.3         tfb_top   sign-off   +0.234    0.00      +0.084    --        0      6.950 mm2
+release-1.3-flat    both      flat       +0.203    0.00      +0.069    --        --     6.950 mm2
+drc-extra-1.3       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
+drc-extra-1.3       tfb_top   drc        --        --        --        --        18     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -130,3 +142,22 @@ with ``--release``, and the top fails on its ``nets_rerouted`` goal alone,
 which ``signoff/pending`` lists. drc-extra-1.2 is the kit's extra DRC rules
 in that run; the top's six raw markers are those of drc-extra-4 and 5,
 inside the black-boxed lanes, and its sign-off DRC passes.
+
+enable-before-tree is the lane with its enable chain placed and the gate
+locked before the tree, whose setup slack fell to +0.08 ns; the chain is
+placed after the tree since. layout-1.3-1 is the first routed top with the
+clock rule, which missed hold at the DAC outputs after extraction; the
+spare stage's hold repair mends it. spares-1.3-1 stopped on a cell 233.6 um
+from its nearest cluster, which the repacking of spread clusters cured.
+layout-1.3 is the finished layout of each level, on the stage's own
+extraction (``runs/layout-1.3.rst``). release-1.3-1 is the first ``make
+signoff`` of the new layout: the lane passed, and the top failed
+``crossings`` on the APB reset synchronizer, which the scan stitch then
+mended, so both levels were laid out and run again.
+release-1.3 is the run of ``make signoff SIGNOFF_FLAGS=--record`` on
+commit aaa8f88, which wrote the record: both levels pass, and the run ends
+``overall FAIL`` on ``views-check`` alone, with ``clock-layers`` open
+(``runs/release-1.3.rst``). release-1.3-flat is its flat timing on the
+runs' extraction, and drc-extra-1.3 the kit's extra rules in it; the top's
+18 raw markers lie inside the black-boxed lanes, and its sign-off DRC
+passes.

@@ -11,74 +11,139 @@ slot's matrix, the kick merge, the converter port banks, the APB3 registers
 and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 `func` and `scan_shift`.
 
-<img src="doc/images/tfb_top_spares_placed.png" width="420" alt="Release 1.2 top level: four lanes, the band with its covariance banks, and the spare clusters in red">
+<img src="doc/images/tfb_top_spares_placed.png" width="420" alt="Release 1.3 top level: four lanes, the band with its covariance banks, and the spare clusters in red">
 
 ## Targets and results
 
-The block as shipped is release 1.2, which adds spare cells to both levels
-of release 1.1 and repairs the coupling on its control nets (below). Its
-figures come from `make signoff SIGNOFF_FLAGS=--release` on commit
-f553a51, run in a clean project checkout from an empty build folder, with
-the locked limits compared: release 1.0 was rebuilt to GDS, the 1.1 ECO
-applied, the spare stages run on both levels, both 1.2 levels run through
-the sign-off, the own scripts run on the 1.2 top, its hand-off views built
-and checked and the kit's extra DRC rules run (`runs/release-1.2.rst`).
+The block as shipped is release 1.3 (below). Its figures come from `make
+signoff SIGNOFF_FLAGS=--record` on commit aaa8f88, run in a clean project
+checkout from an empty build folder, with the locked limits compared: both
+levels laid out to GDS through their spare stages, the router's reports
+checked, the lane and then the top run through the sign-off, the own
+scripts run on the finished levels, the hand-off views built and checked
+and the kit's extra DRC rules run (`runs/release-1.3.rst`). Both levels end
+`SIGNOFF PASS`. The run wrote the sign-off record (`runs/signoff.csv`), so
+a `--release` run, which compares with that record, has not been made on
+this layout.
 
-Release 1.2 is not signed off. The lane ends `SIGNOFF PASS` with
-`--release`. The top passes every check but one of its own ECO goals: the
-router moved more neighbours than planned, and 1,097 nets were rerouted
-against the goal of 1,000 that was set before the run. The miss is listed
-in `signoff/pending`, so the top's release run fails. Every own script
-passes. Figures of own checks name their run in `runs/`.
+Release 1.3 is not signed off in full: both levels pass the
+sign-off, but two of the project's own checks miss, and the run ended
+`overall FAIL` because `views-check` was not yet listed when it ran. Both
+items are open and listed in `signoff/pending` now. The top's trunk and
+tree carry their double-width, double-spacing rule, but only 51.6% of their
+wire lies on Metal5 and TopMetal1, which the plan gives them alone (`make
+clock-layers`). The top's hand-off timing model misses the sign-off by
+29 ps at the APB outputs in `func` at the slow corner, where the check
+allows 20 ps (`make views-check`). Figures of own checks name their run in
+`runs/`.
 
-| Target | Specification | Measured, release 1.2 | Source |
+| Target | Specification | Measured, release 1.3 | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `tfb_lane_spares` PASS with `--release`, 31 checks; `tfb_top_spares` fails `--release` on its `nets_rerouted` goal alone, 31 checks pass | whole runs, `runs/release-1.2.rst` |
+| Sign-off | SIGNOFF PASS | `tfb_lane` PASS, 28 checks; `tfb_top` PASS, 30 checks | whole runs, `runs/release-1.3.rst` |
 | Throughput | >= 508.6 MS/s per plane | 508.65 (4.000 kick pairs per cycle) | sign-off goal `throughput_msps` |
-| ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency-eco` (impulses, 8 of 8) |
-| RLS identification in closed loop | D within 5% of B^-1 | every start that damps the loop, 31 of 36 table cases within 16,000 turns (section 6.10); the first updates from the initial word are written for any response, and an empty slot stays bounded (section 6.6) | `model/convergence.py`, `runs/eco-motion-floor.rst`, `runs/weak-prior-rule.rst` |
-| Setup, slow corner, both modes | >= 0 ns | lane +0.498, top +0.283, flat +0.174 | sign-off `slack`; `make flat-timing-spares` |
-| Hold, fast corner, both modes | >= 0 ns | lane +0.082, top +0.092, flat +0.060 (scan shift +0.060) | sign-off `slack`; `make flat-timing-spares` |
-| Clock insertion delay | <= 5.1 ns | 2.81 ns slow, 1.22 ns fast (latest register) | `make flat-timing-spares` |
-| Skew across lanes and top | <= 0.8 ns | 0.38 ns slow, 0.15 ns fast | `make flat-timing-spares` |
-| Lane clock pin spread | <= 0.25 ns | 0.004 ns slow, 0.005 ns fast | `make flat-timing-spares` |
-| Regional gate enables | met at both corners | worst +1.40 ns slow, +0.57 ns fast | `make flat-timing-spares` |
-| Idle standard-cell power | <= 15% of full load | 14.72% (30.40 against 206.57 mW), 0.28 points under the limit | `make idle-power-spares` |
-| Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.08% VDD, 0.11% VSS; top 0.13% VDD, 0.23% VSS | sign-off `ir` |
-| Die area | <= 6,950,500 um2 (frozen outline) | 6.950 mm2 (2946.72 x 2358.72 um), outline and pins unchanged since release 1.0 | sign-off goal `die_area_um2`, `frozen` |
-| Placed cells, four lanes and top | nearest 136,000 | 136,135 in release 1.1; release 1.2 adds 581 in each lane and 1,760 in the top, spares and ties included | floorplan check, sign-off `frozen` |
-| Standard-cell utilization | 62% | 62.5% lane, 65.4% band at placement (release 1.0); 65.41% lane and 69.01% top after the spares | floorplan check, `runs/spares-release-1.2.rst` |
-| Control-net coupling | within 0.40 of the supply (specification, section 13) | no net over it: worst 0.39 in the lane and the top | `make coupling-spares` |
-| DRC, LVS, router | clean | clean at both levels; the kit's extra rules passed at both levels in the release run, the top with the six raw minimum-area markers inside the black-boxed lanes that release 1.0 had | sign-off `drc`, `lvs`, `routing`; `make drc-extra-spares` |
-| Coverage | 90% of lines and branches | lane 100% / 98.4%, top 99.75% / 99.26% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 / 18, top 28 / 20 | sign-off `mutants` |
-| Scan chains | shift at both levels | 4 lane chains and 20 top chains shift exactly; the tied spare flops stay off them | `make scan-shift-lane-spares scan-shift-spares` |
-| Outputs after reset | never unknown | no unknown bit in 2,622 samples (RTL) | `make xcheck-eco` |
-| Equivalence | proved | both 1.2 routed netlists against the RTL, and sign-off `equiv` | `make equiv-spares-lane equiv-spares-top` |
-| Hand-off views | timed within 20 ps of sign-off | every group within 20 ps, both modes, slow and fast (largest 18.5 ps); written though the top is not signed off, with its verdict in the manifest | `make views-check` |
+| ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency` (impulses, 8 of 8) |
+| RLS identification | D within 5% of B^-1 | every start that damps the loop, 31 of 36 table cases within 16,000 turns (section 6.10); the first updates from the initial word are written for any response, and an empty slot stays bounded (section 6.6) | `model/convergence.py`, `runs/weak-prior-rule.rst` |
+| Setup, slow corner, both modes | >= 0 ns | lane +0.501, top +0.234, flat +0.203 | sign-off `slack`; `make flat-timing-spares` |
+| Hold, fast corner, both modes | >= 0 ns | lane +0.116, top +0.084, flat +0.069 (scan shift +0.069) | sign-off `slack`; `make flat-timing-spares` |
+| Clock insertion delay | <= 5.1 ns | 2.78 ns slow, 1.21 ns fast (latest register) | `make flat-timing-spares` |
+| Skew across lanes and top | <= 0.8 ns | 0.32 ns slow, 0.13 ns fast | `make flat-timing-spares` |
+| Lane clock pin spread | <= 0.25 ns | 0.004 ns slow, 0.003 ns fast | `make flat-timing-spares` |
+| Regional gate enables | met at both corners | worst +4.83 ns setup, +0.45 ns hold | `make flat-timing-spares` |
+| Enable registers beside their gates | placed beside the gate (specification, section 10.2) | 22.8 um lane, 9.6 and 22.5 um at the ADC and RLS gates (30 um allowed) | `make floorplan-check` |
+| Clock rule and layers | double width and spacing on Metal5 and TopMetal1 (section 10.3) | rule on all 260 trunk and tree nets; 51.6% of their wire on those layers, open | `make floorplan-check`, `make clock-layers` |
+| Idle standard-cell power | <= 15% of full load | 14.63% (30.33 against 207.25 mW) | `make idle-power-spares` |
+| Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.08% VDD, 0.11% VSS; top 0.16% VDD, 0.20% VSS | sign-off `ir` |
+| Die area | <= 6,950,500 um2 | 6.950 mm2 (2946.72 x 2358.72 um) | sign-off goal `die_area_um2` |
+| Spare cells | about 2% of each level (section 12) | lane 420 (2.0%), top 1,450 (2.6%); every cell within 180.2 um of a complete cluster (200 allowed) | spare stage report |
+| Standard-cell utilization | 62% | 63.88% lane, 68.23% top before the spare stage; 65.53% and 70.06% after | floorplan check, spare stage report |
+| Control-net coupling | within 0.40 of the supply (section 13) | no net over it: worst 0.35 in the lane, 0.34 in the top | `make coupling-spares` |
+| Router, DRC, LVS | clean | no router violation or unwired net at either level; sign-off DRC and LVS clean | `make route-check`; sign-off `routing`, `drc`, `lvs` |
+| Coverage | 90% of lines and branches | lane 100% / 98.4%, top 99.0% / 98.2% | sign-off `coverage` |
+| Mutants | 85% of all, 70% in control | lane 27 of 30 / 18 of 20, top 28 of 30 / 20 of 20 | sign-off `mutants` |
+| Scan chains | shift at both levels | 16 lane chains of 382 or 383 flops and 4 top chains of 2,030 to 2,033 shift exactly | `make scan-shift-lane-spares scan-shift-spares` |
+| Outputs after reset | never unknown | no unknown bit in 2,622 samples (RTL) | `make xcheck` |
+| Equivalence | proved | both finished netlists against the RTL, and sign-off `equiv` | `make equiv-spares-lane equiv-spares-top` |
+| Hand-off views | timed within 20 ps of sign-off | every group of both modes and corners within 17.9 ps but the APB outputs in `func` at the slow corner, 29.0 ps of setup and 26.2 ps of hold, open | `make views-check` |
+| Extra DRC rules of the kit | clean | lane: every raw report empty; top: sign-off DRC passes, with 18 raw minimum-area markers at lane pins inside the black-boxed lanes (6 in release 1.2) | `make drc-extra` |
+
+The run's summary:
 
 ```
-commit f553a511d115d27545d52b86e1622c8c7f59fb13
-PASS   phys                      114 s  build/signoff_all/phys.log
-PASS   eco-phys                   74 s  build/signoff_all/eco-phys.log
-PASS   spares-phys                29 s  build/signoff_all/spares-phys.log
-PASS   signoff-lane-spares      1684 s  build/signoff_all/signoff-lane-spares.log
-FAIL   signoff-top-spares       2365 s  build/signoff_all/signoff-top-spares.log
-PASS   flat-timing-spares         17 s  build/signoff_all/flat-timing-spares.log
-PASS   scan-shift-lane-spares      3 s  build/signoff_all/scan-shift-lane-spares.log
-PASS   scan-shift-spares          12 s  build/signoff_all/scan-shift-spares.log
-PASS   idle-power-spares         270 s  build/signoff_all/idle-power-spares.log
-PASS   coupling-spares             8 s  build/signoff_all/coupling-spares.log
-PASS   xcheck-eco                  1 s  build/signoff_all/xcheck-eco.log
-PASS   latency-eco                 1 s  build/signoff_all/latency-eco.log
-PASS   floorplan-check             3 s  build/signoff_all/floorplan-check.log
+commit aaa8f885a82bcdc036e5e628611a65816d96fc4d
+PASS   phys                      105 s  build/signoff_all/phys.log
+PASS   route-check                 5 s  build/signoff_all/route-check.log
+PASS   signoff-lane             1725 s  build/signoff_all/signoff-lane.log
+PASS   signoff-top              2390 s  build/signoff_all/signoff-top.log
+PASS   flat-timing-spares         16 s  build/signoff_all/flat-timing-spares.log
+PASS   scan-shift-lane-spares      2 s  build/signoff_all/scan-shift-lane-spares.log
+PASS   scan-shift-spares          10 s  build/signoff_all/scan-shift-spares.log
+PASS   idle-power-spares         262 s  build/signoff_all/idle-power-spares.log
+PASS   coupling-spares             9 s  build/signoff_all/coupling-spares.log
+PASS   xcheck                      1 s  build/signoff_all/xcheck.log
+PASS   latency                     0 s  build/signoff_all/latency.log
+PASS   floorplan-check            13 s  build/signoff_all/floorplan-check.log
+OPEN   clock-layers                9 s  build/signoff_all/clock-layers.log
 PASS   equiv-spares-lane           5 s  build/signoff_all/equiv-spares-lane.log
-PASS   equiv-spares-top           15 s  build/signoff_all/equiv-spares-top.log
-PASS   views                     237 s  build/signoff_all/views.log
-PASS   views-check                 4 s  build/signoff_all/views-check.log
-PASS   drc-extra-spares         2436 s  build/signoff_all/drc-extra-spares.log
-overall FAIL, 1 failed and 0 open of 18 steps
+PASS   equiv-spares-top           38 s  build/signoff_all/equiv-spares-top.log
+PASS   views                     267 s  build/signoff_all/views.log
+FAIL   views-check                 4 s  build/signoff_all/views-check.log
+PASS   drc-extra                2382 s  build/signoff_all/drc-extra.log
+overall FAIL, 1 failed and 1 open of 18 steps
 ```
+
+## Release 1.3
+
+Release 1.3 repairs two defects of the RLS engine and restores three layout
+rules of the specification, and is laid out as one new run of both levels
+from the sources. The sources now hold the release 1.1 RTL, so no ECO step
+remains in the build (`runs/layout-1.3.rst`).
+
+* A realigning sample that entered the lanes at edge 39, 40 or 41 of an
+  update let the top write the covariance word and count the update, while
+  the lane dropped the matrix write. The top now decides the write-back and
+  the count at edge 43, from the history valid bit that shows every
+  realignment that the lane's write blocking covers, so `Q` and `D` are
+  written together or not at all and `SKIP_VALID` counts the update
+  (specification, sections 4.2, 6.8 and 9.3). The engine gains 25 flops.
+  The bench run `realign_window` places a realigning sample at each of
+  those edges.
+* Identification never started from the initial covariance word for an
+  inverted plane or a pure cross-plane coupling, because every update met
+  the exponent bound or the alpha test and the skip repeated for ever. A
+  word no stronger than the initial one (`E` of 3 or less) whose motion
+  passes the floor in both planes now meets the bound at `E = 0` and holds
+  its alpha test at `l/2` (specification, section 6.6;
+  `runs/weak-prior-rule.rst`). Open-loop identification of those responses
+  converges within 16 to 22 updates. The model test
+  `model/test_initial_word.py` and the bench run `prior_response` cover it.
+* Every clock gate's enable register, and the inverter or buffers between
+  it and the gate, now stand beside the gate: 22.8 um in the lane, 9.6 and
+  22.5 um at the ADC and RLS gates, against about 700 um before in the lane.
+* The top's port wire, trunk, arms and tree nets above the leaves carry a
+  double-width, double-spacing rule (260 nets). Their layers are not held:
+  51.6% of that wire lies on Metal5 and TopMetal1 as planned, and the
+  vertical runs lie on Metal4, since the router keeps no layer range on
+  these nets. Three ways were tried (`runs/layout-1.3.rst`, section 3). The
+  miss stands in `signoff/pending` under `clock-layers`.
+* `make route-check` fails on any router violation, any unparsed report
+  line and any net without wiring in the routing and spare stages of both
+  levels, in CI and in `make signoff`.
+
+The spare cells and the control-net repair of release 1.2 are now the last
+stage of each level's layout, on the routed and extracted database: the
+stage buffers every control net above 0.35 of the supply in the coupling
+report of its start layout, repairs hold once more on that extraction (the
+DAC outputs missed hold by 30 ps after routing, where the routing estimate
+gave +180 ps), and packs the spare clusters, again in tight rows where the
+free row is scattered between memories. The lane's views are written from
+the finished lane, so the top is built around the lane as released.
+
+The release 1.1 ECO (`eco/release-1.1.patch`, `flow/eco.mk`,
+`flow/eco/`, `flow/tfb_top/eco.tcl`, `signoff/tfb_top_eco.toml`) and the
+release 1.2 configurations with their frozen tables
+(`signoff/tfb_lane_spares.toml`, `signoff/tfb_top_spares.toml`) stay in
+the tree but out of the build and CI. They, `make signoff-1.1` and the
+earlier releases' hand-off views run at commit 14c8e3b.
 
 ## RTL freeze and the probe engine
 
@@ -94,207 +159,83 @@ pin shapes. The top places 52,450 cells against 52,402 at the freeze, with
 its band at 65.4% of its free area against 63.3%, inside the same outline
 (`runs/probe-engine.rst`).
 
-## Release 1.2
+## Earlier releases
 
-Release 1.2 prepares the block for tape-out. It adds spare cells to both
-levels, so that a later fix of up to a few hundred gates needs new metal
-masks only, and repairs the control nets on which switching neighbours
-could have thrown a reset or an enable. It changes no function, port, pin
-or outline. Both changes are scripted stages on the routed databases
-(`make spares-lane`, `make spares-top`, `flow/spares.tcl`): the lane starts
-from the routed release 1.0 lane, and the top from the routed release 1.1
-top with the 1.2 lane's views (`runs/spares-release-1.2.rst`).
+Release 1.2 added spare cells to both levels and repaired the coupling on
+control nets, as scripted stages on the routed release 1.0 lane and
+release 1.1 top. It was not signed off: its top missed its own ECO goal on
+rerouted nets, 1,097 against 1,000 (`runs/release-1.2.rst`). Release 1.1 is
+a functional ECO on the routed release 1.0 top that adds the motion floor to
+the RLS engine (specification, section 6.6); `make signoff
+SIGNOFF_FLAGS=--release` on commit a0d93c7 signed it off
+(`runs/release-1.1.rst`). Release 1.0 is commit 7903d1b, signed off by the
+same command (`runs/release-1.0.rst`). Release 1.3 takes over the spare
+cells, the control-net repair and the motion floor in its own run, so the
+three releases are built by the flows of commit 14c8e3b.
 
-The spares stand in clusters of twelve (two inverters, two AOI22, a NAND2,
-a NOR2, an OAI21, an AOI21, an XOR2, a buffer, a delay cell and a scan flop
-with reset), each with four tie cells, so that no standard cell lies more
-than 200 um from a complete cluster, the wire that a two-stage spare path
-can take in a fraction of the period at the slow corner. The top adds three
-larger sets beside the RLS engine, sized by a trial fix of review case E1
-(144 gates and 30 flops, `runs/e1-sizing-trial.rst`). Every input is tied
-low and every output is open. The spare flops stay out of the scan chains.
-The specification gives the plan and its reasons in section 12.
-
-| Figure | tfb_lane | tfb_top |
-|---|---|---|
-| Spares (share of logic cells) | 432 in 36 clusters (2.0%) | 1,306: 1,080 in 90 clusters and 226 beside the RLS (2.4%) |
-| Tie cells | 144 | 444 |
-| Largest distance to a complete cluster | 180.2 um (limit 200) | 172.6 um |
-| Standard-cell utilization, before and after | 63.77% to 65.41% | 67.40% to 69.01% |
-| Frozen: outline, pins, pin order, placement | unchanged | unchanged |
-| Cells added, removed, resized, moved (goals) | 581, 0, 0, 0 (600, 0, 0, 0) | 1,760, 0, 0, 0 (1,800, 0, 0, 0) |
-| Nets rerouted (goal) | 259 (400) | 1,097 (1,000), missed |
-| Sign-off with `--release` | PASS, 31 checks | FAIL on `nets_rerouted` alone, 31 checks pass |
-
-The layout tool warned that neighbours could throw the `presetn` net by
-0.67 of the supply. The cause is the floorplan: the north pins stand in the
-40 um channel between the upper lanes, which has no rows, so `presetn`,
-`test_mode` and `scan_en` run 840 um beside the APB and scan buses before
-their first cell. `tools/coupling.tcl` now extracts the couplings and
-estimates the noise on every reset, test and gate-enable net against a
-bound of 0.40 of the supply, the lowest simulated switching point of the
-receiving pins less 0.09 for supply noise (specification, section 13). The
-release 1.1 top had 13 nets over the bound and the lane 5. The stage gives
-the three port wires two free tracks on each side and puts a buffer behind
-each weak driver, and both 1.2 levels have none over it (`make
-coupling-spares`; worst 0.39 at both). The tool's own figure does not
-follow spacing and stays at 0.67 (`tools/README.rst`, section 5.5). The
-sign-off has no crosstalk check, so the project's report stands in for one.
-
-The kit's extra DRC rules ran on both 1.2 levels in the release run (`make
-drc-extra-spares`) and passed the sign-off's DRC: the lane with every raw report empty, and the top with the six raw
-minimum-area markers inside the black-boxed lanes that release 1.0 also
-had, which the lane's own run does not show and the sign-off takes as the
-lanes' own (`runs/release-1.2.rst`, section 6).
-
-`make signoff` signs off release 1.2; `make signoff-1.1` repeats the
-release 1.1 run, and `make views-1.0` and `make views-eco` write the
-earlier releases' hand-off views.
-
-## Release 1.1
-
-Release 1.1 is a functional ECO on the routed release 1.0 top, which stays
-described and buildable below. It adds a motion floor to the RLS engine
-(specification, section 6.6): an update whose motion lies below the floor in
-both planes is skipped and counted, so that a slot without a bunch no longer
-runs its matrix to saturation on the probe alone. The new `MOTION_FLOOR`
-register (0x038, reset 16, used limited to `A/2`) and `SKIP_MOTION` counter
-(0x034) are in the interface description. The lanes do not change. The fix
-was chosen in the reference model against a start of the covariance near its
-bound (`runs/eco-motion-floor.rst`), and reviewed against the requirements
-(review cases E1 to E5).
-
-The ECO is `make eco-phys` (`flow/eco.mk`): `eco/release-1.1.patch`
-applied to a copy of the sources, synthesis of the patched RTL, the changed
-registers' cones brought into the routed top database, dead logic swept,
-new cells placed with the kept cells locked, incremental global route, the
-router's ECO pass, antennas, fill and extraction (`runs/eco-release-1.1.rst`).
-It adds 37 registers and 453 gates, removes 243 cells, and moves no kept
-cell. `signoff/tfb_top_eco.toml` signs it off with the top's locked limits,
-a `[frozen]` table against the release 1.0 database and the ECO's own size
-goals, and `make signoff-1.1` rebuilds release 1.0, applies the ECO and
-signs off the lane, the 1.0 top and the ECO top, with the own scripts on
-both tops.
-
-Release 1.1 is signed off: `make signoff SIGNOFF_FLAGS=--release` on commit
-a0d93c7 (that run is now `make signoff-1.1`), from an empty build folder, gave `SIGNOFF PASS` for the lane, the
-1.0 top and the ECO top, every own script on both tops passed, and the
-hand-off views of both releases were built and checked (`runs/release-1.1.rst`).
-Its figures are in the table below and in `runs/release-1.1.rst`; its
-hand-off views are `make views-eco` (`build/eco/views/`, with copies of the
-lane's views).
-
-| Release 1.1 top | Goal or limit | Measured (commit a0d93c7) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS with `--release`, 32 checks |
-| ECO size | goals set from the patch: 600, 300, 10, 0, 1,500 | 564 cells added, 243 removed, 0 resized, 0 moved, 1,432 nets rerouted |
-| Setup / hold, sign-off | >= 0 ns | +0.283 / +0.091 ns |
-| Flat setup / hold, func | >= 0 ns | +0.175 slow / +0.059 fast |
-| Mutants, coverage | 85% / 70%, 90% | 28 of 30, 20 of 20; 99.75% lines, 99.26% branches |
-| Equivalence | proved | sign-off `equiv`, and `make equiv-eco` |
-
-## Release 1.0
-
-Release 1.0 is commit 7903d1b: `make signoff SIGNOFF_FLAGS=--release` on
-it, in a clean checkout from an empty build folder, ended `SIGNOFF PASS` at
-both levels with `signoff/pending` empty (`runs/release-1.0.rst`), and
-`make` still rebuilds its database: the release 1.1 runs rebuild it before
-the ECO, and sign off the 1.0 top again. Its top's figures that the ECO
-changed: sign-off hold +0.072 ns; flat setup +0.170 ns slow, hold +0.058 ns
-fast, and +0.024 ns in scan shift, on the path from the `scan_in[16]` port
-to the first flop of its chain (the ECO's hold repair padded it); insertion
-2.76 ns, skew 0.33 ns; idle power 14.65% (30.20 against 206.06 mW);
-coverage 99.7% / 99.2%, mutants 28 of 30 and 19 of 20 in its release run
-(20 of 20 with the later bench run `realign_counts`); 27 of 36 convergence
-cases. Its summary:
-
-```
-commit 7903d1bcf557f53e10170c80ff44e243e069e7d3
-PASS   phys                     95 s  build/signoff_all/phys.log
-PASS   signoff-lane           1724 s  build/signoff_all/signoff-lane.log
-PASS   signoff-top            2080 s  build/signoff_all/signoff-top.log
-PASS   flat-timing-signoff      22 s  build/signoff_all/flat-timing-signoff.log
-PASS   scan-shift-lane           3 s  build/signoff_all/scan-shift-lane.log
-PASS   scan-shift-top           15 s  build/signoff_all/scan-shift-top.log
-PASS   idle-power              334 s  build/signoff_all/idle-power.log
-PASS   xcheck                    0 s  build/signoff_all/xcheck.log
-PASS   latency                   1 s  build/signoff_all/latency.log
-PASS   floorplan-check           4 s  build/signoff_all/floorplan-check.log
-PASS   equiv-lane                5 s  build/signoff_all/equiv-lane.log
-PASS   equiv-top                40 s  build/signoff_all/equiv-top.log
-overall PASS
-```
-
-The tools that the project needs, with their versions and the steps each
-runs, are in `tools/README.rst`.
+## Closed, open and weak points
 
 Closed: the specification, interface and review table in `doc/`, the
 bit-exact reference model with its closed-loop beam in `model/`, the RTL
 at full size with `FIR_TAPS` = 3, the self-checking testbench (matched
 against the model's vectors bit for bit, one run in closed loop),
 synthesis and equivalence of both levels with the RTL, floorplans by query,
-scan chains stitched by location, the lane's tree and the top's trunk,
-routing to GDS at both levels, flat timing across the lane boundary in both
-modes at both corners, the project's own clock, scan shift, four-state,
-latency and idle power checks, each seen to fail on a broken input, the
-hand-off views with their timing model checked against sign-off, for
-release 1.1 the motion floor, its review and the scripted ECO with its
-frozen check and equivalence proofs, and for release 1.2 the spare plan in
-the specification, the spare stages at both levels with their frozen checks,
-the coupling report and the repair of every control net over its bound,
-the equivalence of both routed 1.2 netlists with the RTL (`make
-equiv-spares-lane equiv-spares-top`, which fails on a broken copy), and the
-E1 sizing trial.
+scan chains stitched by location, the lane's tree and the top's trunk with
+its clock rule, enable registers beside their gates, routing to GDS at
+both levels with the router's reports checked, the spare stage with its
+hold repair and control-net repair, flat timing across the lane boundary
+in both modes at both corners, the project's own clock, scan shift,
+four-state, latency, idle power, coupling, floorplan and route checks, each
+seen to fail on a broken input, the hand-off views with their timing model
+checked against sign-off, and the two RLS repairs of release 1.3 with
+their model and bench tests.
 
 Open and weak points:
 
-* The 1.2 top's own goal on rerouted nets is missed: 1,097 against 1,000.
-  The plan counted the 454 new nets and 23 changed control nets and about
-  520 neighbours; the router moved about 620, most of them in the band
-  around new tie nets. Every other figure of the top passes, and the miss
-  stands in `signoff/pending`, so the top's release run fails and release
-  1.2 is not signed off.
+* The trunk and tree of the top lie on Metal5 and TopMetal1 for 51.6% of
+  their wire, against the plan's two layers alone; the vertical runs are
+  on Metal4 (`signoff/pending`, `runs/layout-1.3.rst`). Their rule of
+  double width and spacing is in place, and every clock target is met.
+* The weak-word rule loses one run of the convergence table that converged
+  in release 1.1: diag(1, -1), start 0, taps -0.3/-0.3 with noise seed 2
+  (at turn 420 before). Its first written update sets `D` near 2zz' and
+  the loop grows. With seed 1, 31 of 36 cases converge within 16,000 turns
+  (27 before), and 121 of the 144 runs of seeds 1 to 4 (108 before)
+  (specification, section 6.10; `runs/weak-prior-rule.rst`).
 * Review case E1 of the motion floor is open: one noise sample above the
-  floor still meets the weak prior and moves `D` by about 1024 (about
-  1e-7 of updates at 2 LSB rms of ADC noise, 5e-4 at 3). The model keeps it
-  as a strict expected failure. Release 1.2 carries spares sized for a fix
-  that keeps the convergence table (144 gates and 30 flops), but the fix is
-  not released, and a sample at or above its band top would still pass.
+  floor still meets the weak prior and moves `D` by about
+  1024 (about 1e-7 of updates at 2 LSB rms of ADC noise, 5e-4 at 3). The
+  model keeps it as a strict expected failure. The top carries spares
+  sized for a fix (144 gates and 30 flops), which is not in the design.
 * Five of the 36 convergence cases do not converge within the table's
-  16,000 turns. One of them, coupled saturated, converges at 22,220. In
-  the others the start matrix inverts a plane or over-drives the loop, the
-  motion grows by 1.2 to 3.5 per turn and saturates the ADC before the
-  probe can identify anything. The model keeps them as strict expected
-  failures, as it keeps the two scenarios of case R1, whose start inverts
-  both planes.
-* Surviving mutants, each listed with its reason in
-  `runs/probe-signoff.rst`: in the top, the RLS gate enable stuck at 1
-  (only clock activity) and an equivalent comparator bit in the lane
-  input. In the lane's own run, three registers that lose their reset and
-  two flush and initialisation terms, which no port shows within the
-  bench's runs.
-* The sign-off's `rtl` check is not a full proof: 443 of 6,033 compare
-  points in the lane and 474 of 25,852 in the top rest on 20,000 random
-  cycles. The project's own equivalence runs prove the netlists equal to
-  the RTL.
-* Idle power is 0.28 points under its limit in release 1.2.
+  16,000 turns, and the model keeps them as strict expected failures, as it
+  keeps the two scenarios of case R1. The inverse of -I/4 lies outside the
+  range of `D`, so identification of that response stops at -2048.
+* The RLS drain figure of specification section 6.7 after the write-back
+  moved to edge 43 was derived from the RTL, not simulated again.
+* The unit bench of the lane (`tests/unit/lane_tb.sv`) does not build,
+  since it overrides `FIR_TAPS`, which is now a fixed constant. The unit
+  benches in `tests/unit/` run by hand, outside CI.
+* The sign-off's `rtl` check is not a full proof; some compare points rest
+  on random cycles. The project's own equivalence runs prove the netlists
+  equal to the RTL.
+* Idle power is 0.37 points under its limit.
 * The coupling report stands in for a crosstalk check, which the sign-off
   does not have. It takes every neighbour as switching at once, at the slow
-  corner only, and was compared with the simulator on a lumped model only.
-  The layout tool's own estimate for `presetn` stays at 0.67 of the supply
-  after the repair, since it does not follow wire spacing.
-* The unit bench of the RLS engine (`tests/unit/rls_tb.sv`) has left the
-  engine's `motion_floor` input open since release 1.1, so it does not test
-  the floor. The top-level bench does.
-* The GDS is written with the time of writing in its header, so a stream
-  run again gives another file: a lane GDS streamed again after the lane's
-  sign-off run leaves that run stale, and the top's run then counts no lane
-  power and fails `levels` (seen once, `runs/release-1.1.rst`). The release
-  runs stream each GDS once.
-* The stricter antenna deck for nets into the lanes was not run, and the
-  unit benches in `tests/unit/` run in the simulator only, by hand. The
-  kit's extra DRC rules never ran on the release 1.1 top, only on 1.0 and
-  1.2.
+  corner only.
+* The GDS is written with the time of writing in its header, so a lane
+  GDS streamed again after the lane's sign-off run leaves that run stale.
+  The release runs stream each GDS once.
+* The top's extra DRC rules leave 18 raw minimum-area markers at lane
+  pins, inside the black-boxed lanes (6 in release 1.2); the sign-off takes
+  them as the lanes', whose own run has none. They were not looked into.
+* The stricter antenna deck for nets into the lanes was not run, and no
+  `--release` run compared this layout with its record.
+* Surviving mutants: in the top, the RLS gate enable stuck at 1, which
+  changes only clock activity, and one comparator bit in a lane's input;
+  in the lane's own run, three registers that lose their reset
+  (`marker_err`, `write_blocked`, `live_edge4`), which no port shows within
+  the bench's runs.
 
 ## Building and testing
 
@@ -302,33 +243,31 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 command on sources and bench at both levels (with coverage and mutants),
 the model's tests and a check that the bench vectors are current, the
 four-state and latency checks, synthesis, the layout flow of both levels
-through detailed routing to GDS, the release 1.1 ECO on the routed top and
-the release 1.2 spare stages of both levels, early sign-off of the placed
-layouts, the floorplan and scan check, scan shift simulation of the routed
-netlists of releases 1.0 and 1.2, flat timing, the idle power check, the
-coupling check of the 1.2 levels, every own check's broken-input target,
-equivalence of the netlists with the RTL (the 1.2 routed netlists too), and
-the four-state, latency and equivalence checks of the patched RTL. It ends
-with a line `N passed, M failed`.
+through detailed routing and the spare stage to GDS, the route check,
+early sign-off of the placed layouts, the floorplan, scan, enable and
+clock-rule check and the clock-layer check (open, listed in
+`signoff/pending`), scan shift simulation of the finished netlists, flat
+timing of the finished levels, the idle power check, the coupling check,
+every own check's broken-input target, and equivalence of the finished
+netlists with the RTL. It ends with a line `N passed, M failed`; a step
+that fails but is listed in `signoff/pending` shows as `OPEN`.
 
-Other targets: `make synth`, `make phys`, `make phys-images`,
-`make cases`, `make bench`, `make count`, `make spares-lane` and
-`make spares-top` for the spare stages, `make signoff-lane-spares` and
-`make signoff-top-spares` for a whole 1.2 sign-off run (lane first),
-`make signoff` for every level rebuilt to GDS with both ECOs, the 1.2 runs,
-the own scripts, the hand-off views and the extra DRC rules,
-`make signoff-1.1` for the release 1.1 run, `make views` and
-`make views-check` for the 1.2 hand-off views (`views-1.0`, `views-eco`
-for the earlier ones), `make coupling-spares` and `make noise-thresholds`
-for the coupling check and its bound, and `make drc-extra-spares` for the
-kit's extra DRC rules on both 1.2 levels. `make help` lists them.
+Other targets: `make synth`, `make phys` (both levels to GDS through the
+spare stage), `make phys-images`, `make spares-image`, `make cases`,
+`make bench`, `make count`, `make signoff-lane` and `make signoff-top` for
+a whole sign-off run (lane first), `make signoff` for every level rebuilt
+to GDS, both runs, the own scripts, the hand-off views and the extra DRC
+rules, `make views` and `make views-check` for the hand-off views,
+`make coupling-spares` and `make noise-thresholds` for the coupling check
+and its bound, `make route-check`, `make clock-layers` and `make
+drc-extra`. `make help` lists them.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's
 IHP platform in `$FLOW_HOME`, Verilator, KLayout, Python 3 with pytest and
-numpy, `patch`, `perl`, ngspice for `make noise-thresholds`, the installed `signoff` command (the project's sign-off),
-and the synthesis, place-and-route, simulation and equivalence tools named
-in `tools/README.rst`, which also gives their versions and the steps each
-runs.
+numpy, `perl`, ngspice for `make noise-thresholds`, the installed `signoff`
+command (the project's sign-off), and the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/README.rst`, which also
+gives their versions and the steps each runs.
 
 ## Layout of the repository
 
@@ -340,9 +279,10 @@ runs.
 | `model/` | Reference model, vector generator and their tests |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Floorplan, grid, scan, clock, routing and view scripts |
-| `checks/` | Floorplan and scan check, scan shift, four-state, latency and idle power checks |
+| `checks/` | Floorplan, scan, enable and clock-rule check, route check, scan shift, four-state, latency and idle power checks |
 | `signoff/` | Sign-off configurations, limits and open items |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | Specification, interface, RLS schedule, review table, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Tool invocation and notes |
+| `eco/` | Patch of the release 1.1 ECO, built at commit 14c8e3b |
