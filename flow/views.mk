@@ -126,7 +126,8 @@ $(TOP_LEF) $(TOP_MODELS) &: $(HANDOFF_STAMPS)/model.tfb_top $(call handoff_sdcs,
 	        || { tail -n 20 $$work/ports.$$run.log; exit 1; }; \
 	    $(PYTHON) flow/views_credit.py $$work/$$name.lib $$work/credits.$$run.tsv \
 	        $(VIEW_DIR)/tfb_top/$$name.lib $(VIEW_DIR)/tfb_top/$$name.early.lib \
-	        --boundary $$work/layout.$$run.tsv $$work/ports.$$run.tsv || exit 1; \
+	        --boundary $$work/layout.$$run.tsv $$work/ports.$$run.tsv \
+	        --sdc $(VIEW_DIR)/tfb_top/tfb_top.$$run.sdc || exit 1; \
 	done; done
 
 # ============================================================================

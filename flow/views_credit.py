@@ -46,9 +46,22 @@ def read_port_slack(path):
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            port, check, slack, clock_pin = line.rstrip("\n").split("\t")
-            table[(port, check)] = (float(slack), clock_pin)
+            port, check, slack, clock_pin, direction = line.rstrip("\n").split("\t")
+            table[(port, check)] = (float(slack), clock_pin, direction)
     return table
+
+
+def read_derates(path):
+    """Global cell derates of an SDC, early and late."""
+    derates = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)(\s+-cell_delay)?\s*$", line)
+            if match:
+                derates[match.group(1)] = float(match.group(2))
+    if set(derates) != {"early", "late"}:
+        sys.exit(f"no global cell derates in {path}")
+    return derates
 
 
 def timing_groups(lines):
@@ -92,21 +105,33 @@ parser.add_argument("credits")
 parser.add_argument("late_view")
 parser.add_argument("early_view")
 parser.add_argument("--boundary", nargs=2, metavar=("LAYOUT", "MODEL"),
-                    help="input slack of the layout and of the model, both behind the SDC's driving cells")
+                    help="port slack of the layout and of the model, inputs behind the SDC's driving cells")
+parser.add_argument("--sdc", help="SDC whose cell derates the reader applies to the delay arcs")
 options = parser.parse_args()
+if options.boundary and not options.sdc:
+    sys.exit("--boundary needs --sdc")
 
 offsets = read_credits(options.credits)
 
 # Each input's checks move by what the model misses of the layout's slack
-# behind the same driving cell
+# behind the same driving cell. Each output's delay arcs move likewise, the
+# late ones for setup and the early ones for hold, less the derate that the
+# reader applies to them.
 if options.boundary:
     layout, model = (read_port_slack(path) for path in options.boundary)
+    derates = read_derates(options.sdc)
     if layout.keys() != model.keys():
-        sys.exit(f"the layout and the model time other input checks: {sorted(layout.keys() ^ model.keys())[:4]}")
-    for (port, check), (slack, clock_pin) in layout.items():
+        sys.exit(f"the layout and the model time other port checks: {sorted(layout.keys() ^ model.keys())[:4]}")
+    for (port, check), (slack, clock_pin, direction) in layout.items():
         difference = slack - model[(port, check)][0]
-        if abs(difference) >= 0.0005:
+        if abs(difference) < 0.0005:
+            continue
+        if direction == "in":
             offsets[(port, clock_pin, check)] -= difference
+        elif check == "setup":
+            offsets[(port, clock_pin, "late")] -= difference / derates["late"]
+        else:
+            offsets[(port, clock_pin, "early")] += difference / derates["early"]
 
 with open(options.model) as handle:
     lines = handle.read().split("\n")

@@ -49,8 +49,9 @@ proc write_group_slack {file_name} {
   close $handle
 }
 
-# One line an input port and check: port, check, worst slack in ns, the
-# clock pin of the capturing clock. Clock pins themselves are left out.
+# One line a port and check: port, check, worst slack in ns, the clock pin
+# of the capturing clock of an input or the launching clock of an output,
+# and the direction. Clock pins themselves are left out.
 proc write_port_slack {file_name} {
   set sources {}
   foreach clock [all_clocks] {
@@ -59,20 +60,23 @@ proc write_port_slack {file_name} {
     }
   }
   set handle [open $file_name w]
-  puts $handle "# port\tcheck\tslack_ns\tclock_pin"
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $sources} {
-      continue
-    }
-    foreach {side check} {max setup min hold} {
-      set end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1 \
-                         -endpoint_path_count 1 -sort_by_slack] 0]
-      if {$end eq ""} {
+  puts $handle "# port\tcheck\tslack_ns\tclock_pin\tdirection"
+  foreach {direction ports clock_side} [list in [all_inputs] endpoint_clock out [all_outputs] startpoint_clock] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {$name in $sources} {
         continue
       }
-      set clock_pin [lindex [get_property [get_property $end endpoint_clock] sources] 0]
-      puts $handle [format "%s\t%s\t%.6f\t%s" $name $check [get_property $end slack] [get_full_name $clock_pin]]
+      foreach {side check} {max setup min hold} {
+        set end [lindex [find_timing_paths -[expr {$direction eq "in" ? "from" : "to"}] $port -path_delay $side \
+                           -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+        if {$end eq ""} {
+          continue
+        }
+        set clock_pin [lindex [get_property [get_property $end $clock_side] sources] 0]
+        puts $handle [format "%s\t%s\t%.6f\t%s\t%s" $name $check [get_property $end slack] \
+          [get_full_name $clock_pin] $direction]
+      }
     }
   }
   close $handle
