@@ -261,7 +261,8 @@ hold the common clock path that the DAC bank shares with ``dac_clk``, so
 these arcs must be timed against ``dac_clk``. The model's delays carry no
 derate and its checks do, so the reader applies the SDC's 5% derates. The
 input checks hold the block's slack behind an sg13g2_buf_4, because up to
-1.3 mm of wire lies between some pins and their first buffer.
+1.3 mm of wire lies between some pins and their first buffer, and the
+output arcs are moved onto the block's own output slack in the same way.
 
 Every SDC counts its delays from the block's clock pins. A delay that the
 project counts from the mean clock arrival holds the arrival of the file's

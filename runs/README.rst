@@ -156,7 +156,8 @@ signoff`` of the new layout: the lane passed, and the top failed
 mended, so both levels were laid out and run again.
 release-1.3 is the run of ``make signoff SIGNOFF_FLAGS=--record`` on
 commit aaa8f88, which wrote the record: both levels pass, and the run ends
-``overall FAIL`` on ``views-check`` alone, with ``clock-layers`` open
+``overall FAIL`` on ``views-check`` alone, with ``clock-layers`` open;
+``views-check`` passed once the views moved the output arcs too
 (``runs/release-1.3.rst``). release-1.3-flat is its flat timing on the
 runs' extraction, and drc-extra-1.3 the kit's extra rules in it; the top's
 18 raw markers lie inside the black-boxed lanes, and its sign-off DRC

@@ -41,8 +41,8 @@ so its record check was not applied. ``signoff/pending`` held one row,
     PASS   drc-extra                2382 s  build/signoff_all/drc-extra.log
     overall FAIL, 1 failed and 1 open of 18 steps
 
-Both levels end ``SIGNOFF PASS``. ``views-check`` failed and is now listed
-in ``signoff/pending`` (section 4), and ``clock-layers`` is open as listed.
+Both levels end ``SIGNOFF PASS``. ``views-check`` failed, and passed after
+the change of section 4, and ``clock-layers`` is open as listed.
 
 An earlier run of the same command on commit 0e21b25 passed the lane and
 failed the top's ``crossings`` on the APB reset synchronizer, whose first
@@ -119,10 +119,20 @@ and corners came within 17.9 ps but one::
     apb_out    func        slow   hold      0.809     0.783   +26.2  FAIL
     VIEWS CHECK FAIL: 2 of the comparisons exceed 20 ps or miss a side
 
-The views move every input and the DAC outputs onto the layout's slack,
-but take the APB outputs as the timing model gives them. In release 1.2
-their error was 18.5 ps, in scan shift. The miss is listed in
-``signoff/pending``; the views are handed over with it stated.
+The views moved every input and the DAC outputs onto the layout's slack,
+but took the APB outputs as the timing model gave them; in release 1.2
+their error was 18.5 ps. The views now move every output's late arcs by
+its setup difference and its early arcs by its hold difference against the
+layout, less the SDC's derates, as they move the inputs' checks.
+``make views views-check`` ran again on the same build folder with that
+change::
+
+    apb_out    func        slow   setup     7.954     7.954    -0.3  ok
+    apb_out    func        slow   hold      0.784     0.783    +0.7  ok
+    VIEWS CHECK PASS: every group within 20 ps of sign-off
+
+The largest difference of any group is now 1.8 ps (``adc_in``, func, slow,
+setup). ``views-check-bad`` still fails on the shifted ADC group alone.
 
 5 Extra DRC rules
 =================

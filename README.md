@@ -26,16 +26,17 @@ and the kit's extra DRC rules run (`runs/release-1.3.rst`). Both levels end
 a `--release` run, which compares with that record, has not been made on
 this layout.
 
-Release 1.3 is not signed off in full: both levels pass the
-sign-off, but two of the project's own checks miss, and the run ended
-`overall FAIL` because `views-check` was not yet listed when it ran. Both
-items are open and listed in `signoff/pending` now. The top's trunk and
-tree carry their double-width, double-spacing rule, but only 51.6% of their
-wire lies on Metal5 and TopMetal1, which the plan gives them alone (`make
-clock-layers`). The top's hand-off timing model misses the sign-off by
-29 ps at the APB outputs in `func` at the slow corner, where the check
-allows 20 ps (`make views-check`). Figures of own checks name their run in
-`runs/`.
+Release 1.3 is not signed off in full: both levels pass the sign-off, but
+one of the project's own checks misses. The top's trunk and tree carry
+their double-width, double-spacing rule, but only 51.6% of their wire lies
+on Metal5 and TopMetal1, which the plan gives them alone (`make
+clock-layers`, listed in `signoff/pending`). The run also ended `overall
+FAIL` on `views-check`: the top's timing model missed the sign-off by
+29 ps at the APB outputs. The views now move the output arcs onto the
+block's own slack, as they did the inputs, and `make views views-check`
+on the same build then passed with every group within 1.8 ps
+(`runs/release-1.3.rst`, section 4). Figures of own checks name their run
+in `runs/`.
 
 | Target | Specification | Measured, release 1.3 | Source |
 |---|---|---|---|
@@ -63,7 +64,7 @@ allows 20 ps (`make views-check`). Figures of own checks name their run in
 | Scan chains | shift at both levels | 16 lane chains of 382 or 383 flops and 4 top chains of 2,030 to 2,033 shift exactly | `make scan-shift-lane-spares scan-shift-spares` |
 | Outputs after reset | never unknown | no unknown bit in 2,622 samples (RTL) | `make xcheck` |
 | Equivalence | proved | both finished netlists against the RTL, and sign-off `equiv` | `make equiv-spares-lane equiv-spares-top` |
-| Hand-off views | timed within 20 ps of sign-off | every group of both modes and corners within 17.9 ps but the APB outputs in `func` at the slow corner, 29.0 ps of setup and 26.2 ps of hold, open | `make views-check` |
+| Hand-off views | timed within 20 ps of sign-off | every group of both modes and corners within 1.8 ps, after the output arcs were moved onto the layout's slack; 29.0 ps at the APB outputs before, in the release run | `make views-check` |
 | Extra DRC rules of the kit | clean | lane: every raw report empty; top: sign-off DRC passes, with 18 raw minimum-area markers at lane pins inside the black-boxed lanes (6 in release 1.2) | `make drc-extra` |
 
 The run's summary:
