@@ -208,9 +208,10 @@ rule that excludes them.
 |                                    | are carried out in order.                          |
 +------------------------------------+----------------------------------------------------+
 | ``CTRL`` write clearing            | The update completes and is written unless         |
-| ``ADAPT_EN`` while an RLS update   | skipped. No update or probe mark starts after the  |
-| is in flight                       | write. The lanes keep running until its matrix     |
-|                                    | write has landed.                                  |
+| ``ADAPT_EN`` while an RLS update   | skipped. One more update or probe mark can start,  |
+| is in flight                       | in the cycle after the access cycle, and none      |
+|                                    | after it. The lanes keep running until the matrix  |
+|                                    | writes of the updates in flight have landed.       |
 +------------------------------------+----------------------------------------------------+
 | ``CTRL`` write setting             | The 496-cycle restart guard starts again from the  |
 | ``ADAPT_EN`` while the RLS still   | write.                                             |

@@ -952,8 +952,9 @@ Feedback off              The switch opens at once, and the applied kick is 0 fr
                           ``FLAG``, so those slots are skipped at their next update.
                           With ``ADAPT_EN`` clear, the datapaths stop once the RLS
                           has drained, and history valid is cleared.
-Adaptation frozen         No update or probe mark starts from the next cycle.
-                          Updates in flight complete and are written unless skipped.
+Adaptation frozen         One more update or probe mark can start, in the cycle
+                          after the access cycle, and none after it. Updates in
+                          flight complete and are written unless skipped.
                           The RLS region stops once drained, ``D`` and ``Q`` are
                           held, and the LFSR holds.
 Adaptation resumed        The RLS region starts one edge later with its turn count
