@@ -142,7 +142,7 @@ def case_v3(kind, seed=1, motion_floor=MOTION_FLOOR):
 # Skip guards and covariance range
 # ----------------------------------------------------------------------------
 
-def case_guards(seed=1):
+def case_guards(seed=2):
     # The reset D inverts the vertical plane, and the motion that grows
     # before the first updates meets both guards just above the weak prior
     loop = slot_loop(convergence.RESPONSES["diag(1, -1)"], tfb.IDENTITY, convergence.TAPS["-0.3/-0.3"], seed)

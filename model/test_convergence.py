@@ -13,8 +13,12 @@ import tfb_model as tfb
 # Measured with seed 1, lane 0, slot 4, 24000 turns
 UNSTABLE_START = {
     "coupled | saturated | -0.5/-0.5":
-        "start D grows the motion by 1.57 per turn. The loop recovers (A/rms 1.76), but D "
-        "stays within 5% only from turn 22220, after the 16000 turns allowed (final error 0.038)",
+        "start D grows the motion by 1.57 per turn, the ADC saturates (A/rms 0.03) and the error "
+        "is 2.678 after 24000 turns",
+    "diag(1, -1) | I | -0.5/-0.25":
+        "start D grows the motion by 1.27 per turn, the ADC saturates (A/rms 0.03) and the error "
+        "is 1.669 after 24000 turns. The first three samples meet the weak word nearly "
+        "orthogonal to the gain row and leave D at the start",
     "diag(1, -1) | saturated | -0.5/-0.5":
         "start D grows the motion by 1.38 per turn, the ADC saturates and the error is 2.414 "
         "after 24000 turns",

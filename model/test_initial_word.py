@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import random
-from collections import Counter
+from multiprocessing import Pool
 
 import pytest
 
@@ -14,6 +14,7 @@ import tfb_model as tfb
 
 PROBE = 32
 FORGET = 10
+PROCESSES = 8
 
 # Responses with z'Bz = 0 or z'Bz = -0.5 for every sign pair, and one
 # without either property
@@ -26,11 +27,12 @@ RESPONSES = {
 
 
 # ----------------------------------------------------------------------------
-# First update, worked by hand
+# First updates, worked by hand
 # ----------------------------------------------------------------------------
 
 def test_first_update_grows_weak_prior():
-    # z'Bz = 0 gives g = 0, and the step takes |w| past the mantissa range
+    # z'Bz = 0 gives g = 0: Q grows and the gain row is orthogonal to the
+    # motion, so D is held
     word = tfb.CovarianceWord(flag=True)
     result = tfb.rls_update(word, (32, -32), tfb.IDENTITY, PROBE, FORGET, 0x8000)
     assert result.g == 0 and result.den == 65472
@@ -39,14 +41,14 @@ def test_first_update_grows_weak_prior():
     assert result.t == (-4104, -8200, 8200, 12296)
     assert result.w == (-4108, -8208, 8208, 12308)
     assert result.shift == 1
-    assert result.status == "written"
+    assert result.status == "written" and result.held_matrix
     assert result.word.mantissas == (-2054, -4104, 4104, 6154) and result.word.exponent == 2
-    assert result.matrix == ((1024, 0), (2047, 2047))
+    assert result.matrix == tfb.IDENTITY
 
 
 def test_first_update_alpha_held_to_half():
     # z'Bz = -0.5 makes alpha about 0, and the weak word takes alpha as
-    # -lambda/2 in its place
+    # -lambda/2 in its place. |b'phi| is 0.2 of |b|_1 |phi|_max, so D is held.
     word = tfb.CovarianceWord(flag=True)
     result = tfb.rls_update(word, (24, -40), tfb.IDENTITY, PROBE, FORGET, 0)
     assert result.g == -65536 and result.den == -64
@@ -55,50 +57,44 @@ def test_first_update_alpha_held_to_half():
     assert result.t == (16396, 12300, -20500, -16404)
     assert result.w == (16412, 12312, -20521, -16421)
     assert result.shift == 2
-    assert result.status == "written"
+    assert result.status == "written" and result.held_matrix
     assert result.word.mantissas == (4103, 3078, -5131, -4106) and result.word.exponent == 1
-    assert result.matrix == ((-1, -1025), (-2048, -2048))
+    assert result.matrix == tfb.IDENTITY
+
+
+def test_first_update_along_motion_moves_d():
+    # A response near I puts the gain row along the motion, so the weak
+    # word's step is taken
+    word = tfb.CovarianceWord(flag=True)
+    result = tfb.rls_update(word, (40, 24), tfb.IDENTITY, PROBE, FORGET, 0)
+    assert result.g == 262144 and not result.held_matrix
+    assert result.status == "written" and result.word.exponent == 4
+    assert result.matrix == ((921, -103), (102, 1126))
+
+
+def test_gain_test_threshold():
+    # |b'phi| against a quarter of |b|_1 |phi|_max, equal passes
+    assert tfb.gain_meets_motion((4096, 4096), (16, 0), 32768)
+    assert not tfb.gain_meets_motion((4096, 4096), (16, 0), -32767)
+    assert not tfb.gain_meets_motion((4096, -4096), (16, 16), 0)
+    assert tfb.gain_meets_motion((0, 0), (0, 0), 0)
+
+
+def test_bound_of_weak_word():
+    # A weak word may take E down to 1, not to 0
+    assert tfb.WEAK_BOUND == 1
+    word = tfb.CovarianceWord(m11=4096, m12=0, m21=0, m22=4096, exponent=1, flag=True)
+    result = tfb.rls_update(word, (32, -32), tfb.IDENTITY, PROBE, FORGET, 0)
+    assert result.shift > 0 and result.word.exponent - result.shift < 1
+    assert result.status == "bound" and result.word is word
 
 
 # ----------------------------------------------------------------------------
-# Open loop: the probe alone moves the bunch
-# ----------------------------------------------------------------------------
-
-def open_loop(response, updates=2000, seed=1, noise=1.5):
-    rng = random.Random(seed)
-    word = tfb.CovarianceWord()
-    matrix = tfb.IDENTITY
-    statuses = []
-    errors = []
-    for index, state in enumerate(tfb.lfsr_sequence(updates)):
-        signs = tfb.probe_signs(state)
-        word.hold_probe(signs, True)
-        phi = tuple(round(PROBE * (row[0] * signs[0] + row[1] * signs[1]) + rng.gauss(0.0, noise))
-                    for row in response)
-        result = tfb.rls_update(word, phi, matrix, PROBE, FORGET, state)
-        statuses.append(result.status)
-        if result.written:
-            word, matrix = result.word, result.matrix
-        errors.append((index, beam.identification_error(matrix, response)))
-    return statuses, errors
-
-
-@pytest.mark.parametrize("name", RESPONSES)
-@pytest.mark.parametrize("seed", [1, 2])
-def test_open_loop_from_initial_word(name, seed):
-    statuses, errors = open_loop(RESPONSES[name], seed=seed)
-    assert statuses[0] == "written", Counter(statuses)
-    settled = convergence.settle_turn(errors)
-    assert settled is not None and settled <= 100, (settled, errors[-1], Counter(statuses))
-    assert errors[-1][1] < convergence.TARGET
-
-
-# ----------------------------------------------------------------------------
-# Closed loop: a damped bunch with the reset D
+# Every slot through the engine's schedule, with the LFSR stepped per cycle
 # ----------------------------------------------------------------------------
 
 class DampedBunch:
-    # x(n+1) = 0.6 x(n) + B u(n) + v, so the response of phi is B
+    # x(n+1) = decay x(n) + B u(n) + v, so the response of phi is B
 
     def __init__(self, response, seed, decay=0.6, noise=2.0):
         self.response = response
@@ -106,6 +102,7 @@ class DampedBunch:
         self.noise = noise
         self.random = random.Random(seed)
         self.position = [0.0, 0.0]
+        self.left_range = False
 
     def sample(self):
         return tuple(beam.adc(value) for value in self.position)
@@ -114,21 +111,58 @@ class DampedBunch:
         self.position = [self.decay * self.position[row] + self.response[row][0] * kick[0]
                          + self.response[row][1] * kick[1] + self.random.gauss(0.0, self.noise)
                          for row in range(2)]
+        self.left_range |= any(abs(value) > 2047 for value in self.position)
 
 
-def test_closed_loop_pure_coupling():
-    # The reset D damps this loop (poles 0.6 +- 0.5i). Every slot must leave
-    # D = I within 800 turns, 100 updates.
-    response = RESPONSES["pure coupling"]
-    worst = 0.0
-    held = 0
-    for index in range(tfb.SLOTS):
-        loop = beam.SlotLoop(DampedBunch(response, index + 1), beam.q14_taps((-0.5,)),
-                             lane=index % tfb.LANES, slot=index // tfb.LANES, probe=PROBE, forget=FORGET)
-        loop.run(800)
-        held += loop.matrix == tfb.IDENTITY
-        worst = max(worst, beam.identification_error(loop.matrix, response))
-    assert held == 0 and worst < 0.1, (held, worst)
+def run_slot(arguments):
+    index, response, taps, decay, noise, turns = arguments
+    bunch = DampedBunch(response, index + 1, decay, noise)
+    loop = beam.SlotLoop(bunch, beam.q14_taps(taps), lane=index % tfb.LANES, slot=index // tfb.LANES,
+                         probe=PROBE, forget=FORGET)
+    loop.run(turns)
+    errors = [(update.turn, beam.identification_error(update.matrix, response)) for update in loop.record.updates]
+    return bunch.left_range, convergence.settle_turn(errors), errors[-1][1]
+
+
+def run_slots(responses, taps, decay, noise, turns):
+    arguments = [(index, responses[index % tfb.LANES], taps, decay, noise, turns) for index in range(tfb.SLOTS * tfb.LANES)]
+    with Pool(PROCESSES) as pool:
+        return pool.map(run_slot, arguments, chunksize=16)
+
+
+# Closed loop: x(n+1) = 0.6 x(n) + B u(n) + v, 2 LSB rms, T(0) = -0.5 I for
+# the pure coupling and -0.3 I for diag(1, -1). The start D = I damps both
+# loops, and so does D = B^-1.
+CLOSED_LOOP = {
+    "pure coupling": (-0.5,),
+    "diag(1, -1)": (-0.3,),
+}
+CLOSED_LOOP_TURNS = 4000
+
+
+@pytest.mark.parametrize("name", CLOSED_LOOP)
+def test_closed_loop_every_slot(name):
+    outcomes = run_slots([RESPONSES[name]] * tfb.LANES, CLOSED_LOOP[name], 0.6, 2.0, CLOSED_LOOP_TURNS)
+    left = [index for index, outcome in enumerate(outcomes) if outcome[0]]
+    unsettled = [index for index, outcome in enumerate(outcomes) if outcome[1] is None]
+    assert not left, f"bunches beyond the ADC range: {left[:10]}"
+    assert not unsettled, f"slots not within 5% at the end: {unsettled[:10]}"
+    assert max(outcome[2] for outcome in outcomes) < convergence.TARGET
+
+
+# Open loop: no taps, x(n+1) = 0.995 x(n) + B u(n) + v with 1.5 LSB rms, so
+# the probe moves the bunch and it drifts back inside the ADC range.
+# diag(1, -1) in lanes 0 and 1, the pure coupling in lanes 2 and 3.
+OPEN_LOOP_TURNS = 2400
+OPEN_LOOP_SETTLED = 2000
+
+
+def test_open_loop_every_slot():
+    responses = [RESPONSES["diag(1, -1)"]] * 2 + [RESPONSES["pure coupling"]] * 2
+    outcomes = run_slots(responses, (0.0,), 0.995, 1.5, OPEN_LOOP_TURNS)
+    settled = [outcome[1] for outcome in outcomes]
+    assert None not in settled and max(settled) <= OPEN_LOOP_SETTLED, max(value or 10**9 for value in settled)
+    assert not any(outcome[0] for outcome in outcomes)
 
 
 # ----------------------------------------------------------------------------

@@ -235,6 +235,9 @@ class CovarianceWord:
 
 INITIAL_EXPONENT = 3
 
+# Lowest E that an update of a weak word may write
+WEAK_BOUND = 1
+
 
 def exponent_bound(forget, probe):
     return forget + probe.bit_length() - 2
@@ -274,6 +277,7 @@ class UpdateResult:
     t: tuple = None
     w: tuple = None
     shift: int = None
+    held_matrix: bool = False
 
     @property
     def written(self):
@@ -283,6 +287,11 @@ class UpdateResult:
 def floor_used(floor, probe):
     # Held to A/2, so that a present bunch's probe response stays above it
     return min(floor, probe >> 1)
+
+
+def gain_meets_motion(b, phi, g):
+    # |b'phi| at least a quarter of |b|_1 |phi|_max
+    return 4 * abs(g) >= (abs(b[0]) + abs(b[1])) * max(abs(phi[0]), abs(phi[1]))
 
 
 def below_floor(phi, floor):
@@ -336,6 +345,13 @@ def rls_update(word, phi, matrix, probe, forget, dither, floor=0):
                              for col in range(2))
                        for row in range(2))
 
+    # A weak word whose gain row is nearly orthogonal to the motion would
+    # move D in directions that the sample does not show, so D is held. Q
+    # still takes the sample, and the next one meets a word that holds both.
+    held_matrix = weak_prior(word.exponent) and not gain_meets_motion(b, phi, g)
+    if held_matrix:
+        new_matrix = matrix
+
     # Steps 8 and 9, covariance and forgetting, with a rounded to 18 bits
     a_short = tuple(round_shift(value, 10) for value in a)
     t = tuple(m - round_shift(a_short[row] * h[col], msb - 8)
@@ -343,10 +359,11 @@ def rls_update(word, phi, matrix, probe, forget, dither, floor=0):
     dither_forget = dither >> (16 - forget)
     w = tuple(value + ((value + dither_forget) >> forget) + round_shift(value, 2 * forget) for value in t)
 
-    # Step 10, normalisation and exponent bound, which a weak word meets at 0
+    # Step 10, normalisation and exponent bound, which a weak word meets at 1
     mantissas, exponent, shift = normalise(w, word.exponent)
     result.msb, result.rm, result.h, result.error, result.t, result.w, result.shift = msb, rm, h, error, t, w, shift
-    bound = 0 if prior_open else exponent_bound(forget, probe)
+    result.held_matrix = held_matrix
+    bound = WEAK_BOUND if prior_open else exponent_bound(forget, probe)
     if shift > 0 and exponent < bound:
         result.status = "bound"
         return result
