@@ -359,12 +359,14 @@ Bits       Name   Content
 The initial word, written by the initialisation, is ``M11 = M22 = 4096``,
 ``M12 = M21 = 0``, ``E = 3`` (``Q = I / 16``), clear signs and a clear flag.
 This is a weak prior, equal to the data of a fraction of one update, so the
-first updates set ``D`` from the data whatever its start value. A word whose
-``E`` is 3 or less is no stronger than the initial word and is called weak
-below. The first updates from a weak word can need ``Q`` to grow, so the
-alpha test and the exponent bound do not hold a weak word where the update's
-motion reaches the floor in both planes (section 6.6). The probe write
-changes bits [63:61] only, and the write-back of an update bits [60:0] only.
+data soon outweigh the start value of ``D``. A word whose ``E`` is 3 or less
+is no stronger than the initial word and is called weak below. The first
+updates from a weak word can need ``Q`` to grow, so the alpha test and the
+exponent bound hold a weak word only at ``E = 1`` where the update's motion
+reaches the floor in both planes (section 6.6). An update of a weak word
+whose gain row is nearly orthogonal to the motion writes ``Q`` and keeps
+``D`` (section 6.5, step 7). The probe write changes bits [63:61] only, and
+the write-back of an update bits [60:0] only.
 
 After each update the mantissas are normalised so that the largest magnitude
 has bit 12 as its highest set bit (4096 to 8192), unless ``E`` is held at 31.
@@ -404,7 +406,9 @@ Step   Computation                                                      Bits
 7      ``D[r][c] = sat12(D[r][c]``                                      12
        ``+ sat14((e_r*h_c + d1) >>> (msb-8)))``, with the dither
        ``d1 = R << (msb-24)`` where ``msb >= 24`` and
-       ``R >> (24-msb)`` otherwise
+       ``R >> (24-msb)`` otherwise. ``D`` is kept unchanged
+       where ``E <= 3`` and
+       ``4|g| < (|b_h| + |b_v|) max(|phi_h|, |phi_v|)``
 8      ``t_rc = M_rc - round_(msb-8)(round_10(a_r) * h_c)``, with       33
        ``round_10(a_r)`` in 18 bits
 9      ``w_rc = t_rc + ((t_rc + d2) >>> k) + round_2k(t_rc)``, the      33
@@ -417,8 +421,9 @@ Step   Computation                                                      Bits
 =====  ===============================================================  ========
 
 The new ``M`` and ``E`` are written back, and the new ``D`` is sent to lane
-``b`` at address ``s``. The dither makes the rounding of the matrix step and
-of the forgetting unbiased. Without it, a correction of ``D`` below half an
+``b`` at address ``s``. Where step 7 keeps ``D``, the old ``D`` is sent, and
+the update is written and counted in ``UPDATES`` as any other. The dither
+makes the rounding of the matrix step and of the forgetting unbiased. Without it, a correction of ``D`` below half an
 LSB per update is rounded away, and ``D`` stops short of ``B^-1`` by several
 LSBs.
 
@@ -465,7 +470,7 @@ Order  Counter      Cause
                     exact step of ``Q`` and ``D`` with the sample weighted
                     by 2/3 to 2
 6      SKIP_BOUND   Normalisation shifts right (``s > 0``) and the new ``E``
-                    is below ``Ebound = k + floor(log2 A) - 1``, or below 0
+                    is below ``Ebound = k + floor(log2 A) - 1``, or below 1
                     for a weak word with ``|phi_h| >= F`` and
                     ``|phi_v| >= F``. With no
                     response to the probe ``Q`` grows as ``lambda^-n`` and
@@ -496,7 +501,27 @@ For ``B = [a b; -b a]``, ``z'Bz = 2a``, and where that is near
 pair. Releases 1.0 to 1.2 apply the alpha test and the bound to every word
 and stall at the initial word for these responses. The motion test keeps the
 rule away from the noise of an empty slot (see below), since such a sample
-reaches ``F`` in one plane only almost every time.
+reaches ``F`` in one plane only almost every time. The bound at ``E = 1``
+lets ``Q`` grow from the initial word by two normalisation steps at most, so
+a run of samples with the same sign pair, which alone would grow ``Q``
+without end, is skipped once ``E`` reaches 1.
+
+The same samples leave ``D`` where it is. With ``z'Bz = 0`` the gain row
+``b' = z'Q`` of a weak word is orthogonal to the motion ``phi``, which is
+about ``A B z``. The step of step 7 then moves ``D`` along ``z'`` by about
+``(A / 16) (I - D B) z z'``, which does not change ``D phi`` at all and, at
+``A = 32``, takes entries of ``D`` to saturation (``D`` near ``2 z z'``). In
+closed loop such a ``D`` can make a damped loop grow within a few turns, and
+once the bunch pins the ADC the later samples cannot repair it. The test of
+step 7 compares ``|b'phi|`` with ``|b|_1 |phi|_max``, which it reaches only
+where ``b`` and ``phi`` are parallel, and keeps ``D`` where the ratio is below
+1/4. ``Q`` still takes the sample, so the next sample with other signs meets a
+word that holds both and takes its step. A sample whose motion follows the
+probe, as for ``B`` near ``I``, passes the test and is used at once. Because
+the kept ``D`` stands for the start value in the samples that ``Q`` took,
+the data outweigh it only as further updates add up, and identification from
+the initial word takes more updates than with the step taken (section
+6.10).
 
 In release 1.0 a slot that has had no bunch since the initialisation sees
 ``phi = 0``, and each update moves ``D`` by the probe until the first right

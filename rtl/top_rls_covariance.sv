@@ -56,7 +56,7 @@ module top_rls_covariance (
 
   // Ebound = k + floor(log2 A) - 1, with floor(log2 0) taken as -1. A word
   // with E of 3 or less whose motion reaches the floor in both planes is
-  // bounded at 0 only, so that the first updates from the initial word can
+  // bounded at 1 only, so that the first updates from the initial word can
   // grow Q.
   logic weak_word;
 
@@ -66,7 +66,7 @@ module top_rls_covariance (
     for (int entry = 0; entry < 4; entry++)
       w_a[entry] <= w_c[entry];
     exponent_a <= exponent;
-    bound_a    <= weak_word ? 6'sd0 : 6'(forget) + 6'(amplitude_length) - 6'sd2;
+    bound_a    <= weak_word ? 6'sd1 : 6'(forget) + 6'(amplitude_length) - 6'sd2;
   end
 
   // --------------------------------------------------------------------------
