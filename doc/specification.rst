@@ -648,13 +648,13 @@ the loop at ``D = B^-1``.
 ----------------
 
 The model's convergence table (``model/convergence.py --seeds 1 2 3 4``),
-with the weak-word rule of section 6.6 and ``MOTION_FLOOR`` at its reset
-value of 16, is reproduced below. Each row runs 24,000 turns with noise
-seed 1. ``Turns to 5%`` is the turn from which every entry of ``D B - I``
-stays within 0.05, ``Final`` is the largest entry at the end, and ``Start``
-says whether the loop with the start ``D`` damps or grows. ``Skips a/b``
-counts the alpha and bound skips, and ``Seeds`` the noise seeds of 1 to 4
-that converge.
+with the weak-word rules of sections 6.5 and 6.6 and ``MOTION_FLOOR`` at its
+reset value of 16, is reproduced below. Each row runs 24,000 turns with
+noise seed 1. ``Turns to 5%`` is the turn from which every entry of
+``D B - I`` stays within 0.05, ``Final`` is the largest entry at the end, and
+``Start`` says whether the loop with the start ``D`` damps or grows.
+``Skips a/b`` counts the alpha and bound skips, and ``Seeds`` the noise seeds
+of 1 to 4 that converge.
 
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
 Response B         Start D    Taps        A/rms   K   Turns to 5%  Final   Start   Skips a/b  Seeds
@@ -665,24 +665,24 @@ coupled            0          -0.5/-0.25    2.08  10           60   0.011  dampe
 coupled            I          -0.5/-0.5     1.74  10          540   0.007  damped  0/0        4 of 4
 coupled            I          -0.3/-0.3     2.07  10          108   0.013  damped  0/0        4 of 4
 coupled            I          -0.5/-0.25    2.08  10           92   0.008  damped  0/0        4 of 4
-coupled            saturated  -0.5/-0.5     1.76  10        22220   0.038  grows   3/2        3 of 4
+coupled            saturated  -0.5/-0.5     0.03  10           --   2.678  grows   6/38       2 of 4
 coupled            saturated  -0.3/-0.3     2.07  10          396   0.008  grows   0/0        4 of 4
 coupled            saturated  -0.5/-0.25    2.08  10          452   0.013  grows   0/0        4 of 4
 coupled, det < 0   0          -0.5/-0.5     1.78  10          300   0.009  damped  0/0        4 of 4
 coupled, det < 0   0          -0.3/-0.3     2.11  10           92   0.009  damped  0/0        4 of 4
 coupled, det < 0   0          -0.5/-0.25    2.13  10           52   0.013  damped  0/0        4 of 4
-coupled, det < 0   I          -0.5/-0.5     1.79  10         4364   0.007  grows   0/1        3 of 4
+coupled, det < 0   I          -0.5/-0.5     1.78  10         1860   0.016  grows   0/0        3 of 4
 coupled, det < 0   I          -0.3/-0.3     2.11  10           68   0.013  grows   0/0        4 of 4
-coupled, det < 0   I          -0.5/-0.25    2.13  10         1100   0.011  grows   0/0        4 of 4
+coupled, det < 0   I          -0.5/-0.25    2.13  10          236   0.011  grows   0/1        4 of 4
 coupled, det < 0   saturated  -0.5/-0.5     1.79  10         1444   0.014  damped  0/0        2 of 4
 coupled, det < 0   saturated  -0.3/-0.3     2.11  10          532   0.012  grows   0/0        4 of 4
 coupled, det < 0   saturated  -0.5/-0.25    2.13  10          452   0.012  damped  0/0        4 of 4
-diag(1, -1)        0          -0.5/-0.5     1.71  10          924   0.010  damped  0/0        2 of 4
-diag(1, -1)        0          -0.3/-0.3     2.03  10          236   0.007  damped  0/0        3 of 4
-diag(1, -1)        0          -0.5/-0.25    2.05  10          468   0.009  damped  0/0        4 of 4
-diag(1, -1)        I          -0.5/-0.5     1.72  10         5244   0.013  grows   1/1        4 of 4
-diag(1, -1)        I          -0.3/-0.3     2.03  10          620   0.009  grows   1/2        4 of 4
-diag(1, -1)        I          -0.5/-0.25    2.05  10         1924   0.011  grows   0/0        3 of 4
+diag(1, -1)        0          -0.5/-0.5     1.71  10          340   0.012  damped  0/0        4 of 4
+diag(1, -1)        0          -0.3/-0.3     2.03  10          204   0.009  damped  0/0        4 of 4
+diag(1, -1)        0          -0.5/-0.25    2.05  10          212   0.013  damped  0/0        4 of 4
+diag(1, -1)        I          -0.5/-0.5     1.72  10         1948   0.013  grows   0/0        4 of 4
+diag(1, -1)        I          -0.3/-0.3     2.03  10         1516   0.006  grows   0/2        4 of 4
+diag(1, -1)        I          -0.5/-0.25    0.03  10           --   1.669  grows   4/20       2 of 4
 diag(1, -1)        saturated  -0.5/-0.5     0.03  10           --   2.414  grows   8/131      1 of 4
 diag(1, -1)        saturated  -0.3/-0.3     2.03  10          108   0.006  grows   0/0        3 of 4
 diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   0.878  grows   5/12       0 of 4
@@ -697,87 +697,65 @@ diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   0.878  grows
 -I                 saturated  -0.5/-0.25    2.04  10         1604   0.016  grows   0/1        3 of 4
 =================  =========  ==========  ======  ==  ===========  ======  ======  =========  =======
 
-Every case whose start damps the loop converges with seed 1, and 31 of the
-36 cases converge within 16,000 turns. For ``B = diag(1, -1)``, ``z'Bz = 0``
-for every sign pair, so the first update from the initial word grows ``Q``
-and sets ``D`` near ``2 zz'``, which inverts a plane until the data overrule
-it. With other seeds one or two of these runs do not converge. Starts that
-invert a plane or over-drive the loop make it grow by 1.2 to 3.5 per turn,
-and the motion reaches the ADC's full scale within a few turns, before the
-probe can identify anything. Fifteen of these 19 cases converge all the
-same. The model keeps each case that does not converge within 16,000 turns
-as an expected failure with its figures. Coupled, saturated, ``-0.5/-0.5``
-stays one, since it is within 5% only from turn 22,220.
+Every case whose start damps the loop converges with seed 1, and 30 of the
+36 cases converge within 16,000 turns. Over the four seeds 122 of the 144
+runs converge. Of the 17 damped starts, 16 converge with every seed, and
+``coupled, det < 0``, saturated, ``-0.5/-0.5`` with two. Starts that invert
+a plane or over-drive the loop make it grow by 1.2 to 3.5 per turn, and the
+motion reaches the ADC's full scale within a few turns, before the probe can
+identify anything. Thirteen of these 19 cases converge all the same. The
+model keeps each case that does not converge within 16,000 turns as an
+expected failure with its figures. Among them, ``diag(1, -1)``, ``I``,
+``-0.5/-0.25`` meets three samples in a row whose gain row is nearly
+orthogonal to the motion, keeps ``D = I`` while the vertical plane grows, and
+never recovers with seeds 1 and 3.
 
-The table differs from those of releases 1.0 and 1.1, which apply the alpha
-test and the bound to every word, in the rows below. Over the four seeds 109
-of the 144 runs converge in release 1.0, 108 in release 1.1 and 121 with the
-weak-word rule. With seed 1, 27 of the 36 cases converge within 16,000 turns
-in release 1.0 and 1.1, and 31 with the rule. In release 1.1 the growing
-starts lose updates below the floor while the ADC is pinned in both planes
-(300 to 1,661 of 3,000), and ``diag(1, -1)``, saturated, ``-0.5/-0.25`` no
-longer recovers with seed 1. Two runs that converge in release 1.1 do not
-with the rule: ``diag(1, -1)``, ``0``, ``-0.3/-0.3`` with seed 2 and
-``diag(1, -1)``, ``0``, ``-0.5/-0.5`` with seed 3, which release 1.1 brings
-within 5% only from turn 20,252. In both the first written update sets ``D``
-near ``2 zz'`` and the loop grows.
+The same rules are run over every slot of the engine's schedule, with the
+LFSR stepped in every valid cycle as in the engine (section 6.3), in
+``model/test_initial_word.py``. Each bunch follows
+``x(n+1) = d x(n) + B u(n) + v(n)`` in each plane, with ``u`` the applied
+kick, ``A = 32``, ``K = 10`` and ``x(0) = 0``. The results over all 1,984
+slots are given in the following table. ``Last slot within 5%`` is the
+largest over the slots of ``Turns to 5%``, and the noise draws differ in the
+seed offset of every bunch.
 
-=================  =========  ==========  ====================  ====================  ====================
-Response B         Start D    Taps        Release 1.0           Release 1.1           Weak-word rule
-                                          (turns, final,        (turns, final,        (turns, final,
-                                          seeds)                seeds)                seeds)
-=================  =========  ==========  ====================  ====================  ====================
-coupled            0          -0.5/-0.5   196, 0.005, 4 of 4    196, 0.009, 4 of 4    196, 0.009, 4 of 4
-coupled            I          -0.5/-0.5   540, 0.008, 4 of 4    540, 0.007, 4 of 4    540, 0.007, 4 of 4
-coupled            saturated  -0.5/-0.5   --, 1.762, 2 of 4     --, 2.217, 2 of 4     22220, 0.038, 3 of 4
-coupled            saturated  -0.3/-0.3   396, 0.017, 4 of 4    396, 0.008, 4 of 4    396, 0.008, 4 of 4
-diag(1, -1)        0          -0.5/-0.5   7300, 0.014, 3 of 4   7300, 0.014, 3 of 4   924, 0.010, 2 of 4
-diag(1, -1)        0          -0.3/-0.3   3052, 0.011, 2 of 4   3052, 0.011, 2 of 4   236, 0.007, 3 of 4
-diag(1, -1)        0          -0.5/-0.25  7084, 0.010, 3 of 4   7140, 0.013, 3 of 4   468, 0.009, 4 of 4
-diag(1, -1)        I          -0.5/-0.5   --, 2.013, 2 of 4     --, 1.781, 1 of 4     5244, 0.013, 4 of 4
-diag(1, -1)        I          -0.3/-0.3   --, 2.238, 1 of 4     --, 1.879, 0 of 4     620, 0.009, 4 of 4
-diag(1, -1)        I          -0.5/-0.25  --, 1.533, 0 of 4     --, 1.803, 1 of 4     1924, 0.011, 3 of 4
-diag(1, -1)        saturated  -0.5/-0.5   --, 1.370, 0 of 4     --, 2.414, 0 of 4     --, 2.414, 1 of 4
-diag(1, -1)        saturated  -0.3/-0.3   --, 0.573, 1 of 4     16260, 0.021, 2 of 4  108, 0.006, 3 of 4
-diag(1, -1)        saturated  -0.5/-0.25  --, 0.253, 1 of 4     --, 0.878, 0 of 4     --, 0.878, 0 of 4
--I                 I          -0.5/-0.5   --, 2.769, 1 of 4     --, 2.212, 2 of 4     --, 2.212, 2 of 4
--I                 saturated  -0.5/-0.5   --, 2.149, 2 of 4     --, 1.653, 1 of 4     --, 1.653, 1 of 4
-=================  =========  ==========  ====================  ====================  ====================
+=====================  =====  ===========  =====  =====  ===========  ==============  ============
+Response B             d      Taps T(0)    Noise  Draws  Beyond ADC   Last slot       Outside 5%
+                                           (rms)         range        within 5%       at 2,400
+=====================  =====  ===========  =====  =====  ===========  ==============  ============
+``[0 1; -1 0]``        0.6    ``-0.5 I``   2.0    9      0            2,547 to 3,033  2 to 8
+``diag(1, -1)``        0.6    ``-0.3 I``   2.0    4      0            1,920 to 2,595  0 to 1
+By lane pair (below)   0.995  0            1.5    1      0            1,913           0
+=====================  =====  ===========  =====  =====  ===========  ==============  ============
+
+In the last row lanes 0 and 1 have ``B = diag(1, -1)`` and lanes 2 and 3
+``B = [0 1; -1 0]``, and the taps are 0, so the probe alone moves the
+bunch. Both closed-loop starts (``D = I``) damp their loops, and so does
+``D = B^-1``. Identification from the initial word of such responses takes
+about 240 updates for the slowest slot in open loop and up to 380 in closed
+loop, because a kept ``D`` stands for the start value in the samples that
+``Q`` took (section 6.6).
 
 The further cases of the model (``model/review_cases.py``) give the results
-below for both releases. The weak-word rule leaves every release 1.1 figure
-of this table unchanged. The release 1.0 figures of the empty slot with ADC
-noise come from the model with ``MOTION_FLOOR`` = 0 and without the
-weak-word rule, which reproduces release 1.0 exactly.
+below.
 
-=======================================  ==============================  ==============================
-Case                                     Release 1.0                     Release 1.1
-=======================================  ==============================  ==============================
-Kicks pinned at ``KICK_LIMIT`` = 64      0.66% of feedback kicks         0.67% of feedback kicks
-                                         limited, largest applied kick   limited, largest applied kick
-                                         50, within 5% after 524 turns   51, within 5% after 524 turns
-Beam lost in turns 8,000 to 12,000       454 updates skipped at the      All 500 updates skipped below
-                                         bound, D moves by 88 LSB at     the floor, D unchanged, within
-                                         most, within 5% 4,116 turns     5% 4 turns after the beam
-                                         after the beam returns          returns
-Vertical plane dead in turns 8,000 to    457 updates skipped at the      438 updates skipped at the
-12,000                                   bound, D moves by 81 LSB at     bound and 20 below the floor,
-                                         most, within 5% 3,476 turns     D moves by 78 LSB at most,
-                                         after the plane returns         within 5% 2,828 turns after
-                                                                         the plane returns
-Slot empty from reset to turn 8,000      D runs to saturation under the  All 1,000 updates skipped
-                                         weak prior (713 updates         below the floor, D stays I,
-                                         written, 287 skipped), within   within 5% 452 turns after the
-                                         5% 244 turns after the bunch    bunch arrives
-                                         arrives
-Slot empty from reset to turn 8,000,     D moves by 2,795 LSB to         All 1,000 updates skipped
-ADC noise of 2 LSB rms in each plane     saturation (946 updates         below the floor, D stays I,
-                                         written, 54 skipped), within    within 5% 220 turns after the
-                                         5% 4,372 turns after the bunch  bunch arrives
-                                         arrives
-``PROBE`` = 0, feedback off, guard       No update written               No update written
+=======================================  ======================================================
+Case                                     Result
+=======================================  ======================================================
+Kicks pinned at ``KICK_LIMIT`` = 64      0.67% of feedback kicks limited, largest applied kick
+                                         51, within 5% after 524 turns
+Beam lost in turns 8,000 to 12,000       All 500 updates skipped below the floor, D unchanged,
+                                         within 5% 4 turns after the beam returns
+Vertical plane dead in turns 8,000 to    438 updates skipped at the bound and 20 below the
+12,000                                   floor, D moves by 78 LSB at most, within 5% 2,828
+                                         turns after the plane returns
+Slot empty from reset to turn 8,000      All 1,000 updates skipped below the floor, D stays I,
+                                         within 5% 452 turns after the bunch arrives
+Slot empty from reset to turn 8,000,     All 1,000 updates skipped below the floor, D stays I,
+ADC noise of 2 LSB rms in each plane     within 5% 220 turns after the bunch arrives
+``PROBE`` = 0, feedback off, guard       No update written
 after a ``PROBE`` write
-=======================================  ==============================  ==============================
+=======================================  ======================================================
 
 7 Initialisation
 ================

@@ -3,18 +3,15 @@
 # Identification from the weak initial prior
 # ----------------------------------------------------------------------------
 
-import random
-from multiprocessing import Pool
-
 import pytest
 
 import beam
 import convergence
+import slot_sweep
 import tfb_model as tfb
 
 PROBE = 32
 FORGET = 10
-PROCESSES = 8
 
 # Responses with z'Bz = 0 or z'Bz = -0.5 for every sign pair, and one
 # without either property
@@ -93,76 +90,23 @@ def test_bound_of_weak_word():
 # Every slot through the engine's schedule, with the LFSR stepped per cycle
 # ----------------------------------------------------------------------------
 
-class DampedBunch:
-    # x(n+1) = decay x(n) + B u(n) + v, so the response of phi is B
-
-    def __init__(self, response, seed, decay=0.6, noise=2.0):
-        self.response = response
-        self.decay = decay
-        self.noise = noise
-        self.random = random.Random(seed)
-        self.position = [0.0, 0.0]
-        self.left_range = False
-
-    def sample(self):
-        return tuple(beam.adc(value) for value in self.position)
-
-    def step(self, kick):
-        self.position = [self.decay * self.position[row] + self.response[row][0] * kick[0]
-                         + self.response[row][1] * kick[1] + self.random.gauss(0.0, self.noise)
-                         for row in range(2)]
-        self.left_range |= any(abs(value) > 2047 for value in self.position)
-
-
-def run_slot(arguments):
-    index, response, taps, decay, noise, turns = arguments
-    bunch = DampedBunch(response, index + 1, decay, noise)
-    loop = beam.SlotLoop(bunch, beam.q14_taps(taps), lane=index % tfb.LANES, slot=index // tfb.LANES,
-                         probe=PROBE, forget=FORGET)
-    loop.run(turns)
-    errors = [(update.turn, beam.identification_error(update.matrix, response)) for update in loop.record.updates]
-    return bunch.left_range, convergence.settle_turn(errors), errors[-1][1]
-
-
-def run_slots(responses, taps, decay, noise, turns):
-    arguments = [(index, responses[index % tfb.LANES], taps, decay, noise, turns) for index in range(tfb.SLOTS * tfb.LANES)]
-    with Pool(PROCESSES) as pool:
-        return pool.map(run_slot, arguments, chunksize=16)
-
-
-# Closed loop: x(n+1) = 0.6 x(n) + B u(n) + v, 2 LSB rms, T(0) = -0.5 I for
-# the pure coupling and -0.3 I for diag(1, -1). The start D = I damps both
-# loops, and so does D = B^-1.
-CLOSED_LOOP = {
-    "pure coupling": (-0.5,),
-    "diag(1, -1)": (-0.3,),
-}
-CLOSED_LOOP_TURNS = 4000
-
-
-@pytest.mark.parametrize("name", CLOSED_LOOP)
+@pytest.mark.parametrize("name", ["pure coupling", "diag(1, -1)"])
 def test_closed_loop_every_slot(name):
-    outcomes = run_slots([RESPONSES[name]] * tfb.LANES, CLOSED_LOOP[name], 0.6, 2.0, CLOSED_LOOP_TURNS)
-    left = [index for index, outcome in enumerate(outcomes) if outcome[0]]
-    unsettled = [index for index, outcome in enumerate(outcomes) if outcome[1] is None]
+    # Both starts damp their loops, so no bunch may leave the ADC range
+    outcomes = slot_sweep.run_case(name)
+    left = [index for index, outcome in enumerate(outcomes) if outcome.left_range]
+    unsettled = [index for index, outcome in enumerate(outcomes) if outcome.settled is None]
     assert not left, f"bunches beyond the ADC range: {left[:10]}"
     assert not unsettled, f"slots not within 5% at the end: {unsettled[:10]}"
-    assert max(outcome[2] for outcome in outcomes) < convergence.TARGET
-
-
-# Open loop: no taps, x(n+1) = 0.995 x(n) + B u(n) + v with 1.5 LSB rms, so
-# the probe moves the bunch and it drifts back inside the ADC range.
-# diag(1, -1) in lanes 0 and 1, the pure coupling in lanes 2 and 3.
-OPEN_LOOP_TURNS = 2400
-OPEN_LOOP_SETTLED = 2000
+    assert max(outcome.final for outcome in outcomes) < convergence.TARGET
 
 
 def test_open_loop_every_slot():
-    responses = [RESPONSES["diag(1, -1)"]] * 2 + [RESPONSES["pure coupling"]] * 2
-    outcomes = run_slots(responses, (0.0,), 0.995, 1.5, OPEN_LOOP_TURNS)
-    settled = [outcome[1] for outcome in outcomes]
-    assert None not in settled and max(settled) <= OPEN_LOOP_SETTLED, max(value or 10**9 for value in settled)
-    assert not any(outcome[0] for outcome in outcomes)
+    # Section 6.10 gives turn 1,913 for the last slot
+    outcomes = slot_sweep.run_case("open loop")
+    settled = [outcome.settled for outcome in outcomes]
+    assert None not in settled and max(settled) <= 2000, max(value or 10**9 for value in settled)
+    assert not any(outcome.left_range for outcome in outcomes)
 
 
 # ----------------------------------------------------------------------------
