@@ -101,6 +101,13 @@ foreach gate_name $region_gates {
   lassign [centre_of $loads] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
+
+# Enable registers beside their gates before the trees are built, so that
+# each lands in a leaf cluster near the gate. Moved only after the trees, a
+# register kept its leaf from the old place, 860 um of leaf wire away.
+foreach gate_name $region_gates {
+  place_enable_chain [$block findInst $gate_name]
+}
 global_connect
 set_dont_touch [get_cells {clock_trunk_* clock_arm_* scan_lockup_*}]
 detailed_placement
@@ -138,7 +145,7 @@ foreach net [$block getNets] {
 }
 puts "clock rule $clock_rule on [llength $clock_rule_nets] nets"
 
-# Enable registers beside the gates where the tree builder left them
+# Again beside the gates where the tree builder left them
 foreach gate_name $region_gates {
   place_enable_chain [$block findInst $gate_name]
 }
