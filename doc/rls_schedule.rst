@@ -30,16 +30,16 @@ Edge   Stage  Register content
                bits, turn count and the registered ``adapt_en``. Phase and
                start decisions are taken from this register
 10     1      The lane's phi and D, with ``A``, ``k`` and the dither ``R``
-               of this cycle, and the larger ``|phi|``. Bank input
-               registers of the read
+               of this cycle. Bank input registers of the read
 11     2      Carried. The bank is read at this edge
 12     3      Read data in the bank's capture register
 13     4      Covariance word of the lane
 14     5      ``b = z'Q`` as signed sums of mantissas, FLAG test
-15     6      ``b_h phi_h``, ``b_v phi_v`` and ``|b_h| + |b_v|``
+15     6      ``b_h phi_h``, ``b_v phi_v``, ``|b_h| + |b_v|`` and
+               ``max(|phi_h|, |phi_v|)``
 16     7      ``den``, with the forgetting term decoded from the carried E
-               and k. ``g`` and ``(|b_h| + |b_v|) max |phi|``
-17     8      ``|den|`` and its sign, alpha test, gain test of step 7
+               and k. Gain test of step 7
+17     8      ``|den|`` and its sign, alpha test
 18     9      Leading one of ``|den|``
 19     10     ``dm``, ``|den|`` normalised to [2^15, 2^16)
 20-27  11-18  Restoring division of 2^31 by ``dm``, two quotient bits per
@@ -48,10 +48,9 @@ Edge   Stage  Register content
 28     19     ``h = round14(sgn b rm)``, ``e``, ``a``
 29     20     ``e h`` products, ``a h`` partial products
 30     21     ``e h`` moved to 16 fraction bits and held to 31 bits, ``a h``
-31     22     New D, and the old D beside it. ``a h`` shifted right by
-               ``msb + 1``
-32     23     ``t = M - round_(msb+2)(a h)``. The old D in place of the
-               new one where the word is weak and the gain test failed
+31     22     New D, or the old D where the word is weak and the gain test
+               failed. ``a h`` shifted right by ``msb + 1``
+32     23     ``t = M - round_(msb+2)(a h)``
 33     24     ``w``, after forgetting
 34     25     Bit length of the largest ``|w|``. The new D is loaded into the
                lane's ``mtx_data`` register

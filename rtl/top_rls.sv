@@ -346,15 +346,6 @@ module top_rls (
 
   assign motion_low = motion_low_pipe[4];
 
-  // Larger motion of the two planes, for the weak word's gain test
-  logic [12:0] motion_max_pipe [1:6];
-
-  always_ff @(posedge clk) begin
-    motion_max_pipe[1] <= (motion_h > motion_v) ? motion_h : motion_v;
-    for (int stage = 2; stage <= 6; stage++)
-      motion_max_pipe[stage] <= motion_max_pipe[stage-1];
-  end
-
   // --------------------------------------------------------------------------
   // Stage 4, covariance word of the lane
   // --------------------------------------------------------------------------
@@ -403,30 +394,34 @@ module top_rls (
   logic signed [28:0] product_h6;
   logic signed [28:0] product_v6;
   logic [16:0]        span6;
+  logic [12:0]        motion_h5;
+  logic [12:0]        motion_v5;
+  logic [12:0]        motion_max6;
+
+  assign motion_h5 = phi_h_pipe[5][12] ? 13'(-phi_h_pipe[5]) : phi_h_pipe[5];
+  assign motion_v5 = phi_v_pipe[5][12] ? 13'(-phi_v_pipe[5]) : phi_v_pipe[5];
 
   always_ff @(posedge clk) begin
-    product_h6 <= b_h5 * phi_h_pipe[5];
-    product_v6 <= b_v5 * phi_v_pipe[5];
-    span6      <= 17'(b_h5[15] ? 16'(-b_h5) : 16'(b_h5)) + 17'(b_v5[15] ? 16'(-b_v5) : 16'(b_v5));
+    product_h6  <= b_h5 * phi_h_pipe[5];
+    product_v6  <= b_v5 * phi_v_pipe[5];
+    span6       <= 17'(b_h5[15] ? 16'(-b_h5) : 16'(b_h5)) + 17'(b_v5[15] ? 16'(-b_v5) : 16'(b_v5));
+    motion_max6 <= (motion_h5 > motion_v5) ? motion_h5 : motion_v5;
   end
 
   // Gain test of a weak word: |b'phi| at least a quarter of
   // (|b_h| + |b_v|) max(|phi_h|, |phi_v|)
   logic signed [29:0] gain_motion7;
+  logic [29:0]        gain_motion_abs7;
   logic [29:0]        reach7;
-  logic [29:0]        gain_motion_abs8;
-  logic               gain_aligned_pipe [8:21];
+  logic               gain_aligned_pipe [7:21];
+
+  assign gain_motion7     = 30'(product_h6) + 30'(product_v6);
+  assign gain_motion_abs7 = gain_motion7[29] ? 30'(-gain_motion7) : gain_motion7;
+  assign reach7           = span6 * motion_max6;
 
   always_ff @(posedge clk) begin
-    gain_motion7 <= 30'(product_h6) + 30'(product_v6);
-    reach7       <= span6 * motion_max_pipe[6];
-  end
-
-  assign gain_motion_abs8 = gain_motion7[29] ? 30'(-gain_motion7) : gain_motion7;
-
-  always_ff @(posedge clk) begin
-    gain_aligned_pipe[8] <= {gain_motion_abs8, 2'b00} >= 32'(reach7);
-    for (int stage = 9; stage <= 21; stage++)
+    gain_aligned_pipe[7] <= {gain_motion_abs7, 2'b00} >= 32'(reach7);
+    for (int stage = 8; stage <= 21; stage++)
       gain_aligned_pipe[stage] <= gain_aligned_pipe[stage-1];
   end
 
@@ -659,8 +654,7 @@ module top_rls (
   endfunction
 
   logic [47:0]        matrix_new_pipe [22:24];
-  logic [47:0]        matrix_old22;
-  logic               matrix_held22;
+  logic               matrix_held21;
   logic signed [31:0] shrink_11_22;
   logic signed [31:0] shrink_12_22;
   logic signed [31:0] shrink_21_22;
@@ -669,14 +663,18 @@ module top_rls (
   // A weak word (E of 3 or less) whose gain row is nearly orthogonal to the
   // motion keeps its old D, because the step would move D in directions
   // that the sample does not show. Q is still written.
+  assign matrix_held21 = (exponent_pipe[21][4:2] == 3'd0) & ~gain_aligned_pipe[21];
+
   always_ff @(posedge clk) begin
-    matrix_new_pipe[22][11:0]  <= new_entry(entry(matrix_pipe[21], 0), aligned_hh21, dither_pipe[21]);
-    matrix_new_pipe[22][23:12] <= new_entry(entry(matrix_pipe[21], 1), aligned_hv21, dither_pipe[21]);
-    matrix_new_pipe[22][35:24] <= new_entry(entry(matrix_pipe[21], 2), aligned_vh21, dither_pipe[21]);
-    matrix_new_pipe[22][47:36] <= new_entry(entry(matrix_pipe[21], 3), aligned_vv21, dither_pipe[21]);
-    matrix_old22               <= matrix_pipe[21];
-    matrix_held22              <= (exponent_pipe[21][4:2] == 3'd0) & ~gain_aligned_pipe[21];
-    matrix_new_pipe[23]        <= matrix_held22 ? matrix_old22 : matrix_new_pipe[22];
+    if (matrix_held21) begin
+      matrix_new_pipe[22] <= matrix_pipe[21];
+    end else begin
+      matrix_new_pipe[22][11:0]  <= new_entry(entry(matrix_pipe[21], 0), aligned_hh21, dither_pipe[21]);
+      matrix_new_pipe[22][23:12] <= new_entry(entry(matrix_pipe[21], 1), aligned_hv21, dither_pipe[21]);
+      matrix_new_pipe[22][35:24] <= new_entry(entry(matrix_pipe[21], 2), aligned_vh21, dither_pipe[21]);
+      matrix_new_pipe[22][47:36] <= new_entry(entry(matrix_pipe[21], 3), aligned_vv21, dither_pipe[21]);
+    end
+    matrix_new_pipe[23]        <= matrix_new_pipe[22];
     matrix_new_pipe[24]        <= matrix_new_pipe[23];
     shrink_11_22               <= shrink_11_21;
     shrink_12_22               <= shrink_12_21;

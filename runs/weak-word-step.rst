@@ -92,9 +92,12 @@ An update of a weak word writes ``Q`` and keeps ``D`` where
 ``4|b'phi| < (|b_h| + |b_v|) max(|phi_h|, |phi_v|)`` (specification, section
 6.5, step 7), and the weak word's bound moves from ``E = 0`` to ``E = 1``
 (section 6.6). In the RTL the test costs a 17 x 13 multiplier, a 30-bit sum
-and compare, and one bit carried from stage 8 to stage 22, where the old
-``D`` is held beside the new one for the choice at stage 23. The results
-over all slots (``model/slot_sweep.py``) are given below.
+and compare in stage 7, and one bit carried to stage 21, where it selects
+the old ``D`` in place of the new one. Registered at every step, the test
+took the top's placed cells to 65.3% of the free area of the die, over the
+plan's 62 +- 3%. With the compare in one stage and the old ``D`` taken from
+the existing pipe, 173 flip-flops fewer, it is 64.9%. The results over all
+slots (``model/slot_sweep.py``) are given below.
 
 =========================================  =====================  =====================
 Figure                                     Release 1.3            Release 1.4
