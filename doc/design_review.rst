@@ -13,8 +13,10 @@ same way, working small cases of the recursion through by hand and in
 floating point. Its cases are marked V. The motion floor of release 1.1 was
 reviewed against the requirements and the changed sections of the
 specification, the interface description and the RTL, with runs of the
-reference model. Its cases are marked E. Section numbers refer to the
-specification.
+reference model. Its cases are marked E. The weak word's gain test of
+release 1.4 was reviewed in the same way, with runs of the reference model
+over every slot; its cases, and the closed-loop failure that led to the
+test (W1), are marked W. Section numbers refer to the specification.
 
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | No.  | Failing case                       | Severity | Fix                                | Covered by                         |
@@ -190,14 +192,17 @@ specification.
 |      |                                    |          |                                    | test_guard_counted_before_motion,  |
 |      |                                    |          |                                    | test_floor_write_without_guard,    |
 |      |                                    |          |                                    | test_floor_zero_is_release_1_0.    |
-|      |                                    |          | Release 1.3 lets a word no         |                                    |
-|      |                                    |          | stronger than the initial one (E   |                                    |
-|      |                                    |          | of 3 or less) grow to E = 0 when   |                                    |
-|      |                                    |          | the motion passes the floor in     |                                    |
-|      |                                    |          | both planes, and holds its alpha   |                                    |
-|      |                                    |          | test at l/2, so that               |                                    |
-|      |                                    |          | identification starts for any      |                                    |
-|      |                                    |          | response (section 6.6,             |                                    |
+|      |                                    |          | A word no stronger than the        |                                    |
+|      |                                    |          | initial one (E of 3 or less) may   |                                    |
+|      |                                    |          | grow to E = 1 when the motion      |                                    |
+|      |                                    |          | passes the floor in both planes,   |                                    |
+|      |                                    |          | and holds its alpha test at l/2,   |                                    |
+|      |                                    |          | so that identification starts for  |                                    |
+|      |                                    |          | responses whose probe response     |                                    |
+|      |                                    |          | reaches the floor in both planes.  |                                    |
+|      |                                    |          | It keeps D where its gain row is   |                                    |
+|      |                                    |          | nearly orthogonal to the motion    |                                    |
+|      |                                    |          | (W1, sections 6.5 and 6.6,         |                                    |
 |      |                                    |          | model/test_initial_word.py,        |                                    |
 |      |                                    |          | +test=prior_response). The release |                                    |
 |      |                                    |          | 1.0 comparisons run with that rule |                                    |
@@ -253,3 +258,63 @@ specification.
 |      | as bound cases, which the floor    |          |                                    |                                    |
 |      | now takes first.                   |          |                                    |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
+| W1   | With z'Bz = 0 (diag(1, -1), [0 1;  | high     | A weak word keeps D, and writes Q, | model/test_initial_word.py         |
+|      | -1 0]) the first updates from the  |          | where its gain row b is nearly     | test_closed_loop_every_slot (fails |
+|      | initial word move D along z' by    |          | orthogonal to the motion, b'phi    | on the release 1.3 model),         |
+|      | about (A/16)(I - D B) z z', which  |          | below a quarter of the sum of      | model/slot_sweep.py,               |
+|      | leaves D phi unchanged and         |          | abs(b) times the larger abs(phi);  | ``+test=prior_closed_loop`` (fails |
+|      | saturates D at A = 32. In closed   |          | its bound moves from E = 0 to E =  | on the release 1.3 RTL),           |
+|      | loop with D = I, which damps both  |          | 1 (sections 6.5 and 6.6). No bunch | runs/weak-word-step.rst.           |
+|      | loops, bunches leave the ADC       |          | leaves the range in 9 and 4 noise  |                                    |
+|      | range: 45 by turn 50 with diag(1,  |          | draws, and every slot comes within |                                    |
+|      | -1) and T(0) = -0.3 I, and in 3 of |          | 5% by turn 3,033 and 2,595. Open-  |                                    |
+|      | 9 noise draws a slot ends far from |          | loop identification from the       |                                    |
+|      | B^-1 with the pure coupling and    |          | initial word is slower (1,913      |                                    |
+|      | T(0) = -0.5 I.                     |          | turns against 1,471).              |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| W2   | A first sample with a negative     | high     | None. Keeping D also where alpha   | model/test_initial_word.py         |
+|      | alpha and a gain ratio of 0.27 to  |          | is below lambda/2 does not help    | test_closed_loop_unequal_coupling, |
+|      | 0.33 passes the test of W1 and     |          | (205 to 282 bunches out). Keeping  | a strict expected failure.         |
+|      | grows Q to E = 2. With B = [0 1.5; |          | D at every update of a weak word   |                                    |
+|      | -0.6 0] and T(0) = -0.5 I, D = I   |          | keeps every bunch in range, but    |                                    |
+|      | and D = B^-1 both damp the loop,   |          | the convergence table falls from   |                                    |
+|      | but 37 of 1,984 bunches leave the  |          | 122 to 89 of 144 runs. The limit   |                                    |
+|      | ADC range within 4,000 turns (172  |          | is stated in section 6.6.          |                                    |
+|      | with [0 1.5; -0.75 0], 295 with    |          |                                    |                                    |
+|      | [-0.25 1.5; -0.75 0]). Release 1.1 |          |                                    |                                    |
+|      | skips that sample at the bound and |          |                                    |                                    |
+|      | keeps them in range; the rule of   |          |                                    |                                    |
+|      | release 1.3 loses 101 and 200.     |          |                                    |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| W3   | The weak-word rule acts only where | medium   | None in the design. Section 6.6    | Text; runs of the review's model   |
+|      | the probe response reaches the     |          | names the responses that the rule  | scripts only.                      |
+|      | floor F in both planes. For [-0.25 |          | does not reach, and the -I/4       |                                    |
+|      | 0.5; -0.5 -0.25] at A = 32 one     |          | example is removed.                |                                    |
+|      | plane responds with 8 LSB, below F |          |                                    |                                    |
+|      | = 16, so the word stalls as in     |          |                                    |                                    |
+|      | release 1.1 (slot 0: 732 alpha     |          |                                    |                                    |
+|      | skips, no update written in 6,000  |          |                                    |                                    |
+|      | turns; 172 of 496 slots not within |          |                                    |                                    |
+|      | 5% at K = 10). The example -I/4 of |          |                                    |                                    |
+|      | section 6.6 also lies outside the  |          |                                    |                                    |
+|      | range of D.                        |          |                                    |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| W4   | Four sentences of sections 6.4 to  | low      | Sentences rewritten.               | Text.                              |
+|      | 6.6 were inexact: the bound of a   |          |                                    |                                    |
+|      | weak word, the condition of step   |          |                                    |                                    |
+|      | 4, the exact step of order 5 where |          |                                    |                                    |
+|      | step 7 keeps D, and the count of   |          |                                    |                                    |
+|      | empty-slot updates written with    |          |                                    |                                    |
+|      | the floor at 0.                    |          |                                    |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+| W5   | Outside the weak-word rule: with B | medium   | None, outside this change. The     | Runs of the review's model scripts |
+|      | = [1 0.6; 0.6 1] the motion floor  |          | floor's limits of section 6.6 hold | only.                              |
+|      | skips the samples of sign pair     |          | at A = 32 only.                    |                                    |
+|      | +-(1, -1) (12.8 LSB against F =    |          |                                    |                                    |
+|      | 16), and no slot converges in      |          |                                    |                                    |
+|      | either release. At A = 16 (F = 8)  |          |                                    |                                    |
+|      | an empty slot's ADC noise of 2 LSB |          |                                    |                                    |
+|      | rms moves D by 2,048 in every slot |          |                                    |                                    |
+|      | within 8,000 turns.                |          |                                    |                                    |
++------+------------------------------------+----------+------------------------------------+------------------------------------+
+

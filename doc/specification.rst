@@ -361,9 +361,10 @@ The initial word, written by the initialisation, is ``M11 = M22 = 4096``,
 This is a weak prior, equal to the data of a fraction of one update, so the
 data soon outweigh the start value of ``D``. A word whose ``E`` is 3 or less
 is no stronger than the initial word and is called weak below. The first
-updates from a weak word can need ``Q`` to grow, so the alpha test and the
-exponent bound hold a weak word only at ``E = 1`` where the update's motion
-reaches the floor in both planes (section 6.6). An update of a weak word
+updates from a weak word can need ``Q`` to grow. Where the update's motion
+reaches the floor in both planes, the alpha test does not skip a weak word,
+and the exponent bound skips it only where the new ``E`` would be below 1
+(section 6.6). An update of a weak word
 whose gain row is nearly orthogonal to the motion writes ``Q`` and keeps
 ``D`` (section 6.5, step 7). The probe write changes bits [63:61] only, and
 the write-back of an update bits [60:0] only.
@@ -392,8 +393,9 @@ Step   Computation                                                      Bits
        ``den = l + g``, which is ``alpha * 2^c`` with
        ``alpha = lambda + z'Q phi``
 4      ``msb`` is the index of the highest set bit of ``|den|``,        16
-       with ``|den|`` taken as ``l >>> 1`` where section 6.6,
-       order 5, holds a weak word.
+       with ``|den|`` taken as ``l >>> 1`` where
+       ``|den| < l >>> 1``, ``E <= 3``, ``|phi_h| >= F`` and
+       ``|phi_v| >= F`` (section 6.6, order 5).
        ``dm`` is ``|den|`` with bit ``msb`` moved to bit 15
        (``|den| >> (msb-15)``, or ``<< (15-msb)`` where ``msb < 15``),
        ``rm = min(floor(2^31 / dm), 2^16 - 1)``, and ``sgn`` is the
@@ -467,8 +469,8 @@ Order  Counter      Cause
                     with ``|phi_h| >= F`` and ``|phi_v| >= F`` is not
                     skipped: ``|den|`` is taken as ``l >>> 1`` with the sign
                     of ``den`` (positive where ``den`` is 0). This is an
-                    exact step of ``Q`` and ``D`` with the sample weighted
-                    by 2/3 to 2
+                    exact step of ``Q``, and of ``D`` unless step 7 keeps
+                    it, with the sample weighted by 2/3 to 2
 6      SKIP_BOUND   Normalisation shifts right (``s > 0``) and the new ``E``
                     is below ``Ebound = k + floor(log2 A) - 1``, or below 1
                     for a weak word with ``|phi_h| >= F`` and
@@ -497,11 +499,15 @@ For ``B = [a b; -b -a]`` (``diag(1, -1)``, a pure coupling ``[0 1; -1 0]``)
 takes the largest mantissa to three times its start, lowering ``E`` to 2.
 For ``B = [a b; -b a]``, ``z'Bz = 2a``, and where that is near
 ``-16 lambda / A`` (``a = -0.25`` at ``A = 32``, as in
-``[-0.25 1; -1 -0.25]`` or ``-I/4``) ``alpha`` is near 0 for every sign
-pair. Releases 1.0 to 1.2 apply the alpha test and the bound to every word
-and stall at the initial word for these responses. The motion test keeps the
-rule away from the noise of an empty slot (see below), since such a sample
-reaches ``F`` in one plane only almost every time. The bound at ``E = 1``
+``[-0.25 1; -1 -0.25]``) ``alpha`` is near 0 for every sign pair. Releases
+1.0 to 1.2 apply the alpha test and the bound to every word and stall at the
+initial word for these responses. The motion test keeps the rule away from
+the noise of an empty slot (see below), since such a sample reaches ``F`` in
+one plane only almost every time. For the same reason the rule does not act
+on a response whose probe response stays below ``F`` in one plane, such as
+``[-0.25 0.5; -0.5 -0.25]`` at ``A = 32`` (8 LSB). Such a slot starts only
+from samples that noise carries over ``F`` in that plane, and may stay at
+its initial word for thousands of turns. The bound at ``E = 1``
 lets ``Q`` grow from the initial word by two normalisation steps at most, so
 a run of samples with the same sign pair, which alone would grow ``Q``
 without end, is skipped once ``E`` reaches 1.
@@ -523,12 +529,23 @@ the data outweigh it only as further updates add up, and identification from
 the initial word takes more updates than with the step taken (section
 6.10).
 
+The test does not keep every harmful first step. A first sample with a
+negative ``alpha``, where ``b`` lies at a ratio just above 1/4 to ``phi``,
+is taken, and for some responses it makes a damped loop grow. With
+``B = [0 1.5; -0.6 0]``, ``T(0) = -0.5 I``, the plant of section 6.10 and
+``A = 32``, the bunches of 37 of the 1,984 slots leave the ADC range within
+4,000 turns (101 with the rule of release 1.3, none in release 1.1, which
+skips that sample), and with ``[0 1.5; -0.75 0]`` those of 172. Keeping
+``D`` at every update of a weak word keeps these loops in range, but loses
+33 of the 144 runs of the convergence table, whose starts grow the loop.
+
 In release 1.0 a slot that has had no bunch since the initialisation sees
 ``phi = 0``, and each update moves ``D`` by the probe until the first right
 shift of the normalisation meets the bound. ``D`` runs to saturation and
-converges once a bunch arrives. With ``MOTION_FLOOR`` = 0 the present rule
-writes every such update, since the word stays weak, and ``D`` saturates in
-the same way.
+converges once a bunch arrives. With ``MOTION_FLOOR`` = 0 the weak-word rule
+writes such updates until the bound at ``E = 1`` (about 2,100 updates, so
+all 1,000 of the review case of section 6.10), and ``D`` saturates in the
+same way.
 
 In release 1.1 the motion floor skips these updates, because an empty bucket
 reads 0 or ADC noise well below ``F``. ``F`` is registered in the cycle

@@ -22,6 +22,7 @@ COUNT_TURN = 2400
 
 PURE_COUPLING = ((0.0, 1.0), (-1.0, 0.0))
 INVERTED_PLANE = ((1.0, 0.0), (0.0, -1.0))
+UNEQUAL_COUPLING = ((0.0, 1.5), (-0.6, 0.0))
 
 
 @dataclass
@@ -39,6 +40,7 @@ CASES = {
     "pure coupling": Case((PURE_COUPLING,) * 4, (-0.5,), 0.6, 2.0, 4000),
     "diag(1, -1)": Case((INVERTED_PLANE,) * 4, (-0.3,), 0.6, 2.0, 4000),
     "open loop": Case((INVERTED_PLANE,) * 2 + (PURE_COUPLING,) * 2, (0.0,), 0.995, 1.5, 2400),
+    "unequal coupling": Case((UNEQUAL_COUPLING,) * 4, (-0.5,), 0.6, 2.0, 4000),
 }
 
 

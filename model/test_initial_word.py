@@ -101,6 +101,16 @@ def test_closed_loop_every_slot(name):
     assert max(outcome.final for outcome in outcomes) < convergence.TARGET
 
 
+@pytest.mark.xfail(strict=True, reason="a first sample with negative alpha and a gain ratio just above 1/4 "
+                   "passes the gain test and makes the damped loop grow: 37 of 1,984 bunches leave the ADC "
+                   "range (none in release 1.1, which skips that sample at the bound)")
+def test_closed_loop_unequal_coupling():
+    # [0 1.5; -0.6 0] with T(0) = -0.5 I, damped at D = I and at D = B^-1
+    outcomes = slot_sweep.run_case("unequal coupling")
+    left = [index for index, outcome in enumerate(outcomes) if outcome.left_range]
+    assert not left, f"{len(left)} bunches beyond the ADC range: {left[:10]}"
+
+
 def test_open_loop_every_slot():
     # Section 6.10 gives turn 1,913 for the last slot
     outcomes = slot_sweep.run_case("open loop")
