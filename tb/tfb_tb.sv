@@ -293,6 +293,8 @@ module tfb_tb;
   logic [95:0] ledger_kick    [LEDGER];
   int          ledger_fir     [LEDGER][LANES][2];
   int          ledger_phi     [LEDGER][LANES][2];
+  int          ledger_turn    [LEDGER];
+  longint      ledger_steps   [LEDGER];
 
   // FIR output and motion of the last sample through the golden, per lane
   int golden_fir [LANES][2];
@@ -537,6 +539,7 @@ module tfb_tb;
       ledger_slot[cycle - ledger_base]    = slot;
       ledger_valid[cycle - ledger_base]   = valid;
       ledger_realign[cycle - ledger_base] = realign;
+      ledger_turn[cycle - ledger_base]    = mdl_turn;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int plane = 0; plane < 2; plane++) begin
           ledger_fir[cycle - ledger_base][lane][plane] = slot >= 0 ? golden_fir[lane][plane] : 0;
@@ -559,6 +562,7 @@ module tfb_tb;
     if (past < 1 || rec_cycle[index] != past) return;
     rec_lfsr_low[index]  = lfsr_low;
     rec_lfsr_high[index] = lfsr_high;
+    if (ledger_on && past >= ledger_base && past - ledger_base < LEDGER) ledger_steps[past - ledger_base] = lfsr_low;
     if (!rec_valid[index] || core_in_reset) return;
     if (adapt_state == ON) lfsr_low++;
     if (adapt_state != OFF) lfsr_high++;
@@ -568,10 +572,12 @@ module tfb_tb;
   // Beam plant
   // ==========================================================================
 
-  // Each bunch moves by phi(n+1) = B u(n) + v per turn, where u(n) is the
-  // kick applied to it in turn n and v is Gaussian noise in LSBs
+  // Each bunch moves by x(n+1) = a x(n) + B u(n) + v per turn, where u(n)
+  // is the kick applied to it in turn n, v is Gaussian noise in LSBs and
+  // the decay a is 1.0 unless a run damps the plant
   bit  plant_on       = 1'b0;
   real plant_rms      = 1.5;
+  real plant_decay    = 1.0;
   int  plant_clipped  = 0;
   int  plant_position [LANES][SLOTS][2];
   int  plant_response [LANES][2][2];
@@ -602,12 +608,17 @@ module tfb_tb;
     return 12'(saturate(position, 12));
   endfunction
 
+  function automatic int nearest(real value);
+    return value < 0.0 ? -$rtoi(0.5 - value) : $rtoi(value + 0.5);
+  endfunction
+
   function automatic void plant_step(int slot, logic [95:0] kicks);
     int kick [2];
     for (int lane = 0; lane < LANES; lane++) begin
       kick[0] = bus_value(kicks, lane, 0);
       kick[1] = bus_value(kicks, lane, 1);
       for (int row = 0; row < 2; row++) begin
+        if (plant_decay != 1.0) plant_position[lane][slot][row] = nearest(plant_decay * plant_position[lane][slot][row]);
         plant_position[lane][slot][row] += plant_response[lane][row][0] * kick[0]
                                          + plant_response[lane][row][1] * kick[1] + gaussian_lsb(plant_rms);
       end
@@ -3511,64 +3522,187 @@ module tfb_tb;
                    counter_growth(earlier, later, 0)));
   endtask
 
-  function automatic void start_matrix_track();
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < SLOTS; slot++) dev_turn[lane][slot] = -1;
-    end
-    track_first_closed = -1;
-    track_on           = 1'b1;
+  // Every episode before FLOOR = 0 skips the motion below 16, so those
+  // slots still hold the initial word when it starts
+  localparam int EARLIER_FLOOR = 16;
+
+  // The reference's LFSR count can miss a step at each realignment, so the
+  // state is fitted to the probes around it
+  localparam int EPISODE_STEP_SLACK = 8;
+
+  logic [63:0] episode_word    [LANES][SLOTS];
+  logic [47:0] episode_matrix  [LANES][SLOTS];
+  int          episode_probed  [LANES][SLOTS];
+  int          episode_changed [LANES][SLOTS];
+
+  function automatic void start_episode_ledger();
+    ledger_base = cycle + 1;
+    ledger_on   = 1'b1;
   endfunction
 
-  // Kicks show D wherever the samples are not zero. No slot may change
-  // before the first update after the cut can have landed, and no slot
-  // below held_floor may change. Of the slots that must adapt, at least
-  // least_percent must change, and no more than the updates written.
-  // Many first updates from the weak prior lower E and are skipped at the
-  // bound, so not every slot above the floor is written.
-  task automatic check_matrices(string what, int first_turn, int held_floor, int moved_floor, bit kinds_above,
-                                int least_percent, longint written);
-    int kind;
-    int changed;
-    int early;
-    int held;
-    int eligible;
-    int moved;
-    early    = 0;
-    held     = 0;
-    eligible = 0;
-    moved    = 0;
+  function automatic bit episode_slot(int lane, int slot, bit every_kind);
+    return every_kind || below_floor(motion_kind(lane, slot), EARLIER_FLOOR);
+  endfunction
+
+  // LFSR state at sample first, from the probes of the first two turns, in
+  // which every replayed slot still kicks with D = I
+  function automatic int episode_lfsr(int first, int stop, bit every_kind, output logic [15:0] found,
+                                      output longint found_steps);
+    logic [15:0] candidate;
+    logic [15:0] state;
+    logic [23:0] unit;
+    logic [23:0] seen;
+    longint      low;
+    int          probes;
+    int          fits;
+    bit          matched;
+    low = ledger_steps[first] - EPISODE_STEP_SLACK;
+    if (low < 0) low = 0;
+    candidate   = lfsr_steps(LFSR_SEED, low);
+    found       = candidate;
+    found_steps = -1;
+    fits        = 0;
+    for (longint steps = low; steps <= ledger_steps[first] + EPISODE_STEP_SLACK; steps++) begin
+      state   = candidate;
+      matched = 1'b1;
+      probes  = 0;
+      for (int index = first; index < first + 2 * SLOTS && index < stop && matched; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!episode_slot(lane, ledger_slot[index], every_kind)) continue;
+          unit = merged_kick(MATRIX_UNIT, ledger_fir[index][lane][0], ledger_fir[index][lane][1]);
+          seen = ledger_kick[index][24 * lane +: 24];
+          if (seen === probed_kick(unit, state, probe_amplitude)) probes++;
+          else if (seen !== unit) matched = 1'b0;
+        end
+        state = lfsr_next(state);
+      end
+      if (matched && probes >= SIGNS_MATCHED) begin
+        if (fits == 0) begin
+          found       = candidate;
+          found_steps = steps;
+        end
+        fits++;
+      end
+      candidate = lfsr_next(candidate);
+    end
+    return fits;
+  endfunction
+
+  // Replays the episode in the ledger through the RLS of the specification
+  // for the slots that start it at the initial word with D = I, and every
+  // kick of those slots must match. An update pairs the slot's probe with
+  // its motion one turn later, and the new D shows in the kick of the turn
+  // after that. A weak word can keep D (step 7), so a slot with motion may
+  // keep its kick for several updates.
+  task automatic check_matrices(string what, int floor, bit every_kind, longint written);
+    logic [15:0] state;
+    logic [63:0] word;
+    logic [47:0] matrix;
+    logic [23:0] unit;
+    logic [23:0] expected;
+    logic [23:0] seen;
+    int          phi [2];
+    int          floor_in_use;
+    int          first;
+    int          stop;
+    int          last;
+    int          slot;
+    int          turn;
+    int          cause;
+    int          fits;
+    longint      steps;
+    int          slots;
+    int          replayed;
+    int          kept;
+    int          moved;
+    int          misses;
+
+    // Episode from the first valid sample to the next realignment
+    first = -1;
+    stop  = -1;
+    last  = int'(cycle - LATENCY - 1 - ledger_base);
+    for (int index = 0; index < last && index < LEDGER && stop < 0; index++) begin
+      if (first < 0 && ledger_slot[index] >= 0 && hist_valid_at(index)) first = index;
+      else if (first >= 0 && ledger_realign[index]) stop = index;
+    end
+    if (first < 0 || stop < 0) begin
+      fail($sformatf("%s: no episode found in the ledger (first %0d, stop %0d)", what, first, stop));
+      return;
+    end
+    fits = episode_lfsr(first, stop, every_kind, state, steps);
+    if (fits != 1) begin
+      fail($sformatf("%s: %0d LFSR states fit the probes of the first two turns", what, fits));
+      return;
+    end
+
+    slots = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        kind    = motion_kind(lane, slot);
-        changed = dev_turn[lane][slot];
-        if (kind == MOTION_ZERO) continue;
-        if (below_floor(kind, held_floor)) begin
-          if (changed >= 0) begin
-            held++;
-            if (held <= 6) begin
-              fail($sformatf("%s: lane %0d, slot %0d with |phi| below the floor changed its kick in turn %0d",
-                             what, lane, slot, changed));
-            end
-          end
-          continue;
-        end
-        if (below_floor(kind, moved_floor) == kinds_above) continue;
-        if (changed >= 0 && changed < first_turn) begin
-          early++;
-          if (early <= 6) begin
-            fail($sformatf("%s: lane %0d, slot %0d changed its kick in turn %0d, before any update was written",
-                           what, lane, slot, changed));
-          end
-        end
-        eligible++;
-        if (changed >= 0) moved++;
+      for (int slot_index = 0; slot_index < SLOTS; slot_index++) begin
+        episode_word[lane][slot_index]    = WORD_INITIAL;
+        episode_matrix[lane][slot_index]  = MATRIX_UNIT;
+        episode_probed[lane][slot_index]  = -1;
+        episode_changed[lane][slot_index] = -1;
+        if (episode_slot(lane, slot_index, every_kind)) slots++;
       end
     end
-    note($sformatf("%s: %0d of %0d slots that must adapt changed their kicks, %0d held slots changed", what, moved,
-                   eligible, held));
-    if (eligible == 0 || moved * 100 < eligible * least_percent) begin
-      fail($sformatf("%s: only %0d of %0d slots that must adapt changed their kicks", what, moved, eligible));
+
+    floor_in_use = floor_used(floor, probe_amplitude);
+    replayed     = 0;
+    kept         = 0;
+    misses       = 0;
+    for (int index = first; index < stop; index++) begin
+      slot = ledger_slot[index];
+      turn = ledger_turn[index];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!hist_valid_at(index) || !episode_slot(lane, slot, every_kind)) continue;
+        unit     = merged_kick(MATRIX_UNIT, ledger_fir[index][lane][0], ledger_fir[index][lane][1]);
+        expected = merged_kick(episode_matrix[lane][slot], ledger_fir[index][lane][0], ledger_fir[index][lane][1]);
+        if (expected !== unit && episode_changed[lane][slot] < 0) episode_changed[lane][slot] = turn;
+
+        // Update from the probe of the turn before
+        if (episode_probed[lane][slot] == turn - 1) begin
+          replayed++;
+          phi = ledger_phi[index][lane];
+          if (magnitude(phi[0]) < floor_in_use && magnitude(phi[1]) < floor_in_use) begin
+            cause = SKIP_MOTION;
+          end else begin
+            cause = rls_update(episode_word[lane][slot], episode_matrix[lane][slot], phi, probe_amplitude,
+                               int'(FORGET_RESET), floor_in_use, state, word, matrix);
+          end
+          if (cause == UPDATE_WRITTEN) begin
+            if (weak_hold(episode_word[lane][slot], phi)) kept++;
+            episode_word[lane][slot]   = word;
+            episode_matrix[lane][slot] = matrix;
+          end
+        end
+
+        // Kick, with the probe where the DAC shows one
+        seen = ledger_kick[index][24 * lane +: 24];
+        if (seen === probed_kick(expected, state, probe_amplitude)) begin
+          episode_probed[lane][slot]      = turn;
+          episode_word[lane][slot][63:61] = {1'b1, state[8], state[0]};
+        end else if (seen !== expected) begin
+          misses++;
+          if (misses <= 6) begin
+            fail($sformatf("%s: lane %0d, slot %0d, turn %0d kicks h %0d v %0d, the specification gives h %0d v %0d",
+                           what, lane, slot, turn, signed12(seen[11:0]), signed12(seen[23:12]),
+                           signed12(expected[11:0]), signed12(expected[23:12])));
+          end
+        end
+      end
+      state = lfsr_next(state);
     end
+
+    moved = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot_index = 0; slot_index < SLOTS; slot_index++) moved += episode_changed[lane][slot_index] >= 0;
+    end
+    note($sformatf("%s: LFSR %0d steps from the seed at the first valid sample, %0d by the reference's count", what,
+                   steps, ledger_steps[first]));
+    note($sformatf("%s: %0d slots replayed from the initial word, %0d updates, %0d written with D kept, %0d slots changed their kicks",
+                   what, slots, replayed, kept, moved));
+    if (misses != 0) fail($sformatf("%s: %0d kicks of the replayed slots differ from the specification", what, misses));
+    if (replayed < slots) fail($sformatf("%s: only %0d updates replayed for %0d slots", what, replayed, slots));
     if (moved > written) fail($sformatf("%s: %0d slots changed their kicks, but only %0d updates were written", what,
                                         moved, written));
   endtask
@@ -3629,17 +3763,17 @@ module tfb_tb;
     cut_turn = mdl_turn + 1;
     cut_updates_at(cut_turn, counts_cut, closed);
     valid_turn = cut_turn + 4;
-    start_matrix_track();
+    start_episode_ledger();
     cut_turn = valid_turn + MOTION_TURNS + 1;
     cut_updates_at(cut_turn, counts_floor, closed);
-    track_on = 1'b0;
+    ledger_on = 1'b0;
     expect_episode("FLOOR = 16", counts_cut, counts_floor,
                    MOTION_TURNS * floor_skips(floor_used(16, MOTION_PROBE), 0, SLOTS)
                    + floor_skips(floor_used(16, MOTION_PROBE), 0, UPDATE_CUT_SLOT),
                    MOTION_TURNS * floor_skips(floor_used(16, MOTION_PROBE), 0, SLOTS)
                    + floor_skips(floor_used(16, MOTION_PROBE), 0, UPDATE_CUT_SLOT),
                    MOTION_TURNS * UPDATES_A_TURN + updates_before(UPDATE_CUT_SLOT));
-    check_matrices("FLOOR = 16", valid_turn + 2, 16, 16, 1'b1, 25, counter_growth(counts_cut, counts_floor, 0));
+    check_matrices("FLOOR = 16", 16, 1'b1, counter_growth(counts_cut, counts_floor, 0));
 
     // A = 255 lifts the hold to 127. The PROBE write restarts the guard,
     // which ends before history is valid again.
@@ -3699,13 +3833,13 @@ module tfb_tb;
     phase("FLOOR = 0 on the same stream");
     write_floor(0);
     valid_turn = cut_turn + 4;
-    start_matrix_track();
+    start_episode_ledger();
     cut_turn = valid_turn + MOTION_TURNS + 1;
     cut_updates_at(cut_turn, counts_zero, closed);
-    track_on = 1'b0;
+    ledger_on = 1'b0;
     expect_episode("FLOOR = 0", counts_wide, counts_zero, 0, 0,
                    MOTION_TURNS * UPDATES_A_TURN + updates_before(UPDATE_CUT_SLOT));
-    check_matrices("FLOOR = 0, slots below 16", valid_turn + 2, 0, 16, 1'b0, 90, counter_growth(counts_wide, counts_zero, 0));
+    check_matrices("FLOOR = 0, slots below 16", 0, 1'b0, counter_growth(counts_wide, counts_zero, 0));
     golden_ok = 1'b0;
 
     // With PROBE.A = 0 every flag is clear and the floor in use is 0
@@ -4035,15 +4169,8 @@ module tfb_tb;
   longint      window_read_valid [WINDOW_REALIGNS + 1];
   logic [63:0] window_word   [LANES][SLOTS];
   logic [47:0] window_matrix [LANES][SLOTS];
-  bit          window_open   [LANES][SLOTS];
-  longint      window_opened = 0;
-
-  // A word no stronger than the initial one is the weak prior, which the
-  // first updates must overrule (specification, sections 6.4 and 6.6).
-  // Where the alpha test or the bound would skip an update of it, those
-  // sections disagree, so the replay leaves that update open and stops
-  // following the slot.
-  localparam int WEAK_EXPONENT = 3;
+  int          window_weak   = 0;
+  int          window_kept   = 0;
 
   // Kick pair of one lane after the limit, without a probe
   function automatic logic [23:0] merged_kick(logic [47:0] matrix, int fir_h, int fir_v);
@@ -4113,16 +4240,16 @@ module tfb_tb;
       for (int slot_index = 0; slot_index < SLOTS; slot_index++) begin
         window_word[lane_index][slot_index]   = WORD_INITIAL;
         window_matrix[lane_index][slot_index] = MATRIX_UNIT;
-        window_open[lane_index][slot_index]   = 1'b0;
       end
     end
     for (int index = 0; index < COUNTERS; index++) expected[index] = 0;
     for (int read = 0; read <= WINDOW_REALIGNS; read++) valid_read[read] = 0;
-    floor_in_use  = floor_used(window_floor, window_probe);
-    state         = LFSR_SEED;
-    turn          = 0;
-    misses        = 0;
-    window_opened = 0;
+    floor_in_use = floor_used(window_floor, window_probe);
+    state        = LFSR_SEED;
+    turn         = 0;
+    misses       = 0;
+    window_weak  = 0;
+    window_kept  = 0;
 
     for (int index = 0; index < window_stop; index++) begin
       slot   = ledger_slot[index];
@@ -4160,24 +4287,20 @@ module tfb_tb;
           end else if (phi[0] < floor_in_use && phi[0] > -floor_in_use && phi[1] < floor_in_use &&
                        phi[1] > -floor_in_use) begin
             counter = 1 + SKIP_MOTION;
-          end else if (window_open[lane][slot]) begin
-            counter = -1;
           end else begin
+            if (weak_motion(window_word[lane][slot], phi, floor_in_use)) window_weak++;
             counter = rls_update(window_word[lane][slot], window_matrix[lane][slot], phi, window_probe, window_forget,
-                                 state, word, matrix);
+                                 floor_in_use, state, word, matrix);
             if (counter == UPDATE_WRITTEN) begin
+              if (weak_hold(window_word[lane][slot], phi)) window_kept++;
               window_word[lane][slot]   = word;
               window_matrix[lane][slot] = matrix;
               counter = 0;
-            end else if (window_word[lane][slot][60:56] <= WEAK_EXPONENT) begin
-              window_open[lane][slot] = 1'b1;
-              counter = -1;
             end else begin
               counter = counter + 1;
             end
           end
-          if (counter < 0) window_opened++;
-          else expected[counter]++;
+          expected[counter]++;
           for (int read = 0; read <= WINDOW_REALIGNS; read++) begin
             if (counter == 1 + SKIP_VALID && index < window_read_index[read]) valid_read[read]++;
           end
@@ -4193,9 +4316,6 @@ module tfb_tb;
         if (obs_valid_at(index)) state = lfsr_next(state);
       end
 
-      for (int lane_index = 0; lane_index < LANES; lane_index++) begin
-        if (slot >= 0 && window_open[lane_index][slot]) kick[24 * lane_index +: 24] = ledger_kick[index][24 * lane_index +: 24];
-      end
       if (ledger_kick[index] !== kick) begin
         misses++;
         if (report && misses <= WINDOW_MISSES) begin
@@ -4213,43 +4333,15 @@ module tfb_tb;
     return misses;
   endfunction
 
-  function automatic int open_slots();
-    int count;
-    count = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < SLOTS; slot++) count += window_open[lane][slot];
-    end
-    return count;
-  endfunction
-
-  // Every counter as the replay gives it, where each open update adds one
-  // to UPDATES, SKIP_ALPHA or SKIP_BOUND
   function automatic bit counts_fit(counts_t earlier, counts_t later, counts_t expected, bit report);
-    longint growth;
-    longint judged;
-    bit     fit;
-    fit    = 1'b1;
-    judged = 0;
+    bit fit;
+    fit = 1'b1;
     for (int index = 0; index < COUNTERS; index++) begin
-      growth = counter_growth(earlier, later, index);
-      if (index == 0 || index == 1 + SKIP_ALPHA || index == 1 + SKIP_BOUND) begin
-        judged += growth - expected[index];
-        if (growth >= expected[index] && growth <= expected[index] + window_opened) continue;
-      end else if (growth == expected[index]) begin
-        continue;
-      end
+      if (counter_growth(earlier, later, index) == expected[index]) continue;
       fit = 1'b0;
       if (report) begin
-        fail($sformatf("realign window: %s grew by %0d, the specification gives %0d%s", counter_name(index), growth,
-                       expected[index], index == 0 || index == 1 + SKIP_ALPHA || index == 1 + SKIP_BOUND ?
-                       $sformatf(" to %0d", expected[index] + window_opened) : ""));
-      end
-    end
-    if (judged != window_opened) begin
-      fit = 1'b0;
-      if (report) begin
-        fail($sformatf("realign window: UPDATES, SKIP_ALPHA and SKIP_BOUND grew by %0d more than the replay, which left %0d open",
-                       judged, window_opened));
+        fail($sformatf("realign window: %s grew by %0d, the specification gives %0d", counter_name(index),
+                       counter_growth(earlier, later, index), expected[index]));
       end
     end
     return fit;
@@ -4350,8 +4442,8 @@ module tfb_tb;
     note($sformatf("counts read:%s", counts_text(later)));
     if (misses != 0) fail($sformatf("realign window: %0d DAC words differ from the specification", misses));
 
-    note($sformatf("%0d updates of a weak word left open, %0d slots no longer followed", window_opened,
-                   open_slots()));
+    note($sformatf("%0d updates of a weak word with motion at the floor, %0d weak-word updates written with D kept",
+                   window_weak, window_kept));
 
     // The one sample after the last probe may hold one more update
     fits = 0;
@@ -4454,19 +4546,22 @@ module tfb_tb;
   localparam int  PRIOR_START       = 900;
   localparam int  PRIOR_FIRST_TURNS = 8;
   localparam real PRIOR_WITHIN      = 0.05;
-  localparam real PRIOR_LARGEST     = 0.5;
   localparam int  PRIOR_BOUND_SHARE = 100;
 
-  // From the weak prior, IV-RLS leaves D B - I = 16 (I - B^-1)(16 B^-1 + A Z)^-1
-  // after the updates whose sign products sum to Z, about 1/n in the largest
-  // entry after n updates for these responses. 300 turns give each slot 37
-  // updates, so the mean over the slots must be inside 5%. A slot's own
-  // figure spreads with its sign sequence, and all of them within 5% would
-  // take some 800 turns, over which the probes walk many bunches out of the
-  // ADC range. No slot may be left near its start, where the largest entry
-  // is 2 for diag(1, -1) and 1 for the coupling. Once identified, E settles
-  // near k + log2 A, one above the bound, so few updates meet the bound.
+  // With z'Bz = 0 the first update from the initial word keeps D (step 7),
+  // and D leaves its start only as later updates add up. For this run the
+  // reference model gives a mean largest entry of D B - I of 0.097 at the
+  // measurement, some 310 turns in, with 1164 slots within 0.10 and the
+  // largest 0.38. At turn 200 it gives 0.151, 693 slots and 0.68, and the
+  // bounds lie there, so a run a third slower fails, as does any slot left
+  // at its start (largest entry 2 for diag(1, -1), 1 for the coupling).
+  // Once identified, E settles near k + log2 A, one above the bound, so
+  // few updates meet the bound.
   localparam int  PRIOR_TURNS       = 300;
+  localparam real PRIOR_MEAN        = 0.15;
+  localparam real PRIOR_NEAR        = 0.10;
+  localparam int  PRIOR_NEAR_LEAST  = LANES * SLOTS / 3;
+  localparam real PRIOR_LARGEST     = 0.75;
 
   // z'Bz = 0 for every sign pair with B = diag(1, -1) in lanes 0 and 1 and
   // B = [0 1; -1 0] in lanes 2 and 3
@@ -4475,7 +4570,7 @@ module tfb_tb;
   };
 
   // Largest entry of D B - I, with D in Q2.10 as measured
-  function automatic real prior_error(int lane, int slot);
+  function automatic real prior_error(int lane, int slot, int response [2][2]);
     real worst;
     real entry;
     worst = 0.0;
@@ -4483,7 +4578,7 @@ module tfb_tb;
       for (int col = 0; col < 2; col++) begin
         entry = (row == col) ? -1.0 : 0.0;
         for (int inner = 0; inner < 2; inner++) begin
-          entry += real'(signed12(measured[lane][slot][inner][12 * row +: 12]) * PRIOR_RESPONSE[lane][inner][col]) / 1024.0;
+          entry += real'(signed12(measured[lane][slot][inner][12 * row +: 12]) * response[inner][col]) / 1024.0;
         end
         if (entry < 0.0) entry = -entry;
         if (entry > worst) worst = entry;
@@ -4545,6 +4640,9 @@ module tfb_tb;
     // The first valid turn's updates find flags of probes made with the
     // switch open. Each of the next eight turns updates every slot for the
     // first time from the initial word, and the stop comes inside the last.
+    // None meets the bound: with z'Bz = 0 the first step takes the largest
+    // mantissa to about three times 4096, or five where the alpha test
+    // holds |den| at l/2, so E falls to 2 or 1 and the bound is 1.
     phase("CTRL = 3, open loop from the initial word");
     ctrl_write(1'b1, 1'b1);
     wait_valid_and_turn();
@@ -4589,24 +4687,152 @@ module tfb_tb;
     total         = 0.0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        error = prior_error(lane, slot);
+        error = prior_error(lane, slot, PRIOR_RESPONSE[lane]);
         total += error;
         if (error > worst) worst = error;
         if (error <= PRIOR_WITHIN) converged++;
-        if (error <= 2.0 * PRIOR_WITHIN) near_count++;
+        if (error <= PRIOR_NEAR) near_count++;
       end
     end
     note($sformatf("D B - I: %0d of %0d slots within %0.2f, %0d within %0.2f, mean %0.4f, largest %0.4f", converged,
-                   LANES * SLOTS, PRIOR_WITHIN, near_count, 2.0 * PRIOR_WITHIN, total / (LANES * SLOTS), worst));
-    if (total / (LANES * SLOTS) > PRIOR_WITHIN) begin
+                   LANES * SLOTS, PRIOR_WITHIN, near_count, PRIOR_NEAR, total / (LANES * SLOTS), worst));
+    if (total / (LANES * SLOTS) > PRIOR_MEAN) begin
       fail($sformatf("prior response: the largest entry of D B - I averages %0.4f over the slots, above %0.2f",
-                     total / (LANES * SLOTS), PRIOR_WITHIN));
+                     total / (LANES * SLOTS), PRIOR_MEAN));
     end
-    if (2 * converged < LANES * SLOTS) begin
-      fail($sformatf("prior response: only %0d of %0d slots have D within %0.2f of B^-1", converged, LANES * SLOTS,
-                     PRIOR_WITHIN));
+    if (near_count < PRIOR_NEAR_LEAST) begin
+      fail($sformatf("prior response: only %0d of %0d slots have D within %0.2f of B^-1, fewer than %0d", near_count,
+                     LANES * SLOTS, PRIOR_NEAR, PRIOR_NEAR_LEAST));
     end
     if (worst > PRIOR_LARGEST) fail($sformatf("prior response: a slot's D B - I has an entry of %0.4f", worst));
+  endtask
+
+  // ==========================================================================
+  // Identification from the initial word in closed loop
+  // ==========================================================================
+
+  localparam real CLOSED_DECAY = 0.6;
+  localparam real CLOSED_RMS   = 2.0;
+  localparam int  CLOSED_TAP   = -4915;
+
+  // The reference model gives a mean largest entry of D B - I of 0.48 at
+  // turn 60 and 0.36 at turn 80. The bound leaves half as much again and
+  // lies far below the 2 of a slot left at D = I.
+  localparam int  CLOSED_TURNS = 60;
+  localparam real CLOSED_MEAN  = 0.75;
+
+  localparam int CLOSED_RESPONSE [2][2] = '{'{1, 0}, '{0, -1}};
+
+  // The kick limit folds -2048 onto -2047, so the measured kick shows a
+  // saturated entry as 2047 or -2047
+  function automatic int saturated_entries(int lane, int slot);
+    int count;
+    int entry;
+    count = 0;
+    for (int col = 0; col < 2; col++) begin
+      for (int row = 0; row < 2; row++) begin
+        entry = signed12(measured[lane][slot][col][12 * row +: 12]);
+        if (entry >= 2047 || entry <= -2047) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // T(0) = -0.3 I on a plant that keeps 0.6 of its position each turn
+  // holds every bunch near the noise while D stays near B^-1 or I. An
+  // entry of D at saturation can make the loop unstable for its bunch.
+  task automatic test_prior_closed_loop();
+    int      taps [16];
+    counts_t counts_start;
+    counts_t counts_end;
+    int      saturated;
+    int      saturated_slots;
+    int      slot_entries;
+    int      converged;
+    real     error;
+    real     worst;
+    real     total;
+    longint  written;
+
+    watchdog_cycles = (CLOSED_TURNS + 32) * SLOTS;
+    power_up();
+    probe_fir_taps();
+
+    // Taps, probe and forgetting
+    for (int tap = 0; tap < 16; tap++) taps[tap] = 0;
+    taps[0] = CLOSED_TAP;
+    taps[3] = CLOSED_TAP;
+    write_taps(taps);
+    commit_taps();
+    write_probe(PRIOR_PROBE);
+    reg_write(ADDR_FORGET, 32'(PRIOR_FORGET));
+    write_floor(PRIOR_FLOOR);
+
+    // Damped plant from rest
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        plant_position[lane][slot][0] = 0;
+        plant_position[lane][slot][1] = 0;
+      end
+      plant_response[lane] = CLOSED_RESPONSE;
+    end
+    plant_decay   = CLOSED_DECAY;
+    plant_rms     = CLOSED_RMS;
+    plant_clipped = 0;
+    plant_on      = 1'b1;
+    source        = SOURCE_PLANT;
+    markers_on    = 1'b1;
+    wait_aligned();
+    read_counts(counts_start);
+
+    phase($sformatf("CTRL = 3, closed loop from the initial word for %0d turns", CLOSED_TURNS));
+    ctrl_write(1'b1, 1'b1);
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + CLOSED_TURNS);
+
+    // The probe is removed so that the full kick limit shows every entry
+    ctrl_write(1'b1, 1'b0);
+    write_probe(0);
+    measure_matrices();
+    read_counts(counts_end);
+    note($sformatf("after %0d turns:%s", CLOSED_TURNS, counts_text(counts_end)));
+
+    // Range, saturation and convergence
+    note($sformatf("plant samples outside the ADC range: %0d", plant_clipped));
+    if (plant_clipped != 0) fail($sformatf("prior closed loop: %0d plant samples left the ADC range", plant_clipped));
+
+    saturated       = 0;
+    saturated_slots = 0;
+    converged       = 0;
+    worst           = 0.0;
+    total           = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_entries = saturated_entries(lane, slot);
+        saturated += slot_entries;
+        if (slot_entries > 0) saturated_slots++;
+        error = prior_error(lane, slot, CLOSED_RESPONSE);
+        total += error;
+        if (error > worst) worst = error;
+        if (error <= PRIOR_WITHIN) converged++;
+      end
+    end
+    note($sformatf("D at saturation: %0d entries in %0d of %0d slots", saturated, saturated_slots, LANES * SLOTS));
+    note($sformatf("D B - I: %0d of %0d slots within %0.2f, mean of the largest entry %0.4f, largest %0.4f", converged,
+                   LANES * SLOTS, PRIOR_WITHIN, total / (LANES * SLOTS), worst));
+    if (saturated != 0) begin
+      fail($sformatf("prior closed loop: %0d entries of D in %0d slots are at saturation", saturated, saturated_slots));
+    end
+    if (total / (LANES * SLOTS) > CLOSED_MEAN) begin
+      fail($sformatf("prior closed loop: the largest entry of D B - I averages %0.4f over the slots, above %0.2f",
+                     total / (LANES * SLOTS), CLOSED_MEAN));
+    end
+
+    written = counter_growth(counts_start, counts_end, 0);
+    note($sformatf("UPDATES grew by %0d", written));
+    if (written < LANES * SLOTS) begin
+      fail($sformatf("prior closed loop: UPDATES grew by %0d, fewer than one update a slot", written));
+    end
   endtask
 
   // ==========================================================================
@@ -4707,6 +4933,10 @@ module tfb_tb;
         covers("none directly (realignment against an update's write-back, counters and kicks exact)");
         test_realign_window();
       end
+      "prior_closed_loop": begin
+        covers("none directly (identification from the initial word in closed loop, D kept in range)");
+        test_prior_closed_loop();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -4728,6 +4958,9 @@ module tfb_tb;
     probe_log_on      = 1'b0;
     ledger_on         = 1'b0;
     plant_on          = 1'b0;
+    plant_rms         = 1.5;
+    plant_decay       = 1.0;
+    plant_clipped     = 0;
     measure_on        = 1'b0;
     closed_seen       = 1'b0;
     closed_broken     = 1'b0;

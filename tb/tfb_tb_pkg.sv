@@ -200,10 +200,38 @@ package tfb_tb_pkg;
     return value < 0 ? -value : value;
   endfunction
 
-  // Steps 1 to 10 of an update of one slot from its word and matrix. Returns
-  // UPDATE_WRITTEN with the new word and matrix, or the skip cause.
+  // A word no stronger than the initial one
+  localparam int WEAK_EXPONENT = 3;
+
+  function automatic bit weak_word(logic [63:0] word);
+    return int'(word[60:56]) <= WEAK_EXPONENT;
+  endfunction
+
+  // Weak word whose motion reaches the floor in both planes: the alpha test
+  // holds |den| at l/2 and the bound is 1
+  function automatic bit weak_motion(logic [63:0] word, int phi [2], int floor);
+    return weak_word(word) && magnitude(phi[0]) >= floor && magnitude(phi[1]) >= floor;
+  endfunction
+
+  // Weak word whose gain row is nearly orthogonal to the motion, so step 7
+  // keeps D
+  function automatic bit weak_hold(logic [63:0] word, int phi [2]);
+    longint b [2];
+    longint g;
+    longint reach;
+    if (!weak_word(word)) return 1'b0;
+    b[0]  = (word[61] ? -1 : 1) * mantissa(word, 0) + (word[62] ? -1 : 1) * mantissa(word, 2);
+    b[1]  = (word[61] ? -1 : 1) * mantissa(word, 1) + (word[62] ? -1 : 1) * mantissa(word, 3);
+    g     = b[0] * phi[0] + b[1] * phi[1];
+    reach = magnitude(phi[0]) > magnitude(phi[1]) ? magnitude(phi[0]) : magnitude(phi[1]);
+    return 4 * magnitude(g) < (magnitude(b[0]) + magnitude(b[1])) * reach;
+  endfunction
+
+  // Steps 1 to 10 of an update of one slot from its word and matrix, with
+  // floor the F of the motion test. Returns UPDATE_WRITTEN with the new word
+  // and matrix, or the skip cause.
   function automatic int rls_update(logic [63:0] word, logic [47:0] matrix, int phi [2], int probe, int forget,
-                                    logic [15:0] dither, output logic [63:0] new_word,
+                                    int floor, logic [15:0] dither, output logic [63:0] new_word,
                                     output logic [47:0] new_matrix);
     longint m [4];
     longint z [2];
@@ -216,6 +244,7 @@ package tfb_tb_pkg;
     longint g;
     longint lambda_scaled;
     longint den;
+    longint den_magnitude;
     longint dm;
     longint rm;
     longint sign;
@@ -226,6 +255,7 @@ package tfb_tb_pkg;
     int     length;
     int     shift;
     int     left;
+    int     bound;
 
     new_word   = word;
     new_matrix = matrix;
@@ -241,10 +271,14 @@ package tfb_tb_pkg;
     g    = b[0] * phi[0] + b[1] * phi[1];
     lambda_scaled = (longint'(1) <<< (exponent + 13)) - ((longint'(1) <<< (exponent + 13)) >>> forget);
     den  = lambda_scaled + g;
-    if (magnitude(den) < (lambda_scaled >>> 1)) return SKIP_ALPHA;
+    den_magnitude = magnitude(den);
+    if (den_magnitude < (lambda_scaled >>> 1)) begin
+      if (!weak_motion(word, phi, floor)) return SKIP_ALPHA;
+      den_magnitude = lambda_scaled >>> 1;
+    end
 
-    msb  = bit_length(magnitude(den)) - 1;
-    dm   = shift_up(magnitude(den), 15 - msb);
+    msb  = bit_length(den_magnitude) - 1;
+    dm   = shift_up(den_magnitude, 15 - msb);
     rm   = (longint'(1) <<< 31) / dm;
     if (rm > 65535) rm = 65535;
     sign = den < 0 ? -1 : 1;
@@ -255,10 +289,13 @@ package tfb_tb_pkg;
                                        + longint'(matrix_entry(matrix, row, 1)) * phi[1], 10), 16);
     end
 
-    for (int row = 0; row < 2; row++) begin
-      for (int col = 0; col < 2; col++) begin
-        step = saturate((error[row] * h[col] + shift_up(longint'(dither), msb - 24)) >>> (msb - 8), 14);
-        new_matrix[24 * row + 12 * col +: 12] = 12'(saturate(matrix_entry(matrix, row, col) + step, 12));
+    // Step 7, kept for a weak word whose gain row misses the motion
+    if (!weak_hold(word, phi)) begin
+      for (int row = 0; row < 2; row++) begin
+        for (int col = 0; col < 2; col++) begin
+          step = saturate((error[row] * h[col] + shift_up(longint'(dither), msb - 24)) >>> (msb - 8), 14);
+          new_matrix[24 * row + 12 * col +: 12] = 12'(saturate(matrix_entry(matrix, row, col) + step, 12));
+        end
       end
     end
 
@@ -273,7 +310,8 @@ package tfb_tb_pkg;
     length = bit_length(largest);
     shift  = length - 13;
     if (shift > 0) begin
-      if (exponent - shift < forget + bit_length(longint'(probe)) - 2) return SKIP_BOUND;
+      bound = weak_motion(word, phi, floor) ? 1 : forget + bit_length(longint'(probe)) - 2;
+      if (exponent - shift < bound) return SKIP_BOUND;
       for (int index = 0; index < 4; index++) w[index] = w[index] >>> shift;
       exponent = exponent - shift;
     end else begin
