@@ -17,7 +17,8 @@ views-model-check.rst, probe-engine.rst, drc-extra.rst,
 probe-signoff.rst, release-1.0.rst, eco-motion-floor.rst,
 eco-release-1.1.rst, release-1.1.rst, control-net-coupling.rst,
 e1-sizing-trial.rst, spares-release-1.2.rst, release-1.2.rst,
-weak-prior-rule.rst, layout-1.3.rst and release-1.3.rst.
+weak-prior-rule.rst, layout-1.3.rst, release-1.3.rst, weak-word-step.rst,
+layout-1.4.rst and release-1.4.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -91,6 +92,11 @@ release-1.3         tfb_top   sign-off   +0.234    0.00      +0.084    --       
 release-1.3-flat    both      flat       +0.203    0.00      +0.069    --        --     6.950 mm2
 drc-extra-1.3       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
 drc-extra-1.3       tfb_top   drc        --        --        --        --        18     6.950 mm2
+layout-1.4-1        tfb_top   spares     0.00      0.00      +0.09     0         0      6.950 mm2
+layout-1.4-1        tfb_top   sign-off   +0.315    0.00      +0.076    --        --     6.950 mm2
+tree-enable         tfb_top   sign-off   +0.284    0.00      +0.099    --        --     6.950 mm2
+layout-1.4          tfb_top   spares     0.00      0.00      +0.09     0         0      6.950 mm2
+layout-1.4          tfb_top   sign-off   +0.327    0.00      +0.096    --        --     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -162,3 +168,12 @@ commit aaa8f88, which wrote the record: both levels pass, and the run ends
 runs' extraction, and drc-extra-1.3 the kit's extra rules in it; the top's
 18 raw markers lie inside the black-boxed lanes, and its sign-off DRC
 passes.
+
+layout-1.4-1 is the first top with the weak word's gain test (commit
+f77142b); its sign-off row covers the layout and timing groups, which
+failed ``clocks`` on 162 ps of clock slew at the ADC gate's enable register
+at the typical corner. tree-enable is that top with the enable chains
+placed before the trees as well, whose clock slew fell to 57 ps, and which
+failed the floorplan check at 65.3%. layout-1.4 is the final top, with the
+gain test in one stage, at 64.9% (``runs/layout-1.4.rst``). weak-word-step
+is a run of the reference model, so it has no row.
