@@ -95,8 +95,7 @@
       "+test=reset_traffic,reset_handshake",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=probe_marks,probe_zero,probe_write",
-      "+test=probe_limit,skip_counters",
-      "+test=prior_closed_loop"
+      "+test=probe_limit,skip_counters,prior_closed_loop"
     ]
   },
   "spec": "doc/specification.rst",
