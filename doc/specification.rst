@@ -1114,7 +1114,7 @@ through a balanced tree. The top regions are balanced to the lane's internal
 latency.
 
 The router holds no layer range on the trunk and tree nets, so in the
-release 1.3 layout only 51.6% of their wire lies on Metal5 and TopMetal1,
+release 1.4 layout only 51.5% of their wire lies on Metal5 and TopMetal1,
 and their vertical runs lie on Metal4. The sign-off lists this as open. The
 double-width, double-spacing rule is on every one of those nets.
 
@@ -1344,20 +1344,21 @@ and is set ``dont_touch``. Outputs are left open.
 The top adds three larger sets beside the RLS engine, sized to carry the
 fix of review case E1 that the sizing trial found (section 12.5). The
 counts of both levels are listed below, from the spare stages of the
-release 1.3 layout (record of the release 1.3 run).
+release 1.4 layout (record of the release 1.4 run). The lane's layout is
+that of release 1.3.
 
 ==========================  ===========  ===========
 Figure                      tfb_lane     tfb_top
 ==========================  ===========  ===========
-Logic cells before          21,157       55,163
-Clusters of twelve          35           102
-Spares in clusters          420          1,224
+Logic cells before          21,157       56,839
+Clusters of twelve          35           95
+Spares in clusters          420          1,140
 Spares beside the RLS       --           226
-Spares in all               420 (2.0%)   1,450 (2.6%)
-Tie cells                   140          492
-Utilization before          63.88%       68.23%
-Utilization after           65.53%       70.06%
-Largest distance            180.2 um     179.9 um
+Spares in all               420 (2.0%)   1,366 (2.4%)
+Tie cells                   140          464
+Utilization before          63.88%       69.46%
+Utilization after           65.53%       71.15%
+Largest distance            180.2 um     167.4 um
 ==========================  ===========  ===========
 
 Utilization is standard-cell area over the core less the macros and their
