@@ -97,6 +97,12 @@ layout-1.4-1        tfb_top   sign-off   +0.315    0.00      +0.076    --       
 tree-enable         tfb_top   sign-off   +0.284    0.00      +0.099    --        --     6.950 mm2
 layout-1.4          tfb_top   spares     0.00      0.00      +0.09     0         0      6.950 mm2
 layout-1.4          tfb_top   sign-off   +0.327    0.00      +0.096    --        --     6.950 mm2
+release-1.4         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
+release-1.4         tfb_top   sign-off   +0.327    0.00      +0.096    --        0      6.950 mm2
+release-1.4-top     tfb_top   sign-off   +0.327    0.00      +0.096    --        0      6.950 mm2
+release-1.4-flat    both      flat       +0.272    0.00      +0.084    --        --     6.950 mm2
+drc-extra-1.4       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
+drc-extra-1.4       tfb_top   drc        --        --        --        --        21     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -177,3 +183,10 @@ placed before the trees as well, whose clock slew fell to 57 ps, and which
 failed the floorplan check at 65.3%. layout-1.4 is the final top, with the
 gain test in one stage, at 64.9% (``runs/layout-1.4.rst``). weak-word-step
 is a run of the reference model, so it has no row.
+release-1.4 is the run of ``make signoff SIGNOFF_FLAGS=--record`` on
+commit 362e135: the lane passed, and the top failed its design check on a
+thirteenth bench run, twelve allowed, with every other check passed.
+release-1.4-top is the top's whole run on commit 6af4544, with that run
+grouped, which passed; release-1.4-flat is the flat timing of the release
+run and drc-extra-1.4 the kit's extra rules, whose 21 raw markers on the
+top all lie inside the black-boxed lanes (``runs/release-1.4.rst``).

@@ -97,14 +97,16 @@ the old ``D`` in place of the new one. Registered at every step, the test
 took the top's placed cells to 65.3% of the free area of the die, over the
 plan's 62 +- 3%. With the compare in one stage and the old ``D`` taken from
 the existing pipe, 173 flip-flops fewer, it is 64.9%. The results over all
-slots (``model/slot_sweep.py``) are given below.
+slots (``model/slot_sweep.py``, 4,000 turns, a bunch counted once it has
+left the ADC range) are given below, for the release 1.3 model and this
+release.
 
 =========================================  =====================  =====================
 Figure                                     Release 1.3            Release 1.4
 =========================================  =====================  =====================
-Pure coupling, 9 draws, beyond ADC range   2 bunches (2 draws)    0
+Pure coupling, 9 draws, beyond ADC range   5 bunches (4 draws)    0
 Pure coupling, last slot within 5%         never in 3 draws       2,547 to 3,033 turns
-diag(1, -1), 4 draws, beyond ADC range     22 to 27 bunches       0
+diag(1, -1), 4 draws, beyond ADC range     53 to 77 bunches       0
 diag(1, -1), last slot within 5%           never                  1,920 to 2,595 turns
 Open loop, last slot within 5%             1,471 turns            1,913 turns
 Table, seed 1, within 16,000 turns         31 of 36               30 of 36
