@@ -127,10 +127,11 @@ floorplan-check             lane 62.5%, die 64.9%, enable registers 14.3 and
                             22.0 um from the ADC and RLS gates
 clock-layers                51.5% of the 242 trunk and tree nets' wire on
                             Metal5 and TopMetal1 (open, listed)
-equiv-spares (lane, top)    lane EQUIVALENT; top INCONCLUSIVE after 1,193 s of
-                            its 1,200 s budget at one compare point, the
-                            gain test's register (5,971 gates over 89
-                            inputs), listed in ``signoff/pending``
+equiv-spares (lane, top)    lane proved equal to the RTL; top not decided
+                            after 1,193 s of its 1,200 s budget at one
+                            compare point, the gain test's register (5,971
+                            gates over 89 inputs), listed in
+                            ``signoff/pending``
 views, views-check          both failed in the release run (no passing top
                             run); from the top's passing run, every group of
                             both modes and corners within 1.5 ps, 56 of 56
