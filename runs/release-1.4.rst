@@ -130,8 +130,8 @@ clock-layers                51.5% of the 242 trunk and tree nets' wire on
 equiv-spares (lane, top)    lane proved equal to the RTL; top not decided
                             after 1,193 s of its 1,200 s budget at one
                             compare point, the gain test's register (5,971
-                            gates over 89 inputs), listed in
-                            ``signoff/pending``
+                            gates over 89 inputs), and again with a
+                            3,600 s budget; listed in ``signoff/pending``
 views, views-check          both failed in the release run (no passing top
                             run); from the top's passing run, every group of
                             both modes and corners within 1.5 ps, 56 of 56
