@@ -412,6 +412,9 @@ module top_rls (
   // (|b_h| + |b_v|) max(|phi_h|, |phi_v|)
   logic signed [29:0] gain_motion7;
   logic [29:0]        gain_motion_abs7;
+  // Kept as a net of its own, because the proof of the finished top against
+  // this source does not decide a product and compare that synthesis merges
+  (* keep *)
   logic [29:0]        reach7;
   logic               gain_aligned_pipe [7:21];
 
