@@ -1107,16 +1107,18 @@ the centre of the load. From there a balanced tree of matched arms feeds the
 four lane clock pins, which lie close around the centre, and the final
 drivers of the top regions. The port wire, the trunk, the arms and every
 tree net above the leaf buffers in the top's area use double-width,
-double-spacing wires, planned on Metal5 and TopMetal1. The leaf nets and the
+double-spacing wires on Metal5 and TopMetal1. The leaf nets and the
 forwarded ``dac_clk`` wire use the default rule on the signal layers. Inside
 a lane the clock runs from its pin to the centre of the lane's load and then
 through a balanced tree. The top regions are balanced to the lane's internal
 latency.
 
-The router holds no layer range on the trunk and tree nets, so in the
-release 1.4 layout only 51.5% of their wire lies on Metal5 and TopMetal1,
-and their vertical runs lie on Metal4. The sign-off lists this as open. The
-double-width, double-spacing rule is on every one of those nets.
+The global router keeps no layer range on a clock net that reaches
+registers, so the routing stage moves the guides of these nets to Metal5
+and TopMetal1 before detailed routing, and keeps the lower layers only in
+the gcells of their pins. At least 90% of their wire must lie on Metal5 and
+TopMetal1. Signal wires of the top stop at TopMetal1, and TopMetal2 holds
+the grid alone.
 
 The insertion delay is planned as follows, against the targets at the slow
 corner.
