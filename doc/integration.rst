@@ -183,7 +183,7 @@ Metal1 to Metal5    signal routing of the lanes and the top, fully blocked in th
                     LEF over the block
 TopMetal1           lane and top supply straps, top signal routing and clock
                     trunk
-TopMetal2           top supply straps and supply pins, top signal routing
+TopMetal2           top supply straps and supply pins
 ==================  ===============================================================
 
 The chip must not route over the block on any layer, since the LEF

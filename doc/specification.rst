@@ -1293,7 +1293,7 @@ Level       Signal layers        Power grid
 Lane        Metal1 to Metal5     Metal1 rails, Metal5 stripes across the SRAMs
                                  joining their Metal4 supply pins, TopMetal1
                                  straps carrying the lane's supply pins
-Top         Metal1 to TopMetal2  own grid in the band, TopMetal2 joining the
+Top         Metal1 to TopMetal1  own grid in the band, TopMetal2 joining the
                                  lanes' TopMetal1 straps
 Trunk       Metal5, TopMetal1    --
 ==========  ===================  =============================================

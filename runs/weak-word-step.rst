@@ -141,3 +141,53 @@ slots at saturation) and passes on this release (none of either, mean
 largest error 0.445 against a bound of 0.75). The model's committed cases
 were regenerated, and ``workload``, ``saturation`` and ``closed_loop`` pass
 against the RTL.
+
+5 Further trials after release 1.4
+==================================
+
+Two points stayed open after release 1.4: the seed-1 table case
+``diag(1, -1)``, ``I``, ``-0.5/-0.25``, which converged in release 1.3, and
+review case W2 (``B = [0 1.5; -0.6 0]``, ``T(0) = -0.5 I``). Both were run
+again on the model with the same scripts as section 2: the table over seeds
+1 to 4, the closed-loop cases over every slot (draws 0 and 5 of the pure
+coupling, draw 0 of the others) and the open loop.
+
+The table case starts from a ``D`` that makes the vertical loop grow, and
+the bunch pins the vertical ADC from turn 28 on. In release 1.3 the first
+update from the initial word took row 2 of ``D`` to ``(2047, 2047)``, and
+the loop was damped before the bunch reached the range. That is the step
+that section 1 names as the cause. With the rules of release 1.3 and only
+the update from the initial word holding ``D``, the case ends at an error
+of 1.572 and does not converge. Its first sample has a gain ratio
+``|b'phi| / ((|b_h| + |b_v|) max|phi|)`` of 0.121. A test at 0.12 writes
+that sample, and the case converges as in release 1.3 (1,924 turns), but the
+closed-loop cases lose bunches again: 1 beyond the range in each draw of the
+pure coupling and 3 in ``diag(1, -1)``. A test at 1/4 on the initial word
+and 1/8 or none on later weak words also leaves the case unconverged
+(error 1.572). No threshold of the gain test was found that keeps the case
+and the closed-loop cases together.
+
+For W2 the test was made stricter, in all weak updates or by the sign of
+alpha:
+
+==================================  ==============  ===========  =====================
+Rule (bound 1 throughout)           W2, beyond      Table,       Runs of release 1.1
+                                    range           144 runs     lost
+==================================  ==============  ===========  =====================
+Gain test at 1/4 (release 1.4)      37              122          0
+Gain test at 0.30                   49              122          0
+Gain test at 0.35                   10              122          1
+Gain test at 3/8                    4               122          1
+Gain test at 1/2                    0               123          2
+D kept at every negative alpha      255             97           26
+1/2 at negative alpha, else 1/4     131             122          1
+0.35 at negative alpha, else 1/4    118             122          0
+1/2 at positive alpha, else 1/4     75              123          1
+==================================  ==============  ===========  =====================
+
+The runs lost at 0.35 and above are ``coupled, det < 0``, saturated,
+``-0.5/-0.5`` with seed 3 (21,380 turns in release 1.4) and, at 1/2,
+``-I``, saturated, ``-0.5/-0.5`` with seed 2 (21,996 turns). The pure
+coupling, ``diag(1, -1)`` and open-loop figures of the test at 1/2 equal
+those of release 1.4. Since the repair must keep every run that converges
+in release 1.1, the test stays at 1/4 and W2 stays open.
