@@ -7,7 +7,7 @@
 
 module lane_tb;
 
-  parameter int FIR_TAPS = 4;
+  localparam int FIR_TAPS = tfb_pkg::FIR_TAPS;
 
   localparam int          SLOTS    = 496;
   localparam int          PERIOD   = 7864;
@@ -45,9 +45,7 @@ module lane_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  tfb_lane #(
-    .FIR_TAPS (FIR_TAPS)
-  ) dut (
+  tfb_lane dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .smp_h           (smp_h),
