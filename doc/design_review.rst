@@ -280,11 +280,12 @@ test (W1), are marked W. Section numbers refer to the specification.
 |      | and D = B^-1 both damp the loop,   |          | the convergence table falls from   |                                    |
 |      | but 37 of 1,984 bunches leave the  |          | 122 to 89 of 144 runs. The limit   |                                    |
 |      | ADC range within 4,000 turns (172  |          | is stated in section 6.6.          |                                    |
-|      | with [0 1.5; -0.75 0], 295 with    |          |                                    |                                    |
-|      | [-0.25 1.5; -0.75 0]). Release 1.1 |          |                                    |                                    |
-|      | skips that sample at the bound and |          |                                    |                                    |
-|      | keeps them in range; the rule of   |          |                                    |                                    |
-|      | release 1.3 loses 101 and 200.     |          |                                    |                                    |
+|      | with [0 1.5; -0.75 0], 295 with    |          | A stricter test leaves 10 (0.35),  |                                    |
+|      | [-0.25 1.5; -0.75 0]). Release 1.1 |          | 4 (3/8) and 0 (1/2) bunches out,   |                                    |
+|      | skips that sample at the bound and |          | but loses one or two runs that     |                                    |
+|      | keeps them in range; the rule of   |          | converge in release 1.1 (run       |                                    |
+|      | release 1.3 loses 101 and 200.     |          | record "The step of D from a weak  |                                    |
+|      |                                    |          | word", section 5).                 |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | W3   | The weak-word rule acts only where | medium   | None in the design. Section 6.6    | Text; runs of the review's model   |
 |      | the probe response reaches the     |          | names the responses that the rule  | scripts only.                      |
