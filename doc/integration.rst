@@ -74,7 +74,7 @@ The tap latencies of the trunk are part of the hand-off. They are listed
 below from the ``core_clk`` pin, as flat timing of the finished block
 measures them on the sign-off extraction (maximum RC at the slow corner,
 minimum at the fast one), without derates (``make flat-timing-spares`` in
-the run of ``make signoff`` on commit 362e135, rebuilt from an empty build
+the run of ``make signoff`` on commit 03137c5, rebuilt from an empty build
 folder). A gate's row gives the arrival at its clock pin, and the registers
 behind it follow from their own rows. The plan's figures came from the
 trunk budget of the specification; the trunk and trees came out shorter.
@@ -82,21 +82,21 @@ trunk budget of the specification; the trunk and trees came out shorter.
 =====================================  ==========  ==============  ==============
 Tap                                    Plan        Slow corner     Fast corner
 =====================================  ==========  ==============  ==============
-ADC port bank, mean arrival            3.9 ns      2.672 ns        1.172 ns
-ADC port bank, spread                  0.3 ns      0.082 ns        0.050 ns
-DAC port bank, mean arrival            3.9 ns      2.590 ns        1.151 ns
-``dac_clk`` output pin                 --          3.370 ns        1.429 ns
-Lane clock pins, four lanes            1.7 ns      1.154-1.160 ns  0.530-0.536 ns
-Lane datapath gates, clock pin         --          1.433-1.440 ns  0.662-0.669 ns
-Lane registers                         3.9 ns      2.467-2.785 ns  1.082-1.213 ns
-ADC region gate, clock pin             --          1.971 ns        0.869 ns
-RLS region gate, clock pin             --          1.135 ns        0.517 ns
-RLS registers, mean                    3.9 ns      2.608 ns        1.148 ns
-Merge and DAC registers, mean          3.9 ns      2.600 ns        1.151 ns
-Register file and CDC, mean            3.9 ns      2.648 ns        1.149 ns
-SRAM clock pins                        up to 0.4   2.072-2.578 ns  0.932-1.128 ns
+ADC port bank, mean arrival            3.9 ns      2.682 ns        1.188 ns
+ADC port bank, spread                  0.3 ns      0.039 ns        0.030 ns
+DAC port bank, mean arrival            3.9 ns      2.718 ns        1.198 ns
+``dac_clk`` output pin                 --          3.523 ns        1.481 ns
+Lane clock pins, four lanes            1.7 ns      1.259-1.265 ns  0.572-0.577 ns
+Lane datapath gates, clock pin         --          1.540-1.548 ns  0.704-0.711 ns
+Lane registers                         3.9 ns      2.574-2.893 ns  1.124-1.255 ns
+ADC region gate, clock pin             --          1.773 ns        0.797 ns
+RLS region gate, clock pin             --          1.114 ns        0.510 ns
+RLS registers, mean                    3.9 ns      2.654 ns        1.174 ns
+Merge and DAC registers, mean          3.9 ns      2.715 ns        1.196 ns
+Register file and CDC, mean            3.9 ns      2.708 ns        1.192 ns
+SRAM clock pins                        up to 0.4   2.178-2.618 ns  0.974-1.167 ns
                                        ns early
-All core clock registers               3.9 ns      2.467-2.785 ns  1.082-1.213 ns
+All core clock registers               3.9 ns      2.574-2.893 ns  1.124-1.255 ns
 =====================================  ==========  ==============  ==============
 
 4 Forwarded DAC clock
@@ -162,8 +162,8 @@ TopMetal2              --                                            straps of 4
 =====================  ============================================  ============================================
 
 The static IR drop is shared out as 1.5% to the lane and 1.5% to the top.
-The sign-off runs of release 1.4 measured 0.08% (VDD) and 0.11% (VSS) in the
-lane and 0.15% and 0.21% in the top. Both take the supply on every strap of the level's top layer,
+The sign-off runs of release 1.5 measured 0.08% (VDD) and 0.11% (VSS) in the
+lane and 0.13% and 0.22% in the top. Both take the supply on every strap of the level's top layer,
 not at the chip's bumps, so the figures hold for a chip grid that feeds the
 block's TopMetal2 straps along their length.
 
@@ -270,10 +270,11 @@ corner, so each SDC serves its own corner only. With the late and early
 views and the SDC of a corner, every interface group is timed within 20 ps
 of sign-off at the slow and fast corners (``make views-check``).
 
-The files are written from the finished layouts of release 1.4, those of
+The files are written from the finished layouts of release 1.5, those of
 the spare stage of each level, and from their sign-off runs. The lane's
 files are those of release 1.3. The hand-off views of releases 1.0 to 1.2
-are made at commit 14c8e3b, and those of release 1.3 at commit 0ac5efe.
+are made at commit 14c8e3b, those of release 1.3 at commit 0ac5efe and
+those of release 1.4 at commit bd22113.
 
 10 Spare cells
 ==============

@@ -18,7 +18,7 @@ probe-signoff.rst, release-1.0.rst, eco-motion-floor.rst,
 eco-release-1.1.rst, release-1.1.rst, control-net-coupling.rst,
 e1-sizing-trial.rst, spares-release-1.2.rst, release-1.2.rst,
 weak-prior-rule.rst, layout-1.3.rst, release-1.3.rst, weak-word-step.rst,
-layout-1.4.rst and release-1.4.rst.
+layout-1.4.rst, release-1.4.rst, layout-1.5.rst and release-1.5.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -103,6 +103,15 @@ release-1.4-top     tfb_top   sign-off   +0.327    0.00      +0.096    --       
 release-1.4-flat    both      flat       +0.272    0.00      +0.084    --        --     6.950 mm2
 drc-extra-1.4       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
 drc-extra-1.4       tfb_top   drc        --        --        --        --        21     6.950 mm2
+clock-guides-1.4    tfb_top   sign-off   +0.333    0.00      +0.095    --        0      6.950 mm2
+layout-1.5          tfb_top   spares     0.00      0.00      +0.10     0         0      6.950 mm2
+layout-1.5          tfb_top   sign-off   +0.339    0.00      +0.062    --        --     6.950 mm2
+release-1.5         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
+release-1.5         tfb_top   sign-off   +0.339    0.00      +0.062    --        0      6.950 mm2
+release-1.5-top     tfb_top   sign-off   +0.339    0.00      +0.062    --        0      6.950 mm2
+release-1.5-flat    both      flat       +0.235    0.00      +0.042    --        --     6.950 mm2
+drc-extra-1.5       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
+drc-extra-1.5       tfb_top   drc        --        --        --        --        16     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
 
 The run lane-route-pins had its pins under the strap via stacks,
@@ -190,3 +199,13 @@ release-1.4-top is the top's whole run on commit 6af4544, with that run
 grouped, which passed; release-1.4-flat is the flat timing of the release
 run and drc-extra-1.4 the kit's extra rules, whose 21 raw markers on the
 top all lie inside the black-boxed lanes (``runs/release-1.4.rst``).
+clock-guides-1.4 is the release 1.4 top routed again with the trunk and
+tree guides moved to Metal5 and TopMetal1, judged by the sign-off's timing
+groups alone (91.4% of that wire on the two layers). layout-1.5 is the top
+with the gain test's product kept as a net, whose proof against the RTL
+then finished (``runs/layout-1.5.rst``). release-1.5 is the run of ``make
+signoff SIGNOFF_FLAGS=--release`` on commit 03137c5: the lane passed, and
+the top failed its record on the wire length alone; release-1.5-top is the
+top's whole ``--release`` run on commit a2c8b06, after that figure was
+recorded, which passed. drc-extra-1.5 found 16 raw markers on the top, all
+inside the black-boxed lanes (``runs/release-1.5.rst``).
