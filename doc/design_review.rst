@@ -75,9 +75,9 @@ test (W1), are marked W. Section numbers refer to the specification.
 |      | channel was 37 um.                 |          | least 40 um (section 11).          | die_area_um2 of the top's limits,  |
 |      |                                    |          |                                    | met in the whole sign-off runs.    |
 |      |                                    |          |                                    | First synthesis:                   |
-|      |                                    |          |                                    | runs/fir-taps-3-sizing.rst. After  |
-|      |                                    |          |                                    | the probe engine the die is 65.8%  |
-|      |                                    |          |                                    | used, listed in signoff/pending.   |
+|      |                                    |          |                                    | runs/fir-taps-3-sizing.rst. In     |
+|      |                                    |          |                                    | release 1.5 the die is 64.8%       |
+|      |                                    |          |                                    | used, within 62 +- 3%.             |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | P9   | Enable registers clocked at a      | high     | Enable registers on the balanced   | ``make flat-timing-signoff``       |
 |      | gate's input tap (2.1 ns) sit 1.6  |          | leaves beside their gates, 5.3 ns  | (insertion, skew, lane pin spread  |
