@@ -109,6 +109,7 @@ layout-1.5          tfb_top   sign-off   +0.339    0.00      +0.062    --       
 release-1.5         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
 release-1.5         tfb_top   sign-off   +0.339    0.00      +0.062    --        0      6.950 mm2
 release-1.5-top     tfb_top   sign-off   +0.339    0.00      +0.062    --        0      6.950 mm2
+release-1.5-record  tfb_top   sign-off   +0.339    0.00      +0.062    --        0      6.950 mm2
 release-1.5-flat    both      flat       +0.235    0.00      +0.042    --        --     6.950 mm2
 drc-extra-1.5       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
 drc-extra-1.5       tfb_top   drc        --        --        --        --        16     6.950 mm2
@@ -207,5 +208,6 @@ then finished (``runs/layout-1.5.rst``). release-1.5 is the run of ``make
 signoff SIGNOFF_FLAGS=--release`` on commit 03137c5: the lane passed, and
 the top failed its record on the wire length alone; release-1.5-top is the
 top's whole ``--release`` run on commit a2c8b06, after that figure was
-recorded, which passed. drc-extra-1.5 found 16 raw markers on the top, all
+recorded, which passed, and release-1.5-record the top's whole run with
+``--record`` on commit dace3a9, which wrote its record. drc-extra-1.5 found 16 raw markers on the top, all
 inside the black-boxed lanes (``runs/release-1.5.rst``).

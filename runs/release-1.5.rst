@@ -105,8 +105,17 @@ are minimum-area markers on Metal2 to Metal4 (``M2.d``, ``M3.d``,
 ``M4.d``), and a script that read the report placed all 16 inside the
 outlines of the black-boxed lanes, as in release 1.4.
 
-3 Not run
+3 Record
+========
+
+A whole run of the top on commit dace3a9 with ``--record``, from the same
+build folder and its own output folder, then wrote every figure of the
+top's record from this layout. Its figures equal those of the passing
+``--release`` run, and its other checks passed::
+
+    SIGNOFF PASS tfb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+4 Not run
 =========
 
-The stricter antenna deck for nets into the lanes was not run. The top's
-record was not renewed in one whole run of this layout.
+The stricter antenna deck for nets into the lanes was not run.

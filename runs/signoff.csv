@@ -32,16 +32,16 @@ tfb_lane_spares,wire_length_um,1.00036e+06
 tfb_top,bench_cycles,20625
 tfb_top,bench_kick_pairs_per_cycle,4
 tfb_top,bench_latency_cycles,12
-tfb_top,cell_area_um2,1.00137e+06
+tfb_top,cell_area_um2,1.00032e+06
 tfb_top,core_area_um2,2.02723e+06
 tfb_top,die_area_um2,6.95049e+06
 tfb_top,excepted_endpoints,160
 tfb_top,exceptions,8
-tfb_top,hold_slack_ns,0.095604
+tfb_top,hold_slack_ns,0.061839
 tfb_top,max_delays_ns,7.8
 tfb_top,period_ns,7.864
-tfb_top,power_mw,295.325
-tfb_top,setup_slack_ns,0.326905
+tfb_top,power_mw,296.518
+tfb_top,setup_slack_ns,0.338897
 tfb_top,synth_cells,48956
 tfb_top,throughput_msps,508.647
 tfb_top,timed_endpoints,37183

@@ -31,7 +31,9 @@ build then ended `SIGNOFF PASS` with 31 checks. The hand-off views, which
 need a passing top, were built and checked from that run. Both levels
 thus pass the sign-off under the release bars and every own script passes,
 but not within one `make signoff` run, whose top failed the record that a
-partial run then renewed. The figures are below.
+partial run then renewed. A later whole run of the top with `--record`
+(`SIGNOFF PASS`, 30 checks) wrote every figure of the top's record from
+this layout. The figures are below.
 
 | Target | Specification | Measured, release 1.5 | Source |
 |---|---|---|---|
@@ -271,10 +273,6 @@ Open and weak points:
   them as the lanes', whose own run has none. They were not looked into
   further.
 * The stricter antenna deck for nets into the lanes was not run.
-* The top's sign-off record holds its cell count and wire length from
-  this layout and its other figures from the release 1.4 run, each within
-  2% of this layout's own run, so the record was not written in one whole
-  run of this layout.
 * Surviving mutants: in the top, the RLS gate enable stuck at 1, which
   changes only clock activity; in the lane's own run, three registers that
   lose their reset (`marker_err`, `write_blocked`, `live_edge4`), which no
