@@ -23,6 +23,7 @@ COUNT_TURN = 2400
 PURE_COUPLING = ((0.0, 1.0), (-1.0, 0.0))
 INVERTED_PLANE = ((1.0, 0.0), (0.0, -1.0))
 UNEQUAL_COUPLING = ((0.0, 1.5), (-0.6, 0.0))
+INVERTED_COUPLING = ((-0.25, 0.5), (-0.5, -0.25))
 
 
 @dataclass
@@ -32,6 +33,7 @@ class Case:
     decay: float
     noise: float
     turns: int
+    probe: int = PROBE
 
 
 # Closed loop with D = I, which damps both loops, as D = B^-1 does. Open loop
@@ -41,6 +43,8 @@ CASES = {
     "diag(1, -1)": Case((INVERTED_PLANE,) * 4, (-0.3,), 0.6, 2.0, 4000),
     "open loop": Case((INVERTED_PLANE,) * 2 + (PURE_COUPLING,) * 2, (0.0,), 0.995, 1.5, 2400),
     "unequal coupling": Case((UNEQUAL_COUPLING,) * 4, (-0.5,), 0.6, 2.0, 4000),
+    "inverted coupling": Case((INVERTED_COUPLING,) * 4, (0.0,), 0.995, 1.5, 2400, probe=64),
+    "inverted coupling, A = 32": Case((INVERTED_COUPLING,) * 4, (0.0,), 0.995, 1.5, 2400),
 }
 
 
@@ -79,6 +83,7 @@ class Outcome:
     settled: object
     final: float
     outside_at_count: bool
+    written: int
 
 
 def run_slot(arguments):
@@ -86,14 +91,15 @@ def run_slot(arguments):
     response = case.responses[index % tfb.LANES]
     bunch = DampedBunch(response, index + 1 + offset, case.decay, case.noise)
     loop = beam.SlotLoop(bunch, beam.q14_taps(case.taps), lane=index % tfb.LANES, slot=index // tfb.LANES,
-                         probe=PROBE, forget=FORGET)
+                         probe=case.probe, forget=FORGET)
     outside = True
     for turn in range(1, case.turns + 1):
         loop.step()
         if turn == COUNT_TURN:
             outside = beam.identification_error(loop.matrix, response) >= convergence.TARGET
     errors = [(update.turn, beam.identification_error(update.matrix, response)) for update in loop.record.updates]
-    return Outcome(bunch.left_range, convergence.settle_turn(errors), errors[-1][1], outside)
+    written = sum(update.status == "written" for update in loop.record.updates)
+    return Outcome(bunch.left_range, convergence.settle_turn(errors), errors[-1][1], outside, written)
 
 
 def run_case(name, offset=0, processes=PROCESSES):

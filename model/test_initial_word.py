@@ -43,9 +43,9 @@ def test_first_update_grows_weak_prior():
     assert result.matrix == tfb.IDENTITY
 
 
-def test_first_update_alpha_held_to_half():
-    # z'Bz = -0.5 makes alpha about 0, and the weak word takes alpha as
-    # -lambda/2 in its place. |b'phi| is 0.2 of |b|_1 |phi|_max, so D is held.
+def test_first_update_negative_alpha_deferred():
+    # z'Bz = -0.5 makes alpha about 0 and slightly negative. The step would
+    # grow Q, so the initial word defers it: D and Q stay, M21 counts it.
     word = tfb.CovarianceWord(flag=True)
     result = tfb.rls_update(word, (24, -40), tfb.IDENTITY, PROBE, FORGET, 0)
     assert result.g == -65536 and result.den == -64
@@ -54,9 +54,26 @@ def test_first_update_alpha_held_to_half():
     assert result.t == (16396, 12300, -20500, -16404)
     assert result.w == (16412, 12312, -20521, -16421)
     assert result.shift == 2
-    assert result.status == "written" and result.held_matrix
-    assert result.word.mantissas == (4103, 3078, -5131, -4106) and result.word.exponent == 1
+    assert result.status == "written" and result.deferred and result.held_matrix
+    assert result.word == tfb.CovarianceWord(4096, 0, 1, 4096, 3, flag=True)
     assert result.matrix == tfb.IDENTITY
+
+
+def test_deferral_limit():
+    # Negative alpha of about -0.8 from [0 1.5; -0.6 0] with signs (1, -1).
+    # The 15th deferral is the last, and the 16th sample takes its step.
+    word = tfb.CovarianceWord(m21=14, sign_v=1, flag=True)
+    result = tfb.rls_update(word, (-48, -19), tfb.IDENTITY, PROBE, FORGET, 0)
+    assert result.den < 0 and result.shift > 0
+    assert result.deferred and result.word == tfb.CovarianceWord(4096, 0, 15, 4096, 3, sign_v=1, flag=True)
+    result = tfb.rls_update(result.word, (-48, -19), tfb.IDENTITY, PROBE, FORGET, 0)
+    assert result.status == "written" and not result.deferred
+    assert result.word.exponent < 3 and result.matrix != tfb.IDENTITY
+
+    # Positive alpha and the noise of one plane are never deferred
+    word = tfb.CovarianceWord(flag=True)
+    assert not tfb.rls_update(word, (48, -19), tfb.IDENTITY, PROBE, FORGET, 0).deferred
+    assert tfb.rls_update(word, (-30, 2), tfb.IDENTITY, PROBE, FORGET, 0, floor=16).status == "bound"
 
 
 def test_first_update_along_motion_moves_d():
@@ -101,14 +118,25 @@ def test_closed_loop_every_slot(name):
     assert max(outcome.final for outcome in outcomes) < convergence.TARGET
 
 
-@pytest.mark.xfail(strict=True, reason="a first sample with negative alpha and a gain ratio just above 1/4 "
-                   "passes the gain test and makes the damped loop grow: 37 of 1,984 bunches leave the ADC "
-                   "range (none in release 1.1, which skips that sample at the bound)")
 def test_closed_loop_unequal_coupling():
     # [0 1.5; -0.6 0] with T(0) = -0.5 I, damped at D = I and at D = B^-1
     outcomes = slot_sweep.run_case("unequal coupling")
     left = [index for index, outcome in enumerate(outcomes) if outcome.left_range]
     assert not left, f"{len(left)} bunches beyond the ADC range: {left[:10]}"
+    settled = [outcome.settled for outcome in outcomes]
+    assert None not in settled and max(settled) <= 2000, max(value or 10**9 for value in settled)
+
+
+def test_open_loop_inverted_coupling():
+    # [-0.25 0.5; -0.5 -0.25] moves one plane by A/4 for every sign pair.
+    # At A = 32 that is 8 LSB, below the floor, so no update is written.
+    # At A = 64 the weak-word rule starts every slot.
+    outcomes = slot_sweep.run_case("inverted coupling")
+    settled = [outcome.settled for outcome in outcomes]
+    assert None not in settled and max(settled) <= 900, max(value or 10**9 for value in settled)
+    assert not any(outcome.left_range for outcome in outcomes)
+    small = slot_sweep.run_case("inverted coupling, A = 32")
+    assert sum(outcome.written for outcome in small) == 0
 
 
 def test_open_loop_every_slot():

@@ -238,6 +238,9 @@ INITIAL_EXPONENT = 3
 # Lowest E that an update of a weak word may write
 WEAK_BOUND = 1
 
+# Updates of the initial word that a deferral may keep, counted in M21
+DEFER_LIMIT = 15
+
 
 def exponent_bound(forget, probe):
     return forget + probe.bit_length() - 2
@@ -247,6 +250,12 @@ def weak_prior(exponent):
     # No stronger than the initial word, so the data must still be allowed
     # to grow Q
     return exponent <= INITIAL_EXPONENT
+
+
+def initial_class(word):
+    # The initial word, with the count of its deferred updates in M21
+    return (word.exponent == INITIAL_EXPONENT and word.m11 == word.m22 == 4096 and word.m12 == 0
+            and 0 <= word.m21 < DEFER_LIMIT)
 
 
 def normalise(w, exponent):
@@ -278,6 +287,7 @@ class UpdateResult:
     w: tuple = None
     shift: int = None
     held_matrix: bool = False
+    deferred: bool = False
 
     @property
     def written(self):
@@ -369,6 +379,17 @@ def rls_update(word, phi, matrix, probe, forget, dither, floor=0):
         return result
     assert 0 <= exponent <= 31 and all(-8192 <= value < 8192 for value in mantissas)
     result.status = "written"
+    # An update of the initial word with a negative alpha that grows Q is
+    # deferred: D is kept and the word is written back unchanged but for
+    # the count in M21. Where the response has sign pairs with a positive
+    # alpha, one of them is taken first; where it has none, the step is
+    # taken once DEFER_LIMIT updates have been deferred.
+    if result.den < 0 and shift > 0 and initial_class(word):
+        result.deferred = True
+        result.held_matrix = True
+        result.word = CovarianceWord(4096, 0, word.m21 + 1, 4096, INITIAL_EXPONENT, word.sign_h, word.sign_v,
+                                     word.flag)
+        return result
     result.word = CovarianceWord(*mantissas, exponent, word.sign_h, word.sign_v, word.flag)
     result.matrix = new_matrix
     return result

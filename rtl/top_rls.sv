@@ -283,7 +283,7 @@ module top_rls (
 
   logic signed [12:0] phi_h_pipe     [1:17];
   logic signed [12:0] phi_v_pipe     [1:17];
-  logic [47:0]        matrix_pipe    [1:21];
+  logic [47:0]        matrix_pipe    [1:26];
   logic [3:0]         forget_pipe    [1:23];
   logic [7:0]         amplitude_pipe [1:18];
   logic [15:0]        dither_pipe    [1:23];
@@ -299,7 +299,7 @@ module top_rls (
       phi_h_pipe[stage] <= phi_h_pipe[stage-1];
       phi_v_pipe[stage] <= phi_v_pipe[stage-1];
     end
-    for (int stage = 2; stage <= 21; stage++)
+    for (int stage = 2; stage <= 26; stage++)
       matrix_pipe[stage] <= matrix_pipe[stage-1];
     for (int stage = 2; stage <= 23; stage++) begin
       forget_pipe[stage] <= forget_pipe[stage-1];
@@ -391,6 +391,17 @@ module top_rls (
       sign_pipe[stage] <= sign_pipe[stage-1];
   end
 
+  // The initial word, with a count below 15 of its deferred updates in M21
+  logic initial_pipe [6:8];
+
+  always_ff @(posedge clk) begin
+    initial_pipe[6] <= (exponent_pipe[5] == 5'd3) && (mantissa_pipe[5][13:0] == 14'd4096)
+                       && (mantissa_pipe[5][27:14] == 14'd0) && (mantissa_pipe[5][41:32] == 10'd0)
+                       && (mantissa_pipe[5][31:28] != 4'd15) && (mantissa_pipe[5][55:42] == 14'd4096);
+    initial_pipe[7] <= initial_pipe[6];
+    initial_pipe[8] <= initial_pipe[7];
+  end
+
   logic signed [28:0] product_h6;
   logic signed [28:0] product_v6;
   logic [16:0]        span6;
@@ -446,6 +457,8 @@ module top_rls (
 
   logic [43:0] den_abs8;
   logic        den_sign_pipe [8:17];
+  logic        defer_pipe    [9:26];
+  logic [3:0]  count_pipe    [23:26];
   logic [5:0]  scale_8;
   logic [43:0] half_8;
   logic        below_half_8;
@@ -457,6 +470,12 @@ module top_rls (
     den_sign_pipe[8] <= den7[44];
     for (int stage = 9; stage <= 17; stage++)
       den_sign_pipe[stage] <= den_sign_pipe[stage-1];
+    defer_pipe[9] <= initial_pipe[8] & den_sign_pipe[8];
+    for (int stage = 10; stage <= 26; stage++)
+      defer_pipe[stage] <= defer_pipe[stage-1];
+    count_pipe[23] <= mantissa_pipe[22][31:28] + 4'd1;
+    for (int stage = 24; stage <= 26; stage++)
+      count_pipe[stage] <= count_pipe[stage-1];
   end
 
   // |alpha| < lambda/2, with the halved forgetting term as threshold. A word
@@ -713,6 +732,9 @@ module top_rls (
 
   logic [55:0] mantissa26;
   logic [4:0]  exponent26;
+  logic        grew26;
+  logic        deferred26;
+  logic [60:0] deferred_word26;
 
   top_rls_covariance u_covariance (
     .clk              (clk),
@@ -724,8 +746,16 @@ module top_rls (
     .motion_high      (motion_high_pipe[23]),
     .mantissa         (mantissa26),
     .exponent_out     (exponent26),
-    .bound            (bound_low)
+    .bound            (bound_low),
+    .grew             (grew26)
   );
+
+  // An update of the initial word with a negative alpha whose Q would grow,
+  // and which the bound lets through, is deferred: the word is written back
+  // as the initial word with the count in M21 raised by one, and the old D
+  // is sent (see the matrix load). The update is counted as written.
+  assign deferred26      = defer_pipe[26] & grew26 & ~bound_low;
+  assign deferred_word26 = {5'd3, 14'd4096, 10'd0, count_pipe[26], 14'd0, 14'd4096};
 
   // The finished word waits in its lane's register for the commit. It is
   // loaded seven cycles before the commit reads it, and updates of one lane
@@ -741,7 +771,7 @@ module top_rls (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (state_load[lane])
-        state_held[lane] <= {exponent26, mantissa26};
+        state_held[lane] <= deferred26 ? deferred_word26 : {exponent26, mantissa26};
     end
   end
 
@@ -809,13 +839,19 @@ module top_rls (
   // known and waits there for the matrix request. Updates of one lane are
   // at least seven cycles apart, so the register is not reloaded before the
   // lane has taken the write.
+  // A deferred update loads the old D over it two cycles later.
+  logic [3:0] matrix_reload;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_matrix_load
-    assign matrix_load[lane] = token[24] & (cause[24] == CAUSE_NONE) & (lane_pipe[24] == 2'(lane));
+    assign matrix_load[lane]   = token[24] & (cause[24] == CAUSE_NONE) & (lane_pipe[24] == 2'(lane));
+    assign matrix_reload[lane] = token[26] & (cause[26] == CAUSE_NONE) & deferred26 & (lane_pipe[26] == 2'(lane));
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (matrix_load[lane])
+      if (matrix_reload[lane])
+        mtx_data[48*lane +: 48] <= matrix_pipe[26];
+      else if (matrix_load[lane])
         mtx_data[48*lane +: 48] <= matrix_new_pipe[24];
       if (matrix_request[lane])
         mtx_addr[9*lane +: 9] <= slot_pipe[MATRIX_STAGE];

@@ -13,7 +13,8 @@ module top_rls_covariance (
   input  logic         motion_high,
   output logic [55:0]  mantissa,
   output logic [4:0]   exponent_out,
-  output logic         bound
+  output logic         bound,
+  output logic         grew
 );
 
   // --------------------------------------------------------------------------
@@ -141,6 +142,7 @@ module top_rls_covariance (
     mantissa     <= mantissa_c;
     exponent_out <= exponent_norm;
     bound        <= bound_c;
+    grew         <= shift_right;
   end
 
 endmodule
