@@ -470,7 +470,7 @@ module top_rls (
     den_sign_pipe[8] <= den7[44];
     for (int stage = 9; stage <= 17; stage++)
       den_sign_pipe[stage] <= den_sign_pipe[stage-1];
-    defer_pipe[9] <= initial_pipe[8] & den_sign_pipe[8];
+    defer_pipe[9] <= initial_pipe[8] & (den_sign_pipe[8] | below_half_8);
     for (int stage = 10; stage <= 26; stage++)
       defer_pipe[stage] <= defer_pipe[stage-1];
     count_pipe[23] <= mantissa_pipe[22][31:28] + 4'd1;
@@ -750,8 +750,8 @@ module top_rls (
     .grew             (grew26)
   );
 
-  // An update of the initial word with a negative alpha whose Q would grow,
-  // and which the bound lets through, is deferred: the word is written back
+  // An update of the initial word with alpha below lambda/2 whose Q would
+  // grow, and which the bound lets through, is deferred: the word is written back
   // as the initial word with the count in M21 raised by one, and the old D
   // is sent (see the matrix load). The update is counted as written.
   assign deferred26      = defer_pipe[26] & grew26 & ~bound_low;

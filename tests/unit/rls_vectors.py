@@ -186,7 +186,7 @@ def weak_vector(rng):
     forget = rng.randrange(2, 16)
     exponent = rng.randrange(0, 4)
     if rng.randrange(2) == 0:
-        mantissas = (4096, 0, 0, 4096)
+        mantissas = (4096, 0, rng.choice((0, rng.randrange(1, 16))), 4096)
     else:
         mantissas = normalised_mantissas(rng)
     diagonal = rng.choice((0.0, -2.0 ** exponent / probe)) * rng.uniform(0.8, 1.2)
