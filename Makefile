@@ -131,7 +131,7 @@ equiv-top: $(EQUIV_TOP_NETLIST)
 # Model, cases and bench
 # ============================================================================
 
-.PHONY: cases cases-check model-test bench
+.PHONY: cases cases-check model-test bench rls-unit
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -144,6 +144,22 @@ model-test:
 
 bench:
 	tb/run_bench.sh
+
+# RLS engine alone against update vectors from the model
+RLS_UNIT_DIR := $(BUILD)/rls_unit
+SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+rls-unit:
+	@mkdir -p $(RLS_UNIT_DIR)
+	$(PYTHON) tests/unit/rls_vectors.py $(RLS_UNIT_DIR)/vectors.txt --seed 1
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module rls_tb --timescale 1ns/1ps \
+	    --build-jobs 4 -Mdir $(RLS_UNIT_DIR)/obj -o Vrls_tb \
+	    rtl/tfb_pkg.sv rtl/top_rls.sv rtl/top_rls_covariance.sv rtl/top_rls_recip.sv rtl/sram_1p_512x64.sv \
+	    rtl/clock_gate.sv tb/cells/sg13g2_cells.sv $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v tests/unit/rls_tb.sv > $(RLS_UNIT_DIR)/build.log 2>&1 \
+	    || { grep -m 20 %Error $(RLS_UNIT_DIR)/build.log; exit 1; }
+	timeout 600 $(RLS_UNIT_DIR)/obj/Vrls_tb +vectors=$(RLS_UNIT_DIR)/vectors.txt | tee $(RLS_UNIT_DIR)/run.log
+	grep -q 'RLS unit testbench PASSED' $(RLS_UNIT_DIR)/run.log
 
 # ============================================================================
 # Sign-off
@@ -256,7 +272,7 @@ floorplan-check:
 	@test -f checks/floorplan_check.py || { echo "checks/floorplan_check.py is missing"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
-CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check xcheck xcheck-bad latency \
+CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check rls-unit xcheck xcheck-bad latency \
             latency-bad synth-lane synth-top phys-ci route-check route-check-bad early-lane early-top \
             floorplan-check floorplan-rules-bad clock-layers utilization-bad scan-shift-lane-spares scan-shift-spares scan-shift-bad \
             scan-shift-spares-bad flat-timing-finished flat-timing-bad idle-power idle-power-bad coupling-spares \
