@@ -209,13 +209,17 @@ def test_update_bound_skip():
 
 
 def test_weak_word_bound_at_zero():
-    # The same step from the initial word is written, and only E below 0
-    # is skipped
+    # The same step from the initial word is deferred. Once 15 have been
+    # deferred it is written, and only E below 0 is skipped.
     word = tfb.CovarianceWord(flag=True)
     result = tfb.rls_update(word, (-30, 0), tfb.IDENTITY, 32, 10, 0)
     assert result.den == -57408 and result.shift == 1
-    assert result.status == "written" and result.word.exponent == 2
-    assert result.word.mantissas == (-2339, -4389, 0, 2050)
+    assert result.status == "written" and result.deferred and result.word.m21 == 1
+    word = tfb.CovarianceWord(4096, 0, 15, 4096, 3, 0, 0, True)
+    result = tfb.rls_update(word, (-30, 0), tfb.IDENTITY, 32, 10, 0)
+    assert result.den == -57858 and result.shift == 1
+    assert result.status == "written" and not result.deferred and result.word.exponent == 2
+    assert result.word.mantissas == (-2320, -4354, 7, 2050)
     word = tfb.CovarianceWord(4096, 0, 0, 4096, 0, 0, 0, True)
     result = tfb.rls_update(word, (-4, 0), tfb.IDENTITY, 32, 10, 0)
     assert result.shift == 1 and result.status == "bound"

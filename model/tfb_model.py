@@ -379,12 +379,12 @@ def rls_update(word, phi, matrix, probe, forget, dither, floor=0):
         return result
     assert 0 <= exponent <= 31 and all(-8192 <= value < 8192 for value in mantissas)
     result.status = "written"
-    # An update of the initial word with alpha below lambda/2 that grows Q
+    # An update of the initial word with alpha below lambda/4 that grows Q
     # is deferred: D is kept and the word is written back unchanged but for
     # the count in M21. Where the response has sign pairs with a larger
     # alpha, one of them is taken first; where it has none, the step is
     # taken once DEFER_LIMIT updates have been deferred.
-    if result.den < forgetting >> 1 and shift > 0 and initial_class(word):
+    if result.den < forgetting >> 2 and shift > 0 and initial_class(word):
         result.deferred = True
         result.held_matrix = True
         result.word = CovarianceWord(4096, 0, word.m21 + 1, 4096, INITIAL_EXPONENT, word.sign_h, word.sign_v,

@@ -462,6 +462,7 @@ module top_rls (
   logic [5:0]  scale_8;
   logic [43:0] half_8;
   logic        below_half_8;
+  logic        below_quarter_8;
   logic        weak_8;
   logic [43:0] den_used8;
 
@@ -470,7 +471,7 @@ module top_rls (
     den_sign_pipe[8] <= den7[44];
     for (int stage = 9; stage <= 17; stage++)
       den_sign_pipe[stage] <= den_sign_pipe[stage-1];
-    defer_pipe[9] <= initial_pipe[8] & (den_sign_pipe[8] | below_half_8);
+    defer_pipe[9] <= initial_pipe[8] & (den_sign_pipe[8] | below_quarter_8);
     for (int stage = 10; stage <= 26; stage++)
       defer_pipe[stage] <= defer_pipe[stage-1];
     count_pipe[23] <= mantissa_pipe[22][31:28] + 4'd1;
@@ -483,12 +484,13 @@ module top_rls (
   // threshold as |den| instead of being skipped where its motion reaches the
   // floor in both planes, since the same skip would meet its unchanged word
   // again at every later update.
-  assign scale_8      = 6'(exponent_pipe[8]) + 6'd13;
-  assign half_8       = forgetting_term(scale_8, forget_pipe[8]) >> 1;
-  assign below_half_8 = den_abs8 < half_8;
-  assign weak_8       = (exponent_pipe[8][4:2] == 3'd0) & motion_high_pipe[8];
-  assign alpha_low    = below_half_8 & ~weak_8;
-  assign den_used8    = (below_half_8 & weak_8) ? half_8 : den_abs8;
+  assign scale_8         = 6'(exponent_pipe[8]) + 6'd13;
+  assign half_8          = forgetting_term(scale_8, forget_pipe[8]) >> 1;
+  assign below_half_8    = den_abs8 < half_8;
+  assign below_quarter_8 = den_abs8 < (half_8 >> 1);
+  assign weak_8          = (exponent_pipe[8][4:2] == 3'd0) & motion_high_pipe[8];
+  assign alpha_low       = below_half_8 & ~weak_8;
+  assign den_used8       = (below_half_8 & weak_8) ? half_8 : den_abs8;
 
   // --------------------------------------------------------------------------
   // Stages 9 to 18, reciprocal
@@ -750,7 +752,7 @@ module top_rls (
     .grew             (grew26)
   );
 
-  // An update of the initial word with alpha below lambda/2 whose Q would
+  // An update of the initial word with alpha below lambda/4 whose Q would
   // grow, and which the bound lets through, is deferred: the word is written back
   // as the initial word with the count in M21 raised by one, and the old D
   // is sent (see the matrix load). The update is counted as written.

@@ -227,6 +227,12 @@ package tfb_tb_pkg;
     return 4 * magnitude(g) < (magnitude(b[0]) + magnitude(b[1])) * reach;
   endfunction
 
+  // The initial word, with a count below 15 of deferred updates in M21
+  function automatic bit initial_word(logic [63:0] word);
+    return word[60:56] == 5'd3 && word[13:0] == 14'd4096 && word[27:14] == 14'd0 && word[41:28] < 14'd15
+           && word[55:42] == 14'd4096;
+  endfunction
+
   // Steps 1 to 10 of an update of one slot from its word and matrix, with
   // floor the F of the motion test. Returns UPDATE_WRITTEN with the new word
   // and matrix, or the skip cause.
@@ -312,6 +318,13 @@ package tfb_tb_pkg;
     if (shift > 0) begin
       bound = weak_motion(word, phi, floor) ? 1 : forget + bit_length(longint'(probe)) - 2;
       if (exponent - shift < bound) return SKIP_BOUND;
+
+      // Deferred: alpha below lambda/4 from the initial word would grow Q
+      if (initial_word(word) && den < (lambda_scaled >>> 2)) begin
+        new_word[41:28] = word[41:28] + 14'd1;
+        new_matrix      = matrix;
+        return UPDATE_WRITTEN;
+      end
       for (int index = 0; index < 4; index++) w[index] = w[index] >>> shift;
       exponent = exponent - shift;
     end else begin
