@@ -10,7 +10,18 @@ source $flow_dir/capture_banks.tcl
 
 # Global placement
 
+# The timing-driven placer may buffer a synchronizer's first-stage output,
+# and the scan order needs the second stage as its direct load, so those
+# nets are held while it runs. The stitch then connects to them.
+set stage_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {\.stage1(\$|$)} [$inst getName]]} {
+    lappend stage_nets [[$inst findITerm Q] getNet]
+  }
+}
+foreach net $stage_nets { $net setDoNotTouch 1 }
 global_placement -timing_driven -routability_driven -density $place_density
+foreach net $stage_nets { $net setDoNotTouch 0 }
 
 # Scan chains
 
