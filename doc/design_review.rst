@@ -272,33 +272,41 @@ test (W1), are marked W. Section numbers refer to the specification.
 |      | B^-1 with the pure coupling and    |          | initial word is slower (1,913      |                                    |
 |      | T(0) = -0.5 I.                     |          | turns against 1,471).              |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| W2   | A first sample with a negative     | high     | None. Keeping D also where alpha   | model/test_initial_word.py         |
-|      | alpha and a gain ratio of 0.27 to  |          | is below lambda/2 does not help    | test_closed_loop_unequal_coupling, |
-|      | 0.33 passes the test of W1 and     |          | (205 to 282 bunches out). Keeping  | a strict expected failure.         |
-|      | grows Q to E = 2. With B = [0 1.5; |          | D at every update of a weak word   |                                    |
-|      | -0.6 0] and T(0) = -0.5 I, D = I   |          | keeps every bunch in range, but    |                                    |
-|      | and D = B^-1 both damp the loop,   |          | the convergence table falls from   |                                    |
-|      | but 37 of 1,984 bunches leave the  |          | 122 to 89 of 144 runs. The limit   |                                    |
-|      | ADC range within 4,000 turns (172  |          | is stated in section 6.6.          |                                    |
-|      | with [0 1.5; -0.75 0], 295 with    |          | A stricter test leaves 10 (0.35),  |                                    |
-|      | [-0.25 1.5; -0.75 0]). Release 1.1 |          | 4 (3/8) and 0 (1/2) bunches out,   |                                    |
-|      | skips that sample at the bound and |          | but loses one or two runs that     |                                    |
-|      | keeps them in range; the rule of   |          | converge in release 1.1 (run       |                                    |
-|      | release 1.3 loses 101 and 200.     |          | record "The step of D from a weak  |                                    |
-|      |                                    |          | word", section 5).                 |                                    |
+| W2   | A first sample with a negative     | high     | Release 1.6 defers an update of    | model/test_initial_word.py         |
+|      | alpha and a gain ratio of 0.27 to  |          | the initial word whose alpha is    | test_closed_loop_unequal_coupling, |
+|      | 0.33 passes the test of W1 and     |          | below lambda/4 and whose Q would   | test_deferral_limit;               |
+|      | grows Q to E = 2. With B = [0 1.5; |          | grow, up to 15 times, with the     | +test=prior_unequal (fails on the  |
+|      | -0.6 0] and T(0) = -0.5 I, D = I   |          | count in M21 (sections 6.4 and     | release 1.5 RTL);                  |
+|      | and D = B^-1 both damp the loop,   |          | 6.6). In eight noise draws no      | tests/unit/rls_tb.sv (make         |
+|      | but 37 of 1,984 bunches leave the  |          | bunch leaves the range in seven,   | rls-unit).                         |
+|      | ADC range within 4,000 turns (172  |          | and every slot comes within 5% by  |                                    |
+|      | with [0 1.5; -0.75 0], 295 with    |          | turn 1,281 to 3,568 in those. In   |                                    |
+|      | [-0.25 1.5; -0.75 0]). Release 1.1 |          | one draw one bunch leaves it, as   |                                    |
+|      | skips that sample at the bound and |          | in release 1.1: its first sample   |                                    |
+|      | keeps them in range; the rule of   |          | that is not deferred has alpha     |                                    |
+|      | release 1.3 loses 101 and 200.     |          | near -1.6 and does not grow Q. [0  |                                    |
+|      |                                    |          | 1.5; -0.75 0]: one bunch out in    |                                    |
+|      |                                    |          | one of four draws. The convergence |                                    |
+|      |                                    |          | table keeps its seed-1 figures,    |                                    |
+|      |                                    |          | 646 of 720 runs over seeds 1 to 20 |                                    |
+|      |                                    |          | (567 in release 1.1, no case below |                                    |
+|      |                                    |          | it).                               |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| W3   | The weak-word rule acts only where | medium   | None in the design. Section 6.6    | Text; runs of the review's model   |
-|      | the probe response reaches the     |          | names the responses that the rule  | scripts only.                      |
-|      | floor F in both planes. For [-0.25 |          | does not reach, and the -I/4       |                                    |
-|      | 0.5; -0.5 -0.25] at A = 32 one     |          | example is removed.                |                                    |
-|      | plane responds with 8 LSB, below F |          |                                    |                                    |
-|      | = 16, so the word stalls as in     |          |                                    |                                    |
-|      | release 1.1 (slot 0: 732 alpha     |          |                                    |                                    |
-|      | skips, no update written in 6,000  |          |                                    |                                    |
-|      | turns; 172 of 496 slots not within |          |                                    |                                    |
-|      | 5% at K = 10). The example -I/4 of |          |                                    |                                    |
-|      | section 6.6 also lies outside the  |          |                                    |                                    |
-|      | range of D.                        |          |                                    |                                    |
+| W3   | The weak-word rule acts only where | medium   | Section 6.6 and the interface      | model/test_initial_word.py         |
+|      | the probe response reaches the     |          | description state the amplitude    | test_open_loop_inverted_coupling;  |
+|      | floor F in both planes. For [-0.25 |          | such a response needs, a probe     | +test=prior_inverted.              |
+|      | 0.5; -0.5 -0.25] at A = 32 one     |          | response of F or more in both      |                                    |
+|      | plane responds with 8 LSB, below F |          | planes (A = 64 here), and the      |                                    |
+|      | = 16, so the word stalls as in     |          | counters below it: UPDATES does    |                                    |
+|      | release 1.1 (slot 0: 732 alpha     |          | not count the slot's updates and   |                                    |
+|      | skips, no update written in 6,000  |          | SKIP_ALPHA counts each. A rule     |                                    |
+|      | turns; 172 of 496 slots not within |          | that took a sample with one plane  |                                    |
+|      | 5% at K = 10). The example -I/4 of |          | below F would also take the noise  |                                    |
+|      | section 6.6 also lies outside the  |          | of an empty slot that passes F in  |                                    |
+|      | range of D.                        |          | the other plane (review case E1).  |                                    |
+|      |                                    |          | At A = 64 every slot comes within  |                                    |
+|      |                                    |          | 5% by turn 579 to 666 in four      |                                    |
+|      |                                    |          | draws.                             |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | W4   | Four sentences of sections 6.4 to  | low      | Sentences rewritten.               | Text.                              |
 |      | 6.6 were inexact: the bound of a   |          |                                    |                                    |

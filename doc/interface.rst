@@ -124,6 +124,12 @@ An access to any other offset completes at once with ``pslverr``. In release
 A tap or gain register reads back the value last written, not the lane's
 active set.
 
+``PROBE.A`` must move both planes of a response by at least the floor in use
+where the initial word's ``alpha`` is near 0 for every sign pair, or the slot
+keeps its initial word and only ``SKIP_ALPHA`` counts its updates
+(specification, section 6.6). ``[-0.25 0.5; -0.5 -0.25]`` needs ``A = 64`` at
+the reset ``MOTION_FLOOR``.
+
 The ``TAP`` offsets whose ``j`` is not below ``FIR_TAPS`` count as other
 offsets. A write to ``ID``, ``UPDATES`` or a ``SKIP_`` counter completes without
 error and changes nothing, and a read of ``COMMIT`` returns 0. A write to ``STATUS`` acts only

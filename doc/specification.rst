@@ -366,7 +366,9 @@ reaches the floor in both planes, the alpha test does not skip a weak word,
 and the exponent bound skips it only where the new ``E`` would be below 1
 (section 6.6). An update of a weak word
 whose gain row is nearly orthogonal to the motion writes ``Q`` and keeps
-``D`` (section 6.5, step 7). The probe write changes bits [63:61] only, and
+``D`` (section 6.5, step 7). The initial word with ``M21`` from 1 to 14 is the
+initial word with that many deferred updates (section 6.6), and the engine
+treats it as the initial word. The probe write changes bits [63:61] only, and
 the write-back of an update bits [60:0] only.
 
 After each update the mantissas are normalised so that the largest magnitude
@@ -423,8 +425,9 @@ Step   Computation                                                      Bits
 =====  ===============================================================  ========
 
 The new ``M`` and ``E`` are written back, and the new ``D`` is sent to lane
-``b`` at address ``s``. Where step 7 keeps ``D``, the old ``D`` is sent, and
-the update is written and counted in ``UPDATES`` as any other. The dither
+``b`` at address ``s``. Where step 7 keeps ``D`` or the update is deferred
+(section 6.6), the old ``D`` is sent, and the update is written and counted in
+``UPDATES`` as any other. The dither
 makes the rounding of the matrix step and of the forgetting unbiased. Without it, a correction of ``D`` below half an
 LSB per update is rounded away, and ``D`` stops short of ``B^-1`` by several
 LSBs.
@@ -504,10 +507,18 @@ For ``B = [a b; -b a]``, ``z'Bz = 2a``, and where that is near
 initial word for these responses. The motion test keeps the rule away from
 the noise of an empty slot (see below), since such a sample reaches ``F`` in
 one plane only almost every time. For the same reason the rule does not act
-on a response whose probe response stays below ``F`` in one plane, such as
-``[-0.25 0.5; -0.5 -0.25]`` at ``A = 32`` (8 LSB). Such a slot starts only
-from samples that noise carries over ``F`` in that plane, and may stay at
-its initial word for thousands of turns. The bound at ``E = 1``
+on a response whose probe response stays below ``F`` in one plane. A slot
+therefore starts from the initial word only where, for some sign pair, either
+``|alpha|`` of the initial word is at least ``lambda/2`` and the step does not
+grow ``Q``, or the probe moves both planes by ``F`` or more
+(``A |(B z)_r| >= F`` for both rows). ``[-0.25 0.5; -0.5 -0.25]`` has
+``alpha`` near 0 for every sign pair at ``A = 32`` and moves one plane by
+``A/4``, so it needs ``A = 64`` with ``F = 16``. With a smaller ``A`` the
+slot keeps its initial word, ``UPDATES`` does not count its updates and
+``SKIP_ALPHA`` counts every one of them. Any rule that took such a sample
+with one plane below ``F`` would also take the noise of an empty slot that
+passes ``F`` in the other plane, and so raise the rate of the single noise
+step described below. The bound at ``E = 1``
 lets ``Q`` grow from the initial word by two normalisation steps at most, so
 a run of samples with the same sign pair, which alone would grow ``Q``
 without end, is skipped once ``E`` reaches 1.
@@ -529,15 +540,24 @@ the data outweigh it only as further updates add up, and identification from
 the initial word takes more updates than with the step taken (section
 6.10).
 
-The test does not keep every harmful first step. A first sample with a
-negative ``alpha``, where ``b`` lies at a ratio just above 1/4 to ``phi``,
-is taken, and for some responses it makes a damped loop grow. With
-``B = [0 1.5; -0.6 0]``, ``T(0) = -0.5 I``, the plant of section 6.10 and
-``A = 32``, the bunches of 37 of the 1,984 slots leave the ADC range within
-4,000 turns (101 with the rule of release 1.3, none in release 1.1, which
-skips that sample), and with ``[0 1.5; -0.75 0]`` those of 172. Keeping
-``D`` at every update of a weak word keeps these loops in range, but loses
-33 of the 144 runs of the convergence table, whose starts grow the loop.
+The step of a first sample grows as ``1/|alpha|``, and an ``alpha`` between
+about ``-lambda`` and ``lambda/4`` can take ``D`` to saturation while ``b``
+lies at a ratio above 1/4 to ``phi``, or grow ``Q`` so far that the next
+step does. An update of the initial word with ``alpha`` below ``lambda/4``
+(``den < l >>> 2``, either sign) that would grow ``Q`` (the normalisation
+shifts right), and that the bound lets through, is therefore deferred.
+``D`` is kept, and the word is written back as the initial word with ``M21``
+raised by one, so that the count stays in the word. Where the response has a
+sign pair with a larger ``alpha``, as ``[0 1.5; -0.6 0]`` (``z'Bz`` = +0.9 or
+-0.9, ``alpha`` 2.8 or -0.8), a sample of that pair almost always comes
+within the next 15 and is taken first. Where no sign pair has one, as
+``[-0.25 0.5; -0.5 -0.25]`` at ``A = 64`` (``alpha`` near -1), the 16th such
+sample takes its step, about 128 turns after the first. A negative
+``alpha`` that does not grow ``Q``, as for ``-I`` (``alpha`` near -3), is
+taken at once, because the responses with a negative determinant need it.
+Such a sample can still come first for ``[0 1.5; -0.6 0]`` where noise moves
+``alpha`` from -0.8 to below -1, and it then takes ``D`` far from ``B^-1``
+(section 6.10).
 
 In release 1.0 a slot that has had no bunch since the initialisation sees
 ``phi = 0``, and each update moves ``D`` by the probe until the first right
@@ -716,16 +736,17 @@ diag(1, -1)        saturated  -0.5/-0.25    0.03  10           --   0.878  grows
 
 Every case whose start damps the loop converges with seed 1, and 30 of the
 36 cases converge within 16,000 turns. Over the four seeds 122 of the 144
-runs converge. Of the 17 damped starts, 16 converge with every seed, and
-``coupled, det < 0``, saturated, ``-0.5/-0.5`` with two. Starts that invert
-a plane or over-drive the loop make it grow by 1.2 to 3.5 per turn, and the
-motion reaches the ADC's full scale within a few turns, before the probe can
-identify anything. Thirteen of these 19 cases converge all the same. The
-model keeps each case that does not converge within 16,000 turns as an
-expected failure with its figures. Among them, ``diag(1, -1)``, ``I``,
-``-0.5/-0.25`` meets three samples in a row whose gain row is nearly
-orthogonal to the motion, keeps ``D = I`` while the vertical plane grows, and
-never recovers with seeds 1 and 3.
+runs converge, and over seeds 1 to 20 646 of the 720 (567 in release 1.1,
+with no case below its release 1.1 count). Of the 17 damped starts, 16
+converge with every seed, and ``coupled, det < 0``, saturated, ``-0.5/-0.5``
+with two. Starts that invert a plane or over-drive the loop make it grow by
+1.2 to 3.5 per turn, and the motion reaches the ADC's full scale within a few
+turns, before the probe can identify anything. Thirteen of these 19 cases
+converge all the same. The model keeps each case that does not converge
+within 16,000 turns as an expected failure with its figures. Among them,
+``diag(1, -1)``, ``I``, ``-0.5/-0.25`` meets three samples in a row whose
+gain row is nearly orthogonal to the motion, keeps ``D = I`` while the
+vertical plane grows, and never recovers with seeds 1 and 3.
 
 The same rules are run over every slot of the engine's schedule, with the
 LFSR stepped in every valid cycle as in the engine (section 6.3), in
@@ -736,19 +757,29 @@ slots are given in the following table. ``Last slot within 5%`` is the
 largest over the slots of ``Turns to 5%``, and the noise draws differ in the
 seed offset of every bunch.
 
-=====================  =====  ===========  =====  =====  ===========  ==============  ============
-Response B             d      Taps T(0)    Noise  Draws  Beyond ADC   Last slot       Outside 5%
-                                           (rms)         range        within 5%       at 2,400
-=====================  =====  ===========  =====  =====  ===========  ==============  ============
-``[0 1; -1 0]``        0.6    ``-0.5 I``   2.0    9      0            2,547 to 3,033  2 to 8
-``diag(1, -1)``        0.6    ``-0.3 I``   2.0    4      0            1,920 to 2,595  0 to 1
-By lane pair (below)   0.995  0            1.5    1      0            1,913           0
-=====================  =====  ===========  =====  =====  ===========  ==============  ============
+=============================  =====  ===========  =====  =====  ==========  ==============  ============
+Response B                     d      Taps T(0)    Noise  Draws  Beyond ADC  Last slot       Outside 5%
+                                                   (rms)         range       within 5%       at 2,400
+=============================  =====  ===========  =====  =====  ==========  ==============  ============
+``[0 1; -1 0]``                0.6    ``-0.5 I``   2.0    9      0           2,547 to 3,033  2 to 8
+``diag(1, -1)``                0.6    ``-0.3 I``   2.0    4      0           1,920 to 2,595  0 to 1
+``[0 1.5; -0.6 0]``            0.6    ``-0.5 I``   2.0    8      0 or 1      1,281 to 3,568  0 or 1
+By lane pair (below)           0.995  0            1.5    4      0           1,858 to 1,938  0 or 1
+``[-0.25 0.5; -0.5 -0.25]``    0.995  0            1.5    4      0           579 to 666      0
+=============================  =====  ===========  =====  =====  ==========  ==============  ============
 
-In the last row lanes 0 and 1 have ``B = diag(1, -1)`` and lanes 2 and 3
-``B = [0 1; -1 0]``, and the taps are 0, so the probe alone moves the
-bunch. Both closed-loop starts (``D = I``) damp their loops, and so does
-``D = B^-1``. Identification from the initial word of such responses takes
+In the lane-pair row lanes 0 and 1 have ``B = diag(1, -1)`` and lanes 2 and
+3 ``B = [0 1; -1 0]``, and the taps are 0, so the probe alone moves the
+bunch. The last row runs at ``A = 64``, which that response needs
+(section 6.6); at ``A = 32`` no update of it is written. Every closed-loop
+start (``D = I``) damps its loop, and so does ``D = B^-1``. The last slot
+column gives the draws in which every slot comes within 5%. With
+``[0 1.5; -0.6 0]`` one draw of eight has a bunch beyond the ADC range and
+that slot far from ``B^-1``. Its first sample that is not deferred has
+``alpha`` near -1.6, which does not grow ``Q`` and is taken (section 6.6), and
+release 1.1 loses the same bunch. In one draw of the lane-pair row one slot
+ends at 0.053. With ``[0 1.5; -0.75 0]`` one bunch of the 1,984 leaves the
+range in one of four draws. Identification from the initial word of such responses takes
 about 240 updates for the slowest slot in open loop and up to 380 in closed
 loop, because a kept ``D`` stands for the start value in the samples that
 ``Q`` took (section 6.6).
