@@ -21,8 +21,11 @@ mkdir -p "$BUILD"
 tb/bench_sources.sh > "$BUILD/files.f"
 
 # BENCH_NO_BUILD=1 reuses the last build
+# The root class is split and its large part built at -O0, as in sign-off,
+# since that file at the default -Os takes the better part of an hour
 if [ "${BENCH_NO_BUILD:-0}" != 1 ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
       --top-module tfb_tb -DFUNCTIONAL --timescale 1ns/1ps \
+      --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
       --build-jobs "$THREADS" -Mdir "$BUILD/obj" -o Vtfb_tb \
       -f "$BUILD/files.f" > "$BUILD/build.log" 2>&1; then
   grep -m 20 -E '%Error' "$BUILD/build.log"
