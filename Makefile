@@ -272,7 +272,7 @@ floorplan-check:
 	@test -f checks/floorplan_check.py || { echo "checks/floorplan_check.py is missing"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
-CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check rls-unit xcheck xcheck-bad latency \
+CI_STEPS := signoff-fb-lane signoff-fb-top model-test cases-check rls-unit bench xcheck xcheck-bad latency \
             latency-bad synth-lane synth-top phys-ci route-check route-check-bad early-lane early-top \
             floorplan-check floorplan-rules-bad clock-layers utilization-bad scan-shift-lane-spares scan-shift-spares scan-shift-bad \
             scan-shift-spares-bad flat-timing-finished flat-timing-bad idle-power idle-power-bad coupling-spares \
