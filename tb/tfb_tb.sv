@@ -574,13 +574,14 @@ module tfb_tb;
 
   // Each bunch moves by x(n+1) = a x(n) + B u(n) + v per turn, where u(n)
   // is the kick applied to it in turn n, v is Gaussian noise in LSBs and
-  // the decay a is 1.0 unless a run damps the plant
+  // the decay a is 1.0 unless a run damps the plant. Positions are held in
+  // whole LSBs, so a x(n) + B u(n) is rounded to the nearest LSB each turn.
   bit  plant_on       = 1'b0;
   real plant_rms      = 1.5;
   real plant_decay    = 1.0;
   int  plant_clipped  = 0;
   int  plant_position [LANES][SLOTS][2];
-  int  plant_response [LANES][2][2];
+  real plant_response [LANES][2][2];
   int  rec_bunch      [RING];
 
   initial for (int index = 0; index < RING; index++) rec_bunch[index] = -1;
@@ -613,14 +614,15 @@ module tfb_tb;
   endfunction
 
   function automatic void plant_step(int slot, logic [95:0] kicks);
-    int kick [2];
+    int  kick [2];
+    real moved;
     for (int lane = 0; lane < LANES; lane++) begin
       kick[0] = bus_value(kicks, lane, 0);
       kick[1] = bus_value(kicks, lane, 1);
       for (int row = 0; row < 2; row++) begin
-        if (plant_decay != 1.0) plant_position[lane][slot][row] = nearest(plant_decay * plant_position[lane][slot][row]);
-        plant_position[lane][slot][row] += plant_response[lane][row][0] * kick[0]
-                                         + plant_response[lane][row][1] * kick[1] + gaussian_lsb(plant_rms);
+        moved = plant_decay * plant_position[lane][slot][row] + plant_response[lane][row][0] * kick[0]
+              + plant_response[lane][row][1] * kick[1];
+        plant_position[lane][slot][row] = nearest(moved) + gaussian_lsb(plant_rms);
       end
     end
   endfunction
@@ -4565,12 +4567,12 @@ module tfb_tb;
 
   // z'Bz = 0 for every sign pair with B = diag(1, -1) in lanes 0 and 1 and
   // B = [0 1; -1 0] in lanes 2 and 3
-  localparam int PRIOR_RESPONSE [LANES][2][2] = '{
-    '{'{1, 0}, '{0, -1}}, '{'{1, 0}, '{0, -1}}, '{'{0, 1}, '{-1, 0}}, '{'{0, 1}, '{-1, 0}}
+  localparam real PRIOR_RESPONSE [LANES][2][2] = '{
+    '{'{1.0, 0.0}, '{0.0, -1.0}}, '{'{1.0, 0.0}, '{0.0, -1.0}}, '{'{0.0, 1.0}, '{-1.0, 0.0}}, '{'{0.0, 1.0}, '{-1.0, 0.0}}
   };
 
   // Largest entry of D B - I, with D in Q2.10 as measured
-  function automatic real prior_error(int lane, int slot, int response [2][2]);
+  function automatic real prior_error(int lane, int slot, real response [2][2]);
     real worst;
     real entry;
     worst = 0.0;
@@ -4578,7 +4580,7 @@ module tfb_tb;
       for (int col = 0; col < 2; col++) begin
         entry = (row == col) ? -1.0 : 0.0;
         for (int inner = 0; inner < 2; inner++) begin
-          entry += real'(signed12(measured[lane][slot][inner][12 * row +: 12]) * response[inner][col]) / 1024.0;
+          entry += signed12(measured[lane][slot][inner][12 * row +: 12]) * response[inner][col] / 1024.0;
         end
         if (entry < 0.0) entry = -entry;
         if (entry > worst) worst = entry;
@@ -4721,7 +4723,7 @@ module tfb_tb;
   localparam int  CLOSED_TURNS = 60;
   localparam real CLOSED_MEAN  = 0.75;
 
-  localparam int CLOSED_RESPONSE [2][2] = '{'{1, 0}, '{0, -1}};
+  localparam real CLOSED_RESPONSE [2][2] = '{'{1.0, 0.0}, '{0.0, -1.0}};
 
   // The kick limit folds -2048 onto -2047, so the measured kick shows a
   // saturated entry as 2047 or -2047
