@@ -4838,6 +4838,267 @@ module tfb_tb;
   endtask
 
   // ==========================================================================
+  // Identification from the initial word over every slot
+  // ==========================================================================
+
+  // Every bunch from rest on a plant of one response in every lane
+  function automatic void plant_from_rest(real response [2][2], real decay, real rms);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        plant_position[lane][slot][0] = 0;
+        plant_position[lane][slot][1] = 0;
+      end
+      plant_response[lane] = response;
+    end
+    plant_decay   = decay;
+    plant_rms     = rms;
+    plant_clipped = 0;
+    plant_on      = 1'b1;
+    source        = SOURCE_PLANT;
+    markers_on    = 1'b1;
+  endfunction
+
+  // Largest entry of D B - I over the measured slots, its mean, the slots
+  // within a bound and the slots with an entry at saturation
+  function automatic void slot_figures(real response [2][2], real bound, output real worst, output real mean,
+                                       output int near_count, output int saturated_slots);
+    real error;
+    real total;
+    worst           = 0.0;
+    total           = 0.0;
+    near_count      = 0;
+    saturated_slots = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        error = prior_error(lane, slot, response);
+        total += error;
+        if (error > worst) worst = error;
+        if (error <= bound) near_count++;
+        if (saturated_entries(lane, slot) > 0) saturated_slots++;
+      end
+    end
+    mean = total / (LANES * SLOTS);
+  endfunction
+
+  function automatic int matrices_off_unit();
+    int count;
+    int entry;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int col = 0; col < 2; col++) begin
+          for (int row = 0; row < 2; row++) begin
+            entry = signed12(measured[lane][slot][col][12 * row +: 12]);
+            if (entry != (row == col ? 1024 : 0)) begin
+              count++;
+              if (count <= 4) note($sformatf("lane %0d slot %0d: D[%0d][%0d] = %0d", lane, slot, row, col, entry));
+            end
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic diagonal_taps(int tap);
+    int taps [16];
+    for (int index = 0; index < 16; index++) taps[index] = 0;
+    taps[0] = tap;
+    taps[3] = tap;
+    write_taps(taps);
+    commit_taps();
+  endtask
+
+  task automatic prior_setup(int tap);
+    for (int lane = 0; lane < LANES; lane++) write_gain(lane, 16384, 16384);
+    write_kick_limit(2047, 2047);
+    diagonal_taps(tap);
+    write_probe(PRIOR_PROBE);
+    reg_write(ADDR_FORGET, 32'(PRIOR_FORGET));
+    write_floor(PRIOR_FLOOR);
+  endtask
+
+  // ==========================================================================
+  // Unequal coupling in closed loop
+  // ==========================================================================
+
+  localparam int  UNEQUAL_TAP     = -8192;
+  localparam int  UNEQUAL_TURNS   = 300;
+  localparam real UNEQUAL_LARGEST = 0.5;
+  localparam real UNEQUAL_MEAN    = 0.08;
+
+  localparam real UNEQUAL_RESPONSE [2][2] = '{'{0.0, 1.5}, '{-0.6, 0.0}};
+
+  // A first sample from the initial word whose alpha is slightly negative
+  // passes the gain test here and would take D far from B^-1, so the engine
+  // defers it. For this run the reference model gives, at turn 300, a mean
+  // largest entry of D B - I of 0.042, the largest 0.138, no entry of D at
+  // saturation and every bunch in range. With the deferral removed it
+  // gives 32 bunches out of range, 10 slots with an entry at saturation and
+  // a largest entry of 3.0.
+  task automatic test_prior_unequal();
+    counts_t counts_start;
+    counts_t counts_end;
+    real     worst;
+    real     mean;
+    int      near_count;
+    int      saturated_slots;
+    longint  written;
+
+    watchdog_cycles = (UNEQUAL_TURNS + 32) * SLOTS;
+    power_up();
+    probe_fir_taps();
+    prior_setup(UNEQUAL_TAP);
+    plant_from_rest(UNEQUAL_RESPONSE, CLOSED_DECAY, CLOSED_RMS);
+    wait_aligned();
+    read_counts(counts_start);
+
+    phase($sformatf("CTRL = 3, closed loop from the initial word for %0d turns", UNEQUAL_TURNS));
+    ctrl_write(1'b1, 1'b1);
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + UNEQUAL_TURNS);
+
+    // Measurement
+    ctrl_write(1'b1, 1'b0);
+    write_probe(0);
+    measure_matrices();
+    read_counts(counts_end);
+    note($sformatf("after %0d turns:%s", UNEQUAL_TURNS, counts_text(counts_end)));
+    note($sformatf("plant samples outside the ADC range: %0d", plant_clipped));
+    if (plant_clipped != 0) fail($sformatf("prior unequal: %0d plant samples left the ADC range", plant_clipped));
+
+    slot_figures(UNEQUAL_RESPONSE, PRIOR_WITHIN, worst, mean, near_count, saturated_slots);
+    note($sformatf("D B - I: %0d of %0d slots within %0.2f, mean of the largest entry %0.4f, largest %0.4f",
+                   near_count, LANES * SLOTS, PRIOR_WITHIN, mean, worst));
+    note($sformatf("slots with an entry of D at saturation: %0d", saturated_slots));
+    if (saturated_slots != 0) fail($sformatf("prior unequal: %0d slots hold an entry of D at saturation", saturated_slots));
+    if (worst >= UNEQUAL_LARGEST) fail($sformatf("prior unequal: a slot's D B - I has an entry of %0.4f", worst));
+    if (mean >= UNEQUAL_MEAN) begin
+      fail($sformatf("prior unequal: the largest entry of D B - I averages %0.4f over the slots, not below %0.2f",
+                     mean, UNEQUAL_MEAN));
+    end
+
+    written = counter_growth(counts_start, counts_end, 0);
+    note($sformatf("UPDATES grew by %0d", written));
+    if (written < LANES * SLOTS) begin
+      fail($sformatf("prior unequal: UPDATES grew by %0d, fewer than one update a slot", written));
+    end
+  endtask
+
+  // ==========================================================================
+  // Inverted coupling in open loop
+  // ==========================================================================
+
+  localparam real INVERTED_DECAY       = 0.995;
+  localparam real INVERTED_RMS         = 1.5;
+  localparam int  INVERTED_QUIET_TURNS = 100;
+  localparam int  INVERTED_PROBE       = 64;
+  localparam int  INVERTED_TURNS       = 800;
+  localparam real INVERTED_LARGEST     = 0.10;
+  localparam real INVERTED_MEAN        = 0.03;
+
+  // At A = 32 the reference model skips 24,541 of 24,552 judged updates at
+  // the alpha test and 11 at the bound, where noise carries |alpha| over
+  // lambda/2, so one in 500 may pass the alpha test.
+  localparam int  INVERTED_OTHER_SHARE = 500;
+
+  localparam real INVERTED_RESPONSE [2][2] = '{'{-0.25, 0.5}, '{-0.5, -0.25}};
+
+  // B z moves one plane by A/4 for every sign pair, and z'Bz = -0.5 puts
+  // alpha near 0 for the initial word at A = 32. The weak-word rule needs
+  // the floor in both planes, which A/4 = 8 misses, so nothing is written.
+  // At A = 64 the rule starts every slot. The reference model gives, from
+  // the PROBE write, a largest entry of D B - I of 0.149 at turn 400, 0.057
+  // at 600, and 0.041 at 800 with a mean of 0.014.
+  task automatic test_prior_inverted();
+    counts_t counts_start;
+    counts_t counts_quiet;
+    counts_t counts_resume;
+    counts_t counts_end;
+    longint  judged;
+    longint  alpha;
+    real     worst;
+    real     mean;
+    int      near_count;
+    int      saturated_slots;
+    int      off_unit;
+
+    watchdog_cycles = (INVERTED_QUIET_TURNS + INVERTED_TURNS + 48) * SLOTS;
+    power_up();
+    probe_fir_taps();
+    prior_setup(0);
+    plant_from_rest(INVERTED_RESPONSE, INVERTED_DECAY, INVERTED_RMS);
+    wait_aligned();
+    read_counts(counts_start);
+
+    phase($sformatf("CTRL = 3, open loop at PROBE.A = %0d for %0d turns", PRIOR_PROBE, INVERTED_QUIET_TURNS));
+    ctrl_write(1'b1, 1'b1);
+    wait_valid_and_turn();
+    wait_turn(mdl_turn + INVERTED_QUIET_TURNS - 1);
+    ctrl_write(1'b1, 1'b0);
+    wait_cycles(200);
+    read_counts(counts_quiet);
+    note($sformatf("after %0d turns at PROBE.A = %0d:%s", INVERTED_QUIET_TURNS, PRIOR_PROBE, counts_text(counts_quiet)));
+
+    // Updates judged on their data, as in prior_response
+    judged = counter_growth(counts_start, counts_quiet, 0) + counter_growth(counts_start, counts_quiet, 1 + SKIP_ALPHA)
+           + counter_growth(counts_start, counts_quiet, 1 + SKIP_MOTION)
+           + counter_growth(counts_start, counts_quiet, 1 + SKIP_BOUND);
+    alpha  = counter_growth(counts_start, counts_quiet, 1 + SKIP_ALPHA);
+    note($sformatf("%0d updates judged on their data, %0d skipped at the alpha test", judged, alpha));
+    if (judged < (INVERTED_QUIET_TURNS - 1) * UPDATES_A_TURN || judged > INVERTED_QUIET_TURNS * UPDATES_A_TURN) begin
+      fail($sformatf("prior inverted: %0d updates judged on their data, expected %0d to %0d", judged,
+                     (INVERTED_QUIET_TURNS - 1) * UPDATES_A_TURN, INVERTED_QUIET_TURNS * UPDATES_A_TURN));
+    end
+    expect_growth(counts_start, counts_quiet, 1 + SKIP_FLAG, UPDATES_A_TURN - 1, UPDATES_A_TURN + 1, "first valid turn");
+    expect_still(counts_start, counts_quiet, 0, "PROBE.A = 32");
+    if ((judged - alpha) * INVERTED_OTHER_SHARE > judged) begin
+      fail($sformatf("prior inverted: %0d of %0d updates judged on their data passed the alpha test", judged - alpha,
+                     judged));
+    end
+
+    write_probe(0);
+    measure_matrices();
+    off_unit = matrices_off_unit();
+    note($sformatf("entries of D off the identity after PROBE.A = %0d: %0d", PRIOR_PROBE, off_unit));
+    if (off_unit != 0) fail($sformatf("prior inverted: %0d entries of D left the identity at PROBE.A = 32", off_unit));
+
+    // Zero taps take effect at the next turn, before the plant resumes
+    // where it stopped
+    diagonal_taps(0);
+    wait_turn(mdl_turn + 2);
+    plant_on = 1'b1;
+    source   = SOURCE_PLANT;
+    wait_turn(mdl_turn + 2);
+    read_counts(counts_resume);
+
+    phase($sformatf("PROBE.A = %0d for %0d turns", INVERTED_PROBE, INVERTED_TURNS));
+    write_probe(INVERTED_PROBE);
+    ctrl_write(1'b1, 1'b1);
+    wait_turn(mdl_turn + INVERTED_TURNS);
+    ctrl_write(1'b1, 1'b0);
+    write_probe(0);
+    measure_matrices();
+    read_counts(counts_end);
+    note($sformatf("after %0d turns at PROBE.A = %0d:%s", INVERTED_TURNS, INVERTED_PROBE, counts_text(counts_end)));
+    note($sformatf("UPDATES grew by %0d", counter_growth(counts_resume, counts_end, 0)));
+    note($sformatf("plant samples outside the ADC range: %0d", plant_clipped));
+    if (plant_clipped != 0) fail($sformatf("prior inverted: %0d plant samples left the ADC range", plant_clipped));
+
+    slot_figures(INVERTED_RESPONSE, INVERTED_LARGEST, worst, mean, near_count, saturated_slots);
+    note($sformatf("D B - I: %0d of %0d slots within %0.2f, mean of the largest entry %0.4f, largest %0.4f",
+                   near_count, LANES * SLOTS, INVERTED_LARGEST, mean, worst));
+    if (near_count != LANES * SLOTS) begin
+      fail($sformatf("prior inverted: %0d of %0d slots have D within %0.2f of B^-1, largest entry %0.4f", near_count,
+                     LANES * SLOTS, INVERTED_LARGEST, worst));
+    end
+    if (mean >= INVERTED_MEAN) begin
+      fail($sformatf("prior inverted: the largest entry of D B - I averages %0.4f over the slots, not below %0.2f",
+                     mean, INVERTED_MEAN));
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4938,6 +5199,14 @@ module tfb_tb;
       "prior_closed_loop": begin
         covers("none directly (identification from the initial word in closed loop, D kept in range)");
         test_prior_closed_loop();
+      end
+      "prior_unequal": begin
+        covers("W2 (B = [0 1.5; -0.6 0] in closed loop from the initial word, every bunch in range)");
+        test_prior_unequal();
+      end
+      "prior_inverted": begin
+        covers("W3 (B = [-0.25 0.5; -0.5 -0.25] in open loop, stalled at A = 32, identified at A = 64)");
+        test_prior_inverted();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
