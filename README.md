@@ -253,8 +253,14 @@ Open and weak points:
 * The bench's `motion_floor` run fits its LFSR state to the probe signs
   that the DAC shows, because its own count of LFSR steps comes out 3 short
   of the engine's in that run; the cause was not found. The bounds of
-  `prior_response` and `prior_closed_loop` are statistical, taken from the
-  model's figures with margin.
+  `prior_response`, `prior_closed_loop`, `prior_unequal` and
+  `prior_inverted` are statistical, taken from the model's figures with
+  margin.
+* The bench run `prior_unequal` (review case W2 over every slot) fails
+  with the bench's seed 1, because two plant samples leave the ADC range.
+  Over seeds 1 to 16 it fails six times, with 1 to 253 samples out of
+  range or one slot left far from `B^-1`, and the model's noise draws 2
+  and 6 of the same case each lose a bunch too.
 * The RLS drain figure of specification section 6.7 after the write-back
   moved to edge 43 was derived from the RTL, not simulated again.
 * The unit benches in `tests/unit/` run by hand, outside CI.
