@@ -1377,21 +1377,21 @@ and is set ``dont_touch``. Outputs are left open.
 The top adds three larger sets beside the RLS engine, sized to carry the
 fix of review case E1 that the sizing trial found (section 12.5). The
 counts of both levels are listed below, from the spare stages of the
-release 1.5 layout (record of the release 1.5 run). The lane's layout is
-that of release 1.3.
+release 1.6 layout (record of the release 1.6 run). The lane's layout is
+that of release 1.3. Logic cells are the standard cells other than fillers.
 
 ==========================  ===========  ===========
 Figure                      tfb_lane     tfb_top
 ==========================  ===========  ===========
-Logic cells before          21,157       56,475
+Logic cells before          21,157       58,177
 Clusters of twelve          35           96
 Spares in clusters          420          1,152
 Spares beside the RLS       --           226
 Spares in all               420 (2.0%)   1,378 (2.4%)
 Tie cells                   140          468
-Utilization before          63.88%       69.34%
-Utilization after           65.53%       71.08%
-Largest distance            180.2 um     188.6 um
+Utilization before          63.88%       71.10%
+Utilization after           65.53%       72.86%
+Largest distance            180.2 um     169.7 um
 ==========================  ===========  ===========
 
 Utilization is standard-cell area over the core less the macros and their

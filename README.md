@@ -95,64 +95,42 @@ overall FAIL, 3 failed and 0 open of 18 steps
 (`VIEWS CHECK PASS: every group within 20 ps of sign-off`).
 `signoff/pending` is empty.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the engine, bench and model of release 1.4 with two of the
-top's own checks closed, in a new run of the top; the lane's layout is that
-of release 1.4, byte for byte (`runs/layout-1.5.rst`).
+Release 1.6 changes the RLS engine's first updates from the initial
+covariance word (specification, sections 6.4 to 6.6;
+`runs/initial-word-deferral.rst`). An update of the initial word whose
+alpha is below lambda/4 and whose `Q` would grow is deferred: `D` is kept,
+and the word is written back as the initial word with the count of deferred
+updates in `M21`, up to 15. A response with a sign pair of larger alpha, as
+`[0 1.5; -0.6 0]` (review case W2), has such a sample taken first; a
+response without one starts at the 16th. The step that the gain test let
+through, a negative alpha just above -1, no longer saturates `D` in the
+model's closed-loop W2 case: no bunch leaves the ADC range in seven of
+eight noise draws (37 of 1,984 bunches in release 1.5), and in the eighth
+one bunch does, as in release 1.1. The cases of release 1.5 keep their
+figures: the pure coupling, `diag(1, -1)` and open-loop slot sweeps and the
+convergence table over seeds 1 to 4 are unchanged, and 646 of the 720
+table runs over seeds 1 to 20 converge (567 in release 1.1, with no case
+below it).
 
-* The routing stage of the top moves the guides of the trunk and tree nets
-  to Metal5 and TopMetal1 after global routing: each run outside a pin's
-  gcell goes to Metal5 across and TopMetal1 upright, three gcells wide for
-  the double-width rule, and each pin's gcell gets the via stack. Detailed
-  routing of the top stops at TopMetal1, which leaves TopMetal2 to the
-  grid. The global router's clock layer range binds only clock nets that
-  reach no register, which left only 51.5% of the wire on those layers
-  before. Now 91.4% of the trunk and tree wire lies on Metal5 and
-  TopMetal1 (at least 90% asked), with every clock target met.
-* The product `(|b_h| + |b_v|) max(|phi_h|, |phi_v|)` of the weak word's
-  gain test is kept as a net of its own in `top_rls`. Synthesis had merged
-  it into the compare, and the proof of the finished top against the RTL
-  left that register undecided after 3,600 s. The finished top is now
-  proved equal to the RTL in under a minute (40 s in the release run).
-  Function and pipeline are unchanged.
+`[-0.25 0.5; -0.5 -0.25]` at `A = 32` still writes no update, because the
+probe moves one plane by 8 LSB, below the motion floor; any rule that took
+such a sample would also take an empty slot's noise that passes the floor in
+the other plane (review case E1). The specification and the interface
+description now state the amplitude that such a response needs (`A = 64`
+here) and what the counters show below it. At `A = 64` every slot comes
+within 5% of `B^-1` by turn 579 to 666 in four draws.
 
-Trials of the gain test after release 1.4 are in `runs/weak-word-step.rst`
-(section 5). The seed-1 table case that release 1.4 lost converged in
-release 1.3 only through the first update from the initial word, the step
-that release 1.4 holds: a test loose enough to take it puts bunches of the
-closed-loop cases beyond the ADC range again. A test stricter than 1/4
-reduces review case W2 (37 bunches beyond the range; 10 at 0.35, none at
-1/2) but loses runs that converge in release 1.1. Neither was changed.
-
-## Release 1.4
-
-Release 1.4 repaired the identification of the RLS engine from its initial
-covariance word (`runs/weak-word-step.rst`, specification sections 6.4 to
-6.6). For a response with `z'Bz = 0` (an inverted plane, a pure cross-plane
-coupling) the first updates from the initial word moved `D` along `z'` by
-about `(A/16)(I - D B) z z'`, which leaves `D phi` unchanged, saturates `D`
-and in closed loop drove damped loops out of the ADC range. An update of a
-weak word (`E` of 3 or less) keeps `D`, and writes `Q`, where
-`4|b'phi| < (|b_h| + |b_v|) max(|phi_h|, |phi_v|)`, and the weak word's
-bound is `E = 1`. Over every slot of the engine's schedule
-(`model/slot_sweep.py`), with the damped plant `x(n+1) = 0.6 x(n) + B u(n)
-+ v` and `D = I`, no bunch leaves the ADC range in nine noise draws of
-`[0 1; -1 0]` with `T(0) = -0.5 I`, where every slot comes within 5% of
-`B^-1` by turn 2,547 to 3,033, nor in four of `diag(1, -1)` with
-`T(0) = -0.3 I`, by turn 1,920 to 2,595 (release 1.3: one or two bunches in
-four of the nine draws, 53 to 77 in every draw of the second case).
-Open-loop identification brings the last slot within 5% at turn 1,913,
-about 240 updates (1,471 in release 1.3); the figure of 16 to 22 updates
-given for release 1.3 came from a test that did not step the LFSR as the
-engine does. The convergence table has 30 of 36 cases within 16,000 turns
-with seed 1 (31 in release 1.3) and 122 of 144 runs converging over seeds 1
-to 4 (121 in release 1.3, 108 in release 1.1), every run that converges in
-release 1.1 among them. The model's test `model/test_initial_word.py` and
-the bench run `prior_closed_loop` fail on the release 1.3 engine. The tree
-stage of the top also places each gate's enable register beside the gate
-before the trees are built, which keeps the ADC gate's register off a long
-leaf (162 ps of clock slew at the typical corner before, 150 allowed).
+The engine carries the old `D` to stage 26 and reloads the lane's matrix
+register with it for a deferred update (49,889 cells in synthesis with the
+lane views, 48,964 in release 1.5). The top's placement holds the
+synchronizers' first-stage nets during global placement, since the placer
+had buffered one and the scan stitch needs the second stage as its direct
+load. The lane is unchanged. New tests: the bench runs `prior_unequal` and
+`prior_inverted` over all 1,984 slots, the model's slot sweeps of both
+cases and the deferral's limit, and the RLS unit bench, now `make
+rls-unit` in CI, with initial words that carry a count.
 
 ## RTL freeze and the probe engine
 
@@ -169,6 +147,16 @@ its band at 65.4% of its free area against 63.3%, inside the same outline
 (`runs/probe-engine.rst`).
 
 ## Earlier releases
+
+Release 1.5 (layout from commit 03137c5, whose top record was renewed at
+a2c8b06) put the top's trunk and tree on Metal5 and TopMetal1 by moving
+their guides after global routing (91.4% of their wire), and kept the gain
+test's product as a net so that the finished top is proved equal to the RTL
+(`runs/layout-1.5.rst`, `runs/release-1.5.rst`). Release 1.4 (layout from
+commit 362e135) added the gain test of a weak word (specification, section
+6.5, step 7) for responses with `z'Bz = 0`, whose first steps from the
+initial word had saturated `D` and driven damped loops out of the ADC range
+(`runs/weak-word-step.rst`, `runs/release-1.4.rst`).
 
 Release 1.2 added spare cells to both levels and repaired the coupling on
 control nets, as scripted stages on the routed release 1.0 lane and
@@ -190,11 +178,10 @@ clock rule and added the route check; both levels passed the sign-off
 `signoff/tfb_top_eco.toml`) and the release 1.2 configurations with their
 frozen tables (`signoff/tfb_lane_spares.toml`, `signoff/tfb_top_spares.toml`)
 stay in the tree but out of the build and CI; they, `make signoff-1.1` and
-those releases' hand-off views run at commit 14c8e3b. Release 1.4 (layout
-from commit 362e135) passed the sign-off at both levels, the top in a run
-of its own after the release run's top failed the bench's run count, with
-the clock layers at 51.5% and the top's own equivalence proof undecided
-(`runs/release-1.4.rst`).
+those releases' hand-off views run at commit 14c8e3b. Release 1.4 passed
+the sign-off at both levels, the top in a run of its own after the release
+run's top failed the bench's run count. The hand-off views of releases 1.3,
+1.4 and 1.5 are made at commits 0ac5efe, bd22113 and 7591b23.
 
 ## Closed, open and weak points
 
@@ -217,22 +204,21 @@ with their model and bench tests.
 
 Open and weak points:
 
-* The gain test does not keep every harmful first step from the initial
-  word (review case W2, high). A first sample with a negative alpha and a
-  gain ratio just above 1/4 is taken: with `B = [0 1.5; -0.6 0]` and
-  `T(0) = -0.5 I`, which `D = I` and `D = B^-1` both damp, 37 of 1,984
-  bunches leave the ADC range (101 in release 1.3, none in release 1.1),
-  and 172 with `[0 1.5; -0.75 0]`. Keeping `D` at every weak update cures
-  these but loses 33 of the 144 table runs, and a stricter test (10
-  bunches at 0.35, none at 1/2) loses one or two runs that converge in
-  release 1.1. The model keeps the case as a strict expected failure.
-* The weak-word rule does not reach a response whose probe response stays
-  below the motion floor in one plane, such as `[-0.25 0.5; -0.5 -0.25]` at
-  `A = 32`, which can stay at its initial word for thousands of turns
-  (review case W3). With `B = [1 0.6; 0.6 1]` the floor skips one sign
-  pair's samples and no slot converges, and at `A = 16` an empty slot's 2
-  LSB rms of noise moves `D` to saturation (W5); both hold in release 1.3
-  too.
+* Review case W2 is not closed in every noise draw. With
+  `B = [0 1.5; -0.6 0]` and `T(0) = -0.5 I` one bunch of 1,984 leaves the
+  ADC range in one of eight draws of the model: its first sample that is not
+  deferred has an alpha near -1.6, which does not grow `Q`, and is taken
+  (release 1.1 loses the same bunch). Deferring such samples too keeps it
+  in range but delays `-I` from a saturated start and loses table runs that
+  converge in release 1.1. With `[0 1.5; -0.75 0]` one bunch leaves the
+  range in one of four draws.
+* A response whose probe response stays below the motion floor in one plane
+  for every sign pair, such as `[-0.25 0.5; -0.5 -0.25]` at `A = 32`, is
+  not identified from the initial word; it needs `A = 64` (review case W3,
+  specification section 6.6). With `B = [1 0.6; 0.6 1]` the floor skips one
+  sign pair's samples and no slot converges, and at `A = 16` an empty
+  slot's 2 LSB rms of noise moves `D` to saturation (W5); both hold since
+  release 1.3.
 * Identification from the initial word is slower than in release 1.3 in
   open loop (1,913 turns for the last slot against 1,471), and one seed-1
   case of the convergence table that release 1.3 brought within 5%
@@ -256,14 +242,17 @@ Open and weak points:
   `prior_response`, `prior_closed_loop`, `prior_unequal` and
   `prior_inverted` are statistical, taken from the model's figures with
   margin.
-* The bench run `prior_unequal` (review case W2 over every slot) fails
-  with the bench's seed 1, because two plant samples leave the ADC range.
-  Over seeds 1 to 16 it fails six times, with 1 to 253 samples out of
-  range or one slot left far from `B^-1`, and the model's noise draws 2
-  and 6 of the same case each lose a bunch too.
+* The bench run `prior_unequal` (review case W2 over every slot) covers
+  300 turns, not the 4,000 of the model's sweep. On the release 1.6 engine
+  it passes with the bench's seeds 1 to 16 (no plant sample beyond the ADC
+  range, largest entry of `|D B - I|` 0.12 to 0.23); on the release 1.5
+  engine it fails with every seed. `prior_inverted` passes on the release
+  1.5 engine too, since case W3 is met by the stated amplitude, not by a
+  change of the engine.
 * The RLS drain figure of specification section 6.7 after the write-back
   moved to edge 43 was derived from the RTL, not simulated again.
-* The unit benches in `tests/unit/` run by hand, outside CI.
+* The unit benches `lane_tb`, `apb_tb` and `merge_tb` in `tests/unit/` run
+  by hand, outside CI; `rls_tb` runs in CI as `make rls-unit`.
 * The sign-off's `rtl` check is not a full proof; some compare points rest
   on random cycles. The project's own equivalence runs prove the netlists
   equal to the RTL.
@@ -289,7 +278,10 @@ Open and weak points:
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 command on sources and bench at both levels (with coverage and mutants),
-the model's tests and a check that the bench vectors are current, the
+the model's tests and a check that the bench vectors are current, the RLS
+unit bench against the model's update vectors, every run of the top-level
+bench (`make bench`, with the long runs over every slot that the sign-off
+bench leaves out), the
 four-state and latency checks, synthesis, the layout flow of both levels
 through detailed routing and the spare stage to GDS, the route check,
 early sign-off of the placed layouts, the floorplan, scan, enable and
