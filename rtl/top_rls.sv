@@ -47,8 +47,16 @@ module top_rls (
     CAUSE_FLAG,
     CAUSE_ALPHA,
     CAUSE_BOUND,
-    CAUSE_MOTION
+    CAUSE_MOTION,
+    CAUSE_DEFER
   } cause_t;
+
+  // From stage 9 to 26 CAUSE_DEFER marks an update of the initial word with
+  // alpha below lambda/4, and from stage 27 one that is deferred. Both are
+  // carried on as updates that are not skipped.
+  function automatic logic live(input cause_t value);
+    return value == CAUSE_NONE || value == CAUSE_DEFER;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Arithmetic helpers
@@ -246,6 +254,8 @@ module top_rls (
   logic                  motion_low;
   logic                  alpha_low;
   logic                  bound_low;
+  logic                  defer_candidate_8;
+  logic                  grew26;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,8 +283,12 @@ module top_rls (
       cause[5] <= CAUSE_MOTION;
     if (cause[8] == CAUSE_NONE && alpha_low)
       cause[9] <= CAUSE_ALPHA;
-    if (cause[26] == CAUSE_NONE && bound_low)
+    else if (cause[8] == CAUSE_NONE && defer_candidate_8)
+      cause[9] <= CAUSE_DEFER;
+    if (live(cause[26]) && bound_low)
       cause[27] <= CAUSE_BOUND;
+    else if (cause[26] == CAUSE_DEFER && !grew26)
+      cause[27] <= CAUSE_NONE;
   end
 
   // --------------------------------------------------------------------------
@@ -283,7 +297,7 @@ module top_rls (
 
   logic signed [12:0] phi_h_pipe     [1:17];
   logic signed [12:0] phi_v_pipe     [1:17];
-  logic [47:0]        matrix_pipe    [1:26];
+  logic [47:0]        matrix_pipe    [1:21];
   logic [3:0]         forget_pipe    [1:23];
   logic [7:0]         amplitude_pipe [1:18];
   logic [15:0]        dither_pipe    [1:23];
@@ -299,7 +313,7 @@ module top_rls (
       phi_h_pipe[stage] <= phi_h_pipe[stage-1];
       phi_v_pipe[stage] <= phi_v_pipe[stage-1];
     end
-    for (int stage = 2; stage <= 26; stage++)
+    for (int stage = 2; stage <= 21; stage++)
       matrix_pipe[stage] <= matrix_pipe[stage-1];
     for (int stage = 2; stage <= 23; stage++) begin
       forget_pipe[stage] <= forget_pipe[stage-1];
@@ -391,17 +405,6 @@ module top_rls (
       sign_pipe[stage] <= sign_pipe[stage-1];
   end
 
-  // The initial word, with a count below 15 of its deferred updates in M21
-  logic initial_pipe [6:8];
-
-  always_ff @(posedge clk) begin
-    initial_pipe[6] <= (exponent_pipe[5] == 5'd3) && (mantissa_pipe[5][13:0] == 14'd4096)
-                       && (mantissa_pipe[5][27:14] == 14'd0) && (mantissa_pipe[5][41:32] == 10'd0)
-                       && (mantissa_pipe[5][31:28] != 4'd15) && (mantissa_pipe[5][55:42] == 14'd4096);
-    initial_pipe[7] <= initial_pipe[6];
-    initial_pipe[8] <= initial_pipe[7];
-  end
-
   logic signed [28:0] product_h6;
   logic signed [28:0] product_v6;
   logic [16:0]        span6;
@@ -457,12 +460,12 @@ module top_rls (
 
   logic [43:0] den_abs8;
   logic        den_sign_pipe [8:17];
-  logic        defer_pipe    [9:26];
   logic [3:0]  count_pipe    [23:26];
   logic [5:0]  scale_8;
   logic [43:0] half_8;
   logic        below_half_8;
   logic        below_quarter_8;
+  logic        initial_8;
   logic        weak_8;
   logic [43:0] den_used8;
 
@@ -471,9 +474,6 @@ module top_rls (
     den_sign_pipe[8] <= den7[44];
     for (int stage = 9; stage <= 17; stage++)
       den_sign_pipe[stage] <= den_sign_pipe[stage-1];
-    defer_pipe[9] <= initial_pipe[8] & (den_sign_pipe[8] | below_quarter_8);
-    for (int stage = 10; stage <= 26; stage++)
-      defer_pipe[stage] <= defer_pipe[stage-1];
     count_pipe[23] <= mantissa_pipe[22][31:28] + 4'd1;
     for (int stage = 24; stage <= 26; stage++)
       count_pipe[stage] <= count_pipe[stage-1];
@@ -487,7 +487,14 @@ module top_rls (
   assign scale_8         = 6'(exponent_pipe[8]) + 6'd13;
   assign half_8          = forgetting_term(scale_8, forget_pipe[8]) >> 1;
   assign below_half_8    = den_abs8 < half_8;
-  assign below_quarter_8 = den_abs8 < (half_8 >> 1);
+  assign below_quarter_8 = (den_abs8[43:14] == '0) && (den_abs8[13:0] < half_8[14:1]);
+
+  // The initial word, with a count below 15 of its deferred updates in M21.
+  // Its E is 3, where lambda/4 is below 2^14.
+  assign initial_8 = (exponent_pipe[8] == 5'd3) && (mantissa_pipe[8][13:0] == 14'd4096)
+                     && (mantissa_pipe[8][27:14] == 14'd0) && (mantissa_pipe[8][41:32] == 10'd0)
+                     && (mantissa_pipe[8][31:28] != 4'd15) && (mantissa_pipe[8][55:42] == 14'd4096);
+  assign defer_candidate_8 = initial_8 & (den_sign_pipe[8] | below_quarter_8);
   assign weak_8          = (exponent_pipe[8][4:2] == 3'd0) & motion_high_pipe[8];
   assign alpha_low       = below_half_8 & ~weak_8;
   assign den_used8       = (below_half_8 & weak_8) ? half_8 : den_abs8;
@@ -734,7 +741,6 @@ module top_rls (
 
   logic [55:0] mantissa26;
   logic [4:0]  exponent26;
-  logic        grew26;
   logic        deferred26;
   logic [60:0] deferred_word26;
 
@@ -753,10 +759,10 @@ module top_rls (
   );
 
   // An update of the initial word with alpha below lambda/4 whose Q would
-  // grow, and which the bound lets through, is deferred: the word is written back
-  // as the initial word with the count in M21 raised by one, and the old D
-  // is sent (see the matrix load). The update is counted as written.
-  assign deferred26      = defer_pipe[26] & grew26 & ~bound_low;
+  // grow, and which the bound lets through, is deferred: the word is written
+  // back as the initial word with the count in M21 raised by one, and no D
+  // is sent (see the matrix request). The update is counted as written.
+  assign deferred26      = (cause[26] == CAUSE_DEFER) & grew26 & ~bound_low;
   assign deferred_word26 = {5'd3, 14'd4096, 10'd0, count_pipe[26], 14'd0, 14'd4096};
 
   // The finished word waits in its lane's register for the commit. It is
@@ -767,7 +773,7 @@ module top_rls (
   logic [60:0] state_held [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_state_load
-    assign state_load[lane] = token[26] & (cause[26] == CAUSE_NONE) & (lane_pipe[26] == 2'(lane));
+    assign state_load[lane] = token[26] & live(cause[26]) & (lane_pipe[26] == 2'(lane));
   end
 
   always_ff @(posedge clk) begin
@@ -797,15 +803,19 @@ module top_rls (
   cause_t     cause_final;
   logic       commit;
   logic [5:0] skip_now;
+  logic [3:0] matrix_address;
   logic [3:0] matrix_request;
   logic [3:0] writeback_request;
   logic [3:0] matrix_load;
 
   assign matrix_kept = hist_valid[lane_pipe[MATRIX_STAGE]];
 
+  // A deferred update loads the address, which its write-back takes, but
+  // raises no matrix write
   for (genvar lane = 0; lane < 4; lane++) begin : g_matrix_request
-    assign matrix_request[lane] = token[MATRIX_STAGE] & (cause[MATRIX_STAGE] == CAUSE_NONE) & matrix_kept &
+    assign matrix_address[lane] = token[MATRIX_STAGE] & live(cause[MATRIX_STAGE]) & matrix_kept &
                                   (lane_pipe[MATRIX_STAGE] == 2'(lane));
+    assign matrix_request[lane] = matrix_address[lane] & (cause[MATRIX_STAGE] != CAUSE_DEFER);
   end
 
   always_ff @(posedge clk) begin
@@ -816,7 +826,7 @@ module top_rls (
 
   assign history_kept = kept_pipe[COMMIT_STAGE] & hist_valid[lane_pipe[COMMIT_STAGE]];
   assign cause_final  = cause[COMMIT_STAGE];
-  assign commit       = token[COMMIT_STAGE] & (cause_final == CAUSE_NONE) & history_kept;
+  assign commit       = token[COMMIT_STAGE] & live(cause_final) & history_kept;
 
   assign skip_now[0] = token[COMMIT_STAGE] & (cause_final == CAUSE_GUARD);
   assign skip_now[1] = token[COMMIT_STAGE] & ((cause_final == CAUSE_VALID) | ((cause_final != CAUSE_GUARD) & ~history_kept));
@@ -841,21 +851,15 @@ module top_rls (
   // known and waits there for the matrix request. Updates of one lane are
   // at least seven cycles apart, so the register is not reloaded before the
   // lane has taken the write.
-  // A deferred update loads the old D over it two cycles later.
-  logic [3:0] matrix_reload;
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_matrix_load
-    assign matrix_load[lane]   = token[24] & (cause[24] == CAUSE_NONE) & (lane_pipe[24] == 2'(lane));
-    assign matrix_reload[lane] = token[26] & (cause[26] == CAUSE_NONE) & deferred26 & (lane_pipe[26] == 2'(lane));
+    assign matrix_load[lane] = token[24] & live(cause[24]) & (lane_pipe[24] == 2'(lane));
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (matrix_reload[lane])
-        mtx_data[48*lane +: 48] <= matrix_pipe[26];
-      else if (matrix_load[lane])
+      if (matrix_load[lane])
         mtx_data[48*lane +: 48] <= matrix_new_pipe[24];
-      if (matrix_request[lane])
+      if (matrix_address[lane])
         mtx_addr[9*lane +: 9] <= slot_pipe[MATRIX_STAGE];
     end
   end
@@ -1000,7 +1004,7 @@ module top_rls (
     always_comb begin
       waiting = 1'b0;
       for (int stage = 25; stage <= MATRIX_STAGE; stage++) begin
-        if (token[stage] && cause[stage] == CAUSE_NONE && lane_pipe[stage] == 2'(lane))
+        if (token[stage] && live(cause[stage]) && lane_pipe[stage] == 2'(lane))
           waiting = 1'b1;
       end
     end
@@ -1018,7 +1022,7 @@ module top_rls (
     always_comb begin
       waiting = 1'b0;
       for (int stage = 27; stage < COMMIT_STAGE; stage++) begin
-        if (token[stage] && cause[stage] == CAUSE_NONE && lane_pipe[stage] == 2'(lane))
+        if (token[stage] && live(cause[stage]) && lane_pipe[stage] == 2'(lane))
           waiting = 1'b1;
       end
     end
@@ -1038,7 +1042,7 @@ module top_rls (
         word_pending = 1'b1;
     end
     for (int stage = MATRIX_STAGE + 1; stage <= COMMIT_STAGE; stage++) begin
-      if (token[stage] && cause[stage] == CAUSE_NONE && kept_pipe[stage] &&
+      if (token[stage] && live(cause[stage]) && kept_pipe[stage] &&
           lane_pipe[stage] == lane_selected && mtx_addr[9*lane_selected +: 9] == slot_in)
         word_pending = 1'b1;
     end

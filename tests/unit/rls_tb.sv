@@ -151,8 +151,9 @@ module rls_tb;
   // --------------------------------------------------------------------------
 
   // One line per update: word, phi_h, phi_v, D, A, K, R, then the status
-  // (0 written, 1 flag, 2 alpha, 3 bound), the new word bits [60:0] and the
-  // new D, all from the reference model
+  // (0 written, 1 flag, 2 alpha, 3 bound, 4 written as deferred, with no
+  // matrix write), the new word bits [60:0] and the new D, all from the
+  // reference model
   logic [63:0] vector_word   [MAX_VECTORS];
   logic [12:0] vector_phi_h  [MAX_VECTORS];
   logic [12:0] vector_phi_v  [MAX_VECTORS];

@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import tfb_model as tfb
 
-STATUS_CODE = {"written": 0, "flag": 1, "alpha": 2, "bound": 3}
+STATUS_CODE = {"written": 0, "flag": 1, "alpha": 2, "bound": 3, "deferred": 4}
 
 
 # ----------------------------------------------------------------------------
@@ -41,6 +41,8 @@ class Vector:
         result = tfb.rls_update(word, self.phi, self.matrix, self.probe, shift, self.dither)
         if not result.written:
             return result.status, self.word, self.matrix
+        if result.deferred:
+            return "deferred", result.word.pack(), result.matrix
         return "written", result.word.pack(), result.matrix
 
     def line(self):
