@@ -425,9 +425,10 @@ Step   Computation                                                      Bits
 =====  ===============================================================  ========
 
 The new ``M`` and ``E`` are written back, and the new ``D`` is sent to lane
-``b`` at address ``s``. Where step 7 keeps ``D`` or the update is deferred
-(section 6.6), the old ``D`` is sent, and the update is written and counted in
-``UPDATES`` as any other. The dither
+``b`` at address ``s``. Where step 7 keeps ``D``, the old ``D`` is sent, and
+the update is written and counted in ``UPDATES`` as any other. A deferred
+update (section 6.6) writes its word back and is counted in ``UPDATES``, but
+sends no ``D``. The dither
 makes the rounding of the matrix step and of the forgetting unbiased. Without it, a correction of ``D`` below half an
 LSB per update is rounded away, and ``D`` stops short of ``B^-1`` by several
 LSBs.
@@ -632,7 +633,10 @@ below one turn, so its address never equals the address being read at port B.
 The top raises ``mtx_we`` 32 cycles after the lane's ``obs_`` register, and
 the lane's port register passes the write to the macro one cycle later.
 The lane also drops any ``mtx_`` write whose address equals the read address
-of that cycle.
+of that cycle. A deferred update (section 6.6) raises no ``mtx_we``, since
+its ``D`` is unchanged. It still loads the slot into the lane's ``mtx_addr``
+register at edge 40, from which the write-back of its word takes the bank
+address, and the tests of history valid below apply to it as to any other.
 
 ``Q`` and ``D`` of an update are written together or not at all. Edges here
 are those of the update's own sample (section 3.3): its observation is in

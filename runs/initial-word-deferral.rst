@@ -101,7 +101,24 @@ one plane below ``F`` would take the noise of an empty slot that passes
 ``F`` in the other plane, so the specification states the amplitude that
 such a response needs instead (section 6.6).
 
-The engine carries the old ``D`` from stage 21 to stage 26, where the
-normalisation's shift is known, and loads it into the lane's matrix
-register over the new one for a deferred update. Synthesis grew from 48,964
-to 49,889 cells with the lane views.
+A deferred update raises no matrix write, because its ``D`` is unchanged,
+but loads the lane's ``mtx_addr`` register, from which its write-back takes
+the bank address. The engine marks a candidate (initial word, ``alpha``
+below ``lambda/4``) with a cause value of its own from stage 9, which stage
+26 turns into a deferral where ``Q`` grows and the bound passes, or clears.
+Only the count (four bits from stage 23) and the normalisation's shift are
+carried besides, 17 flip-flops in all.
+
+A first version carried the old ``D`` from stage 21 to stage 26 and sent it
+again, and a second carried the candidate flag in a pipe of its own. The
+floorplan check holds the die to 62 +- 3% used:
+
+==============================================  =========  ===========  =========
+Engine                                          Registers  Synthesis    Die used
+                                                in top     cells        (placed)
+==============================================  =========  ===========  =========
+Release 1.5                                     8,174      48,964       64.83%
+Old ``D`` sent again (stage 26)                 8,452      49,889       65.6%
+No matrix write, flag pipes                     8,213      49,300       64.997%
+No matrix write, cause value (released)         8,191      49,263       64.91%
+==============================================  =========  ===========  =========

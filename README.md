@@ -122,12 +122,11 @@ description now state the amplitude that such a response needs (`A = 64`
 here) and what the counters show below it. At `A = 64` every slot comes
 within 5% of `B^-1` by turn 579 to 666 in four draws.
 
-The engine carries the old `D` to stage 26 and reloads the lane's matrix
-register with it for a deferred update (49,889 cells in synthesis with the
-lane views, 48,964 in release 1.5). The top's placement holds the
-synchronizers' first-stage nets during global placement, since the placer
-had buffered one and the scan stitch needs the second stage as its direct
-load. The lane is unchanged. New tests: the bench runs `prior_unequal` and
+A deferred update raises no matrix write and loads only the lane's matrix
+address register, from which its write-back takes the bank address. The
+top's placement holds the synchronizers' first-stage nets during global
+placement, since the placer had buffered one and the scan stitch needs the
+second stage as its direct load. The lane is unchanged. New tests: the bench runs `prior_unequal` and
 `prior_inverted` over all 1,984 slots, the model's slot sweeps of both
 cases and the deferral's limit, and the RLS unit bench, now `make
 rls-unit` in CI, with initial words that carry a count.
