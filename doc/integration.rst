@@ -206,10 +206,10 @@ Chains     Path                           Length
 4i + 1     lane i                         383 flops
 4i + 2     lane i                         383 flops
 4i + 3     lane i                         382 flops
-16         the top                        2,113 flops
-17         the top                        2,113 flops
-18         the top                        2,113 flops
-19         the top                        2,113 flops
+16         the top                        2,048 flops
+17         the top                        2,048 flops
+18         the top                        2,048 flops
+19         the top                        2,047 flops
 =========  =============================  ===============================
 
 Each chain shifts on the rising edge and is tied to ``scan_in[n]`` and

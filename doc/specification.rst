@@ -1387,15 +1387,15 @@ that of release 1.3. Logic cells are the standard cells other than fillers.
 ==========================  ===========  ===========
 Figure                      tfb_lane     tfb_top
 ==========================  ===========  ===========
-Logic cells before          21,157       58,177
-Clusters of twelve          35           96
-Spares in clusters          420          1,152
+Logic cells before          21,157       57,195
+Clusters of twelve          35           101
+Spares in clusters          420          1,212
 Spares beside the RLS       --           226
-Spares in all               420 (2.0%)   1,378 (2.4%)
-Tie cells                   140          468
-Utilization before          63.88%       71.10%
-Utilization after           65.53%       72.86%
-Largest distance            180.2 um     169.7 um
+Spares in all               420 (2.0%)   1,438 (2.5%)
+Tie cells                   140          488
+Utilization before          63.88%       69.38%
+Utilization after           65.53%       71.20%
+Largest distance            180.2 um     173.2 um
 ==========================  ===========  ===========
 
 Utilization is standard-cell area over the core less the macros and their

@@ -42,10 +42,10 @@ tfb_top,max_delays_ns,7.8
 tfb_top,period_ns,7.864
 tfb_top,power_mw,296.518
 tfb_top,setup_slack_ns,0.338897
-tfb_top,synth_cells,49881
+tfb_top,synth_cells,49255
 tfb_top,throughput_msps,508.647
 tfb_top,timed_endpoints,37183
-tfb_top,wire_length_um,3.73137e+06
+tfb_top,wire_length_um,3.8986e+06
 tfb_top_eco,bench_cycles,20625
 tfb_top_eco,bench_kick_pairs_per_cycle,4
 tfb_top_eco,bench_latency_cycles,12
