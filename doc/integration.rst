@@ -162,7 +162,7 @@ TopMetal2              --                                            straps of 4
 =====================  ============================================  ============================================
 
 The static IR drop is shared out as 1.5% to the lane and 1.5% to the top.
-The sign-off runs of release 1.5 measured 0.08% (VDD) and 0.11% (VSS) in the
+The sign-off runs of release 1.6 measured 0.08% (VDD) and 0.11% (VSS) in the
 lane and 0.13% and 0.22% in the top. Both take the supply on every strap of the level's top layer,
 not at the chip's bumps, so the figures hold for a chip grid that feeds the
 block's TopMetal2 straps along their length.
@@ -216,7 +216,9 @@ Each chain shifts on the rising edge and is tied to ``scan_in[n]`` and
 ``scan_out[n]``. Lockup latches stand where a chain crosses between clock
 branches. The APB registers, their reset values and the outcome of every
 pair of requests that can meet are given in the interface description,
-sections 3 to 5.
+sections 3 to 5. Section 3 there also gives the probe amplitude
+(``PROBE.A``) that a response needs where it is identified from the initial
+covariance word.
 
 
 9 Hand-off files
@@ -270,11 +272,12 @@ corner, so each SDC serves its own corner only. With the late and early
 views and the SDC of a corner, every interface group is timed within 20 ps
 of sign-off at the slow and fast corners (``make views-check``).
 
-The files are written from the finished layouts of release 1.5, those of
+The files are written from the finished layouts of release 1.6, those of
 the spare stage of each level, and from their sign-off runs. The lane's
 files are those of release 1.3. The hand-off views of releases 1.0 to 1.2
-are made at commit 14c8e3b, those of release 1.3 at commit 0ac5efe and
-those of release 1.4 at commit bd22113.
+are made at commit 14c8e3b, those of release 1.3 at commit 0ac5efe, those
+of release 1.4 at commit bd22113 and those of release 1.5 at commit
+7591b23.
 
 10 Spare cells
 ==============

@@ -18,7 +18,8 @@ probe-signoff.rst, release-1.0.rst, eco-motion-floor.rst,
 eco-release-1.1.rst, release-1.1.rst, control-net-coupling.rst,
 e1-sizing-trial.rst, spares-release-1.2.rst, release-1.2.rst,
 weak-prior-rule.rst, layout-1.3.rst, release-1.3.rst, weak-word-step.rst,
-layout-1.4.rst, release-1.4.rst, layout-1.5.rst and release-1.5.rst.
+layout-1.4.rst, release-1.4.rst, layout-1.5.rst, release-1.5.rst,
+initial-word-deferral.rst and release-1.6.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -111,6 +112,11 @@ release-1.5         tfb_top   sign-off   +0.339    0.00      +0.062    --       
 release-1.5-top     tfb_top   sign-off   +0.339    0.00      +0.062    --        0      6.950 mm2
 release-1.5-record  tfb_top   sign-off   +0.339    0.00      +0.062    --        0      6.950 mm2
 release-1.5-flat    both      flat       +0.235    0.00      +0.042    --        --     6.950 mm2
+deferral-1          tfb_top   final      0.00      0.00      --        0         0      6.950 mm2
+deferral-3          tfb_top   final      0.00      0.00      --        0         0      6.950 mm2
+release-1.6         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
+release-1.6         tfb_top   sign-off   +0.291    0.00      +0.082    --        0      6.950 mm2
+release-1.6-flat    both      flat       +0.201    0.00      +0.074    --        --     6.950 mm2
 drc-extra-1.5       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
 drc-extra-1.5       tfb_top   drc        --        --        --        --        16     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
@@ -210,4 +216,10 @@ the top failed its record on the wire length alone; release-1.5-top is the
 top's whole ``--release`` run on commit a2c8b06, after that figure was
 recorded, which passed, and release-1.5-record the top's whole run with
 ``--record`` on commit dace3a9, which wrote its record. drc-extra-1.5 found 16 raw markers on the top, all
-inside the black-boxed lanes (``runs/release-1.5.rst``).
+inside the black-boxed lanes (``runs/release-1.5.rst``). deferral-1 is the
+top with the deferral of initial-word steps sending the old ``D`` again,
+whose die was 65.6% used and failed the floorplan check, and deferral-3 the
+released engine, whose deferred update sends no ``D``, at 64.9%
+(``runs/initial-word-deferral.rst``). release-1.6 is the run of ``make
+signoff SIGNOFF_FLAGS=--release`` on commit ced8aaa, in which every step
+passed (``runs/release-1.6.rst``).
