@@ -310,6 +310,7 @@ help:
 	@echo "equiv-lane equiv-top            equivalence of the synthesized netlists with the RTL"
 	@echo "cases cases-check model-test    reference model"
 	@echo "bench                           top-level testbench"
+	@echo "rls-unit                        RLS engine alone against the model's update vectors"
 	@echo "signoff-fb-lane signoff-fb-top  sign-off of the sources and bench"
 	@echo "early-lane early-top            sign-off of constraints before routing"
 	@echo "phys phys-lane phys-top         floorplan to GDS through the spare stage, and the"
