@@ -11,89 +11,76 @@ slot's matrix, the kick merge, the converter port banks, the APB3 registers
 and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 `func` and `scan_shift`.
 
-<img src="doc/images/tfb_top_spares_placed.png" width="420" alt="Release 1.5 top level: four lanes, the band with its covariance banks, and the spare clusters in red">
+<img src="doc/images/tfb_top_spares_placed.png" width="420" alt="Release 1.6 top level: four lanes, the band with its covariance banks, and the spare clusters in red">
 
 ## Targets and results
 
-The block as shipped is release 1.5. Its layouts come from `make signoff
-SIGNOFF_FLAGS=--release` on commit 03137c5, run in a clean project
-checkout from an empty build folder with the locked limits compared: both
-levels laid out to GDS through their spare stages, the router's reports
-checked, the lane and then the top run through the sign-off, the own
-scripts run on the finished levels and the kit's extra DRC rules run
-(`runs/release-1.5.rst`). The lane ended `SIGNOFF PASS` under the release
-bars, and every own script passed. The top passed every check but
-`record`, since its wire length lay 2.5% under the figure recorded for
-release 1.4 (2% allowed). A partial run with `--record` renewed that
-figure and the cell count (commit a2c8b06, no change to the RTL, the flow
-or the layouts), and a whole `--release` run of the top from the same
-build then ended `SIGNOFF PASS` with 31 checks. The hand-off views, which
-need a passing top, were built and checked from that run. Both levels
-thus pass the sign-off under the release bars and every own script passes,
-but not within one `make signoff` run, whose top failed the record that a
-partial run then renewed. A later whole run of the top with `--record`
-(`SIGNOFF PASS`, 30 checks) wrote every figure of the top's record from
-this layout. The figures are below.
+The block as shipped is release 1.6. Its layouts come from one run of
+`make signoff SIGNOFF_FLAGS=--release` on commit ced8aaa, in a clean
+project checkout from an empty build folder with the locked limits
+compared: both levels laid out to GDS through their spare stages, the
+router's reports checked, the lane and then the top run through the
+sign-off, the own scripts run on the finished levels, the hand-off views
+built and checked, and the kit's extra DRC rules run
+(`runs/release-1.6.rst`). Every step of that run passed, with
+`signoff/pending` empty: the lane ended `SIGNOFF PASS` with 29 checks and
+the top with 31, both under the release bars. Later commits change only
+documents and the help text of `make`. `bash .ci/run` passed on the same
+commit (34 steps, 47 minutes). The figures are below.
 
-| Target | Specification | Measured, release 1.5 | Source |
+| Target | Specification | Measured, release 1.6 | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `tfb_lane` PASS, 29 checks; `tfb_top` PASS, 31 checks, both under `--release` | whole runs, `runs/release-1.5.rst` |
+| Sign-off | SIGNOFF PASS | `tfb_lane` PASS, 29 checks; `tfb_top` PASS, 31 checks, both under `--release`, in one `make signoff` run | `runs/release-1.6.rst` |
 | Throughput | >= 508.6 MS/s per plane | 508.65 (4.000 kick pairs per cycle) | sign-off goal `throughput_msps` |
 | ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency` (impulses, 8 of 8) |
-| RLS identification | D within 5% of B^-1 | every start that damps the loop, 30 of 36 table cases within 16,000 turns (section 6.10); every slot of the damped closed-loop cases of `[0 1; -1 0]` and `diag(1, -1)` within 5% by turn 3,033, no bunch beyond the ADC range; not every response (review case W2, open) | `model/convergence.py`, `model/slot_sweep.py`, `runs/weak-word-step.rst` |
-| Setup, slow corner, both modes | >= 0 ns | lane +0.501, top +0.339, flat +0.235 | sign-off `slack`; `make flat-timing-spares` |
-| Hold, fast corner, both modes | >= 0 ns | lane +0.116, top +0.062, flat +0.042 (scan shift +0.042) | sign-off `slack`; `make flat-timing-spares` |
-| Clock insertion delay | <= 5.1 ns | 2.89 ns slow, 1.26 ns fast (latest register) | `make flat-timing-spares` |
-| Skew across lanes and top | <= 0.8 ns | 0.32 ns slow, 0.13 ns fast | `make flat-timing-spares` |
-| Lane clock pin spread | <= 0.25 ns | 0.006 ns slow, 0.006 ns fast | `make flat-timing-spares` |
-| Regional gate enables | met at both corners | worst +4.52 ns setup, +0.48 ns hold | `make flat-timing-spares` |
-| Enable registers beside their gates | placed beside the gate (specification, section 10.2) | 22.8 um lane, 14.3 and 10.5 um at the ADC and RLS gates (30 um allowed) | `make floorplan-check` |
-| Clock rule and layers | double width and spacing on Metal5 and TopMetal1 (section 10.3) | rule on all 265 trunk and tree nets; 91.4% of their wire on those layers (90% asked) | `make floorplan-check`, `make clock-layers` |
-| Idle standard-cell power | <= 15% of full load | 14.74% (30.75 against 208.57 mW) | `make idle-power-spares` |
+| RLS identification | D within 5% of B^-1 | every start that damps the loop, 30 of 36 table cases within 16,000 turns (section 6.10); every slot of the damped closed-loop cases of `[0 1; -1 0]` and `diag(1, -1)` within 5% by turn 3,033, no bunch beyond the ADC range; `[0 1.5; -0.6 0]` (W2) in 7 of 8 noise draws; `[-0.25 0.5; -0.5 -0.25]` at `A = 64` by turn 666 | `model/convergence.py`, `model/slot_sweep.py`, `runs/initial-word-deferral.rst` |
+| Setup, slow corner, both modes | >= 0 ns | lane +0.501, top +0.291, flat +0.201 | sign-off `slack`; `make flat-timing-spares` |
+| Hold, fast corner, both modes | >= 0 ns | lane +0.116, top +0.082, flat +0.074 (scan shift +0.074) | sign-off `slack`; `make flat-timing-spares` |
+| Clock insertion delay | <= 5.1 ns | 2.81 ns slow, 1.22 ns fast (latest register) | `make flat-timing-spares` |
+| Skew across lanes and top | <= 0.8 ns | 0.33 ns slow, 0.14 ns fast | `make flat-timing-spares` |
+| Lane clock pin spread | <= 0.25 ns | 0.013 ns slow, 0.012 ns fast | `make flat-timing-spares` |
+| Regional gate enables | met at both corners | worst +5.20 ns setup, +0.42 ns hold | `make flat-timing-spares` |
+| Enable registers beside their gates | placed beside the gate (specification, section 10.2) | 22.8 um lane, 10.0 and 12.3 um at the ADC and RLS gates (30 um allowed) | `make floorplan-check` |
+| Clock rule and layers | double width and spacing on Metal5 and TopMetal1 (section 10.3) | rule on all 254 trunk and tree nets; 91.2% of their wire on those layers (90% asked) | `make floorplan-check`, `make clock-layers` |
+| Idle standard-cell power | <= 15% of full load | 14.62% (30.51 against 208.76 mW) | `make idle-power-spares` |
 | Static IR drop per rail | <= 1.5% lane, 1.5% top | lane 0.08% VDD, 0.11% VSS; top 0.13% VDD, 0.22% VSS | sign-off `ir` |
 | Die area | <= 6,950,500 um2 | 6.950 mm2 (2946.72 x 2358.72 um) | sign-off goal `die_area_um2` |
-| Spare cells | about 2% of each level (section 12) | lane 420 (2.0%), top 1,378 (2.4%); every cell within 188.6 um of a complete cluster (200 allowed) | spare stage report |
-| Standard-cell utilization | 62% | 62.5% lane, 64.8% die after placement; top 69.34% before the spare stage, 71.08% after | floorplan check, spare stage report |
-| Control-net coupling | within 0.40 of the supply (section 13) | no net over it: worst 0.35 lane, 0.36 top | `make coupling-spares` |
+| Spare cells | about 2% of each level (section 12) | lane 420 (2.0%), top 1,438 (2.5%); every cell within 180.2 um of a complete cluster (200 allowed) | spare stage report |
+| Standard-cell utilization | 62% | 62.5% lane, 64.9% die after placement; top 69.38% before the spare stage, 71.20% after | floorplan check, spare stage report |
+| Control-net coupling | within 0.40 of the supply (section 13) | no net over it: worst 0.35 lane, 0.35 top | `make coupling-spares` |
 | Router, DRC, LVS | clean | no router violation or unwired net at either level; sign-off DRC and LVS clean | `make route-check`; sign-off `routing`, `drc`, `lvs` |
-| Coverage | 90% of lines and branches | lane 100% / 98.4%, top 99.0% / 98.3% | sign-off `coverage` |
+| Coverage | 90% of lines and branches | lane 100% / 98.4%, top 99.1% / 98.3% | sign-off `coverage` |
 | Mutants | 85% of all, 70% in control | lane 27 of 30 / 18 of 20, top 29 of 30 / 20 of 20 | sign-off `mutants` |
-| Scan chains | shift at both levels | 16 lane chains of 382 or 383 flops and 4 top chains of 2,042 to 2,044 shift exactly | `make scan-shift-lane-spares scan-shift-spares` |
+| Scan chains | shift at both levels | 16 lane chains of 382 or 383 flops and 4 top chains of 2,047 or 2,048 shift exactly | `make scan-shift-lane-spares scan-shift-spares` |
 | Outputs after reset | never unknown | no unknown bit in 2,622 samples (RTL) | `make xcheck` |
-| Equivalence | proved | both finished netlists proved equal to the RTL (lane 6 s, top 40 s); sign-off `equiv` proves both equal to their synthesis | `make equiv-spares-lane equiv-spares-top` |
-| Hand-off views | timed within 20 ps of sign-off | every group of both modes and corners within 6.2 ps | `make views-check` |
-| Extra DRC rules of the kit | clean | lane: every raw report empty; top: sign-off DRC passes, with 16 raw minimum-area markers (Metal2 to Metal4), all inside the black-boxed lanes' outlines | `make drc-extra` |
+| Equivalence | proved | both finished netlists proved equal to the RTL (lane 5 s, top 16 s); sign-off `equiv` proves both equal to their synthesis | `make equiv-spares-lane equiv-spares-top` |
+| Hand-off views | timed within 20 ps of sign-off | every group of both modes and corners within 6.8 ps | `make views-check` |
+| Extra DRC rules of the kit | clean | lane: every raw report empty; top: sign-off DRC passes, with 18 raw minimum-area markers (Metal2 to Metal5), all inside the black-boxed lanes' outlines | `make drc-extra` |
 
 The run's summary:
 
 ```
-commit 03137c5f2467728f231171fc34185daf0efd5082
-PASS   phys                      153 s  build/signoff_all/phys.log
-PASS   route-check                 6 s  build/signoff_all/route-check.log
-PASS   signoff-lane             2115 s  build/signoff_all/signoff-lane.log
-FAIL   signoff-top              2876 s  build/signoff_all/signoff-top.log
-PASS   flat-timing-spares         15 s  build/signoff_all/flat-timing-spares.log
-PASS   scan-shift-lane-spares      3 s  build/signoff_all/scan-shift-lane-spares.log
-PASS   scan-shift-spares           9 s  build/signoff_all/scan-shift-spares.log
-PASS   idle-power-spares         267 s  build/signoff_all/idle-power-spares.log
-PASS   coupling-spares             9 s  build/signoff_all/coupling-spares.log
-PASS   xcheck                      1 s  build/signoff_all/xcheck.log
+commit ced8aaa146279b1911cf787cf9412cc3490dcdd3
+PASS   phys                      101 s  build/signoff_all/phys.log
+PASS   route-check                 5 s  build/signoff_all/route-check.log
+PASS   signoff-lane             2083 s  build/signoff_all/signoff-lane.log
+PASS   signoff-top              2981 s  build/signoff_all/signoff-top.log
+PASS   flat-timing-spares         17 s  build/signoff_all/flat-timing-spares.log
+PASS   scan-shift-lane-spares      2 s  build/signoff_all/scan-shift-lane-spares.log
+PASS   scan-shift-spares          10 s  build/signoff_all/scan-shift-spares.log
+PASS   idle-power-spares         240 s  build/signoff_all/idle-power-spares.log
+PASS   coupling-spares            10 s  build/signoff_all/coupling-spares.log
+PASS   xcheck                      0 s  build/signoff_all/xcheck.log
 PASS   latency                     1 s  build/signoff_all/latency.log
-PASS   floorplan-check            12 s  build/signoff_all/floorplan-check.log
-PASS   clock-layers                8 s  build/signoff_all/clock-layers.log
-PASS   equiv-spares-lane           6 s  build/signoff_all/equiv-spares-lane.log
-PASS   equiv-spares-top           40 s  build/signoff_all/equiv-spares-top.log
-FAIL   views                       1 s  build/signoff_all/views.log
-FAIL   views-check                 1 s  build/signoff_all/views-check.log
-PASS   drc-extra                2631 s  build/signoff_all/drc-extra.log
-overall FAIL, 3 failed and 0 open of 18 steps
+PASS   floorplan-check            11 s  build/signoff_all/floorplan-check.log
+PASS   clock-layers                7 s  build/signoff_all/clock-layers.log
+PASS   equiv-spares-lane           5 s  build/signoff_all/equiv-spares-lane.log
+PASS   equiv-spares-top           16 s  build/signoff_all/equiv-spares-top.log
+PASS   views                     254 s  build/signoff_all/views.log
+PASS   views-check                 4 s  build/signoff_all/views-check.log
+PASS   drc-extra                2853 s  build/signoff_all/drc-extra.log
+overall PASS
 ```
-
-`signoff-top` failed on its record alone and passed in the whole
-`--release` run of commit a2c8b06 (`SIGNOFF PASS tfb_top: 31 passed`);
-`views` and `views-check` need a passing top and passed after that run
-(`VIEWS CHECK PASS: every group within 20 ps of sign-off`).
-`signoff/pending` is empty.
 
 ## Release 1.6
 
@@ -198,8 +185,9 @@ four-state, latency, idle power, coupling, floorplan, clock-layer and
 route checks, each seen to fail on a broken input, the trunk and tree on
 Metal5 and TopMetal1, the proof of both finished levels against the RTL,
 the hand-off views with their timing model checked against sign-off, the
-two RLS repairs of release 1.3 and the weak word's gain test of release 1.4
-with their model and bench tests.
+two RLS repairs of release 1.3, the weak word's gain test of release 1.4
+and the deferral of initial-word steps of release 1.6, with their model,
+unit and bench tests.
 
 Open and weak points:
 
@@ -255,17 +243,17 @@ Open and weak points:
 * The sign-off's `rtl` check is not a full proof; some compare points rest
   on random cycles. The project's own equivalence runs prove the netlists
   equal to the RTL.
-* Idle power is 0.26 points under its limit.
+* Idle power is 0.38 points under its limit.
 * The coupling report stands in for a crosstalk check, which the sign-off
   does not have. It takes every neighbour as switching at once, at the slow
   corner only.
 * The GDS is written with the time of writing in its header, so a lane
   GDS streamed again after the lane's sign-off run leaves that run stale.
   The release runs stream each GDS once.
-* The top's extra DRC rules leave 16 raw minimum-area markers, all inside
-  the black-boxed lanes' outlines (21 in release 1.4); the sign-off takes
-  them as the lanes', whose own run has none. They were not looked into
-  further.
+* The top's extra DRC rules leave 18 raw minimum-area markers (Metal2 to
+  Metal5), all inside the black-boxed lanes' outlines (16 in release 1.5);
+  the sign-off takes them as the lanes', whose own run has none. They were
+  not looked into further.
 * The stricter antenna deck for nets into the lanes was not run.
 * Surviving mutants: in the top, the RLS gate enable stuck at 1, which
   changes only clock activity; in the lane's own run, three registers that
@@ -292,7 +280,7 @@ that fails but is listed in `signoff/pending` shows as `OPEN`.
 
 Other targets: `make synth`, `make phys` (both levels to GDS through the
 spare stage), `make phys-images`, `make spares-image`, `make cases`,
-`make bench`, `make count`, `make signoff-lane` and `make signoff-top` for
+`make bench`, `make rls-unit`, `make count`, `make signoff-lane` and `make signoff-top` for
 a whole sign-off run (lane first), `make signoff` for every level rebuilt
 to GDS, both runs, the own scripts, the hand-off views and the extra DRC
 rules, `make views` and `make views-check` for the hand-off views,
