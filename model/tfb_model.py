@@ -299,9 +299,9 @@ def floor_used(floor, probe):
     return min(floor, probe >> 1)
 
 
-def gain_meets_motion(b, phi, g):
-    # |b'phi| at least a quarter of |b|_1 |phi|_max
-    return 4 * abs(g) >= (abs(b[0]) + abs(b[1])) * max(abs(phi[0]), abs(phi[1]))
+def gain_meets_motion(b, phi, g, share=4):
+    # |b'phi| at least a quarter of |b|_1 |phi|_max, or the share given
+    return share * abs(g) >= (abs(b[0]) + abs(b[1])) * max(abs(phi[0]), abs(phi[1]))
 
 
 def below_floor(phi, floor):
@@ -379,12 +379,18 @@ def rls_update(word, phi, matrix, probe, forget, dither, floor=0):
         return result
     assert 0 <= exponent <= 31 and all(-8192 <= value < 8192 for value in mantissas)
     result.status = "written"
-    # An update of the initial word with alpha below lambda/4 that grows Q
-    # is deferred: D is kept and the word is written back unchanged but for
-    # the count in M21. Where the response has sign pairs with a larger
-    # alpha, one of them is taken first; where it has none, the step is
-    # taken once DEFER_LIMIT updates have been deferred.
-    if result.den < forgetting >> 2 and shift > 0 and initial_class(word):
+    # An update of the initial word with alpha below lambda/4 is deferred
+    # where its motion reaches the floor in both planes and it grows Q, or
+    # where its motion misses the floor in a plane, alpha is negative and b
+    # lies at a ratio below 1/2 to phi. D is kept and the word is written
+    # back unchanged but for the count in M21. Where the response has sign
+    # pairs with a larger alpha, one of them is taken first; where it has
+    # none, the step is taken once DEFER_LIMIT updates have been deferred.
+    if prior_open:
+        deferred = shift > 0
+    else:
+        deferred = result.den < 0 and not gain_meets_motion(b, phi, g, share=2)
+    if result.den < forgetting >> 2 and deferred and initial_class(word):
         result.deferred = True
         result.held_matrix = True
         result.word = CovarianceWord(4096, 0, word.m21 + 1, 4096, INITIAL_EXPONENT, word.sign_h, word.sign_v,

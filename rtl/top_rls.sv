@@ -51,8 +51,8 @@ module top_rls (
     CAUSE_DEFER
   } cause_t;
 
-  // From stage 9 to 26 CAUSE_DEFER marks an update of the initial word with
-  // alpha below lambda/4, and from stage 27 one that is deferred. Both are
+  // From stage 9 to 26 CAUSE_DEFER marks an update of the initial word that
+  // may be deferred, and from stage 27 one that is deferred. Both are
   // carried on as updates that are not skipped.
   function automatic logic live(input cause_t value);
     return value == CAUSE_NONE || value == CAUSE_DEFER;
@@ -287,7 +287,7 @@ module top_rls (
       cause[9] <= CAUSE_DEFER;
     if (live(cause[26]) && bound_low)
       cause[27] <= CAUSE_BOUND;
-    else if (cause[26] == CAUSE_DEFER && !grew26)
+    else if (cause[26] == CAUSE_DEFER && motion_high_pipe[26] && !grew26)
       cause[27] <= CAUSE_NONE;
   end
 
@@ -335,7 +335,7 @@ module top_rls (
   logic [12:0] motion_v;
   logic [7:0]  floor_used;
   logic        motion_low_pipe [1:4];
-  logic        motion_high_pipe [1:23];
+  logic        motion_high_pipe [1:26];
 
   always_ff @(posedge clk) begin
     floor_used <= (motion_floor < (probe_a >> 1)) ? motion_floor : (probe_a >> 1);
@@ -354,7 +354,7 @@ module top_rls (
   // test and the exponent bound asks for
   always_ff @(posedge clk) begin
     motion_high_pipe[1] <= (motion_h >= 13'(floor_used)) && (motion_v >= 13'(floor_used));
-    for (int stage = 2; stage <= 23; stage++)
+    for (int stage = 2; stage <= 26; stage++)
       motion_high_pipe[stage] <= motion_high_pipe[stage-1];
   end
 
@@ -431,6 +431,7 @@ module top_rls (
   (* keep *)
   logic [29:0]        reach7;
   logic               gain_aligned_pipe [7:21];
+  logic               gain_half_pipe [7:8];
 
   assign gain_motion7     = 30'(product_h6) + 30'(product_v6);
   assign gain_motion_abs7 = gain_motion7[29] ? 30'(-gain_motion7) : gain_motion7;
@@ -438,6 +439,8 @@ module top_rls (
 
   always_ff @(posedge clk) begin
     gain_aligned_pipe[7] <= {gain_motion_abs7, 2'b00} >= 32'(reach7);
+    gain_half_pipe[7]    <= {gain_motion_abs7, 1'b0} >= 31'(reach7);
+    gain_half_pipe[8]    <= gain_half_pipe[7];
     for (int stage = 8; stage <= 21; stage++)
       gain_aligned_pipe[stage] <= gain_aligned_pipe[stage-1];
   end
@@ -494,7 +497,11 @@ module top_rls (
   assign initial_8 = (exponent_pipe[8] == 5'd3) && (mantissa_pipe[8][13:0] == 14'd4096)
                      && (mantissa_pipe[8][27:14] == 14'd0) && (mantissa_pipe[8][41:32] == 10'd0)
                      && (mantissa_pipe[8][31:28] != 4'd15) && (mantissa_pipe[8][55:42] == 14'd4096);
-  assign defer_candidate_8 = initial_8 & (den_sign_pipe[8] | below_quarter_8);
+  // A candidate whose motion misses the floor in a plane is deferred at
+  // stage 26 whatever Q does, so it is marked only where alpha is negative
+  // and b lies at a ratio below 1/2 to phi.
+  assign defer_candidate_8 = initial_8 & (den_sign_pipe[8] | below_quarter_8)
+                             & (motion_high_pipe[8] | (den_sign_pipe[8] & ~gain_half_pipe[8]));
   assign weak_8          = (exponent_pipe[8][4:2] == 3'd0) & motion_high_pipe[8];
   assign alpha_low       = below_half_8 & ~weak_8;
   assign den_used8       = (below_half_8 & weak_8) ? half_8 : den_abs8;
@@ -758,11 +765,11 @@ module top_rls (
     .grew             (grew26)
   );
 
-  // An update of the initial word with alpha below lambda/4 whose Q would
-  // grow, and which the bound lets through, is deferred: the word is written
+  // A candidate that the bound lets through is deferred where its motion
+  // misses the floor in a plane, or where Q would grow: the word is written
   // back as the initial word with the count in M21 raised by one, and no D
   // is sent (see the matrix request). The update is counted as written.
-  assign deferred26      = (cause[26] == CAUSE_DEFER) & grew26 & ~bound_low;
+  assign deferred26      = (cause[26] == CAUSE_DEFER) & (grew26 | ~motion_high_pipe[26]) & ~bound_low;
   assign deferred_word26 = {5'd3, 14'd4096, 10'd0, count_pipe[26], 14'd0, 14'd4096};
 
   // The finished word waits in its lane's register for the commit. It is

@@ -213,18 +213,22 @@ package tfb_tb_pkg;
     return weak_word(word) && magnitude(phi[0]) >= floor && magnitude(phi[1]) >= floor;
   endfunction
 
-  // Weak word whose gain row is nearly orthogonal to the motion, so step 7
-  // keeps D
-  function automatic bit weak_hold(logic [63:0] word, int phi [2]);
+  // Gain row below a share of |b|_1 |phi|_max from the motion
+  function automatic bit gain_misses(logic [63:0] word, int phi [2], int share);
     longint b [2];
     longint g;
     longint reach;
-    if (!weak_word(word)) return 1'b0;
     b[0]  = (word[61] ? -1 : 1) * mantissa(word, 0) + (word[62] ? -1 : 1) * mantissa(word, 2);
     b[1]  = (word[61] ? -1 : 1) * mantissa(word, 1) + (word[62] ? -1 : 1) * mantissa(word, 3);
     g     = b[0] * phi[0] + b[1] * phi[1];
     reach = magnitude(phi[0]) > magnitude(phi[1]) ? magnitude(phi[0]) : magnitude(phi[1]);
-    return 4 * magnitude(g) < (magnitude(b[0]) + magnitude(b[1])) * reach;
+    return share * magnitude(g) < (magnitude(b[0]) + magnitude(b[1])) * reach;
+  endfunction
+
+  // Weak word whose gain row is nearly orthogonal to the motion, so step 7
+  // keeps D
+  function automatic bit weak_hold(logic [63:0] word, int phi [2]);
+    return weak_word(word) && gain_misses(word, phi, 4);
   endfunction
 
   // The initial word, with a count below 15 of deferred updates in M21
@@ -315,16 +319,20 @@ package tfb_tb_pkg;
 
     length = bit_length(largest);
     shift  = length - 13;
-    if (shift > 0) begin
-      bound = weak_motion(word, phi, floor) ? 1 : forget + bit_length(longint'(probe)) - 2;
-      if (exponent - shift < bound) return SKIP_BOUND;
+    bound  = weak_motion(word, phi, floor) ? 1 : forget + bit_length(longint'(probe)) - 2;
+    if (shift > 0 && exponent - shift < bound) return SKIP_BOUND;
 
-      // Deferred: alpha below lambda/4 from the initial word would grow Q
-      if (initial_word(word) && den < (lambda_scaled >>> 2)) begin
-        new_word[41:28] = word[41:28] + 14'd1;
-        new_matrix      = matrix;
-        return UPDATE_WRITTEN;
-      end
+    // Deferred: alpha below lambda/4 from the initial word that would grow
+    // Q with the floor met in both planes, or negative with the floor missed
+    // in a plane and b below half the reach of phi
+    if (initial_word(word) && den < (lambda_scaled >>> 2)
+        && (weak_motion(word, phi, floor) ? shift > 0 : den < 0 && gain_misses(word, phi, 2))) begin
+      new_word[41:28] = word[41:28] + 14'd1;
+      new_matrix      = matrix;
+      return UPDATE_WRITTEN;
+    end
+
+    if (shift > 0) begin
       for (int index = 0; index < 4; index++) w[index] = w[index] >>> shift;
       exponent = exponent - shift;
     end else begin
