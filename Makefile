@@ -160,6 +160,10 @@ rls-unit:
 	    || { grep -m 20 %Error $(RLS_UNIT_DIR)/build.log; exit 1; }
 	timeout 600 $(RLS_UNIT_DIR)/obj/Vrls_tb +vectors=$(RLS_UNIT_DIR)/vectors.txt | tee $(RLS_UNIT_DIR)/run.log
 	grep -q 'RLS unit testbench PASSED' $(RLS_UNIT_DIR)/run.log
+	$(PYTHON) tests/unit/rls_vectors.py $(RLS_UNIT_DIR)/vectors_floor.txt --seed 2 --floor 16
+	timeout 600 $(RLS_UNIT_DIR)/obj/Vrls_tb +vectors=$(RLS_UNIT_DIR)/vectors_floor.txt +floor=16 +seed=2 \
+	    | tee $(RLS_UNIT_DIR)/run_floor.log
+	grep -q 'RLS unit testbench PASSED' $(RLS_UNIT_DIR)/run_floor.log
 
 # ============================================================================
 # Sign-off

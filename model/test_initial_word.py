@@ -76,6 +76,49 @@ def test_deferral_limit():
     assert tfb.rls_update(word, (-30, 2), tfb.IDENTITY, PROBE, FORGET, 0, floor=16).status == "bound"
 
 
+def test_negative_step_below_floor_deferred():
+    # [0 1.5; -0.6 0] with noise that carried the vertical motion below the
+    # floor. alpha of -1.87 keeps Q, and the step would take D to
+    # [-1843 2047; 887 136], so it is deferred. With the floor off it is
+    # taken.
+    word = tfb.CovarianceWord(m21=2, sign_h=1, flag=True)
+    result = tfb.rls_update(word, (52, 6), tfb.IDENTITY, PROBE, FORGET, 0, floor=16)
+    assert result.den == -122840 and result.shift == 0
+    assert result.status == "written" and result.deferred
+    assert result.word == tfb.CovarianceWord(4096, 0, 3, 4096, 3, sign_h=1, flag=True)
+    assert result.matrix == tfb.IDENTITY
+    result = tfb.rls_update(word, (52, 6), tfb.IDENTITY, PROBE, FORGET, 0, floor=0)
+    assert result.status == "written" and not result.deferred
+    assert result.matrix == ((-1843, 2047), (887, 136))
+
+    # The sample of the model's W2 draw at seed offset 20,000
+    word = tfb.CovarianceWord(m21=2, sign_v=1, flag=True)
+    result = tfb.rls_update(word, (-49, -8), tfb.IDENTITY, PROBE, FORGET, 0, floor=16)
+    assert result.den == -102366 and result.deferred
+
+
+def test_negative_step_along_motion_taken():
+    # -I from a saturated start: b meets phi at a ratio of 0.8, so the step
+    # is taken though the horizontal motion misses the floor
+    word = tfb.CovarianceWord(flag=True)
+    saturated = ((2047, 2047), (2047, 2047))
+    result = tfb.rls_update(word, (-12, -20), saturated, PROBE, FORGET, 0, floor=16)
+    assert result.den == -65600 and result.status == "written" and not result.deferred
+    assert result.word.mantissas == (1028, -3072, -5120, -1020)
+
+    # -I at A = 32 with the floor met in both planes, alpha near -3
+    result = tfb.rls_update(word, (-32, -32), tfb.IDENTITY, PROBE, FORGET, 0, floor=16)
+    assert result.den == -196672 and not result.deferred
+    assert result.matrix == ((-341, -1365), (-1365, -341))
+
+
+def test_gain_half_threshold():
+    # A negative step from the initial word with a plane below the floor is
+    # deferred below a ratio of 1/2, equal is taken
+    assert tfb.gain_meets_motion((4096, 4096), (32, 0), 131072, share=2)
+    assert not tfb.gain_meets_motion((4096, 4096), (32, 0), 131071, share=2)
+
+
 def test_first_update_along_motion_moves_d():
     # A response near I puts the gain row along the motion, so the weak
     # word's step is taken
@@ -118,9 +161,12 @@ def test_closed_loop_every_slot(name):
     assert max(outcome.final for outcome in outcomes) < convergence.TARGET
 
 
-def test_closed_loop_unequal_coupling():
-    # [0 1.5; -0.6 0] with T(0) = -0.5 I, damped at D = I and at D = B^-1
-    outcomes = slot_sweep.run_case("unequal coupling")
+@pytest.mark.parametrize("offset", [0, 20000])
+def test_closed_loop_unequal_coupling(offset):
+    # [0 1.5; -0.6 0] with T(0) = -0.5 I, damped at D = I and at D = B^-1.
+    # At seed offset 20,000 the first sample of slot 797 that is not
+    # deferred for growth has its vertical motion below the floor.
+    outcomes = slot_sweep.run_case("unequal coupling", offset)
     left = [index for index, outcome in enumerate(outcomes) if outcome.left_range]
     assert not left, f"{len(left)} bunches beyond the ADC range: {left[:10]}"
     settled = [outcome.settled for outcome in outcomes]

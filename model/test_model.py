@@ -599,9 +599,10 @@ def test_floor_zero_is_release_1_0(monkeypatch):
     assert floored.skips["motion"] > 0
     assert expect_digest(floored_dac) != RELEASE_1_0_SATURATION_EXPECT
 
-    # Release 1.0 has no weak-word rule: the alpha test and the bound act on
-    # every word
+    # Release 1.0 has no weak-word rule and no deferral: the alpha test and
+    # the bound act on every word
     monkeypatch.setattr(tfb, "weak_prior", lambda exponent: False)
+    monkeypatch.setattr(tfb, "initial_class", lambda word: False)
 
     config = tfb.Config.from_writes(writes + [(tfb.ADDR_MOTION_FLOOR, 0)], gen_cases.FIR_TAPS)
     processor, dac = tfb.run_stream(config, words)

@@ -5204,6 +5204,13 @@ module tfb_tb;
         covers("W2 (B = [0 1.5; -0.6 0] in closed loop from the initial word, every bunch in range)");
         test_prior_unequal();
       end
+      // Run with +seed=42, a noise draw in which a sample of the initial word
+      // has a negative alpha, b below half the reach of phi and one plane
+      // below the floor. Taking its step drives bunches out of range.
+      "prior_unequal_noise": begin
+        covers("W2 (B = [0 1.5; -0.6 0] in closed loop, a noise draw with the vertical motion below the floor)");
+        test_prior_unequal();
+      end
       "prior_inverted": begin
         covers("W3 (B = [-0.25 0.5; -0.5 -0.25] in open loop, stalled at A = 32, identified at A = 64)");
         test_prior_inverted();

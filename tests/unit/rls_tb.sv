@@ -28,13 +28,14 @@ module rls_tb;
   localparam logic [63:0] STATE_MASK   = {3'b000, {61{1'b1}}};
 
   // Expected counts of one commit edge, as {update_skip, update_done}. The
-  // floor is held at 0, so the motion count (bit 6) is never expected.
+  // motion count is expected only in a run with a floor (+floor=N).
   localparam logic [6:0] EVENT_WRITTEN = 7'b0000001;
   localparam logic [6:0] EVENT_GUARD   = 7'b0000010;
   localparam logic [6:0] EVENT_VALID   = 7'b0000100;
   localparam logic [6:0] EVENT_FLAG    = 7'b0001000;
   localparam logic [6:0] EVENT_ALPHA   = 7'b0010000;
   localparam logic [6:0] EVENT_BOUND   = 7'b0100000;
+  localparam logic [6:0] EVENT_MOTION  = 7'b1000000;
 
   // --------------------------------------------------------------------------
   // Clock, clock gate and device under test
@@ -136,7 +137,9 @@ module rls_tb;
       $display("ERROR at clock edge %0d: %s", clk_edges, message);
   endtask
 
-  int count_event [6];
+  int count_event [7];
+  int count_status [6];
+  int count_floor_wait;
   int count_back_to_back;
   int count_capture;
   int count_stopped;
@@ -152,8 +155,8 @@ module rls_tb;
 
   // One line per update: word, phi_h, phi_v, D, A, K, R, then the status
   // (0 written, 1 flag, 2 alpha, 3 bound, 4 written as deferred, with no
-  // matrix write), the new word bits [60:0] and the new D, all from the
-  // reference model
+  // matrix write, 5 motion), the new word bits [60:0] and the new D, all
+  // from the reference model with the floor of the run
   logic [63:0] vector_word   [MAX_VECTORS];
   logic [12:0] vector_phi_h  [MAX_VECTORS];
   logic [12:0] vector_phi_v  [MAX_VECTORS];
@@ -166,6 +169,7 @@ module rls_tb;
   logic [47:0] vector_result [MAX_VECTORS];
   int          vector_count;
   int          vector_next = 0;
+  int          file_status [6];
 
   task automatic read_vectors();
     string path;
@@ -183,9 +187,12 @@ module rls_tb;
                        vector_matrix[vector_count], vector_probe[vector_count], vector_forget[vector_count],
                        vector_dither[vector_count], vector_status[vector_count], vector_state[vector_count],
                        vector_result[vector_count]);
-      if (fields == 10)
+      if (fields == 10 && vector_status[vector_count] > 4'd5)
+        $fatal(1, "vector line %0d has status %0d", vector_count + 1, vector_status[vector_count]);
+      if (fields == 10) begin
+        file_status[vector_status[vector_count]]++;
         vector_count++;
-      else if (fields > 0)
+      end else if (fields > 0)
         $fatal(1, "vector line %0d has %0d fields", vector_count + 1, fields);
     end
     $fclose(file);
@@ -247,6 +254,7 @@ module rls_tb;
     int          edge_index;
     int          lane;
     int          slot;
+    int          vector;
     logic [63:0] value;
     logic [63:0] mask;
   } word_check_t;
@@ -402,6 +410,7 @@ module rls_tb;
       check.edge_index = edge_index + PROBE_WRITE_EDGE - PROBE_INPUT_EDGE;
       check.lane       = capture.lane;
       check.slot       = capture.slot;
+      check.vector     = -1;
       check.value      = cov_model[capture.lane][capture.slot];
       check.mask       = PROBE_MASK;
       word_checks.push_back(check);
@@ -420,6 +429,8 @@ module rls_tb;
     while (pending_commits.size() > 0 && pending_commits[0].edge_index == edge_index) begin
       item   = pending_commits.pop_front();
       status = int'(vector_status[item.vector]);
+      if (item.kept && hist_valid[item.lane])
+        count_status[status]++;
       if (!item.kept || !hist_valid[item.lane]) begin
         expect_event(edge_index, EVENT_VALID, item.vector);
       end else if (status == 1) begin
@@ -428,12 +439,15 @@ module rls_tb;
         expect_event(edge_index, EVENT_ALPHA, item.vector);
       end else if (status == 3) begin
         expect_event(edge_index, EVENT_BOUND, item.vector);
+      end else if (status == 5) begin
+        expect_event(edge_index, EVENT_MOTION, item.vector);
       end else begin
         expect_event(edge_index, EVENT_WRITTEN, item.vector);
         cov_model[item.lane][item.slot][60:0] = vector_state[item.vector];
         check.edge_index = edge_index + WRITEBACK_EDGE - COMMIT_EDGE;
         check.lane       = item.lane;
         check.slot       = item.slot;
+        check.vector     = item.vector;
         check.value      = cov_model[item.lane][item.slot];
         check.mask       = STATE_MASK;
         word_checks.push_back(check);
@@ -478,7 +492,7 @@ module rls_tb;
         fail($sformatf("counts %b, expected %b", seen, expected));
       end
     end
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < 7; index++) begin
       if (expected[index])
         count_event[index]++;
     end
@@ -491,9 +505,16 @@ module rls_tb;
       check  = word_checks.pop_front();
       actual = bank_word(check.lane, check.slot);
       count_word_check++;
-      if ((actual & check.mask) !== (check.value & check.mask))
-        fail($sformatf("bank %0d word %0d is %h, expected %h under mask %h", check.lane, check.slot,
-                       actual, check.value, check.mask));
+      if ((actual & check.mask) !== (check.value & check.mask)) begin
+        if (check.vector >= 0) begin
+          count_vector_fail++;
+          fail($sformatf("bank %0d word %0d is %h, expected %h under mask %h, %s", check.lane, check.slot,
+                         actual, check.value, check.mask, vector_text(check.vector)));
+        end else begin
+          fail($sformatf("bank %0d word %0d is %h, expected %h under mask %h", check.lane, check.slot,
+                         actual, check.value, check.mask));
+        end
+      end
     end
 
     if (!ran) begin
@@ -528,6 +549,10 @@ module rls_tb;
   int  jump_in          = -1;
   int  history_drop [4] = '{0, 0, 0, 0};
 
+  function automatic logic [7:0] floor_of(input logic [7:0] amplitude);
+    return (motion_floor < (amplitude >> 1)) ? motion_floor : (amplitude >> 1);
+  endfunction
+
   function automatic logic [12:0] random_motion();
     if ($urandom_range(1) == 0)
       return 13'($urandom);
@@ -538,6 +563,8 @@ module rls_tb;
     int next_slot;
     int next_turn;
     int next_phase;
+    int upcoming;
+    bit staged;
 
     if (jump_in == 0) begin
       next_slot = 0;
@@ -560,7 +587,8 @@ module rls_tb;
     probe_record  = 3'($urandom);
 
     // A, K and R of an update now in stage 0, else noise
-    if (stage_vector >= 0) begin
+    staged = (stage_vector >= 0);
+    if (staged) begin
       probe_a  = vector_probe[stage_vector];
       forget_k = vector_forget[stage_vector];
       lfsr     = vector_dither[stage_vector];
@@ -587,11 +615,25 @@ module rls_tb;
     next_turn      = model_turn + ((slot_now == 0 && model_prev_slot == SLOTS - 1 && adapt_en) ? 1 : 0);
     next_phase     = (slot_now + next_turn) % 8;
     vector_on_lane = -1;
+    upcoming       = vector_next % vector_count;
     if (next_phase % 2 == 0) begin
       vector_on_lane = next_phase / 2;
-      obs_phi_h[13*vector_on_lane +: 13] = vector_phi_h[vector_next % vector_count];
-      obs_phi_v[13*vector_on_lane +: 13] = vector_phi_v[vector_next % vector_count];
-      obs_mtx[48*vector_on_lane +: 48]   = vector_matrix[vector_next % vector_count];
+      obs_phi_h[13*vector_on_lane +: 13] = vector_phi_h[upcoming];
+      obs_phi_v[13*vector_on_lane +: 13] = vector_phi_v[upcoming];
+      obs_mtx[48*vector_on_lane +: 48]   = vector_matrix[upcoming];
+    end
+
+    // The engine registers the floor from A in the cycle before stage 0,
+    // so with a floor the next vector's A is driven a cycle early. Where
+    // the update in stage 0 holds A and gives another floor, the
+    // observation is made invalid and the vector waits for the next one.
+    if (motion_floor != 8'd0 && vector_on_lane >= 0) begin
+      if (!staged) begin
+        probe_a = vector_probe[upcoming];
+      end else if (floor_of(probe_a) != floor_of(vector_probe[upcoming])) begin
+        obs_valid[vector_on_lane] = 1'b0;
+        count_floor_wait++;
+      end
     end
   endtask
 
@@ -637,15 +679,21 @@ module rls_tb;
   // --------------------------------------------------------------------------
 
   int seed;
+  int floor;
   int stopped_before;
   int rounds;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("floor=%d", floor))
+      floor = 0;
+    if (floor < 0 || floor > 255)
+      $fatal(1, "+floor=%0d is outside 0 to 255", floor);
+    motion_floor = 8'(floor);
     void'($urandom(seed));
     read_vectors();
-    $display("RLS unit testbench, seed %0d, %0d model vectors", seed, vector_count);
+    $display("RLS unit testbench, seed %0d, floor %0d, %0d model vectors", seed, floor, vector_count);
 
     for (int bank = 0; bank < 4; bank++) begin
       for (int address = 0; address < 512; address++)
@@ -737,14 +785,25 @@ module rls_tb;
     compare_all_words("at the end");
 
     $display("vectors run %0d, vector mismatches %0d", vector_next, count_vector_fail);
-    $display("written %0d, skipped: guard %0d, valid %0d, flag %0d, alpha %0d, bound %0d",
-             count_event[0], count_event[1], count_event[2], count_event[3], count_event[4], count_event[5]);
+    $display("written %0d, skipped: guard %0d, valid %0d, flag %0d, alpha %0d, bound %0d, motion %0d",
+             count_event[0], count_event[1], count_event[2], count_event[3], count_event[4], count_event[5],
+             count_event[6]);
+    $display("vectors checked by status: written %0d, flag %0d, alpha %0d, bound %0d, deferred %0d, motion %0d",
+             count_status[0], count_status[1], count_status[2], count_status[3], count_status[4],
+             count_status[5]);
+    $display("vectors held back for the floor %0d", count_floor_wait);
     $display("probe writes %0d, back-to-back updates %0d, stopped cycles %0d, restarts %0d, PROBE restarts %0d, words checked %0d",
              count_capture, count_back_to_back, count_stopped, count_restart, count_probe_restart, count_word_check);
 
     for (int index = 0; index < 6; index++) begin
       if (count_event[index] == 0)
         fail($sformatf("count %0d was never expected", index));
+    end
+    if ((floor != 0) != (count_event[6] != 0))
+      fail($sformatf("motion count expected %0d times with floor %0d", count_event[6], floor));
+    for (int status = 0; status < 6; status++) begin
+      if (file_status[status] != 0 && count_status[status] == 0)
+        fail($sformatf("no vector of status %0d reached the commit with its history kept", status));
     end
     if (count_back_to_back == 0 || count_restart == 0 || count_probe_restart == 0 || count_realign == 0 ||
         count_capture == 0)

@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import tfb_model as tfb
 
-STATUS_CODE = {"written": 0, "flag": 1, "alpha": 2, "bound": 3, "deferred": 4}
+STATUS_CODE = {"written": 0, "flag": 1, "alpha": 2, "bound": 3, "deferred": 4, "motion": 5}
 
 
 # ----------------------------------------------------------------------------
@@ -32,21 +32,24 @@ class Vector:
         self.dither = dither
         self.kind = kind
 
-    def solve(self):
+    def solve(self, floor):
         # The engine limits K where it is used, the model takes it limited
         word = tfb.CovarianceWord.unpack(self.word)
         if not word.flag:
             return "flag", self.word, self.matrix
+        used = tfb.floor_used(floor, self.probe)
+        if tfb.below_floor(self.phi, used):
+            return "motion", self.word, self.matrix
         shift = min(max(self.forget, 2), 15)
-        result = tfb.rls_update(word, self.phi, self.matrix, self.probe, shift, self.dither)
+        result = tfb.rls_update(word, self.phi, self.matrix, self.probe, shift, self.dither, used)
         if not result.written:
             return result.status, self.word, self.matrix
         if result.deferred:
             return "deferred", result.word.pack(), result.matrix
         return "written", result.word.pack(), result.matrix
 
-    def line(self):
-        status, word, matrix = self.solve()
+    def line(self, floor):
+        status, word, matrix = self.solve(floor)
         matrix_bits = 0
         for index, value in enumerate(entry for row in matrix for entry in row):
             matrix_bits |= tfb.to_unsigned(value, 12) << (12 * index)
@@ -244,6 +247,68 @@ def is_saturating(vector):
     return False
 
 
+def initial_vector(rng, floor):
+    # The initial word with one plane of motion large and the other about
+    # the floor, on the side of z that makes alpha negative. An other plane
+    # near 0 puts b at a ratio near 1/2 to phi, where the count decides.
+    count = rng.randrange(tfb.DEFER_LIMIT)
+    signs = random_signs(rng)
+    probe = rng.randrange(32, 256) if rng.randrange(4) else rng.randrange(2, 32)
+    used = tfb.floor_used(floor, probe)
+    reach = rng.randrange(20, 101)
+    if rng.randrange(4) == 0:
+        other = rng.randrange(4)
+    else:
+        other = max(0, used + rng.randrange(-3, 3))
+    motion = along_z(signs, rng.randrange(2), -reach, rng.choice((-1, 1)) * other)
+    word = pack_word((4096, 0, count, 4096), tfb.INITIAL_EXPONENT, signs)
+    return Vector(word, motion, random_matrix(rng), probe, rng.randrange(2, 16),
+                  rng.randrange(65536), "initial")
+
+
+def den_edge_vector(rng):
+    # As above with z'phi summing to -16, -12 or -24, which puts den of the
+    # initial word near 0, lambda/4 or -lambda/2
+    count = rng.randrange(tfb.DEFER_LIMIT)
+    signs = random_signs(rng)
+    probe = rng.randrange(32, 256) if rng.randrange(4) else rng.randrange(2, 32)
+    total = rng.choice((-16, -12, -24))
+    reach = rng.randrange(20, 41)
+    motion = along_z(signs, rng.randrange(2), -reach, total + reach)
+    word = pack_word((4096, 0, count, 4096), tfb.INITIAL_EXPONENT, signs)
+    return Vector(word, motion, random_matrix(rng), probe, rng.randrange(2, 16),
+                  rng.randrange(65536), "den-edge")
+
+
+def floor_edge_vector(rng, floor):
+    # The initial word with both planes about the floor
+    count = rng.randrange(tfb.DEFER_LIMIT)
+    probe = rng.randrange(32, 256) if rng.randrange(4) else rng.randrange(2, 32)
+    used = tfb.floor_used(floor, probe)
+    motion = tuple(rng.choice((-1, 1)) * max(0, used + rng.randrange(-3, 3)) for _ in range(2))
+    word = pack_word((4096, 0, count, 4096), tfb.INITIAL_EXPONENT, random_signs(rng))
+    return Vector(word, motion, random_matrix(rng), probe, rng.randrange(2, 16),
+                  rng.randrange(65536), "floor-edge")
+
+
+def along_z(signs, large, along, across):
+    # Motion whose plane large has z phi = along and the other across
+    z = tuple(-1 if sign else 1 for sign in signs)
+    motion = [0, 0]
+    motion[large] = z[large] * along
+    motion[1 - large] = z[1 - large] * across
+    return tuple(motion)
+
+
+def near_den_edge(vector, window=2048):
+    word = tfb.CovarianceWord.unpack(vector.word)
+    shift = min(max(vector.forget, 2), 15)
+    result = tfb.rls_update(word, vector.phi, vector.matrix, vector.probe, shift, vector.dither)
+    forgetting = (1 << (word.exponent + 13)) - ((1 << (word.exponent + 13)) >> shift)
+    edges = (0, forgetting >> 2, -(forgetting >> 1))
+    return any(abs(result.den - edge) <= window for edge in edges)
+
+
 def near_bound(vector):
     word = tfb.CovarianceWord.unpack(vector.word)
     shift = min(max(vector.forget, 2), 15)
@@ -264,7 +329,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=4000)
     parser.add_argument("--corners", type=int, default=250)
+    parser.add_argument("--floor", type=int, default=0, help="MOTION_FLOOR of the run, 0 to 255")
     arguments = parser.parse_args()
+    if not 0 <= arguments.floor <= 255:
+        parser.error("--floor must lie in 0 to 255")
 
     rng = random.Random(arguments.seed)
     vectors = [random_vector(rng) for _ in range(arguments.random)]
@@ -287,16 +355,27 @@ def main():
             found.append(candidate)
     vectors += found
 
+    # Deferral of the initial word, whose second class needs a floor
+    if arguments.floor > 0:
+        vectors += [initial_vector(rng, arguments.floor) for _ in range(4 * arguments.corners)]
+        vectors += [floor_edge_vector(rng, arguments.floor) for _ in range(arguments.corners)]
+        found = []
+        while len(found) < 2 * arguments.corners:
+            candidate = den_edge_vector(rng)
+            if near_den_edge(candidate):
+                found.append(candidate)
+        vectors += found
+
     rng.shuffle(vectors)
     counts = Counter()
     lines = []
     for vector in vectors:
-        text, status = vector.line()
+        text, status = vector.line(arguments.floor)
         counts[(vector.kind, status)] += 1
         lines.append(text)
     arguments.output.write_text("\n".join(lines) + "\n")
 
-    print(f"rls_vectors: {len(vectors)} vectors in {arguments.output}")
+    print(f"rls_vectors: {len(vectors)} vectors in {arguments.output}, floor {arguments.floor}")
     for (kind, status), count in sorted(counts.items()):
         print(f"  {kind:<11} {status:<8} {count}")
 
