@@ -76,7 +76,7 @@ def test_deferral_limit():
     assert tfb.rls_update(word, (-30, 2), tfb.IDENTITY, PROBE, FORGET, 0, floor=16).status == "bound"
 
 
-def test_negative_step_below_floor_deferred():
+def test_negative_step_deferred():
     # [0 1.5; -0.6 0] with noise that carried the vertical motion below the
     # floor. alpha of -1.87 keeps Q, and the step would take D to
     # [-1843 2047; 887 136], so it is deferred. With the floor off it is
@@ -175,8 +175,8 @@ def test_closed_loop_unequal_coupling(offset):
 
 def test_open_loop_inverted_coupling():
     # [-0.25 0.5; -0.5 -0.25] moves one plane by A/4 for every sign pair.
-    # At A = 32 that is 8 LSB, below the floor, so no update is written.
-    # At A = 64 the weak-word rule starts every slot.
+    # At A = 32 that is 8 LSB, below the floor, and in this noise draw no
+    # update is written. At A = 64 the weak-word rule starts every slot.
     outcomes = slot_sweep.run_case("inverted coupling")
     settled = [outcome.settled for outcome in outcomes]
     assert None not in settled and max(settled) <= 900, max(value or 10**9 for value in settled)
