@@ -272,41 +272,52 @@ test (W1), are marked W. Section numbers refer to the specification.
 |      | B^-1 with the pure coupling and    |          | initial word is slower (1,913      |                                    |
 |      | T(0) = -0.5 I.                     |          | turns against 1,471).              |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
-| W2   | A first sample with a negative     | high     | Release 1.6 defers an update of    | model/test_initial_word.py         |
-|      | alpha and a gain ratio of 0.27 to  |          | the initial word whose alpha is    | test_closed_loop_unequal_coupling, |
-|      | 0.33 passes the test of W1 and     |          | below lambda/4 and whose Q would   | test_deferral_limit;               |
-|      | grows Q to E = 2. With B = [0 1.5; |          | grow, up to 15 times, with the     | +test=prior_unequal (fails on the  |
-|      | -0.6 0] and T(0) = -0.5 I, D = I   |          | count in M21 (sections 6.4 and     | release 1.5 RTL);                  |
-|      | and D = B^-1 both damp the loop,   |          | 6.6). In eight noise draws no      | tests/unit/rls_tb.sv (make         |
-|      | but 37 of 1,984 bunches leave the  |          | bunch leaves the range in seven,   | rls-unit).                         |
-|      | ADC range within 4,000 turns (172  |          | and every slot comes within 5% by  |                                    |
-|      | with [0 1.5; -0.75 0], 295 with    |          | turn 1,281 to 3,568 in those. In   |                                    |
-|      | [-0.25 1.5; -0.75 0]). Release 1.1 |          | one draw one bunch leaves it, as   |                                    |
-|      | skips that sample at the bound and |          | in release 1.1: its first sample   |                                    |
-|      | keeps them in range; the rule of   |          | that is not deferred has alpha     |                                    |
-|      | release 1.3 loses 101 and 200.     |          | near -1.6 and does not grow Q. [0  |                                    |
-|      |                                    |          | 1.5; -0.75 0]: one bunch out in    |                                    |
-|      |                                    |          | one of four draws. The convergence |                                    |
-|      |                                    |          | table keeps its seed-1 figures,    |                                    |
+| W2   | A first sample with a negative     | high     | An update of the initial word      | model/test_initial_word.py         |
+|      | alpha and a gain ratio of 0.27 to  |          | whose alpha is below lambda/4 is   | test_closed_loop_unequal_coupling  |
+|      | 0.33 passes the test of W1 and     |          | deferred, up to 15 times with the  | (offset 20,000 fails on the        |
+|      | grows Q to E = 2. With B = [0 1.5; |          | count in M21, where Q would grow   | release 1.6 model),                |
+|      | -0.6 0] and T(0) = -0.5 I, D = I   |          | with F met in both planes, or      | test_negative_step_deferred,       |
+|      | and D = B^-1 both damp the loop,   |          | where alpha is negative, a plane   | test_deferral_limit;               |
+|      | but 37 of 1,984 bunches leave the  |          | misses F and b lies at a ratio     | +test=prior_unequal (fails on the  |
+|      | ADC range within 4,000 turns (172  |          | below 1/2 to phi (sections 6.4 and | release 1.5 RTL),                  |
+|      | with [0 1.5; -0.75 0], 295 with    |          | 6.6). In 32 noise draws no bunch   | +test=prior_unequal_noise (fails   |
+|      | [-0.25 1.5; -0.75 0]). Release 1.1 |          | leaves the range, and in 31 every  | on the release 1.6 RTL);           |
+|      | skips that sample at the bound and |          | slot comes within 5% by turn 998   | tests/unit/rls_tb.sv (make         |
+|      | keeps them in range; the rule of   |          | to 2,140. In the other one slot    | rls-unit, floor run).              |
+|      | release 1.3 loses 101 and 200. In  |          | ends at 1.44 from B^-1 with its    |                                    |
+|      | release 1.6 a negative sample that |          | bunch in range: a first sample     |                                    |
+|      | keeps Q, with the vertical motion  |          | that grows Q to E = 1 with D kept, |                                    |
+|      | below F (alpha -1.6 to -1.9), is   |          | then a negative step of alpha      |                                    |
+|      | still taken and loses one bunch in |          | -2.87 from that word. [0 1.5;      |                                    |
+|      | one of eight draws.                |          | -0.75 0] loses 3, 2, 1 and 0       |                                    |
+|      |                                    |          | bunches in four draws, as release  |                                    |
+|      |                                    |          | 1.6 does, and the one traced takes |                                    |
+|      |                                    |          | the same path. The convergence     |                                    |
+|      |                                    |          | table keeps every case's count,    |                                    |
 |      |                                    |          | 646 of 720 runs over seeds 1 to 20 |                                    |
-|      |                                    |          | (567 in release 1.1, no case below |                                    |
-|      |                                    |          | it).                               |                                    |
+|      |                                    |          | (567 in release 1.1).              |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | W3   | The weak-word rule acts only where | medium   | Section 6.6 and the interface      | model/test_initial_word.py         |
 |      | the probe response reaches the     |          | description state the amplitude    | test_open_loop_inverted_coupling;  |
 |      | floor F in both planes. For [-0.25 |          | such a response needs, a probe     | +test=prior_inverted.              |
 |      | 0.5; -0.5 -0.25] at A = 32 one     |          | response of F or more in both      |                                    |
 |      | plane responds with 8 LSB, below F |          | planes (A = 64 here), and the      |                                    |
-|      | = 16, so the word stalls as in     |          | counters below it: UPDATES does    |                                    |
-|      | release 1.1 (slot 0: 732 alpha     |          | not count the slot's updates and   |                                    |
-|      | skips, no update written in 6,000  |          | SKIP_ALPHA counts each. A rule     |                                    |
-|      | turns; 172 of 496 slots not within |          | that took a sample with one plane  |                                    |
-|      | 5% at K = 10). The example -I/4 of |          | below F would also take the noise  |                                    |
-|      | section 6.6 also lies outside the  |          | of an empty slot that passes F in  |                                    |
-|      | range of D.                        |          | the other plane (review case E1).  |                                    |
-|      |                                    |          | At A = 64 every slot comes within  |                                    |
-|      |                                    |          | 5% by turn 579 to 666 in four      |                                    |
-|      |                                    |          | draws.                             |                                    |
+|      | = 16, so the word stalls as in     |          | counters below it. The slot mostly |                                    |
+|      | release 1.1 (slot 0: 732 alpha     |          | keeps its initial word and         |                                    |
+|      | skips, no update written in 6,000  |          | SKIP_ALPHA counts its updates. A   |                                    |
+|      | turns; 172 of 496 slots not within |          | sample whose noise carries the low |                                    |
+|      | 5% at K = 10). The example -I/4 of |          | plane over F is counted by         |                                    |
+|      | section 6.6 also lies outside the  |          | SKIP_BOUND, or by UPDATES where it |                                    |
+|      | range of D.                        |          | is deferred or written, and a      |                                    |
+|      |                                    |          | written one starts identification  |                                    |
+|      |                                    |          | (one slot in two of four model     |                                    |
+|      |                                    |          | draws). A rule that took a sample  |                                    |
+|      |                                    |          | with one plane below F would also  |                                    |
+|      |                                    |          | take the noise of an empty slot    |                                    |
+|      |                                    |          | that passes F in the other plane   |                                    |
+|      |                                    |          | (review case E1). At A = 64 every  |                                    |
+|      |                                    |          | slot comes within 5% by turn 579   |                                    |
+|      |                                    |          | to 666 in four draws.              |                                    |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | W4   | Four sentences of sections 6.4 to  | low      | Sentences rewritten.               | Text.                              |
 |      | 6.6 were inexact: the bound of a   |          |                                    |                                    |

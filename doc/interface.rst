@@ -125,10 +125,13 @@ A tap or gain register reads back the value last written, not the lane's
 active set.
 
 ``PROBE.A`` must move both planes of a response by at least the floor in use
-where the initial word's ``alpha`` is near 0 for every sign pair, or the slot
-keeps its initial word and only ``SKIP_ALPHA`` counts its updates
+where the initial word's ``alpha`` is near 0 for every sign pair
 (specification, section 6.6). ``[-0.25 0.5; -0.5 -0.25]`` needs ``A = 64`` at
-the reset ``MOTION_FLOOR``.
+the reset ``MOTION_FLOOR``. With a smaller ``A`` the slot mostly keeps its
+initial word and ``SKIP_ALPHA`` counts its updates. A sample whose noise
+carries the low plane over the floor is counted in ``SKIP_BOUND``, or in
+``UPDATES`` where it is deferred or written, and a written one starts
+identification with large first steps of ``D``.
 
 The ``TAP`` offsets whose ``j`` is not below ``FIR_TAPS`` count as other
 offsets. A write to ``ID``, ``UPDATES`` or a ``SKIP_`` counter completes without

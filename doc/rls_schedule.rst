@@ -38,8 +38,8 @@ Edge   Stage  Register content
 15     6      ``b_h phi_h``, ``b_v phi_v``, ``|b_h| + |b_v|`` and
                ``max(|phi_h|, |phi_v|)``
 16     7      ``den``, with the forgetting term decoded from the carried E
-               and k. Gain test of step 7
-17     8      ``|den|`` and its sign, alpha test
+               and k. Gain test of step 7, and its half for the deferral
+17     8      ``|den|`` and its sign, alpha test, deferral candidate
 18     9      Leading one of ``|den|``
 19     10     ``dm``, ``|den|`` normalised to [2^15, 2^16)
 20-27  11-18  Restoring division of 2^31 by ``dm``, two quotient bits per
@@ -54,7 +54,7 @@ Edge   Stage  Register content
 33     24     ``w``, after forgetting
 34     25     Bit length of the largest ``|w|``. The new D is loaded into the
                lane's ``mtx_data`` register
-35     26     Normalised M and E, exponent bound test
+35     26     Normalised M and E, exponent bound test, deferral
 36     27     New word in the write-back register of its lane, where it
                waits for the commit
 37-39  28-30  Control carried

@@ -515,11 +515,17 @@ grow ``Q``, or the probe moves both planes by ``F`` or more
 (``A |(B z)_r| >= F`` for both rows). ``[-0.25 0.5; -0.5 -0.25]`` has
 ``alpha`` near 0 for every sign pair at ``A = 32`` and moves one plane by
 ``A/4``, so it needs ``A = 64`` with ``F = 16``. With a smaller ``A`` the
-slot keeps its initial word, ``UPDATES`` does not count its updates and
-``SKIP_ALPHA`` counts every one of them. Any rule that took such a sample
-with one plane below ``F`` would also take the noise of an empty slot that
-passes ``F`` in the other plane, and so raise the rate of the single noise
-step described below. The bound at ``E = 1``
+slot mostly keeps its initial word and ``SKIP_ALPHA`` counts its updates. A
+sample whose noise carries the low plane over ``F`` is counted by
+``SKIP_BOUND``, or by ``UPDATES`` where it is deferred or written, and a
+written one starts identification, with large first steps of ``D``. In the
+model's sweep of this response in open loop at ``A = 32`` (section 6.10,
+turns 10 to 2,400, four noise draws) ``SKIP_BOUND`` counts 255 to 276
+updates beside about 592,300 counted by ``SKIP_ALPHA``, and in two draws one
+slot starts in this way and is within 5% of ``B^-1`` at turn 2,400. Any rule
+that took such a sample with one plane below ``F`` would also take the noise
+of an empty slot that passes ``F`` in the other plane, and so raise the rate
+of the single noise step described below. The bound at ``E = 1``
 lets ``Q`` grow from the initial word by two normalisation steps at most, so
 a run of samples with the same sign pair, which alone would grow ``Q``
 without end, is skipped once ``E`` reaches 1.
@@ -544,21 +550,32 @@ the initial word takes more updates than with the step taken (section
 The step of a first sample grows as ``1/|alpha|``, and an ``alpha`` between
 about ``-lambda`` and ``lambda/4`` can take ``D`` to saturation while ``b``
 lies at a ratio above 1/4 to ``phi``, or grow ``Q`` so far that the next
-step does. An update of the initial word with ``alpha`` below ``lambda/4``
-(``den < l >>> 2``, either sign) that would grow ``Q`` (the normalisation
-shifts right), and that the bound lets through, is therefore deferred.
+step does. A negative ``alpha`` of larger magnitude overshoots the sample,
+leaving the error ``e / alpha`` of the other sign, and moves ``D`` along
+``z'`` by more than ``e / (z'phi)``. That does most harm where ``b`` lies
+far from ``phi`` and one plane shows only noise. An update of the initial
+word with ``alpha`` below ``lambda/4`` (``den < l >>> 2``, either sign) that
+the bound lets through is therefore deferred in two cases:
+
+* its motion reaches ``F`` in both planes and it would grow ``Q`` (the
+  normalisation shifts right)
+* its motion misses ``F`` in a plane, ``den`` is negative and
+  ``2 |g| < (|b_h| + |b_v|) max(|phi_h|, |phi_v|)``, whatever ``Q`` does
+
 ``D`` is kept, and the word is written back as the initial word with ``M21``
 raised by one, so that the count stays in the word. Where the response has a
 sign pair with a larger ``alpha``, as ``[0 1.5; -0.6 0]`` (``z'Bz`` = +0.9 or
 -0.9, ``alpha`` 2.8 or -0.8), a sample of that pair almost always comes
-within the next 15 and is taken first. Where no sign pair has one, as
+within the next 15 and is taken first. A sample of the negative pair whose
+noise carries the vertical motion below ``F`` can have ``alpha`` of -1.6 to
+-1.9, which does not grow ``Q``, and its step would take ``D`` from ``I`` to
+``[-1843 2047; 887 136]``. Where no sign pair has a larger ``alpha``, as
 ``[-0.25 0.5; -0.5 -0.25]`` at ``A = 64`` (``alpha`` near -1), the 16th such
 sample takes its step, about 128 turns after the first. A negative
-``alpha`` that does not grow ``Q``, as for ``-I`` (``alpha`` near -3), is
-taken at once, because the responses with a negative determinant need it.
-Such a sample can still come first for ``[0 1.5; -0.6 0]`` where noise moves
-``alpha`` from -0.8 to below -1, and it then takes ``D`` far from ``B^-1``
-(section 6.10).
+``alpha`` whose motion follows the probe, as for ``-I`` (``alpha`` near -3,
+ratio near 1), is taken at once, because the responses with a negative
+determinant need it, and so is one that meets ``F`` in both planes and does
+not grow ``Q``.
 
 In release 1.0 a slot that has had no bunch since the initialisation sees
 ``phi = 0``, and each update moves ``D`` by the probe until the first right
@@ -750,7 +767,7 @@ converge all the same. The model keeps each case that does not converge
 within 16,000 turns as an expected failure with its figures. Among them,
 ``diag(1, -1)``, ``I``, ``-0.5/-0.25`` meets three samples in a row whose
 gain row is nearly orthogonal to the motion, keeps ``D = I`` while the
-vertical plane grows, and never recovers with seeds 1 and 3.
+vertical plane grows, and never recovers with seeds 1 and 2.
 
 The same rules are run over every slot of the engine's schedule, with the
 LFSR stepped in every valid cycle as in the engine (section 6.3), in
@@ -767,7 +784,7 @@ Response B                     d      Taps T(0)    Noise  Draws  Beyond ADC  Las
 =============================  =====  ===========  =====  =====  ==========  ==============  ============
 ``[0 1; -1 0]``                0.6    ``-0.5 I``   2.0    9      0           2,547 to 3,033  2 to 8
 ``diag(1, -1)``                0.6    ``-0.3 I``   2.0    4      0           1,920 to 2,595  0 to 1
-``[0 1.5; -0.6 0]``            0.6    ``-0.5 I``   2.0    8      0 or 1      1,281 to 3,568  0 or 1
+``[0 1.5; -0.6 0]``            0.6    ``-0.5 I``   2.0    32     0           998 to 2,140    0 or 1
 By lane pair (below)           0.995  0            1.5    4      0           1,858 to 1,938  0 or 1
 ``[-0.25 0.5; -0.5 -0.25]``    0.995  0            1.5    4      0           579 to 666      0
 =============================  =====  ===========  =====  =====  ==========  ==============  ============
@@ -775,18 +792,19 @@ By lane pair (below)           0.995  0            1.5    4      0           1,8
 In the lane-pair row lanes 0 and 1 have ``B = diag(1, -1)`` and lanes 2 and
 3 ``B = [0 1; -1 0]``, and the taps are 0, so the probe alone moves the
 bunch. The last row runs at ``A = 64``, which that response needs
-(section 6.6); at ``A = 32`` no update of it is written. Every closed-loop
-start (``D = I``) damps its loop, and so does ``D = B^-1``. The last slot
-column gives the draws in which every slot comes within 5%. With
-``[0 1.5; -0.6 0]`` one draw of eight has a bunch beyond the ADC range and
-that slot far from ``B^-1``. Its first sample that is not deferred has
-``alpha`` near -1.6, which does not grow ``Q`` and is taken (section 6.6), and
-release 1.1 loses the same bunch. In one draw of the lane-pair row one slot
-ends at 0.053. With ``[0 1.5; -0.75 0]`` one bunch of the 1,984 leaves the
-range in one of four draws. Identification from the initial word of such responses takes
-about 240 updates for the slowest slot in open loop and up to 380 in closed
-loop, because a kept ``D`` stands for the start value in the samples that
-``Q`` took (section 6.6).
+(section 6.6); at ``A = 32`` its slots mostly keep the initial word. Every
+closed-loop start (``D = I``) damps its loop, and so does ``D = B^-1``. The
+last slot column gives the draws in which every slot comes within 5%. With
+``[0 1.5; -0.6 0]`` one draw of 32 leaves one slot at 1.44 from ``B^-1``,
+with its bunch in range. Its first sample, with ``alpha`` of 0.31 and both
+planes above ``F``, is taken at the weak word's ``lambda/2`` and grows ``Q``
+to ``E = 1`` with ``D`` kept, and the next sample, with ``alpha`` of -2.87
+from that word, takes ``D`` to saturation. In one draw of the lane-pair row
+one slot ends at 0.053. With ``[0 1.5; -0.75 0]`` and the same loop, 3, 2, 1
+and 0 bunches of the 1,984 leave the range in four draws. In the draws of
+the table the slowest slot takes about 240 updates from the initial word in
+open loop and up to 380 in closed loop, because a kept ``D`` stands for the
+start value in the samples that ``Q`` took (section 6.6).
 
 The further cases of the model (``model/review_cases.py``) give the results
 below.
