@@ -76,7 +76,7 @@ test (W1), are marked W. Section numbers refer to the specification.
 |      |                                    |          |                                    | met in the whole sign-off runs.    |
 |      |                                    |          |                                    | First synthesis:                   |
 |      |                                    |          |                                    | runs/fir-taps-3-sizing.rst. In     |
-|      |                                    |          |                                    | release 1.6 the die is 64.9%       |
+|      |                                    |          |                                    | release 1.7 the die is 64.97%      |
 |      |                                    |          |                                    | used, within 62 +- 3%.             |
 +------+------------------------------------+----------+------------------------------------+------------------------------------+
 | P9   | Enable registers clocked at a      | high     | Enable registers on the balanced   | ``make flat-timing-signoff``       |

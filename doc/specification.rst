@@ -1399,21 +1399,21 @@ and is set ``dont_touch``. Outputs are left open.
 The top adds three larger sets beside the RLS engine, sized to carry the
 fix of review case E1 that the sizing trial found (section 12.5). The
 counts of both levels are listed below, from the spare stages of the
-release 1.6 layout (record of the release 1.6 run). The lane's layout is
+release 1.7 layout (record of the release 1.7 run). The lane's layout is
 that of release 1.3. Logic cells are the standard cells other than fillers.
 
 ==========================  ===========  ===========
 Figure                      tfb_lane     tfb_top
 ==========================  ===========  ===========
-Logic cells before          21,157       57,195
-Clusters of twelve          35           101
-Spares in clusters          420          1,212
+Logic cells before          21,157       57,406
+Clusters of twelve          35           96
+Spares in clusters          420          1,152
 Spares beside the RLS       --           226
-Spares in all               420 (2.0%)   1,438 (2.5%)
-Tie cells                   140          488
-Utilization before          63.88%       69.38%
-Utilization after           65.53%       71.20%
-Largest distance            180.2 um     173.2 um
+Spares in all               420 (2.0%)   1,378 (2.4%)
+Tie cells                   140          468
+Utilization before          63.88%       69.83%
+Utilization after           65.53%       71.55%
+Largest distance            180.2 um     167.1 um
 ==========================  ===========  ===========
 
 Utilization is standard-cell area over the core less the macros and their

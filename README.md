@@ -15,25 +15,23 @@ and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 
 ## Targets and results
 
-The block as shipped is release 1.6. Its layouts come from one run of
-`make signoff SIGNOFF_FLAGS=--release` on commit ced8aaa, in a clean
-project checkout from an empty build folder with the locked limits
-compared: both levels laid out to GDS through their spare stages, the
-router's reports checked, the lane and then the top run through the
-sign-off, the own scripts run on the finished levels, the hand-off views
-built and checked, and the kit's extra DRC rules run
-(`runs/release-1.6.rst`). Every step of that run passed, with
-`signoff/pending` empty: the lane ended `SIGNOFF PASS` with 29 checks and
-the top with 31, both under the release bars. Later commits change only
-documents and the help text of `make`. `bash .ci/run` passed on the same
-commit (34 steps, 47 minutes). The figures are below.
+Release 1.7 (commit 0977799) changes the RLS engine of the top; its
+layouts are built, and its whole sign-off run, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout from an empty build folder, had
+passed the layout and router checks when this text was written but had not
+finished. Release 1.7 is therefore not yet signed off. The last finished
+and signed-off layouts are those of release 1.6, from one run of `make
+signoff SIGNOFF_FLAGS=--release` on commit ced8aaa in which every step
+passed (`runs/release-1.6.rst`): the lane ended `SIGNOFF PASS` with 29
+checks and the top with 31, both under the release bars. The figures below
+are those of release 1.6, with the model's figures of release 1.7.
 
 | Target | Specification | Measured, release 1.6 | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | `tfb_lane` PASS, 29 checks; `tfb_top` PASS, 31 checks, both under `--release`, in one `make signoff` run | `runs/release-1.6.rst` |
 | Throughput | >= 508.6 MS/s per plane | 508.65 (4.000 kick pairs per cycle) | sign-off goal `throughput_msps` |
 | ADC pins to DAC pins | <= 12 cycles | 12 | bench, and `make latency` (impulses, 8 of 8) |
-| RLS identification | D within 5% of B^-1 | every start that damps the loop, 30 of 36 table cases within 16,000 turns (section 6.10); every slot of the damped closed-loop cases of `[0 1; -1 0]` and `diag(1, -1)` within 5% by turn 3,033, no bunch beyond the ADC range; `[0 1.5; -0.6 0]` (W2) in 7 of 8 noise draws; `[-0.25 0.5; -0.5 -0.25]` at `A = 64` by turn 666 | `model/convergence.py`, `model/slot_sweep.py`, `runs/initial-word-deferral.rst` |
+| RLS identification | D within 5% of B^-1 | every start that damps the loop, 30 of 36 table cases within 16,000 turns (section 6.10); in the model's noise draws every slot of the damped closed-loop cases of `[0 1; -1 0]` and `diag(1, -1)` within 5% by turn 3,033 (nine draws) and 2,595 (four), no bunch beyond the ADC range; `[0 1.5; -0.6 0]` (W2) no bunch beyond the range in 32 draws and every slot within 5% in 31, by turn 2,140; `[-0.25 0.5; -0.5 -0.25]` at `A = 64` by turn 666 (four draws) | `model/convergence.py`, `model/slot_sweep.py`, `runs/initial-word-floor.rst` |
 | Setup, slow corner, both modes | >= 0 ns | lane +0.501, top +0.291, flat +0.201 | sign-off `slack`; `make flat-timing-spares` |
 | Hold, fast corner, both modes | >= 0 ns | lane +0.116, top +0.082, flat +0.074 (scan shift +0.074) | sign-off `slack`; `make flat-timing-spares` |
 | Clock insertion delay | <= 5.1 ns | 2.81 ns slow, 1.22 ns fast (latest register) | `make flat-timing-spares` |
@@ -82,41 +80,38 @@ PASS   drc-extra                2853 s  build/signoff_all/drc-extra.log
 overall PASS
 ```
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 changes the RLS engine's first updates from the initial
-covariance word (specification, sections 6.4 to 6.6;
-`runs/initial-word-deferral.rst`). An update of the initial word whose
-alpha is below lambda/4 and whose `Q` would grow is deferred: `D` is kept,
-and the word is written back as the initial word with the count of deferred
-updates in `M21`, up to 15. A response with a sign pair of larger alpha, as
-`[0 1.5; -0.6 0]` (review case W2), has such a sample taken first; a
-response without one starts at the 16th. The step that the gain test let
-through, a negative alpha just above -1, no longer saturates `D` in the
-model's closed-loop W2 case: no bunch leaves the ADC range in seven of
-eight noise draws (37 of 1,984 bunches in release 1.5), and in the eighth
-one bunch does, as in release 1.1. The cases of release 1.5 keep their
-figures: the pure coupling, `diag(1, -1)` and open-loop slot sweeps and the
-convergence table over seeds 1 to 4 are unchanged, and 646 of the 720
-table runs over seeds 1 to 20 converge (567 in release 1.1, with no case
-below it).
+Release 1.7 widens the deferral of first steps from the initial covariance
+word (specification, section 6.6; `runs/initial-word-floor.rst`). Release
+1.6 deferred an update of the initial word with alpha below lambda/4 only
+where `Q` would grow. A negative step that kept `Q` was taken at once, and
+for `[0 1.5; -0.6 0]` (review case W2) a sample whose noise had carried the
+vertical motion below the floor could take `D` from `I` to saturation and
+drive the damped loop out of the ADC range. Such an update is now deferred
+as well: where the motion misses the floor in a plane, alpha is negative
+and `2 |b'phi| < (|b_h| + |b_v|) max |phi|`, whatever `Q` does. A negative
+step whose motion follows the probe, as for `-I`, is still taken at once,
+and with the floor met in both planes the growth test of release 1.6
+decides as before.
 
-`[-0.25 0.5; -0.5 -0.25]` at `A = 32` still writes no update, because the
-probe moves one plane by 8 LSB, below the motion floor; any rule that took
-such a sample would also take an empty slot's noise that passes the floor in
-the other plane (review case E1). The specification and the interface
-description now state the amplitude that such a response needs (`A = 64`
-here) and what the counters show below it. At `A = 64` every slot comes
-within 5% of `B^-1` by turn 579 to 666 in four draws.
+In the model's W2 sweep over all 1,984 slots no bunch leaves the ADC range
+in any of 32 noise draws (one bunch in one of the eight draws of release
+1.6), and in 31 of them every slot comes within 5% of `B^-1`, the last by
+turn 998 to 2,140. The other cases of the model keep their figures: the
+slot sweeps of the pure coupling, `diag(1, -1)`, the open loop and
+`[-0.25 0.5; -0.5 -0.25]` at `A = 64`, and the convergence table, whose
+count of every case over seeds 1 to 20 is unchanged (646 of 720, 567 in
+release 1.1).
 
-A deferred update raises no matrix write and loads only the lane's matrix
-address register, from which its write-back takes the bank address. The
-top's placement holds the synchronizers' first-stage nets during global
-placement, since the placer had buffered one and the scan stitch needs the
-second stage as its direct load. The lane is unchanged. New tests: the bench runs `prior_unequal` and
-`prior_inverted` over all 1,984 slots, the model's slot sweeps of both
-cases and the deferral's limit, and the RLS unit bench, now `make
-rls-unit` in CI, with initial words that carry a count.
+The engine adds a second compare beside the gain test and carries the
+motion flag three stages further, five flip-flops (8,196 registers in the
+top), and the die is 64.97% used after placement. The lane is unchanged.
+New tests: the model's W2 sweep at seed offset 20,000, which the release
+1.6 model fails, worked updates of the deferred and the taken negative
+steps, the bench run `prior_unequal_noise` (seed 42, with which the
+release 1.6 engine puts 193 plant samples beyond the ADC range), and a
+second run of the RLS unit bench with the motion floor at 16.
 
 ## RTL freeze and the probe engine
 
@@ -134,7 +129,12 @@ its band at 65.4% of its free area against 63.3%, inside the same outline
 
 ## Earlier releases
 
-Release 1.5 (layout from commit 03137c5, whose top record was renewed at
+Release 1.6 (layout from commit ced8aaa, hand-off views at d90d7a3)
+deferred an update of the initial word whose alpha is below lambda/4 and
+whose `Q` would grow, with the count in `M21`, so that a negative step just
+above -1 no longer saturated `D` in W2; one bunch of 1,984 still left the
+range in one of eight draws (`runs/initial-word-deferral.rst`,
+`runs/release-1.6.rst`). Release 1.5 (layout from commit 03137c5, whose top record was renewed at
 a2c8b06) put the top's trunk and tree on Metal5 and TopMetal1 by moving
 their guides after global routing (91.4% of their wire), and kept the gain
 test's product as a net so that the finished top is proved equal to the RTL
@@ -186,23 +186,31 @@ route checks, each seen to fail on a broken input, the trunk and tree on
 Metal5 and TopMetal1, the proof of both finished levels against the RTL,
 the hand-off views with their timing model checked against sign-off, the
 two RLS repairs of release 1.3, the weak word's gain test of release 1.4
-and the deferral of initial-word steps of release 1.6, with their model,
-unit and bench tests.
+and the deferral of initial-word steps of releases 1.6 and 1.7, with their
+model, unit and bench tests.
 
 Open and weak points:
 
 * Review case W2 is not closed in every noise draw. With
-  `B = [0 1.5; -0.6 0]` and `T(0) = -0.5 I` one bunch of 1,984 leaves the
-  ADC range in one of eight draws of the model: its first sample that is not
-  deferred has an alpha near -1.6, which does not grow `Q`, and is taken
-  (release 1.1 loses the same bunch). Deferring such samples too keeps it
-  in range but delays `-I` from a saturated start and loses table runs that
-  converge in release 1.1. With `[0 1.5; -0.75 0]` one bunch leaves the
-  range in one of four draws.
+  `B = [0 1.5; -0.6 0]` and `T(0) = -0.5 I` no bunch of the model leaves
+  the ADC range in 32 draws, but in one of them slot 1783 ends 1.44 from
+  `B^-1` with its bunch in range: a first sample with alpha 0.31 grows `Q`
+  to `E = 1` at the weak word's lambda/2 with `D` kept, and the next
+  sample, with alpha -2.87 from that word, saturates `D` (release 1.6 does
+  the same). The bench run `prior_unequal` with the bench's seed 39 puts
+  six plant samples beyond the ADC range on this engine and on release 1.6;
+  its cause was not traced. With `[0 1.5; -0.75 0]` 3, 2, 1 and 0 bunches
+  of 1,984 leave the range in four model draws, as in release 1.6, and the
+  one traced takes the same path. Two rules against that path, skipping a
+  negative step of a grown weak word and deferring the growing first step
+  below lambda/2, lost table runs or moved the loss to the next step
+  (`runs/initial-word-floor.rst`).
 * A response whose probe response stays below the motion floor in one plane
-  for every sign pair, such as `[-0.25 0.5; -0.5 -0.25]` at `A = 32`, is
-  not identified from the initial word; it needs `A = 64` (review case W3,
-  specification section 6.6). With `B = [1 0.6; 0.6 1]` the floor skips one
+  for every sign pair, such as `[-0.25 0.5; -0.5 -0.25]` at `A = 32`,
+  mostly keeps its initial word, with `SKIP_ALPHA` counting its updates,
+  and a slot starts only where noise carries the low plane over the floor
+  (one slot in two of four model draws); it needs `A = 64` (review case
+  W3, specification section 6.6). With `B = [1 0.6; 0.6 1]` the floor skips one
   sign pair's samples and no slot converges, and at `A = 16` an empty
   slot's 2 LSB rms of noise moves `D` to saturation (W5); both hold since
   release 1.3.
@@ -229,13 +237,13 @@ Open and weak points:
   `prior_response`, `prior_closed_loop`, `prior_unequal` and
   `prior_inverted` are statistical, taken from the model's figures with
   margin.
-* The bench run `prior_unequal` (review case W2 over every slot) covers
-  300 turns, not the 4,000 of the model's sweep. On the release 1.6 engine
-  it passes with the bench's seeds 1 to 16 (no plant sample beyond the ADC
-  range, largest entry of `|D B - I|` 0.12 to 0.23); on the release 1.5
-  engine it fails with every seed. `prior_inverted` passes on the release
-  1.5 engine too, since case W3 is met by the stated amplitude, not by a
-  change of the engine.
+* The bench runs `prior_unequal` and `prior_unequal_noise` (review case
+  W2 over every slot) cover 300 turns, not the 4,000 of the model's sweep.
+  Over the bench's seeds 17 to 136, `prior_unequal` fails with one (39) on
+  this engine and with eight on the release 1.6 engine; `prior_unequal_noise`
+  runs seed 42, which fails on release 1.6. `prior_inverted` passes on the
+  release 1.5 engine too, since case W3 is met by the stated amplitude, not
+  by a change of the engine.
 * The RLS drain figure of specification section 6.7 after the write-back
   moved to edge 43 was derived from the RTL, not simulated again.
 * The unit benches `lane_tb`, `apb_tb` and `merge_tb` in `tests/unit/` run
