@@ -129,8 +129,9 @@ equiv-spares-top: $(SPARES_TOP)/final.v
 	$(call equiv_layout_run,$(SPARES_EQUIV_DIR)/tfb_top,tfb_top,$(TOP_SYNTH_RTL),$<,$(TOP_MACROS),tfb_lane,core_clk pclk,$(SPARES_HOLD),$(SPARES_PORTS_OFF))
 	$(call equiv_layout_expect,equiv-spares-top,$(SPARES_EQUIV_DIR)/tfb_top,0,Verdict: EQUIVALENT \(exit 0\))
 
-# The broken lane must fail with a difference on the port, not end without
-# an answer (exit 2)
+# The broken lane must fail with a difference found at the port, not end
+# without an answer (exit 2). The checker's list of suspects that follows
+# need not name the port.
 SPARES_BAD_DIR    := $(SPARES_EQUIV_DIR)/bad
 
 equiv-spares-bad: $(SPARES_LANE)/final.v
@@ -143,4 +144,4 @@ equiv-spares-bad: $(SPARES_LANE)/final.v
 	@grep -E '^ *sg13g2_inv_1 +spare_\w+ +\(\.Y\(' $(SPARES_BAD_DIR).in/final.v
 	$(call equiv_layout_run,$(SPARES_BAD_DIR),tfb_lane,$(LANE_RTL),$(SPARES_BAD_DIR).in/final.v,$(LANE_MACROS),,clk,$(SPARES_HOLD),$(SPARES_PORTS_OFF))
 	@grep 'suspect: ' $(SPARES_BAD_DIR)/run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[[a-z]*\] //' | head -n 2
-	$(call equiv_layout_expect,equiv-spares-bad,$(SPARES_BAD_DIR),1,suspect: $(SPARES_BAD_PORT) \(pin\))
+	$(call equiv_layout_expect,equiv-spares-bad,$(SPARES_BAD_DIR),1,Found difference for PO: $(SPARES_BAD_PORT) )
