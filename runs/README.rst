@@ -19,7 +19,8 @@ eco-release-1.1.rst, release-1.1.rst, control-net-coupling.rst,
 e1-sizing-trial.rst, spares-release-1.2.rst, release-1.2.rst,
 weak-prior-rule.rst, layout-1.3.rst, release-1.3.rst, weak-word-step.rst,
 layout-1.4.rst, release-1.4.rst, layout-1.5.rst, release-1.5.rst,
-initial-word-deferral.rst and release-1.6.rst.
+initial-word-deferral.rst, release-1.6.rst, initial-word-floor.rst and
+release-1.7.rst.
 The table below lists the runs with the figures of the last stage each
 reached. WNS and TNS are setup figures at the slow corner and hold the
 worst hold slack at the fast corner, all in functional mode, from the flow
@@ -117,6 +118,8 @@ deferral-3          tfb_top   final      0.00      0.00      --        0        
 release-1.6         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
 release-1.6         tfb_top   sign-off   +0.291    0.00      +0.082    --        0      6.950 mm2
 release-1.6-flat    both      flat       +0.201    0.00      +0.074    --        --     6.950 mm2
+floor-deferral      tfb_top   final      0.00      0.00      --        0         0      6.950 mm2
+release-1.7         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
 drc-extra-1.5       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
 drc-extra-1.5       tfb_top   drc        --        --        --        --        16     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
@@ -222,4 +225,8 @@ whose die was 65.6% used and failed the floorplan check, and deferral-3 the
 released engine, whose deferred update sends no ``D``, at 64.9%
 (``runs/initial-word-deferral.rst``). release-1.6 is the run of ``make
 signoff SIGNOFF_FLAGS=--release`` on commit ced8aaa, in which every step
-passed (``runs/release-1.6.rst``).
+passed (``runs/release-1.6.rst``). floor-deferral is the top with the deferral
+below the motion floor, at 64.97% (``runs/initial-word-floor.rst``).
+release-1.7 is the run of ``make signoff SIGNOFF_FLAGS=--record`` on commit
+0977799, whose lane passed and whose top had not finished when its record
+was written (``runs/release-1.7.rst``).

@@ -15,16 +15,23 @@ and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 
 ## Targets and results
 
-Release 1.7 (commit 0977799) changes the RLS engine of the top; its
-layouts are built, and its whole sign-off run, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout from an empty build folder, had
-passed the layout and router checks when this text was written but had not
-finished. Release 1.7 is therefore not yet signed off. The last finished
-and signed-off layouts are those of release 1.6, from one run of `make
-signoff SIGNOFF_FLAGS=--release` on commit ced8aaa in which every step
-passed (`runs/release-1.6.rst`): the lane ended `SIGNOFF PASS` with 29
-checks and the top with 31, both under the release bars. The figures below
-are those of release 1.6, with the model's figures of release 1.7.
+Release 1.7 (commit 0977799) changes the RLS engine of the top. It is not
+signed off yet. Its whole sign-off run, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout from an empty build folder
+(`runs/release-1.7.rst`), laid out both levels, passed the router's
+reports, and ended the lane with `SIGNOFF PASS` (28 checks, figures equal
+to release 1.6). The top's run had passed 15 of its checks, with setup
+slack +0.307 ns and hold slack +0.086 ns, when this text was written; its
+routing check and the checks after it, the own scripts of the run, the
+hand-off views and the kit's extra DRC rules had not finished. `bash
+.ci/run` on the same commit passed 33 steps and failed one, the broken-input
+test of the lane's equivalence run, whose expected message commit 7995ad9
+corrects. The last signed-off layouts are those of release 1.6, from one
+run of `make signoff SIGNOFF_FLAGS=--release` on commit ced8aaa in which
+every step passed (`runs/release-1.6.rst`): the lane ended `SIGNOFF PASS`
+with 29 checks and the top with 31, both under the release bars. The
+figures below are those of release 1.6, with the model's figures of
+release 1.7.
 
 | Target | Specification | Measured, release 1.6 | Source |
 |---|---|---|---|
@@ -191,6 +198,13 @@ model, unit and bench tests.
 
 Open and weak points:
 
+* Release 1.7 is not signed off. Its `make signoff` run on commit 0977799
+  passed the layout, the router's reports and the lane's sign-off, but the
+  top's sign-off, the own scripts, the hand-off views and the kit's extra
+  DRC rules had not finished (`runs/release-1.7.rst`); the lane's run took
+  5,179 s against 2,083 s in release 1.6. CI ran the own scripts on the
+  same layout and passed them, after the fix of one broken-input test. The hand-off views, the IR figures and the
+  integration notes are those of release 1.6.
 * Review case W2 is not closed in every noise draw. With
   `B = [0 1.5; -0.6 0]` and `T(0) = -0.5 I` no bunch of the model leaves
   the ADC range in 32 draws, but in one of them slot 1783 ends 1.44 from
