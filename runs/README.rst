@@ -120,6 +120,8 @@ release-1.6         tfb_top   sign-off   +0.291    0.00      +0.082    --       
 release-1.6-flat    both      flat       +0.201    0.00      +0.074    --        --     6.950 mm2
 floor-deferral      tfb_top   final      0.00      0.00      --        0         0      6.950 mm2
 release-1.7         tfb_lane  sign-off   +0.501    0.00      +0.116    --        0      1443.36 x 812.70
+release-1.7         tfb_top   sign-off   +0.307    0.00      +0.086    --        0      6.950 mm2
+release-1.7-flat    both      flat       +0.269    0.00      +0.076    --        --     6.950 mm2
 drc-extra-1.5       tfb_lane  drc        --        --        --        --        0      1443.36 x 812.70
 drc-extra-1.5       tfb_top   drc        --        --        --        --        16     6.950 mm2
 ==================  ========  =========  ========  ========  ========  ========  =====  ================
@@ -228,5 +230,5 @@ signoff SIGNOFF_FLAGS=--release`` on commit ced8aaa, in which every step
 passed (``runs/release-1.6.rst``). floor-deferral is the top with the deferral
 below the motion floor, at 64.97% (``runs/initial-word-floor.rst``).
 release-1.7 is the run of ``make signoff SIGNOFF_FLAGS=--record`` on commit
-0977799, whose lane passed and whose top had not finished when its record
-was written (``runs/release-1.7.rst``).
+0977799, whose lane and top passed and whose later steps had not finished
+when its record was written (``runs/release-1.7.rst``).

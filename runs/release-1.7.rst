@@ -24,6 +24,10 @@ at each of the last three layouts. Its summary, at the time of writing::
     PASS   phys                      267 s  build/signoff_all/phys.log
     PASS   route-check                 9 s  build/signoff_all/route-check.log
     PASS   signoff-lane             5179 s  build/signoff_all/signoff-lane.log
+    PASS   signoff-top              7477 s  build/signoff_all/signoff-top.log
+    PASS   flat-timing-spares         40 s  build/signoff_all/flat-timing-spares.log
+    PASS   scan-shift-lane-spares      7 s  build/signoff_all/scan-shift-lane-spares.log
+    PASS   scan-shift-spares          30 s  build/signoff_all/scan-shift-spares.log
 
 The placed and routed databases are those of ``make phys`` on the same
 commit in the working build, byte for byte (the spare stage's DEF of both
@@ -39,17 +43,26 @@ as release 1.6 (its RTL and layout are unchanged)::
              hold_slack_ns=0.11632 timed_endpoints=8142 exceptions=4 excepted_endpoints=0
     SIGNOFF PASS tfb_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-The top's sign-off had passed 15 of its checks when this record was
-written (lock, design, size, structure, equiv, antenna, placement,
-crossings, bench, grid, coverage, parasitics, electrical, slack and
-corners), with the worst setup slack +0.307 ns at the slow corner and the
-worst hold slack +0.086 ns at the fast corner, both in functional mode
-(+0.291 and +0.082 ns in release 1.6). Its routing, DRC, LVS, power,
-IR, mutant and remaining timing checks were still running. The lane's run
-took 5,179 s against 2,083 s for the same lane in release 1.6, and the
-steps after the top (the own scripts, the hand-off views and the kit's
-extra DRC rules, which took 2,853 s in release 1.6) had not started, so
-release 1.7 is not signed off by this run.
+The top ended ``SIGNOFF PASS tfb_top: 30 passed``::
+
+    figures: bench_latency_cycles=12 bench_kick_pairs_per_cycle=4 bench_cycles=20625 synth_cells=49200
+             die_area_um2=6.9505e+06 core_area_um2=2.0272e+06 cell_area_um2=1.0069e+06
+             wire_length_um=3.754e+06 power_mw=296.97 period_ns=7.864 setup_slack_ns=0.30743
+             hold_slack_ns=0.086367 timed_endpoints=37271 exceptions=8 excepted_endpoints=160
+             max_delays_ns=7.8 throughput_msps=508.65
+    SIGNOFF PASS tfb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Coverage of the top is 99.1% of lines and 98.3% of branches, the mutants
+29 of 30 and 20 of 20, the static IR drop 0.25% on VDD and VSS, and the
+finished top is proved equal to its synthesis at every register. Flat
+timing on the sign-off's extraction: setup +0.269 ns, hold +0.076 ns
+(scan shift +0.079 ns), insertion 2.808 / 1.215 ns, skew 0.319 / 0.134 ns,
+lane pin spread 0.008 ns. The lane's run took 5,179 s and the top's
+7,477 s, against 2,083 and 2,981 s in release 1.6. The steps after scan
+shift (idle power, coupling, four-state and latency checks, floorplan and
+clock-layer checks, equivalence, the hand-off views and the kit's extra
+DRC rules, which took 2,853 s in release 1.6) had not finished, so the run
+as a whole had not ended when this record was written.
 
 2 Figures
 =========
@@ -96,9 +109,11 @@ port, and the step passes on the same layout.
 4 Not run or open
 =================
 
-The release run did not finish: the top's routing check and the checks
-after it, the own scripts of the run, the hand-off views and the kit's
-extra DRC rules are not results of release 1.7. A separate run of the
-extra DRC rules on the same layout was stopped during the top's decks, to
-leave memory for the release run's own DRC. The hand-off views, the IR
-figures and the integration notes therefore remain those of release 1.6.
+The release run had not ended when this record was written: idle power,
+coupling, the four-state and latency checks, the floorplan and clock-layer
+checks, the equivalence runs, the hand-off views and the kit's extra DRC
+rules of the run are not yet results of release 1.7 (CI ran all but the
+views and the extra rules on the same layout). A separate run of the extra
+DRC rules on the same layout was stopped during the top's decks, to leave
+memory for the release run's own DRC. The hand-off views and the
+integration notes therefore remain those of release 1.6.

@@ -9,7 +9,7 @@ tfb_lane,excepted_endpoints,0
 tfb_lane,exceptions,4
 tfb_lane,hold_slack_ns,0.116315
 tfb_lane,period_ns,7.864
-tfb_lane,power_mw,47.8732
+tfb_lane,power_mw,47.8629
 tfb_lane,setup_slack_ns,0.500505
 tfb_lane,synth_cells,18137
 tfb_lane,timed_endpoints,8142
@@ -32,20 +32,20 @@ tfb_lane_spares,wire_length_um,1.00036e+06
 tfb_top,bench_cycles,20625
 tfb_top,bench_kick_pairs_per_cycle,4
 tfb_top,bench_latency_cycles,12
-tfb_top,cell_area_um2,1.00032e+06
+tfb_top,cell_area_um2,1.00693e+06
 tfb_top,core_area_um2,2.02723e+06
 tfb_top,die_area_um2,6.95049e+06
 tfb_top,excepted_endpoints,160
 tfb_top,exceptions,8
-tfb_top,hold_slack_ns,0.061839
+tfb_top,hold_slack_ns,0.086367
 tfb_top,max_delays_ns,7.8
 tfb_top,period_ns,7.864
-tfb_top,power_mw,296.518
-tfb_top,setup_slack_ns,0.338897
-tfb_top,synth_cells,49255
+tfb_top,power_mw,296.974
+tfb_top,setup_slack_ns,0.307426
+tfb_top,synth_cells,49200
 tfb_top,throughput_msps,508.647
-tfb_top,timed_endpoints,37183
-tfb_top,wire_length_um,3.8986e+06
+tfb_top,timed_endpoints,37271
+tfb_top,wire_length_um,3.75396e+06
 tfb_top_eco,bench_cycles,20625
 tfb_top_eco,bench_kick_pairs_per_cycle,4
 tfb_top_eco,bench_latency_cycles,12

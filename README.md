@@ -15,23 +15,23 @@ and a regionally gated clock trunk. The design has 24 SRAMs and two modes,
 
 ## Targets and results
 
-Release 1.7 (commit 0977799) changes the RLS engine of the top. It is not
-signed off yet. Its whole sign-off run, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout from an empty build folder
-(`runs/release-1.7.rst`), laid out both levels, passed the router's
-reports, and ended the lane with `SIGNOFF PASS` (28 checks, figures equal
-to release 1.6). The top's run had passed 15 of its checks, with setup
-slack +0.307 ns and hold slack +0.086 ns, when this text was written; its
-routing check and the checks after it, the own scripts of the run, the
-hand-off views and the kit's extra DRC rules had not finished. `bash
-.ci/run` on the same commit passed 33 steps and failed one, the broken-input
-test of the lane's equivalence run, whose expected message commit 7995ad9
-corrects. The last signed-off layouts are those of release 1.6, from one
-run of `make signoff SIGNOFF_FLAGS=--release` on commit ced8aaa in which
-every step passed (`runs/release-1.6.rst`): the lane ended `SIGNOFF PASS`
-with 29 checks and the top with 31, both under the release bars. The
-figures below are those of release 1.6, with the model's figures of
-release 1.7.
+Release 1.7 (commit 0977799) changes the RLS engine of the top. Its whole
+sign-off run, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout
+from an empty build folder (`runs/release-1.7.rst`), laid out both levels,
+passed the router's reports, and ended both levels with `SIGNOFF PASS`:
+the lane with 28 checks (figures equal to release 1.6), the top with 30
+(setup +0.307 ns, hold +0.086 ns, coverage 99.1% / 98.3%, mutants 29 of 30
+and 20 of 20, IR 0.25%). Flat timing (+0.269 / +0.076 ns, insertion 2.81 /
+1.22 ns, skew 0.32 / 0.13 ns) and scan shift passed too. The run's later
+steps (idle power, coupling, four-state, latency, floorplan and clock-layer
+checks, equivalence, hand-off views and the kit's extra DRC rules) had not
+finished when this text was written, so release 1.7 is not yet signed off
+in one whole run. `bash .ci/run` on the same commit passed 33 steps and
+failed one, the broken-input test of the lane's equivalence run, whose
+expected message commit 7995ad9 corrects. The last release signed off in
+one whole run is release 1.6, from `make signoff SIGNOFF_FLAGS=--release`
+on commit ced8aaa (`runs/release-1.6.rst`). The figures below are those of
+release 1.6, with the model's figures of release 1.7.
 
 | Target | Specification | Measured, release 1.6 | Source |
 |---|---|---|---|
@@ -198,13 +198,15 @@ model, unit and bench tests.
 
 Open and weak points:
 
-* Release 1.7 is not signed off. Its `make signoff` run on commit 0977799
-  passed the layout, the router's reports and the lane's sign-off, but the
-  top's sign-off, the own scripts, the hand-off views and the kit's extra
-  DRC rules had not finished (`runs/release-1.7.rst`); the lane's run took
-  5,179 s against 2,083 s in release 1.6. CI ran the own scripts on the
-  same layout and passed them, after the fix of one broken-input test. The hand-off views, the IR figures and the
-  integration notes are those of release 1.6.
+* Release 1.7 is not signed off in one whole run. Its `make signoff` run
+  on commit 0977799 passed the layout, the router's reports, both levels'
+  sign-off, flat timing and scan shift; its remaining own scripts, the
+  hand-off views and the kit's extra DRC rules had not finished
+  (`runs/release-1.7.rst`). The sign-off runs took 5,179 s (lane) and
+  7,477 s (top), against 2,083 and 2,981 s in release 1.6. CI ran the own
+  scripts on the same layout and passed them, after the fix of one
+  broken-input test. The hand-off views and the integration notes are
+  those of release 1.6.
 * Review case W2 is not closed in every noise draw. With
   `B = [0 1.5; -0.6 0]` and `T(0) = -0.5 I` no bunch of the model leaves
   the ADC range in 32 draws, but in one of them slot 1783 ends 1.44 from
